@@ -6,7 +6,7 @@ module tohp_pad_in (
     output logic core
 );
 
-    sg13g2_IOPadIn u_cell (
+    (* keep *) sg13g2_IOPadIn u_cell (
         .pad (pad),
         .p2c (core)
     );

@@ -9,12 +9,12 @@ module tohp_pad_out #(
 );
 
     if (DRIVE_MA == 30) begin : g_30ma
-        sg13g2_IOPadOut30mA u_cell (
+        (* keep *) sg13g2_IOPadOut30mA u_cell (
             .c2p (core),
             .pad (pad)
         );
     end else begin : g_16ma
-        sg13g2_IOPadOut16mA u_cell (
+        (* keep *) sg13g2_IOPadOut16mA u_cell (
             .c2p (core),
             .pad (pad)
         );
