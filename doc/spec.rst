@@ -1,0 +1,987 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst : specification of the Madurai-TOHP chip
+.. ----------------------------------------------------------------------------
+
+=================================
+Madurai-TOHP Specification
+=================================
+
+1. Design
+=========
+
+Madurai-TOHP terminates and processes the overhead of one STM-4 line
+(622.08 Mbit/s, one byte per 77.76 MHz clock) for a multiplexer line card. It
+is a complete chip in IHP SG13G2, built as one flat level named ``tohp`` with
+75 pads, eight SRAM macros and a 120 MHz core clock.
+
+The receive path aligns and frames the line, descrambles it, checks B1, B2 and
+B3, interprets the AU pointers of 12 AU-3 or 4 AU-4 channels and hands each
+byte to the mapper on the drop bus, marked with SPE and J1. The transmit path
+takes the mapper's add bus, generates the pointers and B1, B2 and B3, inserts
+the section overhead, scrambles and sends the line. Overhead bytes pass between
+the line paths and an RV32I processor through two double-buffered two-port
+SRAMs. A scheduler releases one processor routine (an event) into each of the
+``SCHED_ENTRIES`` slots of each 125 us frame. A host reaches the registers,
+the program and data memories and the scheduler table over SPI, and a test
+controller runs memory BIST on all eight macros. The ports, registers and
+address maps are specified in ``doc/interface.rst``.
+
+The processing model follows the thesis "Verification Issues of Virtual
+Components in System-on-a-Chip (SOC) Designs" (M. Stadler, ETH Zurich, 2000)
+in two places. Its section 4.2.5 rejects a fixed polling order for a central
+overhead processor, because frequency adaptation changes the order in which
+overhead events arrive, and schedules the processor with rate-monotonic
+interrupts instead. This chip removes the cause rather than the order. The
+overhead buffers collect a whole frame's overhead into one half, so each
+routine finds its bytes in place at a fixed time, and a fixed table of slots
+per frame replaces the interrupt controller. Section 4.3 of the same thesis
+weighs register saving against register windows for fast context switches and
+finds windows fast but costly in flip-flops. Here eight register contexts are
+held in two SRAM macros, so a switch costs no cycle and the storage stays in
+macros. As in section 4.3, all memory interfaces are registered, data hazards
+are resolved by bypasses and stalls, and an interface may stall the pipeline.
+Unlike that processor, branches have no delay slot.
+
+The chip contains the units below, one RTL module each, with SRAMs, clock
+gates, clock buffers, synchronizers and pads behind wrappers (``tohp_*``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``rx_framer``
+     - rx
+     - bit alignment, A1/A2 framing, OOF and LOF, descrambling, B1 and B2
+   * - ``rx_pointer``
+     - rx
+     - pointer interpretation and drop bus marking, one engine for all 12
+       channels, B3 check
+   * - ``rx_capture``
+     - rx
+     - overhead bytes and per-frame status into ``ohb_rx``, receive toggle
+   * - ``tx_add``
+     - add
+     - add bus framing from the C1 marker, J1 offsets, 48-byte delay
+   * - ``tx_pointer``
+     - add
+     - pointer generation, justification, AU-AIS, B3 insertion
+   * - ``tx_framer``
+     - add
+     - TOH insertion from ``ohb_tx``, B1 and B2, scrambling, transmit toggle
+   * - ``tx_clock_control``
+     - add
+     - enable of the transmit root clock gate
+   * - ``cpu``
+     - core
+     - RV32I pipeline with IMEM, DMEM and register file macros, host access
+   * - ``sched``
+     - core
+     - event table, slot timer, frame flywheel
+   * - ``io_fabric``
+     - core
+     - processor I/O bus to ``ohb_rx``, registers and table
+   * - ``ohb_tx_copy``
+     - core
+     - port B of ``ohb_tx`` and the half copy after each transmit flip
+   * - ``host_spi``
+     - core
+     - SPI slave oversampled by ``core_clk``, host bus
+   * - ``regs``
+     - core
+     - control, status, alarms, counters, mailboxes
+   * - ``test_ctrl``
+     - core
+     - BIST start and hold, March C- engine
+   * - ``reset_ctrl``
+     - all
+     - domain and crossing resets
+   * - ``config_sync``, ``frame_sync``, ``clock_monitor``
+     - all
+     - line configuration, frame toggle and clock activity crossings
+
+2. Clocks
+=========
+
+The three input clocks are mutually asynchronous. Each line clock travels with
+its bus. The receive clock enters with the receive line on the west edge and
+leaves as ``drop_clk`` with the drop bus on the east edge. The add clock
+enters with the add bus on the east edge and leaves as ``tx_clk`` with the
+transmit line on the west edge.
+
+.. table::
+
+   ============ ============= ========== ==========================================
+   Clock        Pad           Period     Domain
+   ============ ============= ========== ==========================================
+   ``core_clk`` south, input  8.333 ns   processor, memories, scheduler, SPI,
+                                         registers, BIST
+   ``rx_clk``   west, input   12.860 ns  receive path, port A of ``ohb_rx``
+   ``add_clk``  east, input   12.860 ns  transmit path, port A of ``ohb_tx``
+   ``drop_clk`` east, output  rx_clk     forwarded with the drop bus
+   ``tx_clk``   west, output  add_clk    forwarded with the transmit line
+   ============ ============= ========== ==========================================
+
+Each forwarded clock leaves from the branch that clocks its bus output
+registers. ``drop_clk`` runs whenever ``rx_clk`` runs. ``tx_clk`` is taken
+behind the transmit root clock gate, so it stays low while no channel is
+provisioned and during a transmit reset (section 12).
+
+3. Resets
+=========
+
+The pad ``rst_n`` resets all three domains. Each domain has a reset
+synchronizer with asynchronous assertion and release two clock edges after the
+request ends. A soft reset bit per domain in CONTROL (``doc/interface.rst``)
+resets that domain alone while the others keep running. The bits are levels,
+so a domain stays in reset until the host clears its bit. The BIST run holds
+both line domains in reset in the same way (section 13).
+
+A reset of either domain also clears both ends of each crossing between the
+two, through reset synchronizers in each domain, so no toggle is left at a
+stale phase. The core end of each frame toggle ignores the first toggle edge
+after such a reset, and the configuration handshake sends the line
+configuration again. The table below lists what a reset of each domain alone
+does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 40 32
+
+   * - Reset
+     - Request
+     - Cleared
+     - Kept
+   * - pad
+     - ``rst_n`` low
+     - everything
+     - macro contents
+   * - core
+     - CONTROL bit 3
+     - processor pipeline (a running event is dropped), scheduler timing,
+       I/O decode, transmit copy, core ends of all line crossings
+     - SPI port, registers and counters, scheduler table, test controller,
+       defect synchronizers, clock monitors, contents of IMEM, DMEM and the
+       register file
+   * - receive
+     - CONTROL bit 1, BIST
+     - framer, pointer interpreter, capture, line copy of the configuration,
+       both ends of the receive crossings
+     - ``ohb_rx`` contents, ``drop_clk``, receive clock monitor
+   * - transmit
+     - CONTROL bit 2, BIST
+     - add framing, pointer generator, framer, transmit root gate, line copy of
+       the configuration, both ends of the transmit crossings
+     - ``ohb_tx`` contents, transmit clock monitor
+
+No port accepts a transfer while the logic behind it is in reset. The SPI port
+ignores all frames during the pad reset, and a frame that is under way when
+the reset ends is ignored until ``spi_cs_n`` has been high. During a core reset
+the SPI port keeps serving the registers and the scheduler table, but IMEM and
+DMEM are not served (``doc/interface.rst``, section 4). The receive path
+ignores ``rx_data`` during its reset and drives ``drop_data`` at zero with
+``drop_spe`` and ``drop_j1`` low. The transmit path ignores the add bus during
+its reset, drives ``tx_data`` at zero and stops ``tx_clk``.
+
+Leaving reset, each domain starts as follows. The core starts a flywheel frame
+in its first cycle and releases entry 0 if the scheduler is enabled. The
+receive path searches for frame and marks the drop bus only once the line
+configuration has arrived and its pointers are found (section 6). The transmit
+path opens its root gate when the configuration arrives, waits for a C1 marker
+on the add bus and starts the line at the next frame start. Its first frame
+carries zero in the bytes taken from ``ohb_tx`` (section 8).
+
+4. Modes
+========
+
+The chip has three modes, selected by the pins in the table below.
+
+.. table::
+
+   ========= ============= =========== ============= =====================================
+   Mode      ``test_mode`` ``scan_en`` ``bist_mode`` Clocks
+   ========= ============= =========== ============= =====================================
+   ``func``  0             0           0             as in section 2
+   ``shift`` 1             1           0             all three clock pads at 25 MHz
+   ``bist``  0             0           1             as in ``func``, BIST on ``core_clk``
+   ========= ============= =========== ============= =====================================
+
+``test_mode`` and ``bist_mode`` may change only while ``rst_n`` is low.
+``scan_en`` may change at any time while ``test_mode`` is high, so a pattern is
+loaded, captured at 25 MHz with ``scan_en`` low, and unloaded. In
+``test_mode`` all clock gates are open and all domain resets follow
+``rst_n`` directly.
+
+5. Line format
+==============
+
+A frame holds 9 rows of 1,080 bytes (9,720 bytes in 125 us). Rows are indexed
+0 to 8 and byte ``b`` of a row 0 to 1,079. Byte ``b`` belongs to STM-1
+``s = b mod 4`` at STM-1 column ``c = b div 4``. Columns 0 to 8 (``b`` below
+36) hold the transport overhead (TOH) and the rest is payload. Channel
+``k = 3s + a`` is AU-3 number ``a`` of STM-1 ``s``. An STM-1 set to AU-4 mode
+carries channel ``3s`` only, and its channels ``3s + 1`` and ``3s + 2`` are
+unused. The hardware uses the overhead positions below.
+
+.. table::
+
+   ======================= ====== ==================== =====================================
+   Bytes                   Row    Position             Value
+   ======================= ====== ==================== =====================================
+   A1                      0      ``b`` 0 to 11        0xF6
+   A2                      0      ``b`` 12 to 23       0x28
+   J0 (C1 marker place)    0      ``b`` 24
+   B1                      1      ``b`` 0              BIP-8
+   H1, H2, H3 of AU-3      3      ``c`` = a, 3 + a,
+                                  6 + a
+   H1, H2 of AU-4          3      ``c`` 0, 3           pointer
+   H1*, H2* of AU-4        3      ``c`` 1, 2 and 4, 5  0x93, 0xFF
+   H3 of AU-4              3      ``c`` 6 to 8
+   B2                      4      ``b`` 0 to 11        BIP-96
+   ======================= ====== ==================== =====================================
+
+The scrambler is frame-synchronous with polynomial 1 + x^6 + x^7. Its state is
+set to all ones at row 0, ``b`` 36, and its sequence is applied MSB first to
+all bytes except the first 36 bytes of row 0. B1 is the BIP-8 over all bytes
+of the previous frame as scrambled. B2 byte ``j`` is the even parity over the
+bytes of the previous frame before scrambling with ``b mod 12 = j``, leaving
+out the TOH bytes of rows 0 to 2.
+
+The pointer word H1H2 is ``NNNN SS IDIDIDIDID`` with NDF ``0110`` normal and
+``1001`` enabled, ``SS = 10`` and a value of 0 to 782. An AU-3 owns the payload
+columns with ``(c - 9) mod 3 = a`` (87 a row). Its offset 0 is its first
+payload byte of row 3 after H3, and offsets run through rows 3 to 8 and rows 0
+to 2 of the next frame (783 places). J1 sits at the offset given by the
+pointer. An AU-4 owns all payload columns of its STM-1 (261 a row) and offset
+``p`` is the group of three bytes at payload position ``3p``. The path
+overhead (J1, B3, C2, G1, F2, H4, F3, K3, N1) runs down the column of J1.
+
+A positive justification puts stuff into the byte (AU-4, the three bytes) of
+offset 0 and inverts the I bits (9, 7, 5, 3, 1) of that frame's pointer. A
+negative justification carries VC data in H3 and inverts the D bits (8, 6, 4,
+2, 0). The new value holds from the next frame.
+
+6. Receive path
+===============
+
+6.1 Framing and section parity
+------------------------------
+
+Bit 7 of ``rx_data`` is the first bit on the line. The framer looks for 12 A1
+bytes followed by 12 A2 bytes at each of the eight bit offsets. A pattern found
+while hunting sets the offset and the frame position. The receiver is in frame
+(OOF low) when the full pattern is found again at the same place one frame
+later, and it goes out of frame after four consecutive frames whose pattern is
+wrong. LOF is set when OOF has lasted 24 frames (3 ms) and is cleared when in
+frame has lasted 24 frames.
+
+``rx_los`` is synchronized into the receive domain. Its assertion forces OOF
+at once, blanks the drop bus and stops the framer clock one cycle later
+(review finding R17). Because the framer clock is stopped, LOF does not
+advance under LOS. When ``rx_los`` falls the framer hunts again.
+
+B1 and B2 are checked against the received B1 and B2 bytes. The count of
+bits in error per frame (0 to 8 for B1, 0 to 96 for B2) is stored in the
+receive overhead buffer.
+
+6.2 Pointer interpretation
+--------------------------
+
+One engine serves the 12 byte-interleaved channels and keeps a state per
+channel. Each enabled channel's pointer is evaluated once per frame at its H2
+(an AU-4 at its first H1/H2 pair). The NDF counts as enabled or normal when at
+least 3 of its 4 bits match, and the I or D bits count as inverted when at
+least 3 of the 5 differ from the current value. The channel states follow the
+rules below. A channel that is enabled starts in LOP, and a disabled channel
+holds no state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - State
+     - Pointer seen
+     - Result
+   * - NORM
+     - NDF enabled, value in range
+     - new value at once (NDF flag)
+   * - NORM
+     - NDF normal, I bits inverted and D bits not, no adjustment in the three
+       frames before
+     - increment, value + 1 modulo 783
+   * - NORM
+     - NDF normal, D bits inverted and I bits not, no adjustment in the three
+       frames before
+     - decrement, value - 1 modulo 783
+   * - NORM
+     - NDF normal, in range, equal to the value
+     - no change
+   * - any
+     - NDF normal, in range, another value, three frames running with the
+       same value
+     - new value, state NORM
+   * - NORM, AIS
+     - 8 consecutive invalid pointers or NDFs
+     - LOP
+   * - NORM, LOP
+     - 3 consecutive AIS indications (H1H2 all ones)
+     - AIS
+   * - AIS
+     - NDF enabled, value in range
+     - new value, state NORM
+
+While a channel is in NORM and enabled, its VC bytes are driven with
+``drop_spe`` high and its J1 byte with ``drop_j1`` high as well. H3 belongs to
+the VC in a frame with a decrement, and the byte after H3 is left out of it in
+a frame with an increment. In LOP, in AIS or while disabled the channel's bytes
+pass with both markers low. ``drop_j1`` with ``drop_spe`` low marks the J0
+place (row 0, ``b`` 24) as the C1 marker. While out of frame, under LOS, during
+a receive reset and until the line configuration has arrived, ``drop_data`` is
+zero and both markers are low.
+
+The B3 check computes the BIP-8 of each VC from its J1 up to the byte before
+the next J1 and compares it with the B3 byte of the next VC. A VC that was not
+marked from its J1, or that a new pointer value cut short, is not checked.
+The bits in error are counted into the frame in which the B3 byte arrives.
+
+A byte on ``rx_data`` whose first bit is sampled at ``rx_clk`` edge ``n``
+appears on ``drop_data`` after edge ``n + 8``.
+
+6.3 Capture
+-----------
+
+``rx_capture`` writes the descrambled TOH of STM-1 #1, the path overhead of
+each enabled channel and, after the end of each frame, the frame's status
+words into ``ohb_rx``. The layout is given in ``doc/interface.rst`` and the
+halves in section 8. Because a pointer that moves across offsets 521 and 522
+can put no J1 or two J1 bytes of a channel into one frame, each channel's J1
+count is stored with both J1 bytes (review finding R11).
+
+7. Transmit path
+================
+
+The add bus has the format of the drop bus. ``add_j1`` high with ``add_spe``
+low marks the C1 place (row 0, ``b`` 24), and each marker sets the add frame
+phase at once while a channel is provisioned. ``add_spe`` marks VC bytes and
+``add_j1`` with ``add_spe`` marks J1. In an AU-4 only the first byte of each
+group of three may carry J1. The values of the TOH bytes on the add bus are
+ignored.
+
+The bus is delayed by 48 bytes, so a justification at H3 is known before H1
+and H2 of the same frame are sent (review finding R12). Each channel's pointer
+is decided at its positive stuff opportunity from the J1 seen in the frame
+before, by the rules below in order.
+
+#. ``add_spe`` high on H3 (AU-4, the first H3 byte) gives a negative
+   justification, signalled with the D bits inverted in the same frame.
+#. ``add_spe`` low on the first byte after H3 gives a positive justification,
+   signalled with the I bits inverted in the same frame.
+#. A J1 at another offset than expected gives the new value with NDF
+   enabled. A J1 move in a frame with a justification goes out one frame
+   later.
+#. Otherwise the pointer is repeated with NDF normal.
+
+A justification is taken only from a channel that carried a J1 in the frame
+before, so the first frame after the line starts signals none. H3 carries the
+add bus byte in a negative justification and zero otherwise, and the stuff
+byte of a positive justification carries the add bus byte. An AU-4 sends 0x93
+and 0xFF in H1* and H2*. A disabled channel sends AU-AIS, all ones in H1, H2,
+H3 and all payload bytes. The B3 byte of each VC is replaced by the BIP-8 of
+the previous VC as sent.
+
+The framer then inserts the section overhead as listed below, scrambles and
+sends the line.
+
+.. table::
+
+   ============================================ ==================================
+   Bytes                                        Sent
+   ============================================ ==================================
+   A1, A2 of all four STM-1s                    0xF6, 0x28
+   B1 (row 1, ``b`` 0)                          BIP-8 of the previous frame
+   B2 (row 4, ``b`` 0 to 11)                    BIP-96 of the previous frame
+   pointer row (row 3, ``b`` 0 to 35)           from the pointer generator
+   other TOH of STM-1 #1                        from ``ohb_tx``
+   other TOH of STM-1 #2 to #4                  0x00
+   ============================================ ==================================
+
+The line starts at the first frame start after a channel is provisioned and a
+C1 marker has framed the add bus. ``tx_data`` is zero before that and from the
+moment the last channel is withdrawn. A byte sampled on the add bus at
+``add_clk`` edge ``n`` appears on ``tx_data`` after edge ``n + 51``.
+
+8. Overhead buffers
+===================
+
+Each overhead buffer is a 256x32 two-port SRAM split into two halves of 128
+words. One half belongs to the line side and the other to the core, and a
+frame toggle in the line domain, synchronized into the core, tells which is
+which. Each event latches the core's half of each buffer when it is released,
+so its accesses stay in one half for the whole event.
+
+``rx_capture`` writes the bytes of receive frame ``N`` into half ``N mod 2``
+as they arrive, where ``N`` counts completed frames since the receive reset.
+At the start of frame ``N + 1`` it writes the status words of frame ``N``
+into the same half, with word 127 last, and then flips the receive toggle. The
+core's half is the complement of the synchronized toggle, which is the last
+completed frame. The synchronized toggle edge is the receive frame pulse that
+starts the scheduler frame (section 10). A frame is captured only when it
+starts in frame with the configuration present. A frame that loses frame
+midway is completed at the next frame start with the OOF bit of its status
+set.
+
+Note that the new frame's bytes go into the older half from the frame start
+on, about 60 ``rx_clk`` cycles before the toggle flips. An event that still
+reads that half then can see bytes of the new frame. In normal operation this
+falls into the idle cycles at the end of the scheduler frame.
+
+``tx_framer`` reads the half named by the transmit toggle at each frame start
+and flips the toggle after reading the last buffer byte of row 8 (``b`` 32),
+about 1,048 bytes (13.5 us) before its next frame. The core writes the other
+half, which the add path takes from the frame after the next flip. Each event
+therefore finishes its stores long before that half is read (review finding
+R10). The first flip after a transmit reset starts the use of the buffer, and
+the frame before it carries zero in the buffer bytes.
+
+The add frame and the scheduler frame drift apart, so there can be two flips
+without a release in between. After each flip, once the running event has
+ended, ``ohb_tx_copy`` copies words 0 to 26 of the finished half into the new
+write half and skips each word that an event has stored there since the flip
+(review finding R16). The copy takes three cycles a word, and processor stores
+have priority over it on port B.
+
+9. Processor
+============
+
+9.1 Instruction set and contexts
+--------------------------------
+
+The processor executes RV32I without CSRs, interrupts or the M extension.
+FENCE executes as a no-operation and ECALL ends the event. EBREAK, an illegal
+instruction, a misaligned access, an access outside the map and a jump outside
+IMEM abort the event and raise an alarm (``doc/interface.rst``). Eight
+contexts of 32 registers are held in ``rf0`` and ``rf1`` at address
+``{context, register}``. Both macros are written together on port A, and port
+B of ``rf0`` reads ``rs1`` while port B of ``rf1`` reads ``rs2``. Register x0
+reads zero. Register contents persist from one event of a context to the next
+and across core resets. They are undefined at power-up and zero after BIST.
+
+9.2 Pipeline
+------------
+
+The pipeline has seven stages, because each SRAM read takes a full cycle
+between its address edge and its capture register, and nothing sits between a
+macro output and its register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Stage
+     - Work
+     - Ends in
+   * - F
+     - next PC (sequential, branch target from X, event start) to the IMEM
+       address pins, bank by PC bit 9
+     - IMEM address register
+   * - I
+     - IMEM access
+     - instruction register of each bank
+   * - D
+     - bank select, decode, ``{context, rs1}`` and ``{context, rs2}`` to the
+       register file
+     - register file address registers
+   * - R
+     - register file access, merge of results two to four instructions back
+       from M, W and W-hold
+     - operand registers
+   * - X
+     - ALU with the previous result through a two-input mux, branch decision
+       and target, load and store address to DMEM or to the I/O bus register
+     - result register
+   * - M
+     - DMEM access, or two registered cycles on the I/O bus
+     - load register of each bank, I/O load register
+   * - W
+     - byte and sign select, register file write
+     - register file
+
+The register file is written at the end of W and read in R, and the two-port
+macros give no defined result when one port writes the address that the other
+reads in the same cycle, so results one to four instructions back are
+bypassed. The costs of the hazards are listed below.
+
+.. table::
+
+   ================================================== =========================
+   Case                                               Cycles lost
+   ================================================== =========================
+   use of the previous ALU result                     0
+   use of a result two to four instructions back      0
+   use of a DMEM load by the next instruction         2 (1 with one between)
+   I/O load                                           2, whole pipeline frozen
+   use of an I/O load by the next instruction         4
+   taken branch, JAL, JALR                            3
+   host access to IMEM or DMEM                        1, whole pipeline frozen
+   ================================================== =========================
+
+An instruction that depends on a load waits in D while the load is in R or X,
+so its registers are read again when it leaves D. An I/O load (``ohb_rx``,
+registers, scheduler table) has a fixed latency two cycles longer than a DMEM
+load, because its address and its data each take a registered cycle to cross
+the die. F to X, M, W and W-hold freeze together for those two cycles, so
+the bypasses keep their distances (review findings R7 and R13). A taken branch
+or jump redirects F from X and discards the three instructions in I, D and R.
+
+9.3 Events
+----------
+
+An event starts when the scheduler's release pulse is high (cycle 0). F drives
+the start address in cycle 1 and the first instruction reaches X in cycle 5,
+which meets the specification's limit of 5 cycles with no cycle to spare. An
+RTL assertion checks this at each release.
+
+ECALL in X ends the event. Younger instructions are discarded and older ones
+complete. An abort ends the event in the same way without executing the
+faulting instruction. The scheduler's stop at the end of a slot takes effect
+in the cycle it arrives. In that cycle the instruction in X still performs its
+store and the instruction in W still writes its register, and all other
+instructions are discarded.
+
+A host access to IMEM or DMEM takes the macro port for one cycle, in which the
+whole pipeline is frozen (review finding R15). No host access is granted in
+cycles 0 to 4 of an event, so the start time is not stretched. The processor
+clock and the clocks of its six macros are gated off between events.
+
+10. Scheduler and events
+========================
+
+10.1 Table and slots
+--------------------
+
+The table has ``SCHED_ENTRIES`` entries of 22 bits in flip-flops (valid, start
+word address, context, argument). Entry ``k`` is released at the start of slot
+``k`` if it is valid, the scheduler is enabled and no BIST run holds it. The
+slot length is 14,400 / ``SCHED_ENTRIES`` core cycles, rounded down, and the
+rest of each 15,000-cycle frame is idle. The idle tail absorbs frame timing
+jitter and covers the switch of the receive half (section 8). The next entry
+is read one slot ahead, so the table's read multiplexer is not on a critical
+path. ``SCHED_ENTRIES`` is set after the first synthesis to bring the placed
+instance count nearest to 30,000, within the range in the table below.
+
+.. table::
+
+   ===================== ============ =========== =============
+   ``SCHED_ENTRIES``     Slot         Idle tail   ECALL in X
+   ===================== ============ =========== =============
+   64                    225 cycles   600 cycles  by cycle 224
+   96 (default)          150 cycles   600 cycles  by cycle 149
+   128                   112 cycles   664 cycles  by cycle 111
+   ===================== ============ =========== =============
+
+An event is stopped in cycle L - 1 after its release, where L is the slot
+length, so its ECALL must reach X by then. A routine therefore has L - 5
+cycles from its first instruction in X to its ECALL, with the costs of
+section 9.2 counted in. An event still running when its slot ends is stopped,
+its pipeline is flushed, an overrun is counted and alarmed, and the next entry
+is still released on time. The routines of the testbench and their longest
+events are listed in ``tests/cases/README.rst``. The ECALL of the longest
+reaches X in cycle 115 by the reference model's count, which limits
+``SCHED_ENTRIES`` to 124 with those routines.
+
+10.2 Frame rule
+---------------
+
+The scheduler frame follows the receive frame pulse, with a flywheel counter
+in the core domain for the frames in which no pulse comes. The rules below
+fix review findings R4 and R14.
+
+#. A pulse in the idle tail starts the frame at slot 0 at once.
+#. A pulse during the last slot is held and starts the frame when that slot
+   ends.
+#. A pulse within 8 cycles after the start of a frame that the flywheel
+   began only corrects the phase. Slot 0 is stretched by up to 9 cycles and
+   nothing is released again.
+#. Any other pulse cuts the frame and restarts it at slot 0 at once. The
+   running event is stopped and counted as an overrun, and the valid entries
+   of the cut frame that were not released are counted as skipped.
+#. Without a pulse, the flywheel starts the next frame 15,000 cycles after a
+   frame that it began, or 15,016 cycles after a frame that a pulse began.
+
+The receive clock activity monitor forces the core's view of the receiver to
+out of frame when ``rx_clk`` stops (review finding R1). No pulse comes then,
+so the flywheel keeps the events running. A core reset leaves the counter at
+the end of a flywheel frame, so the first frame begins in the first cycle
+after the reset. With the scheduler disabled, frames run and are counted but
+nothing is released or skipped.
+
+11. Crossings
+=============
+
+No core access waits on a line clock, so a stopped line clock only freezes its
+own status. Each crossing uses one of the schemes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - Data
+     - From, to
+     - Scheme
+   * - overhead bytes, per-frame status
+     - rx, core
+     - ``ohb_rx`` half, qualified by the receive toggle through a two-flop
+       synchronizer (``frame_sync``)
+   * - overhead bytes to insert
+     - core, add
+     - ``ohb_tx`` half, qualified by the transmit toggle (``frame_sync``)
+   * - line configuration
+     - core, rx and add
+     - held registers and a request and answer toggle pair
+       (``config_sync``), acknowledged in STATUS
+   * - LOS (pin), OOF, LOF, LOP and AIS of 12 channels
+     - rx or pad, core
+     - two-flop synchronizer per bit
+   * - clock activity
+     - rx and add, core
+     - line clock divided by four, two-flop synchronizer, lost after 12 core
+       cycles without an edge (``clock_monitor``)
+   * - soft resets, BIST hold
+     - core, rx and add
+     - asynchronous input of the domain's reset synchronizer
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``bist_mode``
+     - pad, core
+     - two-flop synchronizer
+   * - ``rx_los``
+     - pad, rx
+     - two-flop synchronizer
+   * - ``rst_n``
+     - pad, all domains
+     - reset synchronizer
+
+Crossing paths are bounded with ``set_max_delay -ignore_clock_latency`` at
+8.0 ns and ``set_false_path -hold``, never with clock groups.
+
+12. Power management
+====================
+
+Standby means that both lines are in loss of signal and nothing is
+provisioned. The scheduler table holds no valid entry, ``rx_los`` is asserted
+and no channel is enabled. Standby must draw less than 15% of full-load
+standard-cell power, where full load provisions all channels and fires all
+entries. The clock gates below are part of the RTL, and all gates are open in
+``test_mode``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Gate
+     - Stops
+     - Open while
+   * - transmit root (``tx_clock_control``)
+     - the whole transmit domain and ``tx_clk``
+     - a channel is provisioned in the transmit copy of the configuration,
+       closing two ``add_clk`` edges after the last is withdrawn
+   * - ``rx_framer``
+     - framer, descrambler, B1 and B2
+     - ``rx_los`` is low, closing one cycle after it rises
+   * - ``rx_pointer`` channel gate
+     - H1 delay line and B3 ring
+     - a channel is enabled
+   * - ``rx_pointer`` state gates (12)
+     - one channel's pointer state
+     - that channel's H2 passes
+   * - ``rx_capture`` chain gate
+     - J1 and B3 count chain
+     - a frame starts or status is written
+   * - processor gate (``cpu``)
+     - pipeline, IMEM, DMEM, register file
+     - an event runs or drains, the host accesses a memory, BIST runs
+   * - register banks (``regs_bank``)
+     - each table entry and register bank
+     - the bank is written
+   * - BIST engine (``test_ctrl``)
+     - March C- engine
+     - a BIST run is active
+
+In standby the ungated trunks, the scheduler's flywheel, the host port, the
+clock activity monitors, the crossing ends and the stage registers of
+``rx_pointer`` and ``rx_capture`` keep running, the last two with constant
+inputs.
+
+13. Test
+========
+
+13.1 Scan
+---------
+
+All flip-flops are replaced by their scan twins in the flow. Eight chains shift
+at 25 MHz with scan data on functional pins, in on ``rx_data[7:0]`` and out
+on ``drop_data[7:0]`` through a ``test_mode`` mux in front of each drop pad,
+fed by the tap buffer ``u_scan_out_<i>``. A chain stays inside its clock
+domain, so no lockup latch is needed. The chains are assigned as below.
+
+.. table::
+
+   ============== =============
+   Chain (bit)    Clock
+   ============== =============
+   0 to 4         ``core_clk``
+   5, 6           ``rx_clk``
+   7              ``add_clk``
+   ============== =============
+
+Capture between clock domains is masked by pattern generation, because the
+three clocks are not timed together.
+
+13.2 Memory BIST
+----------------
+
+A BIST run starts when ``bist_mode`` is first seen high after reset, or when
+the host writes CONTROL bit 4. The test controller first stops the scheduler
+and holds both line domains in reset, waits 15 cycles and until no event runs,
+and only then raises BIST_EN of all macros. It lowers BIST_EN again after the
+last read has been compared and releases the holds two cycles later. No
+macro port is therefore enabled in the cycle before or after a BIST_EN change,
+as the macro datasheet requires (review finding R2), and an RTL assertion
+checks this.
+
+The engine runs March C- with solid backgrounds on all eight macros at once,
+sweeping 512 addresses, and the 256-word macros sit out the upper half. The
+elements are listed below.
+
+.. table::
+
+   ========= =========== ============ ===========================
+   Element   Order       Operations   Write port of 2P macros
+   ========= =========== ============ ===========================
+   M0        up          w0           A
+   M1        up          r0, w1       A
+   M2        up          r1, w0       B
+   M3        down        r0, w1       B
+   M4        down        r1, w0       A
+   M5        up          r0           (none)
+   ========= =========== ============ ===========================
+
+Reads use both ports of the two-port macros and the functional capture
+registers where those are on ``core_clk``. Port A of ``ohb_tx`` is read on
+``add_clk`` in function, so it has a second capture register on the BIST
+clock. The sweep takes 5,125 core cycles. The result appears on ``bist_done``
+and ``bist_fail`` and in BIST_STATUS. After a run all macros hold zeros, so
+the host must load IMEM and DMEM again, and both line domains search for frame
+again.
+
+14. Floorplan
+=============
+
+14.1 Core size
+--------------
+
+The core is square at 52% utilization, counting placed standard cells (fill
+and decap excluded) and macros against the core area. The macro area follows
+from the LEF sizes in the PDK.
+
+.. table::
+
+   ================================== ====== ==================== ==============
+   Macro                              Count  Size (um)            Area (um2)
+   ================================== ====== ==================== ==============
+   RM_IHPSG13_2P_256x32_c2_bm_bist    4      702.83 x 136.97      385,067
+   RM_IHPSG13_1P_512x32_c2_bm_bist    4      416.64 x 191.34      318,880
+   total                                                          703,946
+   ================================== ====== ==================== ==============
+
+The core side is the square root of (cell area + 703,946 um2) / 0.52. The
+table below gives it for the first estimate, and the column on the right is
+filled in from the first synthesis.
+
+.. table::
+
+   ============================== ================= =====================
+   Quantity                       First estimate    First synthesis
+   ============================== ================= =====================
+   standard-cell area             650,000 um2       (measured area)
+   core area at 52%               2,603,742 um2     (from the formula)
+   core side                      1,613.6 um        (from the formula)
+   core side in the flow          1,610.4 um        (on the grid)
+   ============================== ================= =====================
+
+The flow places the core at 1,610.4 um by 1,610.28 um, which is 3,355 sites of
+0.48 um and 426 rows of 3.78 um. At the estimated cell area this gives 52.2%.
+
+14.2 Die size
+-------------
+
+The pads are 80 um wide and 180 um deep, the corner cells 180 um square, and
+the pad rows start 140 um inside the die edge, behind the 70 um bond pads and
+the seal ring. The east edge carries the most pads and sets the die height.
+
+.. table::
+
+   ================================== ===========
+   East edge                          Length
+   ================================== ===========
+   26 pads (22 signal, 4 supply)      2,080 um
+   two corner cells                   360 um
+   bond pad and seal ring, both ends  280 um
+   I/O fillers, 27 gaps of ~1.5 um    40 um
+   die height                         2,760 um
+   ================================== ===========
+
+Some supply pads break the kit's rules where they abut another pad, so each
+pad has an I/O filler of at least 1 um on each side. The die width follows
+from the core, the 44.8 um supply ring channel on each side, the pad and the
+140 um margin, which gives 1,610.4 + 2 x (44.8 + 180 + 140) = 2,340 um. The
+die is 2,340 um by 2,760 um (6.46 mm2) and is pad-limited in height only. The
+south pad row is 1,700 um long and holds 18 pads, and the west row of 2,120 um
+holds 23. The pads sit on the edges below.
+
+.. table::
+
+   ======= ================================================ ============================== =====
+   Edge    Signals                                          Supplies                       Pads
+   ======= ================================================ ============================== =====
+   west    receive line, ``rx_los``, transmit line (19)     VDD, VSS, IOVDD, IOVSS         23
+   east    drop bus, add bus (22)                           VDD, VSS, IOVDD, IOVSS         26
+   south   clock, reset, SPI, alarms, test (14)             VDD, VSS, IOVDD, IOVSS         18
+   north   none                                             two each                       8
+   ======= ================================================ ============================== =====
+
+14.3 Macro placement
+--------------------
+
+The macros block Metal1 to Metal4 and have all signal pins on one long edge.
+Metal5 runs horizontally, so north-south signals pass through the gaps
+between macros, and each macro's pin edge faces the logic that uses it. The
+placement is listed below, with the core's lower left corner as origin.
+
+.. table::
+
+   ============ ============= ================================ =============
+   Instance     Orientation   Place                            Pins face
+   ============ ============= ================================ =============
+   ``imem0``    R0            north-west corner                south
+   ``rf0``      R0            north edge, x = 446.88 um        south
+   ``imem1``    MX            below ``imem0`` across 220 um    north
+   ``rf1``      MX            below ``rf0``, same x            north
+   ``dmem0``    R0            east edge, under the corridor    south
+   ``dmem1``    MX            below ``dmem0`` across 100 um    north
+   ``ohb_tx``   MX            south-west corner                north
+   ``ohb_rx``   MX            south-east corner                north
+   ============ ============= ================================ =============
+
+The processor block fills the north-west of the core. Its rows are
+416.64 + 30 + 702.83 = 1,149.7 um long, leaving a corridor of 460.7 um to the
+east edge for the scheduler and the processor's connections south. The
+pipeline runs in the channel between the rows, 220 um high between the IMEMs
+and 274.4 um between the register files, whose bit columns are aligned. The
+data memories sit flush with the east edge under that corridor, from 602.7 um
+to 1,085.4 um below the north edge, and take the load/store address from the
+east end of the channel. The overhead buffers sit in the south corners with
+a corridor of 1,610.4 - 2 x 702.83 = 204.7 um between them. The receive path
+runs west to east and the transmit path east to west in the band above them.
+The host port, registers, reset synchronizers and test controller sit in the
+south corridor beside their pads, and the core clock trunk runs north through
+it.
+
+Rows end 15 um from a macro's sides and 10 um from its pin and back edges.
+The mouths of the channels between macros get soft placement blockages 40 um
+deep. Spare groups total about 1.5% of the cell area, on a grid that puts
+every standard cell within 200 um of one. Decap fills each free site that fits
+one, fill cells take the rest, and the GDS holds a seal ring and metal and
+active fill.
+
+15. Power grid
+==============
+
+The grid has a core ring of 10 um TopMetal1 and TopMetal2 rails in the supply
+ring channel, fed by the core supply pads on all four edges. Inside the core it
+has Metal1 rails along the rows and stripes of 2.2 um at a 75.6 um pitch on
+TopMetal1 and TopMetal2. Over each macro, Metal5 straps of 2.0 um at a 20 um
+pitch cross the macro's Metal4 supply strips at least twice and reach the
+TopMetal1 stripes. VDDARRAY joins VDD. Signals use Metal1 to Metal5.
+
+The static IR drop limit is 2% per rail at 1.25 times full-load power. Static
+drop is linear in current, so the limit at full-load power is
+2% / 1.25 = 1.6% (19.2 mV at 1.2 V), and the sign-off limit is set to that.
+The chip is one flat level, so the whole limit belongs to it.
+
+16. Timing budgets
+==================
+
+Setup binds at the slow corner and hold is met at both corners, each with 5%
+OCV. Hold at the macro inputs binds at the slow corner as well, because the
+Liberty hold time of a data pin is about 0.98 ns (256x32) and 0.85 ns
+(512x32) there against about 0.35 ns at the fast corner, so hold is repaired
+with both corners loaded (review finding R8). The corners are listed below.
+
+.. table::
+
+   ========= =============================== =====================
+   Corner    Library                         Checks
+   ========= =============================== =====================
+   slow      1.08 V, 125 C                   setup, hold
+   typical   1.20 V, 25 C                    reference
+   fast      1.32 V, -40 C (SRAM -55 C)      hold
+   ========= =============================== =====================
+
+Setup uncertainty is 0.25 ns on ``core_clk`` and 0.39 ns on the line clocks,
+and hold uncertainty is 50 ps. Port delays are at the pins, against the clock
+that travels with the bus. The minimum delays are this specification's
+interface assumptions of 1.0 ns hold at the senders and at the receivers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 13 13 10 10
+
+   * - Ports
+     - Clock
+     - Max
+     - Min
+     - Load
+     - Budget
+   * - ``rx_data``
+     - ``rx_clk``
+     - in 5.1 ns
+     - in 1.0 ns
+     -
+     - 7.37 ns
+   * - ``add_data``, ``add_spe``, ``add_j1``
+     - ``add_clk``
+     - in 5.8 ns
+     - in 1.0 ns
+     -
+     - 6.67 ns
+   * - ``drop_data``, ``drop_spe``, ``drop_j1``
+     - ``drop_clk``
+     - out 5.8 ns
+     - out -1.0 ns
+     - 8 pF
+     - 6.67 ns
+   * - ``tx_data``
+     - ``tx_clk``
+     - out 5.1 ns
+     - out -1.0 ns
+     - 5 pF
+     - 7.37 ns
+   * - scan data in ``shift``
+     - chain clock
+     - 10 ns
+     - 0 ns
+     - 5 pF
+     -
+
+The budget is the line period less the port delay and the setup uncertainty
+(12.86 - 5.1 - 0.39 = 7.37 ns), left for the pad, the wire and the setup time
+of the port register, or for clock-to-output and the pad. The forwarded clocks
+carry the same load as their buses. The SPI, ``rx_los``, alarm, interrupt and
+BIST status pins are asynchronous and bounded by ``set_max_delay`` at 8.0 ns.
+
+In the core domain a 512x32 read leaves 8.333 - 0.25 - 1.05 x 6.45 =
+1.31 ns after the macro's slow-corner access time for the wire to the capture
+register, its setup time and the clock skew with its derate. The 256x32 macro
+(5.32 ns) leaves 2.50 ns. Address and control pins have a negative setup time
+of about -0.7 ns, so the logic in front of a macro has the longer budget.
