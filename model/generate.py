@@ -1,0 +1,937 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# generate.py : bench stimulus and expected files for every run
+# ----------------------------------------------------------------------------
+
+import itertools
+import math
+import os
+import sys
+
+import assembler
+import receive
+import script as host
+import sdh
+import source
+import system
+import transmit
+import vectors
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+CASES = os.path.join(HERE, "..", "tests", "cases")
+
+# ----------------------------------------------------------------------------
+# Line configuration and routines
+# ----------------------------------------------------------------------------
+
+AU4_MASK      = 0b0101
+ENABLES       = 0xFFF
+LINE_CONFIG   = ENABLES << 16 | AU4_MASK
+POINTERS      = {0: 300, 1: 0, 2: 0, 3: 86, 4: 400, 5: 700,
+                 6: 600, 7: 0, 8: 0, 9: 10, 10: 521, 11: 522}
+ADD_POINTERS  = {0: 120, 1: 0, 2: 0, 3: 500, 4: 30, 5: 640,
+                 6: 777, 7: 0, 8: 0, 9: 260, 10: 522, 11: 521}
+
+FRAME_LAST_INIT = 0xFFFFFFF0
+MAILBOX_VALUE = 0x0BADCAFE
+CHECK_WORDS   = [0, 1, 4, 6, 7, 13, 15, 16, 18, 19, 21, 22, 24, 25]
+
+# data memory bytes that a routine reads before it writes them
+DMEM_USED     = {"frame.S": (0x000, 0x018), "channel.S": (0x020, 0x080), "trace.S": (0x080, 0x0E0)}
+
+STATUS_LOS     = 0x001
+STATUS_OOF     = 0x002
+STATUS_RX_CLK  = 0x008
+STATUS_ACKS    = 0x180
+ID_VALUE       = 0x544F4850
+ALARM_RX_CLOCK = 0x008
+
+# run timing
+FRAME_NS       = 125000.0
+BLIND          = 2000
+TAIL           = sdh.ROW_BYTES
+BIST_CYCLES    = (5000, 8000)
+OUTPUT_DRAIN   = 200
+
+
+def check_table():
+    table = []
+    for argument in range(16):
+        words = [CHECK_WORDS[(argument * 3 + k) % len(CHECK_WORDS)] for k in range(3)]
+        table.append(words[0] * 4 | words[1] * 4 << 8 | words[2] * 4 << 16 | argument << 24)
+    return table
+
+
+def merged(ranges):
+    """Byte ranges joined where they touch, so each is one burst."""
+    result = []
+    for begin, end in sorted(ranges):
+        if result and begin <= result[-1][1]:
+            result[-1] = (result[-1][0], max(end, result[-1][1]))
+        else:
+            result.append((begin, end))
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+
+class Run:
+    """Stimulus, script and model of one bench run.
+
+    The line streams are sized at the end, to reach just past the script's
+    last operation, so every check falls inside the streams.
+    """
+
+    def __init__(self, name, routines=(), table=None, rx_ppm=0, add_ppm=0, config=LINE_CONFIG,
+                 traffic=True):
+        self.name = name
+        self.script = host.Script(rx_ppm, add_ppm)
+        self.traffic = traffic
+        self.rx_frames = 0
+        self.add_frames = 0
+        self.rx_offset = 0
+        self.config = config
+        self.rx_actions = {}
+        self.add_actions = {}
+        self.gaps = []
+        self.line_errors = []
+        self.b3_errors = {}
+        self.routines = list(routines)
+        self.table_plan = dict(table or {})
+        self.program = None
+        self.los_events = []
+        self.rx_resets = []
+        self.tx_resets = []
+        self.core_resets = []
+        self.loose = []
+        self.bist = None
+        self.tx_starts = []
+        self.add_length = 0
+        self.enabled = False
+
+    # ------------------------------------------------------------------------
+    # Streams
+    # ------------------------------------------------------------------------
+
+    def build_streams(self, rx_frames, add_frames):
+        self.rx_frames = rx_frames
+        self.add_frames = add_frames
+        self.rx_line = bytearray()
+        self.add_bus = []
+        if rx_frames:
+            stream = source.Stream(AU4_MASK, rx_frames, 1, POINTERS, self.rx_actions)
+            stream.line_errors = self.line_errors
+            stream.b3_errors = self.b3_errors
+            line = bytearray(self.rx_offset) + stream.line()
+            for position, count in sorted(self.gaps, reverse=True):
+                if count < 0:
+                    del line[position:position - count]
+                else:
+                    line[position:position] = bytes((0x5A + 37 * i) & 0xFF for i in range(count))
+            self.rx_line = line
+        if add_frames:
+            stream = source.Stream(AU4_MASK, add_frames, 2, ADD_POINTERS, self.add_actions, bus=True)
+            self.add_bus = stream.bus_entries()
+
+    def rx_entry_of(self, frame, row=0, column=0):
+        """Receive entry of a frame position in the original stream, before gaps.
+
+        A gap inserts bytes, or removes them when its count is negative, in
+        front of the original position at which it is placed.
+        """
+        position = self.rx_offset + frame * sdh.FRAME_BYTES + row * sdh.ROW_BYTES + column
+        shift = 0
+        for at, count in self.gaps:
+            if at <= position:
+                if count < 0 and position < at - count:
+                    raise ValueError("%s: position %d was removed" % (self.name, position))
+                shift += count
+        return position + shift
+
+    @staticmethod
+    def add_entry_of(frame, row=0, column=0):
+        return frame * sdh.FRAME_BYTES + row * sdh.ROW_BYTES + column
+
+    def close(self, rx_entry=0, add_entry=0):
+        """Streams that reach a little past the script's end and the given entries."""
+        script = self.script
+        if not self.traffic:
+            self.build_streams(0, 0)
+            return
+        minimum = (transmit.FIRST_COMPARED + 1) * sdh.FRAME_BYTES
+        rx_needed = max(script.rx_entry(script.now) + TAIL, rx_entry, minimum)
+        add_needed = max(script.add_entry(script.now) + TAIL, add_entry, minimum)
+        rx_frames = 1
+        while self.rx_entry_of(rx_frames) < rx_needed:
+            rx_frames += 1
+        for frame, position, _ in self.line_errors:
+            if self.rx_entry_of(frame, 0, position) >= rx_needed:
+                raise ValueError("%s: line error in frame %d past the stream" % (self.name, frame))
+        self.build_streams(rx_frames, math.ceil(add_needed / sdh.FRAME_BYTES))
+        self.rx_line = self.rx_line[:rx_needed]
+        self.add_length = add_needed
+
+    # ------------------------------------------------------------------------
+    # Script steps
+    # ------------------------------------------------------------------------
+
+    def write_config(self):
+        self.script.write(host.LINE_CONFIG, self.config)
+
+    def setup(self, load=True):
+        script = self.script
+        script.read(host.ID, ID_VALUE)
+        if self.traffic:
+            self.write_config()
+            script.poll(host.STATUS, STATUS_ACKS, STATUS_ACKS, host.READ_CYCLES)
+        script.start()
+        if self.routines and load:
+            self.load()
+
+    def load(self, files=None, entries=None):
+        """Program words, data memory and table entries of some routine files.
+
+        Files load in the order of the run's routine list, so a later part
+        of the program can follow while the first events run.
+        """
+        script = self.script
+        files = self.routines if files is None else files
+        paths = [os.path.join(CASES, name) for name in self.routines]
+        self.program = assembler.assemble(paths)
+        first = self.routines.index(files[0])
+        begin = len(assembler.assemble(paths[:first]).words) if first else 0
+        end = len(assembler.assemble(paths[:first + len(files)]).words)
+        script.write_block(host.IMEM + begin, self.program.words[begin:end])
+
+        for low, high in merged(DMEM_USED[name] for name in files if name in DMEM_USED):
+            words = [0] * ((high - low) // 4)
+            if low == 0:
+                words[0] = FRAME_LAST_INIT
+            script.write_block(host.DMEM + low // 4, words)
+        if "checksum.S" in files:
+            script.write_block(host.DMEM + 0x400 // 4, check_table())
+        if "bypass.S" in files:
+            script.write(host.MAILBOX_IN, MAILBOX_VALUE)
+
+        self.write_table(entries)
+        if not self.enabled:
+            script.write(host.CONTROL, host.SCHED_ENABLE)
+            self.enabled = True
+
+    def write_table(self, entries=None):
+        """Valid entries of the plan, in bursts of consecutive entries."""
+        for entry in sorted(self.table_plan if entries is None else entries):
+            label, context, argument = self.table_plan[entry]
+            word = system.table_word(self.program.word_address(label), context, argument)
+            self.script.write(host.TABLE + entry, word)
+
+    def control(self, value):
+        return self.script.write(host.CONTROL, value)
+
+    def domain_reset(self, bit):
+        """Soft reset of one line domain alone, released at once."""
+        begin = self.control(host.SCHED_ENABLE | bit).end
+        self.script.wait(64)
+        end = self.control(host.SCHED_ENABLE).end
+        if bit == host.RX_RESET:
+            self.rx_resets.append((begin, end))
+            self.loose.append((begin, end + 4 * FRAME_NS))
+        else:
+            self.tx_resets.append((begin, end))
+
+    def read_dmem(self, address, mask=0xFFFFFFFF, slack=0):
+        self.script.read(host.DMEM + address // 4, 0, mask, ("dmem", address, mask, slack))
+
+    def read_register(self, address, kind, slack=0):
+        self.script.read(address, 0, 0xFFFFFFFF, (kind, slack))
+
+    def final_checks(self, dmem=(), counters=True, end=None, channels=range(12)):
+        """Counts and data memory reads, each resolved from the model.
+
+        With end given, the reads are placed to finish at that time.
+        """
+        reads = [(host.OVERRUN_COUNT, 0, 0xFFFFFFFF, None), (host.ALARM, 0, 0x3, None)]
+        if self.routines:
+            reads.append((host.EVENT_COUNT, 0, 0xFFFFFFFF, ("events", 0)))
+        if self.routines and counters and "frame.S" in self.routines:
+            reads += [(0x008, 0xFFFFFFFF, 1), (0x00C, 0xFFFFFFFF, 1), (0x010, 0xFFFFFFFF, 0),
+                      (0x014, 0xFFFFFFFF, 0)]
+        if self.routines and counters and "channel.S" in self.routines:
+            for channel in channels:
+                base = 0x20 + 8 * channel
+                reads += [(base, 0xFFFFFFFF, 0), (base + 4, 0x00FFFFFF, 0)]
+        reads += list(dmem)
+
+        if end is not None:
+            cycles = int((end - self.script.now) / host.CORE_NS) - len(reads) * host.READ_CYCLES
+            if cycles > 0:
+                self.script.wait(cycles)
+        for read in reads:
+            if len(read) == 4:
+                address, data, mask, check = read
+                self.script.read(address, data, mask, check)
+            else:
+                self.read_dmem(*read)
+
+
+# ----------------------------------------------------------------------------
+# Model
+# ----------------------------------------------------------------------------
+
+def bist_window(run):
+    begin = run.bist
+    return begin, begin + BIST_CYCLES[0] * host.CORE_NS, begin + BIST_CYCLES[1] * host.CORE_NS
+
+
+def receiver_events(run):
+    """Receive events at stream entries from the script's directives."""
+    script = run.script
+    events = {}
+
+    def add(entry, event):
+        events.setdefault(max(entry, 0), []).append(event)
+
+    for operation in script.operations:
+        if operation.code == host.OP_RX_LOS:
+            entry = script.rx_entry(operation.start) + 1
+            add(entry, ("los", operation.data))
+            add(entry - 16, ("blind", 48))
+            run.los_events.append((operation.start, operation.data))
+
+    holds = [(begin, end, end) for begin, end in run.rx_resets]
+    if run.bist is not None:
+        holds.append(bist_window(run))
+    for begin, earliest, latest in holds:
+        first = script.rx_entry(begin - system.MARGIN)
+        last = script.rx_entry(latest + system.MARGIN)
+        add(script.rx_entry(begin) + 1, ("reset", 1))
+        add(script.rx_entry(latest) + 1, ("reset", 0))
+
+        # a frame start between the earliest and latest release leaves the
+        # frame search open, so the search that follows stays unchecked
+        search = 0
+        release = script.rx_entry(earliest - system.MARGIN)
+        for frame in range(run.rx_frames + 1):
+            if release <= run.rx_entry_of(frame) + 24 <= last:
+                search = 2 * sdh.FRAME_BYTES
+        add(first, ("blind", last - first + BLIND + search))
+    return events
+
+
+def defect_intervals(run, receiver):
+    script = run.script
+    intervals = []
+    oof_since = 0.0
+    for entry, change in receiver.changes:
+        time = script.rx_time(min(entry, len(run.rx_line) - 1))
+        if change == "oof" and oof_since is None:
+            oof_since = time
+        elif change == "inframe" and oof_since is not None:
+            intervals.append((oof_since, time))
+            oof_since = None
+    if oof_since is not None:
+        intervals.append((oof_since, script.now + 1e9))
+    intervals += [(begin, end) for begin, end in script.stops]
+    los_since = None
+    for time, level in run.los_events:
+        if level and los_since is None:
+            los_since = time
+        elif not level and los_since is not None:
+            intervals.append((los_since, time))
+            los_since = None
+    if los_since is not None:
+        intervals.append((los_since, script.now + 1e9))
+    return intervals
+
+
+def resolve_reads(run, cores):
+    """Expected reads over every core model, one per power-up content."""
+    for operation in run.script.operations:
+        if operation.check is None:
+            continue
+        kind = operation.check[0]
+        snapshots = [snapshot for core in cores for snapshot in core.window(operation.start, operation.end)]
+        if kind == "dmem":
+            _, address, mask, slack = operation.check
+            values = [snapshot.dmem[address // 4] & mask for snapshot in snapshots]
+            if len(set(values)) == 1 and not slack:
+                operation.data = values[0]
+                operation.mask = mask
+            elif mask == 0xFFFFFFFF:
+                operation.code = host.OP_RANGE
+                operation.data = max(0, min(values) - slack)
+                operation.mask = max(values) + slack
+            else:
+                keep = 0
+                for lane in range(4):
+                    lane_mask = mask & (0xFF << 8 * lane)
+                    if len({value & lane_mask for value in values}) == 1:
+                        keep |= lane_mask
+                operation.data = values[0] & keep
+                operation.mask = keep
+        else:
+            _, slack = operation.check
+            values = [getattr(snapshot, kind) for snapshot in snapshots]
+            operation.code = host.OP_RANGE
+            operation.data = max(0, min(values) - slack)
+            operation.mask = max(values) + slack + (96 if kind == "events" else 1)
+
+
+def tx_boundaries(run, frames):
+    script = run.script
+    boundaries = []
+    for frame in range(frames):
+        flip = script.add_time(run.add_entry_of(frame - 1, 8, sdh.TOH_BYTES - 1) + transmit.FLIP_DELAY)
+        start = script.add_time(run.add_entry_of(frame) + transmit.LATENCY)
+        boundaries.append((flip - system.MARGIN, start + system.MARGIN))
+    return boundaries
+
+
+def tx_starts(run):
+    """Line starts at power-up, after each transmit reset and after BIST.
+
+    The line starts at the first C1 marker after the add domain leaves reset.
+    The start is exact when no marker can fall between the earliest and the
+    latest release.
+    """
+    script = run.script
+    starts = [transmit.LineStart(0)]
+    holds = [(begin, end, end) for begin, end in run.tx_resets]
+    if run.bist is not None:
+        holds.append(bist_window(run))
+    for begin, earliest, latest in holds:
+        lost = max(0, script.add_entry(begin - system.MARGIN) - transmit.LATENCY)
+        early = script.add_entry(earliest - system.MARGIN)
+        late = script.add_entry(latest + system.MARGIN)
+        frame = late // sdh.FRAME_BYTES
+        while transmit.marker_entry(frame) <= late:
+            frame += 1
+        exact = transmit.marker_entry(frame - 1) < early
+
+        # The counters run unaligned from the release to the marker, and must
+        # count out the 88 bytes of a B3 row before the line is on.
+        if late + 2 * sdh.ROW_BYTES > frame * sdh.FRAME_BYTES:
+            raise ValueError("%s: transmit release too close to frame %d" % (run.name, frame))
+        starts.append(transmit.LineStart(frame, lost, exact))
+    return starts
+
+
+def loosen(run, overhead, frames):
+    """Sequence bytes near a disturbance of the scheduler frame are loose.
+
+    A core reset restarts the scheduler's frame count, so the frames around
+    it carry no sequence check at all and the next frame starts afresh.
+    """
+    script = run.script
+    windows = [(begin, end, ("sequence", False), 3) for begin, end in run.loose]
+    windows += [(begin, end, transmit.UNKNOWN, 1) for begin, end in run.core_resets]
+    for begin, end, replacement, after in windows:
+        first = max(0, script.add_entry(begin - system.MARGIN) // sdh.FRAME_BYTES)
+        last = script.add_entry(end + system.MARGIN) // sdh.FRAME_BYTES + after
+        for frame in range(first, min(last + 1, frames)):
+            for key in system.SEQUENCE_BYTES:
+                value = overhead[frame].get(key)
+                if isinstance(value, tuple) and value[0] == "sequence":
+                    overhead[frame][key] = replacement
+
+
+def model(run):
+    script = run.script
+    end_time = script.now
+
+    # receive path
+    receiver = receive.Receiver(AU4_MASK, run.config >> 16 if run.traffic else 0)
+    drop = receiver.run(run.rx_line, receiver_events(run))
+    captures = [dict(frame, time=script.rx_time(frame["entry"]) + system.PULSE_LATENCY)
+                for frame in receiver.frames]
+    rx_resets = [begin for begin, _ in run.rx_resets]
+    if run.bist is not None:
+        rx_resets.append(run.bist)
+    run.receiver = receiver
+    run.drop = drop
+
+    # core
+    core = None
+    if run.program is not None:
+        defects = defect_intervals(run, receiver) if run.rx_frames else [(host.RESET_RELEASE, end_time + 1e9)]
+        # The receive halves hold unknown values until they are first
+        # written, so the reads must hold for random and for zero contents.
+        cores = [system.Core(script.operations, run.program, captures, rx_resets, defects, end_time, value)
+                 for value in (None, 0)]
+        for each in cores:
+            each.simulate()
+        resolve_reads(run, cores)
+        core = cores[0]
+    run.core = core
+
+    # transmit path
+    run.tx = []
+    if run.add_frames:
+        frames = run.add_frames
+        starts = tx_starts(run)
+        if core is not None:
+            overhead = system.overhead_bytes(core, tx_boundaries(run, frames))
+            loosen(run, overhead, frames)
+        else:
+            # March C- leaves every buffer word at zero
+            zero_from = starts[-1].frame if run.bist is not None else frames
+            overhead = [{} if frame < zero_from else None for frame in range(frames)]
+            for frame in range(frames):
+                values = overhead[frame]
+                overhead[frame] = {(row, column): (0x00 if values is None else transmit.UNKNOWN)
+                                   for row in range(9) for column in range(9)}
+        transmitter = transmit.Transmitter(AU4_MASK, run.config >> 16)
+
+        def overhead_of(frame):
+            return {key: value for key, value in overhead[frame].items() if sdh.from_overhead_buffer(*key)}
+
+        run.tx_starts = starts
+        run.tx_frames = transmitter.run(run.add_bus, overhead_of, starts)
+        run.tx = transmit.expectation(run.tx_frames)
+
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+def write_run(run, folder):
+    os.makedirs(folder, exist_ok=True)
+    for name in ("rx_line.hex", "add_bus.hex", "drop_expect.hex", "tx_expect.hex", "status_expect.hex"):
+        path = os.path.join(folder, name)
+        if os.path.exists(path):
+            os.remove(path)
+
+    vectors.write_lines(os.path.join(folder, "spi_script.hex"), run.script.lines(),
+                        "OP ADDR DATA MASK, see README.rst")
+    if run.rx_frames:
+        vectors.write_stream(os.path.join(folder, "rx_line.hex"), [(value,) for value in run.rx_line],
+                             "%02x", "rx_data")
+        first = next(i for i, (_, spe, j1, check) in enumerate(run.drop)
+                     if j1 and not spe and check == receive.CHECK_ALL)
+        vectors.write_stream(os.path.join(folder, "drop_expect.hex"), run.drop[first:],
+                             "%02x %x %x %x", "DD S J K, entry 0 is receive entry %d" % first)
+        words = []
+        for number, frame in enumerate(run.receiver.frames):
+            for word in range(96, 128):
+                if word in frame["words"]:
+                    words.append("%x %02x %08x" % (number, word, frame["words"][word]))
+        vectors.write_lines(os.path.join(folder, "status_expect.hex"), words, "FRAME WORD VALUE")
+    if run.add_frames:
+        vectors.write_stream(os.path.join(folder, "add_bus.hex"), run.add_bus[:run.add_length], "%02x %x %x",
+                             "add_data add_spe add_j1")
+        start = transmit.FIRST_COMPARED * sdh.FRAME_BYTES
+        vectors.write_stream(os.path.join(folder, "tx_expect.hex"), run.tx[start:run.add_length],
+                             "%02x %x %02x %02x", "DD C AA SS, entry 0 is add entry %d" % start)
+
+
+# ----------------------------------------------------------------------------
+# Tables
+# ----------------------------------------------------------------------------
+
+def table(*groups):
+    """Entries from consecutive groups of (label, context, arguments)."""
+    plan = {}
+    for label, context, arguments in groups:
+        for argument in arguments:
+            plan[len(plan)] = (label, context, argument)
+    return plan
+
+
+FRAME_ENTRY    = ("frame", 0, [0])
+CHANNEL_ENTRY  = ("channel", 1, range(12))
+TRACE_ENTRY    = ("trace", 2, range(12))
+COPY_ENTRIES   = [("copy_rsoh", 3, [0]), ("copy_msoh", 3, [0])]
+OVERHEAD_ENTRY = ("overhead", 4, [0])
+OVERHEAD_SLOT  = 15
+OVERHEAD_LATE  = 40
+
+
+def filled(plan, label, context, arguments):
+    """The plan with every free entry up to 96 running one filler routine."""
+    plan = dict(plan)
+    free = [entry for entry in range(system.TABLE_ENTRIES) if entry not in plan]
+    for k, entry in enumerate(free):
+        plan[entry] = (label[k % len(label)], context, arguments(k))
+    return plan
+
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+def run_workload():
+    plan = table(FRAME_ENTRY, CHANNEL_ENTRY, *COPY_ENTRIES, OVERHEAD_ENTRY)
+    plan = filled(plan, ["copy_msoh", "copy_rsoh"], 3, lambda k: 0)
+    run = Run("workload", ["frame.S", "channel.S", "overhead.S", "copy.S"], plan)
+    run.line_errors += [(6, 5000, 0x01), (6, 7001, 0x30), (7, 300, 0x80)]
+    run.b3_errors[4] = {7: 0x11}
+    run.rx_actions.update({(3, 6): "inc", (6, 7): "dec"})
+    run.add_actions.update({(0, 4): "inc", (5, 5): "dec", (6, 6): "inc", (10, 7): "inc"})
+    run.setup()
+
+    # every entry fires for three frames before the reads end
+    run.final_checks(end=run.script.now + 3 * FRAME_NS)
+    run.close()
+    return run
+
+
+def run_standby():
+    run = Run("standby", traffic=False)
+    script = run.script
+    script.rx_los(1)
+    run.setup()
+    script.write(host.CONTROL, host.SCHED_ENABLE)
+    script.wait(system.FLYWHEEL_CYCLES + 1000)
+    script.read(host.STATUS, STATUS_LOS | STATUS_OOF, STATUS_LOS | STATUS_OOF)
+    script.read(host.EVENT_COUNT, 0)
+    script.pins(host.PIN_IRQ_N | host.PIN_ALARM_RX, 0x1F)
+    run.final_checks()
+    run.close()
+    return run
+
+
+def reset_twice(run, bit, wait, entry_of, first, second):
+    """Reset one domain after one configuration write, then after two."""
+    script = run.script
+    wait(entry_of(first, 4))
+    run.domain_reset(bit)
+    script.poll(host.STATUS, STATUS_ACKS, STATUS_ACKS, host.READ_CYCLES)
+    run.write_config()
+    wait(entry_of(second, 4))
+    run.domain_reset(bit)
+    script.poll(host.STATUS, STATUS_ACKS, STATUS_ACKS, host.READ_CYCLES)
+
+
+def run_reset_rx():
+    run = Run("reset_rx", ["frame.S"], table(FRAME_ENTRY))
+    run.line_errors += [(1, 4000, 0x03), (6, 8000, 0x01)]
+    run.setup()
+    reset_twice(run, host.RX_RESET, run.script.wait_rx, run.rx_entry_of, 2, 3)
+    run.script.wait_rx(run.rx_entry_of(7, 0, 400))
+    run.final_checks()
+    run.close()
+    return run
+
+
+def run_reset_tx():
+    plan = {OVERHEAD_SLOT: ("overhead", 4, 0)}
+    run = Run("reset_tx", ["overhead.S"], plan)
+
+    # justification asked in a first frame, where no J1 was seen before it
+    run.add_actions[(0, 3)] = "inc"
+    run.setup()
+    reset_twice(run, host.TX_RESET, run.script.wait_add, run.add_entry_of, 2, 4)
+    run.script.wait_add(run.add_entry_of(7, 0))
+    run.final_checks()
+    run.close()
+    return run
+
+
+def run_reset_core():
+    plan = table(FRAME_ENTRY)
+    plan[OVERHEAD_SLOT] = ("overhead", 4, 0)
+    run = Run("reset_core", ["frame.S", "overhead.S"], plan)
+    run.line_errors += [(4, 6000, 0x01)]
+    run.setup()
+    script = run.script
+    for frame, reconfigure in ((2, False), (3, True)):
+        if reconfigure:
+            run.write_config()
+        script.wait_rx(run.rx_entry_of(frame, 4))
+        begin = run.control(host.CORE_RESET).end
+        script.wait(64)
+        end = run.control(host.SCHED_ENABLE).end
+        run.read_dmem(0x010)
+        run.core_resets.append((begin, end))
+        run.loose.append((begin, end + 2 * FRAME_NS))
+    script.wait_rx(run.rx_entry_of(5, 0))
+    run.final_checks()
+    run.close()
+
+    # pad reset after the lines, then a write in the first cycle after it
+    script.wait_rx(len(run.rx_line) - 1)
+    script.wait_add(run.add_length - 1)
+    script.wait(OUTPUT_DRAIN)
+    script.pad_reset(40)
+    script.write(host.ALARM_MASK, 1)
+    script.range(host.ALARM_MASK, 0, 1)
+    script.read(host.ID, ID_VALUE)
+    script.read(host.CONTROL, 0)
+    script.read(host.LINE_CONFIG, 0)
+    script.pins(host.PIN_IRQ_N, host.PIN_IRQ_N | host.PIN_ALARM_CORE | host.PIN_BIST_DONE | host.PIN_BIST_FAIL)
+    return run
+
+
+def run_rx_clock_stop():
+    """K2 is sent from the first capture on, then rx_clk stops for 10 frames.
+
+    The overhead event sits late in the frame, so that it reads the first
+    captured half without doubt about the switch.
+    """
+    plan = {OVERHEAD_LATE: ("overhead", 4, 0)}
+    plan = filled(plan, ["copy_rsoh", "copy_msoh"], 3, lambda k: 0)
+    run = Run("rx_clock_stop", ["overhead.S", "copy.S"], plan)
+    run.setup(load=False)
+    run.load(entries=[OVERHEAD_LATE])
+    script = run.script
+    script.write(host.ALARM_MASK, ALARM_RX_CLOCK)
+
+    # the rest of the table is written while rx_clk is stopped
+    stopped = run.rx_entry_of(3, 5)
+    script.wait_rx(stopped)
+    stop_periods = 10 * sdh.FRAME_BYTES
+    script.rx_stop(stop_periods)
+    run.write_table([entry for entry in plan if entry != OVERHEAD_LATE])
+    script.read(host.STATUS, STATUS_OOF, STATUS_OOF | STATUS_RX_CLK)
+    script.pins(host.PIN_ALARM_RX, host.PIN_IRQ_N | host.PIN_ALARM_RX)
+    script.read(host.EVENT_COUNT, 0, 0, ("events", 0))
+    script.wait(5 * system.FLYWHEEL_CYCLES)
+    script.read(host.EVENT_COUNT, 0, 0, ("events", 0))
+
+    # rx_clk back: the sticky loss alarm clears and irq_n goes high
+    script.wait_rx(stopped + 2000)
+    script.write(host.ALARM, ALARM_RX_CLOCK)
+    script.pins(host.PIN_IRQ_N, host.PIN_IRQ_N)
+    run.final_checks()
+    run.close()
+    return run
+
+
+def capture_time(run, frame):
+    """Time at which the capture written at a receive frame start reaches the core."""
+    return run.script.rx_time(run.rx_entry_of(frame)) + system.PULSE_LATENCY
+
+
+def signed_shift(run, cycles):
+    """Receive bytes that move a pulse later by cycles modulo a flywheel frame.
+
+    Negative counts remove bytes, which moves it earlier by less than half
+    a frame instead.
+    """
+    period = system.FLYWHEEL_CYCLES * host.CORE_NS
+    shift = (cycles * host.CORE_NS) % period
+    if shift > period / 2:
+        shift -= period
+    return int(round(shift / run.script.rx_period))
+
+
+def los_event(run, frame, shift):
+    """LOS in row 2 of a frame, with the line back shifted by shift bytes."""
+    script = run.script
+    script.wait_rx(run.rx_entry_of(frame, 1, 100))
+    begin = script.now
+    script.rx_los(1)
+    script.wait(64)
+    script.pins(host.PIN_ALARM_RX, host.PIN_ALARM_RX)
+    script.wait_rx(run.rx_entry_of(frame, 1, 900 + max(0, -shift)))
+    script.rx_los(0)
+    run.loose.append((begin, script.now + 3 * FRAME_NS))
+
+
+# frame cut by LOS, frame whose capture gave the last pulse, frame whose
+# capture gives the next
+LOS_PULSES = ((4, 4, 6), (7, 6, 9))
+
+
+def run_reframe():
+    """First frame pulses after a frame search, at chosen flywheel cycles.
+
+    The receiver is in frame from frame 1 on, its first capture at frame 3
+    only arms the pulse detector, and the capture at frame 4 gives the first
+    pulse. LOS cuts frames 4 and 7, whose captures, written when the counter
+    that the new search reloaded wraps two frames later, give the next first
+    pulses.
+    """
+    # a full table, so that each cut frame leaves entries to skip
+    plan = filled(table(FRAME_ENTRY), ["copy_rsoh"], 3, lambda k: 0)
+    run = Run("reframe", ["frame.S", "copy.S"], plan, rx_ppm=-20)
+    run.line_errors += [(2, 3000, 0x01), (5, 3000, 0x02), (8, 3000, 0x04)]
+    run.setup()
+    period = system.FLYWHEEL_CYCLES * host.CORE_NS
+    place = sdh.ROW_BYTES + 400
+
+    def place_pulses(targets):
+        """Idle bytes and the two shifts that place the three pulses, and
+        the growth of the receive stream that they cost."""
+        run.gaps = []
+        run.rx_offset = 0
+        first = capture_time(run, 4) - host.RESET_RELEASE
+        run.rx_offset = int(round(((targets[0] * host.CORE_NS - first) % period) / run.script.rx_period))
+        for (cut, before, after), target in zip(LOS_PULSES, targets[1:]):
+            elapsed = (capture_time(run, after) - capture_time(run, before)) / host.CORE_NS
+            run.gaps.append((run.rx_offset + cut * sdh.FRAME_BYTES + place, signed_shift(run, target - elapsed)))
+        return run.rx_offset + sum(shift for _, shift in run.gaps)
+
+    place_pulses(min(itertools.permutations((200, 6000, 14000)), key=place_pulses))
+    for (cut, _, _), (_, shift) in zip(LOS_PULSES, list(run.gaps)):
+        los_event(run, cut, shift)
+    run.script.wait_rx(run.rx_entry_of(9, 0, 1200))
+    run.read_register(host.SKIP_COUNT, "skipped", 4)
+    run.final_checks()
+    run.close()
+    return run
+
+
+def run_io_bypass():
+    plan = table(("bypass", 6, range(4)))
+    plan = filled(plan, ["checksum"], 5, lambda k: k % 16)
+    disabled = (1 << 4) | (1 << 6)
+    config = (ENABLES & ~disabled) << 16 | AU4_MASK
+    run = Run("io_bypass", ["bypass.S", "checksum.S"], plan, config=config)
+    run.setup()
+    script = run.script
+
+    # host reads and writes of both memories while events run
+    words = run.program.words
+    for offset in range(0, len(words), 6):
+        script.read(host.IMEM + offset, words[offset])
+    for offset in range(8):
+        script.write(host.IMEM + 1000 + offset, 0x00000013 + (offset << 20))
+    for offset in range(8):
+        script.read(host.IMEM + 1000 + offset, 0x00000013 + (offset << 20))
+    for offset in range(8):
+        script.write(host.DMEM + 0x800 // 4 + offset, 0xA5000000 + offset * 0x10101)
+    for offset in range(8):
+        script.read(host.DMEM + 0x800 // 4 + offset, 0xA5000000 + offset * 0x10101)
+    for offset in range(0, 16, 4):
+        script.read(host.DMEM + 0x400 // 4 + offset, check_table()[offset])
+    checks = [(address, 0xFFFFFFFF, 0) for address in range(0x200, 0x280, 4) if address % 32 < 24]
+    checks += [(0x280 + 4 * entry, 0xFFFFFFFF, 0) for entry in range(8, 96, 22)]
+    run.final_checks(checks)
+    run.close()
+    return run
+
+
+def run_tx_phase():
+    """The first frame pulse moves the overhead event across a transmit flip.
+
+    Before the first pulse the flywheel releases the event 2,000 cycles
+    ahead of a flip. The pulse cuts that flywheel frame 2,000 cycles before
+    the release, so the event comes 2,000 cycles after the flip and one
+    flip interval has no release, which the copy engine must cover.
+    """
+    plan = {OVERHEAD_LATE: ("overhead", 4, 0)}
+    run = Run("tx_phase", ["overhead.S"], plan, add_ppm=20)
+    script = run.script
+    release = OVERHEAD_LATE * system.SLOT_CYCLES * host.CORE_NS
+    margin = 2000 * host.CORE_NS
+    period = system.FLYWHEEL_CYCLES * host.CORE_NS
+
+    # the add frame starts so that a flywheel release falls ahead of a flip
+    script.read(host.ID, ID_VALUE)
+    run.write_config()
+    script.poll(host.STATUS, STATUS_ACKS, STATUS_ACKS, host.READ_CYCLES)
+    flip_entry = run.add_entry_of(4, 8, sdh.TOH_BYTES - 1) + transmit.FLIP_DELAY
+    flip = script.now + (flip_entry + 1) * script.add_period
+    flywheel = host.RESET_RELEASE + math.floor((flip - host.RESET_RELEASE) / period) * period
+    wait = (flywheel + release + margin - flip) % period
+    script.wait(int(round(wait / host.CORE_NS)))
+    script.start()
+    run.load()
+
+    # the first pulse cuts the flywheel frame ahead of its release
+    pulse = script.add_time(flip_entry) - 2 * margin
+    first = capture_time(run, 4)
+    run.rx_offset = int(round(((pulse - first) % (sdh.FRAME_BYTES * script.add_period)) / script.rx_period))
+    script.wait_add(run.add_entry_of(6, 6))
+    run.final_checks()
+    run.close()
+    return run
+
+
+def run_j1_trace():
+    plan = table(FRAME_ENTRY, CHANNEL_ENTRY, TRACE_ENTRY)
+    run = Run("j1_trace", ["frame.S", "trace.S", "channel.S"], plan)
+    trace_entries = [entry for entry, (label, _, _) in plan.items() if label in ("frame", "trace")]
+
+    # receive: 521 up, 522 down, AU-4 both ways, NDF, AIS
+    run.rx_actions.update({(10, 5): "inc", (11, 5): "dec", (0, 5): "inc", (6, 6): "dec",
+                           (3, 5): ("ndf", 200), (4, 6): ("ndf", 450)})
+    run.rx_actions.update({(4, frame): "ais" for frame in range(3, 6)})
+
+    # add bus: justification both ways on AU-3 and AU-4, decided by the
+    # group's first byte on AU-4, and two right after a J1 move
+    run.add_actions.update({(0, 3): "inc", (6, 3): "dec", (3, 4): "inc", (10, 4): "dec",
+                            (0, 5): "dec_first", (6, 6): "inc_first", (9, 5): ("ndf", 100),
+                            (4, 4): ("jump", 300), (4, 5): "inc", (11, 5): ("jump", 600), (11, 6): "dec"})
+
+    # the trace runs while the channel routine loads
+    run.setup(load=False)
+    run.load(["frame.S", "trace.S"], trace_entries)
+    run.load(["channel.S"], [entry for entry in plan if entry not in trace_entries])
+    checks = [(0x80 + 8 * channel, 0xFFFFFF00, 0) for channel in range(12)]
+    checks += [(0x84 + 8 * channel, 0x000000FF, 0) for channel in (10, 11)]
+    run.script.wait_rx(run.rx_entry_of(7, 0, 400))
+    run.final_checks(checks, channels=(0, 3, 4, 6, 10, 11))
+    run.close()
+    return run
+
+
+def run_bist():
+    run = Run("bist")
+    run.setup()
+    script = run.script
+    script.wait_rx(run.rx_entry_of(1, 1))
+    begin = run.control(host.BIST_START).end
+    run.bist = begin
+    script.poll(host.BIST_STATUS, 0x1, 0x1, BIST_CYCLES[1])
+    script.read(host.BIST_STATUS, 0x1, 0xFF03)
+    script.read(host.STATUS, 0x20, 0x60)
+    script.pins(host.PIN_BIST_DONE, host.PIN_BIST_DONE | host.PIN_BIST_FAIL | host.PIN_ALARM_CORE)
+    run.final_checks()
+    run.close(run.rx_entry_of(5, 6), run.add_entry_of(5, 6))
+    return run
+
+
+RUNS = {
+    "workload":      run_workload,
+    "standby":       run_standby,
+    "reset_rx":      run_reset_rx,
+    "reset_tx":      run_reset_tx,
+    "reset_core":    run_reset_core,
+    "rx_clock_stop": run_rx_clock_stop,
+    "reframe":       run_reframe,
+    "io_bypass":     run_io_bypass,
+    "tx_phase":      run_tx_phase,
+    "j1_trace":      run_j1_trace,
+    "bist":          run_bist,
+}
+
+
+def run_time(run):
+    """Simulated time of a run: its script or its longer line stream."""
+    script = run.script
+    ends = [script.now]
+    if run.rx_frames:
+        ends.append(script.rx_time(len(run.rx_line) - 1))
+    if run.add_frames:
+        ends.append(script.add_time(run.add_length - 1))
+    return max(ends)
+
+
+def main(arguments):
+    folder = CASES
+    names = []
+    for argument in arguments:
+        if argument in RUNS:
+            names.append(argument)
+        else:
+            folder = argument
+    total = 0.0
+    for name in names or list(RUNS):
+        run = RUNS[name]()
+        model(run)
+        write_run(run, os.path.join(folder, name))
+        events = len(run.core.releases) if run.core else 0
+        cycles = run.core.cycles() if run.core else 0
+        total += run_time(run)
+        print("%-14s rx %6d  add %6d  script %4d ops  %6.0f us  events %4d  event max %3d cycles"
+              % (name, len(run.rx_line), run.add_length, len(run.script.operations),
+                 run_time(run) / 1000, events, cycles))
+    print("%-14s %45.0f us" % ("total", total / 1000))
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])

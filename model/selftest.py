@@ -1,0 +1,280 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# selftest.py : reference model checked against itself
+# ----------------------------------------------------------------------------
+
+import os
+import sys
+
+import assembler
+import generate
+import receive
+import sdh
+import source
+import transmit
+import vectors
+
+FAILURES = []
+
+
+def expect(condition, message):
+    print("%-4s %s" % ("ok" if condition else "FAIL", message))
+    if not condition:
+        FAILURES.append(message)
+
+
+# ----------------------------------------------------------------------------
+# Transmit line check, as the testbench does it
+# ----------------------------------------------------------------------------
+
+def check_tx(entries, line):
+    """Errors of a transmit line against tx_expect entries, by the file rules."""
+    errors = []
+    tags = {}
+    previous_sequence = None
+    for frame in range(len(entries) // sdh.FRAME_BYTES):
+        base = frame * sdh.FRAME_BYTES
+        sequence = set()
+        loose = None
+        for i in range(sdh.FRAME_BYTES):
+            data, kind, second, key = entries[base + i]
+            value = line[base + i]
+            if kind == transmit.CLASS_EXACT and value != data:
+                errors.append((frame, i, "exact"))
+            elif kind == transmit.CLASS_EITHER and value not in (data, second):
+                errors.append((frame, i, "either"))
+            elif kind in (transmit.CLASS_SEQUENCE, transmit.CLASS_LOOSE):
+                sequence.add(value ^ key)
+                if loose is None:
+                    loose = kind == transmit.CLASS_LOOSE
+            elif kind == transmit.CLASS_RELATIVE:
+                if tags.setdefault(second, value ^ data) != value ^ data:
+                    errors.append((frame, i, "relative"))
+            elif kind == transmit.CLASS_B1:
+                parity = 0
+                for byte in line[base - sdh.FRAME_BYTES:base]:
+                    parity ^= byte
+                if frame == 0 or value ^ key != parity:
+                    errors.append((frame, i, "b1"))
+            elif kind == transmit.CLASS_B2:
+                lane = i - sdh.B2_INDEX
+                parity = 0
+                for k in range(sdh.FRAME_BYTES):
+                    if k % sdh.ROW_BYTES % 12 == lane and not sdh.is_rsoh(k):
+                        parity ^= line[base - sdh.FRAME_BYTES + k] ^ entries[base - sdh.FRAME_BYTES + k][3]
+                if frame == 0 or value ^ key != parity:
+                    errors.append((frame, i, "b2"))
+        # the rise is taken from the frame before, if that one carried the number
+        if not sequence:
+            previous_sequence = None
+            continue
+        value = min(sequence)
+        if len(sequence) != 1:
+            errors.append((frame, 0, "sequence differs in frame"))
+        elif previous_sequence is None:
+            if not loose:
+                errors.append((frame, 0, "sequence without a previous frame"))
+        elif (value - previous_sequence) % 256 not in ((0, 1, 2) if loose else (1,)):
+            errors.append((frame, 0, "sequence rise"))
+        previous_sequence = value
+    return errors
+
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+
+def test_encodings():
+    lines = [("addi x1, x0, 1", "t"), ("lw a0, 8(sp)", "t"), ("sw t0, -4(s0)", "t"),
+             ("here: beq x0, x0, here", "t"), ("jal ra, there", "t"), ("lui t6, 0x12345", "t"),
+             ("there: sub a1, a2, a3", "t"), ("srai t1, t2, 3", "t"), ("ecall", "t")]
+    words = assembler.assemble_lines(lines).words
+    known = [0x00100093, 0x00812503, 0xFE542E23, 0x00000063, 0x008000EF,
+             0x12345FB7, 0x40D605B3, 0x4033D313, 0x00000073]
+    expect(words == known, "assembler encodings of nine RV32I instructions")
+    try:
+        assembler.assemble_lines([("addi x1, x0, 4096", "t")])
+        expect(False, "assembler refuses an immediate out of range")
+    except assembler.AssemblyError:
+        expect(True, "assembler refuses an immediate out of range")
+
+
+def test_receive_round_trip():
+    actions = {(3, 4): "inc", (0, 5): "dec", (9, 5): ("ndf", 500), (10, 4): ("ndf", 50)}
+    stream = source.Stream(generate.AU4_MASK, 8, 1, generate.POINTERS, actions)
+    line = stream.line()
+    receiver = receive.Receiver(generate.AU4_MASK, generate.ENABLES)
+    drop = receiver.run(line)
+    errors = sum(frame["words"][96] + frame["words"][97] + sum(frame["words"][98 + k] for k in range(12))
+                 for frame in receiver.frames)
+    expect(errors == 0, "generated line gives no B1, B2 or B3 error")
+
+    wrong = 0
+    for i, (data, spe, j1, check) in enumerate(drop):
+        if i < 3 * sdh.FRAME_BYTES or check != receive.CHECK_ALL or sdh.is_toh(i % sdh.FRAME_BYTES):
+            continue
+        truth = i + sdh.FRAME_BYTES
+        if (spe, j1) != (stream.spe[truth], stream.j1[truth]) or data != stream.data[truth]:
+            wrong += 1
+    expect(wrong == 0, "drop markers and data equal the generated VCs")
+
+    last = receiver.frames[-1]["words"]
+    pointers = [last[110 + k] & 0x3FF for k in (0, 3, 6, 9, 10)]
+    expect(pointers == [299, 87, 600, 500, 50], "pointer values after increment, decrement and NDF")
+
+    line[5 * sdh.FRAME_BYTES + 5000] ^= 0x01
+    receiver = receive.Receiver(generate.AU4_MASK, generate.ENABLES)
+    receiver.run(line)
+    totals = [sum(frame["words"][word] for frame in receiver.frames) for word in (96, 97, 98)]
+    expect(totals == [1, 1, 1], "one line bit error is seen in B1, B2 and B3")
+
+
+def test_transmit_round_trip():
+    actions = {(3, 7): "inc", (0, 8): "dec", (9, 8): "inc", (6, 9): "inc", (10, 9): ("ndf", 300),
+               (4, 9): ("jump", 200), (4, 10): "inc"}
+    add = source.Stream(0b0110, 12, 2, generate.ADD_POINTERS, actions, bus=True)
+    entries = add.bus_entries()
+    overhead = {(r, c): source.far_end_toh(r, c) for r in range(9) for c in range(9)
+                if sdh.from_overhead_buffer(r, c)}
+    frames = transmit.Transmitter(0b0110, generate.ENABLES).run(entries, lambda f: overhead,
+                                                               [transmit.LineStart(0)])
+    line = transmit.scrambled_line(frames, offsets={tag: 0x5A ^ tag for tag in range(64)})
+    receiver = receive.Receiver(0b0110, generate.ENABLES)
+    drop = receiver.run(line)
+
+    errors = sum(frame["words"][96] + frame["words"][97] + sum(frame["words"][98 + k] for k in range(10))
+                 for frame in receiver.frames)
+    expect(errors == 0, "transmitted line gives no parity error at the receiver")
+
+    # windows 9 and 10 carry a new J1, which the far end follows a frame late
+    wrong = 0
+    compared = 0
+    for i, (data, spe, j1, _) in enumerate(drop):
+        if i < 5 * sdh.FRAME_BYTES or not spe or 9 * sdh.FRAME_BYTES <= i < 11 * sdh.FRAME_BYTES + 3240:
+            continue
+        value, add_spe, add_j1 = entries[i]
+        if value == 0xA5 and not add_j1:
+            continue
+        compared += 1
+        wrong += (data, spe, j1) != (value, add_spe, add_j1)
+    expect(compared > 30000 and wrong == 0, "add bus payload comes back on the drop bus (%d bytes)" % compared)
+
+    entries_tx = transmit.expectation(frames)[2 * sdh.FRAME_BYTES:]
+    sent = line[2 * sdh.FRAME_BYTES:]
+    expect(not check_tx(entries_tx, sent), "transmit line passes its own expectation")
+    for position, label in ((3 * sdh.FRAME_BYTES + 5000, "payload byte"),
+                            (4 * sdh.FRAME_BYTES + sdh.B2_INDEX + 3, "B2 byte"),
+                            (4 * sdh.FRAME_BYTES + sdh.B1_INDEX, "B1 byte")):
+        bad = bytearray(sent)
+        bad[position] ^= 0x10
+        expect(check_tx(entries_tx, bad), "a wrong %s is caught" % label)
+
+
+def pointer_word(frames, frame, channel):
+    h1, h2 = frames[frame][channel.h1], frames[frame][channel.h2]
+    return h1 << 8 | h2 if isinstance(h1, int) and isinstance(h2, int) else None
+
+
+def test_transmit_rules():
+    """The transmit decisions of the specification, one case each."""
+    au4 = 0b0101
+    enables = generate.ENABLES & ~(1 << 4) & ~(1 << 6)
+    plan = {c.number: c for c in sdh.channel_plan(au4)}
+    actions = {(0, 0): "inc", (3, 2): ("jump", 200), (3, 3): "inc", (9, 4): "inc", (0, 5): "dec_first",
+               (0, 6): "inc_first", (11, 6): "dec"}
+    add = source.Stream(au4, 9, 2, generate.ADD_POINTERS, actions, bus=True)
+    entries = add.bus_entries()
+    transmitter = transmit.Transmitter(au4, enables)
+    starts = [transmit.LineStart(0), transmit.LineStart(7, 6 * sdh.FRAME_BYTES + 4000)]
+    frames = transmitter.run(entries, lambda f: {}, starts)
+
+    def word(value, bits=0, ndf=sdh.NDF_NORMAL):
+        return (ndf << 12) | (sdh.SS_BITS << 10) | (value ^ bits)
+
+    # disabled channels send AU-AIS
+    ais = []
+    for number in (4, 6):
+        channel = plan[number]
+        places = [channel.h1, channel.h2] + channel.h3 + [p for p, _ in channel.fill]
+        places += [p % sdh.FRAME_BYTES for p in channel.window]
+        ais.append(all(frames[3][p] == 0xFF for p in places))
+    expect(all(ais), "disabled AU-3 and AU-4 send all ones in H1 to H3 and the payload")
+
+    # first frame: no justification without a J1 in the window before it
+    expect(pointer_word(frames, 0, plan[0]) == word(0), "no justification in the first frame (AU-4 at 120)")
+    expect(pointer_word(frames, 1, plan[0]) == word(121, ndf=sdh.NDF_ENABLED), "the J1 goes out with NDF next")
+
+    # a justification wins over a J1 moved in the window before, which
+    # follows with NDF
+    expect(pointer_word(frames, 3, plan[3]) == word(500, sdh.I_BITS), "justification wins over a J1 move")
+    expect(pointer_word(frames, 4, plan[3]) == word(201, ndf=sdh.NDF_ENABLED), "the moved J1 follows with NDF")
+    expect(pointer_word(frames, 4, plan[9]) == word(260, sdh.I_BITS), "AU-3 increment")
+    expect(pointer_word(frames, 6, plan[11]) == word(521, sdh.D_BITS), "AU-3 decrement")
+
+    # AU-4 decisions from the first byte of the group
+    expect(pointer_word(frames, 5, plan[0]) == word(121, sdh.D_BITS), "AU-4 decrement from the first H3 byte")
+    expect(all(frames[5][p] == entries[5 * sdh.FRAME_BYTES + p][0] for p in plan[0].h3),
+           "AU-4 decrement sends all three H3 bytes as VC")
+    expect(pointer_word(frames, 6, plan[0]) == word(120, sdh.I_BITS), "AU-4 increment from the first stuff byte")
+
+    # first frame after a reset: zero overhead buffer bytes and B1
+    zeros = [frames[7][sdh.toh_position(r, c)] == 0 for r in range(9) for c in range(9)
+             if sdh.from_overhead_buffer(r, c)]
+    expect(all(zeros) and frames[0][sdh.B1_INDEX] == 0 and frames[7][sdh.B1_INDEX] == 0,
+           "first frame after start and reset: zero overhead bytes and B1")
+    expect(frames[6][:4000] != [transmit.UNKNOWN] * 4000 and frames[6][4000:] == [transmit.UNKNOWN] * (sdh.FRAME_BYTES - 4000),
+           "a frame cut by a reset is known up to the cut")
+
+
+def test_run_files(folder):
+    for name in sorted(generate.RUNS):
+        path = os.path.join(folder, name)
+        if not os.path.isdir(path):
+            continue
+        run = generate.RUNS[name]()
+        generate.model(run)
+        script = [line.strip() for line in open(os.path.join(path, "spi_script.hex")) if not line.startswith("//")]
+        expect(script == run.script.lines(), "%s: spi_script.hex equals the model" % name)
+        if run.add_frames:
+            start = transmit.FIRST_COMPARED * sdh.FRAME_BYTES
+            stored = vectors.read_stream(os.path.join(path, "tx_expect.hex"))
+            current = run.tx[start:run.add_length]
+            expect(stored == current, "%s: tx_expect.hex equals the model" % name)
+            line = transmit.scrambled_line(run.tx_frames, sequence=_sequence(run))
+            errors = check_tx(current, line[start:run.add_length])
+            expect(not errors, "%s: model transmit line passes tx_expect.hex %s" % (name, errors[:3]))
+        if run.rx_frames:
+            stored = vectors.read_stream(os.path.join(path, "rx_line.hex"))
+            expect([value for (value,) in stored] == list(run.rx_line), "%s: rx_line.hex equals the model" % name)
+        for stream in ("rx_line.hex", "add_bus.hex", "drop_expect.hex", "tx_expect.hex"):
+            if os.path.exists(os.path.join(path, stream)):
+                depth = len(vectors.read_stream(os.path.join(path, stream)))
+                expect(depth <= vectors.DEPTH, "%s: %s holds %d entries" % (name, stream, depth))
+
+
+def _sequence(run):
+    """A sequence number per transmit frame that the classes allow."""
+    numbers = {}
+    value = 0
+    for frame, line in enumerate(run.tx_frames):
+        kinds = {line[sdh.toh_position(r, c)] for r, c in ((0, 7), (0, 8))}
+        kind = next(iter(kinds))
+        if isinstance(kind, tuple) and kind[0] == "sequence":
+            value = (value + 1) & 0xFF
+        numbers[frame] = value
+    return numbers
+
+
+def main(arguments):
+    test_encodings()
+    test_receive_round_trip()
+    test_transmit_round_trip()
+    test_transmit_rules()
+    folder = arguments[0] if arguments else generate.CASES
+    test_run_files(folder)
+    print("%d failed" % len(FAILURES))
+    return 1 if FAILURES else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

@@ -1,0 +1,448 @@
+# ----------------------------------------------------------------------------
+# system.py : scheduler, routines and transmit overhead over time
+# ----------------------------------------------------------------------------
+
+import bisect
+import random
+
+import rv32i
+import script as host
+
+# ----------------------------------------------------------------------------
+# Scheduler timing
+# ----------------------------------------------------------------------------
+
+FRAME_CYCLES    = 15000
+FLYWHEEL_CYCLES = 15016
+SLOT_CYCLES     = 150
+LAST_SLOT       = 14250
+TABLE_ENTRIES   = 96
+UNWRITTEN       = {word: 0xFFFFFFFF for word in range(128)}
+PHASE_WINDOW    = 8
+PULSE_LATENCY   = 600.0
+MARGIN          = 8000.0
+
+TX_WORDS        = (1, 2) + tuple(range(3, 9)) + (12, 13) + tuple(range(14, 27))
+SEQUENCE_BYTES  = ((0, 7), (0, 8), (4, 4), (4, 7), (8, 1), (8, 4))
+
+
+def table_word(start, context, argument):
+    return 1 << 21 | (start & 0x3FF) << 11 | (context & 7) << 8 | (argument & 0xFF)
+
+
+class Release:
+
+    def __init__(self, time, entry, frame_count, frame_start, word):
+        self.time = time
+        self.entry = entry
+        self.word = word
+        self.frame_count = frame_count
+        self.frame_start = frame_start
+        self.variants = []
+
+
+class Snapshot:
+
+    def __init__(self, time, dmem, events, frames, skipped):
+        self.time = time
+        self.dmem = dmem
+        self.events = events
+        self.frames = frames
+        self.skipped = skipped
+
+
+# ----------------------------------------------------------------------------
+# Core model
+# ----------------------------------------------------------------------------
+
+class Core:
+    """Scheduler frames and events against the script, receive captures and defects.
+
+    captures: per captured receive frame, a dict with the time at which its
+    toggle reaches the core, the half it went to, that half's words, and
+    the bits of them that no frame has written yet.
+    rx_resets: times at which a receive domain reset begins.
+    defects: (begin, end) times in which LOS or OOF is seen by the core.
+    power_up: the value of every receive half word before its first write,
+    random when None.
+    """
+
+    def __init__(self, operations, program, captures, rx_resets, defects, end_time, power_up=None):
+        self.operations = operations
+        self.program = program
+        self.captures = sorted(captures, key=lambda capture: capture["time"])
+        self.capture_times = [capture["time"] for capture in self.captures]
+        self.rx_resets = sorted(rx_resets)
+        self.defects = defects
+        self.end_time = end_time
+        generator = random.Random(7)
+        self.power_up_half = {w: generator.getrandbits(32) if power_up is None else power_up for w in range(128)}
+        self._control()
+        self.pulse_times = self._pulses()
+
+    # ------------------------------------------------------------------------
+    # Host writes
+    # ------------------------------------------------------------------------
+
+    def _control(self):
+        """Scheduler enable and core reset intervals from the script."""
+        self.enables = []
+        self.core_resets = []
+        self.dmem_writes = []
+        self.table_writes = {}
+        self.mailbox = []
+        enabled_since = None
+        reset_since = None
+        for operation in self.operations:
+            if operation.code == host.OP_RESET:
+                self.core_resets.append((operation.start, operation.end))
+                if enabled_since is not None:
+                    self.enables.append((enabled_since, operation.start))
+                    enabled_since = None
+            if operation.code != host.OP_WRITE:
+                continue
+            address = operation.address
+            if address == host.CONTROL:
+                value = operation.data
+                if value & host.SCHED_ENABLE and enabled_since is None:
+                    enabled_since = operation.end
+                if not value & host.SCHED_ENABLE and enabled_since is not None:
+                    self.enables.append((enabled_since, operation.end))
+                    enabled_since = None
+                if value & (host.CORE_RESET | host.BIST_START) and reset_since is None:
+                    reset_since = operation.end
+                if not value & host.CORE_RESET and reset_since is not None:
+                    self.core_resets.append((reset_since, operation.end))
+                    reset_since = None
+            elif host.DMEM <= address < host.DMEM + 0x400:
+                self.dmem_writes.append((operation.end, address - host.DMEM, operation.data))
+            elif host.TABLE <= address < host.TABLE + TABLE_ENTRIES:
+                self.table_writes.setdefault(address - host.TABLE, []).append((operation.end, operation.data))
+            elif address == host.MAILBOX_IN:
+                self.mailbox.append((operation.end, operation.data))
+        if enabled_since is not None:
+            self.enables.append((enabled_since, self.end_time))
+
+    def enabled(self, time):
+        return any(begin <= time < end for begin, end in self.enables)
+
+    def entry_at(self, entry, time):
+        """Scheduler entry as written by the host up to a time."""
+        word = 0
+        for when, data in self.table_writes.get(entry, ()):
+            if when <= time:
+                word = data
+        return word
+
+    def table_at(self, time):
+        return [self.entry_at(entry, time) for entry in range(TABLE_ENTRIES)]
+
+    def mailbox_in(self, time):
+        value = 0
+        for when, data in self.mailbox:
+            if when <= time:
+                value = data
+        return value
+
+    # ------------------------------------------------------------------------
+    # Frames
+    # ------------------------------------------------------------------------
+
+    def frame_starts(self):
+        """(time, kind, count) for every scheduler frame, per core reset segment."""
+        cycle = host.CORE_NS
+        segments = []
+        begin = host.RESET_RELEASE
+        for reset_begin, reset_end in sorted(self.core_resets):
+            segments.append((begin, reset_begin))
+            begin = reset_end
+        segments.append((begin, self.end_time))
+
+        starts = []
+        for segment_begin, segment_end in segments:
+            last = segment_begin
+            kind = "flywheel"
+            count = 1
+            starts.append((last, kind, count))
+            index = bisect.bisect_right(self.pulse_times, last)
+            while last < segment_end:
+                flywheel = last + FLYWHEEL_CYCLES * cycle
+                pulse = self.pulse_times[index] if index < len(self.pulse_times) else None
+                if pulse is not None and pulse < flywheel:
+                    index += 1
+                    offset = (pulse - last) / cycle
+                    if kind == "flywheel" and offset <= PHASE_WINDOW:
+                        last = pulse
+                        kind = "pulse"
+                        starts[-1] = (last, kind, count)
+                        continue
+                    if LAST_SLOT <= offset < FRAME_CYCLES:
+                        last = last + FRAME_CYCLES * cycle
+                    else:
+                        last = pulse
+                    kind = "pulse"
+                else:
+                    last = flywheel
+                    kind = "flywheel"
+                if last >= segment_end:
+                    break
+                count += 1
+                starts.append((last, kind, count))
+        return starts
+
+    def _pulses(self):
+        """Captures whose toggle edge gives a frame pulse.
+
+        The first edge after a reset of either end only arms the edge
+        detector. A core reset leaves the detector armed at once when the
+        toggle stands at 1, because the level then changes on release.
+        """
+        events = [(capture["time"], 2, None) for capture in self.captures]
+        events += [(time, 0, None) for time in self.rx_resets]
+        events += [(begin, 1, True) for begin, _ in self.core_resets]
+        events += [(end, 1, False) for _, end in self.core_resets]
+        toggle = 0
+        armed = False
+        in_reset = False
+        pulses = []
+        for time, kind, begins in sorted(events, key=lambda event: event[:2]):
+            if kind == 0:
+                toggle = 0
+                armed = False
+            elif kind == 1:
+                in_reset = begins
+                armed = not begins and toggle == 1
+            else:
+                toggle ^= 1
+                if armed and not in_reset:
+                    pulses.append(time)
+                armed = not in_reset
+        return pulses
+
+    def half_at(self, time):
+        """Receive half that an event reads: its words, the bits of them not
+        yet written, and the time the core switched to it.
+
+        A receive reset sets the toggle to 0, so the core reads half 1 until
+        the first frame after it is captured.
+        """
+        index = bisect.bisect_right(self.capture_times, time)
+        reset = self.rx_resets[bisect.bisect_right(self.rx_resets, time) - 1] \
+            if self.rx_resets and self.rx_resets[0] <= time else None
+        capture = self.captures[index - 1] if index else None
+        switched = capture["time"] if capture else None
+        if reset is not None and (capture is None or capture["time"] < reset):
+            older = [c for c in self.captures if c["time"] < reset and c["half"] == 1]
+            capture = older[-1] if older else None
+            switched = reset
+        if capture is None:
+            return {}, UNWRITTEN, switched
+        return capture["words"], capture["unknown"], switched
+
+    def fill(self, half, pattern=None):
+        """Half words with the unwritten bits taken from a pattern."""
+        words, unknown, _ = half
+        filled = {}
+        for word in range(128):
+            mask = unknown.get(word, 0)
+            fill = self.power_up_half[word] if pattern is None else pattern
+            filled[word] = (words.get(word, 0) & ~mask | fill & mask) & 0xFFFFFFFF
+        return filled
+
+    def transmit_writes(self, processor, release, half, status, table):
+        """Transmit half stores of an event, with the bits that depend on
+        unwritten receive bits marked: word -> (value, unknown bits)."""
+        word = release.word
+        outputs = []
+        for pattern in (0x00000000, 0xFFFFFFFF):
+            shadow = rv32i.Processor(self.program.words)
+            shadow.dmem = list(processor.dmem)
+            inputs = rv32i.EventInputs(self.fill(half, pattern), word & 0xFF, release.entry, word >> 8 & 7,
+                                       status, release.frame_count, 0, table)
+            outputs.append(shadow.run_event(word >> 11 & 0x3FF, word >> 8 & 7, inputs).ohb_tx)
+        low, high = outputs
+        writes = {}
+        for stored in set(low) | set(high):
+            if stored in low and stored in high:
+                writes[stored] = (low[stored], low[stored] ^ high[stored])
+            else:
+                writes[stored] = (0, 0xFFFFFFFF)
+        return writes
+
+    def defect_at(self, time):
+        """Possible LINE_STATUS defect values at a time."""
+        values = set()
+        for probe in (time - MARGIN, time, time + MARGIN):
+            inside = any(begin <= probe < end for begin, end in self.defects)
+            values.add(2 if inside else 0)
+        return values
+
+    # ------------------------------------------------------------------------
+    # Events
+    # ------------------------------------------------------------------------
+
+    def simulate(self):
+        starts = self.frame_starts()
+        releases = []
+        skipped = []
+        for position, (start, _, count) in enumerate(starts):
+            following = starts[position + 1][0] if position + 1 < len(starts) else self.end_time
+            for entry in range(TABLE_ENTRIES):
+                time = start + entry * SLOT_CYCLES * host.CORE_NS
+                word = self.entry_at(entry, time)
+                if not word >> 21 & 1:
+                    continue
+                if time >= following:
+                    if following < self.end_time and self.enabled(following):
+                        skipped.append(following)
+                    continue
+                if time >= self.end_time or not self.enabled(time):
+                    continue
+                releases.append(Release(time, entry, count, start, word))
+
+        processor = rv32i.Processor(self.program.words)
+        writes = sorted(self.dmem_writes)
+        write_index = 0
+        snapshots = []
+        events = 0
+        frame_times = [start for start, _, _ in starts]
+        frame_counts = {start: count for start, _, count in starts}
+
+        for release in releases:
+            while write_index < len(writes) and writes[write_index][0] <= release.time:
+                _, address, data = writes[write_index]
+                processor.dmem[address] = data
+                write_index += 1
+            snapshots.append(Snapshot(release.time, list(processor.dmem), events,
+                                      frame_counts.get(release.frame_start, 0),
+                                      sum(1 for t in skipped if t <= release.time)))
+            word = release.word
+            start_word = word >> 11 & 0x3FF
+            context = word >> 8 & 7
+            argument = word & 0xFF
+            half = self.half_at(release.time)
+            table = self.table_at(release.time)
+            inputs = rv32i.EventInputs(self.fill(half), argument, release.entry, context, 0,
+                                       release.frame_count, self.mailbox_in(release.time), table)
+            result = processor.run_event(start_word, context, inputs)
+            if result.ended != "ecall":
+                raise RuntimeError("entry %d at %.0f ns ended by %s" % (release.entry, release.time, result.ended))
+            events += 1
+            release.cycles = result.cycles
+
+            # transmit writes for every line status and half the event may see
+            if result.ohb_tx:
+                halves = [half]
+                switched = half[2]
+                if switched is not None and release.time - switched < MARGIN:
+                    earlier = self.half_at(release.time - MARGIN)
+                    if earlier[0] is not half[0]:
+                        halves.append(earlier)
+                for status in sorted(self.defect_at(release.time)):
+                    for candidate in halves:
+                        release.variants.append(self.transmit_writes(processor, release, candidate, status, table))
+        snapshots.append(Snapshot(self.end_time, list(processor.dmem), events,
+                                  frame_counts.get(frame_times[-1], 0) if frame_times else 0, len(skipped)))
+        self.releases = releases
+        self.snapshots = snapshots
+        self.starts = starts
+        self.skipped = skipped
+        return releases
+
+    # ------------------------------------------------------------------------
+    # Host reads
+    # ------------------------------------------------------------------------
+
+    def window(self, begin, end):
+        """Snapshots that a read between two times may see.
+
+        A snapshot holds the state before the release at its time, so the
+        state at the end of the window is the first snapshot after it.
+        """
+        times = [snapshot.time for snapshot in self.snapshots]
+        first = max(0, bisect.bisect_right(times, begin - MARGIN) - 1)
+        last = bisect.bisect_right(times, end + MARGIN)
+        return self.snapshots[first:last + 1]
+
+    def cycles(self):
+        return max((release.cycles for release in self.releases), default=0)
+
+
+# ----------------------------------------------------------------------------
+# Transmit overhead per transmit frame
+# ----------------------------------------------------------------------------
+
+def overhead_bytes(core, boundaries):
+    """Per transmit frame, {(row, column): value} for the transmit model.
+
+    boundaries[f] is the (earliest, latest) time at which the half that
+    frame f sends stops taking writes.
+    """
+    writes = {word: [] for word in TX_WORDS}
+    for release in core.releases:
+        for variant in release.variants:
+            for word in TX_WORDS:
+                if word in variant:
+                    writes[word].append((release.time, variant[word], release.frame_count))
+    for word in writes:
+        writes[word].sort(key=lambda item: item[0])
+
+    # the last release before the boundary, in every variant, and all inside it
+    frames = []
+    for earliest, latest in boundaries:
+        candidates = {}
+        for word, items in writes.items():
+            before = [item for item in items if item[0] < earliest]
+            inside = [item for item in items if earliest <= item[0] <= latest]
+            if before:
+                before = [item for item in before if item[0] == before[-1][0]]
+            else:
+                before = [(0, None, None)]
+            candidates[word] = before + inside
+        frames.append(candidates)
+
+    result = []
+    previous_sequence = None
+    for candidates in frames:
+        values = {}
+        sequence = set()
+        unknown_sequence = False
+        for row in range(9):
+            for column in range(9):
+                word = row * 3 + column // 4
+                if word not in candidates:
+                    continue
+                lane = column % 4
+                options = set()
+                for _, written, count in candidates[word]:
+                    if written is None or written[1] >> (8 * lane) & 0xFF:
+                        options.add(None)
+                    else:
+                        options.add(written[0] >> (8 * lane) & 0xFF)
+                        if (row, column) in SEQUENCE_BYTES:
+                            sequence.add(count & 0xFF)
+                if (row, column) in SEQUENCE_BYTES:
+                    unknown_sequence |= None in options
+                    continue
+                values[(row, column)] = options
+        frame = {}
+        for key, options in values.items():
+            if None in options or len(options) > 2:
+                frame[key] = ("unknown",)
+            elif len(options) == 1:
+                frame[key] = options.pop()
+            else:
+                low, high = sorted(options)
+                frame[key] = ("either", ("overhead",) + key, low, high)
+        if unknown_sequence or not sequence:
+            for key in SEQUENCE_BYTES:
+                frame[key] = ("unknown",)
+            previous_sequence = None
+        else:
+            strict = (len(sequence) == 1 and previous_sequence is not None and len(previous_sequence) == 1
+                      and (min(sequence) - min(previous_sequence)) % 256 == 1)
+            for key in SEQUENCE_BYTES:
+                frame[key] = ("sequence", strict)
+            previous_sequence = sequence
+        result.append(frame)
+    return result

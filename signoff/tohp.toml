@@ -1,0 +1,53 @@
+# -----------------------------------------------------------------------------
+# tohp.toml : sign-off configuration of the tohp chip
+# -----------------------------------------------------------------------------
+
+include  = "signoff/tohp.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/tohp/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/tohp/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/tohp/base/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/tohp.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/tohp.sdc"]
+vars = { MODE = "shift" }
+
+[[mode]]
+name = "bist"
+sdc  = ["flow/constraints/tohp.sdc"]
+vars = { MODE = "bist" }
+
+# -----------------------------------------------------------------------------
+# Pads and macros
+# -----------------------------------------------------------------------------
+
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
