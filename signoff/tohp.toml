@@ -18,17 +18,14 @@ gds   = "build/flow/results/ihp-sg13g2/tohp/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["flow/constraints/tohp.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc  = ["flow/constraints/tohp.sdc"]
-vars = { MODE = "shift" }
 
 [[mode]]
 name = "bist"
 sdc  = ["flow/constraints/tohp.sdc"]
-vars = { MODE = "bist" }
 
 # -----------------------------------------------------------------------------
 # Pads and macros
