@@ -1,0 +1,143 @@
+# -----------------------------------------------------------------------------
+# tohp.sdc : timing constraints for the func, shift and bist modes
+# -----------------------------------------------------------------------------
+
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift bist}} {
+    error "tohp.sdc: unknown mode $mode"
+}
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+# shift mode at 25 MHz
+set core_period 8.333
+set line_period 12.86
+if {$mode eq "shift"} {
+    set core_period 40.0
+    set line_period 40.0
+}
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name rx_clk   -period $line_period [get_ports rx_clk]
+create_clock -name add_clk  -period $line_period [get_ports add_clk]
+
+# forwarded line clocks
+create_generated_clock -name drop_clk -source [get_ports rx_clk]  -divide_by 1 [get_ports drop_clk]
+create_generated_clock -name tx_clk   -source [get_ports add_clk] -divide_by 1 [get_ports tx_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.39 [get_clocks {rx_clk add_clk drop_clk tx_clk}]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# -----------------------------------------------------------------------------
+# Mode pins
+# -----------------------------------------------------------------------------
+
+if {$mode eq "func"} {
+    # Functional operation holds every test pin at its inactive level.
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports bist_mode]
+} elseif {$mode eq "shift"} {
+    # Shift mode selects the scan path into every flop and bypasses the reset synchronizers.
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 0 [get_ports bist_mode]
+} else {
+    # Memory BIST runs with scan off and the BIST engine's clock gate open.
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 1 [get_ports bist_mode]
+}
+
+# -----------------------------------------------------------------------------
+# Board drivers and loads
+# -----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+set_load 8.0 [get_ports {drop_clk drop_data[*] drop_spe drop_j1}]
+set_load 5.0 [get_ports {tx_clk tx_data[*]}]
+set_load 5.0 [get_ports {spi_miso irq_n alarm_rx alarm_core bist_done bist_fail}]
+
+# -----------------------------------------------------------------------------
+# Receive line and drop bus (rx_clk)
+# -----------------------------------------------------------------------------
+
+# scan chain clocks, one chain a bit
+set chain_clocks {core_clk core_clk core_clk core_clk core_clk rx_clk rx_clk add_clk}
+
+if {$mode eq "shift"} {
+    foreach bit {0 1 2 3 4 5 6 7} clock $chain_clocks {
+        set_input_delay  -clock $clock -max 10.0 [get_ports "rx_data\[$bit\]"]
+        set_input_delay  -clock $clock -min  0.0 [get_ports "rx_data\[$bit\]"]
+        set_output_delay -clock $clock -max 10.0 [get_ports "drop_data\[$bit\]"]
+        set_output_delay -clock $clock -min  0.0 [get_ports "drop_data\[$bit\]"]
+    }
+    set_output_delay -clock drop_clk -max 10.0 [get_ports {drop_spe drop_j1}]
+    set_output_delay -clock drop_clk -min  0.0 [get_ports {drop_spe drop_j1}]
+} else {
+    set_input_delay  -clock rx_clk   -max  5.1 [get_ports {rx_data[*]}]
+    set_input_delay  -clock rx_clk   -min  1.0 [get_ports {rx_data[*]}]
+    set_output_delay -clock drop_clk -max  5.8 [get_ports {drop_data[*] drop_spe drop_j1}]
+    set_output_delay -clock drop_clk -min -1.0 [get_ports {drop_data[*] drop_spe drop_j1}]
+}
+
+# -----------------------------------------------------------------------------
+# Add bus and transmit line (add_clk)
+# -----------------------------------------------------------------------------
+
+if {$mode eq "shift"} {
+    set_input_delay  -clock add_clk -max 10.0 [get_ports {add_data[*] add_spe add_j1}]
+    set_input_delay  -clock add_clk -min  0.0 [get_ports {add_data[*] add_spe add_j1}]
+    set_output_delay -clock tx_clk  -max 10.0 [get_ports {tx_data[*]}]
+    set_output_delay -clock tx_clk  -min  0.0 [get_ports {tx_data[*]}]
+} else {
+    set_input_delay  -clock add_clk -max  5.8 [get_ports {add_data[*] add_spe add_j1}]
+    set_input_delay  -clock add_clk -min  1.0 [get_ports {add_data[*] add_spe add_j1}]
+    set_output_delay -clock tx_clk  -max  5.1 [get_ports {tx_data[*]}]
+    set_output_delay -clock tx_clk  -min -1.0 [get_ports {tx_data[*]}]
+}
+
+# -----------------------------------------------------------------------------
+# Asynchronous pins
+# -----------------------------------------------------------------------------
+
+# The reset, loss of signal and SPI inputs enter through two-flop synchronizers,
+# so only their wire to the first stage is bounded and hold is left unchecked.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n rx_los spi_sclk spi_cs_n spi_mosi}]
+set_false_path -hold -from [get_ports {rst_n rx_los spi_sclk spi_cs_n spi_mosi}]
+
+# The SPI data out, interrupt, alarms and BIST status are static levels to the
+# board, which samples them with its own clock.
+set_max_delay 8.0 -ignore_clock_latency -to [get_ports {spi_miso irq_n alarm_rx alarm_core bist_done bist_fail}]
+set_false_path -hold -to [get_ports {spi_miso irq_n alarm_rx alarm_core bist_done bist_fail}]
+
+# -----------------------------------------------------------------------------
+# Clock domain crossings
+# -----------------------------------------------------------------------------
+
+# The core and line clocks are asynchronous. Every crossing between them goes
+# through a synchronized toggle or level, so each path is held to one core
+# period of wire and logic, and hold is not checked.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks {rx_clk add_clk}] -to [get_clocks core_clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks {rx_clk add_clk}]
+set_false_path -hold -from [get_clocks {rx_clk add_clk}] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {rx_clk add_clk}]

@@ -1,0 +1,54 @@
+# -----------------------------------------------------------------------------
+# pdn.tcl : core ring, core grid and SRAM straps
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Supply nets
+# -----------------------------------------------------------------------------
+
+# standard cells
+add_global_connection -net VDD   -pin_pattern {^VDD$}       -power
+add_global_connection -net VSS   -pin_pattern {^VSS$}       -ground
+
+# SRAMs, array supply joined to VDD
+add_global_connection -net VDD   -pin_pattern {^VDD!$}
+add_global_connection -net VDD   -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS   -pin_pattern {^VSS!$}
+
+# pad ring
+add_global_connection -net VDD   -pin_pattern {^vdd$}
+add_global_connection -net VSS   -pin_pattern {^vss$}
+add_global_connection -net IOVDD -pin_pattern {^iovdd$}     -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$}     -ground
+
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Core ring and grid
+# -----------------------------------------------------------------------------
+
+# ring fed by the core supply pads
+define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
+add_pdn_ring    -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+                -core_offsets 5.0 -connect_to_pads
+
+add_pdn_stripe  -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe  -grid core -layer TopMetal1 -width 2.2  -pitch 75.6 -offset 13.6 -extend_to_core_ring
+add_pdn_stripe  -grid core -layer TopMetal2 -width 2.2  -pitch 75.6 -offset 13.6 -extend_to_core_ring
+
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# -----------------------------------------------------------------------------
+# SRAM straps
+# -----------------------------------------------------------------------------
+
+# Metal5 straps across the upright Metal4 supply pins. The offset keeps every
+# strap clear of the ends of the VDD! and VDDARRAY! pins, where no via fits.
+define_pdn_grid -macro -name sram -voltage_domains CORE -halo 10.0 \
+                -cells {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+add_pdn_stripe  -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 20.0 -offset 16.5
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -1,0 +1,29 @@
+# -----------------------------------------------------------------------------
+# flow.mk : OpenROAD-flow-scripts stages for tohp
+# -----------------------------------------------------------------------------
+
+FLOW_CONFIG = flow/config.mk
+FLOW_WORK   = build/flow
+FLOW_ORFS   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK)
+
+.PHONY: flow-synth flow-floorplan flow-place flow-check flow-clean
+
+flow-synth:
+	$(FLOW_ORFS) synth
+
+flow-floorplan:
+	$(FLOW_ORFS) floorplan
+
+flow-place:
+	$(FLOW_ORFS) place
+
+# Floorplan, scan and constraint checks on the placed design, in every mode
+flow-check: flow-place
+	$(FLOW_ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	$(FLOW_ORFS) run RUN_SCRIPT=flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_func SIGNOFF_MODE=func
+	$(FLOW_ORFS) run RUN_SCRIPT=flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_shift SIGNOFF_MODE=shift
+	$(FLOW_ORFS) run RUN_SCRIPT=flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_bist SIGNOFF_MODE=bist
+
+flow-clean:
+	rm -rf $(FLOW_WORK)
