@@ -271,6 +271,7 @@ module cpu (
     logic        access_fault;
     logic [31:0] store_data;
     logic [31:0] store_mask;
+    logic        memory_request;
     logic [31:0] dmem_write_mask;
     logic        io_access;
     logic        x_fault;
@@ -328,7 +329,6 @@ module cpu (
     logic [8:0]  imem_addr;
     logic [31:0] imem0_dout;
     logic [31:0] imem1_dout;
-    logic        memory_request;
     logic        dmem0_men;
     logic        dmem1_men;
     logic        dmem_wen;
@@ -365,13 +365,13 @@ module cpu (
     // ------------------------------------------------------------------------
     // Event control
     // ------------------------------------------------------------------------
-    // start is registered into cycle 0, in which fetch drives start_pc_q.
-    // stop cuts a running event at once, and start cuts the front of the
-    // pipeline; instructions older than an ECALL or abort still retire.
-    // A fault found in X ends the event from the abort register one cycle
-    // later, which keeps the late address checks off the stage controls.
+    // A fault found in X ends the event one cycle later from the abort
+    // register, which keeps the late address checks off the stage controls.
     assign end_event  = abort || (x_fire && x_ecall);
     assign front_kill = start || stop || end_event;
+
+    // M and W are cut only while the event runs, so the instructions older
+    // than an ECALL or a fault still retire.
     assign back_kill  = (start || stop) && busy && !end_event;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -441,9 +441,8 @@ module cpu (
     // ------------------------------------------------------------------------
     // Host access
     // ------------------------------------------------------------------------
-    // The host owns the addressed macro in cycle host_go with the pipeline
-    // frozen, its data lands in the capture register one cycle later, and
-    // host_ack follows in the cycle after that. No grant falls into the first
+    // The host owns the macro in cycle host_go with the whole pipeline frozen,
+    // and host_ack follows two cycles later. No grant falls into the first
     // five cycles of an event.
     assign host_grant = host_req && !host_go && !host_after_imem && !host_after_dmem && !host_ack
                      && !start && !start_q && (start_window[2:0] == 3'd0) && !bist_active;
@@ -482,9 +481,9 @@ module cpu (
     // ------------------------------------------------------------------------
     // Fetch (F) and instruction access (I)
     // ------------------------------------------------------------------------
-    // A held front reads pc_i again where the macro output may have moved:
-    // after a host read, and while X holds a jump or branch, whose target is
-    // known too late for the bank enables. Both banks are read in that case.
+    // Both banks are read while X holds a jump or branch, because its target
+    // comes too late for the enable pins. A held front reads pc_i again,
+    // which also restores the word that a host read replaced.
     assign x_control     = x_valid && (x_branch || x_jal || x_jalr);
     assign fetch_read    = busy && !host_go && (!front_hold || x_control || host_after_imem);
     assign sequential_pc = front_hold ? pc_i : (start_q ? start_pc_q : pc_i + 10'd1);
@@ -890,7 +889,7 @@ module cpu (
         .write_mask   (store_mask)
     );
 
-    assign io_access = x_fire && x_memory && in_io && !in_dmem && !misaligned && !access_fault;
+    assign io_access = x_fire && x_memory && in_io && !misaligned && !access_fault;
 
     // fault
     always_comb begin
@@ -912,11 +911,10 @@ module cpu (
     assign x_fault = x_fire && (x_fault_cause != 3'd0);
 
     // DMEM pins
-    // The enables only see the bank bit, because the range check needs the
-    // whole sum and enable pins have a positive setup time. A load outside
-    // DMEM reads a word that nobody uses, and a store outside DMEM or
-    // misaligned writes with an empty bit mask.
-    assign memory_request    = x_fire && x_memory;
+    // The enables see only the bank bit, because enable pins have a positive
+    // setup time. A load outside DMEM reads a word that nobody uses, and such
+    // a store writes with an empty bit mask.
+    assign memory_request  = x_fire && x_memory;
     assign dmem_write_mask = (in_dmem && !misaligned) ? store_mask : 32'd0;
 
     assign dmem0_men = host_go ? (!host_imem_q && !host_bank_q) : (memory_request && !alu_sum[11]);
@@ -1016,7 +1014,7 @@ module cpu (
             io_read_1 <= io_valid && !io_write;
             io_read_2 <= io_read_1;
 
-            // loaded on every access so that the late range check only drives io_valid
+            // loaded on every access, so the late range check drives io_valid alone
             if (memory_request) begin
                 io_write <= x_store;
                 io_addr  <= alu_sum;
@@ -1104,8 +1102,7 @@ module cpu (
     // ------------------------------------------------------------------------
     // Register file
     // ------------------------------------------------------------------------
-    // Both macros take every write on port A. Port B of rf0 reads rs1 and
-    // port B of rf1 reads rs2, addressed by {context, register}.
+    // one copy per read port, both written through port A
     tohp_sram_2p rf0 (
         .a_clk       (gated_clk),
         .a_men       (rf_write),
