@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 PYTHON  ?= python3
 CONFIG  := signoff/tohp.toml
 
-.PHONY: all vectors bench mutants ci early signoff clean
+.PHONY: all vectors bench mutants ci clean
 
 all: bench
 
@@ -33,8 +33,12 @@ mutants:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
+# Function checks, the flow through placement with its floorplan and
+# constraint checks, and the early sign-off run on the placed database
 ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	$(MAKE) flow-check
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/ci-early
 
 clean:
 	rm -rf build/*

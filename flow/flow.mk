@@ -4,10 +4,11 @@
 
 FLOW_CONFIG = flow/config.mk
 FLOW_WORK   = build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tohp/base
 FLOW_ORFS   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-check flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-check flow-picture flow-clean
 
 flow-synth:
 	$(FLOW_ORFS) synth
@@ -24,6 +25,12 @@ flow-check: flow-place
 	$(FLOW_ORFS) run RUN_SCRIPT=flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_func SIGNOFF_MODE=func
 	$(FLOW_ORFS) run RUN_SCRIPT=flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_shift SIGNOFF_MODE=shift
 	$(FLOW_ORFS) run RUN_SCRIPT=flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_bist SIGNOFF_MODE=bist
+
+# Layout picture of the placed design
+flow-picture: flow-place
+	PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb PICTURE_BOXES=$(FLOW_WORK)/3_place.boxes \
+	    openroad -exit -no_init flow/picture.tcl
+	$(PYTHON_EXE) flow/picture.py $(FLOW_WORK)/3_place.boxes runs/tohp_place.png
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
