@@ -92,7 +92,8 @@
       "+test=io_bypass",
       "+test=tx_phase",
       "+test=j1_trace",
-      "+test=bist"
+      "+test=bist",
+      "+test=faults"
     ]
   },
   "spec": "doc/spec.rst",

@@ -37,14 +37,26 @@ MAILBOX_VALUE = 0x0BADCAFE
 CHECK_WORDS   = [0, 1, 4, 6, 7, 13, 15, 16, 18, 19, 21, 22, 24, 25]
 
 # data memory bytes that a routine reads before it writes them
-DMEM_USED     = {"frame.S": (0x000, 0x018), "channel.S": (0x020, 0x080), "trace.S": (0x080, 0x0E0)}
+DMEM_USED     = {"frame.S": (0x000, 0x018), "channel.S": (0x020, 0x080), "trace.S": (0x080, 0x0E0),
+                 "memory.S": (0x0E0, 0x0E4), "faults.S": (0x0E4, 0x0E8)}
+MEMORY_ERRORS = 0x0E0
+FAULT_MISSED  = 0x0E4
 
-STATUS_LOS     = 0x001
-STATUS_OOF     = 0x002
-STATUS_RX_CLK  = 0x008
-STATUS_ACKS    = 0x180
-ID_VALUE       = 0x544F4850
-ALARM_RX_CLOCK = 0x008
+# DMEM words that io_bypass writes while events run
+HOST_WORDS    = 24
+
+STATUS_LOS      = 0x001
+STATUS_OOF      = 0x002
+STATUS_RX_CLK   = 0x008
+STATUS_ADD_CLK  = 0x010
+STATUS_RX_ACK   = 0x080
+STATUS_TX_ACK   = 0x100
+STATUS_ACKS     = STATUS_RX_ACK | STATUS_TX_ACK
+ID_VALUE        = 0x544F4850
+ALARM_ABORT     = 0x002
+ALARM_RX_CLOCK  = 0x008
+ALARM_ADD_CLOCK = 0x010
+ALARM_CLOCKS    = ALARM_RX_CLOCK | ALARM_ADD_CLOCK
 
 # run timing
 FRAME_NS       = 125000.0
@@ -52,6 +64,9 @@ BLIND          = 2000
 TAIL           = sdh.ROW_BYTES
 BIST_CYCLES    = (5000, 8000)
 OUTPUT_DRAIN   = 200
+
+# core cycles from the start of a READ to the sampling of its register
+READ_SAMPLE    = 200
 
 
 def check_table():
@@ -85,8 +100,9 @@ class Run:
     """
 
     def __init__(self, name, routines=(), table=None, rx_ppm=0, add_ppm=0, config=LINE_CONFIG,
-                 traffic=True):
+                 traffic=True, margin=system.MARGIN):
         self.name = name
+        self.margin = margin
         self.script = host.Script(rx_ppm, add_ppm)
         self.traffic = traffic
         self.rx_frames = 0
@@ -346,12 +362,40 @@ def defect_intervals(run, receiver):
     return intervals
 
 
+def resolve_abort(run, cores, operation):
+    """ABORT_INFO, the abort alarm or the pins that follow it, with no
+    abort near the sampling time."""
+    kind = operation.check[0]
+    sample = operation.start
+    if operation.code != host.OP_PINS:
+        sample += READ_SAMPLE * host.CORE_NS
+    for core in cores:
+        if core.abort_near(sample - run.margin, sample + run.margin):
+            raise ValueError("%s: %s read at %.0f ns is too close to an abort" % (run.name, kind, sample))
+    core = cores[0]
+    alarm = core.abort_alarm(sample)
+    if kind == "abort_info":
+        operation.data = core.abort_info(sample)
+        operation.mask = 0x1FFF
+    elif kind == "alarm":
+        operation.data = alarm * ALARM_ABORT
+        operation.mask = 0x3
+    else:
+        alarm_mask = operation.check[1]
+        irq_n = 0 if alarm and alarm_mask & ALARM_ABORT else host.PIN_IRQ_N
+        operation.data = irq_n | (host.PIN_ALARM_CORE if alarm else 0)
+        operation.mask = host.PIN_IRQ_N | host.PIN_ALARM_CORE
+
+
 def resolve_reads(run, cores):
     """Expected reads over every core model, one per power-up content."""
     for operation in run.script.operations:
         if operation.check is None:
             continue
         kind = operation.check[0]
+        if kind in ("abort_info", "alarm", "pins"):
+            resolve_abort(run, cores, operation)
+            continue
         snapshots = [snapshot for core in cores for snapshot in core.window(operation.start, operation.end)]
         if kind == "dmem":
             _, address, mask, slack = operation.check
@@ -626,6 +670,14 @@ def run_reset_tx():
     run.script.wait_add(run.add_entry_of(7, 0))
     run.final_checks()
     run.close()
+
+    # every channel withdrawn after the lines, so tx_clk stops behind two zero bytes
+    script = run.script
+    script.wait_add(run.add_length - 1)
+    script.wait(OUTPUT_DRAIN)
+    script.write(host.LINE_CONFIG, AU4_MASK)
+    script.wait(64)
+    script.pins(host.PIN_TX_OFF, host.PIN_TX_OFF)
     return run
 
 
@@ -776,10 +828,13 @@ def run_reframe():
 
 def run_io_bypass():
     plan = table(("bypass", 6, range(4)))
-    plan = filled(plan, ["checksum"], 5, lambda k: k % 16)
+    plan = filled(plan, ["memory", "memory", "checksum"], 5, lambda k: k % 16)
     disabled = (1 << 4) | (1 << 6)
     config = (ENABLES & ~disabled) << 16 | AU4_MASK
-    run = Run("io_bypass", ["bypass.S", "checksum.S"], plan, config=config)
+    run = Run("io_bypass", ["bypass.S", "checksum.S", "memory.S"], plan, config=config)
+
+    # NDF with a value past 782 on an AU-3 and an AU-4, to be ignored
+    run.rx_actions.update({(9, 4): ("ndf_invalid", 1000), (0, 4): ("ndf_invalid", 900)})
     run.setup()
     script = run.script
 
@@ -791,14 +846,16 @@ def run_io_bypass():
         script.write(host.IMEM + 1000 + offset, 0x00000013 + (offset << 20))
     for offset in range(8):
         script.read(host.IMEM + 1000 + offset, 0x00000013 + (offset << 20))
-    for offset in range(8):
+    for offset in range(HOST_WORDS):
         script.write(host.DMEM + 0x800 // 4 + offset, 0xA5000000 + offset * 0x10101)
-    for offset in range(8):
+    for offset in range(0, HOST_WORDS, 3):
         script.read(host.DMEM + 0x800 // 4 + offset, 0xA5000000 + offset * 0x10101)
     for offset in range(0, 16, 4):
         script.read(host.DMEM + 0x400 // 4 + offset, check_table()[offset])
     checks = [(address, 0xFFFFFFFF, 0) for address in range(0x200, 0x280, 4) if address % 32 < 24]
-    checks += [(0x280 + 4 * entry, 0xFFFFFFFF, 0) for entry in range(8, 96, 22)]
+    checksum_entries = [entry for entry, (label, _, _) in sorted(plan.items()) if label == "checksum"]
+    checks += [(0x280 + 4 * entry, 0xFFFFFFFF, 0) for entry in checksum_entries[2::8]]
+    checks += [(MEMORY_ERRORS, 0xFFFFFFFF, 0)]
     run.final_checks(checks)
     run.close()
     return run
@@ -885,6 +942,99 @@ def run_bist():
     return run
 
 
+# fault entry points and their slots, far enough apart for a read between
+FAULT_ENTRIES  = (("fault_break", 2), ("fault_illegal", 14), ("fault_misaligned", 26),
+                  ("fault_window", 38), ("fault_page", 50), ("fault_target", 62))
+FAULT_CONTEXT  = 7
+FAULT_MARGIN   = 1500.0
+FAULT_READ     = 300
+OUTSIDE_PAGES  = (0x0400, 0x1400, 0x2100, 0x3100)
+SHORT_STOP     = 3
+LONG_STOP      = 1500
+RESTART        = 200
+
+
+def wait_until(script, time):
+    cycles = int(math.ceil((time - script.now) / host.CORE_NS))
+    if cycles < 0:
+        raise ValueError("operation placed %.0f ns in the past" % -(time - script.now))
+    if cycles:
+        script.wait(cycles)
+
+
+def stopped_configuration(run, stop, ack, other, clock, alarm):
+    """LINE_CONFIG written while one line clock is stopped.
+
+    The copy of the stopped side must not be acknowledged until its clock
+    runs again.
+    """
+    script = run.script
+    stop(LONG_STOP)
+    stops = script.stops if stop == script.rx_stop else script.add_stops
+    _, restart = stops[-1]
+    script.wait(100)
+    if stop == script.rx_stop:
+        script.pins(host.PIN_ALARM_RX, host.PIN_ALARM_RX)
+    run.write_config()
+    script.read(host.STATUS, other, ack | other | clock)
+    if script.now > restart - run.margin:
+        raise ValueError("%s: the clock restarts before the status read ends" % run.name)
+    wait_until(script, restart + RESTART * host.CORE_NS)
+    script.read(host.STATUS, ack | other | clock, ack | other | clock)
+    script.read(host.ALARM, alarm, ALARM_CLOCKS)
+    script.write(host.ALARM, alarm)
+
+
+def run_faults():
+    """Host pages, stopped line clocks and event aborts, without traffic.
+
+    Only the flywheel starts frames, so the releases are known to a few
+    cycles, and every abort is read back before the next one.
+    """
+    plan = {slot: (label, FAULT_CONTEXT, number) for number, (label, slot) in enumerate(FAULT_ENTRIES)}
+    run = Run("faults", ["faults.S"], plan, traffic=False, margin=FAULT_MARGIN)
+    script = run.script
+    run.setup(load=False)
+    run.write_config()
+    script.read(host.STATUS, STATUS_ACKS, STATUS_ACKS)
+
+    # words just outside each host page are not there
+    for address in OUTSIDE_PAGES:
+        script.write(address, 0x5A000000 | address)
+    for address in OUTSIDE_PAGES:
+        script.read(address, 0)
+
+    # a stop of three periods is no loss of clock
+    script.rx_stop(SHORT_STOP)
+    script.add_stop(SHORT_STOP)
+    script.wait(100)
+    script.read(host.STATUS, STATUS_RX_CLK | STATUS_ADD_CLK, STATUS_RX_CLK | STATUS_ADD_CLK)
+    script.read(host.ALARM, 0, ALARM_CLOCKS)
+
+    stopped_configuration(run, script.rx_stop, STATUS_RX_ACK, STATUS_TX_ACK, STATUS_RX_CLK, ALARM_RX_CLOCK)
+    stopped_configuration(run, script.add_stop, STATUS_TX_ACK, STATUS_RX_ACK, STATUS_ADD_CLK, ALARM_ADD_CLOCK)
+
+    # every fault fires once a frame from the next frame on
+    script.write(host.ALARM_MASK, ALARM_ABORT)
+    run.load()
+    period = system.FRAME_CYCLES * host.CORE_NS
+    start = host.RESET_RELEASE + math.ceil((script.now - host.RESET_RELEASE) / period) * period
+    for _, slot in FAULT_ENTRIES:
+        wait_until(script, start + (slot * system.SLOT_CYCLES + FAULT_READ) * host.CORE_NS)
+        script.read(host.ABORT_INFO, 0, 0, ("abort_info",))
+    script.read(host.ALARM, 0, 0, ("alarm",))
+    script.pins(0, 0, ("pins", ALARM_ABORT))
+
+    # stopped scheduler, alarm cleared
+    script.write(host.CONTROL, 0)
+    script.write(host.ALARM, ALARM_ABORT)
+    script.pins(0, 0, ("pins", ALARM_ABORT))
+    script.read(host.ABORT_INFO, 0, 0, ("abort_info",))
+    run.final_checks([(FAULT_MISSED, 0xFFFFFFFF, 0)])
+    run.close()
+    return run
+
+
 RUNS = {
     "workload":      run_workload,
     "standby":       run_standby,
@@ -897,6 +1047,7 @@ RUNS = {
     "tx_phase":      run_tx_phase,
     "j1_trace":      run_j1_trace,
     "bist":          run_bist,
+    "faults":        run_faults,
 }
 
 

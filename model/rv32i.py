@@ -24,6 +24,17 @@ SCHEDULE_BASE  = 0x40000000
 START_CYCLES   = 4
 BRANCH_CYCLES  = 4
 IO_CYCLES      = 2
+IMEM_BYTES     = 0x1000
+
+# ABORT_INFO causes
+CAUSE_EBREAK     = 1
+CAUSE_ILLEGAL    = 2
+CAUSE_MISALIGNED = 3
+CAUSE_MAP        = 4
+CAUSE_TARGET     = 5
+
+EBREAK_WORD    = 0x00100073
+ECALL_WORD     = 0x00000073
 
 
 class EventInputs:
@@ -49,6 +60,7 @@ class EventResult:
         self.instructions = 0
         self.ended = None
         self.alarm = 0
+        self.abort_info = None
 
 
 def _signed(value):
@@ -75,7 +87,7 @@ class Processor:
 
     def _load(self, address, size, signed, inputs):
         if address % size:
-            raise _Abort("misaligned load at 0x%08x" % address)
+            raise _Abort(CAUSE_MISALIGNED, "misaligned load at 0x%08x" % address)
         if address < DMEM_BYTES:
             word = self.dmem[address >> 2]
             shift = (address & 3) * 8
@@ -84,7 +96,7 @@ class Processor:
                 value -= 1 << (8 * size)
             return value & 0xFFFFFFFF, False
         if size != 4:
-            raise _Abort("narrow I/O load at 0x%08x" % address)
+            raise _Abort(CAUSE_MAP, "narrow I/O load at 0x%08x" % address)
         if OHB_RX_BASE <= address < OHB_RX_BASE + OHB_BYTES:
             return inputs.ohb_rx.get((address - OHB_RX_BASE) >> 2, 0) & 0xFFFFFFFF, True
         if OHB_TX_BASE <= address < OHB_TX_BASE + OHB_BYTES:
@@ -102,11 +114,11 @@ class Processor:
         if SCHEDULE_BASE <= address < SCHEDULE_BASE + 4 * 128:
             entry = (address - SCHEDULE_BASE) >> 2
             return inputs.schedule[entry] if entry < len(inputs.schedule) else 0, True
-        raise _Abort("load outside the map at 0x%08x" % address)
+        raise _Abort(CAUSE_MAP, "load outside the map at 0x%08x" % address)
 
     def _store(self, address, size, value, inputs, result):
         if address % size:
-            raise _Abort("misaligned store at 0x%08x" % address)
+            raise _Abort(CAUSE_MISALIGNED, "misaligned store at 0x%08x" % address)
         if address < DMEM_BYTES:
             index = address >> 2
             shift = (address & 3) * 8
@@ -114,7 +126,7 @@ class Processor:
             self.dmem[index] = (self.dmem[index] & ~mask | (value << shift) & mask) & 0xFFFFFFFF
             return
         if size != 4:
-            raise _Abort("narrow I/O store at 0x%08x" % address)
+            raise _Abort(CAUSE_MAP, "narrow I/O store at 0x%08x" % address)
         if OHB_TX_BASE <= address < OHB_TX_BASE + OHB_BYTES:
             result.ohb_tx[(address - OHB_TX_BASE) >> 2] = value
         elif address == CPU_ALARM:
@@ -123,7 +135,7 @@ class Processor:
         elif address == MAILBOX_OUT:
             self.mailbox_out = value
         else:
-            raise _Abort("store outside the map at 0x%08x" % address)
+            raise _Abort(CAUSE_MAP, "store outside the map at 0x%08x" % address)
 
     # ------------------------------------------------------------------------
     # Event
@@ -184,7 +196,7 @@ class Processor:
                     taken = {0: a == b, 1: a != b, 4: _signed(a) < _signed(b),
                              5: _signed(a) >= _signed(b), 6: a < b, 7: a >= b}.get(funct3)
                     if taken is None:
-                        raise _Abort("illegal branch")
+                        raise _Abort(CAUSE_ILLEGAL, "illegal branch")
                     if taken:
                         next_pc = (pc + offset) & 0xFFFFFFFF
                         cycles += BRANCH_CYCLES
@@ -193,7 +205,7 @@ class Processor:
                     size, signed = {0: (1, True), 1: (2, True), 2: (4, False),
                                     4: (1, False), 5: (2, False)}.get(funct3, (0, False))
                     if not size:
-                        raise _Abort("illegal load")
+                        raise _Abort(CAUSE_ILLEGAL, "illegal load")
                     value, io = self._load(address, size, signed, inputs)
                     if io:
                         cycles += IO_CYCLES
@@ -204,7 +216,7 @@ class Processor:
                     address = (a + offset) & 0xFFFFFFFF
                     size = {0: 1, 1: 2, 2: 4}.get(funct3)
                     if not size:
-                        raise _Abort("illegal store")
+                        raise _Abort(CAUSE_ILLEGAL, "illegal store")
                     self._store(address, size, b, inputs, result)
                 elif opcode == 0x13:
                     immediate = _signed(word) >> 20
@@ -228,7 +240,7 @@ class Processor:
                     elif funct3 == 5 and funct7 == 0x20:
                         value = _signed(a) >> shift
                     else:
-                        raise _Abort("illegal immediate operation")
+                        raise _Abort(CAUSE_ILLEGAL, "illegal immediate operation")
                 elif opcode == 0x33:
                     key = (funct3, funct7)
                     operations = {
@@ -239,15 +251,20 @@ class Processor:
                         (6, 0): lambda: a | b, (7, 0): lambda: a & b,
                     }
                     if key not in operations:
-                        raise _Abort("illegal register operation")
+                        raise _Abort(CAUSE_ILLEGAL, "illegal register operation")
                     value = operations[key]()
                 elif opcode == 0x0F:
                     pass
-                elif word == 0x00000073:
+                elif word == ECALL_WORD:
                     result.ended = "ecall"
                     break
+                elif word == EBREAK_WORD:
+                    raise _Abort(CAUSE_EBREAK, "ebreak")
                 else:
-                    raise _Abort("illegal instruction 0x%08x" % word)
+                    raise _Abort(CAUSE_ILLEGAL, "illegal instruction 0x%08x" % word)
+
+                if next_pc != pc + 4 and (next_pc >= IMEM_BYTES or next_pc & 3):
+                    raise _Abort(CAUSE_TARGET, "jump target 0x%08x" % next_pc)
 
                 if value is not None and rd:
                     registers[rd] = value & 0xFFFFFFFF
@@ -255,7 +272,8 @@ class Processor:
                         pending.pop(rd, None)
                 pc = next_pc
         except _Abort as abort:
-            result.ended = "abort: %s" % abort
+            result.ended = "abort: %s" % abort.message
+            result.abort_info = (pc >> 2 & 0x3FF) | abort.cause << 10
             self.alarm |= 0x2
         result.cycles = cycles
         return result
@@ -270,4 +288,8 @@ class Processor:
 
 
 class _Abort(Exception):
-    pass
+
+    def __init__(self, cause, message):
+        super().__init__(message)
+        self.cause = cause
+        self.message = message

@@ -25,6 +25,7 @@ OP_RX_PPM   = 0xB
 OP_ADD_PPM  = 0xC
 OP_POLL     = 0xD
 OP_PINS     = 0xE
+OP_ADD_STOP = 0xF
 
 WRITE_CYCLES  = 208
 WORD_CYCLES   = 256
@@ -60,6 +61,7 @@ CORE_RESET    = 0x08
 BIST_START    = 0x10
 
 # pins sampled by OP_PINS
+PIN_TX_OFF     = 0x20
 PIN_IRQ_N      = 0x10
 PIN_ALARM_RX   = 0x08
 PIN_ALARM_CORE = 0x04
@@ -99,6 +101,9 @@ class Script:
         self.stops = []
         self.stop_entries = []
         self.stop_offsets = [0.0]
+        self.add_stops = []
+        self.add_stop_entries = []
+        self.add_stop_offsets = [0.0]
         self.resets = []
         self.last_write = None
         if rx_ppm:
@@ -132,12 +137,16 @@ class Script:
         return entry
 
     def add_time(self, entry):
-        return self.start_time + (entry + 1) * self.add_period
+        index = bisect.bisect_right(self.add_stop_entries, entry)
+        return self.start_time + (entry + 1) * self.add_period + self.add_stop_offsets[index]
 
     def add_entry(self, time):
-        if self.start_time is None:
+        if self.start_time is None or time < self.start_time + self.add_period:
             return -1
-        return int((time - self.start_time) / self.add_period) - 1
+        entry = int((time - self.start_time) / self.add_period) - 1
+        while entry >= 0 and self.add_time(entry) > time:
+            entry -= 1
+        return entry
 
     # ------------------------------------------------------------------------
     # Operations
@@ -165,8 +174,8 @@ class Script:
     def poll(self, address, data, mask, expected_cycles):
         return self._add(OP_POLL, address, data, mask, expected_cycles)
 
-    def pins(self, data, mask):
-        return self._add(OP_PINS, 0, data, mask, 0)
+    def pins(self, data, mask, check=None):
+        return self._add(OP_PINS, 0, data, mask, 0, check)
 
     def wait(self, cycles):
         return self._add(OP_WAIT, 0, cycles, 0, cycles)
@@ -188,16 +197,25 @@ class Script:
         self.start_time = self.now
         return operation
 
+    def _stop(self, code, periods, entry_of, time_of, period, stops, entries, offsets):
+        entry = entry_of(self.now) + 1
+        begin = time_of(entry - 1) + period
+        duration = periods * period
+        stops.append((begin, begin + duration))
+        entries.append(entry)
+        offsets.append(offsets[-1] + duration)
+        self._add(code, 0, periods, 0, 1)
+        return entry
+
     def rx_stop(self, periods):
         """Hold rx_clk from the next entry; returns that entry."""
-        entry = self.rx_entry(self.now) + 1
-        begin = self.rx_time(entry - 1) + self.rx_period
-        duration = periods * self.rx_period
-        self.stops.append((begin, begin + duration))
-        self.stop_entries.append(entry)
-        self.stop_offsets.append(self.stop_offsets[-1] + duration)
-        self._add(OP_RX_STOP, 0, periods, 0, 1)
-        return entry
+        return self._stop(OP_RX_STOP, periods, self.rx_entry, self.rx_time, self.rx_period,
+                          self.stops, self.stop_entries, self.stop_offsets)
+
+    def add_stop(self, periods):
+        """Hold add_clk from the next entry; returns that entry."""
+        return self._stop(OP_ADD_STOP, periods, self.add_entry, self.add_time, self.add_period,
+                          self.add_stops, self.add_stop_entries, self.add_stop_offsets)
 
     def rx_los(self, level):
         entry = self.rx_entry(self.now) + 1

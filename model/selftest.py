@@ -9,6 +9,7 @@ import sys
 import assembler
 import generate
 import receive
+import rv32i
 import sdh
 import source
 import transmit
@@ -99,8 +100,32 @@ def test_encodings():
         expect(True, "assembler refuses an immediate out of range")
 
 
+def test_aborts():
+    """Each fault of the routines gives its ABORT_INFO cause and word address."""
+    paths = [os.path.join(generate.CASES, "faults.S")]
+    program = assembler.assemble(paths)
+    expected = {"fault_break": rv32i.CAUSE_EBREAK, "fault_illegal": rv32i.CAUSE_ILLEGAL,
+                "fault_misaligned": rv32i.CAUSE_MISALIGNED, "fault_window": rv32i.CAUSE_MAP,
+                "fault_page": rv32i.CAUSE_MAP, "fault_target": rv32i.CAUSE_TARGET}
+    causes = {}
+    for label in expected:
+        processor = rv32i.Processor(program.words)
+        processor.dmem[generate.FAULT_MISSED // 4] = 0
+        result = processor.run_event(program.word_address(label), 7, rv32i.EventInputs({}))
+        info = result.abort_info or 0
+        causes[label] = info >> 10
+        start = program.word_address(label)
+        expect(start <= (info & 0x3FF) <= start + 2, "%s aborts inside its entry point" % label)
+    expect(causes == expected, "abort causes of the fault entry points %s" % causes)
+
+    processor = rv32i.Processor(program.words)
+    result = processor.run_event(program.word_address("fault_missed"), 7, rv32i.EventInputs({}))
+    expect(result.ended == "ecall" and result.abort_info is None, "fault_missed ends with ECALL")
+
+
 def test_receive_round_trip():
-    actions = {(3, 4): "inc", (0, 5): "dec", (9, 5): ("ndf", 500), (10, 4): ("ndf", 50)}
+    actions = {(3, 4): "inc", (0, 5): "dec", (9, 5): ("ndf", 500), (10, 4): ("ndf", 50),
+               (11, 5): ("ndf_invalid", 1000)}
     stream = source.Stream(generate.AU4_MASK, 8, 1, generate.POINTERS, actions)
     line = stream.line()
     receiver = receive.Receiver(generate.AU4_MASK, generate.ENABLES)
@@ -119,8 +144,9 @@ def test_receive_round_trip():
     expect(wrong == 0, "drop markers and data equal the generated VCs")
 
     last = receiver.frames[-1]["words"]
-    pointers = [last[110 + k] & 0x3FF for k in (0, 3, 6, 9, 10)]
-    expect(pointers == [299, 87, 600, 500, 50], "pointer values after increment, decrement and NDF")
+    pointers = [last[110 + k] & 0x3FF for k in (0, 3, 6, 9, 10, 11)]
+    expect(pointers == [299, 87, 600, 500, 50, 522],
+           "pointer values after increment, decrement, NDF and an NDF past 782")
 
     line[5 * sdh.FRAME_BYTES + 5000] ^= 0x01
     receiver = receive.Receiver(generate.AU4_MASK, generate.ENABLES)
@@ -267,6 +293,7 @@ def _sequence(run):
 
 def main(arguments):
     test_encodings()
+    test_aborts()
     test_receive_round_trip()
     test_transmit_round_trip()
     test_transmit_rules()

@@ -97,7 +97,8 @@ class Stream:
     """Frames of one direction with pointer actions per channel and frame.
 
     Actions: "inc", "dec", "inc_first", "dec_first", "invalid", "ais",
-    ("ndf", value) and ("jump", value).
+    ("ndf", value), ("jump", value) and ("ndf_invalid", value). The last
+    sends NDF with a value past 782 and keeps the VC where it was.
     """
 
     def __init__(self, au4_mask, frames, seed, pointers, actions=None, bus=False):
@@ -163,6 +164,9 @@ class Stream:
             pointer = (pointer - 1) % sdh.POINTER_RANGE
         elif kind == "invalid":
             h1, h2 = sdh.pointer_bytes(pointer, ndf=0)
+        elif kind == "ndf_invalid":
+            h1, h2 = sdh.pointer_bytes(moved, sdh.NDF_ENABLED)
+            moved = None
         elif kind in ("ndf", "jump"):
             pointer = moved
             h1, h2 = sdh.pointer_bytes(pointer, sdh.NDF_ENABLED if kind == "ndf" else sdh.NDF_NORMAL)

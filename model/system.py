@@ -30,6 +30,15 @@ def table_word(start, context, argument):
     return 1 << 21 | (start & 0x3FF) << 11 | (context & 7) << 8 | (argument & 0xFF)
 
 
+def last_before(changes, time):
+    """Value of the last (time, value) change up to a time, 0 before the first."""
+    value = 0
+    for when, data in changes:
+        if when <= time:
+            value = data
+    return value
+
+
 class Release:
 
     def __init__(self, time, entry, frame_count, frame_start, word):
@@ -91,6 +100,7 @@ class Core:
         self.dmem_writes = []
         self.table_writes = {}
         self.mailbox = []
+        self.alarm_clears = []
         enabled_since = None
         reset_since = None
         for operation in self.operations:
@@ -120,6 +130,8 @@ class Core:
                 self.table_writes.setdefault(address - host.TABLE, []).append((operation.end, operation.data))
             elif address == host.MAILBOX_IN:
                 self.mailbox.append((operation.end, operation.data))
+            elif address == host.ALARM:
+                self.alarm_clears.append((operation.end, operation.data))
         if enabled_since is not None:
             self.enables.append((enabled_since, self.end_time))
 
@@ -128,21 +140,13 @@ class Core:
 
     def entry_at(self, entry, time):
         """Scheduler entry as written by the host up to a time."""
-        word = 0
-        for when, data in self.table_writes.get(entry, ()):
-            if when <= time:
-                word = data
-        return word
+        return last_before(self.table_writes.get(entry, ()), time)
 
     def table_at(self, time):
         return [self.entry_at(entry, time) for entry in range(TABLE_ENTRIES)]
 
     def mailbox_in(self, time):
-        value = 0
-        for when, data in self.mailbox:
-            if when <= time:
-                value = data
-        return value
+        return last_before(self.mailbox, time)
 
     # ------------------------------------------------------------------------
     # Frames
@@ -166,7 +170,7 @@ class Core:
             starts.append((last, kind, count))
             index = bisect.bisect_right(self.pulse_times, last)
             while last < segment_end:
-                flywheel = last + FLYWHEEL_CYCLES * cycle
+                flywheel = last + (FRAME_CYCLES if kind == "flywheel" else FLYWHEEL_CYCLES) * cycle
                 pulse = self.pulse_times[index] if index < len(self.pulse_times) else None
                 if pulse is not None and pulse < flywheel:
                     index += 1
@@ -304,6 +308,7 @@ class Core:
         writes = sorted(self.dmem_writes)
         write_index = 0
         snapshots = []
+        aborts = []
         events = 0
         frame_times = [start for start, _, _ in starts]
         frame_counts = {start: count for start, _, count in starts}
@@ -325,10 +330,13 @@ class Core:
             inputs = rv32i.EventInputs(self.fill(half), argument, release.entry, context, 0,
                                        release.frame_count, self.mailbox_in(release.time), table)
             result = processor.run_event(start_word, context, inputs)
-            if result.ended != "ecall":
-                raise RuntimeError("entry %d at %.0f ns ended by %s" % (release.entry, release.time, result.ended))
-            events += 1
             release.cycles = result.cycles
+            if result.abort_info is not None:
+                aborts.append((release.time + result.cycles * host.CORE_NS, result.abort_info))
+            elif result.ended != "ecall":
+                raise RuntimeError("entry %d at %.0f ns ended by %s" % (release.entry, release.time, result.ended))
+            else:
+                events += 1
 
             # transmit writes for every line status and half the event may see
             if result.ohb_tx:
@@ -344,6 +352,7 @@ class Core:
         snapshots.append(Snapshot(self.end_time, list(processor.dmem), events,
                                   frame_counts.get(frame_times[-1], 0) if frame_times else 0, len(skipped)))
         self.releases = releases
+        self.aborts = aborts
         self.snapshots = snapshots
         self.starts = starts
         self.skipped = skipped
@@ -366,6 +375,23 @@ class Core:
 
     def cycles(self):
         return max((release.cycles for release in self.releases), default=0)
+
+    # ------------------------------------------------------------------------
+    # Aborts and alarms
+    # ------------------------------------------------------------------------
+
+    def abort_info(self, time):
+        """ABORT_INFO at a time: the last abort before it, or 0."""
+        return last_before(self.aborts, time)
+
+    def abort_alarm(self, time):
+        """ALARM bit 1 at a time: an abort after the last host clear of the bit."""
+        cleared = max([when for when, bits in self.alarm_clears if when <= time and bits & 0x2], default=None)
+        return int(any(when <= time and (cleared is None or when > cleared) for when, _ in self.aborts))
+
+    def abort_near(self, begin, end):
+        """Whether an abort falls between two times."""
+        return any(begin <= when <= end for when, _ in self.aborts)
 
 
 # ----------------------------------------------------------------------------

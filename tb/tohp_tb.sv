@@ -108,6 +108,8 @@ module tohp_tb;
     int add_ppm;
     int rx_stop_requests;
     int rx_stop_periods;
+    int add_stop_requests;
+    int add_stop_periods;
 
     tohp_tb_clock u_core_clock (
         .period_ps     (core_period_ps),
@@ -128,8 +130,8 @@ module tohp_tb;
     tohp_tb_clock u_add_clock (
         .period_ps     (line_period_ps),
         .ppm           (add_ppm),
-        .stop_requests (0),
-        .stop_periods  (0),
+        .stop_requests (add_stop_requests),
+        .stop_periods  (add_stop_periods),
         .clk           (add_clk)
     );
 
@@ -211,6 +213,34 @@ module tohp_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Transmit line off
+    // ------------------------------------------------------------------------
+    // tx_clk stopped low behind two zero bytes
+    localparam int TX_QUIET_CYCLES = 16;
+
+    logic [15:0] tx_last_bytes;
+    int          tx_quiet_cycles;
+    logic        tx_off;
+
+    initial begin
+        tx_last_bytes = 16'hFFFF;
+        forever begin
+            @(negedge tx_clk);
+            tx_last_bytes = {tx_last_bytes[7:0], tx_data};
+        end
+    end
+
+    initial begin
+        tx_quiet_cycles = 0;
+        forever begin
+            @(posedge core_clk);
+            tx_quiet_cycles = tx_clk ? 0 : tx_quiet_cycles + 1;
+        end
+    end
+
+    assign tx_off = (tx_quiet_cycles >= TX_QUIET_CYCLES) && (tx_last_bytes == 16'h0000);
+
+    // ------------------------------------------------------------------------
     // Host
     // ------------------------------------------------------------------------
     logic        spi_done;
@@ -221,29 +251,31 @@ module tohp_tb;
     int          planned_stops;
 
     tohp_tb_spi_host u_host (
-        .core_clk         (core_clk),
-        .enable           (settled),
-        .lines_done       (rx_done && add_done),
-        .rx_index         (rx_index),
-        .add_index        (add_index),
-        .pins             ({irq_n, alarm_rx, alarm_core, bist_done, bist_fail}),
-        .spi_sclk         (spi_sclk),
-        .spi_cs_n         (spi_cs_n),
-        .spi_mosi         (spi_mosi),
-        .spi_miso         (spi_miso),
-        .pad_reset        (pad_reset),
-        .lines_start      (lines_start),
-        .rx_stop_requests (rx_stop_requests),
-        .rx_stop_periods  (rx_stop_periods),
-        .rx_los_level     (rx_los_level),
-        .rx_ppm           (rx_ppm),
-        .add_ppm          (add_ppm),
-        .done             (spi_done),
-        .errors           (spi_errors),
-        .event_count      (event_count),
-        .overrun_count    (overrun_count),
-        .planned_cycles   (planned_cycles),
-        .planned_stops    (planned_stops)
+        .core_clk          (core_clk),
+        .enable            (settled),
+        .lines_done        (rx_done && add_done),
+        .rx_index          (rx_index),
+        .add_index         (add_index),
+        .pins              ({tx_off, irq_n, alarm_rx, alarm_core, bist_done, bist_fail}),
+        .spi_sclk          (spi_sclk),
+        .spi_cs_n          (spi_cs_n),
+        .spi_mosi          (spi_mosi),
+        .spi_miso          (spi_miso),
+        .pad_reset         (pad_reset),
+        .lines_start       (lines_start),
+        .rx_stop_requests  (rx_stop_requests),
+        .rx_stop_periods   (rx_stop_periods),
+        .add_stop_requests (add_stop_requests),
+        .add_stop_periods  (add_stop_periods),
+        .rx_los_level      (rx_los_level),
+        .rx_ppm            (rx_ppm),
+        .add_ppm           (add_ppm),
+        .done              (spi_done),
+        .errors            (spi_errors),
+        .event_count       (event_count),
+        .overrun_count     (overrun_count),
+        .planned_cycles    (planned_cycles),
+        .planned_stops     (planned_stops)
     );
 
     // ------------------------------------------------------------------------

@@ -13,7 +13,7 @@ module tohp_tb_spi_host
     input  logic        lines_done,
     input  int          rx_index,
     input  int          add_index,
-    input  logic [4:0]  pins,
+    input  logic [5:0]  pins,
     output logic        spi_sclk,
     output logic        spi_cs_n,
     output logic        spi_mosi,
@@ -22,6 +22,8 @@ module tohp_tb_spi_host
     output logic        lines_start,
     output int          rx_stop_requests,
     output int          rx_stop_periods,
+    output int          add_stop_requests,
+    output int          add_stop_periods,
     output logic        rx_los_level,
     output int          rx_ppm,
     output int          add_ppm,
@@ -58,6 +60,7 @@ module tohp_tb_spi_host
     localparam int OP_ADD_PPM  = 'hC;
     localparam int OP_POLL     = 'hD;
     localparam int OP_PINS     = 'hE;
+    localparam int OP_ADD_STOP = 'hF;
 
     int          script_op      [0:DEPTH-1];
     logic [15:0] script_address [0:DEPTH-1];
@@ -119,9 +122,10 @@ module tohp_tb_spi_host
                     // run time for the watchdog
                     case (value_op)
                         OP_WAIT,
-                        OP_RESET:   planned_cycles = planned_cycles + value_data;
-                        OP_RX_STOP: planned_stops  = planned_stops + value_data;
-                        default:    planned_cycles = planned_cycles + 600;
+                        OP_RESET:    planned_cycles = planned_cycles + value_data;
+                        OP_RX_STOP,
+                        OP_ADD_STOP: planned_stops  = planned_stops + value_data;
+                        default:     planned_cycles = planned_cycles + 600;
                     endcase
                 end
             end
@@ -195,20 +199,22 @@ module tohp_tb_spi_host
     // Script player
     // ------------------------------------------------------------------------
     initial begin
-        spi_sclk         = 1'b0;
-        spi_cs_n         = 1'b1;
-        spi_mosi         = 1'b0;
-        pad_reset        = 1'b0;
-        lines_start      = 1'b0;
-        rx_stop_requests = 0;
-        rx_stop_periods  = 0;
-        rx_los_level     = 1'b0;
-        rx_ppm           = 0;
-        add_ppm          = 0;
-        done             = 1'b0;
-        event_count      = '0;
-        overrun_count    = '0;
-        step             = 0;
+        spi_sclk          = 1'b0;
+        spi_cs_n          = 1'b1;
+        spi_mosi          = 1'b0;
+        pad_reset         = 1'b0;
+        lines_start       = 1'b0;
+        rx_stop_requests  = 0;
+        rx_stop_periods   = 0;
+        add_stop_requests = 0;
+        add_stop_periods  = 0;
+        rx_los_level      = 1'b0;
+        rx_ppm            = 0;
+        add_ppm           = 0;
+        done              = 1'b0;
+        event_count       = '0;
+        overrun_count     = '0;
+        step              = 0;
         void'($value$plusargs("rx_ppm=%d", rx_ppm));
         void'($value$plusargs("add_ppm=%d", add_ppm));
         #1;
@@ -257,9 +263,9 @@ module tohp_tb_spi_host
                 end
 
                 OP_PINS: begin
-                    if (((pins ^ script_data[step][4:0]) & script_mask[step][4:0]) != 0)
-                        u_report.fail($sformatf("script line %0d: irq_n alarm_rx alarm_core bist_done bist_fail = %b, expected %b under mask %b",
-                                                script_line[step], pins, script_data[step][4:0], script_mask[step][4:0]));
+                    if (((pins ^ script_data[step][5:0]) & script_mask[step][5:0]) != 0)
+                        u_report.fail($sformatf("script line %0d: tx_off irq_n alarm_rx alarm_core bist_done bist_fail = %b, expected %b under mask %b",
+                                                script_line[step], pins, script_data[step][5:0], script_mask[step][5:0]));
                 end
 
                 OP_WAIT:
@@ -286,6 +292,11 @@ module tohp_tb_spi_host
                 OP_RX_STOP: begin
                     rx_stop_periods  = script_data[step];
                     rx_stop_requests = rx_stop_requests + 1;
+                end
+
+                OP_ADD_STOP: begin
+                    add_stop_periods  = script_data[step];
+                    add_stop_requests = add_stop_requests + 1;
                 end
 
                 OP_RX_LOS:

@@ -45,11 +45,14 @@
 .equ CHANNEL_BASE,   0x020
 .equ TRACE_BASE,     0x080
 .equ CLEAR_END,      0x0E0
+.equ MEMORY_ERRORS,  0x0E0
+.equ FAULT_MISSED,   0x0E4
 .equ TRACE_RING,     0x100
 .equ BYPASS_BASE,    0x200
 .equ CHECK_BASE,     0x280
 .equ CHECK_TABLE,    0x400
 .equ HOST_AREA,      0x800
+.equ MEMORY_BASE,    0xC00
 
 # channel block, 8 bytes per channel
 .equ CH_B3,          0
