@@ -566,10 +566,11 @@ word address, context, argument). Entry ``k`` is released at the start of slot
 ``k`` if it is valid, the scheduler is enabled and no BIST run holds it. The
 slot length is 14,400 / ``SCHED_ENTRIES`` core cycles, rounded down, and the
 rest of each 15,000-cycle frame is idle. The idle tail absorbs frame timing
-jitter and covers the switch of the receive half (section 8). The next entry
-is read one slot ahead, so the table's read multiplexer is not on a critical
-path. ``SCHED_ENTRIES`` is set after the first synthesis to bring the placed
-instance count nearest to 30,000, within the range in the table below.
+jitter and covers the switch of the receive half (section 8).
+``SCHED_ENTRIES`` is set after the first synthesis to bring the placed
+instance count nearest to 30,000, within the range in the table below. The
+first placement held 28,612 standard cells at 96 entries, and each entry adds
+about 47 cells, so the count is set to 124.
 
 .. table::
 
@@ -577,7 +578,8 @@ instance count nearest to 30,000, within the range in the table below.
    ``SCHED_ENTRIES``     Slot         Idle tail   ECALL in X
    ===================== ============ =========== =============
    64                    225 cycles   600 cycles  by cycle 224
-   96 (default)          150 cycles   600 cycles  by cycle 149
+   96 (plan)             150 cycles   600 cycles  by cycle 149
+   124 (set)             116 cycles   616 cycles  by cycle 115
    128                   112 cycles   664 cycles  by cycle 111
    ===================== ============ =========== =============
 
@@ -590,6 +592,17 @@ is still released on time. The routines of the testbench and their longest
 events are listed in ``tests/cases/README.rst``. The ECALL of the longest
 reaches X in cycle 115 by the reference model's count, which limits
 ``SCHED_ENTRIES`` to 124 with those routines.
+
+The table has one read port, shared by the processor, the host, the count of
+skipped entries and the next entry, in that order of priority. The port
+registers the granted index as a one-hot select in the cycle of the request
+and the entry in the next cycle, so the read multiplexer has a whole cycle
+between registers with no decode in front of it. The processor's request
+comes straight from its I/O bus register, so a table load keeps the latency
+of section 9.2. The next entry is read one slot ahead in the free cycles of
+the port and again in every later free cycle of that slot, and a host write
+to it is copied in directly, so its release uses every write taken before the
+slot begins.
 
 10.2 Frame rule
 ---------------
@@ -795,22 +808,24 @@ from the LEF sizes in the PDK.
    ================================== ====== ==================== ==============
 
 The core side is the square root of (cell area + 703,946 um2) / 0.52. The
-table below gives it for the first estimate, and the column on the right is
-filled in from the first synthesis.
+table below gives it for the first estimate and for the first synthesis. The
+synthesized netlist held 601,200 um2 of standard cells with scan flops, and
+17.5% for the clock tree and repair and 1.5% for spare groups were added to
+it.
 
 .. table::
 
    ============================== ================= =====================
    Quantity                       First estimate    First synthesis
    ============================== ================= =====================
-   standard-cell area             650,000 um2       (measured area)
-   core area at 52%               2,603,742 um2     (from the formula)
-   core side                      1,613.6 um        (from the formula)
-   core side in the flow          1,610.4 um        (on the grid)
+   standard-cell area             650,000 um2       715,428 um2
+   core area at 52%               2,603,742 um2     2,729,565 um2
+   core side                      1,613.6 um        1,652.1 um
+   core side in the flow          1,610.4 um        1,653.12 x 1,651.86 um
    ============================== ================= =====================
 
-The flow places the core at 1,610.4 um by 1,610.28 um, which is 3,355 sites of
-0.48 um and 426 rows of 3.78 um. At the estimated cell area this gives 52.2%.
+The flow places the core at 1,653.12 um by 1,651.86 um, which is 3,444 sites
+of 0.48 um and 437 rows of 3.78 um.
 
 14.2 Die size
 -------------
@@ -834,8 +849,8 @@ the seal ring. The east edge carries the most pads and sets the die height.
 Some supply pads break the kit's rules where they abut another pad, so each
 pad has an I/O filler of at least 1 um on each side. The die width follows
 from the core, the 44.8 um supply ring channel on each side, the pad and the
-140 um margin, which gives 1,610.4 + 2 x (44.8 + 180 + 140) = 2,340 um. The
-die is 2,340 um by 2,760 um (6.46 mm2) and is pad-limited in height only. The
+140 um margin, which gives 1,653.12 + 2 x (44.8 + 180 + 140) = 2,383 um. The
+die is 2,383 um by 2,760 um (6.58 mm2) and is pad-limited in height only. The
 south pad row is 1,700 um long and holds 18 pads, and the west row of 2,120 um
 holds 23. The pads sit on the edges below.
 

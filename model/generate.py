@@ -41,6 +41,9 @@ DMEM_USED     = {"frame.S": (0x000, 0x018), "channel.S": (0x020, 0x080), "trace.
                  "memory.S": (0x0E0, 0x0E4), "faults.S": (0x0E4, 0x0E8)}
 MEMORY_ERRORS = 0x0E0
 FAULT_MISSED  = 0x0E4
+CHECK_BASE    = 0x280
+CHECK_TABLE   = 0x480
+MEMORY_BASE   = 0xC00
 
 # DMEM words that io_bypass writes while events run
 HOST_WORDS    = 24
@@ -53,6 +56,7 @@ STATUS_RX_ACK   = 0x080
 STATUS_TX_ACK   = 0x100
 STATUS_ACKS     = STATUS_RX_ACK | STATUS_TX_ACK
 ID_VALUE        = 0x544F4850
+ALARM_OVERRUN   = 0x001
 ALARM_ABORT     = 0x002
 ALARM_RX_CLOCK  = 0x008
 ALARM_ADD_CLOCK = 0x010
@@ -227,7 +231,7 @@ class Run:
                 words[0] = FRAME_LAST_INIT
             script.write_block(host.DMEM + low // 4, words)
         if "checksum.S" in files:
-            script.write_block(host.DMEM + 0x400 // 4, check_table())
+            script.write_block(host.DMEM + CHECK_TABLE // 4, check_table())
         if "bypass.S" in files:
             script.write(host.MAILBOX_IN, MAILBOX_VALUE)
 
@@ -268,7 +272,7 @@ class Run:
 
         With end given, the reads are placed to finish at that time.
         """
-        reads = [(host.OVERRUN_COUNT, 0, 0xFFFFFFFF, None), (host.ALARM, 0, 0x3, None)]
+        reads = [(host.OVERRUN_COUNT, 0, 0xFFFFFFFF, ("overruns",)), (host.ALARM, 0, 0x3, ("alarm",))]
         if self.routines:
             reads.append((host.EVENT_COUNT, 0, 0xFFFFFFFF, ("events", 0)))
         if self.routines and counters and "frame.S" in self.routines:
@@ -363,8 +367,9 @@ def defect_intervals(run, receiver):
 
 
 def resolve_abort(run, cores, operation):
-    """ABORT_INFO, the abort alarm or the pins that follow it, with no
-    abort near the sampling time."""
+    """ABORT_INFO, the abort and overrun alarms or the pins that follow
+    them, with no abort near the sampling time. An overrun bit that the
+    timing leaves open is not compared."""
     kind = operation.check[0]
     sample = operation.start
     if operation.code != host.OP_PINS:
@@ -373,22 +378,60 @@ def resolve_abort(run, cores, operation):
         if core.abort_near(sample - run.margin, sample + run.margin):
             raise ValueError("%s: %s read at %.0f ns is too close to an abort" % (run.name, kind, sample))
     core = cores[0]
-    alarm = core.abort_alarm(sample)
+    abort = core.abort_alarm(sample)
+    overrun = {each.overrun_alarm(time) for each in cores for time in (sample - run.margin, sample + run.margin)}
+    known = len(overrun) == 1
+    alarm = abort * ALARM_ABORT | (max(overrun) * ALARM_OVERRUN if known else 0)
     if kind == "abort_info":
         operation.data = core.abort_info(sample)
         operation.mask = 0x1FFF
     elif kind == "alarm":
-        operation.data = alarm * ALARM_ABORT
-        operation.mask = 0x3
+        operation.data = alarm
+        operation.mask = ALARM_ABORT | (ALARM_OVERRUN if known else 0)
     else:
         alarm_mask = operation.check[1]
-        irq_n = 0 if alarm and alarm_mask & ALARM_ABORT else host.PIN_IRQ_N
-        operation.data = irq_n | (host.PIN_ALARM_CORE if alarm else 0)
+        operation.data = (0 if alarm & alarm_mask else host.PIN_IRQ_N) | (host.PIN_ALARM_CORE if alarm else 0)
         operation.mask = host.PIN_IRQ_N | host.PIN_ALARM_CORE
+        if not known and not abort:
+            operation.mask &= ~host.PIN_ALARM_CORE
+        if not known and alarm_mask & ALARM_OVERRUN and not alarm & alarm_mask:
+            operation.mask &= ~host.PIN_IRQ_N
+
+
+def refuse_free_order(run, cores, operation, word):
+    """A DMEM word that a host write and a processor store may have reached
+    in either order is not read afterwards."""
+    for core in cores:
+        for when, address in core.conflicts:
+            if address == word and when < operation.end + run.margin:
+                raise ValueError("%s: DMEM word %03x read at %.0f ns was written by the host at %.0f ns "
+                                 "next to a store of an event" % (run.name, word, operation.start, when))
+
+
+def check_fixed_reads(run, cores):
+    """Fixed reads of DMEM agree with every core model from the host's last
+    write of the word on."""
+    for operation in run.script.operations:
+        address = operation.address - host.DMEM
+        if operation.check is not None or operation.code != host.OP_READ or not 0 <= address < 0x400:
+            continue
+        refuse_free_order(run, cores, operation, address)
+        for core in cores:
+            written = max([when for when, word, _ in core.dmem_writes
+                           if word == address and when <= operation.start], default=None)
+            for snapshot in core.window(operation.start, operation.end):
+                if written is not None and snapshot.time < written:
+                    continue
+                if (snapshot.dmem[address] ^ operation.data) & operation.mask:
+                    raise ValueError("%s: DMEM word %03x read at %.0f ns expects %08x, the model holds %08x"
+                                     % (run.name, address, operation.start, operation.data,
+                                        snapshot.dmem[address]))
 
 
 def resolve_reads(run, cores):
-    """Expected reads over every core model, one per power-up content."""
+    """Expected reads over every core model, one per power-up content and
+    one per place of each cut."""
+    check_fixed_reads(run, cores)
     for operation in run.script.operations:
         if operation.check is None:
             continue
@@ -399,6 +442,7 @@ def resolve_reads(run, cores):
         snapshots = [snapshot for core in cores for snapshot in core.window(operation.start, operation.end)]
         if kind == "dmem":
             _, address, mask, slack = operation.check
+            refuse_free_order(run, cores, operation, address // 4)
             values = [snapshot.dmem[address // 4] & mask for snapshot in snapshots]
             if len(set(values)) == 1 and not slack:
                 operation.data = values[0]
@@ -415,12 +459,18 @@ def resolve_reads(run, cores):
                         keep |= lane_mask
                 operation.data = values[0] & keep
                 operation.mask = keep
+        elif kind == "overruns":
+            values = [snapshot.overruns for snapshot in snapshots]
+            operation.data = min(values)
+            if max(values) != min(values):
+                operation.code = host.OP_RANGE
+                operation.mask = max(values)
         else:
             _, slack = operation.check
             values = [getattr(snapshot, kind) for snapshot in snapshots]
             operation.code = host.OP_RANGE
             operation.data = max(0, min(values) - slack)
-            operation.mask = max(values) + slack + (96 if kind == "events" else 1)
+            operation.mask = max(values) + slack + (system.TABLE_ENTRIES if kind == "events" else 1)
 
 
 def tx_boundaries(run, frames):
@@ -506,7 +556,7 @@ def model(run):
                  for value in (None, 0)]
         for each in cores:
             each.simulate()
-        resolve_reads(run, cores)
+        resolve_reads(run, cores + cores[0].cut_variants())
         core = cores[0]
     run.core = core
 
@@ -593,7 +643,7 @@ OVERHEAD_LATE  = 40
 
 
 def filled(plan, label, context, arguments):
-    """The plan with every free entry up to 96 running one filler routine."""
+    """The plan with every free table entry running one filler routine."""
     plan = dict(plan)
     free = [entry for entry in range(system.TABLE_ENTRIES) if entry not in plan]
     for k, entry in enumerate(free):
@@ -851,10 +901,10 @@ def run_io_bypass():
     for offset in range(0, HOST_WORDS, 3):
         script.read(host.DMEM + 0x800 // 4 + offset, 0xA5000000 + offset * 0x10101)
     for offset in range(0, 16, 4):
-        script.read(host.DMEM + 0x400 // 4 + offset, check_table()[offset])
+        script.read(host.DMEM + CHECK_TABLE // 4 + offset, check_table()[offset])
     checks = [(address, 0xFFFFFFFF, 0) for address in range(0x200, 0x280, 4) if address % 32 < 24]
     checksum_entries = [entry for entry, (label, _, _) in sorted(plan.items()) if label == "checksum"]
-    checks += [(0x280 + 4 * entry, 0xFFFFFFFF, 0) for entry in checksum_entries[2::8]]
+    checks += [(CHECK_BASE + 4 * entry, 0xFFFFFFFF, 0) for entry in checksum_entries[2::8]]
     checks += [(MEMORY_ERRORS, 0xFFFFFFFF, 0)]
     run.final_checks(checks)
     run.close()

@@ -22,7 +22,7 @@ FRAME_COUNT    = 0x30000014
 SCHEDULE_BASE  = 0x40000000
 
 START_CYCLES   = 4
-BRANCH_CYCLES  = 4
+BRANCH_CYCLES  = 3
 IO_CYCLES      = 2
 IMEM_BYTES     = 0x1000
 
@@ -56,6 +56,7 @@ class EventResult:
 
     def __init__(self):
         self.ohb_tx = {}
+        self.stores = []
         self.cycles = 0
         self.instructions = 0
         self.ended = None
@@ -141,8 +142,12 @@ class Processor:
     # Event
     # ------------------------------------------------------------------------
 
-    def run_event(self, start_word, context, inputs, limit=150):
-        """Run from start_word until ECALL, an abort, or the slot limit."""
+    def run_event(self, start_word, context, inputs, limit=None):
+        """Run from start_word until ECALL, an abort, or the stop.
+
+        Only instructions that reach X before cycle limit execute, so a stop
+        that takes effect in cycle L - 1 is given as limit L.
+        """
         result = EventResult()
         registers = self.registers[context]
         pc = start_word * 4
@@ -150,12 +155,7 @@ class Processor:
         pending = {}
         try:
             while True:
-                if cycles >= limit:
-                    result.ended = "overrun"
-                    break
                 word = self.imem[(pc >> 2) & 0x3FF]
-                result.instructions += 1
-                cycles += 1
                 opcode = word & 0x7F
                 rd = word >> 7 & 0x1F
                 funct3 = word >> 12 & 7
@@ -166,7 +166,12 @@ class Processor:
                 # load-use stalls
                 sources = self._sources(opcode, rs1, rs2)
                 stall = max([pending.get(r, 0) for r in sources] + [0])
-                cycles += stall
+                if limit is not None and cycles + 1 + stall >= limit:
+                    result.ended = "overrun"
+                    cycles = limit
+                    break
+                result.instructions += 1
+                cycles += 1 + stall
                 pending = {r: max(0, d - 1 - stall) for r, d in pending.items() if d - 1 - stall > 0}
 
                 a = registers[rs1] if rs1 else 0
@@ -218,6 +223,7 @@ class Processor:
                     if not size:
                         raise _Abort(CAUSE_ILLEGAL, "illegal store")
                     self._store(address, size, b, inputs, result)
+                    result.stores.append((cycles, address))
                 elif opcode == 0x13:
                     immediate = _signed(word) >> 20
                     shift = rs2

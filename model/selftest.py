@@ -5,13 +5,16 @@
 
 import os
 import sys
+import types
 
 import assembler
 import generate
 import receive
 import rv32i
+import script as host
 import sdh
 import source
+import system
 import transmit
 import vectors
 
@@ -121,6 +124,82 @@ def test_aborts():
     processor = rv32i.Processor(program.words)
     result = processor.run_event(program.word_address("fault_missed"), 7, rv32i.EventInputs({}))
     expect(result.ended == "ecall" and result.abort_info is None, "fault_missed ends with ECALL")
+
+
+def capture(time):
+    return {"time": time, "half": 0, "words": {}, "unknown": system.UNWRITTEN}
+
+
+def memory_core(pulse_cycle, operations=()):
+    """Entry 5 runs memory.S, and a pulse comes pulse_cycle core cycles into
+    the second flywheel frame, after one capture that only arms."""
+    program = assembler.assemble([os.path.join(generate.CASES, "memory.S")])
+    word = system.table_word(program.word_address("memory"), 0, 0)
+    operations = [host.Operation(host.OP_WRITE, host.TABLE + 5, word, 0, 0.0, 0.0),
+                  host.Operation(host.OP_WRITE, host.CONTROL, host.SCHED_ENABLE, 0, 0.0, 0.0)] + list(operations)
+    frame = host.RESET_RELEASE + system.FRAME_CYCLES * host.CORE_NS
+    captures = [capture(host.RESET_RELEASE + 1000.0), capture(frame + pulse_cycle * host.CORE_NS)]
+    core = system.Core(operations, program, captures, [], [], frame + 3 * system.FRAME_CYCLES * host.CORE_NS)
+    core.simulate()
+    return core, frame
+
+
+def test_scheduler():
+    """Frame rule, cuts and host writes next to events."""
+    slot = system.SLOT_CYCLES
+    last_end = system.LAST_SLOT + slot
+    for offset, start, rule in ((system.LAST_SLOT + 10, last_end, "a pulse in the last slot is held to its end"),
+                                (last_end + 100, last_end + 100, "a pulse in the idle tail starts the frame"),
+                                (6000, 6000, "a pulse inside the frame restarts it")):
+        core, frame = memory_core(offset)
+        starts = [round((time - frame) / host.CORE_NS) for time, _, _, _ in core.starts if time > frame]
+        expect(starts[:1] == [start], "%s (%s)" % (rule, starts[:1]))
+
+    # a cut 40 cycles into entry 5 stops it before its later stores
+    core, frame = memory_core(5 * slot + 40)
+    whole = memory_core(8000)[0].releases[1].result
+    cut = core.releases[1]
+    done = [store for store in whole.stores if store[0] < 40]
+    expect(cut.result.ended == "overrun" and cut.result.stores == done and len(core.overruns) == 1,
+           "a cut stops the running event after %d of its %d stores and counts an overrun"
+           % (len(cut.result.stores), len(whole.stores)))
+    variants = core.cut_variants()
+    outcomes = {(len(variant.overruns), len(variant.releases[1].result.stores)) for variant in variants
+                if len(variant.releases) > 1}
+    expect({(0, len(whole.stores)), (1, 0), (1, len(whole.stores))} <= outcomes,
+           "the cut is moved from before the first store of the event to after its ECALL (%d places)"
+           % len(variants))
+
+    # a host write to a word that the event stores, and a read of it
+    block = generate.MEMORY_BASE // 4 + 5 * 8
+    near = frame + (5 * slot + 20) * host.CORE_NS
+    write = host.Operation(host.OP_WRITE, host.DMEM + block, 0x12345678, 0, near, near)
+    core = memory_core(8000, [write])[0]
+    run = types.SimpleNamespace(name="selftest", margin=system.MARGIN)
+    late = near + 4 * system.MARGIN
+    read = host.Operation(host.OP_READ, host.DMEM + block, 0, 0xFFFFFFFF, late, late,
+                          ("dmem", 4 * block, 0xFFFFFFFF, 0))
+    try:
+        generate.refuse_free_order(run, [core], read, block)
+        expect(False, "a read of a word that a host write and a store reach in either order is refused")
+    except ValueError:
+        expect(True, "a read of a word that a host write and a store reach in either order is refused")
+
+
+def test_fixed_reads():
+    """A fixed DMEM read that the model contradicts is refused, as with the
+    check table overlapping the checksum results of entries 96 to 123."""
+    saved = generate.CHECK_TABLE
+    generate.CHECK_TABLE = generate.CHECK_BASE + 4 * 96
+    try:
+        run = generate.run_io_bypass()
+        generate.model(run)
+        expect(False, "io_bypass with the check table inside the checksum results is refused")
+    except ValueError as error:
+        expect("DMEM word 100" in str(error), "io_bypass with the check table inside the checksum results is "
+               "refused (%s)" % error)
+    finally:
+        generate.CHECK_TABLE = saved
 
 
 def test_receive_round_trip():
@@ -297,6 +376,8 @@ def main(arguments):
     test_receive_round_trip()
     test_transmit_round_trip()
     test_transmit_rules()
+    test_scheduler()
+    test_fixed_reads()
     folder = arguments[0] if arguments else generate.CASES
     test_run_files(folder)
     print("%d failed" % len(FAILURES))

@@ -12,15 +12,24 @@ import script as host
 # Scheduler timing
 # ----------------------------------------------------------------------------
 
+SCHED_ENTRIES   = 124
 FRAME_CYCLES    = 15000
 FLYWHEEL_CYCLES = 15016
-SLOT_CYCLES     = 150
-LAST_SLOT       = 14250
-TABLE_ENTRIES   = 96
+SLOT_CYCLES     = 14400 // SCHED_ENTRIES
+LAST_SLOT       = (SCHED_ENTRIES - 1) * SLOT_CYCLES
+TABLE_ENTRIES   = SCHED_ENTRIES
 UNWRITTEN       = {word: 0xFFFFFFFF for word in range(128)}
 PHASE_WINDOW    = 8
 PULSE_LATENCY   = 600.0
 MARGIN          = 8000.0
+
+# An event must reach ECALL this many cycles before its stop, because every
+# host access to IMEM or DMEM freezes the pipeline for one cycle.
+SLOT_SPARE      = 2
+
+# A pulse that follows an earlier one is placed to the cycle, apart from the
+# jitter of the toggle synchronizer.
+PULSE_JITTER    = 4
 
 TX_WORDS        = (1, 2) + tuple(range(3, 9)) + (12, 13) + tuple(range(14, 27))
 SEQUENCE_BYTES  = ((0, 7), (0, 8), (4, 4), (4, 7), (8, 1), (8, 4))
@@ -41,23 +50,41 @@ def last_before(changes, time):
 
 class Release:
 
-    def __init__(self, time, entry, frame_count, frame_start, word):
+    def __init__(self, time, entry, frame_count, frame_start, word, limit, stop):
         self.time = time
         self.entry = entry
         self.word = word
         self.frame_count = frame_count
         self.frame_start = frame_start
+        self.limit = limit
+        self.stop = stop
+        self.result = None
         self.variants = []
+
+
+class Cut:
+    """A frame pulse that restarts the scheduler frame before its last slot.
+
+    anchor is the capture that started the chain of frames that the pulse
+    cuts, or None when that chain began at a reset.
+    """
+
+    def __init__(self, time, capture, frame_start, anchor):
+        self.time = time
+        self.capture = capture
+        self.frame_start = frame_start
+        self.anchor = anchor
 
 
 class Snapshot:
 
-    def __init__(self, time, dmem, events, frames, skipped):
+    def __init__(self, time, dmem, events, frames, skipped, overruns):
         self.time = time
         self.dmem = dmem
         self.events = events
         self.frames = frames
         self.skipped = skipped
+        self.overruns = overruns
 
 
 # ----------------------------------------------------------------------------
@@ -74,12 +101,20 @@ class Core:
     defects: (begin, end) times in which LOS or OOF is seen by the core.
     power_up: the value of every receive half word before its first write,
     random when None.
+    shift: (first, delta) moves the captures from index first on by delta ns.
     """
 
-    def __init__(self, operations, program, captures, rx_resets, defects, end_time, power_up=None):
+    def __init__(self, operations, program, captures, rx_resets, defects, end_time, power_up=None,
+                 shift=None, transmit=True):
+        self.arguments = (operations, program, captures, rx_resets, defects, end_time, power_up)
         self.operations = operations
         self.program = program
+        self.transmit = transmit
         self.captures = sorted(captures, key=lambda capture: capture["time"])
+        if shift is not None:
+            first, delta = shift
+            self.captures[first:] = [dict(capture, time=capture["time"] + delta)
+                                     for capture in self.captures[first:]]
         self.capture_times = [capture["time"] for capture in self.captures]
         self.rx_resets = sorted(rx_resets)
         self.defects = defects
@@ -87,7 +122,9 @@ class Core:
         generator = random.Random(7)
         self.power_up_half = {w: generator.getrandbits(32) if power_up is None else power_up for w in range(128)}
         self._control()
-        self.pulse_times = self._pulses()
+        self.pulse_captures = self._pulses()
+        self.pulse_times = [self.captures[index]["time"] for index in self.pulse_captures]
+        self.uncertain_writes = []
 
     # ------------------------------------------------------------------------
     # Host writes
@@ -153,7 +190,9 @@ class Core:
     # ------------------------------------------------------------------------
 
     def frame_starts(self):
-        """(time, kind, count) for every scheduler frame, per core reset segment."""
+        """(time, kind, count, anchor) for every scheduler frame, per core
+        reset segment. anchor is the capture whose pulse began the chain of
+        frames, None for a chain that began at the reset."""
         cycle = host.CORE_NS
         segments = []
         begin = host.RESET_RELEASE
@@ -166,22 +205,24 @@ class Core:
         for segment_begin, segment_end in segments:
             last = segment_begin
             kind = "flywheel"
+            anchor = None
             count = 1
-            starts.append((last, kind, count))
+            starts.append((last, kind, count, anchor))
             index = bisect.bisect_right(self.pulse_times, last)
             while last < segment_end:
                 flywheel = last + (FRAME_CYCLES if kind == "flywheel" else FLYWHEEL_CYCLES) * cycle
                 pulse = self.pulse_times[index] if index < len(self.pulse_times) else None
                 if pulse is not None and pulse < flywheel:
+                    anchor = self.pulse_captures[index]
                     index += 1
                     offset = (pulse - last) / cycle
                     if kind == "flywheel" and offset <= PHASE_WINDOW:
                         last = pulse
                         kind = "pulse"
-                        starts[-1] = (last, kind, count)
+                        starts[-1] = (last, kind, count, anchor)
                         continue
-                    if LAST_SLOT <= offset < FRAME_CYCLES:
-                        last = last + FRAME_CYCLES * cycle
+                    if LAST_SLOT <= offset < LAST_SLOT + SLOT_CYCLES:
+                        last = last + (LAST_SLOT + SLOT_CYCLES) * cycle
                     else:
                         last = pulse
                     kind = "pulse"
@@ -191,17 +232,17 @@ class Core:
                 if last >= segment_end:
                     break
                 count += 1
-                starts.append((last, kind, count))
+                starts.append((last, kind, count, anchor))
         return starts
 
     def _pulses(self):
-        """Captures whose toggle edge gives a frame pulse.
+        """Indices of the captures whose toggle edge gives a frame pulse.
 
         The first edge after a reset of either end only arms the edge
         detector. A core reset leaves the detector armed at once when the
         toggle stands at 1, because the level then changes on release.
         """
-        events = [(capture["time"], 2, None) for capture in self.captures]
+        events = [(capture["time"], 2, index) for index, capture in enumerate(self.captures)]
         events += [(time, 0, None) for time in self.rx_resets]
         events += [(begin, 1, True) for begin, _ in self.core_resets]
         events += [(end, 1, False) for _, end in self.core_resets]
@@ -209,17 +250,17 @@ class Core:
         armed = False
         in_reset = False
         pulses = []
-        for time, kind, begins in sorted(events, key=lambda event: event[:2]):
+        for _, kind, value in sorted(events, key=lambda event: event[:2]):
             if kind == 0:
                 toggle = 0
                 armed = False
             elif kind == 1:
-                in_reset = begins
-                armed = not begins and toggle == 1
+                in_reset = value
+                armed = not value and toggle == 1
             else:
                 toggle ^= 1
                 if armed and not in_reset:
-                    pulses.append(time)
+                    pulses.append(value)
                 armed = not in_reset
         return pulses
 
@@ -263,7 +304,7 @@ class Core:
             shadow.dmem = list(processor.dmem)
             inputs = rv32i.EventInputs(self.fill(half, pattern), word & 0xFF, release.entry, word >> 8 & 7,
                                        status, release.frame_count, 0, table)
-            outputs.append(shadow.run_event(word >> 11 & 0x3FF, word >> 8 & 7, inputs).ohb_tx)
+            outputs.append(shadow.run_event(word >> 11 & 0x3FF, word >> 8 & 7, inputs, SLOT_CYCLES).ohb_tx)
         low, high = outputs
         writes = {}
         for stored in set(low) | set(high):
@@ -286,32 +327,49 @@ class Core:
     # ------------------------------------------------------------------------
 
     def simulate(self):
+        cycle = host.CORE_NS
         starts = self.frame_starts()
+        reset_begins = sorted(begin for begin, _ in self.core_resets)
         releases = []
         skipped = []
-        for position, (start, _, count) in enumerate(starts):
-            following = starts[position + 1][0] if position + 1 < len(starts) else self.end_time
+        cuts = []
+        for position, (start, _, count, anchor) in enumerate(starts):
+            following = starts[position + 1] if position + 1 < len(starts) else (self.end_time, None, 0, None)
+            cut = following[1] == "pulse" and following[0] < start + TABLE_ENTRIES * SLOT_CYCLES * cycle
+            if cut:
+                cuts.append(Cut(following[0], following[3], start, anchor))
             for entry in range(TABLE_ENTRIES):
-                time = start + entry * SLOT_CYCLES * host.CORE_NS
+                time = start + entry * SLOT_CYCLES * cycle
                 word = self.entry_at(entry, time)
                 if not word >> 21 & 1:
                     continue
-                if time >= following:
-                    if following < self.end_time and self.enabled(following):
-                        skipped.append(following)
+                if time >= following[0]:
+                    if following[0] < self.end_time and self.enabled(following[0]):
+                        skipped.append(following[0])
                     continue
                 if time >= self.end_time or not self.enabled(time):
                     continue
-                releases.append(Release(time, entry, count, start, word))
+
+                # the slot end, a cut or a core reset stops the event
+                stops = [(time + SLOT_CYCLES * cycle, "slot")]
+                if cut:
+                    stops.append((following[0], "cut"))
+                index = bisect.bisect_right(reset_begins, time)
+                if index < len(reset_begins):
+                    stops.append((reset_begins[index], "reset"))
+                stop_time, stop = min(stops)
+                limit = min(SLOT_CYCLES, max(0, int(round((stop_time - time) / cycle))))
+                releases.append(Release(time, entry, count, start, word, limit, stop))
 
         processor = rv32i.Processor(self.program.words)
         writes = sorted(self.dmem_writes)
         write_index = 0
         snapshots = []
         aborts = []
+        overruns = []
         events = 0
-        frame_times = [start for start, _, _ in starts]
-        frame_counts = {start: count for start, _, count in starts}
+        frame_times = [start for start, _, _, _ in starts]
+        frame_counts = {start: count for start, _, count, _ in starts}
 
         for release in releases:
             while write_index < len(writes) and writes[write_index][0] <= release.time:
@@ -320,7 +378,7 @@ class Core:
                 write_index += 1
             snapshots.append(Snapshot(release.time, list(processor.dmem), events,
                                       frame_counts.get(release.frame_start, 0),
-                                      sum(1 for t in skipped if t <= release.time)))
+                                      sum(1 for t in skipped if t <= release.time), len(overruns)))
             word = release.word
             start_word = word >> 11 & 0x3FF
             context = word >> 8 & 7
@@ -329,17 +387,23 @@ class Core:
             table = self.table_at(release.time)
             inputs = rv32i.EventInputs(self.fill(half), argument, release.entry, context, 0,
                                        release.frame_count, self.mailbox_in(release.time), table)
-            result = processor.run_event(start_word, context, inputs)
+            result = processor.run_event(start_word, context, inputs, release.limit)
             release.cycles = result.cycles
+            release.result = result
             if result.abort_info is not None:
-                aborts.append((release.time + result.cycles * host.CORE_NS, result.abort_info))
-            elif result.ended != "ecall":
-                raise RuntimeError("entry %d at %.0f ns ended by %s" % (release.entry, release.time, result.ended))
-            else:
+                aborts.append((release.time + result.cycles * cycle, result.abort_info))
+            elif result.ended == "ecall":
                 events += 1
+                if result.cycles >= SLOT_CYCLES - SLOT_SPARE:
+                    raise RuntimeError("entry %d at %.0f ns reaches ECALL in cycle %d of a %d-cycle slot"
+                                       % (release.entry, release.time, result.cycles, SLOT_CYCLES))
+            elif release.stop == "cut":
+                overruns.append(release.time + release.limit * cycle)
+            elif release.stop != "reset":
+                raise RuntimeError("entry %d at %.0f ns ended by %s" % (release.entry, release.time, result.ended))
 
             # transmit writes for every line status and half the event may see
-            if result.ohb_tx:
+            if result.ohb_tx and self.transmit:
                 halves = [half]
                 switched = half[2]
                 if switched is not None and release.time - switched < MARGIN:
@@ -350,13 +414,88 @@ class Core:
                     for candidate in halves:
                         release.variants.append(self.transmit_writes(processor, release, candidate, status, table))
         snapshots.append(Snapshot(self.end_time, list(processor.dmem), events,
-                                  frame_counts.get(frame_times[-1], 0) if frame_times else 0, len(skipped)))
+                                  frame_counts.get(frame_times[-1], 0) if frame_times else 0, len(skipped),
+                                  len(overruns)))
         self.releases = releases
         self.aborts = aborts
+        self.overruns = overruns
         self.snapshots = snapshots
         self.starts = starts
         self.skipped = skipped
+        self.cuts = cuts
+        self.conflicts = self._conflicts()
         return releases
+
+    def _conflicts(self):
+        """(time, word) of host DMEM writes that meet a processor store to
+        the same word within the margin, where the order is free."""
+        conflicts = []
+        for when, address, _ in self.dmem_writes:
+            for release in self.releases:
+                begin = release.time - MARGIN
+                end = release.time + release.limit * host.CORE_NS + MARGIN
+                if begin <= when <= end and any(stored >> 2 == address for _, stored in release.result.stores
+                                                if stored < rv32i.DMEM_BYTES):
+                    conflicts.append((when, address))
+                    break
+        return conflicts
+
+    # ------------------------------------------------------------------------
+    # Cuts
+    # ------------------------------------------------------------------------
+
+    def shifted(self, shift):
+        core = Core(*self.arguments, shift=shift, transmit=False)
+        core.simulate()
+        return core
+
+    def release_of(self, frame_start, entry):
+        for release in self.releases:
+            if release.entry == entry and abs(release.frame_start - frame_start) < 1.0:
+                return release
+        return None
+
+    def cut_variants(self):
+        """Cores in which each cut stops the events within its reach at every
+        point that changes the outcome.
+
+        A cut of a frame chain that began at a reset is placed only to the
+        margin, and one that follows an earlier pulse to the synchronizer
+        jitter. Within that reach the cut is put at the end of each slot,
+        before each store of the event in it, and before its ECALL. The
+        transmit words of those events are recorded as uncertain.
+        """
+        cycle = host.CORE_NS
+        variants = []
+        self.uncertain_writes = []
+        for cut in self.cuts:
+            reach = MARGIN if cut.anchor is None else PULSE_JITTER * cycle
+            first = 0 if cut.anchor is None else cut.capture
+            for entry in range(TABLE_ENTRIES - 1):
+                slot = cut.frame_start + entry * SLOT_CYCLES * cycle
+                if slot > cut.time + reach or slot + SLOT_CYCLES * cycle < cut.time - reach:
+                    continue
+                if not self.entry_at(entry, slot) >> 21 & 1 or not self.enabled(slot):
+                    continue
+
+                # the event run whole, to find its stores
+                shift = slot + (SLOT_CYCLES - 1) * cycle - cut.time
+                probe = self.shifted((first, shift))
+                release = probe.release_of(cut.frame_start, entry)
+                if release is None or release.result.ended != "ecall":
+                    continue
+                if abs(shift) <= reach:
+                    variants.append(probe)
+                if release.result.ohb_tx:
+                    self.uncertain_writes.append((slot, sorted(release.result.ohb_tx)))
+
+                points = {stored_cycle for stored_cycle, address in release.result.stores
+                          if not rv32i.OHB_TX_BASE <= address < rv32i.OHB_TX_BASE + rv32i.OHB_BYTES}
+                for point in sorted(points | {release.cycles}):
+                    shift = slot + point * cycle - cut.time
+                    if abs(shift) <= reach:
+                        variants.append(self.shifted((first, shift)))
+        return variants
 
     # ------------------------------------------------------------------------
     # Host reads
@@ -393,6 +532,11 @@ class Core:
         """Whether an abort falls between two times."""
         return any(begin <= when <= end for when, _ in self.aborts)
 
+    def overrun_alarm(self, time):
+        """ALARM bit 0 at a time: an overrun after the last host clear of the bit."""
+        cleared = max([when for when, bits in self.alarm_clears if when <= time and bits & 0x1], default=None)
+        return int(any(when <= time and (cleared is None or when > cleared) for when in self.overruns))
+
 
 # ----------------------------------------------------------------------------
 # Transmit overhead per transmit frame
@@ -410,6 +554,10 @@ def overhead_bytes(core, boundaries):
             for word in TX_WORDS:
                 if word in variant:
                     writes[word].append((release.time, variant[word], release.frame_count))
+    for time, words in core.uncertain_writes:
+        for word in words:
+            if word in writes:
+                writes[word].append((time, (0, 0xFFFFFFFF), None))
     for word in writes:
         writes[word].sort(key=lambda item: item[0])
 

@@ -2,7 +2,7 @@
 // tohp.sv : Madurai-TOHP chip with pad ring
 // ----------------------------------------------------------------------------
 module tohp #(
-    parameter int SCHED_ENTRIES = 96
+    parameter int SCHED_ENTRIES = 124
 ) (
     // west edge
     input  logic       rx_clk,

@@ -2,7 +2,7 @@
 // tohp_core.sv : chip core inside the pad ring
 // ----------------------------------------------------------------------------
 module tohp_core #(
-    parameter int SCHED_ENTRIES = 96
+    parameter int SCHED_ENTRIES = 124
 ) (
     // receive line and drop bus
     input  logic       rx_clk,

@@ -50,7 +50,7 @@
 .equ TRACE_RING,     0x100
 .equ BYPASS_BASE,    0x200
 .equ CHECK_BASE,     0x280
-.equ CHECK_TABLE,    0x400
+.equ CHECK_TABLE,    0x480
 .equ HOST_AREA,      0x800
 .equ MEMORY_BASE,    0xC00
 
