@@ -568,9 +568,12 @@ slot length is 14,400 / ``SCHED_ENTRIES`` core cycles, rounded down, and the
 rest of each 15,000-cycle frame is idle. The idle tail absorbs frame timing
 jitter and covers the switch of the receive half (section 8).
 ``SCHED_ENTRIES`` is set after the first synthesis to bring the placed
-instance count nearest to 30,000, within the range in the table below. The
-first placement held 28,612 standard cells at 96 entries, and each entry adds
-about 47 cells, so the count is set to 124.
+instance count nearest to 30,000, within the range in the table below. With
+the read port of this section, placement held 27,451 standard cells at 96
+entries and 29,188 at 124, about 62 cells an entry. The count is set to 124.
+At 128 the count would come about 250 cells nearer, but the 112-cycle slot
+would leave the longest routine of the testbench (111 cycles) no room for the
+one-cycle host accesses that may fall into it.
 
 .. table::
 
@@ -590,8 +593,7 @@ section 9.2 counted in. An event still running when its slot ends is stopped,
 its pipeline is flushed, an overrun is counted and alarmed, and the next entry
 is still released on time. The routines of the testbench and their longest
 events are listed in ``tests/cases/README.rst``. The ECALL of the longest
-reaches X in cycle 115 by the reference model's count, which limits
-``SCHED_ENTRIES`` to 124 with those routines.
+reaches X in cycle 111 by the reference model's count.
 
 The table has one read port, shared by the processor, the host, the count of
 skipped entries and the next entry, in that order of priority. The port

@@ -232,6 +232,7 @@ module cpu (
     logic [2:0]  x_funct3;
     logic        x_arithmetic;
     logic        x_alternate;
+    logic        x_subtract;
     logic [9:0]  x_target;
     logic        x_target_fault;
     logic        x_a_previous;
@@ -776,6 +777,7 @@ module cpu (
             x_funct3       <= 3'd0;
             x_arithmetic   <= 1'b0;
             x_alternate    <= 1'b0;
+            x_subtract     <= 1'b0;
             x_target       <= 10'd0;
             x_target_fault <= 1'b0;
             x_a_previous   <= 1'b0;
@@ -809,6 +811,7 @@ module cpu (
                 x_funct3       <= r_funct3;
                 x_arithmetic   <= r_arithmetic;
                 x_alternate    <= r_alternate;
+                x_subtract     <= r_arithmetic && (r_funct3 == 3'b000) && r_alternate;
                 x_target       <= r_target[11:2];
                 x_target_fault <= r_target_fault;
 
@@ -849,6 +852,7 @@ module cpu (
         .funct3        (x_funct3),
         .arithmetic    (x_arithmetic),
         .alternate     (x_alternate),
+        .subtract      (x_subtract),
         .link_select   (x_jal || x_jalr),
         .link          (link),
         .sum           (alu_sum),

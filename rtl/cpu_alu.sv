@@ -7,6 +7,7 @@ module cpu_alu (
     input  logic [2:0]  funct3,
     input  logic        arithmetic,
     input  logic        alternate,
+    input  logic        subtract,
     input  logic        link_select,
     input  logic [31:0] link,
     output logic [31:0] sum,
@@ -16,7 +17,6 @@ module cpu_alu (
     output logic [31:0] result
 );
 
-    logic        subtract;
     logic        shift_left_select;
     logic [31:0] addend;
     logic [31:0] shift_source;
@@ -28,7 +28,8 @@ module cpu_alu (
     // ------------------------------------------------------------------------
     // Adder
     // ------------------------------------------------------------------------
-    assign subtract = arithmetic && (funct3 == 3'b000) && alternate;
+    // The subtract select comes from a register in front of X, because it
+    // drives every bit of the addend ahead of the carry chain.
     assign addend   = subtract ? ~operand_b : operand_b;
     assign sum      = operand_a + addend + {31'd0, subtract};
 

@@ -36,7 +36,7 @@ module io_fabric (
     output logic [31:0] reg_wdata,
     input  logic [31:0] reg_rdata,
 
-    // scheduler table, read data registered in the scheduler
+    // scheduler table, request and read data registered in the scheduler
     output logic        table_read,
     output logic [6:0]  table_index,
     input  logic [21:0] table_data
@@ -56,6 +56,7 @@ module io_fabric (
     logic write_reg;
     logic select_rx;
     logic select_reg;
+    logic select_table;
     logic return_rx;
     logic return_reg;
     logic return_table;
@@ -104,6 +105,14 @@ module io_fabric (
     end
 
     // ------------------------------------------------------------------------
+    // Scheduler table
+    // ------------------------------------------------------------------------
+    // The scheduler registers the request as the select of its read
+    // multiplexer, which then has a whole cycle to the read data register.
+    assign table_read  = read_table;
+    assign table_index = io_addr[8:2];
+
+    // ------------------------------------------------------------------------
     // Registered requests
     // ------------------------------------------------------------------------
     always_ff @(posedge clk or negedge rst_n) begin
@@ -114,12 +123,9 @@ module io_fabric (
             reg_write   <= 1'b0;
             reg_addr    <= 3'd0;
             reg_wdata   <= 32'd0;
-            table_read  <= 1'b0;
-            table_index <= 7'd0;
         end else begin
             store_valid <= write_tx;
             reg_write   <= write_reg;
-            table_read  <= read_table;
 
             if (write_tx) begin
                 store_addr <= {tx_half_latched, io_addr[8:2]};
@@ -130,31 +136,29 @@ module io_fabric (
                 reg_addr  <= io_addr[4:2];
                 reg_wdata <= io_wdata;
             end
-
-            if (read_table) begin
-                table_index <= io_addr[8:2];
-            end
         end
     end
 
     // ------------------------------------------------------------------------
     // Read data
     // ------------------------------------------------------------------------
-    // The register bank and the scheduler register their own read data in
-    // the cycle after the request.
+    // The register bank and the scheduler register their own read data, so
+    // every source returns in the second cycle after the request.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             select_rx    <= 1'b0;
             select_reg   <= 1'b0;
+            select_table <= 1'b0;
             return_rx    <= 1'b0;
             return_reg   <= 1'b0;
             return_table <= 1'b0;
         end else begin
             select_rx    <= read_rx;
             select_reg   <= read_reg;
+            select_table <= read_table;
             return_rx    <= select_rx;
             return_reg   <= select_reg;
-            return_table <= table_read;
+            return_table <= select_table;
         end
     end
 

@@ -52,6 +52,9 @@ module sched #(
     localparam int FRAME_WIDTH     = $clog2(LATE_CYCLES);
     localparam int SELECT_WIDTH    = 7;
     localparam int LEAVES          = 1 << SELECT_WIDTH;
+    localparam int LOW_WIDTH       = 4;
+    localparam int LOW_LINES       = 1 << LOW_WIDTH;
+    localparam int HIGH_LINES      = 1 << (SELECT_WIDTH - LOW_WIDTH);
 
     // The frame counter is 0 in the cycle before frame_start, so a pulse up
     // to 8 cycles after frame_start arrives with the counter at 9 or less.
@@ -87,48 +90,95 @@ module sched #(
     // ------------------------------------------------------------------------
     // Read port
     // ------------------------------------------------------------------------
-    logic                    host_read_pending;
-    logic [6:0]              host_index;
-    logic                    next_loaded;
-    logic [6:0]              read_index;
-    logic                    walk_busy;
-    logic [6:0]              walk_index;
-    logic                    grant_host;
-    logic                    grant_walk;
-    logic                    grant_next;
-    logic [SELECT_WIDTH-1:0] select;
-    logic [21:0]             node [2*LEAVES-1];
-    logic [21:0]             read_data;
+    logic                     host_read_pending;
+    logic [6:0]               host_index;
+    logic                     next_loaded;
+    logic [6:0]               read_index;
+    logic                     walk_busy;
+    logic [6:0]               walk_index;
+    logic                     grant_host;
+    logic                     grant_walk;
+    logic                     grant_next;
+    logic                     next_valid;
+    logic [6:0]               request_index;
+    logic [HIGH_LINES-1:0]    request_high;
+    logic [LOW_LINES-1:0]     request_low;
+    logic [SCHED_ENTRIES-1:0] request_select;
+    logic [SCHED_ENTRIES-1:0] read_select;
+    logic                     read_for_io;
+    logic                     read_for_host;
+    logic                     read_for_walk;
+    logic                     read_for_next;
+    logic [21:0]              node [2*LEAVES-1];
+    logic [21:0]              read_data;
 
-    // read priority: processor, host, next entry, skip walk
+    // read priority: processor, host, skip walk, next entry
     assign grant_host = host_read_pending && !io_read;
     assign grant_walk = walk_busy && next_loaded && !io_read && !host_read_pending;
     assign grant_next = !io_read && !host_read_pending && !grant_walk;
 
     always_comb begin
         if (io_read) begin
-            select = io_index;
+            request_index = io_index;
         end else if (host_read_pending) begin
-            select = host_index;
+            request_index = host_index;
         end else if (grant_walk) begin
-            select = walk_index;
+            request_index = walk_index;
         end else begin
-            select = read_index;
+            request_index = read_index;
         end
     end
 
-    // binary mux tree, leaves past the table read 0
+    // index predecode
+    for (genvar h = 0; h < HIGH_LINES; h++) begin : g_high
+        assign request_high[h] = request_index[6:LOW_WIDTH] == (SELECT_WIDTH - LOW_WIDTH)'(h);
+    end
+
+    for (genvar l = 0; l < LOW_LINES; l++) begin : g_low
+        assign request_low[l] = request_index[LOW_WIDTH-1:0] == LOW_WIDTH'(l);
+    end
+
+    // one select line per entry
+    for (genvar e = 0; e < SCHED_ENTRIES; e++) begin : g_select
+        assign request_select[e] = request_high[e / LOW_LINES] && request_low[e % LOW_LINES];
+    end
+
+    // A read is granted and its one-hot select registered in one cycle, and
+    // the entry is registered in the next, so no decode sits in front of the
+    // read multiplexer.
+    always_ff @(posedge clk or negedge table_rst_n) begin
+        if (!table_rst_n) begin
+            read_select   <= '0;
+            read_for_host <= 1'b0;
+        end else begin
+            read_select   <= request_select;
+            read_for_host <= grant_host;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_for_io   <= 1'b0;
+            read_for_walk <= 1'b0;
+            read_for_next <= 1'b0;
+        end else begin
+            read_for_io   <= io_read;
+            read_for_walk <= grant_walk;
+            read_for_next <= next_valid;
+        end
+    end
+
+    // and-or multiplexer tree
     for (genvar i = 0; i < LEAVES; i++) begin : g_leaf
         if (i < SCHED_ENTRIES) begin : g_used
-            assign node[LEAVES-1+i] = entry[i];
+            assign node[LEAVES-1+i] = {22{read_select[i]}} & entry[i];
         end else begin : g_empty
             assign node[LEAVES-1+i] = '0;
         end
     end
 
     for (genvar n = 0; n < LEAVES - 1; n++) begin : g_node
-        localparam int DEPTH = $clog2(n + 2) - 1;
-        assign node[n] = select[SELECT_WIDTH-1-DEPTH] ? node[2*n+2] : node[2*n+1];
+        assign node[n] = node[2*n+1] | node[2*n+2];
     end
 
     assign read_data = node[0];
@@ -137,7 +187,7 @@ module sched #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             io_rdata <= '0;
-        end else if (io_read) begin
+        end else if (read_for_io) begin
             io_rdata <= read_data;
         end
     end
@@ -150,12 +200,15 @@ module sched #(
             table_ack         <= 1'b0;
             table_rdata       <= '0;
         end else begin
-            table_ack <= write_accept || grant_host;
+            table_ack <= write_accept || read_for_host;
+
+            if (read_for_host) begin
+                table_rdata <= read_data;
+            end
 
             if (grant_host) begin
                 host_read_pending <= 1'b0;
-                table_rdata       <= read_data;
-            end else if (table_req && !table_write && !table_ack && !host_read_pending) begin
+            end else if (table_req && !table_write && !table_ack && !host_read_pending && !read_for_host) begin
                 host_read_pending <= 1'b1;
                 host_index        <= table_addr;
             end
@@ -249,6 +302,10 @@ module sched #(
     logic [21:0] next_entry;
     logic        next_bypass;
 
+    // A read granted as the slot or the frame changes belongs to the old
+    // index, so it is dropped.
+    assign next_valid = grant_next && !frame_begin && !slot_advance;
+
     // A host write to the entry already read is copied in directly, so the
     // release never uses a value older than the table.
     assign next_bypass = write_accept && table_addr == read_index;
@@ -260,13 +317,13 @@ module sched #(
         end else begin
             if (frame_begin || slot_advance) begin
                 next_loaded <= 1'b0;
-            end else if (next_bypass || grant_next) begin
+            end else if (next_bypass || read_for_next) begin
                 next_loaded <= 1'b1;
             end
 
             if (next_bypass) begin
                 next_entry <= table_wdata;
-            end else if (grant_next) begin
+            end else if (read_for_next) begin
                 next_entry <= read_data;
             end
         end
@@ -324,7 +381,7 @@ module sched #(
             walk_index    <= '0;
             entry_skipped <= 1'b0;
         end else begin
-            entry_skipped <= grant_walk && read_data[VALID];
+            entry_skipped <= read_for_walk && read_data[VALID];
 
             if (cut && enable && !hold) begin
                 walk_busy  <= 1'b1;
