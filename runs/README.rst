@@ -1,0 +1,38 @@
+.. ----------------------------------------------------------------------------
+.. README.rst : table of flow runs
+.. ----------------------------------------------------------------------------
+
+=====================
+Madurai-TOHP Runs
+=====================
+
+1. Run table
+============
+
+Each row is one run of the flow on the whole chip, at four threads, with the
+commit whose scripts and RTL it ran. Slack is slow-corner setup at placement
+with placement parasitics and ideal clocks (``cts-01``: after the tree, with
+its hold slack), so routing overflow and DRC are not judged yet. The record of each run that decided something is the
+``.rst`` file of its name.
+
+.. table::
+
+   ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
+   Run        Commit   Stage      core_clk WNS  TNS         Hold     Overflow   DRC   Std. cells    Cell area
+   ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
+   place-01   0e2482d  placement  -0.557 ns     -19.82 ns   not run  0 (1)      n/a   28,600        634,628 um2
+   place-02   c3cb5cd  placement  -1.440 ns     -73.61 ns   not run  not run    n/a   28,612        633,539 um2
+   place-03   a07e516  placement  +0.536 ns     0           not run  not run    n/a   29,188        678,205 um2
+   cts-01     a07e516  clock tree +0.021 ns     0           -4.752   not run    n/a   32,336        not read
+   ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
+
+(1) From a global route of the placed database run apart from the flow.
+
+2. Sizing
+=========
+
+``SCHED_ENTRIES`` was set from placed standard-cell counts. The first
+synthesis gave 25,668 standard cells at 96 entries, and the first placement
+28,600. After the scheduler's read port was rebuilt (``place-02``), placement
+gave 27,451 standard cells at 96 entries and 29,188 at 124. The entry count is
+124 (``doc/spec.rst``, section 10.1 gives the reason for not taking 128).
