@@ -48,3 +48,15 @@ access and to let the late range check drive ``io_valid`` alone (commit
 c3cb5cd). Run ``place-02`` shows the effect.
 
 Hold was not judged: the clock tree is not built.
+
+4. Checks seen to fail
+======================
+
+The CI checks were run once on bad inputs. ``flow/check_floorplan.tcl``
+failed on a corrupted copy of the placed database in each of seven ways
+(``ohb_rx`` turned to R0, ``rf1`` moved 50 um, cells in a keep-out, a missing
+pad filler, an added flop without scan, the top routing layer set to
+TopMetal1). ``flow/check_flow.tcl`` failed in each of eleven ways, among them
+an SDC naming a missing object (``tx_frame``), a missing ``add_clk``, 1,428
+unconstrained endpoints, macros over rows, a placement error and a cut VDD
+pin.

@@ -68,6 +68,8 @@ persistence counter, the BIST wait count and a crossing reset stage. Two
 others (a DMEM bank-1 load bit and the I/O load register enable) are caught
 only when a host access happens to meet the load. The placer has not
 followed the plan's grouping: the south corridor holds no cells (`place-03`).
+The twelve bench runs take 32 s of processor time on a quiet machine and up
+to 53 s on a loaded one, against the 40 s that the sign-off aims at.
 
 ## Use
 
