@@ -97,14 +97,14 @@ module ohb_tx_copy (
                         if (copy_read) begin
                             state <= C_WRITE;
                         end else if (word_stored) begin
-                            state <= (word == LAST_WORD) ? C_IDLE : C_READ;
+                            state <= copy_t'((word == LAST_WORD) ? C_IDLE : C_READ);
                             word  <= word + 5'd1;
                         end
                     end
 
                     C_WRITE: begin
                         if (copy_write || word_stored) begin
-                            state <= (word == LAST_WORD) ? C_IDLE : C_READ;
+                            state <= copy_t'((word == LAST_WORD) ? C_IDLE : C_READ);
                             word  <= word + 5'd1;
                         end
                     end

@@ -38,9 +38,11 @@ module reset_ctrl (
     logic rx_request_n;
     logic add_request_n;
 
-    assign core_request_n = rst_n && !core_soft_reset;
-    assign rx_request_n   = rst_n && !rx_soft_reset && !line_hold;
-    assign add_request_n  = rst_n && !tx_soft_reset && !line_hold;
+    // Soft resets and the BIST hold come from scan flops, so in test mode the
+    // synchronizers take the pad reset alone and keep their chains shifting.
+    assign core_request_n = test_mode ? rst_n : rst_n && !core_soft_reset;
+    assign rx_request_n   = test_mode ? rst_n : rst_n && !rx_soft_reset && !line_hold;
+    assign add_request_n  = test_mode ? rst_n : rst_n && !tx_soft_reset && !line_hold;
 
     // host port, registers and test controller
     tohp_reset_sync u_core_base (

@@ -360,6 +360,7 @@ module tohp_tb;
     logic [7:0] control_outputs;
     int         control_errors;
     int         idle_cycles;
+    logic       miso_idle;
 
     tohp_tb_report #(
         .NAME        ("control outputs"),
@@ -368,11 +369,15 @@ module tohp_tb;
         .errors (control_errors)
     );
 
-    assign control_outputs = {irq_n, alarm_rx, alarm_core, bist_done, bist_fail, spi_miso, drop_spe, drop_j1};
+    // While selected and for a few cycles after, spi_miso shifts read data,
+    // which may come from a memory word never written, so it counts as a
+    // control output only once the port is idle.
+    assign control_outputs = {irq_n, alarm_rx, alarm_core, bist_done, bist_fail, miso_idle & spi_miso, drop_spe, drop_j1};
 
     // The unknown check only bites in a four-state simulator.
     initial begin
         idle_cycles = 0;
+        miso_idle   = 1'b0;
         #1;
         wait (settled);
         forever begin
@@ -382,7 +387,8 @@ module tohp_tb;
                                         control_outputs));
 
             idle_cycles = spi_cs_n ? idle_cycles + 1 : 0;
-            if (idle_cycles > 8 && spi_miso !== 1'b0)
+            miso_idle   = idle_cycles > 8;
+            if (miso_idle && spi_miso !== 1'b0)
                 u_report.fail("spi_miso high while spi_cs_n is high");
         end
     end

@@ -25,7 +25,7 @@ package tohp_tb_pkg;
     endfunction
 
     function automatic bit is_blank(input byte character);
-        return character == " " || character == "\t" || character == "\n" || character == "\r";
+        return character == " " || character == "\t" || character == "\n" || character == 8'h0D;
     endfunction
 
     // $sscanf returns -1 in Verilator on a line with fewer fields than the
