@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 PYTHON  ?= python3
 CONFIG  := signoff/tohp.toml
 
-.PHONY: all vectors bench mutants ci clean
+.PHONY: all vectors bench mutants four-state ci clean
 
 all: bench
 
@@ -22,6 +22,9 @@ bench:
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants
+
+four-state:
+	bash tests/four_state.sh
 
 # -----------------------------------------------------------------------------
 # Physical flow
