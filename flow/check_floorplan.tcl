@@ -297,22 +297,173 @@ foreach {side vdd vss iovdd iovss} $supply_plan {
 # Scan
 # -----------------------------------------------------------------------------
 
-set scan_flops  0
+set scan_flops  {}
 set plain_flops {}
 foreach inst $cells {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_sdf* $master]} {
-        incr scan_flops
+        lappend scan_flops $inst
     } elseif {[string match sg13g2_df* $master]} {
         lappend plain_flops [$inst getName]
     }
 }
-puts "$scan_flops scan flops"
-if {!$scan_flops} {
+puts "[llength $scan_flops] scan flops"
+if {![llength $scan_flops]} {
     fail "no scan flops"
 }
 if {[llength $plain_flops]} {
     fail "[llength $plain_flops] flops without scan, first [lindex $plain_flops 0]"
+}
+
+# clock of chains 0 to 7
+set chain_clocks {core_clk core_clk core_clk core_clk core_clk rx_clk rx_clk add_clk}
+
+# Chains of one clock may differ by this many flops.
+set length_band 1
+
+proc is_buffer {inst} {
+    return [expr {[string match sg13g2_buf* [[$inst getMaster] getName]] && ![string match *u_scan_out* [$inst getName]]}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# input pad behind a net, through buffers, inverters and clock gates
+proc source_pad {net} {
+    set inst [driver_of $net]
+    if {$inst eq "NULL"} {
+        return ""
+    }
+    if {[regexp {^u_pad_(\w+)\.u_cell$} [$inst getName] -> pad]} {
+        return $pad
+    }
+    set master [[$inst getMaster] getName]
+    foreach {pattern pin} {sg13g2_buf* A sg13g2_inv* A sg13g2_slgcp* CLK sg13g2_lgcp* CLK} {
+        if {[string match $pattern $master] && ![string match *u_scan_out* [$inst getName]]} {
+            return [source_pad [[$inst findITerm $pin] getNet]]
+        }
+    }
+    return ""
+}
+
+# scan inputs and taps fed by a net, through buffers
+proc scan_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin  [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            continue
+        } elseif {$pin eq "SCD" || [string match *u_scan_out* [$inst getName]]} {
+            lappend loads $inst
+        } elseif {[is_buffer $inst]} {
+            lappend loads {*}[scan_loads [[$inst findITerm X] getNet]]
+        }
+    }
+    return $loads
+}
+
+set listed [dict create]
+if {[catch {open $::env(RESULTS_DIR)/scan_chains.txt} listing]} {
+    fail "no chain listing scan_chains.txt"
+} else {
+    foreach line [split [read $listing] \n] {
+        if {[regexp {^(\d+) (\d+) \S+ (\S+)$} $line -> chain position name]} {
+            dict lappend listed $chain $name
+        }
+    }
+    close $listing
+}
+
+set on_chain [dict create]
+set lengths  [dict create]
+set chain -1
+foreach clock $chain_clocks {
+    incr chain
+    set pad  [$block findInst "u_pad_rx_data_${chain}.u_cell"]
+    set net  [[$pad findITerm p2c] getNet]
+    set members {}
+    set tap ""
+    while {$tap eq ""} {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} {
+            fail "chain $chain forks or breaks after [llength $members] flops ([llength $loads] scan loads)"
+            break
+        }
+        set inst [lindex $loads 0]
+        if {[string match *u_scan_out* [$inst getName]]} {
+            set tap [$inst getName]
+            break
+        }
+        if {[dict exists $on_chain [$inst getName]]} {
+            fail "chain $chain loops back at [$inst getName]"
+            break
+        }
+        dict set on_chain [$inst getName] $chain
+        lappend members $inst
+        set net [[$inst findITerm Q] getNet]
+    }
+    dict set lengths $chain [llength $members]
+
+    if {$tap ne "" && $tap ne "u_core.u_scan_out_${chain}.u_cell"} {
+        fail "chain $chain from rx_data\[$chain\] ends at $tap"
+    }
+    set domains [lsort -unique [lmap inst $members { source_pad [[$inst findITerm CLK] getNet] }]]
+    if {$domains ne [list $clock]} {
+        fail "chain $chain runs on [join $domains {, }], planned $clock"
+    }
+    set last [lindex $members end]
+    if {$last ne "" && [regexp {\.stage1(\[\d+\])?$} [[[$last findITerm Q] getNet] getName]]} {
+        fail "chain $chain ends on a synchronizer first stage"
+    }
+    if {[dict exists $listed $chain] && [dict get $listed $chain] ne [lmap inst $members { $inst getName }]} {
+        fail "chain $chain differs from scan_chains.txt"
+    }
+}
+puts "scan chain lengths [dict values $lengths]"
+
+foreach clock {core_clk rx_clk add_clk} {
+    set domain_lengths {}
+    foreach chain [lsearch -all $chain_clocks $clock] {
+        lappend domain_lengths [dict get $lengths $chain]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$domain_lengths] - [tcl::mathfunc::min {*}$domain_lengths]}]
+    if {$spread > $length_band} {
+        fail "$clock chains differ by $spread flops, at most $length_band allowed"
+    }
+}
+
+# scan enable nets, from the pad through any repair buffers
+set enable_nets [list [[[$block findInst u_pad_scan_en.u_cell] findITerm p2c] getNet]]
+for {set i 0} {$i < [llength $enable_nets]} {incr i} {
+    foreach iterm [[lindex $enable_nets $i] getITerms] {
+        if {![$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+            lappend enable_nets [[[$iterm getInst] findITerm X] getNet]
+        }
+    }
+}
+
+set missing {}
+set unenabled {}
+foreach inst $scan_flops {
+    if {![dict exists $on_chain [$inst getName]]} {
+        lappend missing [$inst getName]
+    }
+    if {[[$inst findITerm SCE] getNet] ni $enable_nets} {
+        lappend unenabled [$inst getName]
+    }
+}
+if {[llength $missing]} {
+    fail "[llength $missing] scan flops on no chain, first [lindex $missing 0]"
+}
+if {[llength $unenabled]} {
+    fail "[llength $unenabled] scan flops without the scan_en pad on SCE, first [lindex $unenabled 0]"
 }
 
 # -----------------------------------------------------------------------------

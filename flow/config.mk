@@ -73,6 +73,7 @@ export REMOVE_ABC_BUFFERS  = 1
 
 export PLACE_DENSITY          = 0.60
 export DONT_BUFFER_PORTS      = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place/supplies.tcl
 
 # Seven routability passes never reached the placer's own congestion target,

@@ -8,7 +8,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tohp/base
 FLOW_ORFS   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-check flow-picture flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-check flow-picture flow-clean scan-shift
 
 flow-synth:
 	$(FLOW_ORFS) synth
@@ -25,6 +25,10 @@ flow-check: flow-place
 	$(FLOW_ORFS) run RUN_SCRIPT=flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_func SIGNOFF_MODE=func
 	$(FLOW_ORFS) run RUN_SCRIPT=flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_shift SIGNOFF_MODE=shift
 	$(FLOW_ORFS) run RUN_SCRIPT=flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_bist SIGNOFF_MODE=bist
+
+# Scan flush and capture through every chain of the placed netlist
+scan-shift: flow-place
+	tests/scan_shift.sh $(FLOW_RESULTS) $(FLOW_WORK)/scan_shift
 
 # Layout picture of the placed design
 flow-picture: flow-place
