@@ -270,6 +270,18 @@ module cpu (
     logic        in_io;
     logic        misaligned;
     logic        access_fault;
+    logic [12:0] address_low;
+    logic [31:0] address_plain;
+    logic [31:0] address_carried;
+    logic        in_dmem_carried;
+    logic        in_io_carried;
+    logic        access_fault_carried;
+    logic        in_dmem_plain;
+    logic        in_io_plain;
+    logic        access_fault_plain;
+    logic        misaligned_unused;
+    logic [31:0] store_data_unused;
+    logic [31:0] store_mask_unused;
     logic [31:0] store_data;
     logic [31:0] store_mask;
     logic        memory_request;
@@ -876,22 +888,48 @@ module cpu (
     assign x_fire       = x_valid && !freeze && !abort;
     assign x_redirect   = x_fire && x_jump;
     assign redirect_pc  = x_jalr ? alu_sum[11:2] : x_target;
-    assign jump_fault   = x_jalr ? (alu_sum[1] || (alu_sum[31:12] != 20'd0)) : x_target_fault;
+    assign jump_fault   = x_jalr ? (address_low[1] || (address_low[12] ? address_carried[31:12] != 20'd0
+                                                                        : address_plain[31:12] != 20'd0))
+                                 : x_target_fault;
 
     // load and store
     assign x_memory = x_load || x_store;
 
+    // Loads, stores and JALR never subtract, so their range checks take a
+    // carry-select address of their own. Both upper halves are checked at
+    // once and the low carry picks the result, which keeps the 32-bit carry
+    // chain of the ALU out of the fault and enable paths.
+    assign address_low     = {1'b0, operand_a[11:0]} + {1'b0, operand_b[11:0]};
+    assign address_plain   = {operand_a[31:12] + operand_b[31:12], address_low[11:0]};
+    assign address_carried = {operand_a[31:12] + operand_b[31:12] + 20'd1, address_low[11:0]};
+
     cpu_access u_access (
-        .address      (alu_sum),
+        .address      (address_plain),
         .size         (x_funct3[1:0]),
         .store_value  (operand_s),
-        .in_dmem      (in_dmem),
-        .in_io        (in_io),
+        .in_dmem      (in_dmem_plain),
+        .in_io        (in_io_plain),
         .misaligned   (misaligned),
-        .access_fault (access_fault),
+        .access_fault (access_fault_plain),
         .write_data   (store_data),
         .write_mask   (store_mask)
     );
+
+    cpu_access u_access_carried (
+        .address      (address_carried),
+        .size         (x_funct3[1:0]),
+        .store_value  (operand_s),
+        .in_dmem      (in_dmem_carried),
+        .in_io        (in_io_carried),
+        .misaligned   (misaligned_unused),
+        .access_fault (access_fault_carried),
+        .write_data   (store_data_unused),
+        .write_mask   (store_mask_unused)
+    );
+
+    assign in_dmem      = address_low[12] ? in_dmem_carried      : in_dmem_plain;
+    assign in_io        = address_low[12] ? in_io_carried        : in_io_plain;
+    assign access_fault = address_low[12] ? access_fault_carried : access_fault_plain;
 
     assign io_access = x_fire && x_memory && in_io && !misaligned && !access_fault;
 
