@@ -62,4 +62,6 @@ iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb \
 
 (cd "$work" && vvp -n scan_shift.vvp > simulation.log 2>&1)
 grep -E '^(scan shift|SCAN)' "$work/simulation.log"
-tail -n 1 "$work/simulation.log" | grep -q '^SCAN PASS' || fail "see $work/simulation.log"
+# vvp prints its own $finish line after the verdict
+verdict=$(grep -E '^SCAN (PASS|FAIL)' "$work/simulation.log" | tail -n 1)
+[ "$verdict" = "SCAN PASS" ] || fail "see $work/simulation.log"
