@@ -24,6 +24,7 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    place-02   c3cb5cd  placement  -1.440 ns     -73.61 ns   not run  not run    n/a   28,612        633,539 um2
    place-03   a07e516  placement  +0.536 ns     0           not run  not run    n/a   29,188        678,205 um2
    cts-01     a07e516  clock tree +0.021 ns     0           -4.752   not run    n/a   32,336        not read
+   place-04   af2a2bd  placement  +0.558 ns     0           not run  not run    n/a   29,630        681,431 um2
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 (1) From a global route of the placed database run apart from the flow.
