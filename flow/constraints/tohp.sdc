@@ -8,7 +8,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift bist}} {
+if {$mode ni {func shift bist flow}} {
     error "tohp.sdc: unknown mode $mode"
 }
 
@@ -60,12 +60,16 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 0 [get_ports bist_mode]
-} else {
+} elseif {$mode eq "bist"} {
     # Memory BIST runs with scan off and the BIST engine's clock gate open.
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 1 [get_ports bist_mode]
 }
+
+# The flow mode leaves every test pin free, so that repair sees the scan
+# paths and the BIST clock next to the functional ones, at the functional
+# clocks. Sign-off times each mode on its own.
 
 # -----------------------------------------------------------------------------
 # Board drivers and loads
@@ -141,3 +145,22 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks {rx_clk add_clk}] -to 
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks {rx_clk add_clk}]
 set_false_path -hold -from [get_clocks {rx_clk add_clk}] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {rx_clk add_clk}]
+
+# -----------------------------------------------------------------------------
+# Flow mode
+# -----------------------------------------------------------------------------
+
+if {$mode eq "flow"} {
+    # Scan data from the core and transmit chains leaves on the drop bus, and
+    # scan data for the transmit chain enters on the receive bus. Both are
+    # shift-mode paths only, timed by sign-off in the shift mode.
+    set_false_path -from [get_clocks {core_clk add_clk}] -to [get_ports {drop_data[*]}]
+    set_false_path -from [get_clocks rx_clk] -to [get_clocks add_clk]
+
+    # With both corners loaded, a forwarded clock's latency mixes the corners
+    # (slow data against a fast strobe), so repair would chase nanoseconds of
+    # false setup and hold misses on the forwarded buses. Their timing is set
+    # by fixed delay cells after the clock tree instead, and sign-off checks
+    # it one corner at a time.
+    set_false_path -to [get_ports {drop_data[*] drop_spe drop_j1 tx_data[*]}]
+}
