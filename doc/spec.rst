@@ -129,6 +129,39 @@ registers. ``drop_clk`` runs whenever ``rx_clk`` runs. ``tx_clk`` is taken
 behind the transmit root clock gate, so it stays low while no channel is
 provisioned and during a transmit reset (section 12).
 
+2.1 Clock trees
+---------------
+
+Each input clock has one tree, built by the flow's tree builder with leaf
+clusters of eight sinks (the library's fanout limit) and trunk buffers every
+200 um. The root clock gates stop whole domains: the processor with its
+memories, the BIST engine, the transmit domain, the receive framer, the
+pointer engine and the capture chain (every gate with more than 64 sinks).
+They are placed at the core edge in front of their clock pad and take the
+clock straight from the pad, and a ``sg13g2_buf_16`` beside each gate drives
+the tree below it. The finer gates (scheduler entries, register banks,
+pointer channel banks) hang on the trees like registers.
+
+The tree builder balances sinks inside one branch but not the branches of a
+pad against each other. After the tree is built, every branch from a clock
+pad is therefore delayed with delay cells to the latest branch mean of its
+clock, measured at the slow corner. The SRAM clock pins of the processor stay
+about 0.8 ns ahead of its registers, which gives the SRAM read paths that
+much more time.
+
+A forwarded clock leaves from the leaf that clocks most of its bus's output
+registers, so clock and data share the tree up to the leaf. The pins need
+1.0 ns of hold after the forwarded edge, which clock-to-output alone does not
+give, and a data pad falls up to 0.45 ns faster than the clock pad rises.
+Six ``sg13g2_dlygate4sd3_1`` cells in front of each forwarded data pad add
+about 1.6 ns at the fast corner and 3.6 ns at the slow corner, within the
+setup budget of section 16.
+
+The flow times with the test pins free (mode ``flow`` of the SDC), so that
+repair sees the scan shift paths as well. With both corners loaded in one
+session, a forwarded clock's latency mixes the corners, so the flow leaves
+the forwarded buses untimed and sign-off checks them one corner at a time.
+
 3. Resets
 =========
 

@@ -9,7 +9,7 @@ SRAM_1P  := RM_IHPSG13_1P_512x32_c2_bm_bist
 
 export DESIGN_NAME = tohp
 export PLATFORM    = ihp-sg13g2
-export NUM_CORES   = 4
+export NUM_CORES   = 8
 
 # -----------------------------------------------------------------------------
 # Libraries and corners
@@ -73,7 +73,7 @@ export REMOVE_ABC_BUFFERS  = 1
 
 export PLACE_DENSITY          = 0.60
 export DONT_BUFFER_PORTS      = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place/global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place/supplies.tcl
 
 # Seven routability passes never reached the placer's own congestion target,
@@ -81,8 +81,33 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place/supplies.tcl
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The flow times every test path with the functional clocks (mode flow in the
+# SDC), so that repair also sees scan shift hold.
+export SIGNOFF_MODE ?= flow
+
+# Leaf clusters of 8 for the library's fanout limit of 8, and a buffer every
+# 200 um on the trunks.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts/clock_gates.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size 8 -distance_between_buffers 200
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts/post_cts.tcl
+export TOHP_SDC               = $(FLOW_DIR)/constraints/tohp.sdc
+export SETUP_SLACK_MARGIN     = 0.05
+export HOLD_SLACK_MARGIN      = 0.05
+
+# -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route/layers.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route/decap.tcl
+
+# Decap goes in before detailed routing, so fill takes only the gaps left.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -8,7 +8,8 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tohp/base
 FLOW_ORFS   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-check flow-picture flow-clean scan-shift
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-gds flow-check \
+        flow-picture flow-clean scan-shift
 
 flow-synth:
 	$(FLOW_ORFS) synth
@@ -18,6 +19,22 @@ flow-floorplan:
 
 flow-place:
 	$(FLOW_ORFS) place
+
+flow-cts:
+	$(FLOW_ORFS) cts
+
+flow-route:
+	$(FLOW_ORFS) route
+
+# Routed database, final netlist, SPEF and the flow's GDS
+flow-final:
+	$(FLOW_ORFS) finish
+
+# Seal ring and fill on the flow's GDS
+FINAL_GDS = build/final/tohp.gds
+
+flow-gds: flow-final
+	flow/finish/finish.sh $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS) tohp
 
 # Floorplan, scan and constraint checks on the placed design, in every mode
 flow-check: flow-place

@@ -1,0 +1,233 @@
+# -----------------------------------------------------------------------------
+# post_cts.tcl : clock structure after the tree, then timing repair
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clock_procs.tcl]
+
+set block [ord::get_db_block]
+
+proc tohp_location {inst} {
+    set box [$inst getBBox]
+    return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+}
+
+# Chain of delay cells in front of one load pin
+proc tohp_delay_chain {iterm cells prefix} {
+    set pin [tohp_pin $iterm]
+    set location [tohp_location [$iterm getInst]]
+    set index 0
+    set chain {}
+    foreach cell $cells {
+        set name ${prefix}_$index
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+            -buffer_name $name -net_name ${name}_net]
+        lappend chain $buffer
+        set pin [get_pins [get_full_name $buffer]/A]
+        incr index
+    }
+
+    # Repair may neither remove nor resize the chain, and it can insert
+    # nothing in front of a cell that is already held.
+    foreach buffer $chain {
+        set_dont_touch $buffer
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Root gates on the pads
+# -----------------------------------------------------------------------------
+
+# The tree builder hangs every gate on its macro tree, a millimetre from the
+# pad and back. Each root gate takes its clock straight from the pad instead,
+# and a strong buffer beside it drives the tree below.
+set root_pads {}
+set root_gates [tohp_root_gates]
+foreach {gate pad} $root_gates {
+    set pad_net [[$pad findITerm p2c] getNet]
+    set clock   [$gate findITerm CLK]
+    set old     [$clock getNet]
+    $clock disconnect
+    $clock connect $pad_net
+    tohp_remove_dead_buffers $old
+    if {$pad ni $root_pads} {
+        lappend root_pads $pad
+    }
+    puts "clock tree: [$gate getName] clocked from [$pad getName]"
+}
+
+# The resizer refuses to insert while the placement parasitics still show the
+# old connections.
+estimate_parasitics -placement
+
+foreach {gate pad} $root_gates {
+    regsub -all {[^A-Za-z0-9]+} [$gate getName] _ label
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [[[$gate findITerm GCLK] getNet] getName]] \
+        -location [tohp_location $gate] -buffer_name clkroot_$label -net_name clkroot_${label}_net]
+    set_dont_touch $buffer
+}
+
+# -----------------------------------------------------------------------------
+# Branch balancing
+# -----------------------------------------------------------------------------
+
+# Each branch from a clock pad (root gate, macro tree, register tree) is
+# delayed to the latest branch mean of its clock. The tree builder balances
+# inside a branch but leaves the gated branches up to 2.5 ns apart.
+# Slow-corner delays of the cells with a light load:
+set delay_cells {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd1_1 0.25}
+set tolerance   0.12
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set chains 0
+foreach pad $root_pads {
+    set branches {}
+    set latest 0.0
+    foreach load [[[$pad findITerm p2c] getNet] getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        set sinks [tohp_sinks_below $load]
+        if {![llength $sinks]} {
+            continue
+        }
+        set mean [tohp_mean_arrival $sinks]
+        lappend branches $load $mean [llength $sinks]
+        set latest [expr {max($latest, $mean)}]
+    }
+    foreach {load mean count} $branches {
+        set need [expr {$latest - $mean}]
+        set cells {}
+        foreach {cell delay} $delay_cells {
+            while {$need > $delay - $tolerance / 2} {
+                lappend cells $cell
+                set need [expr {$need - $delay}]
+            }
+        }
+        set inst [$load getInst]
+        puts [format "clock tree: %-50s %5d sinks mean %.3f ns, %d delay cells" \
+            [$inst getName] $count $mean [llength $cells]]
+        if {[llength $cells]} {
+            tohp_delay_chain $load $cells clkdelay_$chains
+            incr chains
+        }
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Forwarded clocks
+# -----------------------------------------------------------------------------
+
+# Delay cells in front of each forwarded data pad. Clock and data leave the
+# same leaf, so the data path has clock-to-output and these cells over the
+# clock path. Six cells give about 1.6 ns at the fast corner against the
+# 1.0 ns hold at the pins and the 0.45 ns by which a data pad falls faster than
+# the clock pad rises, and 3.6 ns at the slow corner.
+set ::bus_hold_cells 6
+
+# Registers feeding an output pad, through at most three cells
+proc tohp_port_registers {pad} {
+    set registers {}
+    set nets [list [[$pad findITerm c2p] getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            set driver [tohp_net_driver $net]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set inst [$driver getInst]
+            if {[$inst findITerm CLK] ne "NULL" && ![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+                lappend registers $inst
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend next [$iterm getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $registers
+}
+
+# The forwarded clock leaves from the leaf branch that clocks most of its
+# bus's output registers, so that clock and data share the tree.
+foreach {clock_port data_ports clock_pad} {
+    drop_clk {drop_data_* drop_spe drop_j1} u_pad_rx_clk.u_cell
+    tx_clk   {tx_data_*}                    u_pad_add_clk.u_cell
+} {
+    set leaves [dict create]
+    foreach pattern $data_ports {
+        foreach inst [$block getInsts] {
+            if {![string match "u_pad_$pattern.*" [$inst getName]] || [$inst findITerm c2p] eq "NULL"} {
+                continue
+            }
+            foreach register [tohp_port_registers $inst] {
+                set net [[$register findITerm CLK] getNet]
+                if {[clock_pad_of $net] eq $clock_pad} {
+                    dict incr leaves [$net getName]
+                }
+            }
+        }
+    }
+    if {![dict size $leaves]} {
+        error "post_cts: no output register of $clock_port found"
+    }
+    set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+    set leaf_net [$block findNet $leaf]
+    set pad [lindex [lmap inst [$block getInsts] {
+        if {[string match "u_pad_$clock_port.*" [$inst getName]] && [$inst findITerm c2p] ne "NULL"} { set inst } else { continue }
+    }] 0]
+    set iterm [$pad findITerm c2p]
+    set old [$iterm getNet]
+    $iterm disconnect
+    if {[llength [$leaf_net getITerms]] < 9} {
+        $iterm connect $leaf_net
+    } else {
+        # The leaf is full, so a twin of its buffer on the same branch drives the pad.
+        set leaf_buffer [[tohp_net_driver $leaf_net] getInst]
+        set twin [odb::dbInst_create $block [$leaf_buffer getMaster] forward_$clock_port]
+        set twin_net [odb::dbNet_create $block forward_${clock_port}_net]
+        [$twin findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+        [$twin findITerm X] connect $twin_net
+        $iterm connect $twin_net
+        set box [$leaf_buffer getBBox]
+        $twin setLocation [$box xMin] [$box yMin]
+        $twin setPlacementStatus PLACED
+    }
+    tohp_remove_dead_buffers $old
+    estimate_parasitics -placement
+    puts "clock tree: $clock_port forwarded from leaf $leaf ([dict get $leaves $leaf] of [tcl::mathop::+ {*}[dict values $leaves]] registers)"
+
+    # Bus hold at the pins needs 1 ns after the forwarded edge, and clock and
+    # data leave the same leaf, so each data pad gets a fixed delay.
+    foreach pattern $data_ports {
+        foreach inst [$block getInsts] {
+            if {![string match "u_pad_$pattern.*" [$inst getName]] || [$inst findITerm c2p] eq "NULL"} {
+                continue
+            }
+            regsub -all {[^A-Za-z0-9]+} [$inst getName] _ label
+            tohp_delay_chain [$inst findITerm c2p] [lrepeat $::bus_hold_cells sg13g2_dlygate4sd3_1] holddelay_$label
+        }
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Constraints after the tree and repair
+# -----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(TOHP_SDC)
+estimate_parasitics -placement
+
+report_clock_latency -digits 3
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_latency -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
