@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 PYTHON  ?= python3
 CONFIG  := signoff/tohp.toml
 
-.PHONY: all vectors bench mutants four-state ci clean
+.PHONY: all vectors bench mutants four-state ci signoff clean
 
 all: bench
 
@@ -42,6 +42,22 @@ ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 	$(MAKE) flow-check
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/ci-early
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# The whole chip from a clean checkout to GDS, every sign-off check in every
+# mode and corner, then the project's own scripts on the final chip. Both
+# parts run even when the first fails. RECORD=--record renews the figures of
+# runs/signoff.csv.
+RECORD ?=
+
+signoff: flow-gds
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/tohp $(RECORD) || status=1; \
+	bash tests/own_checks.sh $(FLOW_RESULTS) build/own_checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

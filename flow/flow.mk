@@ -47,11 +47,11 @@ flow-check: flow-place
 scan-shift: flow-place
 	tests/scan_shift.sh $(FLOW_RESULTS) $(FLOW_WORK)/scan_shift
 
-# Layout picture of the placed design
-flow-picture: flow-place
-	PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb PICTURE_BOXES=$(FLOW_WORK)/3_place.boxes \
+# Layout picture of the routed chip
+flow-picture: flow-final
+	PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE_BOXES=$(FLOW_WORK)/6_final.boxes \
 	    openroad -exit -no_init flow/picture.tcl
-	$(PYTHON_EXE) flow/picture.py $(FLOW_WORK)/3_place.boxes runs/tohp_place.png
+	$(PYTHON_EXE) flow/picture.py $(FLOW_WORK)/6_final.boxes runs/tohp_final.png
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

@@ -16,7 +16,7 @@ puts $out "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set class [$master getType]
-    if {[string match "*FILL*" [$master getName]] || [string match "*fill*" [$master getName]]} {
+    if {[regexp -nocase {fill|decap} [$master getName]]} {
         continue
     }
     switch -glob $class {

@@ -1,6 +1,6 @@
 #!/bin/bash
 # -----------------------------------------------------------------------------
-# scan_shift.sh : scan shift simulation of the placed netlist
+# scan_shift.sh : scan shift simulation of a chip netlist
 # -----------------------------------------------------------------------------
 
 set -u
@@ -18,9 +18,9 @@ for tool in openroad iverilog vvp; do
     command -v "$tool" > /dev/null || fail "$tool not found"
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT not set"
-for file in 3_place.odb scan_chains.txt; do
-    [ -f "$results/$file" ] || fail "$results/$file not found"
-done
+database=${SCAN_DATABASE:-$results/3_place.odb}
+[ -f "$database" ] || fail "$database not found"
+[ -f "$results/scan_chains.txt" ] || fail "$results/scan_chains.txt not found"
 
 rm -rf "$work"
 mkdir -p "$work" || fail "cannot make $work"
@@ -29,7 +29,7 @@ mkdir -p "$work" || fail "cannot make $work"
 # Netlist and capture table
 # -----------------------------------------------------------------------------
 
-SCAN_RESULTS=$results SCAN_WORK=$work openroad -exit -no_init -threads 2 "$root/tests/scan_shift.tcl" \
+SCAN_RESULTS=$results SCAN_DATABASE=$database SCAN_WORK=$work openroad -exit -no_init -threads 2 "$root/tests/scan_shift.tcl" \
     > "$work/netlist.log" 2>&1 || fail "netlist export failed, see $work/netlist.log"
 grep '^scan_shift:' "$work/netlist.log"
 
@@ -37,26 +37,14 @@ grep '^scan_shift:' "$work/netlist.log"
 # Cell models
 # -----------------------------------------------------------------------------
 
-# Flops and latches get 100 ps from clock to Q in a run-time copy of the kit's
-# models. With none, a flop behind a clock gate samples its neighbour's new
-# value, because the gate delays its clock by a delta cycle.
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-sed 's/buf (Q, int_fwire_IQ);/buf #0.1 (Q, int_fwire_IQ);/' \
-    "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" > "$work/sg13g2_stdcell.v"
-
-sram=$kit/sg13g2_sram/verilog
-memories="$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-for macro in $(grep -o 'RM_IHPSG13_[0-9A-Za-z_]*' "$work/tohp_place.v" | sort -u); do
-    memories="$memories $sram/$macro.v"
-done
+source "$root/tests/gate_netlist.sh"
+models=$(gate_models "$work" "$work/tohp_place.v") || fail "cannot copy the cell models"
 
 # -----------------------------------------------------------------------------
 # Simulation
 # -----------------------------------------------------------------------------
 
-iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb \
-    "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$work/sg13g2_stdcell.v" \
-    "$kit/sg13g2_io/verilog/sg13g2_io.v" $memories \
+iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb $models \
     "$work/tohp_place.v" "$root/tests/scan_shift_tb.sv" \
     > "$work/compile.log" 2>&1 || fail "compile failed, see $work/compile.log"
 

@@ -5,12 +5,10 @@
 set results $::env(SCAN_RESULTS)
 set work    $::env(SCAN_WORK)
 
-read_db $results/3_place.odb
+set ::env(NETLIST_DATABASE) $::env(SCAN_DATABASE)
+set ::env(NETLIST_FILE)     $work/tohp_place.v
+source [file join [file dirname [info script]] gate_netlist.tcl]
 set block [ord::get_db_block]
-
-# Pad ring cells without function stay out of the simulation netlist.
-write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_IOPadVdd sg13g2_IOPadVss
-    sg13g2_IOPadIOVdd sg13g2_IOPadIOVss} $work/tohp_place.v
 
 # -----------------------------------------------------------------------------
 # Chains from the listing

@@ -1,0 +1,63 @@
+#!/bin/bash
+# -----------------------------------------------------------------------------
+# own_checks.sh : the project's own sign-off scripts on the final chip
+# -----------------------------------------------------------------------------
+
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+results=${1:-$root/build/flow/results/ihp-sg13g2/tohp/base}
+work=${2:-$root/build/own_checks}
+pending=$root/signoff/pending
+
+rm -rf "$work"
+mkdir -p "$work" || { echo "OWN CHECKS FAIL: cannot make $work"; exit 1; }
+
+# key             command
+checks=(
+    utilization     "tests/odb_check.sh utilization $results/6_final.odb $work/utilization"
+    spare_coverage  "tests/odb_check.sh spare_coverage $results/6_final.odb $work/spare_coverage"
+    scan_shift      "env SCAN_DATABASE=$results/6_final.odb tests/scan_shift.sh $results $work/scan_shift"
+    four_state      "tests/four_state.sh"
+    bist_netlist    "env BIST_SEED=20261220 tests/bist_netlist.sh $results/6_final.odb $work/bist_netlist"
+    standby_power   "tests/standby_power.sh $results/6_final.odb $work/standby_power $results/6_final.spef"
+)
+
+# A failing check passes the run only with a row of its key in the pending
+# list, and a row whose check passes is stale.
+listed() {
+    [ -f "$pending" ] && grep -q "^$1[[:space:]]" "$pending"
+}
+
+status=0
+summary=$work/summary.txt
+: > "$summary"
+for ((i = 0; i < ${#checks[@]}; i += 2)); do
+    key=${checks[i]}
+    command=${checks[i + 1]}
+    echo "own check $key: $command"
+    (cd "$root" && $command) > "$work/$key.log" 2>&1
+    result=$?
+    verdict=$(grep -E '^[A-Z-]+ (PASS|FAIL)' "$work/$key.log" | tail -n 1)
+    [ -n "$verdict" ] || verdict="no verdict line"
+    if [ $result -eq 0 ]; then
+        state=PASS
+        if listed "$key"; then
+            state=STALE
+            status=1
+        fi
+    elif listed "$key"; then
+        state=OPEN
+    else
+        state=FAIL
+        status=1
+    fi
+    printf '%-6s %-16s %s\n' "$state" "$key" "$verdict" | tee -a "$summary"
+done
+
+if [ $status -eq 0 ]; then
+    echo "OWN CHECKS PASS (open rows stand in signoff/pending)"
+else
+    echo "OWN CHECKS FAIL"
+fi
+exit $status
