@@ -51,11 +51,12 @@ ci:
 # mode and corner, then the project's own scripts on the final chip. Both
 # parts run even when the first fails. RECORD=--record renews the figures of
 # runs/signoff.csv.
-RECORD ?=
+RECORD       ?=
+SIGNOFF_JOBS ?= 8
 
 signoff: flow-gds
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/tohp $(RECORD) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/tohp $(RECORD) || status=1; \
 	bash tests/own_checks.sh $(FLOW_RESULTS) build/own_checks || status=1; \
 	exit $$status
 

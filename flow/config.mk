@@ -9,7 +9,7 @@ SRAM_1P  := RM_IHPSG13_1P_512x32_c2_bm_bist
 
 export DESIGN_NAME = tohp
 export PLATFORM    = ihp-sg13g2
-export NUM_CORES   = 8
+export NUM_CORES   = 12
 
 # -----------------------------------------------------------------------------
 # Libraries and corners
@@ -108,6 +108,10 @@ export MAX_ROUTING_LAYER = Metal5
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route/layers.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route/decap.tcl
+
+# The stock repair after detailed routing would place diodes among the decap.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL        = $(FLOW_DIR)/route/antennas.tcl
 
 # Decap goes in before detailed routing, so fill takes only the gaps left.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,20 @@
+# -----------------------------------------------------------------------------
+# antennas.tcl : antenna repair after detailed routing
+# -----------------------------------------------------------------------------
+
+# Decap fills every free site before routing, so the stock repair finds no
+# room for its diodes. The decap and fill cells are lifted for the repair and
+# put back in the gaps that are left.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+
+set round 0
+while {[check_antennas] && $round < 3} {
+    incr round
+    remove_fillers
+    repair_antennas -iterations 3
+    detailed_route {*}$::all_args
+    filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    puts "antennas: round $round done"
+}
+utl::metric_int "antenna_repair_rounds" $round
