@@ -71,14 +71,23 @@ module sched #(
     // ------------------------------------------------------------------------
     logic [21:0] entry [SCHED_ENTRIES];
     logic        write_accept;
+    logic        table_clk;
 
     assign write_accept = table_req && table_write && !table_ack;
+
+    // one gate in front of the entry gates, so they idle between writes
+    tohp_clock_gate u_table_gate (
+        .clk_in      (clk),
+        .enable      (write_accept),
+        .test_enable (test_mode),
+        .clk_out     (table_clk)
+    );
 
     for (genvar e = 0; e < SCHED_ENTRIES; e++) begin : g_entry
         regs_bank #(
             .WIDTH (22)
         ) u_entry (
-            .clk       (clk),
+            .clk       (table_clk),
             .rst_n     (table_rst_n),
             .test_mode (test_mode),
             .enable    (write_accept && table_addr == 7'(e)),
@@ -111,6 +120,8 @@ module sched #(
     logic                     read_for_next;
     logic [21:0]              node [2*LEAVES-1];
     logic [21:0]              read_data;
+    logic                     select_loaded;
+    logic                     event_clk;
 
     // read priority: processor, host, skip walk, next entry
     assign grant_host = host_read_pending && !io_read;
@@ -143,27 +154,67 @@ module sched #(
         assign request_select[e] = request_high[e / LOW_LINES] && request_low[e % LOW_LINES];
     end
 
+    // read port clock
+    logic                     table_valid;
+    logic                     select_live;
+    logic                     select_enable;
+    logic                     select_clk;
+
+    always_comb begin
+        table_valid = 1'b0;
+        for (int e = 0; e < SCHED_ENTRIES; e++) begin
+            table_valid = table_valid || entry[e][VALID];
+        end
+    end
+
+    // With no valid entry the next-entry reads can find nothing to release,
+    // so they load an all-zero select once and the select clock stops. A
+    // write opens it in its own cycle, because the entry may become valid.
+    assign select_live   = io_read || host_read_pending || grant_walk || write_accept || table_valid;
+    assign select_enable = select_live || select_loaded;
+
+    tohp_clock_gate u_select_gate (
+        .clk_in      (clk),
+        .enable      (select_enable),
+        .test_enable (test_mode),
+        .clk_out     (select_clk)
+    );
+
     // A read is granted and its one-hot select registered in one cycle, and
     // the entry is registered in the next, so no decode sits in front of the
     // read multiplexer.
-    always_ff @(posedge clk or negedge table_rst_n) begin
+    always_ff @(posedge select_clk or negedge table_rst_n) begin
         if (!table_rst_n) begin
             read_select   <= '0;
+            select_loaded <= 1'b0;
+        end else begin
+            read_select   <= select_live ? request_select : '0;
+            select_loaded <= select_live;
+        end
+    end
+
+    always_ff @(posedge event_clk or negedge table_rst_n) begin
+        if (!table_rst_n) begin
             read_for_host <= 1'b0;
         end else begin
-            read_select   <= request_select;
             read_for_host <= grant_host;
+        end
+    end
+
+    always_ff @(posedge event_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_for_io   <= 1'b0;
+            read_for_walk <= 1'b0;
+        end else begin
+            read_for_io   <= io_read;
+            read_for_walk <= grant_walk;
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_for_io   <= 1'b0;
-            read_for_walk <= 1'b0;
             read_for_next <= 1'b0;
         end else begin
-            read_for_io   <= io_read;
-            read_for_walk <= grant_walk;
             read_for_next <= next_valid;
         end
     end
@@ -184,7 +235,7 @@ module sched #(
     assign read_data = node[0];
 
     // processor reads
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge event_clk or negedge rst_n) begin
         if (!rst_n) begin
             io_rdata <= '0;
         end else if (read_for_io) begin
@@ -193,7 +244,7 @@ module sched #(
     end
 
     // host reads and writes
-    always_ff @(posedge clk or negedge table_rst_n) begin
+    always_ff @(posedge event_clk or negedge table_rst_n) begin
         if (!table_rst_n) begin
             host_read_pending <= 1'b0;
             host_index        <= '0;
@@ -312,20 +363,21 @@ module sched #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            next_entry  <= '0;
             next_loaded <= 1'b0;
-        end else begin
-            if (frame_begin || slot_advance) begin
-                next_loaded <= 1'b0;
-            end else if (next_bypass || read_for_next) begin
-                next_loaded <= 1'b1;
-            end
+        end else if (frame_begin || slot_advance) begin
+            next_loaded <= 1'b0;
+        end else if (next_bypass || read_for_next) begin
+            next_loaded <= 1'b1;
+        end
+    end
 
-            if (next_bypass) begin
-                next_entry <= table_wdata;
-            end else if (read_for_next) begin
-                next_entry <= read_data;
-            end
+    always_ff @(posedge event_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_entry <= '0;
+        end else if (next_bypass) begin
+            next_entry <= table_wdata;
+        end else if (read_for_next) begin
+            next_entry <= read_data;
         end
     end
 
@@ -342,25 +394,14 @@ module sched #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            start          <= 1'b0;
-            start_pc       <= '0;
-            start_context  <= '0;
-            start_argument <= '0;
-            start_index    <= '0;
-            stop           <= 1'b0;
-            event_window   <= 1'b0;
-            frame_start    <= 1'b0;
+            start        <= 1'b0;
+            stop         <= 1'b0;
+            event_window <= 1'b0;
+            frame_start  <= 1'b0;
         end else begin
             start       <= release_now;
             stop        <= slot_last_cycle || cut;
             frame_start <= slot_begin && slot_index == '0 && !cut;
-
-            if (release_now) begin
-                start_pc       <= release_entry[20:11];
-                start_context  <= release_entry[10:8];
-                start_argument <= release_entry[7:0];
-                start_index    <= 7'(slot_index);
-            end
 
             if (release_now) begin
                 event_window <= 1'b1;
@@ -370,12 +411,26 @@ module sched #(
         end
     end
 
+    always_ff @(posedge event_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_pc       <= '0;
+            start_context  <= '0;
+            start_argument <= '0;
+            start_index    <= '0;
+        end else if (release_now) begin
+            start_pc       <= release_entry[20:11];
+            start_context  <= release_entry[10:8];
+            start_argument <= release_entry[7:0];
+            start_index    <= 7'(slot_index);
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Skipped entries
     // ------------------------------------------------------------------------
     // After a cut the unreleased part of the table is walked in idle read
     // cycles, and every valid entry found gives one entry_skipped pulse.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge event_clk or negedge rst_n) begin
         if (!rst_n) begin
             walk_busy     <= 1'b0;
             walk_index    <= '0;
@@ -392,6 +447,27 @@ module sched #(
             end
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Event side clock
+    // ------------------------------------------------------------------------
+    // Open while a read, a host access, a release or a walk can change a
+    // register behind it. A next-entry read without a loaded select returns
+    // zero, which only matters while the held entry is still marked valid.
+    logic event_enable;
+
+    assign event_enable = io_read || read_for_io
+                       || table_req || host_read_pending || read_for_host || table_ack
+                       || (read_for_next && (select_loaded || next_entry[VALID]))
+                       || release_now
+                       || cut || walk_busy || read_for_walk || entry_skipped;
+
+    tohp_clock_gate u_event_gate (
+        .clk_in      (clk),
+        .enable      (event_enable),
+        .test_enable (test_mode),
+        .clk_out     (event_clk)
+    );
 
     // ------------------------------------------------------------------------
     // Checks
