@@ -16,7 +16,8 @@ module config_sync (
     input  logic        line_cross_rst_n,
     output logic [3:0]  cfg_au4,
     output logic [11:0] cfg_enable,
-    output logic        cfg_valid
+    output logic        cfg_valid,
+    output logic        cfg_load
 );
 
     // ------------------------------------------------------------------------
@@ -83,12 +84,14 @@ module config_sync (
     end
 
     // The held registers are stable while the request is unanswered.
+    assign cfg_load = request_sync != answer;
+
     always_ff @(posedge line_clk or negedge line_rst_n) begin
         if (!line_rst_n) begin
             cfg_au4    <= 4'd0;
             cfg_enable <= 12'd0;
             cfg_valid  <= 1'b0;
-        end else if (request_sync != answer) begin
+        end else if (cfg_load) begin
             cfg_au4    <= held_au4;
             cfg_enable <= held_enable;
             cfg_valid  <= 1'b1;

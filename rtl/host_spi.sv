@@ -4,6 +4,7 @@
 module host_spi (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
 
     // pins
     input  logic        spi_sclk,
@@ -30,6 +31,7 @@ module host_spi (
 
     // registers
     output logic [7:0]  reg_addr,
+    output logic        reg_read,
     output logic        reg_write,
     output logic [31:0] reg_wdata,
     input  logic [31:0] reg_rdata
@@ -64,6 +66,7 @@ module host_spi (
     logic sclk_last;
     logic armed;
     logic selected;
+    logic selected_last;
     logic sclk_rise;
 
     tohp_sync #(
@@ -79,10 +82,12 @@ module host_spi (
     // was running during reset is ignored until it ends.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sclk_last <= 1'b0;
-            armed     <= 1'b0;
+            sclk_last     <= 1'b0;
+            armed         <= 1'b0;
+            selected_last <= 1'b0;
         end else begin
-            sclk_last <= sclk_sync;
+            sclk_last     <= sclk_sync;
+            selected_last <= selected;
 
             if (cs_n_sync) begin
                 armed <= 1'b1;
@@ -92,6 +97,25 @@ module host_spi (
 
     assign selected  = armed && !cs_n_sync;
     assign sclk_rise = selected && sclk_sync && !sclk_last;
+
+    // ------------------------------------------------------------------------
+    // Clock gate
+    // ------------------------------------------------------------------------
+    // The frame registers change only on a detected sclk edge and in the
+    // cycle after the frame ends, and the bus registers only while an access
+    // is issued or open.
+    logic bus_busy;
+    logic port_enable;
+    logic port_clk;
+
+    assign port_enable = sclk_rise || (selected_last && !selected) || bus_busy;
+
+    tohp_clock_gate u_port_gate (
+        .clk_in      (clk),
+        .enable      (port_enable),
+        .test_enable (test_mode),
+        .clk_out     (port_clk)
+    );
 
     // ------------------------------------------------------------------------
     // Frame decode
@@ -128,7 +152,7 @@ module host_spi (
     assign issue         = issue_write || load_out || (field_done && read_mode && phase == PHASE_ADDRESS);
     assign issue_address = (phase == PHASE_ADDRESS) ? received[15:0] : address;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge port_clk or negedge rst_n) begin
         if (!rst_n) begin
             phase     <= PHASE_COMMAND;
             read_mode <= 1'b0;
@@ -209,7 +233,6 @@ module host_spi (
     logic        access_imem;
     logic [9:0]  access_addr;
     logic [31:0] access_wdata;
-    logic        bus_busy;
     logic        hit_imem;
     logic        hit_dmem;
     logic        hit_table;
@@ -221,7 +244,7 @@ module host_spi (
     assign hit_table = issue_address[15:7] == PAGE_TABLE;
     assign hit_regs  = issue_address[15:8] == PAGE_REGS;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge port_clk or negedge rst_n) begin
         if (!rst_n) begin
             mem_pending   <= 1'b0;
             mem_capture   <= 1'b0;
@@ -299,6 +322,7 @@ module host_spi (
     assign table_wdata = access_wdata[21:0];
 
     assign reg_addr    = access_addr[7:0];
+    assign reg_read    = reg_cycle && !access_write;
     assign reg_write   = reg_cycle && access_write;
     assign reg_wdata   = access_wdata;
 

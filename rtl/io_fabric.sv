@@ -4,6 +4,7 @@
 module io_fabric (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        bist_active,
 
     // processor I/O bus
@@ -32,6 +33,7 @@ module io_fabric (
 
     // register window, read data registered in the bank
     output logic [2:0]  reg_addr,
+    output logic        reg_read,
     output logic        reg_write,
     output logic [31:0] reg_wdata,
     input  logic [31:0] reg_rdata,
@@ -67,6 +69,26 @@ module io_fabric (
     assign unused_address = ^{io_addr[27:9], io_addr[1:0]};
 
     // ------------------------------------------------------------------------
+    // Clock gate
+    // ------------------------------------------------------------------------
+    // Every register here follows a bus request, an event release or BIST,
+    // and the pipeline bits need one more edge to fall.
+    logic fabric_enable;
+    logic fabric_clk;
+
+    assign fabric_enable = io_valid || event_release || bist_active
+                        || store_valid || reg_write
+                        || select_rx || select_reg || select_table
+                        || return_rx || return_reg || return_table;
+
+    tohp_clock_gate u_fabric_gate (
+        .clk_in      (clk),
+        .enable      (fabric_enable),
+        .test_enable (test_mode),
+        .clk_out     (fabric_clk)
+    );
+
+    // ------------------------------------------------------------------------
     // Decode
     // ------------------------------------------------------------------------
     assign read_rx    = io_valid && !io_write && (io_addr[31:28] == REGION_OHB_RX) && !bist_active;
@@ -75,7 +97,7 @@ module io_fabric (
     assign write_tx   = io_valid && io_write && (io_addr[31:28] == REGION_OHB_TX) && !bist_active;
     assign write_reg  = io_valid && io_write && (io_addr[31:28] == REGION_REGS);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge fabric_clk or negedge rst_n) begin
         if (!rst_n) begin
             rx_half_latched <= 1'b0;
             tx_half_latched <= 1'b0;
@@ -96,7 +118,7 @@ module io_fabric (
     assign rx_b_addr = {rx_half_latched, io_addr[8:2]};
 
     // read data register, also the BIST capture of port B
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge fabric_clk or negedge rst_n) begin
         if (!rst_n) begin
             rx_capture <= 32'd0;
         end else if (select_rx || bist_active) begin
@@ -115,7 +137,7 @@ module io_fabric (
     // ------------------------------------------------------------------------
     // Registered requests
     // ------------------------------------------------------------------------
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge fabric_clk or negedge rst_n) begin
         if (!rst_n) begin
             store_valid <= 1'b0;
             store_addr  <= 8'd0;
@@ -144,7 +166,7 @@ module io_fabric (
     // ------------------------------------------------------------------------
     // The register bank and the scheduler register their own read data, so
     // every source returns in the second cycle after the request.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge fabric_clk or negedge rst_n) begin
         if (!rst_n) begin
             select_rx    <= 1'b0;
             select_reg   <= 1'b0;
@@ -161,6 +183,9 @@ module io_fabric (
             return_table <= select_table;
         end
     end
+
+    // the register bank registers its read data in the select cycle
+    assign reg_read = select_reg;
 
     assign io_rdata = ({32{return_rx}} & rx_capture)
                     | ({32{return_reg}} & reg_rdata)

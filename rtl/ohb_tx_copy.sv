@@ -4,6 +4,7 @@
 module ohb_tx_copy (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        bist_active,
 
     // transmit half switch
@@ -51,11 +52,27 @@ module ohb_tx_copy (
     assign copy_write  = (state == C_WRITE) && !store_now && !word_stored && !read_issued;
 
     // ------------------------------------------------------------------------
+    // Clock gate
+    // ------------------------------------------------------------------------
+    // Between copies only a flip, a store or BIST can change a register.
+    logic copy_enable;
+    logic copy_clk;
+
+    assign copy_enable = flip || store_valid || bist_active || state != C_IDLE || read_issued;
+
+    tohp_clock_gate u_copy_gate (
+        .clk_in      (clk),
+        .enable      (copy_enable),
+        .test_enable (test_mode),
+        .clk_out     (copy_clk)
+    );
+
+    // ------------------------------------------------------------------------
     // Stores since the flip
     // ------------------------------------------------------------------------
     // A word that an event stored into the new half is newer than the
     // finished half, so the copy skips it, even after reading it.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge copy_clk or negedge rst_n) begin
         if (!rst_n) begin
             stored <= 27'd0;
         end else if (flip) begin
@@ -70,7 +87,7 @@ module ohb_tx_copy (
     // ------------------------------------------------------------------------
     // The event that runs at the flip still writes the finished half, so the
     // copy starts once no event runs.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge copy_clk or negedge rst_n) begin
         if (!rst_n) begin
             state       <= C_IDLE;
             destination <= 1'b0;
@@ -129,7 +146,7 @@ module ohb_tx_copy (
     end
 
     // read data register, also the BIST capture of port B
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge copy_clk or negedge rst_n) begin
         if (!rst_n) begin
             capture <= 32'd0;
         end else if (read_issued || bist_active) begin

@@ -8,12 +8,14 @@ module regs (
 
     // host port
     input  logic [7:0]  host_addr,
+    input  logic        host_read,
     input  logic        host_write,
     input  logic [31:0] host_wdata,
     output logic [31:0] host_rdata,
 
     // processor window
     input  logic [2:0]  io_addr,
+    input  logic        io_read,
     input  logic        io_write,
     input  logic [31:0] io_wdata,
     output logic [31:0] io_rdata,
@@ -341,14 +343,28 @@ module regs (
         endcase
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            host_rdata <= '0;
-            io_rdata   <= '0;
-        end else begin
-            host_rdata <= host_value;
-            io_rdata   <= io_value;
-        end
-    end
+    // Each side takes its read data only in the cycle its address is
+    // presented for a read, the one cycle before it is used.
+    regs_bank #(
+        .WIDTH (32)
+    ) u_host_rdata (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .enable    (host_read),
+        .data_in   (host_value),
+        .data_out  (host_rdata)
+    );
+
+    regs_bank #(
+        .WIDTH (32)
+    ) u_io_rdata (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .enable    (io_read),
+        .data_in   (io_value),
+        .data_out  (io_rdata)
+    );
 
 endmodule

@@ -96,7 +96,7 @@ module rx_capture (
     assign status_pending = path_frame_start ? armed : (status_step != STEP_IDLE);
     assign stream_half    = frame_number[0] ^ status_pending;
 
-    always_ff @(posedge rx_clk or negedge rst_n) begin
+    always_ff @(posedge capture_clk or negedge rst_n) begin
         if (!rst_n) begin
             armed         <= 1'b0;
             oof_seen      <= 1'b0;
@@ -147,7 +147,7 @@ module rx_capture (
         end
     end
 
-    always_ff @(posedge rx_clk or negedge rst_n) begin
+    always_ff @(posedge capture_clk or negedge rst_n) begin
         if (!rst_n) begin
             fill_count <= '0;
             for (int index = 0; index < 12; index++) begin
@@ -270,7 +270,7 @@ module rx_capture (
         endcase
     end
 
-    always_ff @(posedge rx_clk or negedge rst_n) begin
+    always_ff @(posedge capture_clk or negedge rst_n) begin
         if (!rst_n) begin
             status_step  <= STEP_IDLE;
             entry        <= '0;
@@ -324,12 +324,39 @@ module rx_capture (
     end
 
     // ------------------------------------------------------------------------
+    // Clock gate
+    // ------------------------------------------------------------------------
+
+    // Outside captured frames the registers hold still once the status steps
+    // have ended and the count ring has run empty.
+    logic ring_loaded;
+    logic capture_enable;
+    logic capture_clk;
+
+    always_comb begin
+        ring_loaded = 1'b0;
+        for (int index = 0; index < 12; index++) begin
+            ring_loaded = ring_loaded || (count_ring[index] != '0);
+        end
+    end
+
+    assign capture_enable = path_frame_start || armed || filling || ring_loaded
+                         || (status_step != STEP_IDLE) || frame_done || toggle_due || a_men;
+
+    tohp_clock_gate u_capture_gate (
+        .clk_in      (rx_clk),
+        .enable      (capture_enable),
+        .test_enable (test_mode),
+        .clk_out     (capture_clk)
+    );
+
+    // ------------------------------------------------------------------------
     // Port A
     // ------------------------------------------------------------------------
 
     logic [3:0] write_lanes;
 
-    always_ff @(posedge rx_clk or negedge rst_n) begin
+    always_ff @(posedge capture_clk or negedge rst_n) begin
         if (!rst_n) begin
             a_men       <= 1'b0;
             a_wen       <= 1'b0;

@@ -10,6 +10,7 @@ module rx_pointer (
     input  logic [3:0]       cfg_au4,
     input  logic [11:0]      cfg_enable,
     input  logic             cfg_valid,
+    input  logic             cfg_load,
 
     // framed byte stream
     input  logic [7:0]       line_data,
@@ -129,6 +130,40 @@ module rx_pointer (
     );
 
     // ------------------------------------------------------------------------
+    // Stage clock
+    // ------------------------------------------------------------------------
+
+    localparam logic [4:0] SETTLE_CYCLES = 5'd24;
+
+    logic [4:0] settle_count;
+    logic       stage_enable;
+    logic       stage_clk;
+
+    // Under LOS the framer output is frozen, and with no channel enabled the
+    // H1 delay line and the channel states are too, so the stages settle
+    // within the pipeline depth. The count restarts on every configuration
+    // load and after reset, and the falling LOS reopens the gate in its own
+    // cycle.
+    always_ff @(posedge rx_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            settle_count <= SETTLE_CYCLES;
+        end else if (!los || channel_enable || cfg_load) begin
+            settle_count <= SETTLE_CYCLES;
+        end else if (settle_count != 5'd0) begin
+            settle_count <= settle_count - 5'd1;
+        end
+    end
+
+    assign stage_enable = !los || channel_enable || cfg_load || settle_count != 5'd0;
+
+    tohp_clock_gate u_stage_gate (
+        .clk_in      (rx_clk),
+        .enable      (stage_enable),
+        .test_enable (test_mode),
+        .clk_out     (stage_clk)
+    );
+
+    // ------------------------------------------------------------------------
     // Stage 1: column decode
     // ------------------------------------------------------------------------
 
@@ -171,7 +206,7 @@ module rx_pointer (
         next_channel      = cfg_au4[next_stm] ? {1'b0, next_stm, 1'b0} + {2'd0, next_stm} : next_slot_channel;
     end
 
-    always_ff @(posedge rx_clk or negedge rst_n) begin
+    always_ff @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
             p1_data         <= '0;
             p1_row          <= '0;
@@ -269,7 +304,7 @@ module rx_pointer (
     logic           p2_in_range;
     logic [9:0]     p2_value;
 
-    always_ff @(posedge rx_clk or negedge rst_n) begin
+    always_ff @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
             p2_info           <= '0;
             p2_current        <= '0;
@@ -519,7 +554,7 @@ module rx_pointer (
     logic       p3_decrement;
     logic       p3_jump;
 
-    always_ff @(posedge rx_clk or negedge rst_n) begin
+    always_ff @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
             p3_info           <= '0;
             p3_pointer_row    <= '0;
@@ -583,7 +618,7 @@ module rx_pointer (
     logic       p4_valid;
     logic       p4_start;
 
-    always_ff @(posedge rx_clk or negedge rst_n) begin
+    always_ff @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
             p4_data        <= '0;
             p4_vc          <= 1'b0;
@@ -648,11 +683,22 @@ module rx_pointer (
     // LOS and OOF blank the bytes still in the pipeline at once.
     assign output_enable = p4_valid && !los && !oof;
 
+    // The drop bus registers stay on the ungated clock, whose leaf also
+    // forwards drop_clk.
     always_ff @(posedge rx_clk or negedge rst_n) begin
         if (!rst_n) begin
-            drop_data        <= '0;
-            drop_spe         <= 1'b0;
-            drop_j1          <= 1'b0;
+            drop_data <= '0;
+            drop_spe  <= 1'b0;
+            drop_j1   <= 1'b0;
+        end else begin
+            drop_data <= output_enable ? p4_data : 8'h00;
+            drop_spe  <= output_enable && p4_vc;
+            drop_j1   <= output_enable && (p4_j1 || p4_c1);
+        end
+    end
+
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+        if (!rst_n) begin
             path_valid       <= 1'b0;
             path_frame_start <= 1'b0;
             path_toh         <= 1'b0;
@@ -664,9 +710,6 @@ module rx_pointer (
             path_b3_check    <= 1'b0;
             path_b3_errors   <= '0;
         end else begin
-            drop_data        <= output_enable ? p4_data : 8'h00;
-            drop_spe         <= output_enable && p4_vc;
-            drop_j1          <= output_enable && (p4_j1 || p4_c1);
             path_valid       <= output_enable;
             path_frame_start <= p4_start;
             path_toh         <= p4_toh_capture;

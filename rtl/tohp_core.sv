@@ -83,6 +83,7 @@ module tohp_core #(
     logic        table_ack;
     logic [21:0] table_rdata;
     logic [7:0]  host_reg_addr;
+    logic        host_reg_read;
     logic        host_reg_write;
     logic [31:0] host_reg_wdata;
     logic [31:0] host_reg_rdata;
@@ -111,6 +112,7 @@ module tohp_core #(
     logic [31:0] io_wdata;
     logic [31:0] io_rdata;
     logic [2:0]  io_reg_addr;
+    logic        io_reg_read;
     logic        io_reg_write;
     logic [31:0] io_reg_wdata;
     logic [31:0] io_reg_rdata;
@@ -152,6 +154,7 @@ module tohp_core #(
     logic [3:0]  rx_cfg_au4;
     logic [11:0] rx_cfg_enable;
     logic        rx_cfg_valid;
+    logic        rx_cfg_load;
     logic [7:0]  line_data;
     logic [3:0]  line_row;
     logic [10:0] line_column;
@@ -300,6 +303,7 @@ module tohp_core #(
     host_spi u_host_spi (
         .clk         (core_clk),
         .rst_n       (core_base_rst_n),
+        .test_mode   (test_mode),
         .spi_sclk    (spi_sclk),
         .spi_cs_n    (spi_cs_n),
         .spi_mosi    (spi_mosi),
@@ -318,6 +322,7 @@ module tohp_core #(
         .table_ack   (table_ack),
         .table_rdata (table_rdata),
         .reg_addr    (host_reg_addr),
+        .reg_read    (host_reg_read),
         .reg_write   (host_reg_write),
         .reg_wdata   (host_reg_wdata),
         .reg_rdata   (host_reg_rdata)
@@ -328,10 +333,12 @@ module tohp_core #(
         .rst_n             (core_base_rst_n),
         .test_mode         (test_mode),
         .host_addr         (host_reg_addr),
+        .host_read         (host_reg_read),
         .host_write        (host_reg_write),
         .host_wdata        (host_reg_wdata),
         .host_rdata        (host_reg_rdata),
         .io_addr           (io_reg_addr),
+        .io_read           (io_reg_read),
         .io_write          (io_reg_write),
         .io_wdata          (io_reg_wdata),
         .io_rdata          (io_reg_rdata),
@@ -495,6 +502,7 @@ module tohp_core #(
     io_fabric u_io_fabric (
         .clk           (core_clk),
         .rst_n         (core_rst_n),
+        .test_mode     (test_mode),
         .bist_active   (bist_active),
         .io_valid      (io_valid),
         .io_write      (io_write),
@@ -513,6 +521,7 @@ module tohp_core #(
         .store_addr    (store_addr),
         .store_data    (store_data),
         .reg_addr      (io_reg_addr),
+        .reg_read      (io_reg_read),
         .reg_write     (io_reg_write),
         .reg_wdata     (io_reg_wdata),
         .reg_rdata     (io_reg_rdata),
@@ -524,6 +533,7 @@ module tohp_core #(
     ohb_tx_copy u_ohb_tx_copy (
         .clk          (core_clk),
         .rst_n        (core_rst_n),
+        .test_mode    (test_mode),
         .bist_active  (bist_active),
         .flip         (tx_frame_pulse),
         .write_half   (tx_half),
@@ -605,6 +615,7 @@ module tohp_core #(
         .cfg_au4          (rx_cfg_au4),
         .cfg_enable       (rx_cfg_enable),
         .cfg_valid        (rx_cfg_valid),
+        .cfg_load         (rx_cfg_load),
         .line_data        (line_data),
         .line_row         (line_row),
         .line_column      (line_column),
@@ -808,7 +819,8 @@ module tohp_core #(
         .line_cross_rst_n (rx_core_rst_n),
         .cfg_au4          (rx_cfg_au4),
         .cfg_enable       (rx_cfg_enable),
-        .cfg_valid        (rx_cfg_valid)
+        .cfg_valid        (rx_cfg_valid),
+        .cfg_load         (rx_cfg_load)
     );
 
     config_sync u_tx_config (
@@ -823,7 +835,8 @@ module tohp_core #(
         .line_cross_rst_n (add_core_rst_n),
         .cfg_au4          (tx_cfg_au4),
         .cfg_enable       (tx_cfg_enable),
-        .cfg_valid        (tx_cfg_valid)
+        .cfg_valid        (tx_cfg_valid),
+        .cfg_load         ()
     );
 
     frame_sync u_rx_frame_sync (
