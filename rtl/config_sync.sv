@@ -2,6 +2,8 @@
 // config_sync.sv : line configuration handshake, core to line
 // ----------------------------------------------------------------------------
 module config_sync (
+    input  logic        test_mode,
+
     // core end
     input  logic        core_clk,
     input  logic        core_rst_n,
@@ -30,24 +32,40 @@ module config_sync (
     logic        answer;
     logic        answer_sync;
     logic        pending;
+    logic        send;
+    logic        held_clk;
 
     assign pending = (request != answer_sync);
+    assign send    = !pending && owed;
+
+    tohp_clock_gate u_held_gate (
+        .clk_in      (core_clk),
+        .enable      (send),
+        .test_enable (test_mode),
+        .clk_out     (held_clk)
+    );
+
+    always_ff @(posedge held_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            held_au4    <= 4'd0;
+            held_enable <= 12'd0;
+        end else begin
+            held_au4    <= core_au4;
+            held_enable <= core_enable;
+        end
+    end
 
     // Either reset leaves a transfer owed, so the line end gets a fresh copy
     // after its own reset as well as after the core's.
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            held_au4     <= 4'd0;
-            held_enable  <= 12'd0;
             request      <= 1'b0;
             owed         <= 1'b1;
             acknowledged <= 1'b0;
         end else begin
-            if (!pending && owed) begin
-                held_au4    <= core_au4;
-                held_enable <= core_enable;
-                request     <= !request;
-                owed        <= core_update;
+            if (send) begin
+                request <= !request;
+                owed    <= core_update;
             end else if (core_update) begin
                 owed <= 1'b1;
             end
@@ -67,6 +85,7 @@ module config_sync (
     // Line end
     // ------------------------------------------------------------------------
     logic request_sync;
+    logic cfg_clk;
 
     tohp_sync u_request_sync (
         .clk      (line_clk),
@@ -86,12 +105,19 @@ module config_sync (
     // The held registers are stable while the request is unanswered.
     assign cfg_load = request_sync != answer;
 
-    always_ff @(posedge line_clk or negedge line_rst_n) begin
+    tohp_clock_gate u_cfg_gate (
+        .clk_in      (line_clk),
+        .enable      (cfg_load),
+        .test_enable (test_mode),
+        .clk_out     (cfg_clk)
+    );
+
+    always_ff @(posedge cfg_clk or negedge line_rst_n) begin
         if (!line_rst_n) begin
             cfg_au4    <= 4'd0;
             cfg_enable <= 12'd0;
             cfg_valid  <= 1'b0;
-        end else if (cfg_load) begin
+        end else begin
             cfg_au4    <= held_au4;
             cfg_enable <= held_enable;
             cfg_valid  <= 1'b1;

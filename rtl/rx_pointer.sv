@@ -489,8 +489,17 @@ module rx_pointer (
     // ------------------------------------------------------------------------
 
     logic [14:0] status_field [12];
+    logic        eval_clk;
 
-    // Each channel's state is clocked only at its own H2, once per frame.
+    // Each channel's state is clocked only at its own H2, once per frame,
+    // behind one gate that opens at every H2.
+    tohp_clock_gate u_eval_gate (
+        .clk_in      (rx_clk),
+        .enable      (p2_eval),
+        .test_enable (test_mode),
+        .clk_out     (eval_clk)
+    );
+
     for (genvar channel = 0; channel < 12; channel++) begin : g_channel
         logic           bank_write;
         logic           bank_clk;
@@ -499,7 +508,7 @@ module rx_pointer (
         assign bank_write = p2_eval && (p2_slot_channel == 4'(channel));
 
         tohp_clock_gate u_bank_gate (
-            .clk_in      (rx_clk),
+            .clk_in      (eval_clk),
             .enable      (bank_write),
             .test_enable (test_mode),
             .clk_out     (bank_clk)

@@ -808,6 +808,7 @@ module tohp_core #(
     // Crossings
     // ------------------------------------------------------------------------
     config_sync u_rx_config (
+        .test_mode        (test_mode),
         .core_clk         (core_clk),
         .core_rst_n       (core_rx_rst_n),
         .core_au4         (au4_mode),
@@ -824,6 +825,7 @@ module tohp_core #(
     );
 
     config_sync u_tx_config (
+        .test_mode        (test_mode),
         .core_clk         (core_clk),
         .core_rst_n       (core_add_rst_n),
         .core_au4         (au4_mode),
