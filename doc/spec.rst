@@ -134,13 +134,16 @@ provisioned and during a transmit reset (section 12).
 
 Each input clock has one tree, built by the flow's tree builder with leaf
 clusters of eight sinks (the library's fanout limit) and trunk buffers every
-200 um. The root clock gates stop whole domains: the processor with its
-memories, the BIST engine, the transmit domain, the receive framer, the
-pointer engine and the capture chain (every gate with more than 64 sinks).
-They are placed at the core edge in front of their clock pad and take the
-clock straight from the pad, and a ``sg13g2_buf_16`` beside each gate drives
-the tree below it. The finer gates (scheduler entries, register banks,
-pointer channel banks) hang on the trees like registers.
+200 um. The root clock gates stop whole domains or blocks: the processor with
+its memories, the BIST engine, the transmit domain, the receive framer, the
+pointer engine with its stages and channel banks, the capture side and chain,
+the scheduler's table, read select and event side, the host port, the I/O
+fabric and the transmit copy (every gate with more than 64 sinks, counted
+through the gates below it). They are placed at the core edge in front of
+their clock pad and take the clock straight from the pad, and a
+``sg13g2_buf_16`` beside each gate drives the tree below it. The finer gates
+(scheduler entries, register banks, pointer channel banks, configuration
+copies) hang on the trees like registers.
 
 The tree builder balances sinks inside one branch but not the branches of a
 pad against each other. After the tree is built, every branch from a clock
@@ -739,9 +742,16 @@ entries. The clock gates below are part of the RTL, and all gates are open in
    * - ``rx_pointer`` channel gate
      - H1 delay line and B3 ring
      - a channel is enabled
+   * - ``rx_pointer`` stage gate
+     - stages 1 to 5 except the drop bus registers
+     - LOS is low, a channel is enabled, a configuration loads, or for 24
+       cycles after the last of these
    * - ``rx_pointer`` state gates (12)
-     - one channel's pointer state
+     - one channel's pointer state, behind one gate for all twelve
      - that channel's H2 passes
+   * - ``rx_capture`` capture gate
+     - frame tracking, count ring, status steps and port A
+     - a captured frame runs, its status is written or the ring is not empty
    * - ``rx_capture`` chain gate
      - J1 and B3 count chain
      - a frame starts or status is written
@@ -749,16 +759,32 @@ entries. The clock gates below are part of the RTL, and all gates are open in
      - pipeline, IMEM, DMEM, register file
      - an event runs or drains, the host accesses a memory, BIST runs
    * - register banks (``regs_bank``)
-     - each table entry and register bank
+     - each table entry and register bank, the table behind one gate
      - the bank is written
+   * - scheduler read select (``sched``)
+     - one-hot read select
+     - a valid entry exists, the table is written or accessed, or the
+       processor or the skip walk reads it
+   * - scheduler event side (``sched``)
+     - read data, host access, next entry, release fields, skip walk
+     - a read, host access, release or walk is under way
+   * - host port (``host_spi``)
+     - frame decode and host bus
+     - a detected ``spi_sclk`` edge, the end of a frame, an open access
+   * - I/O fabric and transmit copy
+     - request and read data registers, half copy of ``ohb_tx``
+     - a bus request, release, flip, store, copy or BIST run
+   * - configuration handshakes (``config_sync``)
+     - held and loaded configuration copies
+     - a configuration is sent or loaded
    * - BIST engine (``test_ctrl``)
      - March C- engine
      - a BIST run is active
 
-In standby the ungated trunks, the scheduler's flywheel, the host port, the
-clock activity monitors, the crossing ends and the stage registers of
-``rx_pointer`` and ``rx_capture`` keep running, the last two with constant
-inputs.
+In standby the ungated trunks, the scheduler's flywheel and slot counters,
+the host port's pin synchronizers, the clock activity monitors, the reset
+synchronizers, the crossing ends, the defect synchronizers and the drop bus
+registers keep running.
 
 13. Test
 ========
