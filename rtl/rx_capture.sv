@@ -89,6 +89,7 @@ module rx_capture (
     logic         oof_seen_last;
     logic [31:0]  frame_number;
     logic         stream_half;
+    logic         capture_clk;
 
     // The byte that starts a frame already belongs to the new frame, whose
     // writes go to the other half while the old frame's status is written.
@@ -331,7 +332,6 @@ module rx_capture (
     // have ended and the count ring has run empty.
     logic ring_loaded;
     logic capture_enable;
-    logic capture_clk;
 
     always_comb begin
         ring_loaded = 1'b0;
