@@ -48,14 +48,16 @@ ci:
 # -----------------------------------------------------------------------------
 
 # The whole chip from a clean checkout to GDS, every sign-off check in every
-# mode and corner, then the project's own scripts on the final chip. Both
-# parts run even when the first fails. RECORD=--record renews the figures of
+# mode and corner, then the project's own scripts on the final chip. Each
+# part runs even when one before it fails, so that the fill's density check
+# does not hide the rest. RECORD=--record renews the figures of
 # runs/signoff.csv.
 RECORD       ?=
 SIGNOFF_JOBS ?= 8
 
-signoff: flow-gds
+signoff: flow-final
 	status=0; \
+	flow/finish/finish.sh $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS) tohp || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/tohp $(RECORD) || status=1; \
 	bash tests/own_checks.sh $(FLOW_RESULTS) build/own_checks || status=1; \
 	exit $$status

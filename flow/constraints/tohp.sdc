@@ -104,6 +104,16 @@ if {$mode eq "shift"} {
     set_output_delay -clock drop_clk -min -1.0 [get_ports {drop_data[*] drop_spe drop_j1}]
 }
 
+# The flow also sees each scan input against its chain clock with no hold
+# margin, so that repair buffers the short path to the chain's first flop.
+if {$mode eq "flow"} {
+    foreach bit {0 1 2 3 4 5 6 7} clock $chain_clocks {
+        set_input_delay -clock $clock -min 0.0 -add_delay [get_ports "rx_data\[$bit\]"]
+        set_input_delay -clock $clock -max 5.1 -add_delay [get_ports "rx_data\[$bit\]"]
+    }
+    set_false_path -from [get_clocks add_clk] -through [get_ports {rx_data[7]}] -to [get_clocks rx_clk]
+}
+
 # -----------------------------------------------------------------------------
 # Add bus and transmit line (add_clk)
 # -----------------------------------------------------------------------------
@@ -151,11 +161,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {rx_clk add_clk
 # -----------------------------------------------------------------------------
 
 if {$mode eq "flow"} {
-    # Scan data from the core and transmit chains leaves on the drop bus, and
-    # scan data for the transmit chain enters on the receive bus. Both are
-    # shift-mode paths only, timed by sign-off in the shift mode.
+    # Scan data from the core and transmit chains leaves on the drop bus, a
+    # shift-mode path only, timed by sign-off in the shift mode.
     set_false_path -from [get_clocks {core_clk add_clk}] -to [get_ports {drop_data[*]}]
-    set_false_path -from [get_clocks rx_clk] -to [get_clocks add_clk]
 
     # With both corners loaded, a forwarded clock's latency mixes the corners
     # (slow data against a fast strobe), so repair would chase nanoseconds of

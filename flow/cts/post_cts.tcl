@@ -219,6 +219,9 @@ foreach {clock_port data_ports clock_pad} {
 # Constraints after the tree and repair
 # -----------------------------------------------------------------------------
 
+# Supplies of the cells inserted above
+global_connect
+
 set ::clock_tree_built 1
 read_sdc $::env(TOHP_SDC)
 estimate_parasitics -placement
