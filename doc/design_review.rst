@@ -172,3 +172,67 @@ column names the bench run (``+test=NAME``) or flow run that covers it.
        follows.
      - ``reframe``: LOS mid-frame, signal back at another phase, no SPE until
        framing is found again.
+
+2. Results
+==========
+
+The table gives the latest result of each test or run that the findings name.
+Bench runs are from ``.ci/run`` on commit aaa5336, which passes all twelve
+runs. Layout results name their flow run (``runs/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 30 20
+
+   * - ID
+     - Test or run
+     - Result
+     - Run
+   * - R1
+     - ``rx_clock_stop``
+     - pass
+     - bench
+   * - R2
+     - ``bist`` with the BIST_EN assertion; ``tests/bist_netlist.sh``
+       with ``add_clk`` at a random phase and stopped
+     - bench pass; netlist BIST pass in both conditions (seed 20261220, ``bist_done`` at core cycle 5,160)
+     - bench; ``route-02``
+   * - R3
+     - ``reset_rx``, ``reset_tx``, ``reset_core``
+     - pass
+     - bench
+   * - R4
+     - ``reframe``
+     - pass
+     - bench
+   * - R5
+     - ``tests/scan_shift.sh``: flush, one load, capture and unload per
+       chain
+     - pass on the final netlist: 3,764 flush bits and 4,867 captured bits, 0 errors
+     - ``route-02``
+   * - R6
+     - floorplan check of the CI flow run; pad ring in the DRC of the first
+       GDS
+     - floorplan check passes; the DRC of the finished GDS did not complete in its session
+     - ``.ci/run``; ``route-02``
+   * - R7
+     - ``io_bypass`` with the load register assertion
+     - pass
+     - bench
+   * - R8
+     - slow-corner hold items of sign-off in every mode; the flow's hold
+       after repair with both corners loaded
+     - flow hold +0.001 ns after repair; sign-off hold -0.336 ns (func, slow) and -1.71 ns (shift, slow) on scan input paths, -0.002 ns at the fast corner on one macro pin: open
+     - ``route-02``
+   * - R9
+     - ``standby`` run; ``tests/standby_power.sh``
+     - 35.2% at placement and 40.7% on the routed chip before the standby clock gates, 7.0% at placement after them; the gated RTL is not yet measured with a clock tree: open
+     - ``standby-01``, ``route-02``
+   * - R10
+     - ``tx_phase``
+     - pass
+     - bench
+   * - R11
+     - ``j1_trace``
+     - pass
+     - bench

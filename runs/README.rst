@@ -25,9 +25,19 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    place-03   a07e516  placement  +0.536 ns     0           not run  not run    n/a   29,188        678,205 um2
    cts-01     a07e516  clock tree +0.021 ns     0           -4.752   not run    n/a   32,336        not read
    place-04   af2a2bd  placement  +0.558 ns     0           not run  not run    n/a   29,630        681,431 um2
+   cts-02     c7bc23c  clock tree +0.076 ns     0           -1.331   not run    n/a   not read      not read
+   route-01   80d3676  routing    +0.056 ns (2) 0           +0.039   0          0 (3) 35,424        802,166 um2
+   route-02   24deeb1  sign-off   -1.475 ns     -112.2 ns   -0.336   0          (4)   35,447        802,291 um2
+   standby-01 1d1a418  placement  +1.012 ns     0           not run  not run    n/a   not read      not read
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 (1) From a global route of the placed database run apart from the flow.
+(2) The flow's own figure at global route, with both corners loaded and
+global-route parasitics. (3) Router markers; the stage failed afterwards in
+antenna repair. (4) Sign-off figures on the routed database, slow corner,
+extracted parasitics; the DRC and LVS of the finished GDS did not finish in
+the session. ``cts-02`` gives the RTL commit of its trials, whose scripts
+were committed afterwards in 80d3676.
 
 2. Sizing
 =========
