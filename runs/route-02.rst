@@ -84,7 +84,12 @@ and every clock item but the slew passed in all three modes.
 
 On the routed database gatesim (24 items) and rtl (6 items) passed, and on
 the final database placement, antenna (after the round), crossings and
-equivalence passed. The project's own scripts on the final netlist:
+equivalence passed, and macros too. The routing check passed 5 of its 6 items
+and failed the top layer on the 55 signal ports, whose pins are the pads'
+bond pads on TopMetal2. The grid check found 242 supply pins of the cells
+inserted after the tree on no net: those cells are held, and
+``global_connect`` passes over held cells. The project's own scripts on the
+final netlist:
 
 .. code-block:: text
 
@@ -96,5 +101,5 @@ equivalence passed. The project's own scripts on the final netlist:
 
 The fill of the finished GDS left Metal2 at 34.0% against the 35% minimum
 (``FILL FAIL`` from ``flow/finish/fill.py``); the other layers passed its
-table. The macros, grid, routing and IR checks on the final database and the
-DRC and LVS of the finished GDS did not finish in the session.
+table. The IR check on the final database and the DRC and LVS of the finished GDS
+did not finish in the session.

@@ -30,8 +30,11 @@ proc tohp_delay_chain {iterm cells prefix} {
     # nothing in front of a cell that is already held.
     foreach buffer $chain {
         set_dont_touch $buffer
+        lappend ::tohp_inserted $buffer
     }
 }
+
+set ::tohp_inserted {}
 
 # -----------------------------------------------------------------------------
 # Root gates on the pads
@@ -64,6 +67,7 @@ foreach {gate pad} $root_gates {
     set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [[[$gate findITerm GCLK] getNet] getName]] \
         -location [tohp_location $gate] -buffer_name clkroot_$label -net_name clkroot_${label}_net]
     set_dont_touch $buffer
+    lappend ::tohp_inserted $buffer
 }
 
 # -----------------------------------------------------------------------------
@@ -219,8 +223,15 @@ foreach {clock_port data_ports clock_pad} {
 # Constraints after the tree and repair
 # -----------------------------------------------------------------------------
 
-# Supplies of the cells inserted above
+# Supplies of the cells inserted above. global_connect passes over cells
+# that are held, so each is released for it and held again.
+foreach buffer $::tohp_inserted {
+    unset_dont_touch $buffer
+}
 global_connect
+foreach buffer $::tohp_inserted {
+    set_dont_touch $buffer
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(TOHP_SDC)

@@ -78,9 +78,11 @@ with its figure.
 | electrical | 106 slew, 38 capacitance, 1 fanout miss | routed |
 | power | 75.5 mW | routed |
 | gatesim, rtl | pass (24 and 6 items) | routed |
-| placement, antenna, crossings, equiv | pass | final |
+| placement, antenna, crossings, equiv, macros | pass | final |
+| routing | 5 of 6 items pass; top layer fails on the 55 signal ports, which sit on the pads' TopMetal2 bond pads | final |
+| grid | 242 supply pins of cells inserted after the tree on no net | final |
 | size, structure | pass | routed |
-| macros, grid, routing, ir, drc, lvs | did not finish in the session | final |
+| ir, drc, lvs | did not finish in the session | final |
 | lock, design, bench, coverage, mutants | pass (`.ci/run`, commit aaa5336) | |
 | Own: scan shift, BIST on the netlist, utilization | pass | final |
 | Own: spare coverage | 13 cells beyond 200 um | final |
