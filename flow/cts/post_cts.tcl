@@ -71,6 +71,72 @@ foreach {gate pad} $root_gates {
 }
 
 # -----------------------------------------------------------------------------
+# Fanout of the tree buffers
+# -----------------------------------------------------------------------------
+
+# Below a small gated branch the tree builder clusters the sinks and then
+# drives every cluster buffer from one buffer (32 loads under the scheduler's
+# entry and select gates, the host port and the receive capture), where the
+# library allows 8. Such a buffer gets one more level: its loads are sorted by
+# x and cut into runs of at most 8, each behind a copy of the buffer at the
+# runs' centre. Branch balancing below allows for the extra level.
+proc tohp_split_fanout {limit} {
+    set block [ord::get_db_block]
+    set wide {}
+    foreach net [$block getNets] {
+        set driver [tohp_net_driver $net]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] > $limit} {
+            lappend wide $net $driver $loads
+        }
+    }
+    foreach {net driver loads} $wide {
+        set count  [llength $loads]
+        set runs   [expr {($count + $limit - 1) / $limit}]
+        set size   [expr {($count + $runs - 1) / $runs}]
+        set master [[$driver getInst] getMaster]
+        set sorted [lsort -real -index 0 [lmap iterm $loads {
+            list [lindex [tohp_location [$iterm getInst]] 0] $iterm
+        }]]
+        regsub -all {[^A-Za-z0-9]+} [$net getName] _ label
+        for {set run 0} {$run < $runs} {incr run} {
+            set members [lrange $sorted [expr {$run * $size}] [expr {($run + 1) * $size - 1}]]
+            set name clksplit_${label}_$run
+            set buffer [odb::dbInst_create $block $master $name]
+            set out [odb::dbNet_create $block ${name}_net]
+            $out setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $out
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach member $members {
+                set iterm [lindex $member 1]
+                lassign [tohp_location [$iterm getInst]] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                $iterm disconnect
+                $iterm connect $out
+            }
+            $buffer setLocation [ord::microns_to_dbu [expr {$sum_x / [llength $members]}]] \
+                                [ord::microns_to_dbu [expr {$sum_y / [llength $members]}]]
+            $buffer setPlacementStatus PLACED
+        }
+        puts "clock tree: [$net getName] had $count loads, now $runs buffers of at most $size"
+    }
+    return [expr {[llength $wide] / 3}]
+}
+
+puts "clock tree: [tohp_split_fanout 8] tree buffers split for fanout"
+
+# -----------------------------------------------------------------------------
 # Branch balancing
 # -----------------------------------------------------------------------------
 

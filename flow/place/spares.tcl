@@ -192,6 +192,25 @@ proc uncovered {centres places reach} {
     return $outside
 }
 
+# Coverage is planned for every place where a cell can stand, not only for
+# the cells of global placement: the tree, hold repair and the delay cells at
+# the pads add cells later, near the core edges too. Points every 15 um along
+# every eighth row, and the ends of each row segment, stand for the free rows.
+set targets $centres
+dict for {index segments} $rows {
+    if {$index % 8 != 0 && $index != [expr {[dict size $rows] - 1}]} {
+        continue
+    }
+    set y [expr {$core_bottom + ($index + 0.5) * $row_height}]
+    foreach segment $segments {
+        lassign $segment left right
+        for {set x $left} {$x < $right} {set x [expr {$x + 15.0}]} {
+            lappend targets [list $x $y]
+        }
+        lappend targets [list $right $y]
+    }
+}
+
 # A cluster of four rows of 24 um holds about 90 um of cells. It is only a
 # starting place, and detailed placement spreads it among the cells there.
 set cluster_rows  4
@@ -205,7 +224,7 @@ set pitch_x      [expr {$core_width / $grid_columns}]
 set pitch_y      [expr {$core_height / $grid_rows}]
 
 set owned [dict create]
-foreach centre $centres {
+foreach centre $targets {
     lassign $centre x y
     set column [expr {min($grid_columns - 1, max(0, int(($x - $core_left) / $pitch_x)))}]
     set row    [expr {min($grid_rows - 1, max(0, int(($y - $core_bottom) / $pitch_y)))}]
@@ -244,9 +263,9 @@ foreach point $blocked {
 
 # extra groups for cells that the grid leaves out
 set added 0
-set outside [uncovered $centres $places $plan_reach]
+set outside [uncovered $targets $places $plan_reach]
 while {[llength $outside]} {
-    if {$added >= 20} {
+    if {$added >= 30} {
         error "spares: [llength $outside] cells still farther than $plan_reach um from a group"
     }
     lassign [lindex $outside 0] x y
