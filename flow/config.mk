@@ -107,6 +107,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route/layers.tcl
+export TOHP_LAYERS_TCL      = $(FLOW_DIR)/route/layers.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route/decap.tcl
 
 # The stock repair after detailed routing would place diodes among the decap.

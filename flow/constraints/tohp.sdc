@@ -111,7 +111,19 @@ if {$mode eq "flow"} {
         set_input_delay -clock $clock -min 0.0 -add_delay [get_ports "rx_data\[$bit\]"]
         set_input_delay -clock $clock -max 5.1 -add_delay [get_ports "rx_data\[$bit\]"]
     }
-    set_false_path -from [get_clocks add_clk] -through [get_ports {rx_data[7]}] -to [get_clocks rx_clk]
+}
+
+# A scan input of a core or transmit chain reaches the receive registers only
+# through a gate that scan_en closes (flow/cts/scan_inputs.tcl), so in shift
+# mode the bit reaches its chain alone. The flow leaves scan_en free, and that
+# path is the line's data, timed against rx_clk above, not a crossing from the
+# chain clock.
+if {$mode eq "flow"} {
+    foreach bit {0 1 2 3 4 5 6 7} clock $chain_clocks {
+        if {$clock ne "rx_clk"} {
+            set_false_path -from [get_clocks $clock] -through [get_ports "rx_data\[$bit\]"] -to [get_clocks rx_clk]
+        }
+    }
 }
 
 # -----------------------------------------------------------------------------

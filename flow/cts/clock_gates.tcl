@@ -25,4 +25,6 @@ foreach {gate pad} [tohp_root_gates] {
     puts "clock_gates: [$gate getName] to ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) at [$pad getName]"
 }
 
+source [file join [file dirname [info script]] scan_inputs.tcl]
+
 detailed_placement

@@ -1,0 +1,242 @@
+# -----------------------------------------------------------------------------
+# eco.tcl : timing repair on the routed database with extracted parasitics
+# -----------------------------------------------------------------------------
+#
+# The flow repairs against wire estimates. On the first routed chip the
+# extraction gave the long nets about twice the estimated capacitance, and
+# 283 slow-corner endpoints missed setup by up to 1.5 ns behind weak drivers
+# (runs/route-02.rst). This stage extracts the routed database, repairs
+# against the extracted loads at both corners, and routes the change:
+#
+#   extract, read the corners' parasitics, remove fill and decap, start an
+#   incremental global route, repair design rules, setup and hold, place the
+#   new and resized cells with the others held, destroy the wires of every
+#   net whose pins changed or moved, end the incremental global route, route,
+#   repair antennas, fill, extract again and report.
+#
+# ECO_INPUT and ECO_OUTPUT name databases in the results folder. ECO_ROUNDS
+# (default 1) repeats the round while setup or hold still miss.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT) 5_route.sdc
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set spef_dir $::env(RESULTS_DIR)
+
+# Sign-off extracts with the kit's rules, with per-cut resistances of its
+# vias, and scales capacitance to 1.12 at the slow corner and 0.88 at the
+# fast one. The stage extracts alike, so that it repairs what sign-off times.
+set via_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set corner_scale {slow 1.12 fast 0.88}
+
+proc tohp_extract {tag} {
+    set tech [ord::get_db_tech]
+    set saved {}
+    foreach {name ohms} $::via_ohms {
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} {
+            error "eco: no layer $name"
+        }
+        lappend saved $layer [$layer getResistance]
+        $layer setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set raw [file join $::spef_dir eco_$tag.spef]
+    write_spef $raw
+    foreach {layer ohms} $saved {
+        $layer setResistance $ohms
+    }
+    foreach {corner scale} $::corner_scale {
+        set in  [open $raw]
+        set out [open [file join $::spef_dir eco_${tag}_$corner.spef] w]
+        set found 0
+        while {[gets $in line] >= 0} {
+            if {!$found && [regexp {^\*C_UNIT 1 PF$} $line]} {
+                set line "*C_UNIT $scale PF"
+                set found 1
+            }
+            puts $out $line
+        }
+        close $in
+        close $out
+        if {!$found} {
+            error "eco: no *C_UNIT 1 PF line in $raw"
+        }
+        read_spef -corner $corner [file join $::spef_dir eco_${tag}_$corner.spef]
+    }
+    file delete $raw
+}
+
+proc tohp_report {label} {
+    puts "eco: $label"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    puts "eco: $label setup [format %.3f [sta::worst_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
+}
+
+# Places, masters and nets of every instance, to find what a round changed
+proc tohp_snapshot {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set box [$inst getBBox]
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
+    }
+    return $state
+}
+
+# Sorted pin names of every signal net
+proc tohp_net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend names [$bterm getName]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+# Markers in the router's last report; a missing report is an error.
+proc tohp_markers {report} {
+    if {![file exists $report]} {
+        error "eco: no router report $report"
+    }
+    set in [open $report]
+    set count 0
+    while {[gets $in line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
+        }
+    }
+    close $in
+    return $count
+}
+
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+source $::env(TOHP_LAYERS_TCL)
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+set drt_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1]
+
+tohp_extract before
+tohp_report "before repair"
+
+for {set round 1} {$round <= $rounds} {incr round} {
+    if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+        puts "eco: round $round not needed"
+        break
+    }
+
+    remove_fillers
+    set before [tohp_snapshot]
+    set pins_before [tohp_net_pins]
+
+    global_route -start_incremental
+    repair_design_helper
+    repair_timing_helper
+
+    # Only the new and the resized cells move in legalisation.
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]
+            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Wires of nets with a new, resized or moved pin are routed again, and
+    # those whose pins changed: a removed buffer leaves its loads on the
+    # driver's net, whose wire does not reach them.
+    set after [tohp_snapshot]
+    set pins_after [tohp_net_pins]
+    set changed 0
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name pins} $pins_after {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            dict set nets $name [$block findNet $name]
+        }
+    }
+    set removed 0
+    dict for {name state} $before {
+        if {![dict exists $after $name]} {
+            incr removed
+        }
+    }
+    set destroyed 0
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "eco: round $round, $changed cells new, resized or moved, $removed removed, $destroyed nets to route again"
+
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+    detailed_route {*}$drt_args
+
+    set antenna_round 0
+    while {[check_antennas] && $antenna_round < 3} {
+        incr antenna_round
+        repair_antennas -iterations 3
+        detailed_route {*}$drt_args
+    }
+
+    filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+
+    tohp_extract round$round
+    tohp_report "after round $round"
+}
+
+if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+}
+set markers [tohp_markers $::env(REPORTS_DIR)/5_5_eco_drc.rpt]
+puts "eco: $markers router markers"
+if {$markers > 0} {
+    error "eco: $markers router markers left"
+}
+
+foreach tag [glob -nocomplain -directory $spef_dir eco_*.spef] {
+    file delete $tag
+}
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
