@@ -50,7 +50,8 @@ ci:
 # The whole chip from a clean checkout to GDS, every sign-off check in every
 # mode and corner, then the project's own scripts on the final chip. Each
 # part runs even when one before it fails, so that the fill's density check
-# does not hide the rest. RECORD=--record renews the figures of
+# does not hide the rest. The own scripts, mostly single-threaded simulation,
+# run beside the sign-off run. RECORD=--record renews the figures of
 # runs/signoff.csv.
 RECORD       ?=
 SIGNOFF_JOBS ?= 8
@@ -58,8 +59,10 @@ SIGNOFF_JOBS ?= 8
 signoff: flow-final
 	status=0; \
 	flow/finish/finish.sh $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS) tohp || status=1; \
+	bash tests/own_checks.sh $(FLOW_RESULTS) build/own_checks > build/own_checks.log 2>&1 & own=$$!; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/tohp $(RECORD) || status=1; \
-	bash tests/own_checks.sh $(FLOW_RESULTS) build/own_checks || status=1; \
+	wait $$own || status=1; \
+	cat build/own_checks.log; \
 	exit $$status
 
 clean:

@@ -8,7 +8,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tohp/base
 FLOW_ORFS   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-gds flow-check \
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-eco flow-final flow-gds flow-check \
         flow-picture flow-clean scan-shift
 
 flow-synth:
@@ -26,8 +26,20 @@ flow-cts:
 flow-route:
 	$(FLOW_ORFS) route
 
+# Timing repair on the routed database against its extraction (flow/eco),
+# rerun whenever routing has run again. Its result replaces 5_route.odb, from
+# which the finish stage starts.
+flow-eco: flow-route
+	@if [ ! -f $(FLOW_RESULTS)/5_5_eco.odb ] || [ $(FLOW_RESULTS)/5_3_fillcell.odb -nt $(FLOW_RESULTS)/5_5_eco.odb ]; then \
+	    rm -f $(FLOW_RESULTS)/5_5_eco.odb; \
+	    $(FLOW_ORFS) run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+	        ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_5_eco.odb || exit 1; \
+	    [ -f $(FLOW_RESULTS)/5_5_eco.odb ] || { echo "flow-eco: no 5_5_eco.odb written"; exit 1; }; \
+	    cp $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_route.odb; \
+	fi
+
 # Routed database, final netlist, SPEF and the flow's GDS
-flow-final:
+flow-final: flow-eco
 	$(FLOW_ORFS) finish
 
 # Seal ring and fill on the flow's GDS
