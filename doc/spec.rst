@@ -143,7 +143,10 @@ through the gates below it). They are placed at the core edge in front of
 their clock pad and take the clock straight from the pad, and a
 ``sg13g2_buf_16`` beside each gate drives the tree below it. The finer gates
 (scheduler entries, register banks, pointer channel banks, configuration
-copies) hang on the trees like registers.
+copies) hang on the trees like registers. Below a small gated branch the
+tree builder drives all its cluster buffers from one buffer (up to 32 loads),
+so each such buffer is given one more level of copies with at most eight
+loads each.
 
 The tree builder balances sinks inside one branch but not the branches of a
 pad against each other. After the tree is built, every branch from a clock
@@ -164,6 +167,19 @@ The flow times with the test pins free (mode ``flow`` of the SDC), so that
 repair sees the scan shift paths as well. With both corners loaded in one
 session, a forwarded clock's latency mixes the corners, so the flow leaves
 the forwarded buses untimed and sign-off checks them one corner at a time.
+
+2.2 Repair after routing
+------------------------
+
+The flow's wire estimates before routing read the long nets at about half
+their extracted capacitance, so repair leaves weak drivers on them. After
+detailed routing and the antenna round, ``flow/eco/eco.tcl`` extracts the
+routed database with the kit's rules, scales capacitance to 1.12 for the slow
+corner and 0.88 for the fast one as sign-off does, and repairs slew,
+capacitance, fanout, setup and hold against that extraction. Only new and
+resized cells move in legalization; the nets whose pins changed, and the nets
+on SRAM and pad pins (whose wires the router cannot read back in a new
+session), are routed again, antennas repaired, and the fill put back.
 
 3. Resets
 =========
@@ -810,6 +826,15 @@ domain, so no lockup latch is needed. The chains are assigned as below.
 
 Capture between clock domains is masked by pattern generation, because the
 three clocks are not timed together.
+
+Each ``rx_data`` bit is also line data for the receive registers. Where its
+chain is clocked by ``core_clk`` or ``add_clk`` (bits 0 to 4 and 7), a NOR
+gate with an inverted input (``scan_isolate_*``, inserted by
+``flow/cts/scan_inputs.tcl`` before the clock tree) passes the bit to the
+receive registers only while ``scan_en`` is low. In shift mode the bit then
+reaches its chain alone, so the shift-mode input budget of 25% of the 40 ns
+period is not timed into ``rx_clk`` registers as a crossing, which the 8 ns
+crossing bound would forbid. With ``scan_en`` low the function is unchanged.
 
 13.2 Memory BIST
 ----------------

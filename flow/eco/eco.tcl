@@ -107,42 +107,25 @@ proc tohp_net_pins {} {
     return $pins
 }
 
-# Nets whose wire has a segment that is neither horizontal nor vertical. The
-# router refuses to read such a wire back (DRT-1010).
-proc tohp_diagonal_nets {} {
-    set bad {}
-    set decoder [odb::dbWireDecoder]
-    foreach net [[ord::get_db_block] getNets] {
-        set wire [$net getWire]
-        if {$wire eq "NULL"} {
+# Signal nets on a pin of an SRAM or a pad. Read back from the database in a
+# new session, the router turns some of their wires, which end on these
+# off-track pins, into segments that are not orthogonal and stops (DRT-1010,
+# 33 nets on route-02's database), so the stage routes them all again.
+proc tohp_block_nets {} {
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set type [[$inst getMaster] getType]
+        if {![string match BLOCK* $type] && ![string match PAD* $type]} {
             continue
         }
-        $decoder begin $wire
-        set points [dict create]
-        set previous {}
-        while {1} {
-            set op [$decoder next]
-            if {$op == $::odb::dbWireDecoder_END_DECODE} {
-                break
-            } elseif {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_SHORT
-                      || $op == $::odb::dbWireDecoder_VWIRE} {
-                set previous {}
-            } elseif {$op == $::odb::dbWireDecoder_JUNCTION} {
-                set id [$decoder getJunctionValue]
-                set previous [expr {[dict exists $points $id] ? [dict get $points $id] : {}}]
-            } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
-                set point [lrange [expr {$op == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
-                if {[llength $previous] == 2 && [lindex $previous 0] != [lindex $point 0]
-                    && [lindex $previous 1] != [lindex $point 1]} {
-                    lappend bad $net
-                    break
-                }
-                dict set points [$decoder getJunctionId] $point
-                set previous $point
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET SCAN ANALOG}} {
+                dict set nets [$net getName] $net
             }
         }
     }
-    return $bad
+    return [dict values $nets]
 }
 
 # Markers in the router's last report; a missing report is an error.
@@ -245,31 +228,30 @@ for {set round 1} {$round <= $rounds} {incr round} {
             incr destroyed
         }
     }
+    # Nets on SRAM and pad pins: each is reconnected, so that the incremental
+    # global route gives it new guides.
+    set block_nets 0
+    foreach net [tohp_block_nets] {
+        if {[$net getWire] eq "NULL"} {
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        set iterm [lindex [$net getITerms] 0]
+        set inst  [$iterm getInst]
+        set held  [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $inst setDoNotTouch [lindex $held 0]
+        $net setDoNotTouch [lindex $held 1]
+        incr block_nets
+    }
+    puts "eco: round $round, $block_nets nets on SRAM and pad pins to route again"
     puts "eco: round $round, $changed cells new, resized or moved, $removed removed, $destroyed nets to route again"
 
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
 
-    # Wires that the router cannot read back are routed again as well: each
-    # net is reconnected inside an incremental global route, which gives it
-    # new guides.
-    set diagonal [tohp_diagonal_nets]
-    puts "eco: round $round, [llength $diagonal] nets with a wire that is not orthogonal: [lmap net [lrange $diagonal 0 19] {$net getName}]"
-    if {[llength $diagonal]} {
-        global_route -start_incremental
-        foreach net $diagonal {
-            odb::dbWire_destroy [$net getWire]
-            set iterm [lindex [$net getITerms] 0]
-            if {$iterm ne ""} {
-                $iterm disconnect
-                $iterm connect $net
-            }
-        }
-        global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${round}_b.rpt
-        set left [tohp_diagonal_nets]
-        if {[llength $left]} {
-            error "eco: [llength $left] nets still have a wire that is not orthogonal"
-        }
-    }
     if {[info exists ::env(ECO_DEBUG_DB)]} {
         write_db $::env(ECO_DEBUG_DB)
     }
