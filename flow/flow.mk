@@ -26,9 +26,12 @@ flow-cts:
 flow-route:
 	$(FLOW_ORFS) route
 
-# Timing repair on the routed database against its extraction (flow/eco),
-# rerun whenever routing has run again. Its result replaces 5_route.odb, from
-# which the finish stage starts.
+# Timing repair on the routed database against its extraction (flow/eco).
+# Not part of flow-final or make signoff: the router, started on the routed
+# database in a new session, rips up the routed nets (131,276 markers at 40%
+# of its first pass on route-02's database, runs/eco-01.rst), so the stage
+# does not end in useful time. When run, its result replaces 5_route.odb,
+# from which the finish stage starts.
 flow-eco: flow-route
 	@if [ ! -f $(FLOW_RESULTS)/5_5_eco.odb ] || [ $(FLOW_RESULTS)/5_3_fillcell.odb -nt $(FLOW_RESULTS)/5_5_eco.odb ]; then \
 	    rm -f $(FLOW_RESULTS)/5_5_eco.odb; \
@@ -39,7 +42,7 @@ flow-eco: flow-route
 	fi
 
 # Routed database, final netlist, SPEF and the flow's GDS
-flow-final: flow-eco
+flow-final: flow-route
 	$(FLOW_ORFS) finish
 
 # Seal ring and fill on the flow's GDS

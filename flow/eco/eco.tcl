@@ -16,6 +16,13 @@
 #
 # ECO_INPUT and ECO_OUTPUT name databases in the results folder. ECO_ROUNDS
 # (default 1) repeats the round while setup or hold still miss.
+#
+# State: the extraction and the repair work (on route-02's database the
+# slack before repair equals sign-off's, -1.475 ns, and repair reaches
+# +0.065 ns on the extracted loads), but the router, started in this new
+# session on the routed database, takes the routed nets as fresh work and
+# does not end in useful time (runs/eco-01.rst). The stage is therefore not
+# part of make signoff.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_route.sdc
@@ -251,6 +258,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
     puts "eco: round $round, $changed cells new, resized or moved, $removed removed, $destroyed nets to route again"
 
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+
+    # In a new session the router reroutes every net that has guides, and the
+    # global route has given guides to all of them (482,919 markers in its
+    # first pass on route-02's database, as much work as a whole route). Nets
+    # whose wires stay keep no guides, so that only the changed nets are routed.
+    set kept 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL" && [llength [$net getGuides]]} {
+            $net clearGuides
+            incr kept
+        }
+    }
+    puts "eco: round $round, guides cleared on $kept nets whose wires stay"
 
     if {[info exists ::env(ECO_DEBUG_DB)]} {
         write_db $::env(ECO_DEBUG_DB)
