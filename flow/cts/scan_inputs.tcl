@@ -9,6 +9,15 @@
 # 8 ns crossing bound cannot hold. A NOR gate with an inverted input passes
 # the bit to the receive registers only while scan_en is low, so that in shift
 # the bit reaches its chain alone. With scan_en low the function is unchanged.
+#
+# The other way round, the bit reaches its chain's first flop through an AND
+# gate that scan_en opens, so that outside shift the line data is no path
+# into a core or transmit register (a crossing from rx_clk, bounded at 8 ns),
+# and through four delay cells: in shift the tester's input holds for 0 ns
+# after the edge, while the chain clock reaches the first flop 2.2 to 2.6 ns
+# after its pad at the slow corner (hold -1.57 ns in route-03, where repair
+# left these paths alone).
+set ::scan_input_delay_cells 4
 
 source [file join [file dirname [info script]] clock_procs.tcl]
 
@@ -86,8 +95,32 @@ foreach pad [$block getInsts] {
     }
     $gate setLocation [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]
     $gate setPlacementStatus PLACED
+
+    # scan path: AND gate, then delay cells, into the chain head
+    set head_pin [lindex $head 0]
+    set head_old [$head_pin getNet]
+    set head_box [$head_inst getBBox]
+    set and_gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] scan_enable_$label]
+    set previous [odb::dbNet_create $block scan_enable_${label}_net]
+    $head_pin disconnect
+    [$and_gate findITerm A] connect $net
+    [$and_gate findITerm B] connect $scan_en
+    [$and_gate findITerm X] connect $previous
+    $and_gate setLocation [$head_box xMin] [$head_box yMin]
+    $and_gate setPlacementStatus PLACED
+    for {set index 0} {$index < $::scan_input_delay_cells} {incr index} {
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] scan_delay_${label}_$index]
+        set next [odb::dbNet_create $block scan_delay_${label}_${index}_net]
+        [$cell findITerm A] connect $previous
+        [$cell findITerm X] connect $next
+        $cell setLocation [$head_box xMin] [$head_box yMin]
+        $cell setPlacementStatus PLACED
+        set previous $next
+    }
+    $head_pin connect $previous
+    tohp_remove_dead_buffers $head_old
     incr isolated
-    puts "scan_inputs: [$pad getName] isolated from [llength $loads] receive loads while [$scan_en getName] is high (chain clocked from $clock_pad)"
+    puts "scan_inputs: [$pad getName] isolated from [llength $loads] receive loads while [$scan_en getName] is high, and to [$head_inst getName] through an AND gate and $::scan_input_delay_cells delay cells (chain clocked from $clock_pad)"
 }
 if {$isolated == 0} {
     error "scan_inputs: no scan input isolated"

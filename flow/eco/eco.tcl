@@ -24,18 +24,24 @@
 # does not end in useful time (runs/eco-01.rst). The stage is therefore not
 # part of make signoff.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_INPUT) 5_route.sdc
+# Sourced by the flow's detailed-route hook, the stage runs in the router's
+# own session (::all_args holds the router's arguments there); run alone, it
+# loads ECO_INPUT.
+set ::eco_in_session [info exists ::all_args]
+if {!$::eco_in_session} {
+    source $::env(SCRIPTS_DIR)/load.tcl
+    load_design $::env(ECO_INPUT) 5_route.sdc
+}
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
-set spef_dir $::env(RESULTS_DIR)
+set ::spef_dir $::env(RESULTS_DIR)
 
 # Sign-off extracts with the kit's rules, with per-cut resistances of its
 # vias, and scales capacitance to 1.12 at the slow corner and 0.88 at the
 # fast one. The stage extracts alike, so that it repairs what sign-off times.
-set via_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-set corner_scale {slow 1.12 fast 0.88}
+set ::via_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set ::corner_scale {slow 1.12 fast 0.88}
 
 proc tohp_extract {tag} {
     set tech [ord::get_db_tech]
@@ -135,6 +141,44 @@ proc tohp_block_nets {} {
     return [dict values $nets]
 }
 
+# Signal nets named by the markers of the router's report
+proc tohp_marker_nets {report} {
+    set nets [dict create]
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets $name $net
+            }
+        }
+    }
+    close $in
+    return [dict values $nets]
+}
+
+# Wires destroyed and each net reconnected, so that the incremental global
+# route gives it new guides; held cells and nets are released for that only.
+proc tohp_reroute {nets} {
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm eq ""} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set held [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $inst setDoNotTouch [lindex $held 0]
+        $net setDoNotTouch [lindex $held 1]
+    }
+}
+
 # Markers in the router's last report; a missing report is an error.
 proc tohp_markers {report} {
     if {![file exists $report]} {
@@ -161,7 +205,12 @@ set_placement_padding -global \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
-set drt_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1]
+if {$::eco_in_session} {
+    set drt_args $::all_args
+} else {
+    set drt_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1]
+}
+set drc_report [lindex $drt_args [expr {[lsearch -exact $drt_args -output_drc] + 1}]]
 
 tohp_extract before
 tohp_report "before repair"
@@ -237,23 +286,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     # Nets on SRAM and pad pins: each is reconnected, so that the incremental
     # global route gives it new guides.
-    set block_nets 0
-    foreach net [tohp_block_nets] {
-        if {[$net getWire] eq "NULL"} {
-            continue
-        }
-        odb::dbWire_destroy [$net getWire]
-        set iterm [lindex [$net getITerms] 0]
-        set inst  [$iterm getInst]
-        set held  [list [$inst isDoNotTouch] [$net isDoNotTouch]]
-        $inst setDoNotTouch 0
-        $net setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $net
-        $inst setDoNotTouch [lindex $held 0]
-        $net setDoNotTouch [lindex $held 1]
-        incr block_nets
-    }
+    set block_nets [expr {$::eco_in_session ? {} : [lmap net [tohp_block_nets] {
+        if {[$net getWire] eq "NULL"} { continue } else { set net }
+    }]}]
+    tohp_reroute $block_nets
+    set block_nets [llength $block_nets]
     puts "eco: round $round, $block_nets nets on SRAM and pad pins to route again"
     puts "eco: round $round, $changed cells new, resized or moved, $removed removed, $destroyed nets to route again"
 
@@ -264,7 +301,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # first pass on route-02's database, as much work as a whole route). Nets
     # whose wires stay keep no guides, so that only the changed nets are routed.
     set kept 0
-    foreach net [$block getNets] {
+    foreach net [expr {$::eco_in_session ? {} : [$block getNets]}] {
         if {[$net getWire] ne "NULL" && [llength [$net getGuides]]} {
             $net clearGuides
             incr kept
@@ -284,6 +321,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
         detailed_route {*}$drt_args
     }
 
+    # Nets that the router left with markers get new guides and one more try.
+    set marked [tohp_marker_nets $drc_report]
+    if {[llength $marked]} {
+        puts "eco: round $round, [llength $marked] nets with router markers routed again: [lmap net $marked {$net getName}]"
+        global_route -start_incremental
+        tohp_reroute $marked
+        global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${round}_markers.rpt
+        detailed_route {*}$drt_args
+    }
+
     filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement -verbose
@@ -295,7 +342,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
 }
-set markers [tohp_markers $::env(REPORTS_DIR)/5_5_eco_drc.rpt]
+set markers [tohp_markers $drc_report]
 puts "eco: $markers router markers"
 if {$markers > 0} {
     error "eco: $markers router markers left"
@@ -304,4 +351,6 @@ if {$markers > 0} {
 foreach tag [glob -nocomplain -directory $spef_dir eco_*.spef] {
     file delete $tag
 }
-write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+if {!$::eco_in_session} {
+    write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+}

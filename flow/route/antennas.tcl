@@ -18,3 +18,7 @@ while {[check_antennas] && $round < 3} {
     puts "antennas: round $round done"
 }
 utl::metric_int "antenna_repair_rounds" $round
+
+# Timing repair against the extraction of the routed chip, in this session so
+# that the router reroutes only what the repair changed (runs/eco-01.rst).
+source [file join [file dirname [info script]] .. eco eco.tcl]
