@@ -106,10 +106,14 @@ if {$mode eq "shift"} {
 
 # The flow also sees each scan input against its chain clock with no hold
 # margin, so that repair buffers the short path to the chain's first flop.
+# Setup of that path is timed in shift mode at 40 ns; at the functional
+# period the four delay cells in front of a core or transmit chain
+# (flow/cts/scan_inputs.tcl) would read as a setup miss, so the flow takes no
+# time before the edge.
 if {$mode eq "flow"} {
     foreach bit {0 1 2 3 4 5 6 7} clock $chain_clocks {
         set_input_delay -clock $clock -min 0.0 -add_delay [get_ports "rx_data\[$bit\]"]
-        set_input_delay -clock $clock -max 5.1 -add_delay [get_ports "rx_data\[$bit\]"]
+        set_input_delay -clock $clock -max 0.0 -add_delay [get_ports "rx_data\[$bit\]"]
     }
 }
 

@@ -21,4 +21,7 @@ utl::metric_int "antenna_repair_rounds" $round
 
 # Timing repair against the extraction of the routed chip, in this session so
 # that the router reroutes only what the repair changed (runs/eco-01.rst).
-source [file join [file dirname [info script]] .. eco eco.tcl]
+# TOHP_ROUTE_ECO = 0 (flow/config.mk) leaves it out.
+if {![info exists ::env(TOHP_ROUTE_ECO)] || $::env(TOHP_ROUTE_ECO)} {
+    source [file join [file dirname [info script]] .. eco eco.tcl]
+}
