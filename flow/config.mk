@@ -115,8 +115,10 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL        = $(FLOW_DIR)/route/antennas.tcl
 
 # Timing repair against the extraction after the antenna round, in the
-# router's session (flow/eco/eco.tcl).
-export TOHP_ROUTE_ECO ?= 1
+# router's session (flow/eco/eco.tcl). Off until a routed run has tried it:
+# route-04, which would have, was stopped in its detailed routing for want
+# of time.
+export TOHP_ROUTE_ECO ?= 0
 
 # Decap goes in before detailed routing, so fill takes only the gaps left.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
