@@ -177,8 +177,8 @@ column names the bench run (``+test=NAME``) or flow run that covers it.
 ==========
 
 The table gives the latest result of each test or run that the findings name.
-Bench runs are from ``.ci/run`` on commit aaa5336, which passes all twelve
-runs. Layout results name their flow run (``runs/README.rst``).
+Bench runs are from the sign-off run of ``route-03`` on the frozen RTL
+(commit aaa5336), which passes all twelve runs. Layout results name their flow run (``runs/README.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +196,7 @@ runs. Layout results name their flow run (``runs/README.rst``).
      - ``bist`` with the BIST_EN assertion; ``tests/bist_netlist.sh``
        with ``add_clk`` at a random phase and stopped
      - bench pass; netlist BIST pass in both conditions (seed 20261220, ``bist_done`` at core cycle 5,160)
-     - bench; ``route-02``
+     - bench; ``route-03``
    * - R3
      - ``reset_rx``, ``reset_tx``, ``reset_core``
      - pass
@@ -208,13 +208,13 @@ runs. Layout results name their flow run (``runs/README.rst``).
    * - R5
      - ``tests/scan_shift.sh``: flush, one load, capture and unload per
        chain
-     - pass on the final netlist: 3,764 flush bits and 4,867 captured bits, 0 errors
-     - ``route-02``
+     - pass on the final netlist: 3,757 flush bits and 4,974 captured bits, 0 errors
+     - ``route-03``
    * - R6
      - floorplan check of the CI flow run; pad ring in the DRC of the first
        GDS
-     - floorplan check passes; the DRC of the finished GDS did not complete in its session
-     - ``.ci/run``; ``route-02``
+     - floorplan check passes; DRC of the finished GDS: the pad ring breaks no rule that sign-off counts (the kit's own Pad.fR markers where its bond pads meet its I/O cells are not counted); 6 density markers over the core: open
+     - ``.ci/run``; ``route-03``
    * - R7
      - ``io_bypass`` with the load register assertion
      - pass
@@ -222,12 +222,12 @@ runs. Layout results name their flow run (``runs/README.rst``).
    * - R8
      - slow-corner hold items of sign-off in every mode; the flow's hold
        after repair with both corners loaded
-     - flow hold +0.001 ns after repair; sign-off hold -0.336 ns (func, slow) and -1.71 ns (shift, slow) on scan input paths, -0.002 ns at the fast corner on one macro pin: open
-     - ``route-02``
+     - sign-off hold passes in func and bist at every corner; shift misses by -1.596 ns (slow) and -0.743 ns (fast) on the scan inputs of the core chains, which the flow's repair left alone (delay cells added in commit 48e9b8e, not yet routed): open
+     - ``route-03``
    * - R9
      - ``standby`` run; ``tests/standby_power.sh``
-     - 35.2% at placement and 40.7% on the routed chip before the standby clock gates, 7.0% at placement after them; the gated RTL is not yet measured with a clock tree: open
-     - ``standby-01``, ``route-02``
+     - 35.2% at placement and 40.7% on the routed chip before the standby clock gates; with them 7.0% at placement and 10.1% on the routed chip of the frozen RTL: pass
+     - ``standby-01``, ``route-02``, ``route-03``
    * - R10
      - ``tx_phase``
      - pass

@@ -9,7 +9,7 @@ Madurai-TOHP Runs
 1. Run table
 ============
 
-Each row is one run of the flow on the whole chip, at four threads, with the
+Each row is one run of the flow on the whole chip, at four to twelve threads, with the
 commit whose scripts and RTL it ran. Slack is slow-corner setup at placement
 with placement parasitics and ideal clocks (``cts-01``: after the tree, with
 its hold slack), so routing overflow and DRC are not judged yet. The record of each run that decided something is the
@@ -29,6 +29,9 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    route-01   80d3676  routing    +0.056 ns (2) 0           +0.039   0          0 (3) 35,424        802,166 um2
    route-02   24deeb1  sign-off   -1.475 ns     -112.2 ns   -0.336   0          (4)   35,447        802,291 um2
    standby-01 1d1a418  placement  +1.012 ns     0           not run  not run    n/a   not read      not read
+   route-03   6783965  sign-off   -2.260 ns     -198.9 ns   -1.596   0          2 (5) 35,863        808,373 um2
+   eco-01     a3f2f59  ECO        -1.475 ns (6) -110.9 ns   -0.002   n/a        n/a   35,447        802,291 um2
+   route-04   48e9b8e  stopped    not read      not read    not read 0          1 (7) not read      not read
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 (1) From a global route of the placed database run apart from the flow.
@@ -37,7 +40,12 @@ global-route parasitics. (3) Router markers; the stage failed afterwards in
 antenna repair. (4) Sign-off figures on the routed database, slow corner,
 extracted parasitics; the DRC and LVS of the finished GDS did not finish in
 the session. ``cts-02`` gives the RTL commit of its trials, whose scripts
-were committed afterwards in 80d3676.
+were committed afterwards in 80d3676. (5) Router markers, both one Metal5
+short; sign-off figures on the final database, slow corner, with the hold
+of shift mode. (6) The stage's own extraction of ``route-02``'s database
+before repair, equal to sign-off's; its routing did not end
+(``eco-01.rst``). (7) Router markers when stopped, in its 53rd pass
+(``eco-01.rst``).
 
 2. Sizing
 =========

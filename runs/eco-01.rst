@@ -73,6 +73,12 @@ the router's own session, reroutes its changes in 12 minutes.
 
 The stage stays in the repository (``make flow-eco``) but not in ``make
 signoff``: ``route-03`` is signed off without it, and its setup misses stand
-in ``signoff/pending``. The next step is the same repair inside the router's
-session, after the antenna round (``POST_DETAIL_ROUTE_TCL``), where the router
-reroutes only what changed.
+in ``signoff/pending``. Commit 48e9b8e lets the same script run inside the
+router's session, after the antenna round (``POST_DETAIL_ROUTE_TCL``), where
+the router reroutes only what changed, and gives nets with router markers
+new guides and one more pass. Run ``route-04`` restarted from the global
+route of ``route-03`` at eight threads to try it; its detailed routing
+reached one marker after 53 passes, as ``route-03``'s had, and was stopped
+there when the session's time ran out, before the repair. The switch
+``TOHP_ROUTE_ECO`` in ``flow/config.mk`` keeps it off until a run has tried
+it.

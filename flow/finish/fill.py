@@ -54,26 +54,25 @@ METAL_LEVELS = [
     [(3.0, 3.0, 3.0)],
     [(2.0, 2.0, 3.0)],
 ]
-# Metal2 to Metal5 add a third pass of small boxes to the densest level, for
-# the gaps between routing wires.
-ROUTED_LEVELS = [METAL_LEVELS[0] + [(1.2, 1.2, 0.6)]] + METAL_LEVELS[1:]
+# Metal2 adds a third pass of small boxes to its densest level, for the gaps
+# between the short pin-access wires.
+METAL2_LEVELS = [METAL_LEVELS[0] + [(1.2, 1.2, 0.6)]] + METAL_LEVELS[1:]
 TOP_METAL_LEVELS = [
     [(8.0, 8.0, 3.2)],
     [(6.0, 6.0, 6.0)],
 ]
 
 # Clearance (um) to the layer's shapes and to TRANS comes on top of half the
-# gap. The goal is the die density that the fill aims at. At 0.6 um from the
-# routing, Metal2 fill left the die at 34.0% against the 35% minimum
-# (route-02), and Metal2 to Metal4 stayed under the kit's 25% in 800 um
-# windows over the core (MFil.h, route-03). At 0.2 um every pass still keeps
-# 0.5 um or more from the routing, against the kit's 0.42 (MFil.c).
+# gap. The goal is the die density that the fill aims at. Metal2 carries
+# little routing, and at 0.6 um its fill left the die at 34.0% against the
+# 35% minimum (run route-02). At 0.2 um every pass still keeps 0.5 um or more
+# from the routing, against the kit's 0.42 (MFil.c).
 METALS = {
     "Metal1":    dict(layer=8,   clearance=0.3, trans=1.0, goal=0.45, levels=METAL_LEVELS),
-    "Metal2":    dict(layer=10,  clearance=0.2, trans=1.0, goal=0.42, levels=ROUTED_LEVELS),
-    "Metal3":    dict(layer=30,  clearance=0.2, trans=1.0, goal=0.42, levels=ROUTED_LEVELS),
-    "Metal4":    dict(layer=50,  clearance=0.2, trans=1.0, goal=0.42, levels=ROUTED_LEVELS),
-    "Metal5":    dict(layer=67,  clearance=0.2, trans=1.0, goal=0.42, levels=ROUTED_LEVELS),
+    "Metal2":    dict(layer=10,  clearance=0.2, trans=1.0, goal=0.42, levels=METAL2_LEVELS),
+    "Metal3":    dict(layer=30,  clearance=0.6, trans=1.0, goal=0.42, levels=METAL_LEVELS),
+    "Metal4":    dict(layer=50,  clearance=0.6, trans=1.0, goal=0.42, levels=METAL_LEVELS),
+    "Metal5":    dict(layer=67,  clearance=0.6, trans=1.0, goal=0.42, levels=METAL_LEVELS),
     "TopMetal1": dict(layer=126, clearance=2.0, trans=4.9, goal=0.38, levels=TOP_METAL_LEVELS),
     "TopMetal2": dict(layer=134, clearance=2.0, trans=4.9, goal=0.38, levels=TOP_METAL_LEVELS),
 }
