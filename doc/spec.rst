@@ -180,6 +180,10 @@ capacitance, fanout, setup and hold against that extraction. Only new and
 resized cells move in legalization; the nets whose pins changed, and the nets
 on SRAM and pad pins (whose wires the router cannot read back in a new
 session), are routed again, antennas repaired, and the fill put back.
+Routing the repair in a new session did not end in useful time, so the
+script runs inside the router's session after the antenna round; that path
+is switched off (``TOHP_ROUTE_ECO`` in ``flow/config.mk``) until a routed
+run has tried it (``runs/eco-01.rst``).
 
 3. Resets
 =========

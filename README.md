@@ -28,9 +28,10 @@ clean build folder through the whole flow to a finished GDS, and one
 at three corners, with the project's own scripts beside it: the recipe of
 `make signoff`. Its misses stand in `signoff/pending`, each with its figure;
 `runs/signoff.csv` holds the run's recorded figures. The largest open item
-is setup at the slow corner, from weak drivers on long nets; the repair
-against the extracted loads reaches positive slack on them, but routing its
-changes has not yet succeeded (`runs/eco-01.rst`).
+is setup at the slow corner, from weak drivers on long nets. On the
+database of `route-02` a repair against the extracted loads reached
++0.065 ns by its own figure, before routing, but routing its changes has
+not yet succeeded (`runs/eco-01.rst`).
 
 **RTL freeze** is declared at commit aaa5336, which merged the standby clock
 gates that the standby power script called for (R9, `runs/standby-01.rst`).
