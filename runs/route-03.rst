@@ -119,7 +119,15 @@ run, and the new misses added.
   did not help: 0.2 um plus half the gap on Metal3 to Metal5 (15.9%: tiles
   with more free area now chose a sparser level, whose one pass of large
   boxes found little room between the wires), and a pass of small boxes at
-  the end of every level (16.9%). Neither was kept; why the small boxes do
-  not land in that free area is not yet found.
+  the end of every level (16.9%). Neither was kept. The cause was then
+  found in ``flow/finish/fill.py``: each pass handed the next one only the
+  parts of polygons that it had filled in part, and dropped the polygons
+  where not one box fitted, so in the core the smaller boxes got little of
+  the free area. With those polygons passed on (kept), the same measurement
+  on this run's GDS gives Metal2 25.3%, Metal3 18.6% and Metal4 21.4% in the
+  central window (KLayout region areas of drawn metal and fill, not the
+  kit's deck): Metal2 passes, Metal3 and Metal4 remain short, and the
+  choice of a sparse fill level in tiles with much free area is the next
+  thing to change.
 * The top-layer item counts the 55 signal ports, whose pins are the pads'
   bond pads on TopMetal2 (unchanged since ``route-02``).

@@ -256,12 +256,18 @@ def fill_tiles(tiles, levels, goal, name):
         covered = [level["density"] * found["free"].area() * YIELD for level in levels]
         level = levels[0] if covered[0] <= wanted else min(zip(levels, covered), key=lambda pair: abs(pair[1] - wanted))[0]
         region = found["free"]
+        # Each pass goes on to the next with what it left: the parts of the
+        # polygons that it filled in part, and the polygons where not one box
+        # fitted. Without the second, a tile whose large boxes fitted nowhere
+        # passed nothing on to the small ones (route-03: Metal3 with fill at
+        # 17.7% in the core's central 800 um window).
         for cell, footprint in level["passes"]:
             if region.is_empty():
                 break
             rest = db.Region()
-            top.fill_region(region, cell.cell_index(), footprint, None, rest, db.Vector(), None)
-            region = rest
+            untouched = db.Region()
+            top.fill_region(region, cell.cell_index(), footprint, None, rest, db.Vector(), untouched)
+            region = rest + untouched
 
 
 present = {}
