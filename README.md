@@ -88,8 +88,8 @@ the project's scripts for utilization, spare coverage, scan shift,
 four-state simulation, BIST on the netlist and standby power.
 
 Open: every row of `signoff/pending`: setup, hold in shift, the electrical
-misses, clock slew, the Metal5 short and the top-layer item (a limit that
-counts the pad ports). Two fixes are written but have not been through a
+misses, clock slew, the Metal5 short, the fill density in 800 um windows
+over the core, and the top-layer item (a limit that counts the pad ports). Two fixes are written but have not been through a
 routed, signed-off run: the AND gate and four delay cells in front of each
 core and transmit chain's first flop (commit 48e9b8e, part of `make
 signoff`), and the repair against the extraction inside the router's session
