@@ -10,8 +10,10 @@ cells = 60000
 # 2% per rail at 1.25 times full-load power, held at full-load power.
 ir_drop_pct = 1.6
 
+# Signal routing stays on Metal1 to Metal5. The chip's ports are the pads'
+# TopMetal2 bond pads, which a top_layer bound would count as signal wires,
+# so the signal layers are held by the project's own check of the routed chip.
 [routing]
-top_layer        = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -138,3 +140,10 @@ min    = 256
 [[goal]]
 figure = "bench_slot_overruns"
 max    = 0
+
+# Die at a square core of 52% utilization, from RTL freeze: 808,373 um2 of
+# standard cells and 703,946 um2 of SRAM give a 1,706 um core side, and the
+# 26 pads of the east edge fix the die height at 2,760 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 6730000
