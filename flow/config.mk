@@ -51,13 +51,12 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# The core holds 601,200 um2 of cells after scan insertion, plus 17.5% for the
-# clock tree and repair and 1.5% for spares, with 703,946 um2 of SRAM, at 52%:
-# 3,444 sites by 437 rows (1,653.12 x 1,651.86 um). The pad ring takes 320 um
-# on each side and the supply ring channel 45 um. The 26 pads of the east row
-# set the die height.
-export DIE_AREA  = 0 0 2383 2760
-export CORE_AREA = 364.8 555.66 2017.92 2207.52
+# Square core at 52% with the 808,373 um2 of standard cells of the first
+# routed chip and 703,946 um2 of SRAM: 3,556 sites by 452 rows (1,706.88 x
+# 1,708.56 um). The pad ring takes 320 um on each side and the supply ring
+# channel 45 um. The 26 pads of the east row set the die height.
+export DIE_AREA  = 0 0 2437 2760
+export CORE_AREA = 364.8 525.42 2071.68 2233.98
 
 export FOOTPRINT_TCL       = $(FLOW_DIR)/floorplan/pads.tcl
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan/keep.tcl
@@ -67,11 +66,17 @@ export PDN_TCL             = $(FLOW_DIR)/floorplan/pdn.tcl
 export MAKE_TRACKS         = $(FLOW_DIR)/floorplan/tracks.tcl
 export REMOVE_ABC_BUFFERS  = 1
 
+# Wire and via RC fitted to sign-off's extraction (runs/corr-01.rst)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/route/parasitics.tcl
+
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 
-export PLACE_DENSITY          = 0.60
+# The cells take about a third of the core left free by the SRAMs and their
+# keep-outs, so a density of 0.45 spreads them over the free area with room
+# for repair, where 0.60 packed them into one block in the core's centre.
+export PLACE_DENSITY         ?= 0.45
 export DONT_BUFFER_PORTS      = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place/global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place/supplies.tcl
@@ -88,11 +93,13 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # SDC), so that repair also sees scan shift hold.
 export SIGNOFF_MODE ?= flow
 
-# Leaf clusters of 8 for the library's fanout limit of 8, and a buffer every
-# 200 um on the trunks.
+# Leaf clusters of 8 for the library's fanout limit of 8, at most 60 um
+# across so that a leaf's wire stays short enough for the clock slew limit,
+# and a buffer every 200 um on the trunks.
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts/clock_gates.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -sink_clustering_size 8 -distance_between_buffers 200
+                                -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+                                -distance_between_buffers 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts/post_cts.tcl
 export TOHP_SDC               = $(FLOW_DIR)/constraints/tohp.sdc
@@ -115,10 +122,13 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL        = $(FLOW_DIR)/route/antennas.tcl
 
 # Timing repair against the extraction after the antenna round, in the
-# router's session (flow/eco/eco.tcl). Off until a routed run has tried it:
-# route-04, which would have, was stopped in its detailed routing for want
-# of time.
-export TOHP_ROUTE_ECO ?= 0
+# router's session (flow/eco/eco.tcl). Its own reroute of the nets that the
+# router leaves with markers takes over from the router's last passes.
+export TOHP_ROUTE_ECO ?= 1
+export DETAILED_ROUTE_END_ITERATION = 30
+
+# Final slack also read on sign-off's extraction of the chip
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/finish/final_timing.tcl
 
 # Decap goes in before detailed routing, so fill takes only the gaps left.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

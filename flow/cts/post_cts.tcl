@@ -80,56 +80,64 @@ foreach {gate pad} $root_gates {
 # library allows 8. Such a buffer gets one more level: its loads are sorted by
 # x and cut into runs of at most 8, each behind a copy of the buffer at the
 # runs' centre. Branch balancing below allows for the extra level.
+proc tohp_split_loads {net master loads limit prefix} {
+    set block  [ord::get_db_block]
+    set count  [llength $loads]
+    set runs   [expr {($count + $limit - 1) / $limit}]
+    set size   [expr {($count + $runs - 1) / $runs}]
+    set sorted [lsort -real -index 0 [lmap iterm $loads {
+        list [lindex [tohp_location [$iterm getInst]] 0] $iterm
+    }]]
+    regsub -all {[^A-Za-z0-9]+} [$net getName] _ label
+    for {set run 0} {$run < $runs} {incr run} {
+        set members [lrange $sorted [expr {$run * $size}] [expr {($run + 1) * $size - 1}]]
+        set name ${prefix}_${label}_$run
+        set buffer [odb::dbInst_create $block $master $name]
+        set out [odb::dbNet_create $block ${name}_net]
+        $out setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $out
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $members {
+            set iterm [lindex $member 1]
+            lassign [tohp_location [$iterm getInst]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            $iterm disconnect
+            $iterm connect $out
+        }
+        $buffer setLocation [ord::microns_to_dbu [expr {$sum_x / [llength $members]}]] \
+                            [ord::microns_to_dbu [expr {$sum_y / [llength $members]}]]
+        $buffer setPlacementStatus PLACED
+    }
+    puts "clock tree: [$net getName] had $count loads, now $runs buffers of at most $size"
+}
+
+proc tohp_input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
 proc tohp_split_fanout {limit} {
-    set block [ord::get_db_block]
     set wide {}
-    foreach net [$block getNets] {
+    foreach net [[ord::get_db_block] getNets] {
         set driver [tohp_net_driver $net]
         if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
             continue
         }
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads $iterm
-            }
-        }
+        set loads [tohp_input_loads $net]
         if {[llength $loads] > $limit} {
-            lappend wide $net $driver $loads
+            lappend wide $net [[$driver getInst] getMaster] $loads
         }
     }
-    foreach {net driver loads} $wide {
-        set count  [llength $loads]
-        set runs   [expr {($count + $limit - 1) / $limit}]
-        set size   [expr {($count + $runs - 1) / $runs}]
-        set master [[$driver getInst] getMaster]
-        set sorted [lsort -real -index 0 [lmap iterm $loads {
-            list [lindex [tohp_location [$iterm getInst]] 0] $iterm
-        }]]
-        regsub -all {[^A-Za-z0-9]+} [$net getName] _ label
-        for {set run 0} {$run < $runs} {incr run} {
-            set members [lrange $sorted [expr {$run * $size}] [expr {($run + 1) * $size - 1}]]
-            set name clksplit_${label}_$run
-            set buffer [odb::dbInst_create $block $master $name]
-            set out [odb::dbNet_create $block ${name}_net]
-            $out setSigType CLOCK
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $out
-            set sum_x 0.0
-            set sum_y 0.0
-            foreach member $members {
-                set iterm [lindex $member 1]
-                lassign [tohp_location [$iterm getInst]] x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-                $iterm disconnect
-                $iterm connect $out
-            }
-            $buffer setLocation [ord::microns_to_dbu [expr {$sum_x / [llength $members]}]] \
-                                [ord::microns_to_dbu [expr {$sum_y / [llength $members]}]]
-            $buffer setPlacementStatus PLACED
-        }
-        puts "clock tree: [$net getName] had $count loads, now $runs buffers of at most $size"
+    foreach {net master loads} $wide {
+        tohp_split_loads $net $master $loads $limit clksplit
     }
     return [expr {[llength $wide] / 3}]
 }
@@ -182,6 +190,21 @@ foreach pad $root_pads {
             tohp_delay_chain $load $cells clkdelay_$chains
             incr chains
         }
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Pad fanout
+# -----------------------------------------------------------------------------
+
+# The clock pads drive the root gates, the macro and register trees and their
+# delay chains (37 loads on core_clk), where the library allows 8. One level
+# of equal buffers behind the pad keeps the branches balanced.
+foreach pad $root_pads {
+    set net [[$pad findITerm p2c] getNet]
+    set loads [tohp_input_loads $net]
+    if {[llength $loads] > 8} {
+        tohp_split_loads $net [[ord::get_db] findMaster sg13g2_buf_16] $loads 8 clkpad
     }
 }
 
