@@ -898,24 +898,27 @@ from the LEF sizes in the PDK.
    ================================== ====== ==================== ==============
 
 The core side is the square root of (cell area + 703,946 um2) / 0.52. The
-table below gives it for the first estimate and for the first synthesis. The
-synthesized netlist held 601,200 um2 of standard cells with scan flops, and
-17.5% for the clock tree and repair and 1.5% for spare groups were added to
-it.
+table below gives it for the first estimate, for the first synthesis and for
+the first routed chip (run ``route-03``). The synthesized netlist held
+601,200 um2 of standard cells with scan flops, and 17.5% for the clock tree
+and repair and 1.5% for spare groups were added to it. The routed chip held
+808,373 um2, and its core of 1,653.12 um was then 55.4% full, so the core was
+sized again from the routed cell area.
 
 .. table::
 
-   ============================== ================= =====================
-   Quantity                       First estimate    First synthesis
-   ============================== ================= =====================
-   standard-cell area             650,000 um2       715,428 um2
-   core area at 52%               2,603,742 um2     2,729,565 um2
-   core side                      1,613.6 um        1,652.1 um
-   core side in the flow          1,610.4 um        1,653.12 x 1,651.86 um
-   ============================== ================= =====================
+   ============================== ================= ===================== =====================
+   Quantity                       First estimate    First synthesis       First routed chip
+   ============================== ================= ===================== =====================
+   standard-cell area             650,000 um2       715,428 um2           808,373 um2
+   core area at 52%               2,603,742 um2     2,729,565 um2         2,908,306 um2
+   core side                      1,613.6 um        1,652.1 um            1,705.4 um
+   core side in the flow          1,610.4 um        1,653.12 x 1,651.86   1,706.88 x 1,708.56
+   ============================== ================= ===================== =====================
 
-The flow places the core at 1,653.12 um by 1,651.86 um, which is 3,444 sites
-of 0.48 um and 437 rows of 3.78 um.
+The flow places the core at 1,706.88 um by 1,708.56 um, which is 3,556 sites
+of 0.48 um and 452 rows of 3.78 um. A routed chip is accepted between 51% and
+53%, that is with 782,000 to 840,000 um2 of standard cells in this core.
 
 14.2 Die size
 -------------
@@ -939,10 +942,11 @@ the seal ring. The east edge carries the most pads and sets the die height.
 Some supply pads break the kit's rules where they abut another pad, so each
 pad has an I/O filler of at least 1 um on each side. The die width follows
 from the core, the 44.8 um supply ring channel on each side, the pad and the
-140 um margin, which gives 1,653.12 + 2 x (44.8 + 180 + 140) = 2,383 um. The
-die is 2,383 um by 2,760 um (6.58 mm2) and is pad-limited in height only. The
-south pad row is 1,700 um long and holds 18 pads, and the west row of 2,120 um
-holds 23. The pads sit on the edges below.
+140 um margin, which gives 1,706.88 + 2 x (44.8 + 180 + 140) = 2,436.5 um,
+rounded up to 2,437 um. The die is 2,437 um by 2,760 um (6.73 mm2, within the
+6,730,000 um2 limit) and is pad-limited in height only. The south pad row is
+1,757 um long and holds 18 pads, and the west row of 2,120 um holds 23. The
+pads sit on the edges below.
 
 .. table::
 
@@ -979,18 +983,46 @@ placement is listed below, with the core's lower left corner as origin.
    ============ ============= ================================ =============
 
 The processor block fills the north-west of the core. Its rows are
-416.64 + 30 + 702.83 = 1,149.7 um long, leaving a corridor of 460.7 um to the
+416.64 + 30 + 702.83 = 1,149.7 um long, leaving a corridor of 557.2 um to the
 east edge for the scheduler and the processor's connections south. The
 pipeline runs in the channel between the rows, 220 um high between the IMEMs
 and 274.4 um between the register files, whose bit columns are aligned. The
 data memories sit flush with the east edge under that corridor, from 602.7 um
 to 1,085.4 um below the north edge, and take the load/store address from the
 east end of the channel. The overhead buffers sit in the south corners with
-a corridor of 1,610.4 - 2 x 702.83 = 204.7 um between them. The receive path
+a corridor of 1,706.88 - 2 x 702.83 = 301.2 um between them. The receive path
 runs west to east and the transmit path east to west in the band above them.
 The host port, registers, reset synchronizers and test controller sit in the
 south corridor beside their pads, and the core clock trunk runs north through
 it.
+
+The units are meant to sit as listed below, each beside the macros and pads
+it uses, so that the line paths run from their pads to their buffers without
+crossing the processor. The placer is guided to this only by the macros, the
+pads and the density; no region or fence holds a unit.
+
+.. table::
+
+   ==================================== ===================================== ==========================================
+   Unit                                 Area                                  Reason
+   ==================================== ===================================== ==========================================
+   processor pipeline                   channel between the IMEM and RF rows  reads both rows, whose pins face it
+   load/store and I/O fabric            east end of the channel               data memories and scheduler to the east
+   scheduler and its entry banks        east corridor, above the data memories between the processor and the line paths
+   receive framer, pointer, capture     band above the overhead buffers, west ``rx_data`` pads west, ``ohb_rx`` at the east end
+   transmit add, pointer, framer        band above the overhead buffers       ``add_data`` pads east, ``tx_data`` west
+   host port, registers, test control   south corridor                        beside the SPI, reset and test pads
+   ==================================== ===================================== ==========================================
+
+Nets that cross a macro go round it, because the macros block Metal1 to
+Metal4 and their Metal5 is shared with the supply straps. In run ``route-03``
+the pipeline stall (``io_valid``) reached cells on both sides of ``rf1`` and
+its wire went round the 703 um wide macro, with 254 fF on a 244 um net. Once
+the SRAMs and their keep-outs are taken away, the standard cells fill about
+a third of the core (681,000 um2 at placement in about 2,090,000 um2), so the
+global placement density is 0.45. At 0.60 the placer packed them into one
+block in the centre and left the north-east quarter and the band above the
+overhead buffers empty.
 
 Rows end 15 um from a macro's sides and 10 um from its pin and back edges.
 The mouths of the channels between macros get soft placement blockages 40 um
