@@ -216,7 +216,8 @@ does.
      - macro contents
    * - core
      - CONTROL bit 3
-     - processor pipeline (a running event is dropped), scheduler timing,
+     - processor pipeline (a running event is dropped, with no overrun),
+       scheduler timing,
        I/O decode, transmit copy, core ends of all line crossings
      - SPI port, registers and counters, scheduler table, test controller,
        defect synchronizers, clock monitors, contents of IMEM, DMEM and the
@@ -350,8 +351,11 @@ channel. Each enabled channel's pointer is evaluated once per frame at its H2
 (an AU-4 at its first H1/H2 pair). The NDF counts as enabled or normal when at
 least 3 of its 4 bits match, and the I or D bits count as inverted when at
 least 3 of the 5 differ from the current value. The channel states follow the
-rules below. A channel that is enabled starts in LOP, and a disabled channel
-holds no state.
+rules below. A channel is in LOP from the moment the line configuration that
+enables it arrives, before its pointer has been evaluated once, so STATUS and
+its pointer status word show LOP until three equal pointers have been found. A
+disabled channel, and a channel that an AU-4 leaves unused, holds no state and
+never shows LOP or AIS.
 
 .. list-table::
    :header-rows: 1
@@ -647,7 +651,9 @@ length, so its ECALL must reach X by then. A routine therefore has L - 5
 cycles from its first instruction in X to its ECALL, with the costs of
 section 9.2 counted in. An event still running when its slot ends is stopped,
 its pipeline is flushed, an overrun is counted and alarmed, and the next entry
-is still released on time. The routines of the testbench and their longest
+is still released on time. An event that a core reset stops is dropped without
+an overrun and without an alarm. It has not missed its slot, and the overrun
+count and ALARM belong to the registers, which a core reset keeps (section 3). The routines of the testbench and their longest
 events are listed in ``tests/cases/README.rst``. The ECALL of the longest
 reaches X in cycle 111 by the reference model's count.
 
@@ -1003,16 +1009,16 @@ pads and the density; no region or fence holds a unit.
 
 .. table::
 
-   ==================================== ===================================== ==========================================
-   Unit                                 Area                                  Reason
-   ==================================== ===================================== ==========================================
-   processor pipeline                   channel between the IMEM and RF rows  reads both rows, whose pins face it
-   load/store and I/O fabric            east end of the channel               data memories and scheduler to the east
+   ==================================== ====================================== =============================================
+   Unit                                 Area                                   Reason
+   ==================================== ====================================== =============================================
+   processor pipeline                   channel between the IMEM and RF rows   reads both rows, whose pins face it
+   load/store and I/O fabric            east end of the channel                data memories and scheduler to the east
    scheduler and its entry banks        east corridor, above the data memories between the processor and the line paths
-   receive framer, pointer, capture     band above the overhead buffers, west ``rx_data`` pads west, ``ohb_rx`` at the east end
-   transmit add, pointer, framer        band above the overhead buffers       ``add_data`` pads east, ``tx_data`` west
-   host port, registers, test control   south corridor                        beside the SPI, reset and test pads
-   ==================================== ===================================== ==========================================
+   receive framer, pointer, capture     band above the overhead buffers, west  ``rx_data`` pads west, ``ohb_rx`` east
+   transmit add, pointer, framer        band above the overhead buffers        ``add_data`` pads east, ``tx_data`` west
+   host port, registers, test control   south corridor                         beside the SPI, reset and test pads
+   ==================================== ====================================== =============================================
 
 Nets that cross a macro go round it, because the macros block Metal1 to
 Metal4 and their Metal5 is shared with the supply straps. In run ``route-03``

@@ -146,6 +146,12 @@ if {$mode eq "shift"} {
     set_output_delay -clock tx_clk  -min -1.0 [get_ports {tx_data[*]}]
 }
 
+# In shift mode the add bus keeps no hold time at its pins, and its bits still
+# reach the transmit registers' data pins. The flow holds them to that too.
+if {$mode eq "flow"} {
+    set_input_delay -clock add_clk -min 0.0 [get_ports {add_data[*] add_spe add_j1}]
+}
+
 # -----------------------------------------------------------------------------
 # Asynchronous pins
 # -----------------------------------------------------------------------------
