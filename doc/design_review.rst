@@ -14,7 +14,8 @@ in it and were given only the requirements and the plan. Findings R1 to R11
 come from the first review and R12 to R17 from a second one, which read the
 plan and the requirements without running anything. Every finding below held
 for the plan and is fixed in the specification (``doc/spec.rst``). The last
-column names the bench run (``+test=NAME``) or flow run that covers it.
+column names the bench run (``+test=NAME``), script or sign-off check that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +33,10 @@ column names the bench run (``+test=NAME``) or flow run that covers it.
      - high
      - A 15,000-cycle flywheel starts frames without a pulse, and the receive
        clock monitor forces the core's view of the receiver out of frame.
-     - ``rx_clock_stop``: ``rx_clk`` stopped for 10 frames, 96 events per
-       frame read over SPI, MS-RDI in K2 on ``tx_data`` within 3 frames.
+     - ``rx_clock_stop``: ``rx_clk`` stopped for 10 frames with 124 entries
+       in the table, 123 of them written while it is stopped. The event
+       count, read twice over SPI five frames apart, and K2 on ``tx_data``
+       with MS-RDI are compared with the model.
    * - R2
      - ``ohb_tx`` is read only on ``add_clk``, so BIST reads launched by the
        core clock were missed, and BIST started over SPI changed BIST_EN while
@@ -43,8 +46,9 @@ column names the bench run (``+test=NAME``) or flow run that covers it.
        test controller stops the scheduler and holds both line domains in
        reset around every BIST_EN change.
      - ``bist``: BIST started over SPI mid-traffic, with the RTL assertion
-       that no port is enabled next to a BIST_EN change. BIST on the final
-       netlist (flow run, not built yet).
+       that no port is enabled next to a BIST_EN change.
+       ``tests/bist_netlist.sh``: BIST on the final netlist with ``add_clk``
+       at a random phase and stopped.
    * - R3
      - A receive soft reset after an even number of configuration writes left
        both toggles at 0, so the new copy was never taken and 12 AU-3s were
@@ -55,8 +59,10 @@ column names the bench run (``+test=NAME``) or flow run that covers it.
        domain leaving reset ignores its first frame toggle and requests the
        configuration again before it accepts traffic.
      - ``reset_rx``, ``reset_tx``, ``reset_core``: each domain reset alone
-       mid-traffic after even and odd configuration counts, with an access in
-       the first cycle after the reset ends.
+       mid-traffic after odd and even configuration counts, with line bytes
+       in every cycle around each reset, compared with the model.
+       ``reset_core`` ends with a pad reset and a host write in the first
+       cycle after it.
    * - R4
      - The first in-frame pulse came 200 cycles into a flywheel frame. Held
        to the last slot, it left the scheduler 14,200 cycles late for 24
@@ -73,8 +79,8 @@ column names the bench run (``+test=NAME``) or flow run that covers it.
      - medium
      - Only ``test_mode`` and ``bist_mode`` are restricted. ``scan_en``
        changes freely while ``test_mode`` is high.
-     - Scan shift simulation with one load, capture and unload per chain
-       (flow run, not built yet).
+     - ``tests/scan_shift.sh``: flush, one load, capture and unload through
+       every chain of the final netlist.
    * - R6
      - Three macros in one processor row needed 1,536 um of a 1,610 um core,
        and the overhead buffers side by side left 44 um between them.
@@ -82,7 +88,8 @@ column names the bench run (``+test=NAME``) or flow run that covers it.
      - Two macros per processor row with a 220 um channel, the data memories
        as a facing pair, the buffers at the south corners, corridors of at
        least 200 um, fillers beside every supply pad.
-     - The floorplan check of the CI flow run.
+     - ``flow/check_floorplan.tcl`` in CI on the placed design, and the
+       DRC of the finished GDS for the pad ring.
    * - R7
      - ``lw`` from ``ohb_rx`` followed by a dependent ``add`` read the load
        register on the DMEM schedule and used stale data.
@@ -96,16 +103,16 @@ column names the bench run (``+test=NAME``) or flow run that covers it.
        hold missed the slow-corner hold time by 0.12 ns.
      - high
      - Hold is repaired with both corners loaded.
-     - Slow-corner hold items of sign-off in every mode (flow run, not built
-       yet).
+     - Hold items of sign-off in every mode at the slow and fast corners,
+       and the flow's hold after repair with both corners loaded.
    * - R9
      - Both framers ran in standby at full activity, about 13% of full-load
        power before the clock trunks.
      - high
      - Root clock gates for the transmit domain, for ``rx_framer`` under LOS,
        and for the processor between events.
-     - ``standby`` run; the standby power script on the final netlist (not
-       built yet).
+     - ``standby`` run, and ``tests/standby_power.sh`` on the final
+       netlist, which fails above 15%.
    * - R10
      - With the scheduler following the receive frame, the core rewrote K1/K2
        and row 9 of the transmit half before the add path had sent them.
@@ -119,8 +126,10 @@ column names the bench run (``+test=NAME``) or flow run that covers it.
        bytes of a channel into one frame half.
      - medium
      - ``rx_capture`` stores each channel's J1 count with both J1 bytes.
-     - ``j1_trace``: a 16-byte trace with one pointer stepped up from 521 and
-       one down from 522, each byte reaching the DMEM trace exactly once.
+     - ``j1_trace``: one AU-3 pointer stepped up from 521 and one down from
+       522. A routine appends each channel's J1 bytes to a ring in DMEM and
+       counts every byte that does not follow the one before, and these
+       counts are compared with the model.
    * - R12
      - A positive justification by the mapper left frame n with the old
        pointer, so the far end took the stuff byte as payload.
@@ -162,7 +171,9 @@ column names the bench run (``+test=NAME``) or flow run that covers it.
      - After each flip, once the running event has ended, the finished half
        is copied into the new write half, skipping words that events have
        written since the flip.
-     - ``tx_phase``: sequence numbers never go back.
+     - ``tx_phase``: one flip interval without a release. The transmitted
+       sequence numbers never go back, and they rise by one wherever the
+       model fixes the frame.
    * - R17
      - Gating ``rx_framer`` at once on loss of signal froze it in frame, so
        it resumed with false alignment.
@@ -176,63 +187,120 @@ column names the bench run (``+test=NAME``) or flow run that covers it.
 2. Results
 ==========
 
-The table gives the latest result of each test or run that the findings name.
-Bench runs are from the sign-off run of ``route-03`` on the frozen RTL
-(commit aaa5336), which passes all twelve runs. Layout results name their flow run (``runs/README.rst``).
+The latest chip is ``route-03``, the frozen RTL (commit aaa5336) taken by the
+scripts of commit 6783965 through the whole flow and one sign-off run
+(``runs/route-03.rst``). In that sign-off run the twelve bench runs pass on
+the RTL, and sign-off's gate-level simulation passes the same twelve runs on
+the synthesized netlist and on the final netlist of ``route-03``, each from
+four initial states. The table gives the result of each finding's test or
+run on that chip. Every finding has a covering run, and where the run
+covers only part of the finding, the result says so. A result marked as an
+estimate rests on typical-corner power with the SRAMs' scalar power entries.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 44 30 20
+   :widths: 6 30 46 18
 
    * - ID
      - Test or run
-     - Result
-     - Run
+     - Result on ``route-03``
+     - Source
    * - R1
      - ``rx_clock_stop``
      - pass
-     - bench
+     - bench, gate level
    * - R2
-     - ``bist`` with the BIST_EN assertion; ``tests/bist_netlist.sh``
-       with ``add_clk`` at a random phase and stopped
-     - bench pass; netlist BIST pass in both conditions (seed 20261220, ``bist_done`` at core cycle 5,160)
-     - bench; ``route-03``
+     - ``bist`` with the BIST_EN assertion; ``tests/bist_netlist.sh`` with
+       ``add_clk`` at a random phase and stopped
+     - The bench run passes. Netlist BIST passes in both conditions (seed
+       20261220, ``bist_done`` at core cycle 5,160). A mutant of the BIST
+       engine's wait count, which sets the settling time around each
+       BIST_EN change, survives the bench.
+     - bench, gate level, own script
    * - R3
      - ``reset_rx``, ``reset_tx``, ``reset_core``
-     - pass
-     - bench
+     - pass. A mutant that removes the reset from the second stage of the
+       reset synchronizer for the transmit ends of the core and transmit
+       crossings survives the bench.
+     - bench, gate level
    * - R4
      - ``reframe``
      - pass
-     - bench
+     - bench, gate level
    * - R5
      - ``tests/scan_shift.sh``: flush, one load, capture and unload per
        chain
-     - pass on the final netlist: 3,757 flush bits and 4,974 captured bits, 0 errors
-     - ``route-03``
+     - pass on the final netlist: 3,757 flush bits and 4,974 captured bits,
+       0 errors. The simulation has no delays, so the shift-mode hold misses
+       of R8 are not covered by it.
+     - own script
    * - R6
-     - floorplan check of the CI flow run; pad ring in the DRC of the first
-       GDS
-     - floorplan check passes; DRC of the finished GDS: the pad ring breaks no rule that sign-off counts (the kit's own Pad.fR markers where its bond pads meet its I/O cells are not counted); 6 density markers over the core: open
-     - ``.ci/run``; ``route-03``
+     - ``flow/check_floorplan.tcl`` on the placed design; DRC of the
+       finished GDS
+     - The floorplan check passes in CI on the floorplan of ``route-03``
+       (51.6% utilization at placement, pipeline channel at 32% density).
+       The DRC finds no counted marker in the pad ring (the kit's Pad.fR
+       markers where its bond pads meet its I/O cells are not counted). Six
+       fill density markers over the core remain open.
+     - CI, sign-off
    * - R7
      - ``io_bypass`` with the load register assertion
      - pass
-     - bench
+     - bench, gate level
    * - R8
-     - slow-corner hold items of sign-off in every mode; the flow's hold
-       after repair with both corners loaded
-     - sign-off hold passes in func and bist at every corner; shift misses by -1.596 ns (slow) and -0.743 ns (fast) on the scan inputs of the core chains, which the flow's repair left alone (delay cells added in commit 48e9b8e, not yet routed): open
-     - ``route-03``
+     - hold items of sign-off in every mode; the flow's hold after repair
+       with both corners loaded
+     - The failing case is met: hold passes in ``func`` and ``bist`` at
+       every corner (worst 0.079 ns slow, 0.011 ns fast), and the SRAM
+       input pins have at least 0.205 ns at the slow corner and 0.017 ns at
+       the fast corner. The fast SRAM figures use the kit's SRAM Liberty at
+       -55 C against -40 C for the cells. Hold in ``shift`` misses by
+       1.596 ns (slow) and 0.743 ns (fast) at the scan inputs of the five
+       core chains, which repair left alone (the flow's own hold after
+       repair is -1.57 ns there), and by up to 0.609 ns at the add bus input
+       registers, which the flow does not time with the shift mode's
+       minimum input delay of 0 ns. Open.
+     - sign-off, flow
    * - R9
      - ``standby`` run; ``tests/standby_power.sh``
-     - 35.2% at placement and 40.7% on the routed chip before the standby clock gates; with them 7.0% at placement and 10.1% on the routed chip of the frozen RTL: pass
-     - ``standby-01``, ``route-02``, ``route-03``
+     - 35.2% at placement (``standby-01``) and 40.7% on the routed chip of
+       ``route-02`` before the standby clock gates. With them, 7.0% at
+       placement and 10.1% on ``route-03`` (3.428 against 33.818 mW), which
+       passes. That figure is an estimate.
+     - bench, own script
    * - R10
      - ``tx_phase``
      - pass
-     - bench
+     - bench, gate level
    * - R11
      - ``j1_trace``
+     - pass. The run lasts about eight frames, so the 16-byte trace does
+       not wrap and is not read end to end.
+     - bench, gate level
+   * - R12
+     - ``j1_trace``, ``workload``
      - pass
-     - bench
+     - bench, gate level
+   * - R13
+     - ``io_bypass`` (write x5, I/O load, other, read x5)
+     - pass
+     - bench, gate level
+   * - R14
+     - ``reframe`` with ``rx_clk`` 20 ppm slow
+     - pass
+     - bench, gate level
+   * - R15
+     - ``io_bypass``, host reads and writes of IMEM and DMEM while events
+       run
+     - pass
+     - bench, gate level
+   * - R16
+     - ``tx_phase``
+     - pass. A mutant that marks the word on the store address as stored in
+       every cycle, whether a store takes place or not, survives the bench,
+       so the copy's skip of stored words is only partly checked.
+     - bench, gate level
+   * - R17
+     - ``reframe``, LOS twice mid-frame with the line back at another phase
+     - pass
+     - bench, gate level

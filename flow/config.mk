@@ -95,10 +95,13 @@ export SIGNOFF_MODE ?= flow
 
 # Leaf clusters of 8 for the library's fanout limit of 8, at most 60 um
 # across so that a leaf's wire stays short enough for the clock slew limit,
-# and a buffer every 200 um on the trunks.
+# and a buffer every 200 um on the trunks. Left to itself the tree builder
+# drove every leaf with buf_16 (1,870 of them, 84,823 um2 in route-03); a
+# leaf of eight flops within 60 um needs buf_8.
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts/clock_gates.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+                                -sink_clustering_buffer sg13g2_buf_8 \
                                 -distance_between_buffers 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts/post_cts.tcl

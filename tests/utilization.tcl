@@ -3,8 +3,8 @@
 # -----------------------------------------------------------------------------
 
 # The target is 52%.
-set utilization_low  47.0
-set utilization_high 57.0
+set utilization_low  51.0
+set utilization_high 53.0
 
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]

@@ -40,7 +40,10 @@ The RTL has not changed since.
 
 The figures below name their run; `runs/README.rst` gives each run's commit.
 `route-03` ran the frozen RTL with the scripts of commit 6783965. The bench,
-coverage and mutant figures come from the sign-off run of `route-03`.
+coverage and mutant figures come from the sign-off run of `route-03`. The
+power and standby figures and the IR drop at sign-off are estimates, because
+they rest on power at the typical corner alone, from activity without cell
+delays, and on the SRAMs' scalar power entries.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
