@@ -402,13 +402,6 @@ class Core:
             elif release.stop != "reset":
                 raise RuntimeError("entry %d at %.0f ns ended by %s" % (release.entry, release.time, result.ended))
 
-            # no release follows a core reset at once, so the state that
-            # the reset leaves gets a snapshot of its own
-            if release.stop == "reset" and result.ended != "ecall":
-                snapshots.append(Snapshot(release.time + release.limit * cycle, list(processor.dmem), events,
-                                          frame_counts.get(release.frame_start, 0),
-                                          sum(1 for t in skipped if t <= release.time), len(overruns)))
-
             # transmit writes for every line status and half the event may see
             if result.ohb_tx and self.transmit:
                 halves = [half]
