@@ -47,8 +47,18 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Metal5 straps across the upright Metal4 supply pins. The offset keeps every
 # strap clear of the ends of the VDD! and VDDARRAY! pins, where no via fits.
-define_pdn_grid -macro -name sram -voltage_domains CORE -halo 10.0 \
-                -cells {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
-add_pdn_stripe  -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 20.0 -offset 16.5
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+# On the 256x32 macros a seventh pair would lie on the pin edge, 0.5 um
+# inside it, and in route-03 the router left a short to it there (rf1), so
+# they take six pairs.
+define_pdn_grid -macro -name sram_2p -voltage_domains CORE -halo 10.0 \
+                -cells {RM_IHPSG13_2P_256x32_c2_bm_bist}
+add_pdn_stripe  -grid sram_2p -layer Metal5 -width 2.0 -spacing 2.0 -pitch 20.0 -offset 16.5 \
+                -number_of_straps 6
+add_pdn_connect -grid sram_2p -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_2p -layers {Metal5 TopMetal1}
+
+define_pdn_grid -macro -name sram_1p -voltage_domains CORE -halo 10.0 \
+                -cells {RM_IHPSG13_1P_512x32_c2_bm_bist}
+add_pdn_stripe  -grid sram_1p -layer Metal5 -width 2.0 -spacing 2.0 -pitch 20.0 -offset 16.5
+add_pdn_connect -grid sram_1p -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_1p -layers {Metal5 TopMetal1}
