@@ -104,8 +104,14 @@ proc tohp_split_loads {net master loads limit prefix} {
             lassign [tohp_location [$iterm getInst]] x y
             set sum_x [expr {$sum_x + $x}]
             set sum_y [expr {$sum_y + $y}]
+
+            # delay chains are held against repair, not against this
+            set inst [$iterm getInst]
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
             $iterm disconnect
             $iterm connect $out
+            $inst setDoNotTouch $held
         }
         $buffer setLocation [ord::microns_to_dbu [expr {$sum_x / [llength $members]}]] \
                             [ord::microns_to_dbu [expr {$sum_y / [llength $members]}]]
