@@ -122,10 +122,15 @@ if {$mode eq "flow"} {
 # mode the bit reaches its chain alone. The flow leaves scan_en free, and that
 # path is the line's data, timed against rx_clk above, not a crossing from the
 # chain clock.
+# The same holds the other way: the line data reaches a core or transmit
+# chain head only through the AND gate that scan_en opens, so the flow does
+# not bound it as a crossing from rx_clk. That bound made the tree stage's
+# repair take out the chain head's delay cells.
 if {$mode eq "flow"} {
     foreach bit {0 1 2 3 4 5 6 7} clock $chain_clocks {
         if {$clock ne "rx_clk"} {
             set_false_path -from [get_clocks $clock] -through [get_ports "rx_data\[$bit\]"] -to [get_clocks rx_clk]
+            set_false_path -from [get_clocks rx_clk] -through [get_ports "rx_data\[$bit\]"] -to [get_clocks $clock]
         }
     }
 }

@@ -115,6 +115,7 @@ foreach pad [$block getInsts] {
         [$cell findITerm X] connect $next
         $cell setLocation [$head_box xMin] [$head_box yMin]
         $cell setPlacementStatus PLACED
+        $cell setDoNotTouch 1
         set previous $next
     }
     $head_pin connect $previous
