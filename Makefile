@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 PYTHON  ?= python3
 CONFIG  := signoff/tohp.toml
 
-.PHONY: all vectors bench mutants four-state ci signoff clean
+.PHONY: all vectors bench mutants four-state long-runs ci signoff clean
 
 all: bench
 
@@ -25,6 +25,10 @@ mutants:
 
 four-state:
 	bash tests/four_state.sh
+
+# Bench runs too long for continuous integration; make signoff runs them
+long-runs:
+	bash tests/long_runs.sh build/long_runs
 
 # -----------------------------------------------------------------------------
 # Physical flow

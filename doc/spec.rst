@@ -355,7 +355,8 @@ rules below. A channel is in LOP from the moment the line configuration that
 enables it arrives, before its pointer has been evaluated once, so STATUS and
 its pointer status word show LOP until three equal pointers have been found. A
 disabled channel, and a channel that an AU-4 leaves unused, holds no state and
-never shows LOP or AIS.
+never shows LOP or AIS. No pointer is evaluated while the receiver is out of
+frame or under LOS, and the channel states hold until it is back in frame.
 
 .. list-table::
    :header-rows: 1

@@ -38,9 +38,11 @@ CHECK_WORDS   = [0, 1, 4, 6, 7, 13, 15, 16, 18, 19, 21, 22, 24, 25]
 
 # data memory bytes that a routine reads before it writes them
 DMEM_USED     = {"frame.S": (0x000, 0x018), "channel.S": (0x020, 0x080), "trace.S": (0x080, 0x0E0),
-                 "memory.S": (0x0E0, 0x0E4), "faults.S": (0x0E4, 0x0E8)}
+                 "memory.S": (0x0E0, 0x0E4), "faults.S": (0x0E4, 0x0E8), "hold.S": (0x0E8, 0x0F0)}
 MEMORY_ERRORS = 0x0E0
 FAULT_MISSED  = 0x0E4
+HOLD_BEGIN    = 0x0E8
+HOLD_END      = 0x0EC
 CHECK_BASE    = 0x280
 CHECK_TABLE   = 0x480
 MEMORY_BASE   = 0xC00
@@ -50,6 +52,7 @@ HOST_WORDS    = 24
 
 STATUS_LOS      = 0x001
 STATUS_OOF      = 0x002
+STATUS_LOF      = 0x004
 STATUS_RX_CLK   = 0x008
 STATUS_ADD_CLK  = 0x010
 STATUS_RX_ACK   = 0x080
@@ -58,6 +61,7 @@ STATUS_ACKS     = STATUS_RX_ACK | STATUS_TX_ACK
 ID_VALUE        = 0x544F4850
 ALARM_OVERRUN   = 0x001
 ALARM_ABORT     = 0x002
+ALARM_LOF       = 0x004
 ALARM_RX_CLOCK  = 0x008
 ALARM_ADD_CLOCK = 0x010
 ALARM_CLOCKS    = ALARM_RX_CLOCK | ALARM_ADD_CLOCK
@@ -71,6 +75,9 @@ OUTPUT_DRAIN   = 200
 
 # core cycles from the start of a READ to the sampling of its register
 READ_SAMPLE    = 200
+
+# receive levels must hold this long around a sampling time to be compared
+LEVEL_MARGIN   = 3000.0
 
 
 def check_table():
@@ -104,11 +111,14 @@ class Run:
     """
 
     def __init__(self, name, routines=(), table=None, rx_ppm=0, add_ppm=0, config=LINE_CONFIG,
-                 traffic=True, margin=system.MARGIN):
+                 traffic=True, margin=system.MARGIN, add=True):
         self.name = name
         self.margin = margin
         self.script = host.Script(rx_ppm, add_ppm)
         self.traffic = traffic
+        self.add = add
+        self.bad_framing = set()
+        self.verify = None
         self.rx_frames = 0
         self.add_frames = 0
         self.rx_offset = 0
@@ -144,6 +154,7 @@ class Run:
             stream = source.Stream(AU4_MASK, rx_frames, 1, POINTERS, self.rx_actions)
             stream.line_errors = self.line_errors
             stream.b3_errors = self.b3_errors
+            stream.bad_framing = self.bad_framing
             line = bytearray(self.rx_offset) + stream.line()
             for position, count in sorted(self.gaps, reverse=True):
                 if count < 0:
@@ -189,6 +200,8 @@ class Run:
         for frame, position, _ in self.line_errors:
             if self.rx_entry_of(frame, 0, position) >= rx_needed:
                 raise ValueError("%s: line error in frame %d past the stream" % (self.name, frame))
+        if not self.add:
+            add_needed = 0
         self.build_streams(rx_frames, math.ceil(add_needed / sdh.FRAME_BYTES))
         self.rx_line = self.rx_line[:rx_needed]
         self.add_length = add_needed
@@ -398,6 +411,44 @@ def resolve_abort(run, cores, operation):
             operation.mask &= ~host.PIN_IRQ_N
 
 
+def resolve_levels(run):
+    """STATUS reads and alarm_rx samples from the receive model's OOF, LOF
+    and channel states. A level that changes near the sampling time is
+    refused, so every read placed by a run is compared in full."""
+    script = run.script
+    receiver = run.receiver
+    for operation in script.operations:
+        if operation.check is None or operation.check[0] not in ("status", "alarm_rx"):
+            continue
+        kind, channels = operation.check
+        sample = operation.start
+        if kind == "status":
+            sample += READ_SAMPLE * host.CORE_NS
+            levels = [("oof", STATUS_OOF), ("lof", STATUS_LOF)]
+            levels += [(("state", channel), 1 << (16 + channel)) for channel in channels]
+        else:
+            levels = [("lof", host.PIN_ALARM_RX)]
+        config = system.last_before([(each.end, each.data) for each in script.operations
+                                     if each.code == host.OP_WRITE and each.address == host.LINE_CONFIG], sample)
+        used = {channel.number for channel in sdh.channel_plan(config & 0xF)}
+        operation.data = 0
+        operation.mask = 0
+        for name, bit in levels:
+            if isinstance(name, tuple) and (name[1] not in used or not config >> (16 + name[1]) & 1):
+                operation.mask |= bit
+                continue
+            seen = {receiver.level_at(name, script.rx_entry(sample + delta))
+                    for delta in (-LEVEL_MARGIN, LEVEL_MARGIN)}
+            if len(seen) != 1:
+                raise ValueError("%s: %s changes within %.0f ns of the sample at %.0f ns"
+                                 % (run.name, name, LEVEL_MARGIN, sample))
+            level = seen.pop()
+            if isinstance(name, tuple):
+                level = level != receive.NORM
+            operation.data |= bit if level else 0
+            operation.mask |= bit
+
+
 def refuse_free_order(run, cores, operation, word):
     """A DMEM word that a host write and a processor store may have reached
     in either order is not read afterwards."""
@@ -436,6 +487,8 @@ def resolve_reads(run, cores):
         if operation.check is None:
             continue
         kind = operation.check[0]
+        if kind in ("status", "alarm_rx"):
+            continue
         if kind in ("abort_info", "alarm", "pins"):
             resolve_abort(run, cores, operation)
             continue
@@ -545,6 +598,7 @@ def model(run):
         rx_resets.append(run.bist)
     run.receiver = receiver
     run.drop = drop
+    resolve_levels(run)
 
     # core
     core = None
@@ -976,6 +1030,114 @@ def run_j1_trace():
     return run
 
 
+# Four frames with bad A1/A2 bytes take the receiver out of frame, and the
+# rest keep it there until LOF, 24 counter frames later. The pattern of
+# frame 29 is not repeated in frame 30, so the search starts again. Channel
+# 5 then loses its pointer to eight invalid ones and later goes to AIS.
+BAD_FRAMES    = list(range(2, 29)) + [30]
+LOP_CHANNEL   = 5
+LOP_FRAMES    = range(38, 46)
+AIS_FRAMES    = range(50, 53)
+TRACE_RING    = 0x100
+TRACED        = (0, 3, 4, 6, 9, 10, 11)
+
+
+def run_frame_loss():
+    """OOF and LOF from bad framing bytes, a J1 trace of 16 bytes after the
+    line is back, LOP and AIS of one channel, and LOF cleared 24 frames
+    after frame.
+
+    The receiver is in frame from frame 1, out of frame from the fourth bad
+    pattern in frame 5, in LOF from frame 29, back in frame in frame 32 and
+    out of LOF from frame 56. The receive clock runs 20 ppm fast, so the
+    first pulse after the flywheel frames comes 11 cycles ahead of a
+    flywheel frame start.
+    """
+    plan = table(FRAME_ENTRY, CHANNEL_ENTRY, TRACE_ENTRY)
+    run = Run("frame_loss", ["frame.S", "trace.S", "channel.S"], plan, rx_ppm=-20, add=False)
+    run.bad_framing.update(BAD_FRAMES)
+    run.rx_actions.update({(LOP_CHANNEL, frame): "invalid" for frame in LOP_FRAMES})
+    run.rx_actions.update({(LOP_CHANNEL, frame): "ais" for frame in AIS_FRAMES})
+    run.rx_actions.update({(10, 42): "inc", (11, 42): "dec"})
+    run.setup()
+    script = run.script
+    script.write(host.ALARM_MASK, ALARM_LOF)
+
+    def status(frame, row, channels=()):
+        script.wait_rx(run.rx_entry_of(frame, row))
+        script.read(host.STATUS, 0, 0, ("status", channels))
+
+    # OOF at the fourth bad pattern, LOF 24 frames later
+    status(4, 5)
+    status(6, 5)
+    status(28, 5)
+    script.pins(0, 0, ("alarm_rx", ()))
+    script.pins(host.PIN_IRQ_N, host.PIN_IRQ_N)
+    status(29, 5)
+    script.pins(0, 0, ("alarm_rx", ()))
+    script.pins(0, host.PIN_IRQ_N)
+
+    # the alarm is an edge, so it stays clear while LOF lasts
+    script.read(host.ALARM, ALARM_LOF, ALARM_LOF)
+    script.write(host.ALARM, ALARM_LOF)
+    script.read(host.ALARM, 0, ALARM_LOF)
+    script.pins(host.PIN_IRQ_N, host.PIN_IRQ_N)
+    status(31, 5)
+    status(32, 5)
+
+    # LOP at the eighth invalid pointer, NORM at the third equal one, then
+    # AIS at the third AIS indication
+    for frame, row in ((45, 1), (45, 6), (48, 1), (48, 6), (52, 1), (52, 6), (55, 6)):
+        status(frame, row, [LOP_CHANNEL])
+
+    # LOF clears after 24 frames in frame
+    status(55, 5)
+    status(56, 5)
+    script.pins(0, 0, ("alarm_rx", ()))
+
+    # the trace rings are read with the scheduler stopped
+    run.control(0)
+    checks = [(TRACE_RING + 16 * channel + 4 * word, 0xFFFFFFFF, 0) for channel in TRACED for word in range(4)]
+    checks += [(0x80 + 8 * channel, 0xFFFFFFFF, 0) for channel in TRACED + (LOP_CHANNEL,)]
+    checks += [(0x84 + 8 * channel, 0xFFFFFFFF, 0) for channel in TRACED + (LOP_CHANNEL,)]
+    run.final_checks(checks, channels=TRACED + (LOP_CHANNEL,))
+    run.close()
+    run.verify = full_traces
+    return run
+
+
+def run_lop_start():
+    """Enabled channels show LOP before their pointers are ever seen.
+
+    No frame is found on the idle line, so no pointer is evaluated, and
+    a channel that is disabled again leaves LOP at once.
+    """
+    run = Run("lop_start", traffic=False)
+    script = run.script
+    run.setup()
+    every = list(range(sdh.CHANNELS))
+    run.write_config()
+    script.poll(host.STATUS, STATUS_RX_ACK, STATUS_RX_ACK, host.READ_CYCLES)
+    script.read(host.STATUS, 0, 0, ("status", every))
+    script.write(host.LINE_CONFIG, LINE_CONFIG & ~(1 << (16 + LOP_CHANNEL)))
+    script.poll(host.STATUS, STATUS_RX_ACK, STATUS_RX_ACK, host.READ_CYCLES)
+    script.read(host.STATUS, 0, 0, ("status", every))
+    run.close()
+    return run
+
+
+def full_traces(run):
+    """Every traced channel's ring holds 16 different J1 bytes at the end."""
+    dmem = run.core.snapshots[-1].dmem
+    for channel in TRACED:
+        ring = set()
+        for word in range(4):
+            value = dmem[(TRACE_RING + 16 * channel) // 4 + word]
+            ring |= {value >> 8 * lane & 0xFF for lane in range(4)}
+        if ring != {source.trace_byte(channel, number) for number in range(16)}:
+            raise ValueError("%s: trace ring of channel %d holds %s" % (run.name, channel, sorted(ring)))
+
+
 def run_bist():
     run = Run("bist")
     run.setup()
@@ -1002,6 +1164,12 @@ OUTSIDE_PAGES  = (0x0400, 0x1400, 0x2100, 0x3100)
 SHORT_STOP     = 3
 LONG_STOP      = 1500
 RESTART        = 200
+
+# the hold event and the core cycle after its release at which a core
+# reset stops it, between its two marks
+HOLD_SLOT      = 80
+HOLD_CONTEXT   = 6
+HOLD_RESET     = 45
 
 
 def wait_until(script, time):
@@ -1042,7 +1210,8 @@ def run_faults():
     cycles, and every abort is read back before the next one.
     """
     plan = {slot: (label, FAULT_CONTEXT, number) for number, (label, slot) in enumerate(FAULT_ENTRIES)}
-    run = Run("faults", ["faults.S"], plan, traffic=False, margin=FAULT_MARGIN)
+    plan[HOLD_SLOT] = ("hold", HOLD_CONTEXT, 0)
+    run = Run("faults", ["faults.S", "hold.S"], plan, traffic=False, margin=FAULT_MARGIN)
     script = run.script
     run.setup(load=False)
     run.write_config()
@@ -1066,7 +1235,7 @@ def run_faults():
 
     # every fault fires once a frame from the next frame on
     script.write(host.ALARM_MASK, ALARM_ABORT)
-    run.load()
+    run.load(["faults.S"], [slot for _, slot in FAULT_ENTRIES])
     period = system.FRAME_CYCLES * host.CORE_NS
     start = host.RESET_RELEASE + math.ceil((script.now - host.RESET_RELEASE) / period) * period
     for _, slot in FAULT_ENTRIES:
@@ -1080,9 +1249,38 @@ def run_faults():
     script.write(host.ALARM, ALARM_ABORT)
     script.pins(0, 0, ("pins", ALARM_ABORT))
     script.read(host.ABORT_INFO, 0, 0, ("abort_info",))
-    run.final_checks([(FAULT_MISSED, 0xFFFFFFFF, 0)])
+
+    # A core reset that stops an event counts no overrun. The event is
+    # released once, in the frame after the scheduler is enabled again.
+    run.load(["hold.S"], [])
+    for entry in sorted(plan):
+        if entry != HOLD_SLOT:
+            script.write(host.TABLE + entry, 0)
+    run.write_table([HOLD_SLOT])
+    enabled = run.control(host.SCHED_ENABLE).end
+    frame = host.RESET_RELEASE + math.floor((enabled - host.RESET_RELEASE) / period) * period
+    release = frame + HOLD_SLOT * system.SLOT_CYCLES * host.CORE_NS
+    if release < enabled + run.margin:
+        release += period
+    wait_until(script, release + (HOLD_RESET - host.WRITE_CYCLES - host.WORD_CYCLES) * host.CORE_NS)
+    run.control(host.CORE_RESET)
+    script.wait(64)
+    run.control(0)
+    script.pins(0, 0, ("pins", ALARM_ABORT))
+    script.wait(int(system.MARGIN / host.CORE_NS))
+    run.final_checks([(FAULT_MISSED, 0xFFFFFFFF, 0), (HOLD_BEGIN, 0xFFFFFFFF, 0), (HOLD_END, 0xFFFFFFFF, 0)])
     run.close()
+    run.verify = held_event
     return run
+
+
+def held_event(run):
+    """The hold event of the faults run is stopped by the core reset
+    between its two marks."""
+    held = [release for release in run.core.releases if release.entry == HOLD_SLOT]
+    dmem = run.core.snapshots[-1].dmem
+    if len(held) != 1 or held[0].stop != "reset" or (dmem[HOLD_BEGIN // 4], dmem[HOLD_END // 4]) != (1, 0):
+        raise ValueError("%s: the core reset does not stop the hold event between its marks" % run.name)
 
 
 RUNS = {
@@ -1098,6 +1296,8 @@ RUNS = {
     "j1_trace":      run_j1_trace,
     "bist":          run_bist,
     "faults":        run_faults,
+    "frame_loss":    run_frame_loss,
+    "lop_start":     run_lop_start,
 }
 
 
@@ -1124,6 +1324,8 @@ def main(arguments):
     for name in names or list(RUNS):
         run = RUNS[name]()
         model(run)
+        if run.verify is not None:
+            run.verify(run)
         write_run(run, os.path.join(folder, name))
         events = len(run.core.releases) if run.core else 0
         cycles = run.core.cycles() if run.core else 0

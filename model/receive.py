@@ -14,6 +14,7 @@ AIS_TO_AIS    = 3
 EQUAL_TO_NEW  = 3
 INVALID_TO_LOP = 8
 ADJUST_GAP    = 3
+LOF_FRAMES    = 24
 
 NORM = 0
 LOP  = 1
@@ -170,6 +171,10 @@ class Receiver:
         self.b2_frame = [0] * 12
         self.expected_b1 = None
         self.expected_b2 = None
+        self.oof = True
+        self.lof = False
+        self.persist = 0
+        self.counting = False
         self._new_frame_status()
 
     def _new_frame_status(self):
@@ -208,9 +213,9 @@ class Receiver:
             errors = self.b3_errors.get(number, 0)
             words[98 + number] = errors
             status = 0
-            if pointer is not None:
+            if pointer is not None and self._enabled(number):
                 status = pointer.value | pointer.state << 10 | self.flags[number] << 12
-                status |= self._enabled(number) << 15
+                status |= 1 << 15
             status |= (self.frame_counter & 0xF) << 16
             words[110 + number] = status
             j1 = self.j1_bytes.get(number, [])
@@ -272,8 +277,10 @@ class Receiver:
         self.parity_valid = False
         self.expected_b1 = None
         self.expected_b2 = None
+        # Pointer states hold while the receiver is out of frame, but the
+        # first VC after it is not checked.
         for pointer in self.pointers.values():
-            pointer.reset()
+            pointer.clear_parity()
         self.oof_seen = True
 
     def _frame_start(self, entry):
@@ -304,6 +311,7 @@ class Receiver:
         scrambler = sdh.SCRAMBLER
 
         for entry, raw in enumerate(line):
+            self.entry = entry
             for kind, value in events.get(entry, ()):
                 if kind in ("los", "reset"):
                     active = bool(value)
@@ -313,9 +321,15 @@ class Receiver:
                         los = active
                         if active:
                             self._lose_frame()
+                            self._set_oof(True)
                     else:
                         held = active
                         if active:
+                            if self.lof:
+                                self.changes.append((entry, "lof_clear"))
+                            for number, pointer in self.pointers.items():
+                                if pointer.state != LOP and self._enabled(number):
+                                    self.changes.append((entry, ("state", number, LOP)))
                             self.reset()
                         else:
                             self.phase = sdh.FRAME_BYTES - 1
@@ -331,6 +345,8 @@ class Receiver:
 
             if self.phase is not None:
                 self.phase = (self.phase + 1) % sdh.FRAME_BYTES
+                if self.phase == 0:
+                    self._frame_wrap(entry)
             if self.state == "search":
                 if bytes(self.history) == PATTERN:
                     self.state = "confirm"
@@ -353,6 +369,7 @@ class Receiver:
                         self.state = "inframe"
                         self.acquired_frame = self.frame_index
                         self.changes.append((entry + 1, "inframe"))
+                        self._set_oof(False)
                     else:
                         self.state = "search"
                         self.parity_valid = False
@@ -367,6 +384,7 @@ class Receiver:
                     if self.bad >= BAD_TO_OOF:
                         self.changes.append((entry + 1, "oof"))
                         self._lose_frame()
+                        self._set_oof(True)
                         drop.append((0, 0, 0, CHECK_NONE))
                         self._fix_pattern_check(drop, 23)
                         continue
@@ -407,6 +425,41 @@ class Receiver:
 
         return drop
 
+    # ------------------------------------------------------------------------
+    # OOF and LOF
+    # ------------------------------------------------------------------------
+
+    def _set_oof(self, level):
+        if level != self.oof:
+            self.oof = level
+            self.persist = 0
+
+    def _frame_wrap(self, entry):
+        """LOF follows OOF once OOF has held for 24 wraps of the framer's
+        counter. The first frame start after a receive reset is no wrap."""
+        if not self.counting:
+            self.counting = True
+            return
+        if self.persist < LOF_FRAMES - 1:
+            self.persist += 1
+        elif self.lof != self.oof:
+            self.lof = self.oof
+            self.changes.append((entry, "lof" if self.lof else "lof_clear"))
+
+    def level_at(self, name, entry):
+        """OOF, LOF or ("state", channel) level at a receive entry."""
+        level = {"oof": 1, "lof": 0}.get(name, LOP)
+        for when, change in self.changes:
+            if when > entry:
+                continue
+            if name == "oof" and change in ("oof", "inframe"):
+                level = int(change == "oof")
+            elif name == "lof" and change in ("lof", "lof_clear"):
+                level = int(change == "lof")
+            elif isinstance(change, tuple) and change[:2] == name:
+                level = change[2]
+        return level
+
     def _fix_pattern_check(self, drop, count):
         """The pattern bytes around a framing change are left unchecked."""
         for k in range(1, count + 1):
@@ -421,7 +474,10 @@ class Receiver:
         pointer = self.pointers[number]
         if not self._enabled(number):
             return
+        previous = pointer.state
         self.flags[number] = pointer.interpret(self.frame_index, self.h1.get(number, 0), data)
+        if pointer.state != previous:
+            self.changes.append((self.entry, ("state", number, pointer.state)))
 
     def _frame_parity(self, position, raw, data):
         if position == 0:

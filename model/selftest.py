@@ -234,6 +234,17 @@ def test_receive_round_trip():
     expect(totals == [1, 1, 1], "one line bit error is seen in B1, B2 and B3")
 
 
+def test_framing():
+    stream = source.Stream(generate.AU4_MASK, 32, 1, generate.POINTERS)
+    stream.bad_framing = set(range(2, 31))
+    receiver = receive.Receiver(generate.AU4_MASK, generate.ENABLES)
+    receiver.run(stream.line())
+    changes = [(entry, change) for entry, change in receiver.changes if not isinstance(change, tuple)]
+    frame = sdh.FRAME_BYTES
+    expect(changes == [(frame + 24, "inframe"), (5 * frame + 24, "oof"), (29 * frame, "lof")],
+           "OOF at the fourth bad pattern and LOF 24 frames later %s" % changes[:4])
+
+
 def test_transmit_round_trip():
     actions = {(3, 7): "inc", (0, 8): "dec", (9, 8): "inc", (6, 9): "inc", (10, 9): ("ndf", 300),
                (4, 9): ("jump", 200), (4, 10): "inc"}
@@ -374,6 +385,7 @@ def main(arguments):
     test_encodings()
     test_aborts()
     test_receive_round_trip()
+    test_framing()
     test_transmit_round_trip()
     test_transmit_rules()
     test_scheduler()

@@ -212,6 +212,8 @@ class Core:
             while last < segment_end:
                 flywheel = last + (FRAME_CYCLES if kind == "flywheel" else FLYWHEEL_CYCLES) * cycle
                 pulse = self.pulse_times[index] if index < len(self.pulse_times) else None
+                if pulse is not None and kind == "flywheel" and anchor is not None:
+                    self._refuse_near(pulse, flywheel, cycle)
                 if pulse is not None and pulse < flywheel:
                     anchor = self.pulse_captures[index]
                     index += 1
@@ -234,6 +236,16 @@ class Core:
                 count += 1
                 starts.append((last, kind, count, anchor))
         return starts
+
+    @staticmethod
+    def _refuse_near(pulse, flywheel, cycle):
+        """A pulse placed to a few cycles must keep clear of the flywheel's
+        frame start and of the end of its phase window, where a shift of
+        those cycles decides whether entry 0 reads the new half."""
+        for edge in (flywheel, flywheel + PHASE_WINDOW * cycle):
+            if abs(pulse - edge) <= PULSE_JITTER * cycle:
+                raise ValueError("frame pulse at %.0f ns within %d cycles of a flywheel frame start at %.0f ns"
+                                 % (pulse, PULSE_JITTER, flywheel))
 
     def _pulses(self):
         """Indices of the captures whose toggle edge gives a frame pulse.
@@ -401,6 +413,13 @@ class Core:
                 overruns.append(release.time + release.limit * cycle)
             elif release.stop != "reset":
                 raise RuntimeError("entry %d at %.0f ns ended by %s" % (release.entry, release.time, result.ended))
+
+            # no release follows a core reset at once, so the state that
+            # the reset leaves gets a snapshot of its own
+            if release.stop == "reset" and result.ended != "ecall":
+                snapshots.append(Snapshot(release.time + release.limit * cycle, list(processor.dmem), events,
+                                          frame_counts.get(release.frame_start, 0),
+                                          sum(1 for t in skipped if t <= release.time), len(overruns)))
 
             # transmit writes for every line status and half the event may see
             if result.ohb_tx and self.transmit:

@@ -50,6 +50,19 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 # -----------------------------------------------------------------------------
+# Function
+# -----------------------------------------------------------------------------
+
+# LOF needs 24 frames out of frame and 24 more in frame to clear, which is
+# longer than the bench's twelve runs may take together.
+[[extra_bench]]
+top      = "tohp_tb"
+files    = ["tb/tohp_tb_pkg.sv", "tb/tohp_tb_report.sv", "tb/tohp_tb_case_file.sv", "tb/tohp_tb_clock.sv",
+            "tb/tohp_tb_line_player.sv", "tb/tohp_tb_spi_host.sv", "tb/tohp_tb_drop_checker.sv",
+            "tb/tohp_tb_tx_checker.sv", "tb/tohp_tb.sv"]
+plusargs = ["+test=frame_loss"]
+
+# -----------------------------------------------------------------------------
 # Test logic added by the flow
 # -----------------------------------------------------------------------------
 

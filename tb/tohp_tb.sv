@@ -448,8 +448,9 @@ module tohp_tb;
     // watchdog
     initial begin
         #1;
-        stream_ns   = (rx_length > add_length ? rx_length : add_length) * LINE_PERIOD_PS / 1000.0
-                    + planned_stops * LINE_PERIOD_PS / 1000.0;
+        // The product is taken in real, because a long stream overflows an int in ps.
+        stream_ns   = real'(rx_length > add_length ? rx_length : add_length) * LINE_PERIOD_PS / 1000.0
+                    + real'(planned_stops) * LINE_PERIOD_PS / 1000.0;
         script_ns   = planned_cycles * period_ns;
         watchdog_ns = 2.0 * (stream_ns > script_ns ? stream_ns : script_ns) + 2.0e6;
         if (watchdog_us > 0)

@@ -7,7 +7,7 @@ module tohp_tb_case_file
     import tohp_tb_pkg::*;
 #(
     parameter FILE_NAME = "rx_line.hex",
-    parameter DEPTH     = 262144
+    parameter DEPTH     = 1048576
 ) (
     output int   length,
     output logic present,

@@ -22,6 +22,7 @@ checks=(
     four_state      "tests/four_state.sh"
     bist_netlist    "env BIST_SEED=20261220 tests/bist_netlist.sh $results/6_final.odb $work/bist_netlist"
     standby_power   "tests/standby_power.sh $results/6_final.odb $work/standby_power $results/6_final.spef"
+    long_runs       "tests/long_runs.sh $work/long_runs"
 )
 
 # A failing check passes the run only with a row of its key in the pending

@@ -47,6 +47,8 @@
 .equ CLEAR_END,      0x0E0
 .equ MEMORY_ERRORS,  0x0E0
 .equ FAULT_MISSED,   0x0E4
+.equ HOLD_BEGIN,     0x0E8
+.equ HOLD_END,       0x0EC
 .equ TRACE_RING,     0x100
 .equ BYPASS_BASE,    0x200
 .equ CHECK_BASE,     0x280
