@@ -1,0 +1,718 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst : pinout, timing, test and layout data for chip integration
+.. ----------------------------------------------------------------------------
+
+=================================
+Madurai-TOHP Integration Notes
+=================================
+
+1. Design
+=========
+
+Madurai-TOHP is a complete chip in IHP SG13G2, one flat level named ``tohp``
+with a ring of 75 pads, eight SRAM macros and a 120 MHz core clock. It
+terminates the overhead of one STM-4 line between an optical module on the
+west edge and a mapper on the east edge, and a host programs it over SPI on
+the south edge. The function, ports and registers are specified in
+``doc/spec.rst`` and ``doc/interface.rst``.
+
+Every measured figure names the run it comes from. The latest chip that has
+been through the whole flow and one sign-off run is ``route-03`` (frozen RTL
+aaa5336, flow scripts 6783965, recorded in commit 2f52d2d). It is not signed
+off, and its open misses are listed in section 12. Run ``route-04`` moves to
+a core of 1,706.88 x 1,708.56 um and a die of 2,437 x 2,760 um
+(``flow/config.mk``), and its figures are not yet available.
+
+Figures that rest on the typical corner alone, or on the SRAMs' scalar power
+entries, are marked as estimates. The kit characterizes the fast SRAM Liberty
+at -55 C, while the standard cells and pads of the fast corner are at -40 C.
+Every fast-corner figure that involves an SRAM pin rests on that mismatch and
+says so.
+
+2. Pads
+=======
+
+2.1 Pad cells
+-------------
+
+The chip uses the kit's I/O cells below. The signal pads switch at the IOVDD
+level of 3.3 V, and their core side runs on VDD.
+
+.. table::
+
+   ======================= ========================================= ======== =====
+   Cell                    Use                                       Drive    Count
+   ======================= ========================================= ======== =====
+   ``sg13g2_IOPadIn``      every signal input                        input    29
+   ``sg13g2_IOPadOut30mA`` drop bus and ``drop_clk``                 30 mA    11
+   ``sg13g2_IOPadOut16mA`` every other output                        16 mA    15
+   ``sg13g2_IOPadVdd``     core supply VDD                           supply   5
+   ``sg13g2_IOPadVss``     core ground VSS                           supply   5
+   ``sg13g2_IOPadIOVdd``   pad supply IOVDD                          supply   5
+   ``sg13g2_IOPadIOVss``   pad ground IOVSS                          supply   5
+   ``sg13g2_Corner``       corner cells                                       4
+   ======================= ========================================= ======== =====
+
+Each pad sits in the instance ``u_pad_<port>`` (bus bits as ``u_pad_rx_data_3``)
+or, for a supply, ``u_pad_<supply>_<edge>``. Every pad has an I/O filler of at
+least 1 um on each side, because some of the kit's supply pads break its rules
+where they abut another pad. No output is tri-stated.
+
+2.2 Pad order
+-------------
+
+The order of the pads comes from ``flow/floorplan/pads.tcl``, which spreads
+the supply pads evenly along each edge and puts the signal pads between them
+in pinout order. The tables below list each edge in ring order with the
+centre of each pad's 70 x 70 um bond pad, in um from the lower left corner of
+the die. The bond pad centres lie at x = 105 um on the west edge, x = 2,278 um
+on the east edge, y = 105 um on the south edge and y = 2,655 um on the north
+edge. All coordinates are those of ``route-03``. The west edge runs from
+south to north.
+
+.. table::
+
+   ===== =================== ============== ====== ============ ===== ====== ======================================
+   Order Pad                 Port           Dir    Cell         Drive y (um) Function
+   ===== =================== ============== ====== ============ ===== ====== ======================================
+   1     ``u_pad_tx_data_0`` ``tx_data[0]`` out    IOPadOut16mA 16 mA 371    transmit line bit 0
+   2     ``u_pad_tx_data_1`` ``tx_data[1]`` out    IOPadOut16mA 16 mA 462    transmit line bit 1
+   3     ``u_pad_vdd_w``     VDD            supply IOPadVdd           553    core supply
+   4     ``u_pad_tx_data_2`` ``tx_data[2]`` out    IOPadOut16mA 16 mA 644    transmit line bit 2
+   5     ``u_pad_tx_data_3`` ``tx_data[3]`` out    IOPadOut16mA 16 mA 735    transmit line bit 3
+   6     ``u_pad_tx_clk``    ``tx_clk``     out    IOPadOut16mA 16 mA 826    transmit clock, forwarded ``add_clk``
+   7     ``u_pad_tx_data_4`` ``tx_data[4]`` out    IOPadOut16mA 16 mA 917    transmit line bit 4
+   8     ``u_pad_tx_data_5`` ``tx_data[5]`` out    IOPadOut16mA 16 mA 1008   transmit line bit 5
+   9     ``u_pad_vss_w``     VSS            supply IOPadVss           1099   core ground
+   10    ``u_pad_tx_data_6`` ``tx_data[6]`` out    IOPadOut16mA 16 mA 1190   transmit line bit 6
+   11    ``u_pad_tx_data_7`` ``tx_data[7]`` out    IOPadOut16mA 16 mA 1281   transmit line bit 7
+   12    ``u_pad_rx_data_0`` ``rx_data[0]`` in     IOPadIn            1372   receive line bit 0, scan in of chain 0
+   13    ``u_pad_rx_data_1`` ``rx_data[1]`` in     IOPadIn            1463   receive line bit 1, scan in of chain 1
+   14    ``u_pad_rx_data_2`` ``rx_data[2]`` in     IOPadIn            1554   receive line bit 2, scan in of chain 2
+   15    ``u_pad_iovdd_w``   IOVDD          supply IOPadIOVdd         1645   pad supply
+   16    ``u_pad_rx_data_3`` ``rx_data[3]`` in     IOPadIn            1736   receive line bit 3, scan in of chain 3
+   17    ``u_pad_rx_clk``    ``rx_clk``     in     IOPadIn            1827   receive line clock
+   18    ``u_pad_rx_data_4`` ``rx_data[4]`` in     IOPadIn            1918   receive line bit 4, scan in of chain 4
+   19    ``u_pad_rx_data_5`` ``rx_data[5]`` in     IOPadIn            2009   receive line bit 5, scan in of chain 5
+   20    ``u_pad_rx_data_6`` ``rx_data[6]`` in     IOPadIn            2100   receive line bit 6, scan in of chain 6
+   21    ``u_pad_iovss_w``   IOVSS          supply IOPadIOVss         2191   pad ground
+   22    ``u_pad_rx_data_7`` ``rx_data[7]`` in     IOPadIn            2282   receive line bit 7, scan in of chain 7
+   23    ``u_pad_rx_los``    ``rx_los``     in     IOPadIn            2373   loss of signal from the optics
+   ===== =================== ============== ====== ============ ===== ====== ======================================
+
+The east edge runs from south to north, the drop bus towards the south corner
+and the add bus towards the north corner.
+
+.. table::
+
+   ===== ===================== ================ ====== ============ ===== ====== ===================================
+   Order Pad                   Port             Dir    Cell         Drive y (um) Function
+   ===== ===================== ================ ====== ============ ===== ====== ===================================
+   1     ``u_pad_drop_data_0`` ``drop_data[0]`` out    IOPadOut30mA 30 mA 361    drop bus bit 0, scan out of chain 0
+   2     ``u_pad_drop_data_1`` ``drop_data[1]`` out    IOPadOut30mA 30 mA 442    drop bus bit 1, scan out of chain 1
+   3     ``u_pad_drop_data_2`` ``drop_data[2]`` out    IOPadOut30mA 30 mA 523    drop bus bit 2, scan out of chain 2
+   4     ``u_pad_vdd_e``       VDD              supply IOPadVdd           604    core supply
+   5     ``u_pad_drop_data_3`` ``drop_data[3]`` out    IOPadOut30mA 30 mA 685    drop bus bit 3, scan out of chain 3
+   6     ``u_pad_drop_clk``    ``drop_clk``     out    IOPadOut30mA 30 mA 766    drop clock, forwarded ``rx_clk``
+   7     ``u_pad_drop_data_4`` ``drop_data[4]`` out    IOPadOut30mA 30 mA 847    drop bus bit 4, scan out of chain 4
+   8     ``u_pad_drop_data_5`` ``drop_data[5]`` out    IOPadOut30mA 30 mA 928    drop bus bit 5, scan out of chain 5
+   9     ``u_pad_drop_data_6`` ``drop_data[6]`` out    IOPadOut30mA 30 mA 1009   drop bus bit 6, scan out of chain 6
+   10    ``u_pad_vss_e``       VSS              supply IOPadVss           1090   core ground
+   11    ``u_pad_drop_data_7`` ``drop_data[7]`` out    IOPadOut30mA 30 mA 1171   drop bus bit 7, scan out of chain 7
+   12    ``u_pad_drop_spe``    ``drop_spe``     out    IOPadOut30mA 30 mA 1252   drop bus SPE marker
+   13    ``u_pad_drop_j1``     ``drop_j1``      out    IOPadOut30mA 30 mA 1333   drop bus J1 and C1 marker
+   14    ``u_pad_add_spe``     ``add_spe``      in     IOPadIn            1414   add bus SPE marker
+   15    ``u_pad_add_j1``      ``add_j1``       in     IOPadIn            1495   add bus J1 and C1 marker
+   16    ``u_pad_add_data_0``  ``add_data[0]``  in     IOPadIn            1576   add bus bit 0
+   17    ``u_pad_iovdd_e``     IOVDD            supply IOPadIOVdd         1657   pad supply
+   18    ``u_pad_add_data_1``  ``add_data[1]``  in     IOPadIn            1738   add bus bit 1
+   19    ``u_pad_add_data_2``  ``add_data[2]``  in     IOPadIn            1819   add bus bit 2
+   20    ``u_pad_add_data_3``  ``add_data[3]``  in     IOPadIn            1900   add bus bit 3
+   21    ``u_pad_add_clk``     ``add_clk``      in     IOPadIn            1981   add bus clock
+   22    ``u_pad_add_data_4``  ``add_data[4]``  in     IOPadIn            2062   add bus bit 4
+   23    ``u_pad_iovss_e``     IOVSS            supply IOPadIOVss         2143   pad ground
+   24    ``u_pad_add_data_5``  ``add_data[5]``  in     IOPadIn            2224   add bus bit 5
+   25    ``u_pad_add_data_6``  ``add_data[6]``  in     IOPadIn            2305   add bus bit 6
+   26    ``u_pad_add_data_7``  ``add_data[7]``  in     IOPadIn            2386   add bus bit 7
+   ===== ===================== ================ ====== ============ ===== ====== ===================================
+
+The south edge runs from west to east.
+
+.. table::
+
+   ===== ==================== ============== ====== ============ ===== ====== ===========================
+   Order Pad                  Port           Dir    Cell         Drive x (um) Function
+   ===== ==================== ============== ====== ============ ===== ====== ===========================
+   1     ``u_pad_alarm_rx``   ``alarm_rx``   out    IOPadOut16mA 16 mA 375    LOS, LOF or lost ``rx_clk``
+   2     ``u_pad_alarm_core`` ``alarm_core`` out    IOPadOut16mA 16 mA 470    event overrun or abort
+   3     ``u_pad_vdd_s``      VDD            supply IOPadVdd           565    core supply
+   4     ``u_pad_irq_n``      ``irq_n``      out    IOPadOut16mA 16 mA 660    interrupt, active low
+   5     ``u_pad_spi_miso``   ``spi_miso``   out    IOPadOut16mA 16 mA 755    SPI data out
+   6     ``u_pad_spi_mosi``   ``spi_mosi``   in     IOPadIn            850    SPI data in
+   7     ``u_pad_vss_s``      VSS            supply IOPadVss           945    core ground
+   8     ``u_pad_spi_cs_n``   ``spi_cs_n``   in     IOPadIn            1040   SPI select, active low
+   9     ``u_pad_spi_sclk``   ``spi_sclk``   in     IOPadIn            1135   SPI clock
+   10    ``u_pad_core_clk``   ``core_clk``   in     IOPadIn            1230   core clock
+   11    ``u_pad_rst_n``      ``rst_n``      in     IOPadIn            1325   chip reset, active low
+   12    ``u_pad_iovdd_s``    IOVDD          supply IOPadIOVdd         1420   pad supply
+   13    ``u_pad_test_mode``  ``test_mode``  in     IOPadIn            1515   scan mode
+   14    ``u_pad_scan_en``    ``scan_en``    in     IOPadIn            1610   scan shift enable
+   15    ``u_pad_bist_mode``  ``bist_mode``  in     IOPadIn            1705   BIST run after reset
+   16    ``u_pad_iovss_s``    IOVSS          supply IOPadIOVss         1800   pad ground
+   17    ``u_pad_bist_done``  ``bist_done``  out    IOPadOut16mA 16 mA 1895   BIST finished
+   18    ``u_pad_bist_fail``  ``bist_fail``  out    IOPadOut16mA 16 mA 1990   BIST failure
+   ===== ==================== ============== ====== ============ ===== ====== ===========================
+
+The north edge carries only supply pads, from west to east.
+
+.. table::
+
+   ===== ================== ===== ====== ========== ===== ====== ===========
+   Order Pad                Port  Dir    Cell       Drive x (um) Function
+   ===== ================== ===== ====== ========== ===== ====== ===========
+   1     ``u_pad_vdd_n0``   VDD   supply IOPadVdd         482    core supply
+   2     ``u_pad_vss_n0``   VSS   supply IOPadVss         684    core ground
+   3     ``u_pad_iovdd_n0`` IOVDD supply IOPadIOVdd       886    pad supply
+   4     ``u_pad_iovss_n0`` IOVSS supply IOPadIOVss       1088   pad ground
+   5     ``u_pad_vdd_n1``   VDD   supply IOPadVdd         1290   core supply
+   6     ``u_pad_vss_n1``   VSS   supply IOPadVss         1492   core ground
+   7     ``u_pad_iovdd_n1`` IOVDD supply IOPadIOVdd       1694   pad supply
+   8     ``u_pad_iovss_n1`` IOVSS supply IOPadIOVss       1896   pad ground
+   ===== ================== ===== ====== ========== ===== ====== ===========
+
+3. Supplies
+===========
+
+The chip has two supply domains, the core and the pad ring. Each supply has
+one pad on the west, east and south edges and two on the north edge. Their
+levels are listed below, with the range that the library corners cover.
+
+.. table::
+
+   ======= ===================== ===== ==================================================
+   Net     Level                 Pads  Feeds
+   ======= ===================== ===== ==================================================
+   VDD     1.20 V (1.08 to 1.32) 5     standard cells, SRAM periphery and arrays
+                                       (VDDARRAY joins VDD), core side of the pads
+   VSS     0 V                   5     ground of the above
+   IOVDD   3.3 V (3.0 to 3.6)    5     pad drivers and receivers
+   IOVSS   0 V                   5     ground of the pad drivers and receivers
+   ======= ===================== ===== ==================================================
+
+The pad ring carries all four supplies around the die by abutment. Inside the
+pad ring, a core ring of 10 um rails on TopMetal1 and TopMetal2 takes VDD and
+VSS from the five core supply pads, and stripes of 2.2 um at a 75.6 um pitch
+on both top metals feed the Metal1 rails of the rows. Metal5 straps over each
+macro reach its Metal4 supply strips (``doc/spec.rst``, section 15).
+
+4. Clocks
+=========
+
+The three input clocks are mutually asynchronous, and no phase or frequency
+relation between them is assumed. Every path between them goes through a
+synchronizer or a synchronized toggle. The clocks are listed below.
+
+.. table::
+
+   ============ ====== ====== ============= ========== ==============================================
+   Clock        Edge   Dir    Frequency     Period     Relation
+   ============ ====== ====== ============= ========== ==============================================
+   ``core_clk`` south  in     120 MHz       8.333 ns   free running, processor, memories, host port
+   ``rx_clk``   west   in     77.76 MHz     12.860 ns  receive line clock, travels with ``rx_data``
+   ``add_clk``  east   in     77.76 MHz     12.860 ns  mapper clock, travels with the add bus
+   ``drop_clk`` east   out    ``rx_clk``    12.860 ns  ``rx_clk`` forwarded with the drop bus
+   ``tx_clk``   west   out    ``add_clk``   12.860 ns  ``add_clk`` forwarded with ``tx_data``
+   ============ ====== ====== ============= ========== ==============================================
+
+``drop_clk`` runs whenever ``rx_clk`` runs. ``tx_clk`` is taken behind the
+transmit root clock gate, so it stays low while no channel is provisioned and
+during a transmit reset. The testbench runs the line clocks up to 20 ppm off
+their nominal frequency. A line clock may stop at any time. The chip reports a
+stopped line clock in STATUS after 12 core cycles without an edge of the clock
+divided by four, and the core keeps running. In the scan mode ``shift`` all
+three clock pads run at 25 MHz (40 ns).
+
+Each forwarded clock leaves from the leaf of the tree that clocks its bus's
+output registers, and six delay cells in front of each forwarded data pad
+give the 1.0 ns hold at the board (``doc/spec.rst``, section 2.1). The
+mean clock arrival at the registers, from the edge at the clock pad, is given
+below for ``route-03`` as timed by sign-off.
+
+.. table::
+
+   ============ ========== =========== ==========
+   Clock        Slow       Typical     Fast
+   ============ ========== =========== ==========
+   ``core_clk`` 2.597 ns   1.648 ns    1.101 ns
+   ``rx_clk``   2.222 ns   1.419 ns    0.955 ns
+   ``add_clk``  2.290 ns   1.456 ns    0.982 ns
+   ============ ========== =========== ==========
+
+The skew among the port registers of a line clock is 0.285 ns on ``rx_clk``
+and 0.024 ns on ``add_clk`` at the slow corner, against a limit of 0.5 ns
+(``route-03``).
+
+5. Port timing and board loads
+==============================
+
+5.1 Board model
+---------------
+
+The constraints (``flow/constraints/tohp.sdc``) model the board as below. The
+loads are above the slow-corner capacitance limit that the pad Liberty gives
+(2.10 pF for the 16 mA pad and 2.63 pF for the 30 mA pad) but inside its delay
+tables, which reach 15 pF and 30 pF. The sign-off configuration lists this
+with its reason.
+
+.. table::
+
+   ============================================================== ==============================
+   Ports                                                          Board
+   ============================================================== ==============================
+   every input                                                    driven by a ``sg13g2_buf_4``
+   ``drop_clk``, ``drop_data``, ``drop_spe``, ``drop_j1``         8 pF
+   ``tx_clk``, ``tx_data``                                        5 pF
+   ``spi_miso``, ``irq_n``, ``alarm_rx``, ``alarm_core``,         5 pF
+   ``bist_done``, ``bist_fail``
+   ============================================================== ==============================
+
+5.2 Functional and BIST modes
+-----------------------------
+
+In the modes ``func`` and ``bist`` the line ports are timed at the pins
+against the clock that travels with the bus. The delays that the board must
+meet are listed below, with the setup uncertainty of 0.39 ns on the line
+clocks and 50 ps for hold.
+
+.. table::
+
+   ============================================= ============ ============ ============
+   Ports                                         Clock        Max          Min
+   ============================================= ============ ============ ============
+   ``rx_data``                                   ``rx_clk``   in 5.1 ns    in 1.0 ns
+   ``add_data``, ``add_spe``, ``add_j1``         ``add_clk``  in 5.8 ns    in 1.0 ns
+   ``drop_data``, ``drop_spe``, ``drop_j1``      ``drop_clk`` out 5.8 ns   out -1.0 ns
+   ``tx_data``                                   ``tx_clk``   out 5.1 ns   out -1.0 ns
+   ============================================= ============ ============ ============
+
+The worst slack of each interface in ``route-03`` is listed below, from
+sign-off's timing with extracted parasitics and 5% OCV. The modes ``func``
+and ``bist`` give the same figures.
+
+.. table::
+
+   ================================= ============= ========= ========= =========
+   Interface                         Check         Slow      Typical   Fast
+   ================================= ============= ========= ========= =========
+   ``rx_data`` to receive registers  setup         2.288 ns  4.470 ns  5.603 ns
+   ``rx_data`` to receive registers  hold          0.745 ns  0.768 ns  0.788 ns
+   add bus                           setup         5.211 ns  5.855 ns  6.171 ns
+   add bus                           hold          0.391 ns  0.558 ns  0.669 ns
+   drop bus                          output setup  1.041 ns  3.188 ns  4.359 ns
+   drop bus                          output hold   2.473 ns  0.927 ns  0.115 ns
+   ``tx_data``                       output setup  1.814 ns  3.931 ns  5.082 ns
+   ``tx_data``                       output hold   2.631 ns  1.053 ns  0.234 ns
+   ================================= ============= ========= ========= =========
+
+Each ``rx_data`` bit also feeds the first flop of its scan chain. For the
+chains on ``core_clk`` that path is timed in these modes as a crossing bounded
+to 8.0 ns, with a worst slack of 0.110 ns at the slow corner (``route-03``).
+It carries data only in ``shift``.
+
+5.3 Shift mode
+--------------
+
+In ``shift`` the scan data enter on ``rx_data`` and leave on ``drop_data``,
+each bit against the clock of its chain (section 8.1). The constraints give
+the tester an input delay of 0 to 10 ns and take 10 ns of output delay at the
+tester, at 25 MHz with the loads of section 5.1. The worst slacks of
+``route-03`` are listed below.
+
+.. table::
+
+   ================================= ============= ========== ========== ==========
+   Interface                         Check         Slow       Typical    Fast
+   ================================= ============= ========== ========== ==========
+   scan in, ``rx_data``              setup         24.528 ns  26.710 ns  27.843 ns
+   scan in, ``rx_data``              hold          -1.596 ns  -1.055 ns  -0.743 ns
+   add bus                           hold          -0.609 ns  -0.442 ns  -0.331 ns
+   scan out, ``drop_data``           output setup  16.185 ns  21.387 ns  24.132 ns
+   scan out, ``drop_data``           output hold   3.473 ns   1.927 ns   1.115 ns
+   ``tx_data``                       output hold   3.630 ns   2.053 ns   1.234 ns
+   ================================= ============= ========== ========== ==========
+
+The scan input hold misses lie on the five chains that ``core_clk`` clocks,
+from ``rx_data[0]`` to ``rx_data[4]`` to the first flop of each chain. The
+add bus misses lie on the functional data pins of the add bus input registers,
+which the constraints time in ``shift`` with a minimum input delay of 0 ns.
+By these figures, scan data held for 1.6 ns after each rising clock edge would
+meet hold at every corner. That has not been simulated with timing.
+
+5.4 Asynchronous pins
+---------------------
+
+The pins below are asynchronous. Their path to or from the first flop is
+bounded to 8.0 ns and their hold is not checked. The inputs enter through
+two-flop synchronizers, and the outputs are levels that the board samples
+with its own clock. In ``route-03`` the worst slack against the 8.0 ns bound
+is 5.337 ns on the inputs (``rx_los``) and 1.991 ns on the outputs
+(``irq_n``), both at the slow corner.
+
+.. table::
+
+   ===================================================================== ====
+   Pins                                                                  Dir
+   ===================================================================== ====
+   ``rst_n``, ``rx_los``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``       in
+   ``spi_miso``, ``irq_n``, ``alarm_rx``, ``alarm_core``, ``bist_done``, out
+   ``bist_fail``
+   ===================================================================== ====
+
+The mode pins ``test_mode``, ``scan_en`` and ``bist_mode`` are static in each
+mode, and the constraints fix them by case analysis.
+
+The SPI pins follow the signal rules of ``doc/interface.rst``, section 3.2.
+``spi_sclk`` runs at most at ``core_clk`` / 8 (15 MHz).
+
+6. Reset and power-up
+=====================
+
+The chip has one reset pin, ``rst_n``, asserted low. It resets every domain
+at once, with asynchronous assertion, and each domain leaves reset two edges
+of its own clock after ``rst_n`` rises. A line domain whose clock does not
+run stays in reset until it does. The mode pins ``test_mode`` and
+``bist_mode`` may change only while ``rst_n`` is low. Power-up follows the
+steps below.
+
+#. Hold ``rst_n`` low while VDD and IOVDD come up. The order of the two
+   supplies is not specified here.
+#. Set ``test_mode``, ``scan_en`` and ``bist_mode`` to the levels of the mode
+   (all low for ``func``, ``bist_mode`` high for a BIST run after reset).
+#. Start ``core_clk`` and keep ``rst_n`` low for at least 40 core cycles, as
+   the testbench and the BIST netlist simulation do.
+#. Release ``rst_n``. Keep ``spi_cs_n`` high for at least 8 core cycles
+   before the first SPI frame.
+
+After power-up the contents of IMEM, DMEM and the register file are
+undefined, and the host loads them (section 7). A reset of one domain alone
+is requested through the soft reset bits of CONTROL. What each reset clears
+and keeps is specified in ``doc/spec.rst``, section 3.
+
+7. Programming over SPI
+=======================
+
+The host port is an SPI slave in mode 0, oversampled by ``core_clk``. Its
+frames, address map and registers are specified in ``doc/interface.rst``,
+sections 3 to 6. A WRITE burst of ``n`` words takes 24 + 32 ``n`` clock edges,
+so a full IMEM of 1,024 words takes about 2.2 ms at 15 MHz. The testbench
+brings the chip up in the order below.
+
+.. table::
+
+   ==== =========================================== ================= ===============================
+   Step Operation                                   Word address      Value
+   ==== =========================================== ================= ===============================
+   1    READ ID                                     0x3000            0x544F_4850
+   2    WRITE LINE_CONFIG                           0x3002            AU-4 modes, channel enables
+   3    READ STATUS until bits 7 and 8 are set      0x3003            both line copies arrived
+   4    WRITE the routines into IMEM                0x0000 to 0x03FF  instruction words
+   5    WRITE the initial data into DMEM            0x1000 to 0x13FF  data words
+   6    WRITE the scheduler entries                 0x2000 + entry    valid, start, context, argument
+   7    WRITE ALARM_MASK                            0x3005            alarms that drive ``irq_n``
+   8    WRITE CONTROL with ``sched_enable``         0x3001            0x0000_0001
+   ==== =========================================== ================= ===============================
+
+Step 3 needs both line clocks running, because each line domain takes its
+copy of LINE_CONFIG on its own clock. The testbench provisions all twelve
+channels with LINE_CONFIG 0x0FFF_0005, AU-4 on STM-1 #1 and #3 and three
+AU-3 on STM-1 #2 and #4. IMEM and DMEM are not served during a core reset or
+a BIST run, and a BIST run leaves every macro at zero, so the host loads them
+again after it. A valid entry is released from the first slot after
+``sched_enable`` is set, so its routine must be in IMEM by then.
+
+8. Test
+=======
+
+8.1 Scan
+--------
+
+Every flip-flop is a scan flop in one of eight chains. Chain ``i`` shifts in
+on ``rx_data[i]`` and out on ``drop_data[i]``, through a ``test_mode`` mux in
+front of each drop pad. A chain stays inside one clock domain, so no lockup
+latch is needed. The chains of ``route-03`` are listed below.
+
+.. table::
+
+   ===== =================== ===================== ============ ======
+   Chain Scan in             Scan out              Clock        Flops
+   ===== =================== ===================== ============ ======
+   0     ``rx_data[0]``      ``drop_data[0]``      ``core_clk`` 947
+   1     ``rx_data[1]``      ``drop_data[1]``      ``core_clk`` 947
+   2     ``rx_data[2]``      ``drop_data[2]``      ``core_clk`` 947
+   3     ``rx_data[3]``      ``drop_data[3]``      ``core_clk`` 947
+   4     ``rx_data[4]``      ``drop_data[4]``      ``core_clk`` 947
+   5     ``rx_data[5]``      ``drop_data[5]``      ``rx_clk``   837
+   6     ``rx_data[6]``      ``drop_data[6]``      ``rx_clk``   837
+   7     ``rx_data[7]``      ``drop_data[7]``      ``add_clk``  1,378
+   ===== =================== ===================== ============ ======
+
+The 7,787 flops shift at 25 MHz on all three clock pads. ``test_mode`` is set
+high while ``rst_n`` is low and stays high. In ``test_mode`` every clock gate
+is open and every domain reset follows ``rst_n`` directly. A pattern is
+shifted in with ``scan_en`` high, captured with ``scan_en`` low, and shifted
+out with ``scan_en`` high again, and ``scan_en`` may change at any time while
+``test_mode`` is high. Capture between the three clock domains is masked by
+pattern generation, because the clocks are not timed together.
+
+``tests/scan_shift.sh`` simulates a flush of every chain and one load,
+capture and unload on a netlist, in Icarus without delays. On the final
+netlist of ``route-03`` it checked 3,757 flush bits and 4,974 captured bits
+with no error. The shift-mode hold misses of section 5.3 are not covered by that
+simulation.
+
+8.2 Memory BIST
+---------------
+
+The test controller runs March C- on all eight macros at once. A run starts
+when ``bist_mode`` is first seen high after reset, or when the host writes
+CONTROL bit 4. The controller first stops the scheduler and holds both line
+domains in reset, then sweeps 512 addresses in 5,125 core cycles, and releases
+the holds at the end. The results appear on the pins and in BIST_STATUS as
+below.
+
+.. table::
+
+   ============================ ==============================================================
+   Result                       Meaning
+   ============================ ==============================================================
+   ``bist_done``                high from the end of a run to the start of the next
+   ``bist_fail``                high when a macro failed in the last run
+   BIST_STATUS bit 0, 1         done, failed
+   BIST_STATUS bits 15:8        one bit a macro: ``imem0``, ``imem1``, ``dmem0``, ``dmem1``,
+                                ``rf0``, ``rf1``, ``ohb_rx``, ``ohb_tx`` from bit 8 up
+   ============================ ==============================================================
+
+With ``bist_mode`` high from power-up, ``tests/bist_netlist.sh`` saw
+``bist_done`` at core cycle 5,160 after ``rst_n`` rose (43.0 us at 120 MHz)
+and ``bist_fail`` low, on the final netlist of ``route-03`` with ``add_clk``
+at a random phase and with ``add_clk`` stopped. That simulation has no delays
+and uses the kit's behavioural SRAM models, and its limit is 5,189 core
+cycles, the sweep and 64 cycles. For a run started over SPI the reference
+model allows 5,000 to 8,000 core cycles from the write to the end, and the
+testbench run ``bist`` ends within that window. After a run every macro
+holds zeros.
+
+9. Die and pad ring
+===================
+
+The die is pad-limited in height by the 26 pads of the east edge, and its
+width follows the core. The dimensions of ``route-03`` are listed below, with
+coordinates from the lower left die corner.
+
+.. table::
+
+   ================================== ==================================================
+   Item                               ``route-03``
+   ================================== ==================================================
+   die                                2,383 x 2,760 um (6.58 mm2)
+   core                               1,653.12 x 1,651.86 um from (364.8, 555.66) um
+   seal ring                          on the die outline, inner edge 36.4 um inside it
+   bond pads                          70 x 70 um, 70 um to 140 um from the die edge
+   pad cells                          80 x 180 um, rows 140 um inside the die edge
+   corner cells                       180 x 180 um
+   pad pitch                          91 um west, 81 um east, 95 um south, 202 um north
+   standard cells                     35,863 cells of 808,373 um2, fill and decap excluded
+   utilization                        55.4% of the core, with the macros
+   ================================== ==================================================
+
+The bond pads are on TopMetal2, and the chip's pins are the bond pads. Run
+``route-04`` uses a die of 2,437 x 2,760 um with a core of 1,706.88 x
+1,708.56 um from (364.8, 525.42) um, so the south and north bond pads move.
+The eight macros and the floorplan are described in ``doc/spec.rst``,
+section 14.
+
+10. Power and IR drop
+=====================
+
+Full load provisions all channels and fires every scheduler entry, as the
+testbench run ``workload`` does. Standby has both lines in loss of signal,
+nothing provisioned and no valid entry, as the run ``standby`` does. The
+figures below are estimates. They are computed at the typical corner only
+(1.20 V, 25 C), with activity from simulations without cell delays (so glitch
+power is left out), and the SRAM Liberty gives only scalar power entries.
+
+.. table::
+
+   =========================================== ========== ========= =============================
+   Figure                                      Full load  Standby   Source (``route-03``)
+   =========================================== ========== ========= =============================
+   standard cells, clock network               13.30 mW             sign-off power check
+   standard cells, registers                   14.07 mW             sign-off power check
+   standard cells, other logic                 1.25 mW              sign-off power check
+   macros                                      0.11 mW              sign-off power check
+   pads                                        39.85 mW             sign-off power check
+   total                                       68.57 mW             sign-off power check
+   standard cells                              33.818 mW  3.428 mW  ``tests/standby_power.sh``
+   macros                                      0.712 mW   0.001 mW  ``tests/standby_power.sh``
+   pads                                        42.541 mW  10.937 mW ``tests/standby_power.sh``
+   standby against full load, standard cells              10.1%     ``tests/standby_power.sh``
+   =========================================== ========== ========= =============================
+
+The two full-load figures differ because sign-off averages the whole
+``workload`` run, which begins with the set-up over SPI, while the standby
+script measures a 125 us window late in the run. The limit on standby is 15%
+of full-load standard-cell power.
+
+The static IR drop must stay under 2% per rail at 1.25 times full-load power,
+which is 1.6% (19.2 mV) at full-load power. The results of ``route-03`` are
+listed below.
+
+.. table::
+
+   ========== ================== =================== ==================================================
+   Rail       Sign-off           Flow's analysis     Worst place in sign-off (um)
+   ========== ================== =================== ==================================================
+   VDD        0.41% (4.89 mV)    0.80% (9.56 mV)     clock leaf buffer of ``tx_clk``'s output registers
+                                                     at (1579.92, 1299.81)
+   VSS        0.31% (3.68 mV)    1.29% (15.5 mV)     clock leaf buffer of ``rx_pointer``'s stages
+                                                     at (1576.08, 1114.71)
+   ========== ================== =================== ==================================================
+
+Sign-off's analysis is static, takes each instance's power from the
+``workload`` power check above, and feeds each rail at its five pad pins
+with ideal sources. It leaves out the pads' own current and does not analyse
+IOVDD and IOVSS. Its figures are therefore estimates as well. The flow's own
+analysis (``route-03``, final report) uses the slow corner with the flow's
+default activity, 104 mW with the pads.
+
+11. Spare groups
+================
+
+Spare groups allow metal-only revisions. Each of the 49 groups of
+``route-03`` holds the 27 cells below, placed as a cluster of about four rows
+of 24 um. Together they take 1,323 cells and 11,736 um2, 1.47% of the final
+standard-cell area, and every standard cell lies within 169.2 um of a group
+centre (``tests/spare_coverage.tcl``).
+
+.. table::
+
+   ===================== ===== ================
+   Cell                  Count Inputs tied to
+   ===================== ===== ================
+   ``sg13g2_inv_1``      3     low
+   ``sg13g2_nand2_1``    3     high
+   ``sg13g2_nor2_1``     3     low
+   ``sg13g2_a21oi_1``    2     low
+   ``sg13g2_o21ai_1``    2     low
+   ``sg13g2_buf_4``      2     low
+   ``sg13g2_mux2_1``     1     low
+   ``sg13g2_xor2_1``     1     low
+   ``sg13g2_inv_4``      1     low
+   ``sg13g2_nand3_1``    1     high
+   ``sg13g2_a22oi_1``    1     low
+   ``sg13g2_tielo``      5     ties 33 inputs
+   ``sg13g2_tiehi``      2     ties 9 inputs
+   ===================== ===== ================
+
+Each tie cell drives at most eight inputs. The cells of group ``NN`` are named
+``spare_gNN_<cell>_<k>`` (``spare_g07_nand2_1_2``), its tie cells
+``spare_gNN_tielow_<i>`` and ``spare_gNN_tiehigh_<i>``, and its tie nets
+``spare_gNN_low_<i>`` and ``spare_gNN_high_<i>``. The outputs of the spare
+cells are open.
+Cells and tie nets are marked do-not-touch, so the flow neither removes nor
+resizes them. A revision disconnects a spare's inputs from its tie net and
+wires them on Metal1 to Metal5.
+
+``flow/place/spares.tcl`` plans the groups on a 7 x 7 grid of 236.2 x
+236.0 um over the core and moves the 17 grid points that fall on a macro to
+the nearest free rows. The centres of the groups in ``route-03`` are listed
+below, in um from the lower left die corner.
+
+.. table::
+
+   ========= ====== ====== ========= ====== ====== ========= ====== ======
+   Group     x (um) y (um) Group     x (um) y (um) Group     x (um) y (um)
+   ========= ====== ====== ========= ====== ====== ========= ====== ======
+   spare_g01 1188   669    spare_g18 1425   1374   spare_g35 953    709
+   spare_g02 483    907    spare_g19 1662   1376   spare_g36 1423   709
+   spare_g03 716    905    spare_g20 1899   1376   spare_g37 1668   709
+   spare_g04 955    907    spare_g21 955    1610   spare_g38 1900   711
+   spare_g05 1188   905    spare_g22 1188   1612   spare_g39 1664   1096
+   spare_g06 1422   907    spare_g23 1424   1612   spare_g40 1900   1098
+   spare_g07 1662   909    spare_g24 480    1847   spare_g41 481    1580
+   spare_g08 1900   907    spare_g25 717    1845   spare_g42 719    1578
+   spare_g09 481    1142   spare_g26 952    1847   spare_g43 1666   1625
+   spare_g10 716    1142   spare_g27 1187   1848   spare_g44 1899   1624
+   spare_g11 949    1138   spare_g28 1428   1845   spare_g45 479    1994
+   spare_g12 1191   1142   spare_g29 1662   1847   spare_g46 718    1992
+   spare_g13 1425   1140   spare_g30 1899   1847   spare_g47 954    2049
+   spare_g14 481    1374   spare_g31 1663   2087   spare_g48 1190   2051
+   spare_g15 712    1374   spare_g32 1898   2087   spare_g49 1427   2049
+   spare_g16 948    1372   spare_g33 481    709
+   spare_g17 1188   1376   spare_g34 713    711
+   ========= ====== ====== ========= ====== ====== ========= ====== ======
+
+12. Open items of route-03
+==========================
+
+``route-03`` is not signed off. The misses below stand in
+``signoff/pending`` with their figures, and they matter to integration as
+follows.
+
+.. table::
+
+   ================================ ============================================================
+   Miss                             Effect
+   ================================ ============================================================
+   setup of ``core_clk`` at the     -2.260 ns on 404 endpoints in ``func`` and ``bist``. The
+   slow corner                      chip would need a core period of about 10.6 ns there.
+                                    It meets 8.333 ns at the typical and fast corners
+                                    (+1.210 ns and +1.827 ns).
+   hold in ``shift``                -1.596 ns on 13 endpoints at the slow corner (section 5.3)
+   slew and capacitance             118 slew and 46 capacitance misses at the slow corner,
+                                    and fanout 10 on the ``core_clk`` pad
+   clock slew at the typical corner 198 ps against 150 ps at 7 scheduler clock pins
+   one Metal5 short                 ``net9412`` to VSS at (890.66, 1795.71) um, seen by
+                                    routing and LVS
+   fill density                     6 markers of rule MFil.h, Metal2 to Metal4 under 25%
+                                    in 800 um windows over the core
+   ================================ ============================================================
+
+The period of 10.6 ns is derived from the slow-corner miss, not measured in a
+run.
+Hold passes in ``func`` and ``bist`` at every corner, by 0.079 ns at the slow
+corner and 0.011 ns at the fast corner. The hold slack at the SRAM input pins
+is at least 0.205 ns at the slow corner and 0.017 ns at the fast corner, where
+the SRAM figures use the kit's Liberty at -55 C.
+
+13. Views
+=========
+
+``make signoff`` rebuilds the chip from a clean checkout through routing,
+seal ring and fill, and runs the sign-off command in every mode and corner
+with the project's own scripts beside it. It took about four and a half
+hours at twelve threads for ``route-03``. ``make handoff`` then writes the
+views below into ``build/handoff/`` from the final database
+(``build/flow/results/ihp-sg13g2/tohp/base/6_final.odb``) and the finished
+GDS (``build/final/tohp.gds``), with a manifest that names each file, its
+source and a checksum.
+
+.. table::
+
+   ================== =================================================================
+   View               Content
+   ================== =================================================================
+   GDS                the finished chip with seal ring and fill
+   LEF                an abstract of the chip
+   Liberty            a timing model at each corner (``slow_1p08V_125C``,
+                      ``typ_1p20V_25C``, ``fast_1p32V_m40C``), each from that corner's
+                      libraries alone
+   netlist            the final Verilog netlist, with and without the physical-only cells
+   SPEF               parasitics at each corner, from the kit's extraction rules with
+                      sign-off's corner scaling
+   SDC                one file for each mode (``func``, ``shift``, ``bist``), with
+                      propagated clocks
+   ================== =================================================================
+
+The fast Liberty view is built with the SRAM Liberty at -55 C. Each view is
+read back once by a tool when it is written.
