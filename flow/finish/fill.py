@@ -4,6 +4,7 @@
 
 import argparse
 import json
+import multiprocessing
 import os
 import sys
 import time
@@ -43,9 +44,11 @@ TRANS         = (26, 0)
 NO_METAL_FILL = (160, 0)
 
 # Fill levels, densest first, as passes of box width, height and gap (um).
-# The second pass of the densest level fits between the Metal1 rails.
+# The second pass of the densest level fits between the Metal1 rails. Its
+# last three passes, at the kit's minimum width of 1 um, take the gaps
+# between the wires of the core, where the larger boxes find little room.
 METAL_LEVELS = [
-    [(4.0, 4.0, 1.2), (3.0, 2.0, 0.7)],
+    [(4.0, 4.0, 1.2), (3.0, 2.0, 0.7), (5.0, 1.0, 0.5), (1.0, 5.0, 0.5), (1.0, 1.0, 0.5)],
     [(4.0, 4.0, 1.2)],
     [(4.0, 4.0, 1.6)],
     [(4.0, 4.0, 2.0)],
@@ -54,25 +57,22 @@ METAL_LEVELS = [
     [(3.0, 3.0, 3.0)],
     [(2.0, 2.0, 3.0)],
 ]
-# Metal2 adds a third pass of small boxes to its densest level, for the gaps
-# between the short pin-access wires.
-METAL2_LEVELS = [METAL_LEVELS[0] + [(1.2, 1.2, 0.6)]] + METAL_LEVELS[1:]
 TOP_METAL_LEVELS = [
     [(8.0, 8.0, 3.2)],
     [(6.0, 6.0, 6.0)],
 ]
 
 # Clearance (um) to the layer's shapes and to TRANS comes on top of half the
-# gap. The goal is the die density that the fill aims at. Metal2 carries
-# little routing, and at 0.6 um its fill left the die at 34.0% against the
-# 35% minimum (run route-02). At 0.2 um every pass still keeps 0.5 um or more
-# from the routing, against the kit's 0.42 (MFil.c).
+# gap. The goal is the die density that the fill aims at. With 0.2 um and the
+# smallest gap of 0.5, every pass keeps 0.45 um or more from the routing,
+# against the kit's 0.42 (MFil.c). At 0.6 um the core's 800 um windows had
+# too little room for fill on Metal3 and Metal4 (MFil.h, run route-03).
 METALS = {
     "Metal1":    dict(layer=8,   clearance=0.3, trans=1.0, goal=0.45, levels=METAL_LEVELS),
-    "Metal2":    dict(layer=10,  clearance=0.2, trans=1.0, goal=0.42, levels=METAL2_LEVELS),
-    "Metal3":    dict(layer=30,  clearance=0.6, trans=1.0, goal=0.42, levels=METAL_LEVELS),
-    "Metal4":    dict(layer=50,  clearance=0.6, trans=1.0, goal=0.42, levels=METAL_LEVELS),
-    "Metal5":    dict(layer=67,  clearance=0.6, trans=1.0, goal=0.42, levels=METAL_LEVELS),
+    "Metal2":    dict(layer=10,  clearance=0.2, trans=1.0, goal=0.42, levels=METAL_LEVELS),
+    "Metal3":    dict(layer=30,  clearance=0.2, trans=1.0, goal=0.42, levels=METAL_LEVELS),
+    "Metal4":    dict(layer=50,  clearance=0.2, trans=1.0, goal=0.42, levels=METAL_LEVELS),
+    "Metal5":    dict(layer=67,  clearance=0.2, trans=1.0, goal=0.42, levels=METAL_LEVELS),
     "TopMetal1": dict(layer=126, clearance=2.0, trans=4.9, goal=0.38, levels=TOP_METAL_LEVELS),
     "TopMetal2": dict(layer=134, clearance=2.0, trans=4.9, goal=0.38, levels=TOP_METAL_LEVELS),
 }
@@ -86,12 +86,10 @@ UNIT_GAPS      = [1.0, 1.5, 2.0, 3.0, 4.0]
 UNIT_CLEARANCE = 1.2
 ACTIV_GOAL     = 0.42
 
-# Tiles are filled to at most TARGET_LIMIT, and a level is chosen as if its
-# pattern covered YIELD of the free area.
+# Tiles are filled to at most TARGET_LIMIT.
 SEAL_CLEARANCE = 5.0
 CELL_HEIGHT    = 5.0
 GRID           = 0.005
-YIELD          = 0.9
 TARGET_LIMIT   = 0.6
 
 # die density limits from the kit, as its density deck reads them
@@ -223,51 +221,169 @@ def survey(inputs, values, script, border, outputs):
 # Levels and placement
 # -----------------------------------------------------------------------------
 
+# Fill is placed in a scratch layout that holds the fill cells alone, because
+# on the chip layout every query after an insertion updates the whole
+# hierarchy (0.3 s a tile). Its footprint layer marks the area that each
+# placed box keeps clear.
+scratch = db.Layout()
+scratch.dbu = dbu
+FOOTPRINT = scratch.layer(db.LayerInfo("footprint"))
+patterns = []
+twins = {}
+
 
 def fill_cell(name, shapes, gap):
-    """A fill cell and its footprint, which keeps half the gap around its shapes."""
+    """A fill pattern in both layouts, measured by its first shape."""
     cell = layout.create_cell(name)
+    twin = scratch.create_cell(name)
     for pair, (left, bottom, right, upper) in shapes:
-        cell.shapes(index(pair)).insert(db.Box(um(left), um(bottom), um(right), um(upper)))
-    return cell, cell.bbox().enlarged(um(gap / 2), um(gap / 2))
+        box = db.Box(um(left), um(bottom), um(right), um(upper))
+        cell.shapes(index(pair)).insert(box)
+        twin.shapes(scratch.layer(*pair)).insert(box)
+    footprint = cell.bbox().enlarged(um(gap / 2), um(gap / 2))
+    twin.shapes(FOOTPRINT).insert(footprint)
+    left, bottom, right, upper = shapes[0][1]
+    twins[twin.cell_index()] = len(patterns)
+    patterns.append({"cell": cell.cell_index(), "twin": twin.cell_index(), "footprint": footprint,
+                     "area": um(right - left) * um(upper - bottom)})
+    return len(patterns) - 1
 
 
-def tile_target(tiles, goal, densest):
-    """The tile density that brings the die to the goal, since blocked tiles fall short."""
+def level(passes):
+    """A fill level, as dense as its first pattern."""
+    first = patterns[passes[0]]
+    return {"passes": passes, "density": first["area"] / first["footprint"].area()}
+
+
+def place(region, passes):
+    """One level's passes on a free region: the fill arrays and their area."""
+    trial = scratch.create_cell("trial")
+    for at in passes:
+        if region.is_empty():
+            break
+        footprint = patterns[at]["footprint"]
+        # The fill sees only the parts that can hold a footprint. Without the
+        # slivers between wires it runs about twice as fast.
+        half_width, half_height = footprint.width() // 2 - 1, footprint.height() // 2 - 1
+        room = region.sized(-half_width, -half_height, 2).sized(half_width, half_height, 2) & region
+
+        # In the core the free area is a few large polygons made of strips at
+        # every offset, which one raster per polygon serves poorly. The
+        # multiple fill places new rasters on what is left until no footprint
+        # fits.
+        trial.fill_region_multi(room, patterns[at]["twin"], footprint, db.Vector(footprint.width(), 0),
+                                db.Vector(0, footprint.height()), db.Vector(), None, db.Box())
+        region = region - db.Region(trial.begin_shapes_rec(FOOTPRINT))
+
+    arrays = []
+    area = 0
+    for instance in trial.each_inst():
+        array = instance.cell_inst
+        at = twins[array.cell_index]
+        shift = array.trans.disp
+        if array.is_regular_array():
+            arrays.append((at, shift.x, shift.y, array.a.x, array.a.y, array.b.x, array.b.y, array.na, array.nb))
+        else:
+            arrays.append((at, shift.x, shift.y, 0, 0, 0, 0, 1, 1))
+        area += patterns[at]["area"] * array.size()
+    scratch.delete_cell(trial.cell_index())
+    return arrays, area
+
+
+# Tiles, levels, target and capacities of the layer in work, read by the
+# forked processes.
+job = {}
+
+
+def densest(key):
+    """The densest level on a tile, whose fill area is the tile's capacity."""
+    tile, found = job["tiles"][key]
+    if found["free"].is_empty() or found["present"] >= TARGET_LIMIT * tile.area():
+        return key, [], 0
+    return (key, *place(found["free"], job["levels"][0]["passes"]))
+
+
+def sparsest(key):
+    """The sparsest level that brings a tile to the target, or None."""
+    tile, found = job["tiles"][key]
+    levels = job["levels"]
+    wanted = job["target"] * tile.area() - found["present"]
+    estimates = [job["capacity"][key] * each["density"] / levels[0]["density"] for each in levels]
+    at = max(number for number, estimate in enumerate(estimates) if estimate >= wanted)
+    while at > 0:
+        arrays, area = place(found["free"], levels[at]["passes"])
+        if area >= wanted:
+            return key, arrays, area
+        # A level that falls short scales the estimates of the denser ones.
+        share = area / estimates[at]
+        at = max((number for number in range(at) if share * estimates[number] >= wanted), default=0)
+    return key, None, 0
+
+
+def run(function, keys):
+    """One function over the tiles, in as many forked processes as threads."""
+    if args.threads < 2:
+        return list(map(function, keys))
+    with multiprocessing.get_context("fork").Pool(args.threads) as pool:
+        return list(pool.imap_unordered(function, keys, chunksize=4))
+
+
+def tile_target(tiles, goal, capacity):
+    """The tile density that brings the die to the goal, since full tiles fall short."""
     target = goal
     while target < TARGET_LIMIT:
-        reached = sum(found["present"] + min(densest * found["free"].area() * YIELD,
-                                             max(0, target * tile.area() - found["present"]))
-                      for tile, found in tiles.values())
+        reached = sum(found["present"] + min(capacity[key], max(0, target * tile.area() - found["present"]))
+                      for key, (tile, found) in tiles.items())
         if reached >= goal * die_area:
             break
         target += 0.01
     return min(target, TARGET_LIMIT)
 
 
+def insert(arrays):
+    """Fill arrays on the chip, snapped to the grid; returns how many moved."""
+    # The footprints are on the grid, but a fill origin fitted to a polygon
+    # need not be. Snapping moves a box by at most half a grid step, well
+    # inside the 0.03 um that every pass keeps above the kit's spacing.
+    step = um(GRID)
+    moved = 0
+    for at, x, y, column_x, column_y, row_x, row_y, columns, rows in arrays:
+        snapped_x, snapped_y = round(x / step) * step, round(y / step) * step
+        moved += (snapped_x, snapped_y) != (x, y)
+        trans = db.Trans(snapped_x, snapped_y)
+        if columns * rows == 1:
+            top.insert(db.CellInstArray(patterns[at]["cell"], trans))
+        else:
+            top.insert(db.CellInstArray(patterns[at]["cell"], trans, db.Vector(column_x, column_y),
+                                        db.Vector(row_x, row_y), columns, rows))
+    return moved
+
+
 def fill_tiles(tiles, levels, goal, name):
-    """Fills each tile with the level that comes nearest its target."""
-    target = tile_target(tiles, goal, levels[0]["density"])
-    log(f"{name} tiles filled to {100 * target:.0f}%")
-    for tile, found in tiles.values():
-        wanted = target * tile.area() - found["present"]
-        if wanted <= 0 or found["free"].is_empty():
+    """Fills each tile with the sparsest level that reaches the target."""
+    # The densest level is placed everywhere first. Its area sets the target,
+    # and it stays wherever no sparser level reaches the target, which in the
+    # core is the rule.
+    job.update(tiles=tiles, levels=levels)
+    densest_fill = {key: (arrays, area) for key, arrays, area in run(densest, list(tiles))}
+    capacity = {key: area for key, (arrays, area) in densest_fill.items()}
+    target = tile_target(tiles, goal, capacity)
+
+    job.update(target=target, capacity=capacity)
+    open_tiles = [key for key, (tile, found) in tiles.items()
+                  if capacity[key] > target * tile.area() - found["present"] > 0]
+    sparse_fill = {key: (arrays, area) for key, arrays, area in run(sparsest, open_tiles) if arrays is not None}
+
+    moved = 0
+    dense = 0
+    for key, (tile, found) in tiles.items():
+        if target * tile.area() <= found["present"]:
             continue
-        covered = [level["density"] * found["free"].area() * YIELD for level in levels]
-        level = levels[0] if covered[0] <= wanted else min(zip(levels, covered), key=lambda pair: abs(pair[1] - wanted))[0]
-        region = found["free"]
-        # Each pass goes on to the next with what it left: the parts of the
-        # polygons that it filled in part, and the polygons where not one box
-        # fitted. Without the second, a tile whose large boxes fitted nowhere
-        # passed nothing on to the small ones (route-03: Metal3 with fill at
-        # 17.7% in the core's central 800 um window).
-        for cell, footprint in level["passes"]:
-            if region.is_empty():
-                break
-            rest = db.Region()
-            untouched = db.Region()
-            top.fill_region(region, cell.cell_index(), footprint, None, rest, db.Vector(), untouched)
-            region = rest + untouched
+        if key not in sparse_fill and densest_fill[key][0]:
+            dense += 1
+        moved += insert(sparse_fill.get(key, densest_fill[key])[0])
+    log(f"{name} tiles filled to {100 * target:.0f}%, {dense} at the densest level, "
+        f"{len(sparse_fill)} sparser, {moved} arrays snapped to the grid")
 
 
 present = {}
@@ -288,11 +404,8 @@ tiles = survey(
 present["Activ"] = sum(found["present"] for _, found in tiles.values())
 present["GatPoly"] = sum(found["gatpoly_present"] for _, found in tiles.values())
 
-activ_area = (UNIT_ACTIV[2] - UNIT_ACTIV[0]) * (UNIT_ACTIV[3] - UNIT_ACTIV[1])
-levels = []
-for gap in UNIT_GAPS:
-    cell, footprint = fill_cell(f"{args.top}_fill_activ_{gap:.1f}", [((1, 22), UNIT_ACTIV), ((5, 22), UNIT_GATPOLY)], gap)
-    levels.append({"passes": [(cell, footprint)], "density": activ_area / (footprint.area() * dbu * dbu)})
+levels = [level([fill_cell(f"{args.top}_fill_activ_{gap:.1f}", [((1, 22), UNIT_ACTIV), ((5, 22), UNIT_GATPOLY)], gap)])
+          for gap in UNIT_GAPS]
 fill_tiles(tiles, levels, ACTIV_GOAL, "Activ")
 
 # -----------------------------------------------------------------------------
@@ -314,49 +427,29 @@ for name, rule in METALS.items():
         max(rule["clearance"], rule["trans"]) + 1.0, ("free", "present"))
     present[name] = sum(found["present"] for _, found in tiles.values())
 
-    levels = []
-    for at, passes in enumerate(rule["levels"]):
-        cells = [fill_cell(f"{args.top}_fill_{name.lower()}_{at}_{part}", [((layer, 22), (0, 0, width, height))], gap)
-                 for part, (width, height, gap) in enumerate(passes)]
-        width, height, gap = passes[0]
-        levels.append({"passes": cells, "density": width * height / ((width + gap) * (height + gap))})
+    levels = [level([fill_cell(f"{args.top}_fill_{name.lower()}_{at}_{part}", [((layer, 22), (0, 0, width, height))], gap)
+                     for part, (width, height, gap) in enumerate(passes)])
+              for at, passes in enumerate(rule["levels"])]
     fill_tiles(tiles, levels, rule["goal"], name)
-
-# -----------------------------------------------------------------------------
-# Grid
-# -----------------------------------------------------------------------------
-
-# The footprints are on the grid, but a fill origin fitted to a polygon need
-# not be. Snapping moves a box by at most half a grid step, far less than
-# every clearance above the kit's minimum.
-step = um(GRID)
-snapped = 0
-for instance in list(top.each_inst()):
-    if not instance.cell.name.startswith(f"{args.top}_fill_"):
-        continue
-    array = instance.cell_inst
-    shift = array.trans.disp
-    x, y = round(shift.x / step) * step, round(shift.y / step) * step
-    if (x, y) != (shift.x, shift.y):
-        array.trans = db.Trans(array.trans.rot, array.trans.is_mirror(), x, y)
-        instance.cell_inst = array
-        snapped += 1
-log(f"{snapped} fill arrays snapped to the {GRID * 1000:.0f} nm grid")
 
 # -----------------------------------------------------------------------------
 # Densities and result
 # -----------------------------------------------------------------------------
 
+# fill area by layer
+areas = {}
+for pattern in patterns:
+    cell = layout.cell(pattern["cell"])
+    areas[pattern["cell"]] = {(layout.get_info(layer_index).layer, layout.get_info(layer_index).datatype):
+                              db.Region(cell.shapes(layer_index)).area()
+                              for layer_index in layout.layer_indexes() if not cell.shapes(layer_index).is_empty()}
 added = {}
 count = 0
 for instance in top.each_inst():
-    if instance.cell.name.startswith(f"{args.top}_fill_"):
+    if instance.cell_index in areas:
         count += instance.size()
-        for layer_index in layout.layer_indexes():
-            area = db.Region(instance.cell.shapes(layer_index)).area() * instance.size()
-            if area:
-                info = layout.get_info(layer_index)
-                added[(info.layer, info.datatype)] = added.get((info.layer, info.datatype), 0) + area
+        for pair, area in areas[instance.cell_index].items():
+            added[pair] = added.get(pair, 0) + area * instance.size()
 
 fill_layers = {"Activ": (1, 22), "GatPoly": (5, 22)} | {name: (rule["layer"], 22) for name, rule in METALS.items()}
 lines = ["layer\tbefore_pct\tfill_pct\tafter_pct\tmin_pct\tmax_pct"]
@@ -371,6 +464,13 @@ print("\n".join(lines))
 if args.table:
     with open(args.table, "w") as table:
         table.write("\n".join(lines) + "\n")
+
+# pattern cells that no tile placed would stand as extra top cells
+for pattern in patterns:
+    if layout.cell(pattern["cell"]).parent_cells() == 0:
+        layout.delete_cell(pattern["cell"])
+if len(layout.top_cells()) != 1:
+    raise SystemExit(f"fill: {len(layout.top_cells())} top cells in the result")
 
 options = db.SaveLayoutOptions()
 options.write_context_info = False
