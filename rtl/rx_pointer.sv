@@ -522,8 +522,19 @@ module rx_pointer (
             end
         end
 
+        // A channel that the configuration enables, and that no AU-4 leaves
+        // unused, is in LOP from the moment that configuration arrives until
+        // its pointer has been evaluated (specification, section 6.2: pointer
+        // interpretation). Its bank still holds the reset state until then.
+        logic channel_used;
+        logic channel_lop;
+
+        assign channel_used = cfg_valid && cfg_enable[channel]
+                              && (!cfg_au4[channel / 3] || (channel % 3) == 0);
+        assign channel_lop  = state.active ? state.lop : channel_used;
+
         assign bank[channel] = state;
-        assign lop[channel]  = state.lop;
+        assign lop[channel]  = channel_lop;
         assign ais[channel]  = state.ais;
 
         // laid out as bits 14:0 of the pointer status word
@@ -531,7 +542,7 @@ module rx_pointer (
                                         state.decrement,
                                         state.increment,
                                         state.ais,
-                                        state.lop,
+                                        channel_lop,
                                         state.value};
     end
 
