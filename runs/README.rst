@@ -32,6 +32,9 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    route-03   6783965  sign-off   -2.260 ns     -198.9 ns   -1.596   0          2 (5) 35,863        808,373 um2
    eco-01     a3f2f59  ECO        -1.475 ns (6) -110.9 ns   -0.002   n/a        n/a   35,447        802,291 um2
    route-04   48e9b8e  stopped    not read      not read    not read 0          1 (7) not read      not read
+   corr-01    1a8893d  correlate  -2.046 ns (8) not read    n/a      n/a        n/a   35,863        808,373 um2
+   route-05   153c843  stopped    -0.662 ns (9) -42.5 ns    +0.021   0          (10)  not read      not read
+   place-05   153c843  global rt. -2.008 ns (9) -121.9 ns   +0.029   0          n/a   not read      not read
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 (1) From a global route of the placed database run apart from the flow.
@@ -45,7 +48,12 @@ short; sign-off figures on the final database, slow corner, with the hold
 of shift mode. (6) The stage's own extraction of ``route-02``'s database
 before repair, equal to sign-off's; its routing did not end
 (``eco-01.rst``). (7) Router markers when stopped, in its 53rd pass
-(``eco-01.rst``).
+(``eco-01.rst``). (8) ``route-03``'s global-route database timed with the
+wire RC fitted to sign-off's extraction (``corr-01.rst``); the cell figures
+are ``route-03``'s. (9) The flow's own figure after global-route repair,
+fitted RC, density 0.45 (``route-05``) against 0.60 (``place-05``); hold
+after the tree. (10) 1,824 router markers in its third pass when the session
+ended; no sign-off run.
 
 2. Sizing
 =========
