@@ -130,6 +130,11 @@ export POST_DETAIL_ROUTE_TCL        = $(FLOW_DIR)/route/antennas.tcl
 export TOHP_ROUTE_ECO ?= 1
 export DETAILED_ROUTE_END_ITERATION = 30
 
+# The route stage erases the repair settings of the earlier stages, so the
+# repair in its session takes them under names of its own.
+export TOHP_ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export TOHP_ECO_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
+
 # Final slack also read on sign-off's extraction of the chip
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/finish/final_timing.tcl
 

@@ -152,6 +152,18 @@ proc tohp_markers {report} {
     return $count
 }
 
+# The route stage erases these; values as in flow/config.mk and the flow's
+# defaults.
+foreach {name value} [list \
+        SETUP_SLACK_MARGIN                 $::env(TOHP_ECO_SETUP_MARGIN) \
+        HOLD_SLACK_MARGIN                  $::env(TOHP_ECO_HOLD_MARGIN) \
+        TNS_END_PERCENT                    100 \
+        CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0] {
+    if {![info exists ::env($name)]} {
+        set ::env($name) $value
+    }
+}
+
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
