@@ -137,6 +137,8 @@ class Run:
         self.core_resets = []
         self.loose = []
         self.bist = None
+        self.stale = None
+        self.scheduler_stop = None
         self.tx_starts = []
         self.add_length = 0
         self.enabled = False
@@ -584,6 +586,21 @@ def loosen(run, overhead, frames):
                     overhead[frame][key] = replacement
 
 
+def stale_half(run, overhead, frames):
+    """Frames that send overhead from before the last transmit reset.
+
+    Only the sequence bytes of the checked frame are compared, for one
+    number in all six.
+    """
+    first, checked = run.stale
+    for frame in range(first, frames):
+        for key in overhead[frame]:
+            overhead[frame][key] = transmit.UNKNOWN
+        if frame == checked:
+            for key in system.SEQUENCE_BYTES:
+                overhead[frame][key] = ("sequence", False)
+
+
 def model(run):
     script = run.script
     end_time = script.now
@@ -622,6 +639,8 @@ def model(run):
         if core is not None:
             overhead = system.overhead_bytes(core, tx_boundaries(run, frames))
             loosen(run, overhead, frames)
+            if run.stale is not None:
+                stale_half(run, overhead, frames)
         else:
             # March C- leaves every buffer word at zero
             zero_from = starts[-1].frame if run.bist is not None else frames
@@ -771,9 +790,18 @@ def run_reset_tx():
     run.add_actions[(0, 3)] = "inc"
     run.setup()
     reset_twice(run, host.TX_RESET, run.script.wait_add, run.add_entry_of, 2, 4)
-    run.script.wait_add(run.add_entry_of(7, 0))
+
+    # The scheduler stops after the event that follows the second reset and
+    # before the first toggle edge, which the core ignores. The copy after
+    # the next flip then overwrites the whole half that this event wrote,
+    # and add frame 8 sends it.
+    run.script.wait_add(run.add_entry_of(5, 4))
+    run.scheduler_stop = run.control(0).end
+    run.stale = (7, 8)
+    run.script.wait_add(run.add_entry_of(8, 8, sdh.TOH_BYTES))
     run.final_checks()
     run.close()
+    run.verify = stopped_before_edge
 
     # every channel withdrawn after the lines, so tx_clk stops behind two zero bytes
     script = run.script
@@ -783,6 +811,22 @@ def run_reset_tx():
     script.wait(64)
     script.pins(host.PIN_TX_OFF, host.PIN_TX_OFF)
     return run
+
+
+def stopped_before_edge(run):
+    """An overhead event runs between the second transmit reset and the
+    scheduler stop, which falls clear of the first toggle edge after it."""
+    script = run.script
+    stop = run.scheduler_stop
+    _, release = run.tx_resets[-1]
+    line_start = run.tx_starts[-1].frame
+    edge = script.add_time(run.add_entry_of(line_start, 8, sdh.TOH_BYTES - 1) + transmit.FLIP_DELAY)
+    if not any(release + system.MARGIN < event.time < stop - system.MARGIN for event in run.core.releases):
+        raise ValueError("%s: no overhead event between the reset and the scheduler stop" % run.name)
+    if stop > edge - system.MARGIN:
+        raise ValueError("%s: the scheduler stops too close to the first toggle edge" % run.name)
+    if run.stale[0] != line_start + 2:
+        raise ValueError("%s: the line starts again in frame %d" % (run.name, line_start))
 
 
 def run_reset_core():
@@ -1203,6 +1247,30 @@ def stopped_configuration(run, stop, ack, other, clock, alarm):
     script.write(host.ALARM, alarm)
 
 
+def core_reset_add_stopped(run):
+    """Core reset while add_clk is stopped.
+
+    The reset clears the add end of the configuration handshake at once,
+    so the copy sent after it is not acknowledged until the clock runs.
+    The core reset of the hold event leaves that end with one transfer
+    answered, so an end that kept its state would acknowledge at once.
+    """
+    script = run.script
+    script.add_stop(LONG_STOP)
+    _, restart = script.add_stops[-1]
+    script.wait(100)
+    run.control(host.CORE_RESET)
+    script.wait(64)
+    run.control(0)
+    script.read(host.STATUS, STATUS_RX_ACK, STATUS_ACKS | STATUS_ADD_CLK)
+    if script.now > restart - run.margin:
+        raise ValueError("%s: add_clk restarts before the status read ends" % run.name)
+    wait_until(script, restart + RESTART * host.CORE_NS)
+    script.read(host.STATUS, STATUS_ACKS | STATUS_ADD_CLK, STATUS_ACKS | STATUS_ADD_CLK)
+    script.read(host.ALARM, ALARM_ADD_CLOCK, ALARM_CLOCKS)
+    script.write(host.ALARM, ALARM_ADD_CLOCK)
+
+
 def run_faults():
     """Host pages, stopped line clocks and event aborts, without traffic.
 
@@ -1269,6 +1337,7 @@ def run_faults():
     script.pins(0, 0, ("pins", ALARM_ABORT))
     script.wait(int(system.MARGIN / host.CORE_NS))
     run.final_checks([(FAULT_MISSED, 0xFFFFFFFF, 0), (HOLD_BEGIN, 0xFFFFFFFF, 0), (HOLD_END, 0xFFFFFFFF, 0)])
+    core_reset_add_stopped(run)
     run.close()
     run.verify = held_event
     return run
