@@ -319,7 +319,7 @@ if {$markers > 0 && !$::eco_in_session} {
     error "eco: $markers router markers left"
 }
 
-foreach tag [glob -nocomplain -directory $spef_dir eco_*.spef] {
+foreach tag [glob -nocomplain -directory $::spef_dir eco_*.spef] {
     file delete $tag
 }
 if {!$::eco_in_session} {
