@@ -32,7 +32,7 @@ set apart {
 }
 
 set clock_names  {clkbuf_* clkload* clksplit_* clkpad_* clkdelay_* clkroot_* forward_*}
-set repair_names {rebuffer* split* place* fanout* wire* max_length* load_slew*}
+set repair_names {rebuffer* split* place* fanout* wire* max_length* max_cap* load_slew*}
 set root_gate_sinks 64
 
 proc is_through {master} {
