@@ -35,6 +35,7 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    corr-01    1a8893d  correlate  -2.046 ns (8) not read    n/a      n/a        n/a   35,863        808,373 um2
    route-05   153c843  stopped    -0.662 ns (9) -42.5 ns    +0.021   0          (10)  not read      not read
    place-05   153c843  global rt. -2.008 ns (9) -121.9 ns   +0.029   0          n/a   not read      not read
+   route-06   e52c7b3  sign-off   +0.597 (11)   0           +0.004   0          0     37,435        818,316 um2
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 (1) From a global route of the placed database run apart from the flow.
@@ -53,7 +54,10 @@ wire RC fitted to sign-off's extraction (``corr-01.rst``); the cell figures
 are ``route-03``'s. (9) The flow's own figure after global-route repair,
 fitted RC, density 0.45 (``route-05``) against 0.60 (``place-05``); hold
 after the tree. (10) 1,824 router markers in its third pass when the session
-ended; no sign-off run.
+ended; no sign-off run. (11) Router markers; sign-off figures on the final database,
+setup at the slow corner, hold the worst of every mode and corner (fast);
+the route stage was run three times from the same global route
+(``route-06.rst``).
 
 2. Sizing
 =========

@@ -92,8 +92,23 @@ routing. The flow's final report now also times sign-off's extraction
 (``flow/finish/final_timing.tcl``: the LEF's cut resistance and the corner
 scaling); its agreement with sign-off is read on the next routed run.
 
-5. Not done
+5. On the next routed run
+=========================
+
+On ``route-06`` (``route-06.rst``) the flow's final report on sign-off's
+extraction read +0.597 ns setup at the slow corner, and sign-off read
++0.597 ns on the same database: the final report agrees. The stock final
+report, with one SPEF for both corners, read +0.79 ns. The global-route
+estimate with the fitted RC read -0.582 ns at the slow corner alone, about
+1.2 ns pessimistic on the worst path (``x_b_replace`` to ``abort_pc[0]``,
++0.587 ns on the extraction): its clock arrives 0.52 ns earlier than
+estimated and its data nets are shorter. The factor of 1.34 was fitted on
+``route-03``, whose worst nets detoured round ``rf1``; on the new floorplan
+it overstates. The aim of about 0.2 ns at global route is therefore not met
+on ``route-06``, and the fit is to be repeated on its database.
+
+6. Not done
 ===========
 
 The fit uses one factor for all routing layers, fitted on one database. Hold
-at the fast corner was not compared.
+at the fast corner was not compared at global route.
