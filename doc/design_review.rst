@@ -13,7 +13,7 @@ The plan was worked through with concrete cases by reviewers who had no part
 in it and were given only the requirements and the plan. Findings R1 to R11
 come from the first review and R12 to R17 from a second one, which read the
 plan and the requirements without running anything. Every finding below held
-for the plan and is fixed in the specification (``doc/spec.rst``). The last
+for the plan and is fixed in the Madurai-TOHP Specification. The last
 column names the bench run (``+test=NAME``), script or sign-off check that
 covers it.
 
@@ -187,15 +187,20 @@ covers it.
 2. Results
 ==========
 
-The latest chip is ``route-03``, the frozen RTL (commit aaa5336) taken by the
-scripts of commit 6783965 through the whole flow and one sign-off run
-(``runs/route-03.rst``). In that sign-off run the twelve bench runs pass on
-the RTL, and sign-off's gate-level simulation passes the same twelve runs on
-the synthesized netlist and on the final netlist of ``route-03``, each from
-four initial states. The table gives the result of each finding's test or
-run on that chip. Every finding has a covering run, and where the run
-covers only part of the finding, the result says so. A result marked as an
-estimate rests on typical-corner power with the SRAMs' scalar power entries.
+The latest chip is ``route-06``, taken through the whole flow and one sign-off
+run in a clean clone, with the scripts of commit e7bdd0b up to global routing
+and of commit 384576d from detailed routing on. Its RTL is the frozen RTL
+(commit aaa5336) with one later change (commit e7bdd0b), after which an
+enabled channel shows LOP from its configuration until its first pointer
+evaluation. The sign-off run ends in SIGNOFF FAIL on crossings, the supply
+grid, IR drop, routing and DRC. Of these only the DRC is part of a test below
+(R6). In that run the twelve bench runs pass on the RTL, and sign-off's
+gate-level simulation passes the same twelve runs on the synthesized netlist
+and on the final netlist of ``route-06``, each from four initial states. The
+table gives the result of each finding's test or run on that chip. Every
+finding has a covering run, and where the run covers only part of the finding,
+the result says so. A result marked as an estimate rests on typical-corner
+power with the SRAMs' scalar power entries.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +208,7 @@ estimate rests on typical-corner power with the SRAMs' scalar power entries.
 
    * - ID
      - Test or run
-     - Result on ``route-03``
+     - Result on ``route-06``
      - Source
    * - R1
      - ``rx_clock_stop``
@@ -219,9 +224,10 @@ estimate rests on typical-corner power with the SRAMs' scalar power entries.
      - bench, gate level, own script
    * - R3
      - ``reset_rx``, ``reset_tx``, ``reset_core``
-     - pass. A mutant that removes the reset from the second stage of the
-       reset synchronizer for the transmit ends of the core and transmit
-       crossings survives the bench.
+     - pass. The mutant that removes the reset from the second stage of
+       the reset synchronizer ``u_add_core`` is caught by the run
+       ``faults``. A mutant that never resets ``u_tx_pointer.stream_index``
+       survives the bench.
      - bench, gate level
    * - R4
      - ``reframe``
@@ -230,18 +236,21 @@ estimate rests on typical-corner power with the SRAMs' scalar power entries.
    * - R5
      - ``tests/scan_shift.sh``: flush, one load, capture and unload per
        chain
-     - pass on the final netlist: 3,757 flush bits and 4,974 captured bits,
-       0 errors. The simulation has no delays, so the shift-mode hold misses
-       of R8 are not covered by it.
+     - pass on the final netlist: 3,757 flush bits and 4,969 captured bits,
+       0 errors. The simulation has no delays. Shift-mode hold passes in
+       sign-off's static timing (R8).
      - own script
    * - R6
      - ``flow/check_floorplan.tcl`` on the placed design; DRC of the
        finished GDS
-     - The floorplan check passes in CI on the floorplan of ``route-03``
-       (51.6% utilization at placement, pipeline channel at 32% density).
-       The DRC finds no counted marker in the pad ring (the kit's Pad.fR
-       markers where its bond pads meet its I/O cells are not counted). Six
-       fill density markers over the core remain open.
+     - The floorplan check, run on the placed database of ``route-06``
+       outside the flow, passes (49.0% utilization at placement, pipeline
+       channel at 28% density). The DRC finds no counted marker in the pad
+       ring (the kit's 961 Pad.fR markers where its bond pads meet its I/O
+       cells are not counted), and the fill density rules pass. The DRC
+       fails on 39,430 minimum width, space and area markers of Metal2 to
+       Metal4 inside the pad ring, which are not part of this finding (the
+       Madurai-TOHP Integration Notes, section 12).
      - CI, sign-off
    * - R7
      - ``io_bypass`` with the load register assertion
@@ -250,22 +259,20 @@ estimate rests on typical-corner power with the SRAMs' scalar power entries.
    * - R8
      - hold items of sign-off in every mode; the flow's hold after repair
        with both corners loaded
-     - The failing case is met: hold passes in ``func`` and ``bist`` at
-       every corner (worst 0.079 ns slow, 0.011 ns fast), and the SRAM
-       input pins have at least 0.205 ns at the slow corner and 0.017 ns at
-       the fast corner. The fast SRAM figures use the kit's SRAM Liberty at
-       -55 C against -40 C for the cells. Hold in ``shift`` misses by
-       1.596 ns (slow) and 0.743 ns (fast) at the scan inputs of the five
-       core chains, which repair left alone (the flow's own hold after
-       repair is -1.57 ns there), and by up to 0.609 ns at the add bus input
-       registers, which the flow does not time with the shift mode's
-       minimum input delay of 0 ns. Open.
+     - pass. Hold passes in every mode at every corner (worst 0.053 ns
+       slow, 0.004 ns fast), and the SRAM input pins have at least 0.053 ns
+       at the slow corner and 0.029 ns at the fast corner. The fast SRAM
+       figures use the kit's SRAM Liberty at -55 C against -40 C for the
+       cells. In ``shift`` the scan inputs have 0.653 ns (slow) and
+       0.259 ns (fast), and the add bus input registers 1.192 ns and
+       0.365 ns. The flow's hold after routing, with both corners loaded, is
+       +0.004 ns.
      - sign-off, flow
    * - R9
      - ``standby`` run; ``tests/standby_power.sh``
      - 35.2% at placement (``standby-01``) and 40.7% on the routed chip of
        ``route-02`` before the standby clock gates. With them, 7.0% at
-       placement and 10.1% on ``route-03`` (3.428 against 33.818 mW), which
+       placement and 10.7% on ``route-06`` (3.272 against 30.533 mW), which
        passes. That figure is an estimate.
      - bench, own script
    * - R10
@@ -296,9 +303,9 @@ estimate rests on typical-corner power with the SRAMs' scalar power entries.
      - bench, gate level
    * - R16
      - ``tx_phase``
-     - pass. A mutant that marks the word on the store address as stored in
-       every cycle, whether a store takes place or not, survives the bench,
-       so the copy's skip of stored words is only partly checked.
+     - pass. The mutant that marks the word on the store address as stored
+       in every cycle, whether a store takes place or not, is caught by the
+       run ``reset_tx``.
      - bench, gate level
    * - R17
      - ``reframe``, LOS twice mid-frame with the line back at another phase

@@ -13,15 +13,21 @@ Madurai-TOHP is a complete chip in IHP SG13G2, one flat level named ``tohp``
 with a ring of 75 pads, eight SRAM macros and a 120 MHz core clock. It
 terminates the overhead of one STM-4 line between an optical module on the
 west edge and a mapper on the east edge, and a host programs it over SPI on
-the south edge. The function, ports and registers are specified in
-``doc/spec.rst`` and ``doc/interface.rst``.
+the south edge. The function is specified in the Madurai-TOHP
+Specification (the specification below), and the ports and registers in the
+Madurai-TOHP Interface (the interface document below).
 
 Every measured figure names the run it comes from. The latest chip that has
-been through the whole flow and one sign-off run is ``route-03`` (frozen RTL
-aaa5336, flow scripts 6783965, recorded in commit 2f52d2d). It is not signed
-off, and its open misses are listed in section 12. Run ``route-04`` moves to
-a core of 1,706.88 x 1,708.56 um and a die of 2,437 x 2,760 um
-(``flow/config.mk``), and its figures are not yet available.
+been through the whole flow and one sign-off run is ``route-06``, built by
+``make signoff`` in a clean clone. Its RTL is the frozen RTL (commit aaa5336)
+with one later change (commit e7bdd0b), after which an enabled channel shows
+LOP from its configuration until its first pointer evaluation. Synthesis to
+global routing ran at commit e7bdd0b, and detailed routing, finish and
+sign-off at commit 384576d, whose flow changes since e7bdd0b touch only the
+repair in the router's session. Sign-off read the pending list of commit
+e52c7b3. The chip is not signed off, and its open items are listed in
+section 12. Runs ``route-04`` and ``route-05`` were stopped in detailed
+routing and give no figures here.
 
 Figures that rest on the typical corner alone, or on the SRAMs' scalar power
 entries, are marked as estimates. The kit characterizes the fast SRAM Liberty
@@ -65,10 +71,13 @@ The order of the pads comes from ``flow/floorplan/pads.tcl``, which spreads
 the supply pads evenly along each edge and puts the signal pads between them
 in pinout order. The tables below list each edge in ring order with the
 centre of each pad's 70 x 70 um bond pad, in um from the lower left corner of
-the die. The bond pad centres lie at x = 105 um on the west edge, x = 2,278 um
+the die. The bond pad centres lie at x = 105 um on the west edge, x = 2,332 um
 on the east edge, y = 105 um on the south edge and y = 2,655 um on the north
-edge. All coordinates are those of ``route-03``. The west edge runs from
-south to north.
+edge. All coordinates are those of ``route-06``. The pad script and the die
+height have not changed since ``route-03``, so the order and the west and east
+y coordinates are the same. The die of ``route-06`` is 54 um wider, which
+moves the east edge out by 54 um and spreads the south and north pads. The
+west edge runs from south to north.
 
 .. table::
 
@@ -143,24 +152,24 @@ The south edge runs from west to east.
    ===== ==================== ============== ====== ============ ===== ====== ===========================
    Order Pad                  Port           Dir    Cell         Drive x (um) Function
    ===== ==================== ============== ====== ============ ===== ====== ===========================
-   1     ``u_pad_alarm_rx``   ``alarm_rx``   out    IOPadOut16mA 16 mA 375    LOS, LOF or lost ``rx_clk``
-   2     ``u_pad_alarm_core`` ``alarm_core`` out    IOPadOut16mA 16 mA 470    event overrun or abort
-   3     ``u_pad_vdd_s``      VDD            supply IOPadVdd           565    core supply
-   4     ``u_pad_irq_n``      ``irq_n``      out    IOPadOut16mA 16 mA 660    interrupt, active low
-   5     ``u_pad_spi_miso``   ``spi_miso``   out    IOPadOut16mA 16 mA 755    SPI data out
-   6     ``u_pad_spi_mosi``   ``spi_mosi``   in     IOPadIn            850    SPI data in
-   7     ``u_pad_vss_s``      VSS            supply IOPadVss           945    core ground
-   8     ``u_pad_spi_cs_n``   ``spi_cs_n``   in     IOPadIn            1040   SPI select, active low
-   9     ``u_pad_spi_sclk``   ``spi_sclk``   in     IOPadIn            1135   SPI clock
-   10    ``u_pad_core_clk``   ``core_clk``   in     IOPadIn            1230   core clock
-   11    ``u_pad_rst_n``      ``rst_n``      in     IOPadIn            1325   chip reset, active low
-   12    ``u_pad_iovdd_s``    IOVDD          supply IOPadIOVdd         1420   pad supply
-   13    ``u_pad_test_mode``  ``test_mode``  in     IOPadIn            1515   scan mode
-   14    ``u_pad_scan_en``    ``scan_en``    in     IOPadIn            1610   scan shift enable
-   15    ``u_pad_bist_mode``  ``bist_mode``  in     IOPadIn            1705   BIST run after reset
-   16    ``u_pad_iovss_s``    IOVSS          supply IOPadIOVss         1800   pad ground
-   17    ``u_pad_bist_done``  ``bist_done``  out    IOPadOut16mA 16 mA 1895   BIST finished
-   18    ``u_pad_bist_fail``  ``bist_fail``  out    IOPadOut16mA 16 mA 1990   BIST failure
+   1     ``u_pad_alarm_rx``   ``alarm_rx``   out    IOPadOut16mA 16 mA 378    LOS, LOF or lost ``rx_clk``
+   2     ``u_pad_alarm_core`` ``alarm_core`` out    IOPadOut16mA 16 mA 476    event overrun or abort
+   3     ``u_pad_vdd_s``      VDD            supply IOPadVdd           574    core supply
+   4     ``u_pad_irq_n``      ``irq_n``      out    IOPadOut16mA 16 mA 672    interrupt, active low
+   5     ``u_pad_spi_miso``   ``spi_miso``   out    IOPadOut16mA 16 mA 770    SPI data out
+   6     ``u_pad_spi_mosi``   ``spi_mosi``   in     IOPadIn            868    SPI data in
+   7     ``u_pad_vss_s``      VSS            supply IOPadVss           966    core ground
+   8     ``u_pad_spi_cs_n``   ``spi_cs_n``   in     IOPadIn            1064   SPI select, active low
+   9     ``u_pad_spi_sclk``   ``spi_sclk``   in     IOPadIn            1162   SPI clock
+   10    ``u_pad_core_clk``   ``core_clk``   in     IOPadIn            1260   core clock
+   11    ``u_pad_rst_n``      ``rst_n``      in     IOPadIn            1358   chip reset, active low
+   12    ``u_pad_iovdd_s``    IOVDD          supply IOPadIOVdd         1456   pad supply
+   13    ``u_pad_test_mode``  ``test_mode``  in     IOPadIn            1554   scan mode
+   14    ``u_pad_scan_en``    ``scan_en``    in     IOPadIn            1652   scan shift enable
+   15    ``u_pad_bist_mode``  ``bist_mode``  in     IOPadIn            1750   BIST run after reset
+   16    ``u_pad_iovss_s``    IOVSS          supply IOPadIOVss         1848   pad ground
+   17    ``u_pad_bist_done``  ``bist_done``  out    IOPadOut16mA 16 mA 1946   BIST finished
+   18    ``u_pad_bist_fail``  ``bist_fail``  out    IOPadOut16mA 16 mA 2044   BIST failure
    ===== ==================== ============== ====== ============ ===== ====== ===========================
 
 The north edge carries only supply pads, from west to east.
@@ -170,14 +179,14 @@ The north edge carries only supply pads, from west to east.
    ===== ================== ===== ====== ========== ===== ====== ===========
    Order Pad                Port  Dir    Cell       Drive x (um) Function
    ===== ================== ===== ====== ========== ===== ====== ===========
-   1     ``u_pad_vdd_n0``   VDD   supply IOPadVdd         482    core supply
-   2     ``u_pad_vss_n0``   VSS   supply IOPadVss         684    core ground
-   3     ``u_pad_iovdd_n0`` IOVDD supply IOPadIOVdd       886    pad supply
-   4     ``u_pad_iovss_n0`` IOVSS supply IOPadIOVss       1088   pad ground
-   5     ``u_pad_vdd_n1``   VDD   supply IOPadVdd         1290   core supply
-   6     ``u_pad_vss_n1``   VSS   supply IOPadVss         1492   core ground
-   7     ``u_pad_iovdd_n1`` IOVDD supply IOPadIOVdd       1694   pad supply
-   8     ``u_pad_iovss_n1`` IOVSS supply IOPadIOVss       1896   pad ground
+   1     ``u_pad_vdd_n0``   VDD   supply IOPadVdd         488    core supply
+   2     ``u_pad_vss_n0``   VSS   supply IOPadVss         696    core ground
+   3     ``u_pad_iovdd_n0`` IOVDD supply IOPadIOVdd       904    pad supply
+   4     ``u_pad_iovss_n0`` IOVSS supply IOPadIOVss       1112   pad ground
+   5     ``u_pad_vdd_n1``   VDD   supply IOPadVdd         1320   core supply
+   6     ``u_pad_vss_n1``   VSS   supply IOPadVss         1528   core ground
+   7     ``u_pad_iovdd_n1`` IOVDD supply IOPadIOVdd       1736   pad supply
+   8     ``u_pad_iovss_n1`` IOVSS supply IOPadIOVss       1944   pad ground
    ===== ================== ===== ====== ========== ===== ====== ===========
 
 3. Supplies
@@ -203,7 +212,7 @@ The pad ring carries all four supplies around the die by abutment. Inside the
 pad ring, a core ring of 10 um rails on TopMetal1 and TopMetal2 takes VDD and
 VSS from the five core supply pads, and stripes of 2.2 um at a 75.6 um pitch
 on both top metals feed the Metal1 rails of the rows. Metal5 straps over each
-macro reach its Metal4 supply strips (``doc/spec.rst``, section 15).
+macro reach its Metal4 supply strips (the specification, section 15).
 
 4. Clocks
 =========
@@ -234,23 +243,23 @@ three clock pads run at 25 MHz (40 ns).
 
 Each forwarded clock leaves from the leaf of the tree that clocks its bus's
 output registers, and six delay cells in front of each forwarded data pad
-give the 1.0 ns hold at the board (``doc/spec.rst``, section 2.1). The
+give the 1.0 ns hold at the board (the specification, section 2.1). The
 mean clock arrival at the registers, from the edge at the clock pad, is given
-below for ``route-03`` as timed by sign-off.
+below for ``route-06`` as timed by sign-off.
 
 .. table::
 
    ============ ========== =========== ==========
    Clock        Slow       Typical     Fast
    ============ ========== =========== ==========
-   ``core_clk`` 2.597 ns   1.648 ns    1.101 ns
-   ``rx_clk``   2.222 ns   1.419 ns    0.955 ns
-   ``add_clk``  2.290 ns   1.456 ns    0.982 ns
+   ``core_clk`` 2.545 ns   1.617 ns    1.079 ns
+   ``rx_clk``   2.297 ns   1.480 ns    1.004 ns
+   ``add_clk``  2.314 ns   1.473 ns    0.994 ns
    ============ ========== =========== ==========
 
-The skew among the port registers of a line clock is 0.285 ns on ``rx_clk``
-and 0.024 ns on ``add_clk`` at the slow corner, against a limit of 0.5 ns
-(``route-03``).
+The skew among the port registers of a line clock is 0.251 ns on ``rx_clk``
+and 0.130 ns on ``add_clk`` at the slow corner, against a limit of 0.5 ns
+(``route-06``).
 
 5. Port timing and board loads
 ==============================
@@ -295,7 +304,7 @@ clocks and 50 ps for hold.
    ``tx_data``                                   ``tx_clk``   out 5.1 ns   out -1.0 ns
    ============================================= ============ ============ ============
 
-The worst slack of each interface in ``route-03`` is listed below, from
+The worst slack of each interface in ``route-06`` is listed below, from
 sign-off's timing with extracted parasitics and 5% OCV. The modes ``func``
 and ``bist`` give the same figures.
 
@@ -304,20 +313,20 @@ and ``bist`` give the same figures.
    ================================= ============= ========= ========= =========
    Interface                         Check         Slow      Typical   Fast
    ================================= ============= ========= ========= =========
-   ``rx_data`` to receive registers  setup         2.288 ns  4.470 ns  5.603 ns
-   ``rx_data`` to receive registers  hold          0.745 ns  0.768 ns  0.788 ns
-   add bus                           setup         5.211 ns  5.855 ns  6.171 ns
-   add bus                           hold          0.391 ns  0.558 ns  0.669 ns
-   drop bus                          output setup  1.041 ns  3.188 ns  4.359 ns
-   drop bus                          output hold   2.473 ns  0.927 ns  0.115 ns
-   ``tx_data``                       output setup  1.814 ns  3.931 ns  5.082 ns
-   ``tx_data``                       output hold   2.631 ns  1.053 ns  0.234 ns
+   ``rx_data`` to receive registers  setup         2.541 ns  4.582 ns  5.645 ns
+   ``rx_data`` to receive registers  hold          1.023 ns  0.888 ns  0.826 ns
+   add bus                           setup         2.974 ns  4.413 ns  5.200 ns
+   add bus                           hold          2.192 ns  1.646 ns  1.365 ns
+   drop bus                          output setup  1.120 ns  3.218 ns  4.369 ns
+   drop bus                          output hold   2.430 ns  0.909 ns  0.106 ns
+   ``tx_data``                       output setup  2.014 ns  4.040 ns  5.140 ns
+   ``tx_data``                       output hold   2.563 ns  1.018 ns  0.216 ns
    ================================= ============= ========= ========= =========
 
 Each ``rx_data`` bit also feeds the first flop of its scan chain. For the
-chains on ``core_clk`` that path is timed in these modes as a crossing bounded
-to 8.0 ns, with a worst slack of 0.110 ns at the slow corner (``route-03``).
-It carries data only in ``shift``.
+chains on ``core_clk`` and ``add_clk`` it passes an AND gate that only
+``scan_en`` opens, so in ``func`` and ``bist`` the line data has no timed
+path into a core or transmit register.
 
 5.3 Shift mode
 --------------
@@ -326,27 +335,27 @@ In ``shift`` the scan data enter on ``rx_data`` and leave on ``drop_data``,
 each bit against the clock of its chain (section 8.1). The constraints give
 the tester an input delay of 0 to 10 ns and take 10 ns of output delay at the
 tester, at 25 MHz with the loads of section 5.1. The worst slacks of
-``route-03`` are listed below.
+``route-06`` are listed below.
 
 .. table::
 
    ================================= ============= ========== ========== ==========
    Interface                         Check         Slow       Typical    Fast
    ================================= ============= ========== ========== ==========
-   scan in, ``rx_data``              setup         24.528 ns  26.710 ns  27.843 ns
-   scan in, ``rx_data``              hold          -1.596 ns  -1.055 ns  -0.743 ns
-   add bus                           hold          -0.609 ns  -0.442 ns  -0.331 ns
-   scan out, ``drop_data``           output setup  16.185 ns  21.387 ns  24.132 ns
-   scan out, ``drop_data``           output hold   3.473 ns   1.927 ns   1.115 ns
-   ``tx_data``                       output hold   3.630 ns   2.053 ns   1.234 ns
+   scan in, ``rx_data``              setup         24.781 ns  26.822 ns  27.885 ns
+   scan in, ``rx_data``              hold          0.653 ns   0.379 ns   0.259 ns
+   add bus                           hold          1.192 ns   0.646 ns   0.365 ns
+   scan out, ``drop_data``           output setup  16.918 ns  21.808 ns  24.350 ns
+   scan out, ``drop_data``           output hold   10.212 ns  6.128 ns   4.063 ns
+   ``drop_spe``, ``drop_j1``         output hold   3.430 ns   1.909 ns   1.106 ns
+   ``tx_data``                       output hold   3.563 ns   2.018 ns   1.216 ns
    ================================= ============= ========== ========== ==========
 
-The scan input hold misses lie on the five chains that ``core_clk`` clocks,
-from ``rx_data[0]`` to ``rx_data[4]`` to the first flop of each chain. The
-add bus misses lie on the functional data pins of the add bus input registers,
-which the constraints time in ``shift`` with a minimum input delay of 0 ns.
-By these figures, scan data held for 1.6 ns after each rising clock edge would
-meet hold at every corner. That has not been simulated with timing.
+The scan input hold is met with the minimum input delay of 0 ns. The worst case
+is the first flop of chain 0 on ``core_clk``, which the scan input reaches
+through its AND gate and four delay cells (``flow/cts/scan_inputs.tcl``).
+In ``route-03``, without those cells, it missed by 1.596 ns at the slow
+corner.
 
 5.4 Asynchronous pins
 ---------------------
@@ -354,9 +363,9 @@ meet hold at every corner. That has not been simulated with timing.
 The pins below are asynchronous. Their path to or from the first flop is
 bounded to 8.0 ns and their hold is not checked. The inputs enter through
 two-flop synchronizers, and the outputs are levels that the board samples
-with its own clock. In ``route-03`` the worst slack against the 8.0 ns bound
-is 5.337 ns on the inputs (``rx_los``) and 1.991 ns on the outputs
-(``irq_n``), both at the slow corner.
+with its own clock. In ``route-06`` the worst slack against the 8.0 ns bound
+is 5.189 ns on the inputs (``rx_los``) and 2.800 ns on the outputs
+(``bist_fail``), both at the slow corner.
 
 .. table::
 
@@ -371,7 +380,7 @@ is 5.337 ns on the inputs (``rx_los``) and 1.991 ns on the outputs
 The mode pins ``test_mode``, ``scan_en`` and ``bist_mode`` are static in each
 mode, and the constraints fix them by case analysis.
 
-The SPI pins follow the signal rules of ``doc/interface.rst``, section 3.2.
+The SPI pins follow the signal rules of the interface document, section 3.2.
 ``spi_sclk`` runs at most at ``core_clk`` / 8 (15 MHz).
 
 6. Reset and power-up
@@ -396,13 +405,13 @@ steps below.
 After power-up the contents of IMEM, DMEM and the register file are
 undefined, and the host loads them (section 7). A reset of one domain alone
 is requested through the soft reset bits of CONTROL. What each reset clears
-and keeps is specified in ``doc/spec.rst``, section 3.
+and keeps is given in the specification, section 3.
 
 7. Programming over SPI
 =======================
 
 The host port is an SPI slave in mode 0, oversampled by ``core_clk``. Its
-frames, address map and registers are specified in ``doc/interface.rst``,
+frames, address map and registers are specified in the interface document,
 sections 3 to 6. A WRITE burst of ``n`` words takes 24 + 32 ``n`` clock edges,
 so a full IMEM of 1,024 words takes about 2.2 ms at 15 MHz. The testbench
 brings the chip up in the order below.
@@ -439,7 +448,7 @@ again after it. A valid entry is released from the first slot after
 Every flip-flop is a scan flop in one of eight chains. Chain ``i`` shifts in
 on ``rx_data[i]`` and out on ``drop_data[i]``, through a ``test_mode`` mux in
 front of each drop pad. A chain stays inside one clock domain, so no lockup
-latch is needed. The chains of ``route-03`` are listed below.
+latch is needed. The chains of ``route-06`` are listed below.
 
 .. table::
 
@@ -466,9 +475,9 @@ pattern generation, because the clocks are not timed together.
 
 ``tests/scan_shift.sh`` simulates a flush of every chain and one load,
 capture and unload on a netlist, in Icarus without delays. On the final
-netlist of ``route-03`` it checked 3,757 flush bits and 4,974 captured bits
-with no error. The shift-mode hold misses of section 5.3 are not covered by that
-simulation.
+netlist of ``route-06`` it checked 3,757 flush bits and 4,969 captured bits
+with no error. It does not check shift-mode hold, which section 5.3 gives
+from static timing.
 
 8.2 Memory BIST
 ---------------
@@ -494,7 +503,7 @@ below.
 
 With ``bist_mode`` high from power-up, ``tests/bist_netlist.sh`` saw
 ``bist_done`` at core cycle 5,160 after ``rst_n`` rose (43.0 us at 120 MHz)
-and ``bist_fail`` low, on the final netlist of ``route-03`` with ``add_clk``
+and ``bist_fail`` low, on the final netlist of ``route-06`` with ``add_clk``
 at a random phase and with ``add_clk`` stopped. That simulation has no delays
 and uses the kit's behavioural SRAM models, and its limit is 5,189 core
 cycles, the sweep and 64 cycles. For a run started over SPI the reference
@@ -506,30 +515,31 @@ holds zeros.
 ===================
 
 The die is pad-limited in height by the 26 pads of the east edge, and its
-width follows the core. The dimensions of ``route-03`` are listed below, with
+width follows the core. The dimensions of ``route-06`` are listed below, with
 coordinates from the lower left die corner.
 
 .. table::
 
    ================================== ==================================================
-   Item                               ``route-03``
+   Item                               ``route-06``
    ================================== ==================================================
-   die                                2,383 x 2,760 um (6.58 mm2)
-   core                               1,653.12 x 1,651.86 um from (364.8, 555.66) um
+   die                                2,437 x 2,760 um (6.73 mm2)
+   core                               1,706.88 x 1,708.56 um from (364.8, 525.42) um
    seal ring                          on the die outline, inner edge 36.4 um inside it
    bond pads                          70 x 70 um, 70 um to 140 um from the die edge
    pad cells                          80 x 180 um, rows 140 um inside the die edge
    corner cells                       180 x 180 um
-   pad pitch                          91 um west, 81 um east, 95 um south, 202 um north
-   standard cells                     35,863 cells of 808,373 um2, fill and decap excluded
-   utilization                        55.4% of the core, with the macros
+   pad pitch                          91 um west, 81 um east, 98 um south, 208 um north
+   standard cells                     37,435 cells of 818,316 um2, fill and decap excluded
+   decap and fill                     101,054 decap and 21,335 fill cells
+   utilization                        52.2% of the core, with the macros
    ================================== ==================================================
 
-The bond pads are on TopMetal2, and the chip's pins are the bond pads. Run
-``route-04`` uses a die of 2,437 x 2,760 um with a core of 1,706.88 x
-1,708.56 um from (364.8, 525.42) um, so the south and north bond pads move.
-The eight macros and the floorplan are described in ``doc/spec.rst``,
-section 14.
+The bond pads are on TopMetal2, and the chip's pins are the bond pads. The
+core was sized again from the cell area of ``route-03`` (808,373 um2 in a
+core of 1,653.12 x 1,651.86 um, 55.4% full), which made the die 54 um wider
+than the 2,383 um of that run. The eight macros and the floorplan are
+described in the specification, section 14.
 
 10. Power and IR drop
 =====================
@@ -544,18 +554,18 @@ power is left out), and the SRAM Liberty gives only scalar power entries.
 .. table::
 
    =========================================== ========== ========= =============================
-   Figure                                      Full load  Standby   Source (``route-03``)
+   Figure                                      Full load  Standby   Source (``route-06``)
    =========================================== ========== ========= =============================
-   standard cells, clock network               13.30 mW             sign-off power check
-   standard cells, registers                   14.07 mW             sign-off power check
-   standard cells, other logic                 1.25 mW              sign-off power check
+   standard cells, clock network               10.28 mW             sign-off power check
+   standard cells, registers                   14.03 mW             sign-off power check
+   standard cells, other logic                 1.35 mW              sign-off power check
    macros                                      0.11 mW              sign-off power check
-   pads                                        39.85 mW             sign-off power check
-   total                                       68.57 mW             sign-off power check
-   standard cells                              33.818 mW  3.428 mW  ``tests/standby_power.sh``
+   pads                                        39.83 mW             sign-off power check
+   total                                       65.59 mW             sign-off power check
+   standard cells                              30.533 mW  3.272 mW  ``tests/standby_power.sh``
    macros                                      0.712 mW   0.001 mW  ``tests/standby_power.sh``
-   pads                                        42.541 mW  10.937 mW ``tests/standby_power.sh``
-   standby against full load, standard cells              10.1%     ``tests/standby_power.sh``
+   pads                                        42.515 mW  10.911 mW ``tests/standby_power.sh``
+   standby against full load, standard cells              10.7%     ``tests/standby_power.sh``
    =========================================== ========== ========= =============================
 
 The two full-load figures differ because sign-off averages the whole
@@ -564,35 +574,35 @@ script measures a 125 us window late in the run. The limit on standby is 15%
 of full-load standard-cell power.
 
 The static IR drop must stay under 2% per rail at 1.25 times full-load power,
-which is 1.6% (19.2 mV) at full-load power. The results of ``route-03`` are
-listed below.
+which is 1.6% (19.2 mV) at full-load power. Sign-off did not compute the
+drop of ``route-06``, because 24 cells of its database have their supply pins
+on no supply net (section 12). The table below gives the flow's own analysis
+of ``route-06`` and, for comparison, sign-off's figures of ``route-03``.
 
 .. table::
 
-   ========== ================== =================== ==================================================
-   Rail       Sign-off           Flow's analysis     Worst place in sign-off (um)
-   ========== ================== =================== ==================================================
-   VDD        0.41% (4.89 mV)    0.80% (9.56 mV)     clock leaf buffer of ``tx_clk``'s output registers
-                                                     at (1579.92, 1299.81)
-   VSS        0.31% (3.68 mV)    1.29% (15.5 mV)     clock leaf buffer of ``rx_pointer``'s stages
-                                                     at (1576.08, 1114.71)
-   ========== ================== =================== ==================================================
+   ========== ============================== =============================== ==============================
+   Rail       Sign-off, ``route-06``         Flow's analysis, ``route-06``   Sign-off, ``route-03``
+   ========== ============================== =============================== ==============================
+   VDD        not computed                   0.11% (1.37 mV)                 0.41% (4.89 mV)
+   VSS        not computed                   0.12% (1.38 mV)                 0.31% (3.68 mV)
+   ========== ============================== =============================== ==============================
 
 Sign-off's analysis is static, takes each instance's power from the
 ``workload`` power check above, and feeds each rail at its five pad pins
 with ideal sources. It leaves out the pads' own current and does not analyse
-IOVDD and IOVSS. Its figures are therefore estimates as well. The flow's own
-analysis (``route-03``, final report) uses the slow corner with the flow's
-default activity, 104 mW with the pads.
+IOVDD and IOVSS, so its figures are estimates as well. The flow's own
+analysis (final report) uses the slow corner with the flow's default
+activity, 101 mW with the pads in ``route-06``.
 
 11. Spare groups
 ================
 
 Spare groups allow metal-only revisions. Each of the 49 groups of
-``route-03`` holds the 27 cells below, placed as a cluster of about four rows
-of 24 um. Together they take 1,323 cells and 11,736 um2, 1.47% of the final
-standard-cell area, and every standard cell lies within 169.2 um of a group
-centre (``tests/spare_coverage.tcl``).
+``route-06`` holds the 27 cells below, placed as a cluster of about four rows
+of 24 um. Together they take 1,323 cells and 11,736 um2, 1.45% of the area
+of the other standard cells, and every standard cell lies within 173.5 um of
+a group centre (``tests/spare_coverage.tcl``).
 
 .. table::
 
@@ -623,9 +633,9 @@ Cells and tie nets are marked do-not-touch, so the flow neither removes nor
 resizes them. A revision disconnects a spare's inputs from its tie net and
 wires them on Metal1 to Metal5.
 
-``flow/place/spares.tcl`` plans the groups on a 7 x 7 grid of 236.2 x
-236.0 um over the core and moves the 17 grid points that fall on a macro to
-the nearest free rows. The centres of the groups in ``route-03`` are listed
+``flow/place/spares.tcl`` plans the groups on a 7 x 7 grid of 243.8 x
+244.1 um over the core and moves the 17 grid points that fall on a macro to
+the nearest free rows. The centres of the groups in ``route-06`` are listed
 below, in um from the lower left die corner.
 
 .. table::
@@ -633,57 +643,75 @@ below, in um from the lower left die corner.
    ========= ====== ====== ========= ====== ====== ========= ====== ======
    Group     x (um) y (um) Group     x (um) y (um) Group     x (um) y (um)
    ========= ====== ====== ========= ====== ====== ========= ====== ======
-   spare_g01 1188   669    spare_g18 1425   1374   spare_g35 953    709
-   spare_g02 483    907    spare_g19 1662   1376   spare_g36 1423   709
-   spare_g03 716    905    spare_g20 1899   1376   spare_g37 1668   709
-   spare_g04 955    907    spare_g21 955    1610   spare_g38 1900   711
-   spare_g05 1188   905    spare_g22 1188   1612   spare_g39 1664   1096
-   spare_g06 1422   907    spare_g23 1424   1612   spare_g40 1900   1098
-   spare_g07 1662   909    spare_g24 480    1847   spare_g41 481    1580
-   spare_g08 1900   907    spare_g25 717    1845   spare_g42 719    1578
-   spare_g09 481    1142   spare_g26 952    1847   spare_g43 1666   1625
-   spare_g10 716    1142   spare_g27 1187   1848   spare_g44 1899   1624
-   spare_g11 949    1138   spare_g28 1428   1845   spare_g45 479    1994
-   spare_g12 1191   1142   spare_g29 1662   1847   spare_g46 718    1992
-   spare_g13 1425   1140   spare_g30 1899   1847   spare_g47 954    2049
-   spare_g14 481    1374   spare_g31 1663   2087   spare_g48 1190   2051
-   spare_g15 712    1374   spare_g32 1898   2087   spare_g49 1427   2049
-   spare_g16 948    1372   spare_g33 481    709
-   spare_g17 1188   1376   spare_g34 713    711
+   spare_g01 1217   641    spare_g18 1460   1372   spare_g35 971    678
+   spare_g02 484    886    spare_g19 1705   1377   spare_g36 1458   678
+   spare_g03 728    885    spare_g20 1948   1378   spare_g37 1703   678
+   spare_g04 972    885    spare_g21 974    1620   spare_g38 1949   679
+   spare_g05 1216   886    spare_g22 1215   1618   spare_g39 1705   1128
+   spare_g06 1460   886    spare_g23 1458   1618   spare_g40 1947   1125
+   spare_g07 1706   885    spare_g24 484    1860   spare_g41 483    1605
+   spare_g08 1950   885    spare_g25 728    1860   spare_g42 728    1603
+   spare_g09 483    1127   spare_g26 972    1862   spare_g43 1706   1650
+   spare_g10 729    1128   spare_g27 1216   1860   spare_g44 1950   1650
+   spare_g11 972    1128   spare_g28 1460   1862   spare_g45 486    2020
+   spare_g12 1216   1127   spare_g29 1704   1862   spare_g46 809    2072
+   spare_g13 1460   1128   spare_g30 1948   1861   spare_g47 974    2072
+   spare_g14 485    1375   spare_g31 1704   2108   spare_g48 1216   2074
+   spare_g15 727    1375   spare_g32 1949   2107   spare_g49 1458   2075
+   spare_g16 968    1376   spare_g33 483    678
+   spare_g17 1216   1376   spare_g34 727    678
    ========= ====== ====== ========= ====== ====== ========= ====== ======
 
-12. Open items of route-03
+12. Open items of route-06
 ==========================
 
-``route-03`` is not signed off. The misses below stand in
-``signoff/pending`` with their figures, and they matter to integration as
-follows.
+``route-06`` is not signed off. Its sign-off run ends in SIGNOFF FAIL, and
+the checks that fail or stay open are listed below. Only the last two stand
+in ``signoff/pending``. Every one of the project's own scripts passes.
 
 .. table::
 
    ================================ ============================================================
-   Miss                             Effect
+   Check (state)                    Finding
    ================================ ============================================================
-   setup of ``core_clk`` at the     -2.260 ns on 404 endpoints in ``func`` and ``bist``. The
-   slow corner                      chip would need a core period of about 10.6 ns there.
-                                    It meets 8.333 ns at the typical and fast corners
-                                    (+1.210 ns and +1.827 ns).
-   hold in ``shift``                -1.596 ns on 13 endpoints at the slow corner (section 5.3)
-   slew and capacitance             118 slew and 46 capacitance misses at the slow corner,
-                                    and fanout 10 on the ``core_clk`` pad
-   clock slew at the typical corner 198 ps against 150 ps at 7 scheduler clock pins
-   one Metal5 short                 ``net9412`` to VSS at (890.66, 1795.71) um, seen by
-                                    routing and LVS
-   fill density                     6 markers of rule MFil.h, Metal2 to Metal4 under 25%
-                                    in 800 um windows over the core
+   crossings (fail)                 56 crossings in ``func`` and ``bist`` are not listed, from
+                                    the receive configuration (``cfg_valid``, ``cfg_enable``,
+                                    ``cfg_au4``) and the pointer bank on ``rx_clk`` into
+                                    ``u_defect_sync.stage1`` on ``core_clk``, and the listed
+                                    synchronizer from ``u_rx_pointer.lop`` matches nothing.
+                                    Since commit e7bdd0b each channel's LOP level is logic of
+                                    those registers, not a register, in front of the core's
+                                    synchronizer.
+   grid (fail)                      48 supply pins of 24 cells are on no supply net in the
+                                    database. The cells are the delay cells in front of the
+                                    scan chain heads (``scan_delay_u_pad_rx_data_*``).
+   ir (error)                       The static IR drop was not computed, because the current
+                                    of the same 24 cells cannot be counted (section 10).
+   routing (fail)                   The router's checker on the final database finds 4 Metal2
+                                    spacing and 1 Metal2 width markers, and 6,876 Metal2,
+                                    1,924 Metal3 and 793 Metal4 minimum-area markers. No wire
+                                    of the database has a patch.
+   drc (fail)                       The GDS has 39,430 markers, 5 of M2.a, 5 of M2.b, 31,389
+                                    of M2.d, 5,862 of M3.d and 2,169 of M4.d (minimum width,
+                                    space and area). The fill density rules pass.
+   electrical (open, pending)       2 outputs over 300 fF in every mode at the slow corner
+                                    (worst ``place15918/X``, 360.9 fF) and at the typical
+                                    corner (323.7 fF)
+   clocks (open, pending)           clock slew of 153.07 ps against 150 ps at the typical
+                                    corner, at one clock pin of a scheduler entry bank
    ================================ ============================================================
 
-The period of 10.6 ns is derived from the slow-corner miss, not measured in a
-run.
-Hold passes in ``func`` and ``bist`` at every corner, by 0.079 ns at the slow
-corner and 0.011 ns at the fast corner. The hold slack at the SRAM input pins
-is at least 0.205 ns at the slow corner and 0.017 ns at the fast corner, where
-the SRAM figures use the kit's Liberty at -55 C.
+Sign-off notes that the parasitic extraction drops wire patches, and in
+``route-06`` the repair in the router's session extracted the chip before the
+routed database was written. That is the likely cause of the minimum-area
+markers, and it has not been confirmed by a run. LVS of the GDS passes with no
+open or short, and the antenna check passes.
+
+Setup and hold pass in every mode and corner. The worst setup slack is
+0.597 ns at the slow corner in ``func`` and ``bist``, and the worst hold slack
+0.053 ns at the slow corner and 0.004 ns at the fast corner. The hold slack at
+the SRAM input pins is at least 0.053 ns at the slow corner and 0.029 ns at
+the fast corner, where the SRAM figures use the kit's Liberty at -55 C.
 
 13. Views
 =========
@@ -691,8 +719,12 @@ the SRAM figures use the kit's Liberty at -55 C.
 ``make signoff`` rebuilds the chip from a clean checkout through routing,
 seal ring and fill, and runs the sign-off command in every mode and corner
 with the project's own scripts beside it. It took about four and a half
-hours at twelve threads for ``route-03``. ``make handoff`` then writes the
-views below into ``build/handoff/`` from the final database
+hours at twelve threads for ``route-03``. ``route-06`` was resumed twice in
+detailed routing after fixes to the repair in the router's session, so it
+gives no single time. Its last part, from detailed routing to the verdict,
+took three hours at twelve threads, and the sign-off command alone took
+94 minutes. ``make handoff`` then writes the views below into
+``build/handoff/`` from the final database
 (``build/flow/results/ihp-sg13g2/tohp/base/6_final.odb``) and the finished
 GDS (``build/final/tohp.gds``), with a manifest that names each file, its
 source and a checksum.

@@ -56,8 +56,8 @@ fitted RC, density 0.45 (``route-05``) against 0.60 (``place-05``); hold
 after the tree. (10) 1,824 router markers in its third pass when the session
 ended; no sign-off run. (11) Router markers; sign-off figures on the final database,
 setup at the slow corner, hold the worst of every mode and corner (fast);
-the route stage was run three times from the same global route
-(``route-06.rst``).
+the clone of e7bdd0b ran the route stage three times from the same global
+route and stood at e52c7b3 for sign-off (``route-06.rst``).
 
 2. Sizing
 =========

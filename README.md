@@ -23,8 +23,11 @@ The picture is the routed database of run `route-06` (see `runs/`).
 
 ## Status
 
-The design is **not signed off**. Run `route-06` took commit e52c7b3 from a
-clean clone through the whole flow to a sealed and filled GDS, and one
+The design is **not signed off**. Run `route-06` took commit e7bdd0b from a
+clean clone through the whole flow to a sealed and filled GDS (the route
+stage was run twice more from its global route after fixes to its repair
+hook, 1f0d0f4 and 384576d, and the clone stood at e52c7b3 for sign-off; no
+commit in between changed an input of the earlier stages), and one
 `signoff run` then ran every check in the modes `func`, `shift` and `bist`
 at three corners, with the project's own scripts beside it: the recipe of
 `make signoff`. Setup and hold now pass in every mode and corner (setup
@@ -64,7 +67,8 @@ specification's section on pointer interpretation states. The long run
 `lop_start` failed on the frozen RTL and passes since.
 
 The figures below name their run; `runs/README.rst` gives each run's commit.
-`route-06` ran commit e52c7b3 (RTL of e7bdd0b, flow scripts of 384576d). Its
+`route-06` ran the RTL of e7bdd0b with the flow scripts of 384576d, and its
+sign-off at e52c7b3. Its
 bench, coverage and mutant figures come from its sign-off run. The power
 and standby figures are estimates, because they rest on power at the
 typical corner alone, from activity without cell delays, and on the SRAMs'
@@ -92,7 +96,7 @@ scalar power entries.
 
 ### Final chip
 
-The final GDS of `route-06` (commit e52c7b3), from its sign-off run and own
+The final GDS of `route-06` (sign-off at commit e52c7b3), from its sign-off run and own
 scripts. Slack at each mode and corner:
 
 | Mode | Corner | Setup WNS | Hold WNS |
@@ -224,8 +228,18 @@ Weaknesses known and left open:
 
 ## Release 1.0
 
-Release 1.0 is cut from `route-06` once the integration notes carry its
-figures.
+Release 1.0 is the commit that adds this section (tag `1.0`). Its figures
+come from `route-06`, whose sign-off ran at commit e52c7b3; the commits
+since then change only documents, run records and `signoff/pending`. The
+chip is **not signed off**: sign-off's verdict on `route-06` was SIGNOFF
+FAIL, and the misses in `signoff/pending` remain (routing and DRC,
+crossings, grid and IR drop, electrical, clock slew at the typical corner).
+With those rows listed, the same results would read SIGNOFF OPEN; that was
+not run again. `signoff run --release` was not run, because items are
+pending. `make handoff` wrote every view from `route-06`'s final database and
+GDS (14 files), and each read-back passed. The integration notes
+(`doc/integration.rst`) and the review table (`doc/design_review.rst`) carry
+`route-06`'s figures.
 
 ## Use
 
