@@ -500,6 +500,8 @@ module rx_pointer (
         .clk_out     (eval_clk)
     );
 
+    logic [11:0] lop_next;
+
     for (genvar channel = 0; channel < 12; channel++) begin : g_channel
         logic           bank_write;
         logic           bank_clk;
@@ -533,9 +535,9 @@ module rx_pointer (
                               && (!cfg_au4[channel / 3] || (channel % 3) == 0);
         assign channel_lop  = state.active ? state.lop : channel_used;
 
-        assign bank[channel] = state;
-        assign lop[channel]  = channel_lop;
-        assign ais[channel]  = state.ais;
+        assign bank[channel]     = state;
+        assign lop_next[channel] = channel_lop;
+        assign ais[channel]      = state.ais;
 
         // laid out as bits 14:0 of the pointer status word
         assign status_field[channel] = {state.ndf,
@@ -547,6 +549,16 @@ module rx_pointer (
     end
 
     assign status_pointer = status_field[status_channel];
+
+    // The LOP levels leave through the core's synchronizers, so they come
+    // from flops and not from the configuration gates in front of them.
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lop <= '0;
+        end else begin
+            lop <= lop_next;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Stage 3: pointer offset to POH column and row

@@ -13,7 +13,7 @@ runs=(lop_start)
 limit_s=900
 
 fail() {
-    echo "LONG RUNS FAIL: $*"
+    echo "LONG-RUNS FAIL: $*"
     exit 1
 }
 
@@ -80,4 +80,4 @@ for run in "${runs[@]}"; do
 done
 
 [ ${#failed[@]} -eq 0 ] || fail "${failed[*]}, logs in $work"
-echo "LONG RUNS PASS"
+echo "LONG-RUNS PASS"

@@ -18,6 +18,7 @@
 # after its pad at the slow corner (hold -1.57 ns in route-03, where repair
 # left these paths alone).
 set ::scan_input_delay_cells 4
+set ::scan_input_held {}
 
 source [file join [file dirname [info script]] clock_procs.tcl]
 
@@ -115,7 +116,7 @@ foreach pad [$block getInsts] {
         [$cell findITerm X] connect $next
         $cell setLocation [$head_box xMin] [$head_box yMin]
         $cell setPlacementStatus PLACED
-        $cell setDoNotTouch 1
+        lappend ::scan_input_held $cell
         set previous $next
     }
     $head_pin connect $previous
@@ -126,4 +127,10 @@ foreach pad [$block getInsts] {
 if {$isolated == 0} {
     error "scan_inputs: no scan input isolated"
 }
+
+# global_connect skips cells that are held, so the delay cells are held only
+# once their supply pins are connected.
 global_connect
+foreach cell $::scan_input_held {
+    $cell setDoNotTouch 1
+}

@@ -28,6 +28,7 @@
 # own session (::all_args holds the router's arguments there); run alone, it
 # loads ECO_INPUT.
 set ::eco_in_session [info exists ::all_args]
+set ::eco_script [info script]
 if {!$::eco_in_session} {
     source $::env(SCRIPTS_DIR)/load.tcl
     load_design $::env(ECO_INPUT) 5_route.sdc
@@ -181,11 +182,45 @@ if {$::eco_in_session} {
 }
 set drc_report [lindex $drt_args [expr {[lsearch -exact $drt_args -output_drc] + 1}]]
 
-tohp_extract before
-tohp_report "before repair"
+# Extraction drops the router's patches from the database, which the route
+# stage writes after this hook (9,593 minimum-area markers in route-06). In
+# the router's session the slack is therefore read on a written copy, in a
+# process of its own, and the session extracts only when it must repair.
+# A repair round still loses the patches of the nets that it does not route
+# again.
+proc tohp_check {label} {
+    set copy 5_2_route_check.odb
+    write_db $::env(RESULTS_DIR)/$copy
+    set log $::env(LOG_DIR)/5_2_route_check_$label.log
+    if {[catch {exec env ECO_CHECK_DB=$copy ECO_CHECK_SDC=5_1_grt.sdc \
+            openroad -exit -no_init -threads $::env(NUM_CORES) \
+            [file join [file dirname $::eco_script] check.tcl] > $log 2>@1} message]} {
+        error "eco: check $label failed: $message (see $log)"
+    }
+    file delete $::env(RESULTS_DIR)/$copy
+    set found [regexp -line {^eco check: setup (\S+) hold (\S+)$} [exec cat $log] - setup hold]
+    if {!$found} {
+        error "eco: check $label printed no slack (see $log)"
+    }
+    puts "eco: $label setup $setup hold $hold (written copy, $log)"
+    return [list $setup $hold]
+}
+
+if {$::eco_in_session} {
+    lassign [tohp_check before] setup hold
+    set needed [expr {$setup < 0 || $hold < 0}]
+    if {$needed} {
+        tohp_extract before
+        tohp_report "before repair"
+    }
+} else {
+    tohp_extract before
+    tohp_report "before repair"
+    set needed [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0}]
+}
 
 for {set round 1} {$round <= $rounds} {incr round} {
-    if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+    if {!$needed} {
         puts "eco: round $round not needed"
         break
     }
@@ -304,8 +339,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
     global_connect
     check_placement -verbose
 
-    tohp_extract round$round
-    tohp_report "after round $round"
+    if {$::eco_in_session} {
+        lassign [tohp_check round$round] setup hold
+        set needed [expr {$setup < 0 || $hold < 0}]
+    } else {
+        tohp_extract round$round
+        tohp_report "after round $round"
+        set needed [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0}]
+    }
 }
 
 if {![design_is_routed]} {

@@ -53,6 +53,18 @@ The last two were listed in `signoff/pending` before the run; the others
 were found by it and are listed since, each with its cause. `runs/route-06.rst`
 records the run, and `runs/signoff.csv` its recorded figures.
 
+After release 1.0, one commit fixes three of these causes, none yet through a
+routed run: each LOP level leaves `rx_pointer` from a register on the
+receive stage clock (bench, long runs, coverage and mutants pass, and
+sign-off's crossings check on the synthesized netlist finds no unlisted
+crossing in `func` or `bist`); the scan-input delay cells are held only once
+`global_connect` has tied their supplies (all 48 pins connected on a trial
+tree database); and the repair hook reads slack on a written copy of the
+routed database in a process of its own, so that the router's patches stay
+(tried on `route-06`'s database after detailed routing: +0.585 ns, no
+repair). The bench, coverage, mutants, the placement checks and the early
+sign-off run pass on it in a checkout of its own.
+
 Closed since `route-03`: setup at the slow corner (-2.260 to +0.597 ns),
 hold in `shift` (-1.596 to +0.053 ns), the Metal5 short, the fill density in
 800 um windows, the square core at 52% utilization inside the die-area goal,
