@@ -81,6 +81,11 @@ export DONT_BUFFER_PORTS      = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place/global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place/supplies.tcl
 
+# Design-rule repair leaves each load a fifth under Liberty's limit: in
+# route-06 two outputs that the estimate kept under 300 fF came to 350 and
+# 361 fF in sign-off's extraction at the slow corner.
+export CAP_MARGIN             = 20
+
 # Seven routability passes never reached the placer's own congestion target,
 # while global routing of the placed design shows no overflow.
 export GPL_ROUTABILITY_DRIVEN = 0
@@ -134,6 +139,7 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # repair in its session takes them under names of its own.
 export TOHP_ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export TOHP_ECO_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
+export TOHP_ECO_CAP_MARGIN   = $(CAP_MARGIN)
 
 # Final slack also read on sign-off's extraction of the chip
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/finish/final_timing.tcl

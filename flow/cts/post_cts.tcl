@@ -148,6 +148,117 @@ proc tohp_split_fanout {limit} {
     return [expr {[llength $wide] / 3}]
 }
 
+# -----------------------------------------------------------------------------
+# Span of the leaves
+# -----------------------------------------------------------------------------
+
+# The tree builder's clusters are at most 60 um across, but the last buffer
+# of a small gated tree can still drive registers spread far apart: in
+# route-06 a scheduler entry bank's leaf buffer drove six registers over
+# 480 x 240 um, and its far pin's clock slew was 153 ps at the typical corner
+# against 150 ps. A leaf net whose loads span more than this half-perimeter
+# is cut in two across its longer side, again until each part fits, and each
+# part gets a copy of the leaf buffer beside it, driven from the same net as
+# the original, so that the leaf keeps its depth in the tree.
+set ::leaf_span 300.0
+
+proc tohp_span {members} {
+    set xs [lmap member $members {lindex $member 0}]
+    set ys [lmap member $members {lindex $member 1}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc tohp_bisect {members span} {
+    if {[llength $members] < 2 || [tohp_span $members] <= $span} {
+        return [list $members]
+    }
+    set xs [lmap member $members {lindex $member 0}]
+    set ys [lmap member $members {lindex $member 1}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -index $index $members]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [tohp_bisect [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                   [tohp_bisect [lrange $sorted $half end] $span]]
+}
+
+proc tohp_split_span {span} {
+    set block [ord::get_db_block]
+    set wide {}
+    foreach net [$block getNets] {
+        set driver [tohp_net_driver $net]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+            continue
+        }
+        set loads [tohp_input_loads $net]
+        set members {}
+        set leaf 1
+        foreach iterm $loads {
+            if {[tohp_is_clock_buffer [$iterm getInst]]} {
+                set leaf 0
+                break
+            }
+            lappend members [concat [tohp_location [$iterm getInst]] [list $iterm]]
+        }
+        if {$leaf && [llength $members] > 1 && [tohp_span $members] > $span} {
+            lappend wide $net $driver $members
+        }
+    }
+    set copies 0
+    foreach {net driver members} $wide {
+        set buffer [$driver getInst]
+        set above  [[$buffer findITerm A] getNet]
+        set parts  [tohp_bisect $members $span]
+        regsub -all {[^A-Za-z0-9]+} [$net getName] _ label
+        # The part nearest the original buffer stays on it.
+        lassign [tohp_location $buffer] bx by
+        set nearest 0
+        set best Inf
+        set centres {}
+        foreach part $parts {
+            set cx [expr {[tcl::mathop::+ {*}[lmap m $part {lindex $m 0}]] / [llength $part]}]
+            set cy [expr {[tcl::mathop::+ {*}[lmap m $part {lindex $m 1}]] / [llength $part]}]
+            lappend centres [list $cx $cy]
+            set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest [expr {[llength $centres] - 1}]
+            }
+        }
+        set index 0
+        foreach part $parts centre $centres {
+            if {$index == $nearest} {
+                incr index
+                continue
+            }
+            set name clkspan_${label}_$index
+            set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+            set out [odb::dbNet_create $block ${name}_net]
+            $out setSigType CLOCK
+            [$copy findITerm A] connect $above
+            [$copy findITerm X] connect $out
+            foreach member $part {
+                set iterm [lindex $member 2]
+                set inst [$iterm getInst]
+                set held [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
+                $iterm disconnect
+                $iterm connect $out
+                $inst setDoNotTouch $held
+            }
+            $copy setLocation [ord::microns_to_dbu [lindex $centre 0]] [ord::microns_to_dbu [lindex $centre 1]]
+            $copy setPlacementStatus PLACED
+            incr copies
+            incr index
+        }
+        puts [format "clock tree: %s spans %.0f um over %d loads, now %d leaf buffers" \
+            [$net getName] [tohp_span $members] [llength $members] [llength $parts]]
+    }
+    return $copies
+}
+
+puts "clock tree: [tohp_split_span $::leaf_span] leaf buffers added for span"
 puts "clock tree: [tohp_split_fanout 8] tree buffers split for fanout"
 
 # -----------------------------------------------------------------------------

@@ -159,7 +159,8 @@ foreach {name value} [list \
         SETUP_SLACK_MARGIN                 $::env(TOHP_ECO_SETUP_MARGIN) \
         HOLD_SLACK_MARGIN                  $::env(TOHP_ECO_HOLD_MARGIN) \
         TNS_END_PERCENT                    100 \
-        CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0] {
+        CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0 \
+        CAP_MARGIN                         $::env(TOHP_ECO_CAP_MARGIN)] {
     if {![info exists ::env($name)]} {
         set ::env($name) $value
     }
@@ -184,33 +185,38 @@ set drc_report [lindex $drt_args [expr {[lsearch -exact $drt_args -output_drc] +
 
 # Extraction drops the router's patches from the database, which the route
 # stage writes after this hook (9,593 minimum-area markers in route-06). In
-# the router's session the slack is therefore read on a written copy, in a
-# process of its own, and the session extracts only when it must repair.
-# A repair round still loses the patches of the nets that it does not route
-# again.
-proc tohp_check {label} {
+# the router's session the database is therefore extracted only as a written
+# copy, in a process of its own (flow/eco/check.tcl), and a repair round reads
+# that process's parasitics. A round runs on a setup or hold miss, or on a
+# slew, capacitance or fanout miss at a core pin (route-06 left two outputs
+# over 300 fF with slack met).
+proc tohp_check {label keep} {
     set copy 5_2_route_check.odb
     write_db $::env(RESULTS_DIR)/$copy
     set log $::env(LOG_DIR)/5_2_route_check_$label.log
-    if {[catch {exec env ECO_CHECK_DB=$copy ECO_CHECK_SDC=5_1_grt.sdc \
+    if {[catch {exec env ECO_CHECK_DB=$copy ECO_CHECK_SDC=5_1_grt.sdc ECO_CHECK_KEEP=$keep \
             openroad -exit -no_init -threads $::env(NUM_CORES) \
             [file join [file dirname $::eco_script] check.tcl] > $log 2>@1} message]} {
         error "eco: check $label failed: $message (see $log)"
     }
     file delete $::env(RESULTS_DIR)/$copy
-    set found [regexp -line {^eco check: setup (\S+) hold (\S+)$} [exec cat $log] - setup hold]
+    set found [regexp -line {^eco check: setup (\S+) hold (\S+) electrical (\d+)$} [exec cat $log] - setup hold electrical]
     if {!$found} {
         error "eco: check $label printed no slack (see $log)"
     }
-    puts "eco: $label setup $setup hold $hold (written copy, $log)"
-    return [list $setup $hold]
+    puts "eco: $label setup $setup hold $hold, $electrical electrical misses at core pins (written copy, $log)"
+    if {$keep} {
+        foreach corner [dict keys $::corner_scale] {
+            read_spef -corner $corner [file join $::spef_dir eco_check_$corner.spef]
+        }
+    }
+    return [list $setup $hold $electrical]
 }
 
 if {$::eco_in_session} {
-    lassign [tohp_check before] setup hold
-    set needed [expr {$setup < 0 || $hold < 0}]
+    lassign [tohp_check before 1] setup hold electrical
+    set needed [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
     if {$needed} {
-        tohp_extract before
         tohp_report "before repair"
     }
 } else {
@@ -340,8 +346,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     check_placement -verbose
 
     if {$::eco_in_session} {
-        lassign [tohp_check round$round] setup hold
-        set needed [expr {$setup < 0 || $hold < 0}]
+        lassign [tohp_check round$round [expr {$round < $rounds}]] setup hold electrical
+        set needed [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
     } else {
         tohp_extract round$round
         tohp_report "after round $round"
