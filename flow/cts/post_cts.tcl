@@ -158,9 +158,12 @@ proc tohp_split_fanout {limit} {
 # 480 x 240 um, and its far pin's clock slew was 153 ps at the typical corner
 # against 150 ps. A leaf net whose loads span more than this half-perimeter
 # is cut in two across its longer side, again until each part fits, and each
-# part gets a copy of the leaf buffer beside it, driven from the same net as
-# the original, so that the leaf keeps its depth in the tree.
-set ::leaf_span 300.0
+# part gets a buffer beside it, driven from the same net as the original, so
+# that the leaf keeps its depth in the tree. The parts have a few loads each,
+# so buf_8 drives them: copies of the buf_16 leaves at a span of 300 um added
+# 32,392 um2 (717 cells), a point of utilization.
+set ::leaf_span 400.0
+set ::leaf_copy sg13g2_buf_8
 
 proc tohp_span {members} {
     set xs [lmap member $members {lindex $member 0}]
@@ -209,6 +212,10 @@ proc tohp_split_span {span} {
     foreach {net driver members} $wide {
         set buffer [$driver getInst]
         set above  [[$buffer findITerm A] getNet]
+        set master [$buffer getMaster]
+        if {[$master getName] eq "sg13g2_buf_16"} {
+            set master [[ord::get_db] findMaster $::leaf_copy]
+        }
         set parts  [tohp_bisect $members $span]
         regsub -all {[^A-Za-z0-9]+} [$net getName] _ label
         # The part nearest the original buffer stays on it.
@@ -233,7 +240,7 @@ proc tohp_split_span {span} {
                 continue
             }
             set name clkspan_${label}_$index
-            set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+            set copy [odb::dbInst_create $block $master $name]
             set out [odb::dbNet_create $block ${name}_net]
             $out setSigType CLOCK
             [$copy findITerm A] connect $above
