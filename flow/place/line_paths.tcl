@@ -30,21 +30,6 @@ if {[info exists ::env(LINE_ROUTE)] && $::env(LINE_ROUTE)} {
 
 estimate_parasitics -global_routing
 
-# Lengths of every routed net, from the global route guides
-set lengths_file line_paths_lengths.txt
-if {[info exists ::env(LINE_LENGTHS)]} {
-    set lengths_file $::env(LINE_LENGTHS)
-}
-report_wire_length -global_route -file $lengths_file
-set listing [open $lengths_file]
-while {[gets $listing line] >= 0} {
-    set fields [regexp -all -inline {[^\s,]+} $line]
-    if {[string match grt* [lindex $fields 0]]} {
-        set length([lindex $fields 1]) [lindex $fields 2]
-    }
-}
-close $listing
-
 # Whole design
 report_worst_slack -max -digits 3
 report_tns -digits 2
@@ -55,36 +40,76 @@ report_worst_slack -min -digits 3
 # -----------------------------------------------------------------------------
 
 set path_count 20
+set clocks     {rx_clk add_clk drop_clk tx_clk core_clk}
 
-puts [format "%-9s %-60s %9s %5s %10s" clock endpoint slack nets wire_um]
-foreach clock {rx_clk add_clk drop_clk tx_clk core_clk} {
-    set path_ends [find_timing_paths -path_delay max -path_group $clock \
-                       -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
-    set clock_nets {}
-    set worst {}
-    foreach path_end $path_ends {
+# nets of each path, clock pins left out
+set all_nets {}
+foreach clock $clocks {
+    set paths($clock) {}
+    foreach path_end [find_timing_paths -path_delay max -path_group $clock \
+                          -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack] {
+        if {[catch {
+        if {$path_end eq "NULL"} {
+            continue
+        }
         set nets {}
-        foreach point [get_property $path_end points] {
-            set pin [get_property $point pin]
-            set net [get_nets -quiet -of_objects $pin]
-            if {$net ne "" && ![get_property $pin is_register_clock]} {
-                lappend nets [get_full_name $net]
+        if {[catch {get_property $path_end points} points]} {
+            set points {}
+        }
+        foreach point $points {
+            if {[catch {get_property $point pin} pin] || $pin eq "NULL"} {
+                continue
             }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq "" || [catch {get_property $pin is_register_clock} clock_pin] || $clock_pin} {
+                continue
+            }
+            lappend nets [get_full_name $net]
         }
         set nets [lsort -unique $nets]
+        if {[catch {get_full_name [get_property $path_end endpoint]} endpoint]} {
+            set endpoint -
+        }
+        if {[catch {get_property $path_end slack} slack]} {
+            continue
+        }
+        lappend paths($clock) [list $endpoint $slack $nets]
+        } message]} {
+            puts "line_paths: $clock path skipped ($message)"
+            continue
+        }
+        lappend all_nets {*}$nets
+    }
+}
+
+# routed length of those nets
+set lengths_file line_paths_lengths.txt
+if {[info exists ::env(LINE_LENGTHS)]} {
+    set lengths_file $::env(LINE_LENGTHS)
+}
+report_wire_length -net [lsort -unique $all_nets] -global_route -file $lengths_file
+set listing [open $lengths_file]
+while {[gets $listing line] >= 0} {
+    set fields [regexp -all -inline {[^\s,]+} $line]
+    if {[string match grt* [lindex $fields 0]]} {
+        set length([lindex $fields 1]) [lindex $fields 2]
+    }
+}
+close $listing
+
+puts [format "%-9s %-60s %9s %5s %10s" clock endpoint slack nets wire_um]
+foreach clock $clocks {
+    set clock_nets {}
+    foreach path $paths($clock) {
+        lassign $path endpoint slack nets
         set wire 0.0
         foreach net $nets {
             if {[info exists length($net)]} {
                 set wire [expr {$wire + $length($net)}]
             }
         }
+        puts [format "%-9s %-60s %9.3f %5d %10.1f" $clock $endpoint $slack [llength $nets] $wire]
         lappend clock_nets {*}$nets
-        set slack [get_property $path_end slack]
-        if {$worst eq ""} {
-            set worst $slack
-        }
-        puts [format "%-9s %-60s %9.3f %5d %10.1f" $clock \
-                  [get_full_name [get_property $path_end endpoint]] $slack [llength $nets] $wire]
     }
 
     set clock_nets [lsort -unique $clock_nets]
@@ -97,6 +122,7 @@ foreach clock {rx_clk add_clk drop_clk tx_clk core_clk} {
             incr unrouted
         }
     }
+    set worst [expr {[llength $paths($clock)] ? [lindex $paths($clock) 0 1] : 0}]
     puts [format "total %-7s paths %2d worst %7.3f nets %4d unrouted %3d wire %10.1f um" \
-              $clock [llength $path_ends] [expr {$worst eq "" ? 0 : $worst}] [llength $clock_nets] $unrouted $wire]
+              $clock [llength $paths($clock)] $worst [llength $clock_nets] $unrouted $wire]
 }
