@@ -48,32 +48,34 @@ foreach clock $clocks {
     set paths($clock) {}
     foreach path_end [find_timing_paths -path_delay max -path_group $clock \
                           -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack] {
+        # A path that STA cannot list (STA-2204 on one receive path) is skipped
+        # and named, so that the other paths are still counted.
         if {[catch {
-        if {$path_end eq "NULL"} {
-            continue
-        }
-        set nets {}
-        if {[catch {get_property $path_end points} points]} {
-            set points {}
-        }
-        foreach point $points {
-            if {[catch {get_property $point pin} pin] || $pin eq "NULL"} {
+            if {$path_end eq "NULL"} {
                 continue
             }
-            set net [get_nets -quiet -of_objects $pin]
-            if {$net eq "" || [catch {get_property $pin is_register_clock} clock_pin] || $clock_pin} {
+            set nets {}
+            if {[catch {get_property $path_end points} points]} {
+                set points {}
+            }
+            foreach point $points {
+                if {[catch {get_property $point pin} pin] || $pin eq "NULL"} {
+                    continue
+                }
+                set net [get_nets -quiet -of_objects $pin]
+                if {$net eq "" || [catch {get_property $pin is_register_clock} clock_pin] || $clock_pin} {
+                    continue
+                }
+                lappend nets [get_full_name $net]
+            }
+            set nets [lsort -unique $nets]
+            if {[catch {get_full_name [get_property $path_end endpoint]} endpoint]} {
+                set endpoint -
+            }
+            if {[catch {get_property $path_end slack} slack]} {
                 continue
             }
-            lappend nets [get_full_name $net]
-        }
-        set nets [lsort -unique $nets]
-        if {[catch {get_full_name [get_property $path_end endpoint]} endpoint]} {
-            set endpoint -
-        }
-        if {[catch {get_property $path_end slack} slack]} {
-            continue
-        }
-        lappend paths($clock) [list $endpoint $slack $nets]
+            lappend paths($clock) [list $endpoint $slack $nets]
         } message]} {
             puts "line_paths: $clock path skipped ($message)"
             continue
