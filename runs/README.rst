@@ -36,6 +36,8 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    route-05   153c843  stopped    -0.662 ns (9) -42.5 ns    +0.021   0          (10)  not read      not read
    place-05   153c843  global rt. -2.008 ns (9) -121.9 ns   +0.029   0          n/a   not read      not read
    route-06   e52c7b3  sign-off   +0.597 (11)   0           +0.004   0          0     37,435        818,316 um2
+   route-07   ec9fdd1  stopped    -0.491 (12)   -22.47 ns   +0.003   0          n/a   38,324        861,904 um2
+   place-06   81b8588  global rt. -1.520 (13)   -45.68 ns   +0.140   0          n/a   not read      not read
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 (1) From a global route of the placed database run apart from the flow.
@@ -57,7 +59,13 @@ after the tree. (10) 1,824 router markers in its third pass when the session
 ended; no sign-off run. (11) Router markers; sign-off figures on the final database,
 setup at the slow corner, hold the worst of every mode and corner (fast);
 the clone of e7bdd0b ran the route stage three times from the same global
-route and stood at e52c7b3 for sign-off (``route-06.rst``).
+route and stood at e52c7b3 for sign-off (``route-06.rst``). (12) The flow's
+own figures at global route; the run was stopped there, because the clock
+leaf cut at 300 um had added 717 buffers and a point of utilization
+(``route-08.rst``). (13) The control run without regions and without
+timing-driven placement, at global route; the guided run's global route did
+not converge (``place-06.rst``, scripts of ec9fdd1 with the guides, as
+committed in 81b8588).
 
 2. Sizing
 =========

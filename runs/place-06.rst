@@ -9,7 +9,7 @@ Run place-06: Line-Path Regions at Global Route
 1. Setup
 ========
 
-The placement of ``run07`` (``make signoff`` of commit ec9fdd1) packs the
+The placement of ``route-07`` (``make signoff`` of commit ec9fdd1) packs the
 cells into one block in the core's centre. The north-east corridor and the
 band above the overhead buffers stay nearly empty, and the scheduler sits
 outside its corridor. This run tried to hold the line paths in the band that
@@ -27,7 +27,7 @@ six groups. ``flow/place/global_place.tcl`` removes the regions again once
 global placement has ended. The scheduler was left free.
 
 The run started from its own synthesis and floorplan of ec9fdd1, whose netlist
-equals ``run07``'s byte for byte, and went to global route with two threads.
+equals ``route-07``'s byte for byte, and went to global route with two threads.
 A control run of the same commit and settings without regions went alongside
 it with one thread.
 
@@ -74,7 +74,7 @@ sparse, since the grouped cells gathered toward their neighbouring units.
 3. Results
 ==========
 
-The table compares the guided run with its control and with ``run07``, all
+The table compares the guided run with its control and with ``route-07``, all
 of commit ec9fdd1. Whole-design slack is the flow's own figure at the slow
 corner. Line-path figures come from ``flow/place/line_paths.tcl``, slow
 corner only, over the 20 worst setup paths of each capture clock. At global
@@ -86,7 +86,7 @@ is the half-perimeter of the same nets, taken by a copy of the script.
 .. table::
 
    ====================================== ============ ============ ============
-   Figure                                 run07        control      guided
+   Figure                                 route-07     control      guided
    ====================================== ============ ============ ============
    timing-driven global placement         yes          no           no
    legalized HPWL                         2,430,095 um 2,424,483 um 2,796,383 um
@@ -132,14 +132,14 @@ The regions do what they are told, but they do not pay. On the tree database
 the guided line paths gained about 0.5 ns of slack, yet the nets of their 20
 worst paths were 26% (receive) and 48% (transmit) longer than without
 regions, over more nets (63 against 46, and 76 against 63). The line paths also have several nanoseconds of slack in
-``run07``. The regions took 956,000 um2 from the rest of the design during
+``route-07``. The regions took 956,000 um2 from the rest of the design during
 global placement. The scheduler and the processor were packed into what
 remained, total wire grew by 15%, setup after the tree lost 0.3 ns, hold
 failed at the tree, and global routing did not converge.
 
 The flow stays without regions (``TOHP_PLACE_GUIDES`` defaults to 0). The
 larger effect in this comparison is timing-driven placement itself. Without
-it the control run was 1.0 ns worse at global route than ``run07``, so any
+it the control run was 1.0 ns worse at global route than ``route-07``, so any
 later guide must keep that mode. A guide for the scheduler alone, or soft
 blockages over the band that leave its area to the line paths, would be the
 next trial. Either must leave the top level at the density it has today.
@@ -154,8 +154,8 @@ counts (12, 1 and 2). Paths to the ``drop_clk`` and ``tx_clk`` outputs were
 not found under those clock names by the script and are not in the table.
 A few nets per clock have no global-route length in the listing, mostly pad
 nets, and count as zero (up to 23 of the transmit nets). One receive path in
-``run07`` and in the guided run was skipped on an STA-2204 message. The
-``run07`` figures are from its global-route stage only, which its sign-off run
-was still continuing past.
+``route-07`` and in the guided run was skipped on an STA-2204 message. The
+``route-07`` figures are from its global-route stage, after which that run was
+stopped (``route-08.rst``).
 Whether detailed placement and the tree keep cells out of an inclusive region
 was not checked, because the regions are removed before them.
