@@ -31,7 +31,7 @@ set apart {
     fill      "fill"
 }
 
-set clock_names  {clkbuf_* clkload* clksplit_* clkpad_* clkdelay_* clkroot_* forward_*}
+set clock_names  {clkbuf_* clkload* clksplit_* clkspan_* clkpad_* clkdelay_* clkroot_* forward_*}
 set repair_names {rebuffer* split* place* fanout* wire* max_length* max_cap* load_slew*}
 set root_gate_sinks 64
 

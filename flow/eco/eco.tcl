@@ -205,6 +205,11 @@ proc tohp_check {label keep} {
         error "eco: check $label printed no slack (see $log)"
     }
     puts "eco: $label setup $setup hold $hold, $electrical electrical misses at core pins (written copy, $log)"
+    set ::tohp_misses [regexp -all -line -inline {^eco check: electrical miss \(max (?:slew|capacitance)\) (\S+)\s} [exec cat $log]]
+    set ::tohp_misses [lmap {- pin} $::tohp_misses {set pin}]
+    if {[llength $::tohp_misses] != $electrical} {
+        error "eco: check $label listed [llength $::tohp_misses] of $electrical electrical misses (see $log)"
+    }
     if {$keep} {
         foreach corner [dict keys $::corner_scale] {
             read_spef -corner $corner [file join $::spef_dir eco_check_$corner.spef]
@@ -213,6 +218,58 @@ proc tohp_check {label keep} {
     return [list $setup $hold $electrical]
 }
 
+# Design repair in this session works on wire-load models (EST-0027), not
+# on the parasitics read from the copy: in route-08 it passed over four
+# outputs at up to 320 fF and put buf_1 fanout buffers on long nets, whose
+# slew then reached 1.42 ns. The round therefore sizes up the driver of each
+# slew or capacitance miss that the copy's check lists instead, each step
+# doubling Liberty's capacitance limit.
+proc tohp_upsize {pin_name steps} {
+    # register names keep their brackets escaped, bus pins do not
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    }
+    if {[llength $pin] != 1} {
+        error "eco: no single pin $pin_name"
+    }
+    if {[get_property $pin direction] ne "output"} {
+        set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || ![regexp {^(sg13g2_\w+)_(\d+)$} $master - base size]} {
+        puts "eco: [get_full_name $cell] ($master) left as it is"
+        return 0
+    }
+    set chosen ""
+    foreach larger {2 4 8 16} {
+        if {$larger > $size && [[ord::get_db] findMaster ${base}_$larger] ne "NULL"} {
+            set chosen ${base}_$larger
+            if {[incr steps -1] == 0} {
+                break
+            }
+        }
+    }
+    if {$chosen eq ""} {
+        puts "eco: [get_full_name $cell] ($master) has no larger size"
+        return 0
+    }
+    replace_cell $cell $chosen
+    puts "eco: [get_full_name $cell] $master -> $chosen for $pin_name"
+    return 1
+}
+
+proc tohp_repair_electrical {misses} {
+    set sized 0
+    foreach pin_name [lsort -unique $misses] {
+        incr sized [tohp_upsize $pin_name 2]
+    }
+    return $sized
+}
+
+set ::tohp_misses {}
 if {$::eco_in_session} {
     lassign [tohp_check before 1] setup hold electrical
     set needed [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
@@ -236,7 +293,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set pins_before [tohp_net_pins]
 
     global_route -start_incremental
-    repair_design_helper
+    if {$::eco_in_session} {
+        puts "eco: round $round, [tohp_repair_electrical $::tohp_misses] drivers sized up"
+    } else {
+        repair_design_helper
+    }
     repair_timing_helper
 
     # Only the new and the resized cells move in legalisation.
