@@ -38,6 +38,7 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    route-06   e52c7b3  sign-off   +0.597 (11)   0           +0.004   0          0     37,435        818,316 um2
    route-07   ec9fdd1  stopped    -0.491 (12)   -22.47 ns   +0.003   0          n/a   38,324        861,904 um2
    place-06   81b8588  global rt. -1.520 (13)   -45.68 ns   +0.140   0          n/a   not read      not read
+   route-08   5b1b3e0  sign-off   +0.753 (14)   0           +0.051   0          0     37,889        831,643 um2
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 (1) From a global route of the placed database run apart from the flow.
@@ -65,7 +66,10 @@ leaf cut at 300 um had added 717 buffers and a point of utilization
 (``route-08.rst``). (13) The control run without regions and without
 timing-driven placement, at global route; the guided run's global route did
 not converge (``place-06.rst``, scripts of ec9fdd1 with the guides, as
-committed in 81b8588).
+committed in 81b8588). (14) The flow's final report on sign-off's
+extraction; sign-off's slack check passed, but the machine was shut down
+before the sign-off run ended and its figures were lost (``route-08.rst``);
+router markers.
 
 2. Sizing
 =========
