@@ -11,10 +11,12 @@ Madurai-TOHP Interface
 
 The chip has 55 signal pads and 20 supply pads. The signal ports are listed
 below in ring order, the west edge from south to north, the east edge from
-south to north and the south edge from west to east. Inputs use
+south to north and the south edge from west to east, each bus as one row;
+its clock pad sits in the middle of the bus, and the order of every pad is
+in the Madurai-TOHP Integration Notes, section 2.2. Inputs use
 ``sg13g2_IOPadIn``, the drop bus uses ``sg13g2_IOPadOut30mA`` and the other
 outputs use ``sg13g2_IOPadOut16mA``. The line formats and the processing
-behind the line ports are specified in ``doc/spec.rst``, sections 5 to 7.
+behind the line ports are specified in the Madurai-TOHP Specification, sections 5 to 7.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +279,7 @@ word ``A + i + 1`` while word ``i`` is shifted out. A register is therefore
 sampled 2 to 5 core cycles after the last address bit or after the last bit
 of the word before it, and a READ of ``n`` words reads ``n + 1`` addresses.
 Reads have no side effects. The port during resets is specified in
-``doc/spec.rst``, section 3.
+the Madurai-TOHP Specification, section 3.
 
 3.2 Signal timing
 -----------------
@@ -424,7 +426,7 @@ STATUS holds the levels below, synchronized into the core.
    27:16    bit 16 + ``k``: channel ``k`` is in LOP or AIS
    ======== ==========================================================================
 
-The clock activity bits follow the monitors of ``doc/spec.rst``, section 11.
+The clock activity bits follow the monitors of the Madurai-TOHP Specification, section 11.
 ALARM bits are set by the events below and stay set until the
 host writes a one to them. A set in the same cycle as the clear wins.
 ALARM_MASK has the same layout, and ``irq_n`` follows one core cycle after a
@@ -604,7 +606,7 @@ The host has no path to the overhead buffers.
    * - DMEM word
      - host, processor
      - The host access takes the port for one cycle with the pipeline frozen
-       (``doc/spec.rst``, section 9.3), so processor accesses before it see
+       (the Madurai-TOHP Specification, section 9.3), so processor accesses before it see
        the old word and those after it the new one. Which processor access
        comes first is free, because it depends on the SPI timing.
    * - IMEM word
@@ -624,7 +626,7 @@ The host has no path to the overhead buffers.
      - ``rx_capture`` on port A, events on port B
      - The line side writes the other half, except that a new frame's bytes
        go into the older half shortly before the receive toggle flips
-       (``doc/spec.rst``, section 8). An event that reads
+       (the Madurai-TOHP Specification, section 8). An event that reads
        that half then may see new bytes, and a read of the word being written
        in that cycle returns undefined data. The scheduler's idle tail keeps
        events out of this window while the scheduler follows the receive

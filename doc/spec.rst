@@ -237,7 +237,7 @@ No port accepts a transfer while the logic behind it is in reset. The SPI port
 ignores all frames during the pad reset, and a frame that is under way when
 the reset ends is ignored until ``spi_cs_n`` has been high. During a core reset
 the SPI port keeps serving the registers and the scheduler table, but IMEM and
-DMEM are not served (``doc/interface.rst``, section 4). The receive path
+DMEM are not served (the Madurai-TOHP Interface, section 4). The receive path
 ignores ``rx_data`` during its reset and drives ``drop_data`` at zero with
 ``drop_spe`` and ``drop_j1`` low. The transmit path ignores the add bus during
 its reset, drives ``tx_data`` at zero and stops ``tx_clk``.
@@ -846,6 +846,16 @@ receive registers only while ``scan_en`` is low. In shift mode the bit then
 reaches its chain alone, so the shift-mode input budget of 25% of the 40 ns
 period is not timed into ``rx_clk`` registers as a crossing, which the 8 ns
 crossing bound would forbid. With ``scan_en`` low the function is unchanged.
+
+The other way round, the same script puts an AND gate (``scan_enable_*``)
+and four delay cells (``scan_delay_*``, ``sg13g2_dlygate4sd3_1``) between the
+bit and the first flop of each of those chains. The AND gate passes the bit
+only while ``scan_en`` is high, so that outside shift the line data is no
+path into a core or transmit register. The delay cells hold the bit after
+the shift clock's edge: the shift-mode budget keeps a minimum input delay of
+0 ns, while the chain clock reaches the first flop 2.2 to 2.6 ns after its
+pad at the slow corner, and hold repair after the tree does not reach these
+paths by itself (hold -1.57 ns at the chain heads in ``route-03``).
 
 13.2 Memory BIST
 ----------------

@@ -78,4 +78,4 @@ router markers.
 synthesis gave 25,668 standard cells at 96 entries, and the first placement
 28,600. After the scheduler's read port was rebuilt (``place-02``), placement
 gave 27,451 standard cells at 96 entries and 29,188 at 124. The entry count is
-124 (``doc/spec.rst``, section 10.1 gives the reason for not taking 128).
+124 (the Madurai-TOHP Specification, section 10.1, gives the reason for not taking 128).

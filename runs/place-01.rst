@@ -19,7 +19,7 @@ grid, scan flops in after the floorplan and timing-driven global placement.
 
 Synthesis gave 25,751 cells (8 SRAMs, 75 pads, 25,668 standard cells of which
 2,031 were buffers), with 7,062 flip-flops and 124 clock gates. The core side
-was derived from it (``doc/spec.rst``, section 14). The placement report gave
+was derived from it (the Madurai-TOHP Specification, section 14). The placement report gave
 the figures below.
 
 .. code-block:: text
