@@ -60,4 +60,29 @@ if {[info exists ::env(CORR_ENDPOINTS)]} {
     close $list
     close $table
 }
+
+# the same paths point by point, for correlate_paths.py: the listed endpoints,
+# or the worst 200
+if {[info exists ::env(CORR_ENDPOINTS)]} {
+    set pins {}
+    set list [open $::env(CORR_ENDPOINTS)]
+    while {[gets $list name] >= 0} {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 0} {
+            set pin [get_ports -quiet $name]
+        }
+        if {[llength $pin] > 0} {
+            lappend pins $pin
+        }
+    }
+    close $list
+    if {[llength $pins] == 0} {
+        error "correlate: none of the listed endpoints found"
+    }
+    report_checks -path_delay max -to $pins -group_path_count [llength $pins] -endpoint_path_count 1 \
+        -format json > $out/paths.json
+} else {
+    report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack \
+        -format json > $out/paths.json
+}
 exit
