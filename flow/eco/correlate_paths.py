@@ -3,7 +3,7 @@
 # correlate_paths.py : where two stages' setup slack parts ways, path by path
 # -----------------------------------------------------------------------------
 #
-#   correlate_paths.py ESTIMATE/paths.json EXTRACTED/paths.json [COUNT]
+#   correlate_paths.py ESTIMATE/paths.json EXTRACTED/paths.json [COUNT [extracted]]
 #
 # Both files are correlate.tcl's paths.json, the second written for the
 # endpoints of the first (CORR_ENDPOINTS). For each endpoint found in both,
@@ -12,8 +12,9 @@
 # wire delays, the capture clock's latency, the common path pessimism, the
 # setup time and the rest of the required time (period and uncertainty, the
 # same at both stages); the script checks that the parts add up. The worst COUNT endpoints
-# of the estimate (default 200) are taken, and the nets whose delay differs
-# most are listed with their load at both stages.
+# of the estimate (default 200) are taken, or those of the extraction where
+# the fourth argument is 'extracted', and the steps whose delay differs most
+# are listed with their driver's load at both stages.
 
 import json
 import sys
@@ -77,7 +78,15 @@ def main():
     estimate = read(sys.argv[1])
     extracted = read(sys.argv[2])
     count = int(sys.argv[3]) if len(sys.argv) > 3 else 200
-    worst = sorted(estimate.values(), key=lambda check: check["slack"])[:count]
+    order = sys.argv[4] if len(sys.argv) > 4 else "estimate"
+    if order not in ("estimate", "extracted"):
+        raise SystemExit(f"correlate_paths: order by estimate or extracted, not {order}")
+    if order == "extracted":
+        ranked = sorted((check for check in extracted.values() if check["endpoint"] in estimate),
+                        key=lambda check: check["slack"])[:count]
+        worst = [estimate[check["endpoint"]] for check in ranked]
+    else:
+        worst = sorted(estimate.values(), key=lambda check: check["slack"])[:count]
     pairs = [(check, extracted[check["endpoint"]]) for check in worst if check["endpoint"] in extracted]
     if not pairs:
         raise SystemExit("correlate_paths: no endpoint in both files")
@@ -94,7 +103,9 @@ def main():
         difference = a["slack"] - b["slack"]
         period_shift = (first["required_time"] - a["capture clock"] - a["crpr"] + a["setup"]) \
             - (second["required_time"] - b["capture clock"] - b["crpr"] + b["setup"])
-        if abs(explained + period_shift - difference) > 2e-12:
+        # OpenSTA's JSON gives four significant digits (5 ps at 10 ns), so the
+        # parts are checked to 20 ps
+        if abs(explained + period_shift - difference) > 20e-12:
             raise SystemExit(f"correlate_paths: parts do not add up at {first['endpoint']}: "
                              f"{explained * 1e9:.4f} against {difference * 1e9:.4f} ns")
         for key in sign:
@@ -114,12 +125,12 @@ def main():
                 entry[3] = other_load
 
     n = len(pairs)
-    print(f"Setup slack, estimate minus extracted, mean over {n} of the estimate's worst {count} endpoints (ns)")
+    print(f"Setup slack, estimate minus extracted, mean over {n} of the {order} stage's worst {count} endpoints (ns)")
     print("part\tmean difference")
     for key in list(sign) + ["other", "slack"]:
         print(f"{key}\t{totals[key] / n * 1e9:+.3f}")
     worst_first, worst_second = pairs[0]
-    print(f"\nWorst endpoint of the estimate: {worst_first['endpoint']}")
+    print(f"\nWorst endpoint of the {order} stage: {worst_first['endpoint']}")
     a, b = parts(worst_first), parts(worst_second)
     print("part\testimate\textracted")
     for key in list(sign) + ["slack"]:
