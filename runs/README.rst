@@ -39,6 +39,8 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    route-07   ec9fdd1  stopped    -0.491 (12)   -22.47 ns   +0.003   0          n/a   38,324        861,904 um2
    place-06   81b8588  global rt. -1.520 (13)   -45.68 ns   +0.140   0          n/a   not read      not read
    route-08   5b1b3e0  sign-off   +0.753 (14)   0           +0.051   0          0     37,889        831,643 um2
+   route-09   410626a  sign-off   +0.752 (15)   0           +0.001   0          0     37,858        831,313 um2
+   corr-02    1649147  correlate  -0.517 (16)   not read    n/a      n/a        n/a   37,858        831,313 um2
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 (1) From a global route of the placed database run apart from the flow.
@@ -69,7 +71,12 @@ not converge (``place-06.rst``, scripts of ec9fdd1 with the guides, as
 committed in 81b8588). (14) The flow's final report on sign-off's
 extraction; sign-off's slack check passed, but the machine was shut down
 before the sign-off run ended and its figures were lost (``route-08.rst``);
-router markers.
+router markers. (15) Sign-off figures on the final database,
+setup at the slow corner, hold the worst of every mode and corner (fast),
+and sign-off's DRC markers; the verdict was SIGNOFF PASS (``route-09.rst``).
+(16) ``route-09``'s global-route database timed with the flow's estimate,
+against its final database on sign-off's extraction (``corr-02.rst``); the
+cell figures are ``route-09``'s.
 
 2. Sizing
 =========
