@@ -171,19 +171,20 @@ the forwarded buses untimed and sign-off checks them one corner at a time.
 2.2 Repair after routing
 ------------------------
 
-The flow's wire estimates before routing read the long nets at about half
-their extracted capacitance, so repair leaves weak drivers on them. After
-detailed routing and the antenna round, ``flow/eco/eco.tcl`` extracts the
-routed database with the kit's rules, scales capacitance to 1.12 for the slow
-corner and 0.88 for the fast one as sign-off does, and repairs slew,
-capacitance, fanout, setup and hold against that extraction. Only new and
-resized cells move in legalization; the nets whose pins changed, and the nets
-on SRAM and pad pins (whose wires the router cannot read back in a new
-session), are routed again, antennas repaired, and the fill put back.
-Routing the repair in a new session did not end in useful time, so the
-script runs inside the router's session after the antenna round; that path
-is switched off (``TOHP_ROUTE_ECO`` in ``flow/config.mk``) until a routed
-run has tried it (``runs/eco-01.rst``).
+After detailed routing and the antenna rounds, the router's session writes
+a copy of the routed database, and a process of its own extracts the copy
+with the kit's rules, scales capacitance by 1.12 at the slow corner and 0.88
+at the fast one as sign-off does, and reports setup, hold and the slew and
+capacitance limits of core pins (``flow/eco/check.tcl``). The copy is used
+because extraction in the router's session drops the router's patches.
+
+When anything misses, a repair round in the router's session reads that
+extraction, sizes up the driver of each listed slew or capacitance miss by
+up to two drive steps, and repairs setup and hold with a margin of 50 ps.
+Only new and resized cells move in legalization, the change is routed in the
+same session, and the copy is checked again. Design repair is left out of
+the round, because in the router's session it works on wire-load models.
+The round is on by default (``TOHP_ROUTE_ECO`` in ``flow/config.mk``).
 
 3. Resets
 =========

@@ -2,27 +2,22 @@
 # eco.tcl : timing repair on the routed database with extracted parasitics
 # -----------------------------------------------------------------------------
 #
-# The flow repairs against wire estimates. On the first routed chip the
-# extraction gave the long nets about twice the estimated capacitance, and
-# 283 slow-corner endpoints missed setup by up to 1.5 ns behind weak drivers
-# (runs/route-02.rst). This stage extracts the routed database, repairs
-# against the extracted loads at both corners, and routes the change:
+# The flow repairs against wire estimates, which read long nets light before
+# global routing and short nets heavy after it (runs/corr-02.rst). Sourced by
+# the detailed-route hook after the antenna rounds (TOHP_ROUTE_ECO), this
+# stage writes a copy of the routed database and checks it in a process of
+# its own on sign-off's extraction (check.tcl), because extracting here would
+# drop the router's patches. When setup, hold or a slew or capacitance limit
+# at a core pin misses, a round reads the copy's parasitics, sizes up the
+# driver of each listed miss, repairs setup and hold, places the new and
+# resized cells with the others held, routes the change in this session and
+# checks the copy again.
 #
-#   extract, read the corners' parasitics, remove fill and decap, start an
-#   incremental global route, repair design rules, setup and hold, place the
-#   new and resized cells with the others held, destroy the wires of every
-#   net whose pins changed or moved, end the incremental global route, route,
-#   repair antennas, fill, extract again and report.
-#
+# Run alone on ECO_INPUT (make flow-eco), the stage extracts in its own
+# session and repairs design rules too, but the router there takes the routed
+# nets as fresh work and does not end in useful time (runs/eco-01.rst).
 # ECO_INPUT and ECO_OUTPUT name databases in the results folder. ECO_ROUNDS
 # (default 1) repeats the round while setup or hold still miss.
-#
-# State: the extraction and the repair work (on route-02's database the
-# slack before repair equals sign-off's, -1.475 ns, and repair reaches
-# +0.065 ns on the extracted loads), but the router, started in this new
-# session on the routed database, takes the routed nets as fresh work and
-# does not end in useful time (runs/eco-01.rst). The stage is therefore not
-# part of make signoff.
 
 # Sourced by the flow's detailed-route hook, the stage runs in the router's
 # own session (::all_args holds the router's arguments there); run alone, it
