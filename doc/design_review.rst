@@ -187,20 +187,19 @@ covers it.
 2. Results
 ==========
 
-The latest chip is ``route-06``, taken through the whole flow and one sign-off
-run in a clean clone, with the scripts of commit e7bdd0b up to global routing
-and of commit 384576d from detailed routing on. Its RTL is the frozen RTL
-(commit aaa5336) with one later change (commit e7bdd0b), after which an
-enabled channel shows LOP from its configuration until its first pointer
-evaluation. The sign-off run ends in SIGNOFF FAIL on crossings, the supply
-grid, IR drop, routing and DRC. Of these only the DRC is part of a test below
-(R6). In that run the twelve bench runs pass on the RTL, and sign-off's
-gate-level simulation passes the same twelve runs on the synthesized netlist
-and on the final netlist of ``route-06``, each from four initial states. The
-table gives the result of each finding's test or run on that chip. Every
-finding has a covering run, and where the run covers only part of the finding,
-the result says so. A result marked as an estimate rests on typical-corner
-power with the SRAMs' scalar power entries.
+The latest chip is ``route-09``, taken through the whole flow and one sign-off
+run by ``make signoff`` in a clean clone of commit 410626a, with no stage
+repeated. Its RTL is the frozen RTL (commit aaa5336) with two later changes.
+After commit e7bdd0b an enabled channel shows LOP from its configuration
+until its first pointer evaluation, and after commit fbcf0b5 each LOP level
+leaves ``rx_pointer`` from a register. The sign-off run ends in SIGNOFF PASS.
+In that run the twelve bench runs pass on the RTL, and sign-off's gate-level
+simulation passes the same twelve runs on the synthesized netlist and on the
+final netlist of ``route-09``, each from four initial states. The table gives
+the result of each finding's test or run on that chip. Every finding has a
+covering run, and where the run covers only part of the finding, the result
+says so. A result marked as an estimate rests on typical-corner power with
+the SRAMs' scalar power entries.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +207,7 @@ power with the SRAMs' scalar power entries.
 
    * - ID
      - Test or run
-     - Result on ``route-06``
+     - Result on ``route-09``
      - Source
    * - R1
      - ``rx_clock_stop``
@@ -236,21 +235,19 @@ power with the SRAMs' scalar power entries.
    * - R5
      - ``tests/scan_shift.sh``: flush, one load, capture and unload per
        chain
-     - pass on the final netlist: 3,757 flush bits and 4,969 captured bits,
+     - pass on the final netlist: 3,745 flush bits and 4,980 captured bits,
        0 errors. The simulation has no delays. Shift-mode hold passes in
        sign-off's static timing (R8).
      - own script
    * - R6
      - ``flow/check_floorplan.tcl`` on the placed design; DRC of the
        finished GDS
-     - The floorplan check, run on the placed database of ``route-06``
-       outside the flow, passes (49.0% utilization at placement, pipeline
-       channel at 28% density). The DRC finds no counted marker in the pad
-       ring (the kit's 961 Pad.fR markers where its bond pads meet its I/O
-       cells are not counted), and the fill density rules pass. The DRC
-       fails on 39,430 minimum width, space and area markers of Metal2 to
-       Metal4 inside the pad ring, which are not part of this finding (the
-       Madurai-TOHP Integration Notes, section 12).
+     - The floorplan check passes in CI on the placed database of commit
+       410626a, whose checksum equals that of the placed database of
+       ``route-09`` (49.0% utilization at placement, pipeline channel at 29%
+       density). The DRC of the finished GDS passes with no marker from 863
+       rules, fill density included. The kit's 961 Pad.fR markers where its
+       bond pads meet its I/O cells are not counted.
      - CI, sign-off
    * - R7
      - ``io_bypass`` with the load register assertion
@@ -259,20 +256,21 @@ power with the SRAMs' scalar power entries.
    * - R8
      - hold items of sign-off in every mode; the flow's hold after repair
        with both corners loaded
-     - pass. Hold passes in every mode at every corner (worst 0.053 ns
-       slow, 0.004 ns fast), and the SRAM input pins have at least 0.053 ns
-       at the slow corner and 0.029 ns at the fast corner. The fast SRAM
+     - pass. Hold passes in every mode at every corner (worst 0.129 ns
+       slow, 0.001 ns fast), and the SRAM input pins have at least 0.174 ns
+       at the slow corner and 0.054 ns at the fast corner. The fast SRAM
        figures use the kit's SRAM Liberty at -55 C against -40 C for the
-       cells. In ``shift`` the scan inputs have 0.653 ns (slow) and
-       0.259 ns (fast), and the add bus input registers 1.192 ns and
-       0.365 ns. The flow's hold after routing, with both corners loaded, is
-       +0.004 ns.
+       cells. In ``shift`` the scan inputs have 0.857 ns (slow) and
+       0.324 ns (fast), and the add bus input registers 1.315 ns and
+       0.429 ns. The flow's final report after routing, with both corners
+       loaded, gives +0.001 ns. The fast-corner figure passes by 1 ps, on a
+       path from the I/O fabric to the transmit copy.
      - sign-off, flow
    * - R9
      - ``standby`` run; ``tests/standby_power.sh``
      - 35.2% at placement (``standby-01``) and 40.7% on the routed chip of
        ``route-02`` before the standby clock gates. With them, 7.0% at
-       placement and 10.7% on ``route-06`` (3.272 against 30.533 mW), which
+       placement and 10.8% on ``route-09`` (3.351 against 30.887 mW), which
        passes. That figure is an estimate.
      - bench, own script
    * - R10
@@ -282,8 +280,10 @@ power with the SRAMs' scalar power entries.
    * - R11
      - ``j1_trace``
      - pass. The run lasts about eight frames, so the 16-byte trace does
-       not wrap and is not read end to end.
-     - bench, gate level
+       not wrap and is not read end to end. The extra bench run
+       ``frame_loss``, which reads back the J1 trace rings of seven
+       channels, passes on the RTL in the coverage run of sign-off.
+     - bench, gate level, coverage
    * - R12
      - ``j1_trace``, ``workload``
      - pass

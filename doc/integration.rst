@@ -17,17 +17,19 @@ the south edge. The function is specified in the Madurai-TOHP
 Specification (the specification below), and the ports and registers in the
 Madurai-TOHP Interface (the interface document below).
 
-Every measured figure names the run it comes from. The latest chip that has
-been through the whole flow and one sign-off run is ``route-06``, built by
-``make signoff`` in a clean clone. Its RTL is the frozen RTL (commit aaa5336)
-with one later change (commit e7bdd0b), after which an enabled channel shows
-LOP from its configuration until its first pointer evaluation. Synthesis to
-global routing ran at commit e7bdd0b, and detailed routing, finish and
-sign-off at commit 384576d, whose flow changes since e7bdd0b touch only the
-repair in the router's session. Sign-off read the pending list of commit
-e52c7b3. The chip is not signed off, and its open items are listed in
-section 12. Runs ``route-04`` and ``route-05`` were stopped in detailed
-routing and give no figures here.
+Every measured figure names the run it comes from. The chip is signed off on
+run ``route-09``, built by ``make signoff RECORD=--record`` in a clean clone
+of commit 410626a at twelve threads, with no stage repeated. Its RTL is the
+frozen RTL (commit aaa5336) with two later changes. After commit e7bdd0b an
+enabled channel shows LOP from its configuration until its first pointer
+evaluation, and after commit fbcf0b5 each LOP level leaves ``rx_pointer``
+from a register on the receive stage clock. Sign-off read the pending list of
+commit 28ee3d8, which is empty. The commits between 410626a and 28ee3d8
+change only documents, run records, analysis scripts and the pending list,
+and none of them is an input of the flow. The verdict and the caveats that
+remain are given in section 12. Runs ``route-07`` (stopped after global
+routing) and ``route-08`` (its sign-off cut off by a machine shutdown) give no
+final figures here.
 
 Figures that rest on the typical corner alone, or on the SRAMs' scalar power
 entries, are marked as estimates. The kit characterizes the fast SRAM Liberty
@@ -73,11 +75,9 @@ in pinout order. The tables below list each edge in ring order with the
 centre of each pad's 70 x 70 um bond pad, in um from the lower left corner of
 the die. The bond pad centres lie at x = 105 um on the west edge, x = 2,332 um
 on the east edge, y = 105 um on the south edge and y = 2,655 um on the north
-edge. All coordinates are those of ``route-06``. The pad script and the die
-height have not changed since ``route-03``, so the order and the west and east
-y coordinates are the same. The die of ``route-06`` is 54 um wider, which
-moves the east edge out by 54 um and spreads the south and north pads. The
-west edge runs from south to north.
+edge. The coordinates were read from the final database of ``route-09``.
+They equal those of ``route-06``, because the pad script, the die and the
+core have not changed since that run. The west edge runs from south to north.
 
 .. table::
 
@@ -245,21 +245,21 @@ Each forwarded clock leaves from the leaf of the tree that clocks its bus's
 output registers, and six delay cells in front of each forwarded data pad
 give the 1.0 ns hold at the board (the specification, section 2.1). The
 mean clock arrival at the registers, from the edge at the clock pad, is given
-below for ``route-06`` as timed by sign-off.
+below for ``route-09`` as timed by sign-off.
 
 .. table::
 
    ============ ========== =========== ==========
    Clock        Slow       Typical     Fast
    ============ ========== =========== ==========
-   ``core_clk`` 2.545 ns   1.617 ns    1.079 ns
-   ``rx_clk``   2.297 ns   1.480 ns    1.004 ns
-   ``add_clk``  2.314 ns   1.473 ns    0.994 ns
+   ``core_clk`` 2.524 ns   1.603 ns    1.068 ns
+   ``rx_clk``   2.389 ns   1.544 ns    1.057 ns
+   ``add_clk``  2.290 ns   1.456 ns    0.981 ns
    ============ ========== =========== ==========
 
-The skew among the port registers of a line clock is 0.251 ns on ``rx_clk``
-and 0.130 ns on ``add_clk`` at the slow corner, against a limit of 0.5 ns
-(``route-06``).
+The skew among the port registers of a line clock is 0.063 ns on ``rx_clk``
+and 0.085 ns on ``add_clk`` at the slow corner, against a limit of 0.5 ns
+(``route-09``).
 
 5. Port timing and board loads
 ==============================
@@ -304,7 +304,7 @@ clocks and 50 ps for hold.
    ``tx_data``                                   ``tx_clk``   out 5.1 ns   out -1.0 ns
    ============================================= ============ ============ ============
 
-The worst slack of each interface in ``route-06`` is listed below, from
+The worst slack of each interface in ``route-09`` is listed below, from
 sign-off's timing with extracted parasitics and 5% OCV. The modes ``func``
 and ``bist`` give the same figures.
 
@@ -313,14 +313,14 @@ and ``bist`` give the same figures.
    ================================= ============= ========= ========= =========
    Interface                         Check         Slow      Typical   Fast
    ================================= ============= ========= ========= =========
-   ``rx_data`` to receive registers  setup         2.541 ns  4.582 ns  5.645 ns
-   ``rx_data`` to receive registers  hold          1.023 ns  0.888 ns  0.826 ns
-   add bus                           setup         2.974 ns  4.413 ns  5.200 ns
-   add bus                           hold          2.192 ns  1.646 ns  1.365 ns
-   drop bus                          output setup  1.120 ns  3.218 ns  4.369 ns
-   drop bus                          output hold   2.430 ns  0.909 ns  0.106 ns
-   ``tx_data``                       output setup  2.014 ns  4.040 ns  5.140 ns
-   ``tx_data``                       output hold   2.563 ns  1.018 ns  0.216 ns
+   ``rx_data`` to receive registers  setup         3.122 ns  4.861 ns  5.792 ns
+   ``rx_data`` to receive registers  hold          0.967 ns  0.854 ns  0.798 ns
+   add bus                           setup         3.422 ns  4.691 ns  5.393 ns
+   add bus                           hold          2.315 ns  1.750 ns  1.429 ns
+   drop bus                          output setup  1.046 ns  3.179 ns  4.348 ns
+   drop bus                          output hold   2.409 ns  0.904 ns  0.108 ns
+   ``tx_data``                       output setup  2.015 ns  4.040 ns  5.146 ns
+   ``tx_data``                       output hold   2.581 ns  1.032 ns  0.226 ns
    ================================= ============= ========= ========= =========
 
 Each ``rx_data`` bit also feeds the first flop of its scan chain. For the
@@ -335,25 +335,26 @@ In ``shift`` the scan data enter on ``rx_data`` and leave on ``drop_data``,
 each bit against the clock of its chain (section 8.1). The constraints give
 the tester an input delay of 0 to 10 ns and take 10 ns of output delay at the
 tester, at 25 MHz with the loads of section 5.1. The worst slacks of
-``route-06`` are listed below.
+``route-09`` are listed below.
 
 .. table::
 
    ================================= ============= ========== ========== ==========
    Interface                         Check         Slow       Typical    Fast
    ================================= ============= ========== ========== ==========
-   scan in, ``rx_data``              setup         24.781 ns  26.822 ns  27.885 ns
-   scan in, ``rx_data``              hold          0.653 ns   0.379 ns   0.259 ns
-   add bus                           hold          1.192 ns   0.646 ns   0.365 ns
-   scan out, ``drop_data``           output setup  16.918 ns  21.808 ns  24.350 ns
-   scan out, ``drop_data``           output hold   10.212 ns  6.128 ns   4.063 ns
-   ``drop_spe``, ``drop_j1``         output hold   3.430 ns   1.909 ns   1.106 ns
-   ``tx_data``                       output hold   3.563 ns   2.018 ns   1.216 ns
+   scan in, ``rx_data``              setup         25.362 ns  27.101 ns  28.032 ns
+   scan in, ``rx_data``              hold          0.857 ns   0.490 ns   0.324 ns
+   add bus                           hold          1.315 ns   0.750 ns   0.429 ns
+   scan out, ``drop_data``           output setup  17.015 ns  21.863 ns  24.387 ns
+   scan out, ``drop_data``           output hold   10.438 ns  6.276 ns   4.176 ns
+   ``drop_spe``, ``drop_j1``         output hold   3.410 ns   1.904 ns   1.108 ns
+   ``tx_data``                       output hold   3.581 ns   2.032 ns   1.226 ns
    ================================= ============= ========== ========== ==========
 
-The scan input hold is met with the minimum input delay of 0 ns. The worst case
-is the first flop of chain 0 on ``core_clk``, which the scan input reaches
-through its AND gate and four delay cells (``flow/cts/scan_inputs.tcl``).
+The scan input hold is met with the minimum input delay of 0 ns. The worst
+case in ``route-09`` is the first flop of chain 2 on ``core_clk``, which the
+scan input reaches through its AND gate and four delay cells
+(``flow/cts/scan_inputs.tcl``).
 In ``route-03``, without those cells, it missed by 1.596 ns at the slow
 corner.
 
@@ -363,8 +364,8 @@ corner.
 The pins below are asynchronous. Their path to or from the first flop is
 bounded to 8.0 ns and their hold is not checked. The inputs enter through
 two-flop synchronizers, and the outputs are levels that the board samples
-with its own clock. In ``route-06`` the worst slack against the 8.0 ns bound
-is 5.189 ns on the inputs (``rx_los``) and 2.800 ns on the outputs
+with its own clock. In ``route-09`` the worst slack against the 8.0 ns bound
+is 5.042 ns on the inputs (``rx_los``) and 2.781 ns on the outputs
 (``bist_fail``), both at the slow corner.
 
 .. table::
@@ -448,7 +449,7 @@ again after it. A valid entry is released from the first slot after
 Every flip-flop is a scan flop in one of eight chains. Chain ``i`` shifts in
 on ``rx_data[i]`` and out on ``drop_data[i]``, through a ``test_mode`` mux in
 front of each drop pad. A chain stays inside one clock domain, so no lockup
-latch is needed. The chains of ``route-06`` are listed below.
+latch is needed. The chains of ``route-09`` are listed below.
 
 .. table::
 
@@ -460,12 +461,12 @@ latch is needed. The chains of ``route-06`` are listed below.
    2     ``rx_data[2]``      ``drop_data[2]``      ``core_clk`` 947
    3     ``rx_data[3]``      ``drop_data[3]``      ``core_clk`` 947
    4     ``rx_data[4]``      ``drop_data[4]``      ``core_clk`` 947
-   5     ``rx_data[5]``      ``drop_data[5]``      ``rx_clk``   837
-   6     ``rx_data[6]``      ``drop_data[6]``      ``rx_clk``   837
+   5     ``rx_data[5]``      ``drop_data[5]``      ``rx_clk``   843
+   6     ``rx_data[6]``      ``drop_data[6]``      ``rx_clk``   843
    7     ``rx_data[7]``      ``drop_data[7]``      ``add_clk``  1,378
    ===== =================== ===================== ============ ======
 
-The 7,787 flops shift at 25 MHz on all three clock pads. ``test_mode`` is set
+The 7,799 flops shift at 25 MHz on all three clock pads. ``test_mode`` is set
 high while ``rst_n`` is low and stays high. In ``test_mode`` every clock gate
 is open and every domain reset follows ``rst_n`` directly. A pattern is
 shifted in with ``scan_en`` high, captured with ``scan_en`` low, and shifted
@@ -475,7 +476,7 @@ pattern generation, because the clocks are not timed together.
 
 ``tests/scan_shift.sh`` simulates a flush of every chain and one load,
 capture and unload on a netlist, in Icarus without delays. On the final
-netlist of ``route-06`` it checked 3,757 flush bits and 4,969 captured bits
+netlist of ``route-09`` it checked 3,745 flush bits and 4,980 captured bits
 with no error. It does not check shift-mode hold, which section 5.3 gives
 from static timing.
 
@@ -503,25 +504,25 @@ below.
 
 With ``bist_mode`` high from power-up, ``tests/bist_netlist.sh`` saw
 ``bist_done`` at core cycle 5,160 after ``rst_n`` rose (43.0 us at 120 MHz)
-and ``bist_fail`` low, on the final netlist of ``route-06`` with ``add_clk``
-at a random phase and with ``add_clk`` stopped. That simulation has no delays
-and uses the kit's behavioural SRAM models, and its limit is 5,189 core
-cycles, the sweep and 64 cycles. For a run started over SPI the reference
-model allows 5,000 to 8,000 core cycles from the write to the end, and the
-testbench run ``bist`` ends within that window. After a run every macro
-holds zeros.
+and ``bist_fail`` low, on the final netlist of ``route-09`` with ``add_clk``
+at a random phase (seed 20261220, first rising edge at 6,652 ps) and with
+``add_clk`` stopped. That simulation has no delays and uses the kit's
+behavioural SRAM models, and its limit is 5,189 core cycles, the sweep and
+64 cycles. For a run started over SPI the reference model allows 5,000 to
+8,000 core cycles from the write to the end, and the testbench run ``bist``
+ends within that window. After a run every macro holds zeros.
 
 9. Die and pad ring
 ===================
 
 The die is pad-limited in height by the 26 pads of the east edge, and its
-width follows the core. The dimensions of ``route-06`` are listed below, with
+width follows the core. The dimensions of ``route-09`` are listed below, with
 coordinates from the lower left die corner.
 
 .. table::
 
    ================================== ==================================================
-   Item                               ``route-06``
+   Item                               ``route-09``
    ================================== ==================================================
    die                                2,437 x 2,760 um (6.73 mm2)
    core                               1,706.88 x 1,708.56 um from (364.8, 525.42) um
@@ -530,9 +531,9 @@ coordinates from the lower left die corner.
    pad cells                          80 x 180 um, rows 140 um inside the die edge
    corner cells                       180 x 180 um
    pad pitch                          91 um west, 81 um east, 98 um south, 208 um north
-   standard cells                     37,435 cells of 818,316 um2, fill and decap excluded
-   decap and fill                     101,054 decap and 21,335 fill cells
-   utilization                        52.2% of the core, with the macros
+   standard cells                     37,858 cells of 831,313 um2, fill and decap excluded
+   decap and fill                     100,067 decap and 21,287 fill cells
+   utilization                        52.6% of the core, with the macros
    ================================== ==================================================
 
 The bond pads are on TopMetal2, and the chip's pins are the bond pads. The
@@ -554,18 +555,18 @@ power is left out), and the SRAM Liberty gives only scalar power entries.
 .. table::
 
    =========================================== ========== ========= =============================
-   Figure                                      Full load  Standby   Source (``route-06``)
+   Figure                                      Full load  Standby   Source (``route-09``)
    =========================================== ========== ========= =============================
-   standard cells, clock network               10.28 mW             sign-off power check
-   standard cells, registers                   14.03 mW             sign-off power check
-   standard cells, other logic                 1.35 mW              sign-off power check
+   standard cells, clock network               10.48 mW             sign-off power check
+   standard cells, registers                   14.07 mW             sign-off power check
+   standard cells, other logic                 1.34 mW              sign-off power check
    macros                                      0.11 mW              sign-off power check
    pads                                        39.83 mW             sign-off power check
-   total                                       65.59 mW             sign-off power check
-   standard cells                              30.533 mW  3.272 mW  ``tests/standby_power.sh``
+   total                                       65.83 mW             sign-off power check
+   standard cells                              30.887 mW  3.351 mW  ``tests/standby_power.sh``
    macros                                      0.712 mW   0.001 mW  ``tests/standby_power.sh``
-   pads                                        42.515 mW  10.911 mW ``tests/standby_power.sh``
-   standby against full load, standard cells              10.7%     ``tests/standby_power.sh``
+   pads                                        42.522 mW  10.918 mW ``tests/standby_power.sh``
+   standby against full load, standard cells              10.8%     ``tests/standby_power.sh``
    =========================================== ========== ========= =============================
 
 The two full-load figures differ because sign-off averages the whole
@@ -574,35 +575,35 @@ script measures a 125 us window late in the run. The limit on standby is 15%
 of full-load standard-cell power.
 
 The static IR drop must stay under 2% per rail at 1.25 times full-load power,
-which is 1.6% (19.2 mV) at full-load power. Sign-off did not compute the
-drop of ``route-06``, because 24 cells of its database have their supply pins
-on no supply net (section 12). The table below gives the flow's own analysis
-of ``route-06`` and, for comparison, sign-off's figures of ``route-03``.
+which is 1.6% (19.2 mV) at full-load power. The worst drop of each rail in
+``route-09`` is listed below, from sign-off and from the flow's own analysis.
 
 .. table::
 
-   ========== ============================== =============================== ==============================
-   Rail       Sign-off, ``route-06``         Flow's analysis, ``route-06``   Sign-off, ``route-03``
-   ========== ============================== =============================== ==============================
-   VDD        not computed                   0.11% (1.37 mV)                 0.41% (4.89 mV)
-   VSS        not computed                   0.12% (1.38 mV)                 0.31% (3.68 mV)
-   ========== ============================== =============================== ==============================
+   ========== ============================== ===============================
+   Rail       Sign-off, ``route-09``         Flow's analysis, ``route-09``
+   ========== ============================== ===============================
+   VDD        0.330% (3.96 mV)               0.15% (1.84 mV)
+   VSS        0.244% (2.92 mV)               0.13% (1.59 mV)
+   ========== ============================== ===============================
 
 Sign-off's analysis is static, takes each instance's power from the
 ``workload`` power check above, and feeds each rail at its five pad pins
 with ideal sources. It leaves out the pads' own current and does not analyse
-IOVDD and IOVSS, so its figures are estimates as well. The flow's own
+IOVDD and IOVSS, so its figures are estimates as well. It finds the worst VDD
+drop on a hold buffer at (1,522, 1,240) um and the worst VSS drop on a clock
+buffer of ``dmem0`` at (1,637, 1,296) um. The flow's own
 analysis (final report) uses the slow corner with the flow's default
-activity, 101 mW with the pads in ``route-06``.
+activity, 102 mW with the pads in ``route-09``.
 
 11. Spare groups
 ================
 
 Spare groups allow metal-only revisions. Each of the 49 groups of
-``route-06`` holds the 27 cells below, placed as a cluster of about four rows
-of 24 um. Together they take 1,323 cells and 11,736 um2, 1.45% of the area
-of the other standard cells, and every standard cell lies within 173.5 um of
-a group centre (``tests/spare_coverage.tcl``).
+``route-09`` holds the 27 cells below, placed as a cluster of about four rows
+of 24 um. Together they take 1,323 cells and 11,736 um2, 1.43% of the
+819,577 um2 of the other standard cells, and every standard cell lies within
+175.7 um of a group centre (``tests/spare_coverage.tcl``).
 
 .. table::
 
@@ -635,7 +636,7 @@ wires them on Metal1 to Metal5.
 
 ``flow/place/spares.tcl`` plans the groups on a 7 x 7 grid of 243.8 x
 244.1 um over the core and moves the 17 grid points that fall on a macro to
-the nearest free rows. The centres of the groups in ``route-06`` are listed
+the nearest free rows. The centres of the groups in ``route-09`` are listed
 below, in um from the lower left die corner.
 
 .. table::
@@ -643,87 +644,120 @@ below, in um from the lower left die corner.
    ========= ====== ====== ========= ====== ====== ========= ====== ======
    Group     x (um) y (um) Group     x (um) y (um) Group     x (um) y (um)
    ========= ====== ====== ========= ====== ====== ========= ====== ======
-   spare_g01 1217   641    spare_g18 1460   1372   spare_g35 971    678
-   spare_g02 484    886    spare_g19 1705   1377   spare_g36 1458   678
-   spare_g03 728    885    spare_g20 1948   1378   spare_g37 1703   678
-   spare_g04 972    885    spare_g21 974    1620   spare_g38 1949   679
-   spare_g05 1216   886    spare_g22 1215   1618   spare_g39 1705   1128
-   spare_g06 1460   886    spare_g23 1458   1618   spare_g40 1947   1125
-   spare_g07 1706   885    spare_g24 484    1860   spare_g41 483    1605
-   spare_g08 1950   885    spare_g25 728    1860   spare_g42 728    1603
-   spare_g09 483    1127   spare_g26 972    1862   spare_g43 1706   1650
-   spare_g10 729    1128   spare_g27 1216   1860   spare_g44 1950   1650
-   spare_g11 972    1128   spare_g28 1460   1862   spare_g45 486    2020
-   spare_g12 1216   1127   spare_g29 1704   1862   spare_g46 809    2072
-   spare_g13 1460   1128   spare_g30 1948   1861   spare_g47 974    2072
-   spare_g14 485    1375   spare_g31 1704   2108   spare_g48 1216   2074
-   spare_g15 727    1375   spare_g32 1949   2107   spare_g49 1458   2075
-   spare_g16 968    1376   spare_g33 483    678
-   spare_g17 1216   1376   spare_g34 727    678
+   spare_g01 1217   642    spare_g18 1461   1374   spare_g35 974    680
+   spare_g02 486    885    spare_g19 1703   1376   spare_g36 1459   678
+   spare_g03 730    885    spare_g20 1948   1375   spare_g37 1705   677
+   spare_g04 972    884    spare_g21 973    1619   spare_g38 1950   678
+   spare_g05 1216   885    spare_g22 1218   1620   spare_g39 1703   1125
+   spare_g06 1459   886    spare_g23 1460   1620   spare_g40 1947   1125
+   spare_g07 1705   886    spare_g24 484    1860   spare_g41 484    1606
+   spare_g08 1948   886    spare_g25 729    1861   spare_g42 729    1602
+   spare_g09 484    1127   spare_g26 973    1862   spare_g43 1704   1650
+   spare_g10 727    1127   spare_g27 1216   1862   spare_g44 1947   1651
+   spare_g11 971    1128   spare_g28 1458   1860   spare_g45 485    2019
+   spare_g12 1214   1128   spare_g29 1704   1861   spare_g46 808    2073
+   spare_g13 1462   1128   spare_g30 1948   1860   spare_g47 972    2072
+   spare_g14 484    1377   spare_g31 1704   2107   spare_g48 1215   2075
+   spare_g15 728    1372   spare_g32 1947   2108   spare_g49 1460   2072
+   spare_g16 973    1374   spare_g33 480    678
+   spare_g17 1214   1377   spare_g34 726    677
    ========= ====== ====== ========= ====== ====== ========= ====== ======
 
-12. Open items of route-06
-==========================
+12. Sign-off of route-09
+========================
 
-``route-06`` is not signed off. Its sign-off run ends in SIGNOFF FAIL, and
-the checks that fail or stay open are listed below. Only the last two stand
-in ``signoff/pending``. Every one of the project's own scripts passes.
+``route-09`` is signed off. Its sign-off run ends in SIGNOFF PASS with 29
+checks passed. The checks frozen, rebuilt, levels, faults and record do not
+apply, because nothing is frozen, no view is rebuilt, the chip holds no
+hardened block, no fault is listed and the run recorded its figures without
+comparing them. The pending list is empty, and every one of the project's
+own scripts passes (utilization, spare coverage, signal layers, scan shift,
+four-state, BIST on the final netlist, standby power and the long runs). The
+main results are listed below.
 
 .. table::
 
-   ================================ ============================================================
-   Check (state)                    Finding
-   ================================ ============================================================
-   crossings (fail)                 56 crossings in ``func`` and ``bist`` are not listed, from
-                                    the receive configuration (``cfg_valid``, ``cfg_enable``,
-                                    ``cfg_au4``) and the pointer bank on ``rx_clk`` into
-                                    ``u_defect_sync.stage1`` on ``core_clk``, and the listed
-                                    synchronizer from ``u_rx_pointer.lop`` matches nothing.
-                                    Since commit e7bdd0b each channel's LOP level is logic of
-                                    those registers, not a register, in front of the core's
-                                    synchronizer.
-   grid (fail)                      48 supply pins of 24 cells are on no supply net in the
-                                    database. The cells are the delay cells in front of the
-                                    scan chain heads (``scan_delay_u_pad_rx_data_*``).
-   ir (error)                       The static IR drop was not computed, because the current
-                                    of the same 24 cells cannot be counted (section 10).
-   routing (fail)                   The router's checker on the final database finds 4 Metal2
-                                    spacing and 1 Metal2 width markers, and 6,876 Metal2,
-                                    1,924 Metal3 and 793 Metal4 minimum-area markers. No wire
-                                    of the database has a patch.
-   drc (fail)                       The GDS has 39,430 markers, 5 of M2.a, 5 of M2.b, 31,389
-                                    of M2.d, 5,862 of M3.d and 2,169 of M4.d (minimum width,
-                                    space and area). The fill density rules pass.
-   electrical (open, pending)       2 outputs over 300 fF in every mode at the slow corner
-                                    (worst ``place15918/X``, 360.9 fF) and at the typical
-                                    corner (323.7 fF)
-   clocks (open, pending)           clock slew of 153.07 ps against 150 ps at the typical
-                                    corner, at one clock pin of a scheduler entry bank
-   ================================ ============================================================
+   ===================== ==============================================================
+   Check                 Result of ``route-09``
+   ===================== ==============================================================
+   slack                 setup +0.752 ns at the slow corner in ``func`` and ``bist``
+                         and +1.826 ns in ``shift``, hold +0.129 ns (slow),
+                         +0.059 ns (typical) and +0.001 ns (fast) in every mode
+   electrical            no pin over its slew, capacitance or fanout limit in any
+                         mode or corner
+   clocks                clock slew 117.05 ps at the typical corner against 150 ps,
+                         port register skew as in section 4
+   routing               0 violations, 0 shorts, 0 of 36,478 signal nets open
+   drc                   0 markers from 863 KLayout rules, density rules included
+   lvs                   26 of 26 items, with 159,582 instances, 38,100 nets and
+                         59 ports compared
+   antenna               0 nets
+   grid, ir              every supply pin on its net, each rail fed and connected,
+                         IR drop as in section 10
+   crossings             no unlisted crossing in ``func`` or ``bist``
+   bench, gatesim        the twelve bench runs pass on the RTL, and on the
+                         synthesized and final netlists from four initial states each
+   equiv, rtl            every output, register and macro input proved equal to the
+                         synthesized netlist (equiv) and to the RTL (rtl)
+   coverage              lines 98.5% and branches 95.5%, or 97.4% and 94.2% without
+                         the extra bench run ``frame_loss``
+   mutants               28 of 30 caught, and 19 of 20 in control logic, or 27 of 30
+                         and 18 of 20 without ``frame_loss``
+   ===================== ==============================================================
 
-Sign-off notes that the parasitic extraction drops wire patches, and in
-``route-06`` the repair in the router's session extracted the chip before the
-routed database was written. That is the likely cause of the minimum-area
-markers, and it has not been confirmed by a run. LVS of the GDS passes with no
-open or short, and the antenna check passes.
+The results below pass with little margin, leave something out or rest on an
+assumption. None of them is a miss against a limit.
 
-Setup and hold pass in every mode and corner. The worst setup slack is
-0.597 ns at the slow corner in ``func`` and ``bist``, and the worst hold slack
-0.053 ns at the slow corner and 0.004 ns at the fast corner. The hold slack at
-the SRAM input pins is at least 0.053 ns at the slow corner and 0.029 ns at
-the fast corner, where the SRAM figures use the kit's Liberty at -55 C.
+.. table::
+
+   ===================== ==============================================================
+   Item                  Caveat
+   ===================== ==============================================================
+   fast-corner hold      Hold passes by 1 ps, from ``store_addr[2]`` of the I/O fabric
+                         to ``stored[7]`` of the transmit copy. The repair round after
+                         routing reached +0.050 ns on the parasitics of its own
+                         session, which the extraction reads as +0.001 ns. The round
+                         is not repeated when the extraction reads less margin.
+   fast SRAM view        The kit's fast SRAM Liberty is at -55 C, against -40 C for
+                         the cells and pads (section 1).
+   power, standby        The figures are estimates, from the typical corner alone and
+                         the SRAMs' scalar power entries (section 10).
+   IR drop               The analysis is static, with ideal sources at the pad pins
+                         and without the pads' own current. IOVDD and IOVSS are not
+                         analysed.
+   DRC, LVS              The SRAM macros, pad cells, I/O fillers, corner cells and
+                         bond pads are checked as black boxes. The kit's 961 Pad.fR
+                         markers where its bond pads meet its I/O cells lie inside
+                         them and are not counted.
+   antenna               The inputs of the output pads and the bond pads have no
+                         antenna data in the LEF and are not checked.
+   routing               The router's checker skips some LEF58_ENCLOSURE rules, and
+                         nets with a non-default rule are held to the LEF's spacing.
+   extraction            The kit's extraction rules are nominal. The slow and fast
+                         corners scale their capacitance by 1.12 and 0.88.
+   equivalence           It is proved with ``scan_en`` and ``test_mode`` at 0. The
+                         scan paths are covered by the scan shift simulation
+                         (section 8.1) and by static timing (section 5.3).
+   crossings             Crossings inside the two-port SRAMs are not seen, ``shift``
+                         is not searched, and the read data of ``ohb_tx`` port A is
+                         listed with a reason but not checked by the tool.
+   repair round          The round after routing counted no wire to destroy for its
+                         18 changed cells. The router then found 209 markers around
+                         them and cleared them, and sign-off finds no open net. Why
+                         the count read 0 was not looked into.
+   ===================== ==============================================================
 
 13. Views
 =========
 
 ``make signoff`` rebuilds the chip from a clean checkout through routing,
 seal ring and fill, and runs the sign-off command in every mode and corner
-with the project's own scripts beside it. It took about four and a half
-hours at twelve threads for ``route-03``. ``route-06`` was resumed twice in
-detailed routing after fixes to the repair in the router's session, so it
-gives no single time. Its last part, from detailed routing to the verdict,
-took three hours at twelve threads, and the sign-off command alone took
-94 minutes. ``make handoff`` then writes the views below into
+with the project's own scripts beside it. For ``route-09`` it took about
+1 hour 40 minutes at twelve threads from the clean clone to the verdict, with
+no stage repeated. The flow to the sealed and filled GDS took 57 minutes, of
+which detailed routing with the antenna rounds and the repair round took 35,
+and the sign-off command took 42 minutes with the own scripts running beside
+it. ``make handoff`` then writes the views below into
 ``build/handoff/`` from the final database
 (``build/flow/results/ihp-sg13g2/tohp/base/6_final.odb``) and the finished
 GDS (``build/final/tohp.gds``), with a manifest that names each file, its

@@ -43,7 +43,7 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    corr-02    1649147  correlate  -0.517 (16)   not read    n/a      n/a        n/a   37,858        831,313 um2
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
-(1) From a global route of the placed database run apart from the flow.
+\(1) From a global route of the placed database run apart from the flow.
 (2) The flow's own figure at global route, with both corners loaded and
 global-route parasitics. (3) Router markers; the stage failed afterwards in
 antenna repair. (4) Sign-off figures on the routed database, slow corner,

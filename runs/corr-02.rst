@@ -2,9 +2,9 @@
 .. corr-02.rst : global-route estimate against sign-off's extraction, route-09
 .. ----------------------------------------------------------------------------
 
-==================================================
+===================================================
 Run corr-02: Global-Route Estimate Against Sign-off
-==================================================
+===================================================
 
 1. Method
 =========

@@ -2,9 +2,9 @@
 .. route-08.rst : the chip after the route-06 fixes, routed and signed off
 .. ----------------------------------------------------------------------------
 
-==================================================
+====================================================
 Run route-08: Route-06 Fixes, One Whole Sign-off Run
-==================================================
+====================================================
 
 1. Setup
 ========

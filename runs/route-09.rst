@@ -2,9 +2,9 @@
 .. route-09.rst : the chip signed off, SIGNOFF PASS
 .. ----------------------------------------------------------------------------
 
-==================================================
+=====================================
 Run route-09: Whole Run, SIGNOFF PASS
-==================================================
+=====================================
 
 1. Setup
 ========
@@ -24,8 +24,8 @@ Stage times from the flow's log and the sign-off run:
 
    synthesis 0:16   floorplan 0:19   placement 3:10   clock tree 2:03
    global route 8:50   detailed route, antenna rounds and repair round 35:05
-   final report 4:38   seal ring and fill 1:36   sign-off run about 47 min
-   whole make signoff, clean clone to verdict: 1 h 43 min
+   final report 4:38   seal ring and fill 1:36   sign-off run 42:00
+   whole make signoff, clean clone to verdict: 1 h 39 min
 
 The run is the same as ``route-08`` up to the repair round: the global
 route read the same setup slack (-0.517 ns, TNS -21.53 ns), hold (-0.364 ns)
