@@ -53,7 +53,9 @@ of ``rf1``:
 
 The round's count of wires to destroy read 0, yet the router found 209
 markers round the changed cells and cleared them, and sign-off found no open
-net. Why the count read 0 in the router's session was not looked into. One
+net. Loading the routed database and repeating the resize and a move of the
+cell under an incremental global route kept the net's wire, so the cause in
+the router's session was not found. One
 more antenna round placed two diodes and routed clean.
 
 3. Timing: flow against sign-off
@@ -71,7 +73,9 @@ more antenna round placed two diodes and routed clean.
    ==================================== ============ ============ ==========================================
 
 The global-route estimate is 1.27 ns pessimistic on the worst path.
-``corr-02`` finds the cause in the estimate of short nets.
+``corr-02`` finds the cause in the estimate of short nets. The worst setup
+path at the slow corner and the worst hold path at the fast corner, as
+sign-off timed them, are in ``route-09-paths.rpt``.
 
 4. Sign-off
 ===========

@@ -230,7 +230,8 @@ Weaknesses known and left open:
   reads less margin than its target.
 - In `route-09` the repair round counted no wire to destroy for its 18
   changed cells; the router found and cleared 209 markers round them, and
-  sign-off found no open net, but why the count read 0 was not looked into.
+  sign-off found no open net. A trial outside the router's session kept the
+  wires, so why the count read 0 is not known.
 
 ## Releases
 
