@@ -123,7 +123,7 @@ Of the 5,163 in the last one, 2,791 lay north of the lower processor row,
 processor, and 95 in the band itself. The congestion was where the rest of
 the design had been pressed together, not among the line paths. The run was stopped there. A second global route of its tree
 database, with every non-default rule removed and the overflow allowed, was
-stopped at its 25th iteration to stay within this session's time.
+stopped at its 25th iteration, still overflowing, to leave time for the next whole run.
 
 4. Decision
 ===========
