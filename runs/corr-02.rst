@@ -111,10 +111,35 @@ pessimistic in setup on this floorplan, for the reason above. What that
 costs is the repair at global route: 56 setup buffers in ``route-09``, and
 timing that passes at sign-off by +0.752 ns.
 
-5. Not done
+5. Placement estimate
+=====================
+
+The placed database ``3_place.odb``, timed the same way with the placement
+estimate (``wire_fit(place)`` 1.50), gives the nets that exist in both
+stages (33,141) the capacitance below, against sign-off's extraction of the
+final database:
+
+.. code-block:: text
+
+   nets                           count   estimate  extracted  ratio  median per net
+   signal, all                    33,141  698.6 pF  476.7 pF   0.682  0.639
+   signal, extracted under 10 fF  22,844  125.0 pF   79.3 pF   0.634  0.634
+   signal, 10 to 30 fF             6,717  186.8 pF  113.9 pF   0.610  0.633
+   signal, 30 to 100 fF            2,692  220.8 pF  142.5 pF   0.645  0.648
+   signal, 100 to 300 fF             862  158.4 pF  132.4 pF   0.836  0.754
+   signal, over 300 fF                26    7.7 pF    8.7 pF   1.127  1.233
+
+The placement estimate reads nets up to 100 fF about 1.55 times heavy and
+the longest nets light. Its paths are timed with ideal clocks, so only the
+data part compares: on the extraction's worst 200 endpoints the data path's
+cells read 1.66 ns slower than extracted, about as at global route. Repair
+at placement therefore also works against a pessimistic estimate on most
+nets, while the nets above 300 fF, which the electrical limits bind, read
+light; a lower factor would widen that.
+
+6. Not done
 ===========
 
-The placement estimate (``wire_fit(place)`` 1.50) was not compared, so the
-repair at placement may also overwork on short nets. Hold at the fast corner
-was not compared. No run has tried a fit by net size, which the flow's
-estimate does not offer.
+Hold at the fast corner was not compared, and the slack of the placement
+estimate was not split into clock and data beyond the data path's cells. No
+run has tried a fit by net size, which the flow's estimate does not offer.

@@ -222,8 +222,8 @@ Weaknesses known and left open:
   so they stay off (`TOHP_PLACE_GUIDES`).
 - The global-route estimate is 1.1 to 1.4 ns pessimistic in setup on this
   floorplan, because it reads short nets at about twice their extracted
-  wire (`runs/corr-02.rst`). The placement estimate was not compared, so
-  repair at placement may also overwork.
+  wire (`runs/corr-02.rst`). The placement estimate reads nets up to
+  100 fF about 1.55 times heavy as well, so repair at placement overworks.
 - Hold at the fast corner passes by 1 ps. The repair round after routing
   judges hold on its own session's parasitics, which read that path at least
   49 ps better than the extraction, and it is not repeated when the routed copy
