@@ -74,6 +74,16 @@ foreach {gate pad} $root_gates {
 # Fanout of the tree buffers
 # -----------------------------------------------------------------------------
 
+# Delay chains are held against repair, not against the tree's own cuts
+proc tohp_move_load {iterm net} {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $held
+}
+
 # Below a small gated branch the tree builder clusters the sinks and then
 # drives every cluster buffer from one buffer (32 loads under the scheduler's
 # entry and select gates, the host port and the receive capture), where the
@@ -105,13 +115,7 @@ proc tohp_split_loads {net master loads limit prefix} {
             set sum_x [expr {$sum_x + $x}]
             set sum_y [expr {$sum_y + $y}]
 
-            # delay chains are held against repair, not against this
-            set inst [$iterm getInst]
-            set held [$inst isDoNotTouch]
-            $inst setDoNotTouch 0
-            $iterm disconnect
-            $iterm connect $out
-            $inst setDoNotTouch $held
+            tohp_move_load $iterm $out
         }
         $buffer setLocation [ord::microns_to_dbu [expr {$sum_x / [llength $members]}]] \
                             [ord::microns_to_dbu [expr {$sum_y / [llength $members]}]]
@@ -246,13 +250,7 @@ proc tohp_split_span {span} {
             [$copy findITerm A] connect $above
             [$copy findITerm X] connect $out
             foreach member $part {
-                set iterm [lindex $member 2]
-                set inst [$iterm getInst]
-                set held [$inst isDoNotTouch]
-                $inst setDoNotTouch 0
-                $iterm disconnect
-                $iterm connect $out
-                $inst setDoNotTouch $held
+                tohp_move_load [lindex $member 2] $out
             }
             $copy setLocation [ord::microns_to_dbu [lindex $centre 0]] [ord::microns_to_dbu [lindex $centre 1]]
             $copy setPlacementStatus PLACED
