@@ -248,8 +248,11 @@ design's own bench alone (lines 97.4%, branches 94.2%, mutants 27 of 30 and
 `make handoff` wrote every view from `route-09`'s final database and GDS
 (14 files), and each read-back passed. The integration notes
 (`doc/integration.rst`) and the review table (`doc/design_review.rst`) carry
-`route-09`'s figures. The commits after 57ac960 change documents, run
-records and comments only.
+`route-09`'s figures. The commits from 57ac960 to the release change
+documents, run records and comments only. After the release, commit 95eba5c
+folds two copies of a pin move in the clock-tree script into one procedure;
+a clean run to the tree with it writes a tree database identical to
+`route-09`'s.
 
 Release 1.0 (tag `1.0`) carried the figures of `route-06`, whose sign-off
 ended in SIGNOFF FAIL on routing and DRC, crossings, grid and IR drop,
