@@ -36,6 +36,7 @@ long-runs:
 
 -include flow/flow.mk
 -include flow/handoff/handoff.mk
+-include eco/eco.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration
