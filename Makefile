@@ -54,10 +54,12 @@ ci:
 # -----------------------------------------------------------------------------
 
 # The whole chip from a clean checkout to GDS, every sign-off check in every
-# mode and corner, then the project's own scripts on the final chip. Each
-# part runs even when one before it fails, so that the fill's density check
-# does not hide the rest. The own scripts, mostly single-threaded simulation,
-# run beside the sign-off run. RECORD=--record renews the figures of
+# mode and corner, then the project's own scripts on the final chip: first
+# release 1.1 rebuilt from the frozen sources and held to its records, then
+# release 1.2 built on it (eco/eco.mk). Each part runs even when one before
+# it fails, so that the fill's density check does not hide the rest. The own
+# scripts, mostly single-threaded simulation, and the revision's build run
+# beside the base's sign-off run. RECORD=--record renews the figures of
 # runs/signoff.csv.
 RECORD       ?=
 SIGNOFF_JOBS ?= 8
@@ -65,10 +67,13 @@ SIGNOFF_JOBS ?= 8
 signoff: flow-final
 	status=0; \
 	flow/finish/finish.sh $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS) tohp || status=1; \
+	bash tests/base_identity.sh $(FLOW_RESULTS)/6_final.odb $(FINAL_GDS) > build/base_identity.log 2>&1 || status=1; \
 	bash tests/own_checks.sh $(FLOW_RESULTS) build/own_checks > build/own_checks.log 2>&1 & own=$$!; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/tohp $(RECORD) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/tohp $(RECORD) > build/signoff_tohp.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory eco-signoff RECORD=$(RECORD) > build/eco_signoff.log 2>&1 || status=1; \
+	wait $$base || status=1; \
 	wait $$own || status=1; \
-	cat build/own_checks.log; \
+	cat build/base_identity.log build/signoff_tohp.log build/own_checks.log build/eco_signoff.log; \
 	exit $$status
 
 clean:

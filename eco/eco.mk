@@ -4,8 +4,22 @@
 
 ECO_SRC     = build/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_EDITS   = eco/function.edits eco/hold.edits
+ECO_WORK    = build/eco/flow
+ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/tohp/eco
+ECO_GDS     = build/eco/final/tohp.gds
+ECO_CONFIG  = signoff/tohp_eco.toml
+ECO_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco
 
-.PHONY: eco-src
+# The router's result depends on its thread count, so it is pinned.
+ECO_THREADS = 4
+
+.PHONY: eco-src eco-synth eco-route eco-final eco-gds eco-signoff eco-trial
+
+# -----------------------------------------------------------------------------
+# Patched sources and their synthesis
+# -----------------------------------------------------------------------------
 
 # Patched copy of the sources that the revision changes. It is made anew on
 # every call, because patches apply to the committed files only.
@@ -16,4 +30,72 @@ eco-src:
 	for patch in $(ECO_PATCHES); do \
 	    patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \
 	done
+	cd $(ECO_SRC) && $(PYTHON) model/generate.py reset_tx reset_core bist
 	$(PYTHON) eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) build/eco/design.json
+
+# The patched RTL synthesised as the base was, for the equivalence checks
+eco-synth: eco-src
+	$(ECO_ORFS) VERILOG_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')" synth
+
+# -----------------------------------------------------------------------------
+# Metal-only change on the frozen database
+# -----------------------------------------------------------------------------
+
+# The edits are routed on release 1.1's final database with every other
+# net's wiring held. The stage runs again only when the content of its
+# inputs changes.
+eco-route: flow-final
+	@mkdir -p $(ECO_RESULTS)
+	@stamp=$$(cat $(ECO_EDITS) flow/eco/route_changed.py | sha1sum | cut -c1-40)-$$(sha1sum < $(FLOW_RESULTS)/6_final.odb | cut -c1-40); \
+	if [ -f $(ECO_RESULTS)/6_1_fill.odb ] && [ "$$(cat $(ECO_RESULTS)/eco_route.stamp 2>/dev/null)" = "$$stamp" ]; then \
+	    echo "eco-route: inputs unchanged, $(ECO_RESULTS)/6_1_fill.odb kept"; \
+	else \
+	    rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco_route.stamp; \
+	    ECO_THREADS=$(ECO_THREADS) openroad -python -no_splash -exit flow/eco/route_changed.py \
+	        $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco_route.txt $(ECO_EDITS) \
+	        > $(ECO_RESULTS)/eco_route.log 2>&1 || { tail -5 $(ECO_RESULTS)/eco_route.log; exit 1; }; \
+	    tail -1 $(ECO_RESULTS)/eco_route.log; \
+	    echo "$$stamp" > $(ECO_RESULTS)/eco_route.stamp; \
+	fi
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	openroad -python -no_splash -exit flow/eco/compare_wires.py $(FLOW_RESULTS)/6_final.odb \
+	    $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco_wires.txt $(ECO_RESULTS)/eco_route.txt | tail -1
+
+# Final report, netlist, extraction and the flow's GDS of the revision
+eco-final: eco-route eco-synth
+	$(ECO_ORFS) do-6_report do-6_final.sdc do-gds
+
+# Seal ring and fill
+eco-gds: eco-final
+	flow/finish/finish.sh $(ECO_RESULTS)/6_final.gds $(ECO_GDS) tohp
+
+# -----------------------------------------------------------------------------
+# Sign-off of the revision
+# -----------------------------------------------------------------------------
+
+# The revision's own checks, the list of changed masks against the base's
+# GDS, and its sign-off configuration
+eco-signoff: eco-gds
+	status=0; \
+	$(PYTHON_EXE) flow/finish/compare_layers.py $(FINAL_GDS) $(ECO_GDS) --metal-only --xor \
+	    > build/eco/masks.log 2>&1 || status=1; \
+	DESIGN_JSON=build/eco/design.json bash tests/own_checks.sh $(ECO_RESULTS) build/eco/own_checks $(ECO_GDS) \
+	    > build/eco/own_checks.log 2>&1 & own=$$!; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/tohp-eco $(RECORD) || status=1; \
+	wait $$own || status=1; \
+	cat build/eco/masks.log build/eco/own_checks.log; \
+	exit $$status
+
+# Routing trial of R18: one spare input moved to another tie and back, each
+# step routed with every other net held, and both compared with the base
+eco-trial: flow-final
+	mkdir -p build/eco/trial
+	ECO_THREADS=$(ECO_THREADS) openroad -python -no_splash -exit flow/eco/route_changed.py \
+	    $(FLOW_RESULTS)/6_final.odb build/eco/trial/out.odb build/eco/trial/out.txt eco/trial_out.edits
+	ECO_THREADS=$(ECO_THREADS) openroad -python -no_splash -exit flow/eco/route_changed.py \
+	    build/eco/trial/out.odb build/eco/trial/back.odb build/eco/trial/back.txt eco/trial_back.edits
+	openroad -python -no_splash -exit flow/eco/compare_wires.py $(FLOW_RESULTS)/6_final.odb \
+	    build/eco/trial/out.odb build/eco/trial/out_wires.txt build/eco/trial/out.txt
+	openroad -python -no_splash -exit flow/eco/compare_wires.py $(FLOW_RESULTS)/6_final.odb \
+	    build/eco/trial/back.odb build/eco/trial/back_wires.txt build/eco/trial/back.txt

@@ -26,3 +26,39 @@ files    = ["build/eco/src/tb/tohp_tb_pkg.sv", "build/eco/src/tb/tohp_tb_report.
             "build/eco/src/tb/tohp_tb_drop_checker.sv", "build/eco/src/tb/tohp_tb_tx_checker.sv",
             "build/eco/src/tb/tohp_tb.sv"]
 plusargs = ["+test=frame_loss"]
+
+# -----------------------------------------------------------------------------
+# Release 1.1 kept
+# -----------------------------------------------------------------------------
+
+[frozen]
+start  = "build/flow/results/ihp-sg13g2/tohp/base/6_final.odb"
+keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "Release 1.2 changes Metal1 to Metal5, their vias and their fill only. The base is release 1.1 rebuilt from the frozen sources, whose database and GDS are held to release 1.1's by the own check base_identity."
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# The edits reconnect 18 nets (eco/function.edits, eco/hold.edits).
+[[goal]]
+figure = "nets_rerouted"
+max    = 18
+
+# release 1.1 edge detector: the first transmit flip after a reset only arms
+[[fault]]
+patch = "tests/faults/first_flip_arms.patch"
+fails = "bench:run/test=reset_tx"

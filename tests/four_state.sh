@@ -6,7 +6,11 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=$root/build/four_state
+work=${1:-$root/build/four_state}
+
+# The design description of the sources under test, release 1.2's patched copy
+# for its own checks
+design_json=${DESIGN_JSON:-$root/design.json}
 
 fail() {
     echo "FOUR-STATE FAIL: $*"
@@ -23,14 +27,14 @@ done
 version=$(iverilog -V 2>&1 | sed -n '1s/^Icarus Verilog version \([0-9]*\).*/\1/p')
 [ "${version:-0}" -ge 13 ] || fail "$(command -v iverilog) is not Icarus Verilog 13 or later"
 
-settings=$(python3 - "$root" <<'EOF'
+settings=$(python3 - "$root" "$design_json" <<'EOF'
 import json
 import os
 import shlex
 import sys
 
 root = sys.argv[1]
-design = json.load(open(os.path.join(root, "design.json")))
+design = json.load(open(sys.argv[2]))
 bench = design["bench"]
 files = [os.path.join(root, name) for name in design["files"] + bench["files"]]
 folders = ["-I" + os.path.join(root, name) for name in design["inc"] + bench["inc"]]
@@ -40,7 +44,7 @@ print("sources=" + shlex.quote(" ".join(files)))
 print("includes=" + shlex.quote(" ".join(folders)))
 print("macros=" + shlex.quote(" ".join(design["macros"])))
 EOF
-) || fail "cannot read $root/design.json"
+) || fail "cannot read $design_json"
 eval "$settings"
 
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT not set"

@@ -8,6 +8,10 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${1:-$root/build/long_runs}
 
+# The design description of the sources under test, release 1.2's patched copy
+# for its own checks
+design_json=${DESIGN_JSON:-$root/design.json}
+
 # run folders under tests/cases, each played once
 runs=(lop_start)
 limit_s=900
@@ -25,17 +29,17 @@ done
 # Sources and kit models
 # -----------------------------------------------------------------------------
 
-read -r top files macros < <(python3 - "$root" <<'EOF'
+read -r top files macros < <(python3 - "$root" "$design_json" <<'EOF'
 import json
 import os
 import sys
 
 root = sys.argv[1]
-design = json.load(open(os.path.join(root, "design.json")))
+design = json.load(open(sys.argv[2]))
 files = [os.path.join(root, name) for name in design["files"] + design["bench"]["files"]]
 print(design["bench"]["top"], ",".join(files), ",".join(design["macros"]))
 EOF
-) || fail "cannot read $root/design.json"
+) || fail "cannot read $design_json"
 
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT not set"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
