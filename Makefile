@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 PYTHON  ?= python3
 CONFIG  := signoff/tohp.toml
 
-.PHONY: all vectors bench mutants four-state long-runs ci signoff clean
+.PHONY: all vectors bench mutants mutant-proofs four-state long-runs ci signoff clean
 
 all: bench
 
@@ -26,6 +26,10 @@ mutants:
 four-state:
 	bash tests/four_state.sh
 
+# Module-level equivalence of the mutants that survive the bench
+mutant-proofs:
+	bash tests/mutant_proofs.sh build/mutant_proofs
+
 # Bench runs too long for continuous integration; make signoff runs them
 long-runs:
 	bash tests/long_runs.sh build/long_runs
@@ -42,10 +46,12 @@ long-runs:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# Function checks, the flow through placement with its floorplan and
-# constraint checks, and the early sign-off run on the placed database
-ci:
+# Function checks of both releases, the flow through placement with its
+# floorplan and constraint checks, and the early sign-off run on the placed
+# database
+ci: eco-src
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j 8 --out build/signoff/ci-eco
 	$(MAKE) flow-check
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/ci-early
 

@@ -782,3 +782,127 @@ source and a checksum.
 
 The fast Liberty view is built with the SRAM Liberty at -55 C. Each view is
 read back once by a tool when it is written.
+
+14. Timing exceptions
+=====================
+
+In the sign-off modes the constraints (``flow/constraints/tohp.sdc``) hold
+eight path exceptions. Four bound a path to 8.0 ns with ``set_max_delay
+-ignore_clock_latency`` and four remove the hold check of the same paths with
+``set_false_path -hold``. They cover the asynchronous pins of section 5.4 and
+the crossings between ``core_clk`` and the line clocks, and none of them lies
+between two registers of one clock. No clock groups are used. The false paths
+of the flow mode (SDC lines 132, 133, 193 and 200) serve repair only and are
+not read in any sign-off mode. Sign-off's exception check counts 17
+exceptions, which are these eight and the nine case-analysis settings of the
+mode pins (three in each mode), and finds a written reason for each.
+
+The endpoints that each exception covers in ``route-09`` are listed below.
+They are sign-off's own counts from its timing audit at the slow corner, where
+an endpoint is any pin with a path under the exception's filter. The lines
+are those of the SDC of release 1.1.
+
+.. table::
+
+   ============================== ==== ===== ====== ===== ======================================
+   Exception                      Line func  shift  bist  Reason
+   ============================== ==== ===== ====== ===== ======================================
+   8.0 ns from ``rst_n``,         166  25    7,812  25    each pin enters a two-flop or reset
+   ``rx_los``, ``spi_sclk``,                              synchronizer; in ``shift`` the pin
+   ``spi_cs_n``, ``spi_mosi``                             reset reaches every flop directly
+   no hold from the same pins     167  25    7,812  25    as line 166
+   8.0 ns to ``spi_miso``,        171  6     6      6     levels that the board samples with
+   ``irq_n``, ``alarm_rx``,                               its own clock, and ``spi_miso`` at
+   ``alarm_core``, ``bist_done``,                         least 5 core cycles after it changes
+   ``bist_fail``
+   no hold to the same pins       172  6     6      6     as line 171
+   8.0 ns from ``rx_clk`` and     181  68    64     68    synchronized toggles, defect levels
+   ``add_clk`` to ``core_clk``                            and resets, and the BIST capture of
+                                                          ``ohb_tx`` port A
+   8.0 ns from ``core_clk`` to    182  42    34     42    held configuration qualified by a
+   ``rx_clk`` and ``add_clk``                             synchronized toggle, and resets
+   no hold, line to core          183  68    64     68    as line 181
+   no hold, core to line          184  42    34     42    as line 182
+   total                               282   15,832 282
+   ============================== ==== ===== ====== ===== ======================================
+
+The total of 16,396 is the figure that ``runs/signoff.csv`` records against
+73,731 timed endpoints (24,577 in each mode). It counts an endpoint once for
+each exception that covers it, so every endpoint under a bound and its hold
+false path counts twice. The distinct endpoints under an exception are 137 in
+``func`` and ``bist`` and 7,916 in ``shift``.
+
+14.1 Endpoints
+--------------
+
+The endpoints behind each count were listed by running sign-off's audit
+script again on the database and SPEF of ``route-09``, which gave the same
+counts. Lines 166 and 167 end in ``func`` and ``bist`` at 17 register pins:
+the data pins of the first stages of the SPI pin synchronizer (3), the
+``rx_los`` synchronizers of the framer and of the defect levels (2), and the
+reset pins of both stages of the six reset synchronizers that ``rst_n``
+drives. The other 8 are pins at which the bound ends without a check (five
+bond pads, two antenna diodes and one gate input). In ``shift``, where
+``test_mode`` makes every domain reset follow ``rst_n``, the same lines also
+cover the reset pin of each of the 7,799 flops.
+
+Line 181 ends at the first stages of the 26 defect level synchronizers (OOF,
+LOF, and LOP and AIS of 12 channels), of the two frame toggles, the two
+configuration answers and the two clock activity monitors, at the 32 data
+pins of ``u_test_ctrl.ohb_tx_a_capture``, and in ``func`` and ``bist`` at the
+reset pins of the two synchronizers that carry a line reset into the core.
+Line 182 ends at the 32 held configuration bits of ``u_rx_config`` and
+``u_tx_config`` (12 channel enables and 4 AU-4 bits each), at the two request
+synchronizers, and in ``func`` and ``bist`` at the reset pins of the four
+line reset synchronizers that take the soft resets, the BIST hold and the
+core reset. Lines 183 and 184 cover the same pins as 181 and 182.
+
+14.2 Grounds for each reason
+----------------------------
+
+A false or bounded path is only as good as the reason that it is safe. What
+each reason rests on is listed below.
+
+.. table::
+
+   ============================== ==============================================================
+   Reason                         Rests on
+   ============================== ==============================================================
+   two-flop synchronizers on      the RTL (``tohp_sync``), and sign-off's crossing check, which
+   input pins, toggles, clock     finds each as a synchronizer in ``func`` and ``bist``. This is
+   monitors and defect levels     a check of structure. The settling time of a metastable first
+                                  stage is design intent.
+   reset synchronizers            the RTL (``tohp_reset_sync``, asynchronous assertion and
+                                  synchronous release), found as resets by the crossing check
+   held configuration             the crossing check finds the qualified scheme, and the RTL
+                                  clocks the held registers only while no request is pending
+                                  (``config_sync``). That the data stay stable until the line
+                                  side loads them is not proved and no assertion checks it.
+                                  The testbench passes the handshake in every run, without
+                                  delays.
+   BIST capture of ``ohb_tx``     the crossing check lists it with its reason and does not
+   port A                         verify it. The register is clocked by the BIST clock, so in
+                                  ``func`` it loads only during a BIST run. The run holds the
+                                  transmit domain in reset, and BIST_EN selects the macro's
+                                  BIST clock for every read that is compared. The proof of
+                                  mutant 5
+                                  (``tests/mutant_proofs.sh``) shows that loading it in every
+                                  core cycle outside a BIST run changes no output of the test
+                                  controller. The bench run ``bist`` and the BIST simulation on
+                                  the final netlist, with ``add_clk`` at a random phase and
+                                  stopped, pass.
+   status outputs                 design intent. The alarms, ``irq_n`` and the BIST status are
+                                  levels. ``spi_miso`` changes 2 to 3 core cycles after a rising
+                                  ``spi_sclk`` edge and is sampled on the next one, at least 8
+                                  core cycles later (interface document, section 3.2). The
+                                  testbench reads over SPI at that rate without delays.
+   pin reset in ``shift``         design intent only. The reset pins of all flops are bounded
+                                  from ``rst_n`` and their removal is not checked, which is safe
+                                  only while the tester holds ``rst_n`` steady through shift and
+                                  capture. Neither the specification nor this document states
+                                  that, and the crossing check does not search ``shift``.
+   ============================== ==============================================================
+
+The SDC's comment on lines 166 and 167 names the synchronizers, which holds in
+``func`` and ``bist`` but not for the 7,799 reset pins in ``shift``. Those
+pins are covered by the exception without a reason of their own.

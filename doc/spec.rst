@@ -198,10 +198,13 @@ both line domains in reset in the same way (section 13).
 
 A reset of either domain also clears both ends of each crossing between the
 two, through reset synchronizers in each domain, so no toggle is left at a
-stale phase. The core end of each frame toggle ignores the first toggle edge
-after such a reset, and the configuration handshake sends the line
-configuration again. The table below lists what a reset of each domain alone
-does.
+stale phase, and the configuration handshake sends the line configuration
+again. The core end of the receive frame toggle ignores the first toggle edge
+after such a reset. The synchronizer and level register at the core end of
+the transmit toggle are cleared by the pad reset alone, so they keep following
+``tx_toggle`` through a core reset, and every transmit edge that the core sees
+after a reset copies the finished half (section 8.1). The table below lists
+what a reset of each domain alone does.
 
 .. list-table::
    :header-rows: 1
@@ -219,10 +222,11 @@ does.
      - CONTROL bit 3
      - processor pipeline (a running event is dropped, with no overrun),
        scheduler timing,
-       I/O decode, transmit copy, core ends of all line crossings
+       I/O decode, transmit copy, core ends of all line crossings but the
+       transmit toggle's level
      - SPI port, registers and counters, scheduler table, test controller,
-       defect synchronizers, clock monitors, contents of IMEM, DMEM and the
-       register file
+       defect synchronizers, clock monitors, level of the transmit toggle,
+       contents of IMEM, DMEM and the register file
    * - receive
      - CONTROL bit 1, BIST
      - framer, pointer interpreter, capture, line copy of the configuration,
@@ -504,8 +508,9 @@ and flips the toggle after reading the last buffer byte of row 8 (``b`` 32),
 about 1,048 bytes (13.5 us) before its next frame. The core writes the other
 half, which the add path takes from the frame after the next flip. Each event
 therefore finishes its stores long before that half is read (review finding
-R10). The first flip after a transmit reset starts the use of the buffer, and
-the frame before it carries zero in the buffer bytes.
+R10). The first flip after the line starts, after the pad reset, a transmit
+reset or BIST, starts the use of the buffer, and the frame before it carries
+zero in the buffer bytes.
 
 The add frame and the scheduler frame drift apart, so there can be two flips
 without a release in between. After each flip, once the running event has
@@ -513,6 +518,80 @@ ended, ``ohb_tx_copy`` copies words 0 to 26 of the finished half into the new
 write half and skips each word that an event has stored there since the flip
 (review finding R16). The copy takes three cycles a word, and processor stores
 have priority over it on port B.
+
+8.1 Transmit toggle across resets
+---------------------------------
+
+The core end of the transmit toggle is a two-flop synchronizer and a level
+register, whose complement is the core's write half, followed by an edge
+detector, whose pulse starts the copy. The synchronizer and the level register
+are cleared by the pad reset alone. The edge detector is held in reset during
+the pad reset, a core reset, a transmit reset and BIST, and ``ohb_tx_copy``
+during the pad reset and a core reset. Every edge that the detector sees
+outside reset is a flip of ``tx_toggle`` and copies, the first flip after a
+reset included (review finding R19). The table below lists what each reset
+does to the toggle and which flip copies first after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 18 26
+
+   * - Reset
+     - Toggle and write half
+     - First copy
+     - Release 1.1
+   * - pad
+     - ``tx_toggle`` and the level cleared, the core writes half 1
+     - first flip
+     - first flip only armed, second flip copied
+   * - core, ``tx_toggle`` at 1
+     - toggle kept, the level follows it and shows no edge on leaving reset,
+       the write half is unchanged
+     - first flip after the reset
+     - level cleared, its edge on leaving reset armed, first flip copied
+   * - core, ``tx_toggle`` at 0
+     - as with the toggle at 1
+     - first flip after the reset
+     - first flip only armed, second flip copied
+   * - transmit
+     - ``tx_toggle`` cleared, the level follows it to 0 while the detector is
+       held, the core writes half 1
+     - first flip after the line starts
+     - first flip only armed, second flip copied
+   * - BIST entry
+     - both line domains held in reset, ``tx_toggle`` cleared, stores and
+       copy stopped, both halves left at zero
+     - none until exit
+     - as in release 1.2
+   * - BIST exit
+     - the line starts again, the core writes half 1
+     - first flip
+     - first flip only armed, second flip copied
+
+A transmit reset clears ``tx_toggle`` at once, and the level follows it within
+three core cycles, while the reset's own synchronizer still holds the edge
+detector, so the fall of the level is never taken for an edge. When the toggle
+stood at 1, the core's write half changes from 0 to 1 at the reset without a
+copy. The words that events stored into half 0 since the last flip are then
+never sent, and the first copy overwrites them unless an event stores them
+again after the reset.
+
+A flip that falls inside a core reset changes the write half without a copy,
+because the detector and the copy are held, and a core reset that comes while
+a copy runs ends it. From the next flip on, the words that no event stores
+again carry the overhead that was sent before that flip. The copy ends within
+about 200 core cycles of the flip.
+
+In release 1.1 the synchronizer and the level register were cleared with the
+edge detector by every reset of either domain, and the first edge after a reset
+only armed the detector. After the pad reset, a transmit reset, BIST and a core
+reset with the toggle at 0, the write half therefore changed at the first flip
+without a copy, and the overhead that events had stored before that flip was
+replaced one flip later by the older contents of the other half, or by zero
+after BIST. After a core reset with the toggle at 1, the level rose on leaving
+reset, which armed the detector without a copy and so kept the words stored
+before the reset, and the first flip copied, as in release 1.2. This is the
+only change of function in release 1.2.
 
 9. Processor
 ============

@@ -4,7 +4,7 @@
 
 ECO_SRC     = build/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_EDITS   = eco/function.edits eco/hold.edits
+ECO_EDITS   = eco/function.edits eco/hold.edits eco/antenna.edits
 ECO_WORK    = build/eco/flow
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/tohp/eco
 ECO_GDS     = build/eco/final/tohp.gds

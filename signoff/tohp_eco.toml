@@ -53,10 +53,13 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The edits reconnect 18 nets (eco/function.edits, eco/hold.edits).
+# The edits reconnect 12 nets and add 5 (eco/function.edits, eco/hold.edits),
+# two SRAM input nets are rerouted for their antenna ratio
+# (eco/antenna.edits), and three neighbours in the way are rerouted by the
+# router's second attempt.
 [[goal]]
 figure = "nets_rerouted"
-max    = 18
+max    = 22
 
 # release 1.1 edge detector: the first transmit flip after a reset only arms
 [[fault]]

@@ -8,6 +8,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 results=${1:-$root/build/flow/results/ihp-sg13g2/tohp/base}
 work=${2:-$root/build/own_checks}
+gds=${3:-$root/build/final/tohp.gds}
 pending=$root/signoff/pending
 
 rm -rf "$work"
@@ -19,10 +20,11 @@ checks=(
     spare_coverage  "tests/odb_check.sh spare_coverage $results/6_final.odb $work/spare_coverage"
     signal_layers   "tests/odb_check.sh signal_layers $results/6_final.odb $work/signal_layers"
     scan_shift      "env SCAN_DATABASE=$results/6_final.odb tests/scan_shift.sh $results $work/scan_shift"
-    four_state      "tests/four_state.sh"
+    four_state      "tests/four_state.sh $work/four_state"
     bist_netlist    "env BIST_SEED=20261220 tests/bist_netlist.sh $results/6_final.odb $work/bist_netlist"
     standby_power   "tests/standby_power.sh $results/6_final.odb $work/standby_power $results/6_final.spef"
     long_runs       "tests/long_runs.sh $work/long_runs"
+    antenna_strict  "tests/antenna_strict.sh $gds $results/6_final.odb $work/antenna_strict"
 )
 
 # A failing check passes the run only with a row of its key in the pending

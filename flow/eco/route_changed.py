@@ -147,6 +147,11 @@ def marker_nets(report):
 
 drc_path = f"{report_path}.drc"
 design.evalTclString("global_route -verbose")
+
+# The flow's antenna check reads 138 to 177 where the strict deck reads 205 to
+# 214 on the SRAM input nets of run antenna-01, so the global router puts in
+# jumps wherever a changed net reaches 60% of the kit's ratio.
+design.evalTclString("repair_antennas -jumper_only -ratio_margin 40")
 design.evalTclString(f"detailed_route -droute_end_iter 10 -verbose 1 -output_drc {drc_path}")
 markers, marker_names = marker_nets(drc_path)
 held_names = {net.getName() for net, wire, swire in held if net.getSigType() != "CLOCK"}
