@@ -12,7 +12,8 @@ Madurai-TOHP Design Review Findings
 The plan was worked through with concrete cases by reviewers who had no part
 in it and were given only the requirements and the plan. Findings R1 to R11
 come from the first review and R12 to R17 from a second one, which read the
-plan and the requirements without running anything. Every finding below held
+plan and the requirements without running anything. R18 to R22 concern the
+metal-only revision of release 1.1 (release 1.2). Every finding below held
 for the plan and is fixed in the Madurai-TOHP Specification. The last
 column names the bench run (``+test=NAME``), script or sign-off check that
 covers it.
@@ -183,6 +184,54 @@ covers it.
        follows.
      - ``reframe``: LOS mid-frame, signal back at another phase, no SPE until
        framing is found again.
+   * - R18
+     - A new router session on a routed database stopped on DRT-1010 at SRAM
+       and pad pins and on ODB-0370 at held cells, and with cells released
+       took every net as new work.
+     - high
+     - Only the changed nets are routed. Every other net's wiring stands as
+       special wiring of the same shapes while the router runs and is put
+       back after. Do-not-touch is released on the used spares and their
+       nets only.
+     - ``eco-02``: a spare input moved to another tie and back; 2 nets
+       rerouted, no other net or clock net changed.
+   * - R19
+     - After a core reset alone ``tx_toggle`` keeps its level, and the core
+       end shows a level of 1 as an edge on leaving reset. Copying there
+       would overwrite updates stored before the reset.
+     - medium
+     - In release 1.2 the transmit end's synchronizer and level follow the
+       pad reset only, so a core reset shows no edge, and every edge after
+       any reset copies.
+     - ``reset_tx``, ``reset_core`` (toggle at 1 and at 0), ``bist`` (pad
+       reset, BIST entry and exit); the fault patch restoring release 1.1
+       fails ``reset_tx``.
+   * - R20
+     - The kit's antenna deck counts a driver that only a higher metal
+       joins, and the output pads' inputs have no antenna data, so long
+       nets pass unchecked.
+     - medium
+     - The stricter form of the deck runs on the final GDS as an own check.
+       Nets over the ratio are rerouted with jumps, never with diodes.
+     - ``antenna-01``: 34 markers on three SRAM input nets of release 1.1
+       (worst 213.8), every core-to-pad net below the ratio.
+   * - R21
+     - ``[frozen]`` compares the revision with the base rebuilt in the same
+       run, so it passes whatever the rebuild drew.
+     - medium
+     - The rebuilt base's database must equal release 1.1's by hash, and its
+       GDS by a committed per-layer record. The two GDS files are compared
+       layer by layer.
+     - ``tests/base_identity.sh`` and ``flow/finish/compare_layers.py
+       --metal-only``.
+   * - R22
+     - Hold at the fast corner passed by 1 ps on the ``store_addr`` paths,
+       and the extraction leaves out the metal fill.
+     - medium
+     - Spare multiplexers add delay on the four paths under +20 ps, and
+       hold is timed with a bound on the fill's coupling.
+     - Release 1.2 sign-off run; the fill bound (``flow/eco/fill_timing.sh``)
+       was not finished.
 
 2. Results
 ==========

@@ -23,6 +23,28 @@ The picture is the routed database of run `route-09` (see `runs/`).
 
 ## Status
 
+**Release 1.2**, a metal-only revision of release 1.1, is built but **not
+signed off yet**. Its sources are release 1.1's frozen RTL and scripts with
+the patches in `eco/`, and `make signoff` now builds release 1.1 from the
+frozen sources, checks it against release 1.1's records
+(`tests/base_identity.sh`: the final database's sha256 and a per-layer
+record of the GDS, `runs/release-1.1-layers.tsv`), and then builds and
+signs off release 1.2 on it with `signoff/tohp_eco.toml`. What stands:
+
+| Item | State |
+|---|---|
+| Transmit copy from the first flip after any reset (specification sections 3 and 8.1, `eco/rtl.patch`) | RTL, model and bench runs done; `reset_tx`, `reset_core` and `bist` pass on release 1.2's RTL; the fault patch restoring release 1.1 fails them |
+| Routing of changed nets with every other net held (`flow/eco/route_changed.py`, run `eco-02`) | done; the trial rerouted 2 nets and no other net or clock net |
+| Function from spare cells (`eco/function.edits`) | one spare buffer and one spare tie; sign-off's equiv and rtl checks passed on it |
+| Hold of +20 ps at every endpoint (`eco/hold.edits`) | four spare multiplexers; sign-off's slack check on the revision's database with the function and hold edits (commit 7ac03f2) reads +26.4 ps at the fast corner (was +1.0) and setup +0.752 ns |
+| Strict antenna deck (run `antenna-01`, own check `antenna_strict`) | release 1.1 has three SRAM input nets over 200; release 1.2 reroutes the two data nets with jumps; the clock net is held with the clock tree and stays in `signoff/pending` |
+| Timing with the fill's coupling | a script was started (`flow/eco/fill_timing.sh`, not committed) and did not finish; not done |
+| Fill clearance set from that timing | not done |
+| Release 1.2 sign-off run, changed-mask list, hand-off views and tag | run started on release 1.1's own build, not yet read here |
+| `make signoff` from a clean checkout of both releases | not run in this state |
+
+Release 1.1 stands as below.
+
 The design is **signed off**. Run `route-09` took commit 410626a from a
 clean clone through the whole flow to a sealed and filled GDS in one
 `make signoff`, with no stage repeated, and its `signoff run` gave
@@ -191,30 +213,39 @@ the extra bench, which is what a release counts). The runs `faults`
 (a core reset while `add_clk` is stopped) and `reset_tx` (the copy after a
 transmit reset) were extended to kill two survivors. Three survivors remain,
 each shown to change no output by a module-level equivalence proof
-(SymbiYosys, PDR, run outside the repository; sign-off's own proof does not
-finish on the whole chip):
+(`make mutant-proofs`: SymbiYosys, abc pdr, from a zero start with every
+input free; seen failing on the bench-killed mutants 96, 101 and 15;
+sign-off's own proof does not finish on the whole chip). The proof of
+mutant 5 compares the BIST clock only while BIST is enabled, since it does
+toggle while the engine is idle:
 
 | Mutant | Change | Why no test reaches it |
 |---|---|---|
-| 5 | test enable of the BIST engine's clock gate stuck at 1 | the engine's registers are then clocked outside a BIST run, where they only reload their own values or capture registers that nothing reads; only power changes |
+| 5 | test enable of the BIST engine's clock gate stuck at 1 | the engine's registers are then clocked outside a BIST run; the wait count runs from 0 to 2 after reset and is cleared on entry to the quiesce state, and the capture registers are read by nothing; only power changes |
 | 17 | `u_tx_pointer.stream_index` not reset | the old value lasts until the first clock edge after a transmit reset and changes one frame-start flag, which feeds B1 over bytes that are all zero while the line is off |
 | 90 | bit 2 of the BIST wait count inverted in a read phase | the count is not read in that state and is cleared on entry to the drain state, so the BIST length and `bist_done` do not change |
 
 Weaknesses known and left open:
 
-- Overhead that events write between a transmit reset and the first toggle
-  edge after it is lost one frame later, because the core's write half
-  changes at that edge without a copy. The specification does not say what
-  that edge does to the copy, and the model assumes that the last write
-  wins. The bench routines rewrite every word each frame, which hides it;
-  `reset_tx` checks only that add frame 8 carries one sequence number.
+- Release 1.1: overhead that events write between a reset and the first
+  toggle edge after it is lost one frame later, because the core's write
+  half changes at that edge without a copy. This holds after a transmit
+  reset, the pad reset, BIST and a core reset with `tx_toggle` at 0: the
+  release 1.2 runs `reset_tx`, `reset_core` and `bist` all fail on release
+  1.1's RTL. Release 1.2 fixes it. Both releases lose the words stored into
+  half 0 since the last flip when a transmit reset comes with the toggle at
+  1, and a flip inside a core reset is not copied; no run tests the latter.
 - The new check in `faults` holds only while the add end has answered
   exactly one transfer since its last reset, which the run's order gives.
 - The bench runs take about 50 s of processor time against the 40 s that
   sign-off asks for; `frame_loss` alone takes about 32 s.
 - The own fill keeps 0.2 um from signal wires on Metal3 to Metal5, and
   sign-off's extraction does not see the fill, so its coupling is not in
-  the timing.
+  the timing of either release.
+- In shift mode the false path and maximum delay from `rst_n` cover the
+  reset pin of every flop, because every domain reset follows `rst_n`
+  there; this is safe only while the tester holds `rst_n` through shift
+  and capture, which no document states (integration notes, section 14).
 - The placement is one block of cells over most of the core (the layout
   picture); the unit placement of the specification's floorplan section is
   not enforced. Regions that guide the line paths beside their buffers and
@@ -224,7 +255,8 @@ Weaknesses known and left open:
   floorplan, because it reads short nets at about twice their extracted
   wire (`runs/corr-02.rst`). The placement estimate reads nets up to
   100 fF about 1.55 times heavy as well, so repair at placement overworks.
-- Hold at the fast corner passes by 1 ps. The repair round after routing
+- Release 1.1: hold at the fast corner passes by 1 ps (release 1.2 reads
+  +26.4 ps on sign-off's extraction; the fill's coupling is not timed). The repair round after routing
   judges hold on its own session's parasitics, which read that path at least
   49 ps better than the extraction, and it is not repeated when the routed copy
   reads less margin than its target.
