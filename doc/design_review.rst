@@ -230,8 +230,9 @@ covers it.
      - medium
      - Spare multiplexers add delay on the four paths under +20 ps, and
        hold is timed with a bound on the fill's coupling.
-     - Release 1.2 sign-off run; the fill bound (``flow/eco/fill_timing.sh``)
-       was not finished.
+     - ``fill-01`` on release 1.1 (fill extracted as grounded metal: fast
+       hold +0.001 to +0.020 ns); release 1.2's sign-off slack run reads
+       +26.4 ps without the fill.
 
 2. Results
 ==========

@@ -38,8 +38,8 @@ signs off release 1.2 on it with `signoff/tohp_eco.toml`. What stands:
 | Function from spare cells (`eco/function.edits`) | one spare buffer and one spare tie; sign-off's equiv and rtl checks passed on it |
 | Hold of +20 ps at every endpoint (`eco/hold.edits`) | four spare multiplexers; sign-off's slack check on the revision's database with the function and hold edits (commit 7ac03f2) reads +26.4 ps at the fast corner (was +1.0) and setup +0.752 ns |
 | Strict antenna deck (run `antenna-01`, own check `antenna_strict`) | release 1.1 has three SRAM input nets over 200; release 1.2 reroutes the two data nets with jumps; the clock net is held with the clock tree and stays in `signoff/pending` |
-| Timing with the fill's coupling | a script was started (`flow/eco/fill_timing.sh`, not committed) and did not finish; not done |
-| Fill clearance set from that timing | not done |
+| Timing with the fill's coupling (`flow/eco/fill_timing.sh`, run `fill-01`) | on release 1.1 only: the fill, extracted as grounded metal with sign-off's rules, moves fast hold from +0.001 to +0.020 ns and slow setup from +0.752 to +0.612 ns; every endpoint under +20 ps on sign-off's extraction is listed there; release 1.2's database was not timed with the fill |
+| Fill clearance set from that timing | kept at 0.2 um: 0.5 um costs 9 ps of hold on the `store_addr` paths and drops a Metal2 window to 24.1% (`fill-01`) |
 | Release 1.2 sign-off run, changed-mask list, hand-off views and tag | run started on release 1.1's own build, not yet read here |
 | `make signoff` from a clean checkout of both releases | not run in this state |
 
