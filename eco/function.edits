@@ -15,3 +15,8 @@ connect _30353_ A spare_g05_high_0
 
 # Neighbouring tie in the way of the buffer's new input
 reroute spare_g05_low_0
+
+# Neighbours that sign-off's routing check found too close to the new wiring
+# of net13342 and spare_g05_high_0, though the router's own check passed
+reroute _00333_
+reroute net12411

@@ -30,3 +30,7 @@ net     eco_hold_spi_armed_scan
 connect spare_g12_mux2_1_1 A0 u_core.store_data\[13\]
 connect spare_g12_mux2_1_1 X  eco_hold_spi_armed_scan
 connect u_core.u_host_spi.armed$_DFFE_PN0P_ SCD eco_hold_spi_armed_scan
+
+# Neighbour that sign-off's routing check found too close to the new wiring
+# of store_data[13], though the router's own check passed
+reroute _01078_

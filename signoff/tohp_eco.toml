@@ -56,10 +56,10 @@ max    = 0
 # The edits reconnect 12 nets and add 5 (eco/function.edits, eco/hold.edits),
 # two SRAM input nets are rerouted for their antenna ratio
 # (eco/antenna.edits), and three neighbours in the way are rerouted by the
-# router's second attempt.
+# router's second attempt, and three more found by sign-off's routing check.
 [[goal]]
 figure = "nets_rerouted"
-max    = 22
+max    = 25
 
 # release 1.1 edge detector: the first transmit flip after a reset only arms
 [[fault]]
