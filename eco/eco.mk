@@ -58,6 +58,7 @@ eco-route: flow-final
 	    echo "$$stamp" > $(ECO_RESULTS)/eco_route.stamp; \
 	fi
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	openroad -python -no_splash -exit flow/eco/compare_wires.py $(FLOW_RESULTS)/6_final.odb \
 	    $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco_wires.txt $(ECO_RESULTS)/eco_route.txt | tail -1
@@ -80,7 +81,7 @@ eco-signoff: eco-gds
 	status=0; \
 	$(PYTHON_EXE) flow/finish/compare_layers.py $(FINAL_GDS) $(ECO_GDS) --metal-only --xor \
 	    > build/eco/masks.log 2>&1 || status=1; \
-	DESIGN_JSON=build/eco/design.json bash tests/own_checks.sh $(ECO_RESULTS) build/eco/own_checks $(ECO_GDS) \
+	DESIGN_JSON=build/eco/design.json SPARE_EDITS="$(ECO_EDITS)" bash tests/own_checks.sh $(ECO_RESULTS) build/eco/own_checks $(ECO_GDS) \
 	    > build/eco/own_checks.log 2>&1 & own=$$!; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/tohp-eco $(RECORD) || status=1; \
 	wait $$own || status=1; \

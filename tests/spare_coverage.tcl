@@ -109,10 +109,26 @@ proc is_tie {inst} {
     return [string match sg13g2_tie* [[$inst getMaster] getName]]
 }
 
+# Spares that a metal-only revision put to use (SPARE_EDITS names its edit
+# lists) are logic now, and their inputs are not tied.
+set used {}
+if {[info exists ::env(SPARE_EDITS)]} {
+    foreach path $::env(SPARE_EDITS) {
+        set in [open $path]
+        while {[gets $in line] >= 0} {
+            if {[regexp {^\s*connect\s+(spare_\S+)\s} $line -> name]} {
+                lappend used $name
+            }
+        }
+        close $in
+    }
+    puts "spares: [llength [lsort -unique $used]] spare cells used by the revision's edits"
+}
+
 set inputs 0
 set loose  {}
 foreach inst $spares {
-    if {[is_tie $inst]} {
+    if {[is_tie $inst] || [$inst getName] in $used} {
         continue
     }
     foreach iterm [$inst getITerms] {
