@@ -41,6 +41,8 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    route-08   5b1b3e0  sign-off   +0.753 (14)   0           +0.051   0          0     37,889        831,643 um2
    route-09   410626a  sign-off   +0.752 (15)   0           +0.001   0          0     37,858        831,313 um2
    corr-02    1649147  correlate  -0.517 (16)   not read    n/a      n/a        n/a   37,858        831,313 um2
+   eco-02     7ac03f2  ECO trial  n/a           n/a         n/a      n/a        0     0 added       n/a
+   eco-03     77b0ef4  sign-off   +0.752 (17)   0           +0.026   n/a        3     37,858        831,313 um2
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 \(1) From a global route of the placed database run apart from the flow.
@@ -76,7 +78,8 @@ setup at the slow corner, hold the worst of every mode and corner (fast),
 and sign-off's DRC markers; the verdict was SIGNOFF PASS (``route-09.rst``).
 (16) ``route-09``'s global-route database timed with the flow's estimate,
 against its final database on sign-off's extraction (``corr-02.rst``); the
-cell figures are ``route-09``'s.
+cell figures are ``route-09``'s. (17) Release 1.2 on ``route-09``'s base; its DRC and routing
+checks found three Metal2 spacings beside held wires (``eco-03.rst``).
 
 2. Sizing
 =========

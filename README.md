@@ -41,7 +41,7 @@ signs off release 1.2 on it with `signoff/tohp_eco.toml`. What stands:
 | Timing with the fill's coupling (`flow/eco/fill_timing.sh`, run `fill-01`) | on release 1.1 only: the fill, extracted as grounded metal with sign-off's rules, moves fast hold from +0.001 to +0.020 ns and slow setup from +0.752 to +0.612 ns; every endpoint under +20 ps on sign-off's extraction is listed there; release 1.2's database was not timed with the fill |
 | Fill clearance set from that timing | kept at 0.2 um: 0.5 um costs 9 ps of hold on the `store_addr` paths and drops a Metal2 window to 24.1% (`fill-01`) |
 | Release 1.2 sign-off run (`eco-03`, on release 1.1's own build of `route-09` in place of a rebuild) | SIGNOFF FAIL: 29 checks passed, routing and DRC failed on three Metal2 spacings beside held wires; fixes in commits 9e1e8b3 and bd447df, whose run had not ended when this was written |
-| Changed masks (`eco-03`) | 13 of 58 layers differ, all of them Metal2 to Metal5 and Via1 to Via4 drawing, Metal1 drawing, and the fill of Metal2 to Metal5 |
+| Changed masks (`eco-03`) | 13 of 58 layers differ: Metal1 to Metal5 and Via1 to Via4 drawing, and the fill of Metal2 to Metal5 |
 | Hand-off views and tag of release 1.2 | not done |
 | `make signoff` from a clean checkout of both releases | not run in this state |
 
