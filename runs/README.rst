@@ -43,6 +43,7 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    corr-02    1649147  correlate  -0.517 (16)   not read    n/a      n/a        n/a   37,858        831,313 um2
    eco-02     7ac03f2  ECO trial  n/a           n/a         n/a      n/a        0     0 added       n/a
    eco-03     77b0ef4  sign-off   +0.752 (17)   0           +0.026   n/a        3     37,858        831,313 um2
+   eco-04     bd447df  sign-off   +0.752        0           +0.026   n/a        0     37,858        831,313 um2
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 \(1) From a global route of the placed database run apart from the flow.

@@ -16,3 +16,20 @@ tohp,setup_slack_ns,0.752227
 tohp,synth_cells,26796
 tohp,timed_endpoints,73731
 tohp,wire_length_um,3.23635e+06
+tohp-eco,bench_events,387
+tohp-eco,bench_line_bytes,142509
+tohp-eco,bench_line_gaps,0
+tohp-eco,bench_slot_overruns,0
+tohp-eco,cell_area_um2,831313
+tohp-eco,core_area_um2,2.91631e+06
+tohp-eco,die_area_um2,6.72612e+06
+tohp-eco,excepted_endpoints,16396
+tohp-eco,exceptions,17
+tohp-eco,hold_slack_ns,0.026296
+tohp-eco,max_delays_ns,8
+tohp-eco,period_ns,8.333
+tohp-eco,power_mw,65.8385
+tohp-eco,setup_slack_ns,0.752318
+tohp-eco,synth_cells,26795
+tohp-eco,timed_endpoints,73728
+tohp-eco,wire_length_um,3.23764e+06

@@ -23,8 +23,9 @@ The picture is the routed database of run `route-09` (see `runs/`).
 
 ## Status
 
-**Release 1.2**, a metal-only revision of release 1.1, is built but **not
-signed off yet**. Its sources are release 1.1's frozen RTL and scripts with
+**Release 1.2**, a metal-only revision of release 1.1, gave **SIGNOFF PASS**
+(31 passed) in run `eco-04` at commit bd447df, on release 1.1's own build
+of `route-09` rather than on a rebuild, so it is not released yet. Its sources are release 1.1's frozen RTL and scripts with
 the patches in `eco/`, and `make signoff` now builds release 1.1 from the
 frozen sources, checks it against release 1.1's records
 (`tests/base_identity.sh`: the final database's sha256 and a per-layer
@@ -40,9 +41,9 @@ signs off release 1.2 on it with `signoff/tohp_eco.toml`. What stands:
 | Strict antenna deck (run `antenna-01`, own check `antenna_strict`) | release 1.1 has three SRAM input nets over 200; release 1.2 reroutes the two data nets with jumps; the clock net is held with the clock tree and stays in `signoff/pending` |
 | Timing with the fill's coupling (`flow/eco/fill_timing.sh`, run `fill-01`) | on release 1.1 only: the fill, extracted as grounded metal with sign-off's rules, moves fast hold from +0.001 to +0.020 ns and slow setup from +0.752 to +0.612 ns; every endpoint under +20 ps on sign-off's extraction is listed there; release 1.2's database was not timed with the fill |
 | Fill clearance set from that timing | kept at 0.2 um: 0.5 um costs 9 ps of hold on the `store_addr` paths and drops a Metal2 window to 24.1% (`fill-01`) |
-| Release 1.2 sign-off run (`eco-03`, on release 1.1's own build of `route-09` in place of a rebuild) | SIGNOFF FAIL: 29 checks passed, routing and DRC failed on three Metal2 spacings beside held wires; fixes in commits 9e1e8b3 and bd447df, whose run had not ended when this was written |
-| Changed masks (`eco-03`) | 13 of 58 layers differ: Metal1 to Metal5 and Via1 to Via4 drawing, and the fill of Metal2 to Metal5 |
-| Hand-off views and tag of release 1.2 | not done |
+| Release 1.2 sign-off run | `eco-03` failed routing and DRC on three Metal2 spacings beside held wires; `eco-04` (commit bd447df) gave SIGNOFF PASS, 31 passed, with 0 cells added or moved and 22 nets rerouted; every own script passed but `antenna_strict` (the held clock net, in `signoff/pending`); `runs/signoff.csv` holds its figures under `tohp-eco` |
+| Changed masks (`eco-04`) | 13 of 58 layers differ: Metal1 to Metal5 and Via1 to Via4 drawing, and the fill of Metal2 to Metal5 |
+| Release run, hand-off views and tag of release 1.2; `make signoff` of both releases from a clean checkout | not done |
 | `make signoff` from a clean checkout of both releases | not run in this state |
 
 Release 1.1 stands as below.
