@@ -93,7 +93,7 @@ cat "$work/markers.log"
 ANTENNA_ODB=$database ANTENNA_MARKERS=$work/markers.tsv ANTENNA_WORK=$work ANTENNA_NETS=$nets \
     timeout -k 30 900 openroad -no_splash -no_init -exit "$root/tests/antenna_strict_nets.tcl" > "$work/nets.log" 2>&1
 status=$?
-grep -E '^(over|unresolved marker|antenna nets|antenna worst): ' "$work/nets.log"
+grep -E '^(over|unresolved marker|antenna nets|antenna tolerance|antenna worst): ' "$work/nets.log"
 [ $status -eq 0 ] || fail "net mapping failed (exit $status), see $work/nets.log"
 
 summary=$(grep '^antenna nets: ' "$work/nets.log" | tail -n 1)
@@ -103,6 +103,11 @@ read -r markers over pads unresolved listed missing <<< "$(echo "$summary" \
 [ -n "${missing:-}" ] || fail "unparsed summary '$summary'"
 markers_listed=$(( $(wc -l < "$work/markers.tsv") - 1 ))
 [ "$markers" -eq "$markers_listed" ] || fail "$markers_listed markers listed, $markers mapped"
+tolerance=$(grep '^antenna tolerance: ' "$work/nets.log" | tail -n 1)
+read -r factor within beyond <<< "$(echo "$tolerance" \
+    | sed -n 's/^antenna tolerance: factor \([0-9.]*\) within \([0-9]*\) beyond \([0-9]*\)$/\1 \2 \3/p')"
+[ -n "${beyond:-}" ] || fail "unparsed tolerance line '$tolerance'"
+[ $((within + beyond)) -eq "$over" ] || fail "$over nets over the ratio, $within within and $beyond beyond the tolerance"
 
 # -----------------------------------------------------------------------------
 # Listed nets
@@ -129,11 +134,18 @@ fi
 [ "$missing" -eq 0 ] || fail "$missing listed nets not in the database"
 [ "$uncovered" -eq 0 ] || fail "$uncovered listed nets reach no gate in the layout"
 worst=$(grep '^antenna worst: ' "$work/nets.log" | sed 's/^antenna worst: //')
+# A net over the kit's ratio stands only within the tolerance of sign-off's
+# guidance; it is still printed above (over:) and counted in the verdict.
+if [ "$unresolved" -ne 0 ] || [ "$beyond" -ne 0 ]; then
+    fail "$over nets over the ratio, $beyond beyond the tolerance of $factor ($pads pad nets, $markers markers, $unresolved without a net), worst ${worst:--}"
+fi
 if [ "$markers" -ne 0 ]; then
-    fail "$over nets over the ratio ($pads pad nets, $markers markers, $unresolved without a net), worst ${worst:--}"
+    result="$markers markers on $over nets over the kit's ratio, all within the tolerance of $factor ($pads pad nets), worst $worst"
+else
+    result="0 markers"
 fi
 if [ -n "$nets" ]; then
-    echo "ANTENNA-STRICT PASS 0 markers, $listed listed nets checked, deck $seconds s"
+    echo "ANTENNA-STRICT PASS $result, $listed listed nets checked, deck $seconds s"
 else
-    echo "ANTENNA-STRICT PASS 0 markers, deck $seconds s"
+    echo "ANTENNA-STRICT PASS $result, deck $seconds s"
 fi

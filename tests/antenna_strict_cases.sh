@@ -21,7 +21,7 @@ cases=$work/cases
 
 "$python" "$root/tests/cases/antenna/draw.py" "$cases" || { echo "ANTENNA-CASES FAIL: draw.py failed"; exit 1; }
 lef=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef
-for name in antenna_unjumped antenna_jumped; do
+for name in antenna_unjumped antenna_jumped antenna_within antenna_beyond; do
     printf 'read_lef %s\nread_lef %s\nread_def %s\nwrite_db %s\n' "$lef/sg13g2_tech.lef" "$lef/sg13g2_stdcell.lef" \
         "$cases/$name.def" "$cases/$name.odb" \
         | openroad -no_splash -no_init -exit > "$cases/$name.odb.log" 2>&1
@@ -98,6 +98,12 @@ jumped_odb=$cases/antenna_jumped.odb
 
 run_case unjumped FAIL "over: long_net" \
     "$check" "$unjumped_gds" "$unjumped_odb" "$work/unjumped"
+run_case within PASS "within the tolerance of 1.1" \
+    "$check" "$cases/antenna_within.gds" "$cases/antenna_within.odb" "$work/within"
+run_case within_strict FAIL "1 beyond the tolerance of 1.0" \
+    env ANTENNA_TOLERANCE=1.0 "$check" "$cases/antenna_within.gds" "$cases/antenna_within.odb" "$work/within_strict"
+run_case beyond FAIL "1 beyond the tolerance of 1.1" \
+    "$check" "$cases/antenna_beyond.gds" "$cases/antenna_beyond.odb" "$work/beyond"
 run_case jumped PASS "ANTENNA-STRICT PASS 0 markers" \
     "$check" "$jumped_gds" "$jumped_odb" "$work/jumped"
 run_case jumped_listed PASS "listed: long_net" \

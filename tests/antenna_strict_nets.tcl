@@ -87,8 +87,20 @@ foreach marker $markers {
     dict lappend nets $net [list $rule $layer $ratio $limit $gate]
 }
 
+# Sign-off's guidance on this kit (signoff help closing, ihp-sg13g2) lets a
+# ratio up to 220 against the limit of 200 stand in the strict deck: a net
+# stands while every marker's ratio is at most ANTENNA_TOLERANCE times its
+# limit. A marker without a ratio or a limit counts as beyond.
+set tolerance [expr {[info exists ::env(ANTENNA_TOLERANCE)] ? $::env(ANTENNA_TOLERANCE) : 1.1}]
+if {![string is double -strict $tolerance] || $tolerance < 1.0} {
+    puts "antenna tolerance: unreadable factor '$tolerance'"
+    exit 1
+}
+set within 0
+set beyond 0
+
 set over [open $folder/nets_over.tsv w]
-puts $over "net\tlayer\tratio\tlimit\tworst\tkind\tgates\tdrivers\trules"
+puts $over "net\tlayer\tratio\tlimit\tworst\tkind\tgates\tdrivers\trules\texcess\tverdict"
 set pad_nets 0
 set worst_net ""
 set worst_ratio 0
@@ -99,8 +111,14 @@ foreach net [lsort [dict keys $nets]] {
     set worst 0
     set gates {}
     set rules {}
+    set excess 0
     foreach entry [dict get $nets $net] {
         lassign $entry rule layer ratio limit gate
+        if {[string is double -strict $ratio] && [string is double -strict $limit] && $limit > 0} {
+            if {$excess ne "-" && $ratio / $limit > $excess} { set excess [expr {$ratio / $limit}] }
+        } else {
+            set excess -
+        }
         if {![dict exists $gates $gate] || ($ratio ne "-" && $ratio > [dict get $gates $gate])} {
             dict set gates $gate $ratio
         }
@@ -138,8 +156,16 @@ foreach net [lsort [dict keys $nets]] {
     dict for {gate ratio} $gates {
         lappend gate_list "$gate $ratio"
     }
-    puts $over [join [list $net $first $first_ratio $first_limit $worst $kind [join $gate_list ,] [join $drivers ,] [join $rules ,]] "\t"]
-    puts "over: $net, $worst on $first (limit $first_limit), $kind, gate [join $gate_list {, }], driver [join $drivers {, }]"
+    if {$excess ne "-" && $excess <= $tolerance} {
+        set verdict within
+        incr within
+    } else {
+        set verdict beyond
+        incr beyond
+    }
+    if {$excess ne "-"} { set excess [format %.3f $excess] }
+    puts $over [join [list $net $first $first_ratio $first_limit $worst $kind [join $gate_list ,] [join $drivers ,] [join $rules ,] $excess $verdict] "\t"]
+    puts "over: $net, $worst on $first (limit $first_limit), $kind, gate [join $gate_list {, }], driver [join $drivers {, }], $excess of the limit, $verdict the tolerance"
 }
 close $over
 
@@ -189,6 +215,7 @@ if {[info exists ::env(ANTENNA_NETS)] && $::env(ANTENNA_NETS) ne ""} {
 }
 
 puts "antenna nets: markers [llength $markers] over [dict size $nets] pad $pad_nets unresolved $unresolved listed $listed missing $missing"
+puts "antenna tolerance: factor $tolerance within $within beyond $beyond"
 if {$worst_net ne ""} {
     puts "antenna worst: $worst_net $worst_ratio"
 }

@@ -31,6 +31,8 @@ WIRE  = 300
 DRIVER_PIN = (1445, 2505)
 SINK_PIN   = (465, 1685)
 SINK_X     = 400000
+WITHIN_X   = 180000
+BEYOND_X   = 196000
 TRACK_Y    = 2505
 
 
@@ -66,7 +68,7 @@ def stack(cell, layout, point, top_level):
 # the Metal3 ratio is counted without a diffusion. The jumped net carries the
 # same Metal3 from the driver and rises to Metal4 for the last 10 um before
 # the input pin, so the gate sees only a short Metal3 stub.
-def draw(name, jumped):
+def draw(name, jumped, sink_x=SINK_X):
     layout = db.Layout()
     layout.dbu = 0.001
     kit = db.Layout()
@@ -77,10 +79,10 @@ def draw(name, jumped):
         cells[master] = layout.create_cell(master)
         cells[master].copy_tree(kit.cell(master))
     top.insert(db.CellInstArray(cells["sg13g2_buf_1"].cell_index(), db.Trans(0, 0)))
-    top.insert(db.CellInstArray(cells["sg13g2_inv_1"].cell_index(), db.Trans(SINK_X, 0)))
+    top.insert(db.CellInstArray(cells["sg13g2_inv_1"].cell_index(), db.Trans(sink_x, 0)))
 
     driver = DRIVER_PIN
-    sink = (SINK_X + SINK_PIN[0], SINK_PIN[1])
+    sink = (sink_x + SINK_PIN[0], SINK_PIN[1])
     sink_track = (sink[0], TRACK_Y)
     stack(top, layout, driver, 3)
     via(top, layout, 1, sink)
@@ -107,7 +109,7 @@ def draw(name, jumped):
     gds = os.path.join(args.folder, f"{name}.gds")
     layout.write(gds)
 
-    die = (SINK_X + 2000, 4000)
+    die = (sink_x + 2000, 4000)
     with open(os.path.join(args.folder, f"{name}.def"), "w") as out:
         out.write(f"""VERSION 5.8 ;
 DIVIDERCHAR "/" ;
@@ -117,7 +119,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( {die[0]} {die[1]} ) ;
 COMPONENTS 2 ;
 - u_driver sg13g2_buf_1 + PLACED ( 0 0 ) N ;
-- u_sink sg13g2_inv_1 + PLACED ( {SINK_X} 0 ) N ;
+- u_sink sg13g2_inv_1 + PLACED ( {sink_x} 0 ) N ;
 END COMPONENTS
 NETS 1 ;
 - long_net ( u_driver X ) ( u_sink A ) ;
@@ -130,3 +132,8 @@ END DESIGN
 os.makedirs(args.folder, exist_ok=True)
 draw("antenna_unjumped", jumped=False)
 draw("antenna_jumped", jumped=True)
+# Shorter unjumped nets on either side of the tolerance of sign-off's
+# guidance (a ratio up to 220 against the limit of 200 may stand): about
+# 213 and about 233 on Metal3 (tests/antenna_strict_cases.sh).
+draw("antenna_within", jumped=False, sink_x=WITHIN_X)
+draw("antenna_beyond", jumped=False, sink_x=BEYOND_X)
