@@ -214,7 +214,10 @@ covers it.
      - The stricter form of the deck runs on the final GDS as an own check.
        Nets over the ratio are rerouted with jumps, never with diodes.
      - ``antenna-01``: 34 markers on three SRAM input nets of release 1.1
-       (worst 213.8), every core-to-pad net below the ratio.
+       (worst 213.8), every core-to-pad net below the ratio. The own check
+       lets a net stand up to 1.1 times the ratio (220 against 200), as
+       sign-off's guidance on this kit allows, lists it, and fails beyond
+       (drawn cases at 212.9 and 232.7).
    * - R21
      - ``[frozen]`` compares the revision with the base rebuilt in the same
        run, so it passes whatever the rebuild drew.

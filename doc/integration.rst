@@ -906,3 +906,95 @@ each reason rests on is listed below.
 The SDC's comment on lines 166 and 167 names the synchronizers, which holds in
 ``func`` and ``bist`` but not for the 7,799 reset pins in ``shift``. Those
 pins are covered by the exception without a reason of their own.
+
+15. Revision 1.2
+================
+
+Release 1.2 is a metal-only revision of release 1.1 (``route-09``). Its
+active, poly and contact layers, every placed cell (decap and fill cells
+included), the Activ and GatPoly fill and the top metals are those of
+release 1.1. It is built by ``make signoff`` after the base, from the
+committed edits in ``eco/`` applied to release 1.1's final database, and
+signed off with its own configuration (``signoff/tohp_eco.toml``, the same
+locked limits, a ``[frozen]`` table against the rebuilt base and goals of
+0 cells added, removed, resized or moved).
+
+15.1 Changes and reasons
+------------------------
+
+.. table::
+
+   ======================= ===================================================================
+   Change                  Reason
+   ======================= ===================================================================
+   transmit frame edge     In release 1.1 the first ``tx_toggle`` edge after any reset only
+   detector                armed the core end's edge detector, so overhead stored before the
+                           first flip after a transmit reset was lost one flip later, and a
+                           core reset with the toggle at 1 showed an edge on leaving reset.
+                           In release 1.2 the detector's synchronizer and level follow the
+                           pad reset only, and every edge after any reset copies
+                           (specification, sections 3 and 8.1). The RTL change is
+                           ``eco/rtl.patch``; bench and model change by ``eco/bench.patch``.
+                           Built from one spare ``sg13g2_buf_4`` (the pad reset to the three
+                           flops' reset pins) and one spare tie-high (the pulse gate's armed
+                           input held).
+   hold margin             Release 1.1 met fast-corner hold by 1 ps. Four spare
+                           ``sg13g2_mux2_1``, select and A1 tied low, delay the data into the
+                           transmit copy's stored flags and the scan inputs of two
+                           registers.
+   antenna                 Two SRAM input nets over the strict antenna deck's ratio of 200
+                           (210.9 and 205.0 in run ``antenna-01``) are routed again with a
+                           jump beside the SRAM pin.
+   neighbours              Four nets next to new wiring are routed again with the changed
+                           nets, to keep Metal2 spacing (run ``eco-03``), and one tie net
+                           in the way of the buffer's new input.
+   ======================= ===================================================================
+
+The edits are listed in ``eco/function.edits``, ``eco/hold.edits`` and
+``eco/antenna.edits``. ``flow/eco/route_changed.py`` routes only the changed
+nets, while every other net's wiring is held, and ``flow/eco/compare_wires.py``
+checks that no other net's wiring and no clock net changed.
+
+15.2 Spare cells used and left
+------------------------------
+
+Distance is to the farthest pin of the cell's nets, new wire the length
+added on them (run ``eco-04``, ``flow/eco/spare_table.py``).
+
+.. table::
+
+   ===== ======================== ============= ================================ ========= ==========
+   Group Cell                     Master        Function                         Distance  New wire
+   ===== ======================== ============= ================================ ========= ==========
+   g05   ``spare_g05_buf_4_1``    sg13g2_buf_4  synchronizer and level reset     253.5 um  291.7 um
+   g05   ``spare_g05_tiehigh_1``  sg13g2_tiehi  constant 1 for the pulse gate    128.0 um  187.5 um
+   g05   ``spare_g05_mux2_1_1``   sg13g2_mux2_1 hold delay, store_addr[2]        202.3 um  212.5 um
+   g01   ``spare_g01_mux2_1_1``   sg13g2_mux2_1 hold delay, store_addr[0]        152.7 um  417.0 um
+   g35   ``spare_g35_mux2_1_1``   sg13g2_mux2_1 hold delay, copy state[0] scan   113.7 um  116.0 um
+   g12   ``spare_g12_mux2_1_1``   sg13g2_mux2_1 hold delay, host armed scan      196.9 um   92.5 um
+   ===== ======================== ============= ================================ ========= ==========
+
+Of the 1,323 spare cells of section 11, 1,317 are left as they were: 97 of
+98 ``sg13g2_buf_4``, 45 of 49 ``sg13g2_mux2_1``, 97 of 98 tie-highs and every
+other kind in full. The tie-high used for the function still ties the spare
+inputs that it tied before. Groups g05, g01, g35 and g12 keep every cell
+but those listed.
+
+15.3 Changed masks
+------------------
+
+``flow/finish/compare_layers.py --metal-only --xor`` compares release 1.2's
+sealed and filled GDS with release 1.1's, layer by layer. 13 of the 58
+layers differ: Metal1, Metal2, Metal3, Metal4 and Metal5, Via1, Via2, Via3
+and Via4, and the fill of Metal2, Metal3, Metal4 and Metal5. Every other
+layer, the Activ, GatPoly, Metal1 and top-metal fill included, is equal to
+release 1.1's. Release 1.1's per-layer record is
+``runs/release-1.1-layers.tsv``.
+
+15.4 What stays open
+--------------------
+
+The clock net to ``dmem1``'s A_CLK is held with the clock tree, so its
+strict antenna ratio stays at 213.8, within the 220 that sign-off's
+guidance lets stand against the limit of 200. The fast-corner hold of
+release 1.2 is +26.3 ps on sign-off's extraction (run ``eco-04``).

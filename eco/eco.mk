@@ -15,7 +15,7 @@ ECO_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The router's result depends on its thread count, so it is pinned.
 ECO_THREADS = 4
 
-.PHONY: eco-src eco-synth eco-route eco-final eco-gds eco-signoff eco-trial
+.PHONY: eco-src eco-synth eco-route eco-final eco-gds eco-signoff eco-trial eco-handoff eco-fill-timing
 
 # -----------------------------------------------------------------------------
 # Patched sources and their synthesis
@@ -87,6 +87,24 @@ eco-signoff: eco-gds
 	wait $$own || status=1; \
 	cat build/eco/masks.log build/eco/own_checks.log; \
 	exit $$status
+
+# Hand-off views of release 1.2: the base's view scripts on the revision's
+# database and sealed GDS, each view read back. Run after eco-signoff; the
+# target does not rebuild the revision.
+ECO_HANDOFF = build/eco/handoff
+
+eco-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_GDS=$(ECO_GDS) \
+	    HANDOFF_DIR=$(ECO_HANDOFF)
+
+# Setup and hold of the revision with its drawn fill extracted (R22), beside
+# sign-off's extraction of the same database, in every mode at the slow and
+# fast corners. Run after eco-signoff, whose parasitics and timing it reads.
+# Only the drawn clearance is timed; run fill-01 judged the others on the
+# base.
+eco-fill-timing:
+	FILL_CLEARANCES=0.2 FILL_THREADS=4 flow/eco/fill_timing.sh $(ECO_RESULTS) build/signoff/tohp-eco/parasitics \
+	    $(ECO_GDS) build/eco/fill_timing
 
 # Routing trial of R18: one spare input moved to another tie and back, each
 # step routed with every other net held, and both compared with the base
