@@ -364,3 +364,49 @@ the SRAMs' scalar power entries.
      - ``reframe``, LOS twice mid-frame with the line back at another phase
      - pass
      - bench, gate level
+
+R18 to R22 concern release 1.2, and their results come from run ``eco-05``
+(``make signoff`` of both releases from a clean clone of commit 94a44ba) and
+the trial ``eco-02``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 46 18
+
+   * - ID
+     - Test or run
+     - Result on release 1.2 (``eco-05``)
+     - Source
+   * - R18
+     - ``eco-02`` (trial); ``flow/eco/compare_wires.py`` and sign-off's
+       ``frozen`` and ``goals`` in ``eco-05``
+     - pass. The trial rerouted 2 nets and no other net. In ``eco-05`` 17
+       nets' wiring changed and no clock net's; sign-off counts 22 nets
+       rerouted and 0 cells added, removed, resized or moved.
+     - layout, sign-off
+   * - R19
+     - ``reset_tx``, ``reset_core``, ``bist``; fault ``first_flip_arms``
+     - pass on release 1.2's RTL, synthesized and final netlists; the fault
+       patch restoring release 1.1 fails ``reset_tx``.
+     - bench, gate level, faults
+   * - R20
+     - ``tests/antenna_strict.sh`` on both releases' GDS
+     - pass within sign-off's guidance. Release 1.1: three SRAM input nets
+       over the ratio of 200 (213.8, 210.9, 205.0). Release 1.2: only the
+       clock net to ``dmem1`` A_CLK (213.8), which is held with the clock
+       tree. Every core-to-pad net is below the ratio in both.
+     - own check
+   * - R21
+     - ``tests/base_identity.sh``; ``flow/finish/compare_layers.py
+       --metal-only --xor``
+     - pass. The rebuilt base's database has release 1.1's sha256 and all
+       58 layers equal its record; 13 layers differ in release 1.2, all
+       Metal1 to Metal5, Via1 to Via4 and metal fill.
+     - layout
+   * - R22
+     - ``make eco-fill-timing``
+     - pass. Fast hold +26.3 ps on sign-off's extraction and +34.8 ps with
+       the drawn fill, in every mode; no endpoint under +20 ps on either.
+       The geometric bound on the fill reads -128 ps and is not taken as
+       the chip's (``fill-01``).
+     - timing

@@ -31,6 +31,12 @@ remain are given in section 12. Runs ``route-07`` (stopped after global
 routing) and ``route-08`` (its sign-off cut off by a machine shutdown) give no
 final figures here.
 
+Release 1.2 is a metal-only revision of that chip (section 15, run
+``eco-05``). Its pins, pads, outline, placement and clock tree are those
+of release 1.1, so every section before section 15 holds for both releases
+unless it names release 1.1; the figures there are ``route-09``'s, and
+section 15 gives those of release 1.2 that differ.
+
 Figures that rest on the typical corner alone, or on the SRAMs' scalar power
 entries, are marked as estimates. The kit characterizes the fast SRAM Liberty
 at -55 C, while the standard cells and pads of the fast corner are at -40 C.
@@ -991,10 +997,48 @@ layer, the Activ, GatPoly, Metal1 and top-metal fill included, is equal to
 release 1.1's. Release 1.1's per-layer record is
 ``runs/release-1.1-layers.tsv``.
 
-15.4 What stays open
+15.4 Sign-off of release 1.2
+----------------------------
+
+Run ``eco-05`` built both releases by one ``make signoff`` from a clean
+clone of commit 94a44ba. The rebuilt base equals release 1.1 (final
+database sha256 and all 58 layer records) and gives SIGNOFF PASS with
+every figure of ``route-09``. Release 1.2 gives SIGNOFF PASS with 31
+checks passed, among them frozen (base layers, pins, pin order, outline,
+ports and top metals kept), goals (0 cells added, removed, resized or
+moved, 22 nets rerouted), faults and record. Every own script passes on
+both releases. Release 1.2's final database has sha256 654e9120...
+(``runs/release-1.2-database.sha256``) and its GDS the per-layer record
+``runs/release-1.2-layers.tsv``.
+
+.. table::
+
+   ====== ================ ========== ========== ========== ==========
+   Mode   Corner           Setup 1.1  Setup 1.2  Hold 1.1   Hold 1.2
+   ====== ================ ========== ========== ========== ==========
+   func   slow_1p08V_125C  +0.752     +0.752     +0.129     +0.174
+   func   typ_1p20V_25C    +3.179     +3.179     +0.059     +0.091
+   func   fast_1p32V_m40C  +4.348     +4.348     +0.001     +0.026
+   shift  slow_1p08V_125C  +1.826     +1.826     +0.129     +0.174
+   shift  typ_1p20V_25C    +4.420     +4.420     +0.059     +0.091
+   shift  fast_1p32V_m40C  +5.750     +5.750     +0.001     +0.026
+   bist   slow_1p08V_125C  +0.752     +0.752     +0.129     +0.174
+   bist   typ_1p20V_25C    +3.179     +3.179     +0.059     +0.091
+   bist   fast_1p32V_m40C  +4.348     +4.348     +0.001     +0.026
+   ====== ================ ========== ========== ========== ==========
+
+With the drawn metal fill extracted as grounded metal
+(``make eco-fill-timing``, run ``eco-05``), fast-corner hold is +0.035 ns
+and slow-corner setup +0.613 ns in ``func`` and ``bist`` (+1.803 ns in
+``shift``); no endpoint is under +20 ps of hold on either extraction.
+
+The views of release 1.2 are written by ``make eco-handoff`` into
+``build/eco/handoff``, with the same content as section 13, and each is read
+back when written.
+
+15.5 What stays open
 --------------------
 
 The clock net to ``dmem1``'s A_CLK is held with the clock tree, so its
 strict antenna ratio stays at 213.8, within the 220 that sign-off's
-guidance lets stand against the limit of 200. The fast-corner hold of
-release 1.2 is +26.3 ps on sign-off's extraction (run ``eco-04``).
+guidance lets stand against the limit of 200.

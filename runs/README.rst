@@ -44,6 +44,7 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    eco-02     7ac03f2  ECO trial  n/a           n/a         n/a      n/a        0     0 added       n/a
    eco-03     77b0ef4  sign-off   +0.752 (17)   0           +0.026   n/a        3     37,858        831,313 um2
    eco-04     bd447df  sign-off   +0.752        0           +0.026   n/a        0     37,858        831,313 um2
+   eco-05     94a44ba  sign-off   +0.752 (18)   0           +0.026   n/a        0     37,858        831,313 um2
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 \(1) From a global route of the placed database run apart from the flow.
@@ -80,7 +81,10 @@ and sign-off's DRC markers; the verdict was SIGNOFF PASS (``route-09.rst``).
 (16) ``route-09``'s global-route database timed with the flow's estimate,
 against its final database on sign-off's extraction (``corr-02.rst``); the
 cell figures are ``route-09``'s. (17) Release 1.2 on ``route-09``'s base; its DRC and routing
-checks found three Metal2 spacings beside held wires (``eco-03.rst``).
+checks found three Metal2 spacings beside held wires (``eco-03.rst``). (18) Both releases by one
+``make signoff`` from a clean clone: release 1.1 rebuilt equal to
+``route-09`` and release 1.2 on it, each SIGNOFF PASS; figures are release
+1.2's (``eco-05.rst``).
 
 2. Sizing
 =========

@@ -23,28 +23,33 @@ The picture is the routed database of run `route-09` (see `runs/`).
 
 ## Status
 
-**Release 1.2**, a metal-only revision of release 1.1, gave **SIGNOFF PASS**
-(31 passed) in run `eco-04` at commit bd447df, on release 1.1's own build
-of `route-09` rather than on a rebuild, so it is not released yet. Its sources are release 1.1's frozen RTL and scripts with
-the patches in `eco/`, and `make signoff` now builds release 1.1 from the
-frozen sources, checks it against release 1.1's records
-(`tests/base_identity.sh`: the final database's sha256 and a per-layer
-record of the GDS, `runs/release-1.1-layers.tsv`), and then builds and
-signs off release 1.2 on it with `signoff/tohp_eco.toml`. What stands:
+**Release 1.2** is signed off. It is a metal-only revision of release 1.1:
+its base layers, every placed cell and its top metals are release 1.1's,
+and only Metal1 to Metal5, their vias and their fill change. Its sources are
+release 1.1's frozen RTL and scripts with the patches and edits in `eco/`.
+Run `eco-05` took a clean clone of commit 94a44ba through one `make
+signoff`: it rebuilt release 1.1, found it equal to release 1.1's records
+(`tests/base_identity.sh`: final database sha256 260ebab1... and all 58
+layers of `runs/release-1.1-layers.tsv`), gave **SIGNOFF PASS** on `tohp`
+(29 passed, every figure equal to `route-09`'s), built release 1.2 on it and
+gave **SIGNOFF PASS** on `tohp-eco` (31 passed: frozen, goals with 0 cells
+added, removed, resized or moved and 22 nets rerouted, faults, record),
+with every own script passing on each release, the strict antenna deck
+included. `signoff run signoff/tohp_eco.toml --release` on the same results gave
+SIGNOFF PASS with the release bars (32 passed, lock included), and `make
+eco-handoff` wrote release 1.2's views and read each back. `runs/eco-05.rst` records the run.
 
 | Item | State |
 |---|---|
-| Transmit copy from the first flip after any reset (specification sections 3 and 8.1, `eco/rtl.patch`) | RTL, model and bench runs done; `reset_tx`, `reset_core` and `bist` pass on release 1.2's RTL; the fault patch restoring release 1.1 fails them |
-| Routing of changed nets with every other net held (`flow/eco/route_changed.py`, run `eco-02`) | done; the trial rerouted 2 nets and no other net or clock net |
-| Function from spare cells (`eco/function.edits`) | one spare buffer and one spare tie; sign-off's equiv and rtl checks passed on it |
-| Hold of +20 ps at every endpoint (`eco/hold.edits`) | four spare multiplexers; sign-off's slack check on the revision's database with the function and hold edits (commit 7ac03f2) reads +26.4 ps at the fast corner (was +1.0) and setup +0.752 ns |
-| Strict antenna deck (run `antenna-01`, own check `antenna_strict`) | release 1.1 has three SRAM input nets over 200; release 1.2 reroutes the two data nets with jumps; the clock net is held with the clock tree and stays in `signoff/pending` |
-| Timing with the fill's coupling (`flow/eco/fill_timing.sh`, run `fill-01`) | on release 1.1 only: the fill, extracted as grounded metal with sign-off's rules, moves fast hold from +0.001 to +0.020 ns and slow setup from +0.752 to +0.612 ns; every endpoint under +20 ps on sign-off's extraction is listed there; release 1.2's database was not timed with the fill |
+| Transmit copy from the first flip after any reset (specification sections 3 and 8.1, `eco/rtl.patch`) | closed in 1.2: `reset_tx`, `reset_core` (toggle at 1 and at 0) and `bist` pass on release 1.2's RTL and netlists; the fault patch restoring release 1.1 fails `reset_tx` (and `reset_core` and `bist`) |
+| Routing of changed nets with every other net held (`flow/eco/route_changed.py`) | closed: trial `eco-02` rerouted 2 nets and no other net or clock net; in `eco-05` 17 nets changed wiring, no clock net |
+| Function from spare cells (`eco/function.edits`) | closed: one spare buffer and one spare tie (integration notes, section 15); sign-off's equiv and rtl pass |
+| Hold of +20 ps at every endpoint (`eco/hold.edits`) | closed: four spare multiplexers; fast hold +26.3 ps on sign-off's extraction and +34.8 ps with the drawn fill, every mode (`eco-05`) |
+| Timing with the fill's coupling (`flow/eco/fill_timing.sh`) | closed: release 1.1 in `fill-01`, release 1.2 in `eco-05`, both corners and all three modes; the fill costs 139 ps of slow setup (+0.613 ns) |
 | Fill clearance set from that timing | kept at 0.2 um: 0.5 um costs 9 ps of hold on the `store_addr` paths and drops a Metal2 window to 24.1% (`fill-01`) |
-| Release 1.2 sign-off run | `eco-03` failed routing and DRC on three Metal2 spacings beside held wires; `eco-04` (commit bd447df) gave SIGNOFF PASS, 31 passed, with 0 cells added or moved and 22 nets rerouted; every own script passed but `antenna_strict` (the held clock net, in `signoff/pending`); `runs/signoff.csv` holds its figures under `tohp-eco` |
-| Changed masks (`eco-04`) | 13 of 58 layers differ: Metal1 to Metal5 and Via1 to Via4 drawing, and the fill of Metal2 to Metal5 |
-| Release run, hand-off views and tag of release 1.2; `make signoff` of both releases from a clean checkout | not done |
-| `make signoff` from a clean checkout of both releases | not run in this state |
+| Strict antenna deck (own check `antenna_strict`) | passes on both releases within sign-off's guidance of 220 against the ratio of 200; release 1.1 has three SRAM input nets over 200 (worst 213.8), release 1.2 reroutes the two data nets and keeps the clock net to `dmem1` A_CLK at 213.8, held with the clock tree |
+| Changed masks (`flow/finish/compare_layers.py --metal-only --xor`) | 13 of 58 layers differ: Metal1 to Metal5, Via1 to Via4, and the fill of Metal2 to Metal5 |
+| Release run, hand-off views, tag | done: `--release` SIGNOFF PASS (32 passed), 14 views written and read back, tag `1.2` |
 
 Release 1.1 stands as below.
 
@@ -230,21 +235,33 @@ toggle while the engine is idle:
 
 Weaknesses known and left open:
 
-- Release 1.1: overhead that events write between a reset and the first
-  toggle edge after it is lost one frame later, because the core's write
-  half changes at that edge without a copy. This holds after a transmit
-  reset, the pad reset, BIST and a core reset with `tx_toggle` at 0: the
-  release 1.2 runs `reset_tx`, `reset_core` and `bist` all fail on release
-  1.1's RTL. Release 1.2 fixes it. Both releases lose the words stored into
+- Release 1.1 only (closed in 1.2): overhead that events write between a
+  reset and the first toggle edge after it is lost one frame later, because
+  the core's write half changes at that edge without a copy. This holds
+  after a transmit reset, the pad reset, BIST and a core reset with
+  `tx_toggle` at 0: the release 1.2 runs `reset_tx`, `reset_core` and `bist`
+  all fail on release 1.1's RTL. Both releases lose the words stored into
   half 0 since the last flip when a transmit reset comes with the toggle at
   1, and a flip inside a core reset is not copied; no run tests the latter.
 - The new check in `faults` holds only while the add end has answered
   exactly one transfer since its last reset, which the run's order gives.
 - The bench runs take about 50 s of processor time against the 40 s that
   sign-off asks for; `frame_loss` alone takes about 32 s.
-- The own fill keeps 0.2 um from signal wires on Metal3 to Metal5, and
-  sign-off's extraction does not see the fill, so its coupling is not in
-  the timing of either release.
+- Sign-off's extraction does not see the metal fill. The project's own
+  timing with the fill extracted as grounded metal (`fill-01`, `eco-05`)
+  stands beside it; floating fill, which couples neighbouring nets instead,
+  is not modelled, and the geometric bound on the fill's capacitance, about
+  seven times the extraction, reads fast hold at -0.128 ns at an `rf1` BIST
+  data input and was not tightened.
+- Release 1.2 keeps the clock net to `dmem1` A_CLK at a strict antenna ratio
+  of 213.8 (limit 200), within the 220 that sign-off's guidance allows; it
+  is held with the clock tree, so the revision does not reroute it.
+- The revision's router session checks the new wiring against the held
+  wires as special wiring, and in `eco-03` missed three Metal2 spacings that
+  sign-off's routing check found; their neighbours are now rerouted by
+  name in `eco/function.edits` and `eco/hold.edits`. A later revision
+  would meet the same gap: `flow/eco/route_changed.py` does not check its
+  result with the held wires as regular wiring.
 - In shift mode the false path and maximum delay from `rst_n` cover the
   reset pin of every flop, because every domain reset follows `rst_n`
   there; this is safe only while the tester holds `rst_n` through shift
@@ -258,8 +275,8 @@ Weaknesses known and left open:
   floorplan, because it reads short nets at about twice their extracted
   wire (`runs/corr-02.rst`). The placement estimate reads nets up to
   100 fF about 1.55 times heavy as well, so repair at placement overworks.
-- Release 1.1: hold at the fast corner passes by 1 ps (release 1.2 reads
-  +26.4 ps on sign-off's extraction; the fill's coupling is not timed). The repair round after routing
+- Release 1.1 only: hold at the fast corner passes by 1 ps (release 1.2
+  reads +26.3 ps on sign-off's extraction and +34.8 ps with the fill). The repair round after routing
   judges hold on its own session's parasitics, which read that path at least
   49 ps better than the extraction, and it is not repeated when the routed copy
   reads less margin than its target.
@@ -270,7 +287,24 @@ Weaknesses known and left open:
 
 ## Releases
 
-**Release 1.1** is the commit that adds this section (tag `1.1`). Its
+**Release 1.2** is the commit that adds this paragraph (tag `1.2`), a
+metal-only revision of release 1.1. Its figures come from run `eco-05`: one
+`make signoff` from a clean clone of commit 94a44ba rebuilt release 1.1
+equal to its records and gave SIGNOFF PASS on `tohp` (29 passed) and on
+`tohp-eco` (31 passed), with every own script passing on each, the strict
+antenna deck included. `signoff run signoff/tohp_eco.toml --release` on the
+same results, from a clean clone of commit dc4abc0, gave SIGNOFF PASS with
+the release bars: 32 passed, among them lock, frozen, goals, faults and
+record (every figure equal to `runs/signoff.csv`), and coverage and mutants
+counted by the design's own bench alone (lines 97.4%, branches 94.3%,
+mutants 27 of 30 and 18 of 20). `make eco-handoff` wrote release 1.2's 14
+views from its final database (sha256 654e9120...) and sealed GDS, and each
+read-back passed. The commits from 94a44ba to the release add the targets
+`eco-handoff` and `eco-fill-timing`, documents and run records, none an
+input of the build. The changes, the spare cells used and left and the
+changed masks are in section 15 of the integration notes.
+
+**Release 1.1** (tag `1.1`). Its
 figures come from `route-09`: the flow ran at commit 410626a, sign-off read
 the empty pending list of 28ee3d8, and its figures were recorded in
 57ac960. The chip is **signed off**: `make signoff` from a clean clone gave
@@ -315,16 +349,22 @@ with the floorplan, scan and constraint checks (`make flow-check`), and
 | `make flow-gds` | the flow's GDS with seal ring and fill, `build/final/tohp.gds` |
 | `make flow-picture` | the layout picture in `runs/` |
 | `make scan-shift` | shift, capture and unload through all eight chains on the placed netlist |
-| `make signoff` | the chip from a clean checkout to GDS, `signoff run` of every check in every mode and corner, with `tests/own_checks.sh` beside it (`RECORD=--record` renews `runs/signoff.csv`) |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty and SPEF at each corner, netlists and an SDC for each mode in `build/handoff`, each read back once |
+| `make signoff` | release 1.1 from a clean checkout to GDS, its identity with release 1.1's records, release 1.2 built on it, and `signoff run` of every check in every mode and corner on each, with `tests/own_checks.sh` beside them (`RECORD=--record` renews `runs/signoff.csv`) |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty and SPEF at each corner, netlists and an SDC for each mode in `build/handoff`, each read back once (release 1.1's views) |
+| `make eco-handoff` | after `make signoff`: the same views of release 1.2 in `build/eco/handoff` |
+| `make eco-fill-timing` | after `make signoff`: release 1.2 timed with its drawn fill extracted, beside sign-off's extraction, in `build/eco/fill_timing` |
+| `make eco-signoff` | release 1.2 alone on a built base: patched sources, routing of the edits, GDS, layer comparison, own checks and `signoff/tohp_eco.toml` |
+| `make eco-trial` | the routing trial of one spare input moved and back (`eco-02`) |
+| `make mutant-proofs` | the equivalence proofs of the three surviving mutants |
 | `make ci` | the checks that CI runs |
 
 `tests/own_checks.sh` runs utilization (51 to 53%), spare coverage, signal
 layers (no signal wire above Metal5 outside a pad), scan shift on the final
 netlist, the four-state run, BIST on the final netlist, the standby power
 ratio and the long runs. A failing script passes the run only with a row of
-its key (no colon) in `signoff/pending`. The whole `make signoff` took 1 hour 39 minutes
-at twelve threads in `route-09`: clean clone to global route in 15 minutes,
+its key (no colon) in `signoff/pending`. The whole `make signoff` of both
+releases took 1 hour 49 minutes at twelve threads in `eco-05`. For release
+1.1 alone it took 1 hour 39 minutes in `route-09`: clean clone to global route in 15 minutes,
 detailed routing with the antenna rounds and the repair round 35, final
 report 5, seal ring and fill 2, and 42 minutes for the sign-off run with the
 own scripts beside it. Earlier runs on the same machine kind took
