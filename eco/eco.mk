@@ -94,8 +94,7 @@ eco-signoff: eco-gds
 ECO_HANDOFF = build/eco/handoff
 
 eco-handoff:
-	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_GDS=$(ECO_GDS) \
-	    HANDOFF_DIR=$(ECO_HANDOFF)
+	flow/handoff/handoff.sh "$(ECO_RESULTS)" "$(ECO_GDS)" $(ECO_HANDOFF) $(ECO_HANDOFF).work
 
 # Setup and hold of the revision with its drawn fill extracted (R22), beside
 # sign-off's extraction of the same database, in every mode at the slow and

@@ -350,8 +350,8 @@ with the floorplan, scan and constraint checks (`make flow-check`), and
 | `make flow-picture` | the layout picture in `runs/` |
 | `make scan-shift` | shift, capture and unload through all eight chains on the placed netlist |
 | `make signoff` | release 1.1 from a clean checkout to GDS, its identity with release 1.1's records, release 1.2 built on it, and `signoff run` of every check in every mode and corner on each, with `tests/own_checks.sh` beside them (`RECORD=--record` renews `runs/signoff.csv`) |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty and SPEF at each corner, netlists and an SDC for each mode in `build/handoff`, each read back once (release 1.1's views) |
-| `make eco-handoff` | after `make signoff`: the same views of release 1.2 in `build/eco/handoff` |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty and SPEF at each corner, netlists and an SDC for each mode, each read back once: release 1.1's in `build/handoff`, release 1.2's in `build/eco/handoff` |
+| `make eco-handoff` | after `make signoff`: release 1.2's views alone |
 | `make eco-fill-timing` | after `make signoff`: release 1.2 timed with its drawn fill extracted, beside sign-off's extraction, in `build/eco/fill_timing` |
 | `make eco-signoff` | release 1.2 alone on a built base: patched sources, routing of the edits, GDS, layer comparison, own checks and `signoff/tohp_eco.toml` |
 | `make eco-trial` | the routing trial of one spare input moved and back (`eco-02`) |
