@@ -406,7 +406,8 @@ the trial ``eco-02``.
    * - R22
      - ``make eco-fill-timing``
      - pass. Fast hold +26.3 ps on sign-off's extraction and +34.8 ps with
-       the drawn fill, in every mode; no endpoint under +20 ps on either.
+       the drawn fill, in every mode; no endpoint under +20 ps on either
+       at the slow, typical or fast corner.
        The geometric bound on the fill reads -128 ps and is not taken as
        the chip's (``fill-01``).
      - timing

@@ -1028,9 +1028,11 @@ both releases. Release 1.2's final database has sha256 654e9120...
    ====== ================ ========== ========== ========== ==========
 
 With the drawn metal fill extracted as grounded metal
-(``make eco-fill-timing``, run ``eco-05``), fast-corner hold is +0.035 ns
-and slow-corner setup +0.613 ns in ``func`` and ``bist`` (+1.803 ns in
-``shift``); no endpoint is under +20 ps of hold on either extraction.
+(``make eco-fill-timing``, run ``eco-05``), hold is +0.035 ns at the fast
+corner, +0.105 ns at the typical and +0.149 ns at the slow one, and
+slow-corner setup +0.613 ns in ``func`` and ``bist`` (+1.803 ns in
+``shift``); no endpoint is under +20 ps of hold on either extraction in any
+mode or corner.
 
 The views of release 1.2 are written by ``make eco-handoff`` into
 ``build/eco/handoff``, with the same content as section 13, and each is read

@@ -15,7 +15,7 @@ ECO_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The router's result depends on its thread count, so it is pinned.
 ECO_THREADS = 4
 
-.PHONY: eco-src eco-synth eco-route eco-final eco-gds eco-signoff eco-trial eco-handoff eco-fill-timing
+.PHONY: eco-src eco-synth eco-route eco-final eco-gds eco-signoff eco-trial eco-handoff eco-fill-timing eco-picture
 
 # -----------------------------------------------------------------------------
 # Patched sources and their synthesis
@@ -104,6 +104,17 @@ eco-handoff:
 eco-fill-timing:
 	FILL_CLEARANCES=0.2 FILL_THREADS=4 flow/eco/fill_timing.sh $(ECO_RESULTS) build/signoff/tohp-eco/parasitics \
 	    $(ECO_GDS) build/eco/fill_timing
+
+# Layout picture of the revision: die, pads, macros and cells (faint) as in
+# flow-picture without the top-metal grid, with the changed nets' wiring
+# (red) and the spare cells used (green)
+eco-picture:
+	PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_BOXES=build/eco/picture.all \
+	    openroad -exit -no_init flow/picture.tcl
+	sed -e '/^TopMetal/d' -e 's/^cell /dim /' build/eco/picture.all > build/eco/picture.boxes
+	openroad -python -no_splash -exit flow/eco/changed_boxes.py $(ECO_RESULTS)/6_final.odb \
+	    $(ECO_RESULTS)/eco_wires.txt build/eco/picture.boxes
+	$(PYTHON_EXE) flow/picture.py build/eco/picture.boxes runs/release-1.2-changes.png
 
 # Routing trial of R18: one spare input moved to another tie and back, each
 # step routed with every other net held, and both compared with the base

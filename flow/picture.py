@@ -12,11 +12,14 @@ boxes, picture = sys.argv[1], sys.argv[2]
 
 # colours by kind, first on top: frame, fill, dither (0 solid, 1 hollow)
 style = {
+    "eco":       (0xd00000, 0xd00000, 0),
+    "spare":     (0x008000, 0x00c000, 0),
     "macro":     (0x802020, 0xe08080, 0),
     "pad":       (0x606000, 0xd0d060, 0),
     "cell":      (0x4070c0, 0x4070c0, 0),
     "TopMetal2": (0xe0c090, 0xe0c090, 1),
     "TopMetal1": (0xa0c8a0, 0xa0c8a0, 1),
+    "dim":       (0xc8d4e8, 0xc8d4e8, 0),
     "core":      (0x808080, 0xffffff, 1),
     "die":       (0x000000, 0xffffff, 1),
 }

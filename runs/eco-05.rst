@@ -94,10 +94,12 @@ branches, mutants 28 of 30 and 19 of 20.
 
 ``make eco-fill-timing`` ran ``flow/eco/fill_timing.sh`` (method in
 ``fill-01.rst``) on release 1.2's database, sign-off's parasitics of this
-run and the sealed and filled GDS, at the drawn clearance of 0.2 um. Its
-timing of sign-off's SPEF equals sign-off's at every endpoint (0.000 ps
-largest difference), and its extraction without fill equals sign-off's
-SPEF. Worst slack in ns:
+run and the sealed and filled GDS, at the drawn clearance of 0.2 um, first
+at the slow and fast corners (commit dc4abc0, 493 s), then again with the
+typical corner added to the script (section 7; 455 s at eight jobs). The
+slow and fast figures of the two runs are equal. Its timing of sign-off's
+SPEF equals sign-off's at every endpoint (0.000 ps largest difference), and
+its extraction without fill equals sign-off's SPEF. Worst slack in ns:
 
 .. table::
 
@@ -106,15 +108,18 @@ SPEF. Worst slack in ns:
                            sign-off  fill      bound     sign-off  fill      bound
    ====== ================ ========= ========= ========= ========= ========= =========
    func   slow_1p08V_125C  +0.752    +0.613    -1.866    +0.174    +0.149    -0.035
+   func   typ_1p20V_25C    +3.179    +3.014    +2.267    +0.091    +0.105    +0.001
    func   fast_1p32V_m40C  +4.348    +4.258    +3.856    +0.026    +0.035    -0.128
    shift  slow_1p08V_125C  +1.826    +1.803    +1.413    +0.174    +0.149    -0.035
+   shift  typ_1p20V_25C    +4.420    +4.407    +4.139    +0.091    +0.105    +0.001
    shift  fast_1p32V_m40C  +5.750    +5.743    +5.419    +0.026    +0.035    -0.128
    bist   slow_1p08V_125C  +0.752    +0.613    -1.866    +0.174    +0.149    -0.035
+   bist   typ_1p20V_25C    +3.179    +3.014    +2.267    +0.091    +0.105    +0.001
    bist   fast_1p32V_m40C  +4.348    +4.258    +3.856    +0.026    +0.035    -0.128
    ====== ================ ========= ========= ========= ========= ========= =========
 
 No endpoint is under +20 ps of hold on either sign-off's SPEF or the
-extraction with the fill, in any mode at either corner. The worst fast
+extraction with the fill, in any mode at any corner. The worst fast
 hold endpoint is ``u_sched.read_select[121]/SCD`` from
 ``u_io_fabric.store_addr[2]`` on sign-off's SPEF (+26.3 ps) and
 ``u_regs.sched_enable/SCD`` from ``u_regs.u_alarm.data_out[7]`` with the
@@ -158,3 +163,14 @@ dc4abc0 beside the locked limits, on this run's results, took 23 minutes:
 Survivor 12 is killed by the extra bench run ``frame_loss``, which a release
 does not count, as in release 1.1; 5, 17 and 90 have the proofs of
 ``make mutant-proofs``.
+
+7. After the release run
+========================
+
+The commits after dc4abc0 change no input of the build: ``make handoff``
+writes both releases' views (run again on this build: 14 files each, every
+read-back passing, release 1.2's netlist with the same checksum as
+before), ``flow/eco/fill_timing.sh`` times the typical corner too (section
+4), and ``make eco-picture`` draws ``runs/release-1.2-changes.png`` from
+release 1.2's database and ``flow/eco/compare_wires.py``'s list of changed
+nets (22 nets, 533 wire shapes).

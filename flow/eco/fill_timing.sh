@@ -22,7 +22,7 @@ threads=${FILL_THREADS:-4}
 clearances=${FILL_CLEARANCES:-0.2 0.3 0.5 1}
 hold_target=${FILL_HOLD_TARGET:-0.020}
 modes="func shift bist"
-corners="slow_1p08V_125C fast_1p32V_m40C"
+corners=${FILL_CORNERS:-slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 
 command -v openroad > /dev/null || fail "openroad not found"
 [ -n "${PYTHON_EXE:-}" ] || fail "PYTHON_EXE not set"
@@ -53,7 +53,7 @@ started=$(date +%s)
 
 # Sign-off's SPEF files are read through once, so that a line that the later
 # steps cannot parse stops the run here.
-for corner in $corners typ_1p20V_25C; do
+for corner in $(printf '%s\n' $corners typ_1p20V_25C | sort -u); do
     "$PYTHON_EXE" "$here/fill_caps.py" spef "$parasitics/$corner.spef" /dev/null > "$work/spef_$corner.log" 2>&1 \
         || fail "$(tail -n 1 "$work/spef_$corner.log")"
 done
@@ -136,9 +136,10 @@ cmp -s <(grep -v '^\*DATE' "$work/extract/nofill.spef") <(grep -v '^\*DATE' "$pa
     || fail "the extraction without fill differs from sign-off's $parasitics/typ_1p20V_25C.spef"
 echo "fill_timing: the extraction without fill equals sign-off's"
 
-# Corner scaling as sign-off's: capacitance times 1.12 slow and 0.88 fast.
+# Corner scaling as sign-off's: capacitance times 1.12 slow, 1 typical and
+# 0.88 fast.
 for clearance in $clearances; do
-    for scale in slow_1p08V_125C:1.12 fast_1p32V_m40C:0.88; do
+    for scale in slow_1p08V_125C:1.12 typ_1p20V_25C:1 fast_1p32V_m40C:0.88; do
         "$PYTHON_EXE" "$here/fill_caps.py" spef "$work/extract/fill_$clearance.spef" \
             "$work/extract/fill_${clearance}_${scale%%:*}.spef" --c-unit "${scale#*:}" >> "$work/extract/scale.log" 2>&1 \
             || fail "SPEF copy, see $work/extract/scale.log"
@@ -188,6 +189,7 @@ done | xargs -P "$threads" -I{} bash -c '
     IFS="|" read -r extraction corner spef mode <<< "$1"
     case $corner in
         slow*) role=slow; libs="$2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $3/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $3/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib $3/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib" ;;
+        typ*) role=typical; libs="$2/lib/sg13g2_stdcell_typ_1p20V_25C.lib $3/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $3/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib $3/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib" ;;
         fast*) role=fast; libs="$2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $3/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $3/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib $3/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" ;;
     esac
     out=$6/timing/${extraction}_${mode}_$corner

@@ -21,6 +21,14 @@ are in `doc/interface.rst`, the data for chip integration in
 
 The picture is the routed database of run `route-09` (see `runs/`).
 
+![Release 1.2: changed wiring (red) over the cells (faint), macros and pads](runs/release-1.2-changes.png)
+
+The second picture is release 1.2's database from run `eco-05`, without
+the top-metal grid: the wiring of the 22 nets that the revision changed is
+drawn in red, widened by 3 um on each side so that it shows at this scale,
+and the five spare logic cells that it uses in green (`make eco-picture`).
+The tie-high that it uses is not marked.
+
 ## Status
 
 **Release 1.2** is signed off. It is a metal-only revision of release 1.1:
@@ -45,7 +53,7 @@ eco-handoff` wrote release 1.2's views and read each back. `runs/eco-05.rst` rec
 | Routing of changed nets with every other net held (`flow/eco/route_changed.py`) | closed: trial `eco-02` rerouted 2 nets and no other net or clock net; in `eco-05` 17 nets changed wiring, no clock net |
 | Function from spare cells (`eco/function.edits`) | closed: one spare buffer and one spare tie (integration notes, section 15); sign-off's equiv and rtl pass |
 | Hold of +20 ps at every endpoint (`eco/hold.edits`) | closed: four spare multiplexers; fast hold +26.3 ps on sign-off's extraction and +34.8 ps with the drawn fill, every mode (`eco-05`) |
-| Timing with the fill's coupling (`flow/eco/fill_timing.sh`) | closed: release 1.1 in `fill-01`, release 1.2 in `eco-05`, both corners and all three modes; the fill costs 139 ps of slow setup (+0.613 ns) |
+| Timing with the fill's coupling (`flow/eco/fill_timing.sh`) | closed: release 1.1 in `fill-01` (slow and fast), release 1.2 in `eco-05` (slow, typical and fast), all three modes; the fill costs 139 ps of slow setup (+0.613 ns) |
 | Fill clearance set from that timing | kept at 0.2 um: 0.5 um costs 9 ps of hold on the `store_addr` paths and drops a Metal2 window to 24.1% (`fill-01`) |
 | Strict antenna deck (own check `antenna_strict`) | passes on both releases within sign-off's guidance of 220 against the ratio of 200; release 1.1 has three SRAM input nets over 200 (worst 213.8), release 1.2 reroutes the two data nets and keeps the clock net to `dmem1` A_CLK at 213.8, held with the clock tree |
 | Changed masks (`flow/finish/compare_layers.py --metal-only --xor`) | 13 of 58 layers differ: Metal1 to Metal5, Via1 to Via4, and the fill of Metal2 to Metal5 |
@@ -354,6 +362,7 @@ with the floorplan, scan and constraint checks (`make flow-check`), and
 | `make eco-handoff` | after `make signoff`: release 1.2's views alone |
 | `make eco-fill-timing` | after `make signoff`: release 1.2 timed with its drawn fill extracted, beside sign-off's extraction, in `build/eco/fill_timing` |
 | `make eco-signoff` | release 1.2 alone on a built base: patched sources, routing of the edits, GDS, layer comparison, own checks and `signoff/tohp_eco.toml` |
+| `make eco-picture` | the picture of release 1.2's changes, `runs/release-1.2-changes.png` |
 | `make eco-trial` | the routing trial of one spare input moved and back (`eco-02`) |
 | `make mutant-proofs` | the equivalence proofs of the three surviving mutants |
 | `make ci` | the checks that CI runs |
