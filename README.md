@@ -58,6 +58,9 @@ eco-handoff` wrote release 1.2's views and read each back. `runs/eco-05.rst` rec
 | Strict antenna deck (own check `antenna_strict`) | passes on both releases within sign-off's guidance of 220 against the ratio of 200; release 1.1 has three SRAM input nets over 200 (worst 213.8), release 1.2 reroutes the two data nets and keeps the clock net to `dmem1` A_CLK at 213.8, held with the clock tree |
 | Changed masks (`flow/finish/compare_layers.py --metal-only --xor`) | 13 of 58 layers differ: Metal1 to Metal5, Via1 to Via4, and the fill of Metal2 to Metal5 |
 | Release run, hand-off views, tag | done: `--release` SIGNOFF PASS (32 passed), 14 views written and read back, tag `1.2` |
+| Core-reset, pad-reset and BIST runs passing on release 1.1 as well | open, not met: on release 1.1's RTL `reset_core` (in its case with the toggle at 0) and `bist` (pad reset, BIST entry and exit) fail, because release 1.1 loses the overhead stored before the first flip after those resets too; the runs check what the specification now states and were not weakened |
+| Strict antenna ratio under 200 on every net of release 1.2 | open: the clock net to `dmem1` A_CLK stays at 213.8 (within the 220 that sign-off's guidance lets stand) |
+| Revision router checking its result with the held wires as regular wiring | open: `eco-03`'s three Metal2 spacings were found by sign-off, not by `flow/eco/route_changed.py` |
 
 Release 1.1 stands as below.
 
@@ -295,8 +298,7 @@ Weaknesses known and left open:
 
 ## Releases
 
-**Release 1.2** is the commit that adds this paragraph (tag `1.2`), a
-metal-only revision of release 1.1. Its figures come from run `eco-05`: one
+**Release 1.2** (tag `1.2`) is a metal-only revision of release 1.1. Its figures come from run `eco-05`: one
 `make signoff` from a clean clone of commit 94a44ba rebuilt release 1.1
 equal to its records and gave SIGNOFF PASS on `tohp` (29 passed) and on
 `tohp-eco` (31 passed), with every own script passing on each, the strict
@@ -307,9 +309,10 @@ record (every figure equal to `runs/signoff.csv`), and coverage and mutants
 counted by the design's own bench alone (lines 97.4%, branches 94.3%,
 mutants 27 of 30 and 18 of 20). `make eco-handoff` wrote release 1.2's 14
 views from its final database (sha256 654e9120...) and sealed GDS, and each
-read-back passed. The commits from 94a44ba to the release add the targets
-`eco-handoff` and `eco-fill-timing`, documents and run records, none an
-input of the build. The changes, the spare cells used and left and the
+read-back passed. The commits from 94a44ba to the tag add the targets
+`eco-handoff`, `eco-fill-timing` and `eco-picture`, make `make handoff`
+write both releases' views, add the typical corner to the fill timing, and
+change documents and run records; none is an input of the build. The changes, the spare cells used and left and the
 changed masks are in section 15 of the integration notes.
 
 **Release 1.1** (tag `1.1`). Its
