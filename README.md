@@ -64,7 +64,7 @@ eco-handoff` wrote release 1.2's views and read each back. `runs/eco-05.rst` rec
 
 Release 1.1 stands as below.
 
-The design is **signed off**. Run `route-09` took commit 410626a from a
+Release 1.1 is **signed off**. Run `route-09` took commit 410626a from a
 clean clone through the whole flow to a sealed and filled GDS in one
 `make signoff`, with no stage repeated, and its `signoff run` gave
 **SIGNOFF PASS** on every check in the modes `func`, `shift` and `bist` at
