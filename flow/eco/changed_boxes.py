@@ -10,9 +10,13 @@
 # so that a wire shows at the picture's scale (about 4 um a pixel). Stops on
 # a net it cannot find or a report without such nets.
 
+import os
 import sys
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from wire_shapes import wire_shapes
 
 database_path, report_path, boxes_path = sys.argv[1:4]
 names = []
@@ -37,15 +41,9 @@ for name in names:
         sys.exit(f"changed_boxes: no net {name} in {database_path}")
     wire = net.getWire()
     if wire is not None:
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path = odb.dbWirePath()
-        shape = odb.dbWirePathShape()
-        while paths.getNextPath(path):
-            while paths.getNextShape(shape):
-                box = shape.shape
-                boxes.write(f"eco {box.xMin() - BLOAT} {box.yMin() - BLOAT} {box.xMax() + BLOAT} {box.yMax() + BLOAT}\n")
-                shapes += 1
+        for box in wire_shapes(wire):
+            boxes.write(f"eco {box.xMin() - BLOAT} {box.yMin() - BLOAT} {box.xMax() + BLOAT} {box.yMax() + BLOAT}\n")
+            shapes += 1
     for iterm in net.getITerms():
         inst = iterm.getInst()
         if inst.getName().startswith("spare_") and not name.startswith("spare_"):

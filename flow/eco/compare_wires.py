@@ -3,9 +3,13 @@
 # -----------------------------------------------------------------------------
 
 import hashlib
+import os
 import sys
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from wire_shapes import wire_shapes
 
 base_path, result_path, report_path = sys.argv[1:4]
 allowed = set(open(sys.argv[4]).read().split()) if len(sys.argv) > 4 else None
@@ -23,14 +27,8 @@ def wire_digest(net):
     digest = hashlib.sha1()
     wire = net.getWire()
     if wire is not None:
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path = odb.dbWirePath()
-        shape = odb.dbWirePathShape()
-        while paths.getNextPath(path):
-            while paths.getNextShape(shape):
-                box = shape.shape
-                digest.update(f"{shape_name(box)} {box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()};".encode())
+        for box in wire_shapes(wire):
+            digest.update(f"{shape_name(box)} {box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()};".encode())
     for swire in net.getSWires():
         for box in swire.getWires():
             layer = box.getTechVia() or box.getBlockVia() or box.getTechLayer()
