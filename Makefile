@@ -46,12 +46,14 @@ long-runs:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# Function checks of both releases, the flow through placement with its
+# Function checks of both releases, release 1.2's reset runs on both
+# releases' RTL, the flow through placement with its
 # floorplan and constraint checks, and the early sign-off run on the placed
 # database
 ci: eco-src
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j 8 --out build/signoff/ci-eco
+	bash tests/release_runs.sh build/eco/design.json build/eco/release_runs
 	$(MAKE) flow-check
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/ci-early
 

@@ -15,7 +15,7 @@ ECO_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The router's result depends on its thread count, so it is pinned.
 ECO_THREADS = 4
 
-.PHONY: eco-src eco-synth eco-route eco-final eco-gds eco-signoff eco-trial eco-handoff eco-fill-timing eco-picture
+.PHONY: eco-src eco-release-runs eco-synth eco-route eco-final eco-gds eco-signoff eco-trial eco-handoff eco-fill-timing eco-picture
 
 # -----------------------------------------------------------------------------
 # Patched sources and their synthesis
@@ -30,8 +30,12 @@ eco-src:
 	for patch in $(ECO_PATCHES); do \
 	    patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \
 	done
-	cd $(ECO_SRC) && $(PYTHON) model/generate.py reset_tx reset_core bist
+	cd $(ECO_SRC) && $(PYTHON) model/generate.py reset_tx reset_core bist reset_core_running bist_running
 	$(PYTHON) eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) build/eco/design.json
+
+# Release 1.2's reset runs on its own RTL and on release 1.1's
+eco-release-runs: eco-src
+	bash tests/release_runs.sh build/eco/design.json build/eco/release_runs
 
 # The patched RTL synthesised as the base was, for the equivalence checks
 eco-synth: eco-src
@@ -76,16 +80,17 @@ eco-gds: eco-final
 # -----------------------------------------------------------------------------
 
 # The revision's own checks, the list of changed masks against the base's
-# GDS, and its sign-off configuration
+# GDS, the reset runs on both releases' RTL, and its sign-off configuration
 eco-signoff: eco-gds
 	status=0; \
 	$(PYTHON_EXE) flow/finish/compare_layers.py $(FINAL_GDS) $(ECO_GDS) --metal-only --xor \
 	    > build/eco/masks.log 2>&1 || status=1; \
+	bash tests/release_runs.sh build/eco/design.json build/eco/release_runs > build/eco/release_runs.log 2>&1 || status=1; \
 	DESIGN_JSON=build/eco/design.json SPARE_EDITS="$(ECO_EDITS)" bash tests/own_checks.sh $(ECO_RESULTS) build/eco/own_checks $(ECO_GDS) \
 	    > build/eco/own_checks.log 2>&1 & own=$$!; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/tohp-eco $(RECORD) || status=1; \
 	wait $$own || status=1; \
-	cat build/eco/masks.log build/eco/own_checks.log; \
+	cat build/eco/masks.log build/eco/release_runs.log build/eco/own_checks.log; \
 	exit $$status
 
 # Hand-off views of release 1.2: the base's view scripts on the revision's

@@ -27,6 +27,18 @@ files    = ["build/eco/src/tb/tohp_tb_pkg.sv", "build/eco/src/tb/tohp_tb_report.
             "build/eco/src/tb/tohp_tb.sv"]
 plusargs = ["+test=frame_loss"]
 
+# The resets of reset_core and bist with the scheduler running. The bench
+# takes twelve runs at most, so these are played here, and on release 1.1's
+# RTL by tests/release_runs.sh.
+[[extra_bench]]
+top      = "tohp_tb"
+files    = ["build/eco/src/tb/tohp_tb_pkg.sv", "build/eco/src/tb/tohp_tb_report.sv",
+            "build/eco/src/tb/tohp_tb_case_file.sv", "build/eco/src/tb/tohp_tb_clock.sv",
+            "build/eco/src/tb/tohp_tb_line_player.sv", "build/eco/src/tb/tohp_tb_spi_host.sv",
+            "build/eco/src/tb/tohp_tb_drop_checker.sv", "build/eco/src/tb/tohp_tb_tx_checker.sv",
+            "build/eco/src/tb/tohp_tb.sv"]
+plusargs = ["+test=reset_core_running", "+test=bist_running"]
+
 # -----------------------------------------------------------------------------
 # Release 1.1 kept
 # -----------------------------------------------------------------------------

@@ -1,0 +1,141 @@
+#!/bin/bash
+# -----------------------------------------------------------------------------
+# release_runs.sh : reset bench runs on both releases' RTL
+# -----------------------------------------------------------------------------
+
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+eco_json=${1:-$root/build/eco/design.json}
+work=${2:-$root/build/release_runs}
+
+# The bench and cases are release 1.2's patched copy. Release 1.1's RTL is
+# the frozen one.
+base_json=${BASE_DESIGN_JSON:-$root/design.json}
+limit_s=600
+threads=4
+
+# Release 1.1 loses the overhead stored before the first flip after a
+# transmit reset, a core reset with the toggle at 0, the pad reset and BIST,
+# so the runs that store there and stop the scheduler must fail on it. With
+# the scheduler running, a later event stores the same words again, and both
+# releases must pass.
+#   run                 1.1   1.2
+expectations=(
+    reset_core_running  pass  pass
+    bist_running        pass  pass
+    reset_tx            fail  pass
+    reset_core          fail  pass
+    bist                fail  pass
+)
+
+fail() {
+    echo "RELEASE-RUNS FAIL: $*"
+    exit 1
+}
+
+for tool in verilator python3 timeout make; do
+    command -v "$tool" > /dev/null || fail "$tool not found"
+done
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT not set"
+[ -f "$eco_json" ] || fail "$eco_json not found (make eco-src)"
+[ -f "$base_json" ] || fail "$base_json not found"
+
+rm -rf "$work"
+mkdir -p "$work" || fail "cannot make $work"
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+
+# RTL of each release, the patched bench and the first clock's period
+sources() {
+    python3 - "$root" "$1" "$eco_json" <<'PY'
+import json
+import os
+import sys
+
+root, rtl_json, bench_json = sys.argv[1:4]
+rtl = json.load(open(rtl_json))
+bench = json.load(open(bench_json))
+files = [os.path.join(root, name) for name in rtl["files"] + bench["bench"]["files"]]
+print(bench["bench"]["top"], rtl["clocks"][0]["period_ns"], " ".join(files))
+PY
+}
+
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+memories=("$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+          "$kit/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$kit/RM_IHPSG13_2P_256x32_c2_bm_bist.v")
+for file in "${memories[@]}" "$root/tests/release_runs_cells.sv"; do
+    [ -f "$file" ] || fail "$file not found"
+done
+
+# -----------------------------------------------------------------------------
+# Builds
+# -----------------------------------------------------------------------------
+
+declare -A period
+for release in 1.1 1.2; do
+    json=$eco_json
+    [ "$release" = 1.1 ] && json=$base_json
+    read -r top period[$release] files < <(sources "$json") || fail "cannot read $json"
+    for file in $files; do
+        [ -f "$file" ] || fail "$file not found"
+    done
+    echo "release $release: building $top"
+    (verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+        -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL --top-module "$top" -j "$threads" \
+        --Mdir "$work/$release" -o bench "$root/tests/release_runs_cells.sv" "${memories[@]}" $files \
+        > "$work/build-$release.log" 2>&1) &
+    builds+=($!)
+done
+for build in "${builds[@]}"; do
+    wait "$build" || fail "a build failed, see $work/build-*.log"
+done
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+
+# Each run plays in the background from the project's root, where the bench
+# finds its case files.
+jobs=()
+for ((i = 0; i < ${#expectations[@]}; i += 3)); do
+    run=${expectations[i]}
+    for release in 1.1 1.2; do
+        (cd "$root" && timeout "$limit_s" "$work/$release/bench" +test="$run" +period_ns="${period[$release]}" \
+            > "$work/$run-$release.log" 2>&1; echo $? > "$work/$run-$release.status") &
+        jobs+=($!)
+    done
+done
+wait "${jobs[@]}"
+
+status=0
+printf '%-20s %-8s %-8s %-8s %s\n' run release expected result first > "$work/summary.txt"
+for ((i = 0; i < ${#expectations[@]}; i += 3)); do
+    run=${expectations[i]}
+    for release in 1.1 1.2; do
+        expected=${expectations[i + 1]}
+        [ "$release" = 1.2 ] && expected=${expectations[i + 2]}
+        log=$work/$run-$release.log
+        code=$(cat "$work/$run-$release.status" 2> /dev/null || echo none)
+        verdict=$(grep -E '^BENCH (PASS|FAIL with)' "$log" | tail -n 1)
+        first=$(grep -m 1 '^BENCH FAIL' "$log" | cut -c 1-110)
+
+        # A failure counts only as a transmit comparison at the end of a
+        # whole run, never as a crash or a time-out.
+        if [ "$verdict" = "BENCH PASS" ] && [ -z "$first" ] && [ "$code" = 0 ]; then
+            result=pass
+        elif [[ "$verdict" == "BENCH FAIL with"* ]] && [[ "$first" == "BENCH FAIL tx "* ]] && [ "$code" != 124 ]; then
+            result=fail
+        else
+            result="error(exit $code)"
+        fi
+        printf '%-20s %-8s %-8s %-8s %s\n' "$run" "$release" "$expected" "$result" "$first" >> "$work/summary.txt"
+        [ "$result" = "$expected" ] || status=1
+    done
+done
+cat "$work/summary.txt"
+
+[ $status -eq 0 ] || fail "a run did not end as expected, logs in $work"
+echo "RELEASE-RUNS PASS"
