@@ -15,7 +15,7 @@ ECO_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The router's result depends on its thread count, so it is pinned.
 ECO_THREADS = 4
 
-.PHONY: eco-src eco-release-runs eco-synth eco-route eco-final eco-gds eco-signoff eco-trial eco-handoff eco-fill-timing eco-picture
+.PHONY: eco-src eco-release-runs eco-listed-misses eco-synth eco-route eco-final eco-gds eco-signoff eco-trial eco-handoff eco-fill-timing eco-picture
 
 # -----------------------------------------------------------------------------
 # Patched sources and their synthesis
@@ -30,12 +30,18 @@ eco-src:
 	for patch in $(ECO_PATCHES); do \
 	    patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \
 	done
-	cd $(ECO_SRC) && $(PYTHON) model/generate.py reset_tx reset_core bist reset_core_running bist_running
+	cd $(ECO_SRC) && $(PYTHON) model/generate.py reset_tx reset_core bist reset_core_running bist_running \
+	    rx_half_core_reset
 	$(PYTHON) eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) build/eco/design.json
 
 # Release 1.2's reset runs on its own RTL and on release 1.1's
 eco-release-runs: eco-src
 	bash tests/release_runs.sh build/eco/design.json build/eco/release_runs
+
+# Runs that fail on both releases, listed as misses in the README. The
+# target fails while they do.
+eco-listed-misses: eco-src
+	RELEASE_RUNS=rx_half_core_reset bash tests/release_runs.sh build/eco/design.json build/eco/listed_misses
 
 # The patched RTL synthesised as the base was, for the equivalence checks
 eco-synth: eco-src

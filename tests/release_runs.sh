@@ -19,7 +19,8 @@ threads=4
 # transmit reset, a core reset with the toggle at 0, the pad reset and BIST,
 # so the runs that store there and stop the scheduler must fail on it. With
 # the scheduler running, a later event stores the same words again, and both
-# releases must pass.
+# releases must pass. rx_half_core_reset fails on both and is a listed miss,
+# played only when RELEASE_RUNS names it.
 #   run                 1.1   1.2
 expectations=(
     reset_core_running  pass  pass
@@ -27,7 +28,9 @@ expectations=(
     reset_tx            fail  pass
     reset_core          fail  pass
     bist                fail  pass
+    rx_half_core_reset  pass  pass
 )
+selected=${RELEASE_RUNS:-reset_core_running bist_running reset_tx reset_core bist}
 
 fail() {
     echo "RELEASE-RUNS FAIL: $*"
@@ -99,9 +102,18 @@ done
 
 # Each run plays in the background from the project's root, where the bench
 # finds its case files.
+played() {
+    [[ " $selected " == *" $1 "* ]]
+}
+
+for run in $selected; do
+    [[ " ${expectations[*]} " == *" $run "* ]] || fail "no expectation for run $run"
+done
+
 jobs=()
 for ((i = 0; i < ${#expectations[@]}; i += 3)); do
     run=${expectations[i]}
+    played "$run" || continue
     for release in 1.1 1.2; do
         (cd "$root" && timeout "$limit_s" "$work/$release/bench" +test="$run" +period_ns="${period[$release]}" \
             > "$work/$run-$release.log" 2>&1; echo $? > "$work/$run-$release.status") &
@@ -114,6 +126,7 @@ status=0
 printf '%-20s %-8s %-8s %-8s %s\n' run release expected result first > "$work/summary.txt"
 for ((i = 0; i < ${#expectations[@]}; i += 3)); do
     run=${expectations[i]}
+    played "$run" || continue
     for release in 1.1 1.2; do
         expected=${expectations[i + 1]}
         [ "$release" = 1.2 ] && expected=${expectations[i + 2]}
