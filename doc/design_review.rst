@@ -205,7 +205,9 @@ covers it.
        any reset copies.
      - ``reset_tx``, ``reset_core`` (toggle at 1 and at 0), ``bist`` (pad
        reset, BIST entry and exit); the fault patch restoring release 1.1
-       fails ``reset_tx``.
+       fails ``reset_tx``. ``reset_core_running`` and ``bist_running`` give
+       the same resets with the scheduler running, and
+       ``tests/release_runs.sh`` plays all five on both releases' RTL.
    * - R20
      - The kit's antenna deck counts a driver that only a higher metal
        joins, and the output pads' inputs have no antenna data, so long
@@ -366,8 +368,8 @@ the SRAMs' scalar power entries.
      - bench, gate level
 
 R18 to R22 concern release 1.2, and their results come from run ``eco-05``
-(``make signoff`` of both releases from a clean clone of commit 94a44ba) and
-the trial ``eco-02``.
+(``make signoff`` of both releases from a clean clone of commit 94a44ba),
+the trial ``eco-02`` and, for the runs added to R19, run ``eco-06``.
 
 .. list-table::
    :header-rows: 1
@@ -385,9 +387,15 @@ the trial ``eco-02``.
        rerouted and 0 cells added, removed, resized or moved.
      - layout, sign-off
    * - R19
-     - ``reset_tx``, ``reset_core``, ``bist``; fault ``first_flip_arms``
+     - ``reset_tx``, ``reset_core``, ``bist``; fault ``first_flip_arms``;
+       ``reset_core_running`` and ``bist_running`` (extra bench);
+       ``tests/release_runs.sh``
      - pass on release 1.2's RTL, synthesized and final netlists; the fault
-       patch restoring release 1.1 fails ``reset_tx``.
+       patch restoring release 1.1 fails ``reset_tx``. On release 1.1's RTL
+       ``reset_tx``, ``reset_core`` and ``bist`` fail, because 1.1 also
+       loses what is stored before the first flip after a core reset with
+       the toggle at 0, the pad reset and BIST; ``reset_core_running`` and
+       ``bist_running`` pass on both releases (``eco-06``).
      - bench, gate level, faults
    * - R20
      - ``tests/antenna_strict.sh`` on both releases' GDS

@@ -414,6 +414,14 @@ undefined, and the host loads them (section 7). A reset of one domain alone
 is requested through the soft reset bits of CONTROL. What each reset clears
 and keeps is given in the specification, section 3.
 
+The host should clear ``sched_enable`` in the CONTROL write that sets the
+core reset and set it again in a later write. In both releases the receive
+edge detector leaves a core reset two core cycles after the scheduler, so
+an event released in the first cycles after the reset, with the scheduler
+still enabled, reads the receive half that is being captured when the
+receive toggle stands at 1 (bench run ``rx_half_core_reset``). Any later
+SPI write comes long after the detector has settled.
+
 7. Programming over SPI
 =======================
 

@@ -45,6 +45,7 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    eco-03     77b0ef4  sign-off   +0.752 (17)   0           +0.026   n/a        3     37,858        831,313 um2
    eco-04     bd447df  sign-off   +0.752        0           +0.026   n/a        0     37,858        831,313 um2
    eco-05     94a44ba  sign-off   +0.752 (18)   0           +0.026   n/a        0     37,858        831,313 um2
+   eco-06     16da874  sign-off   +0.752 (19)   0           +0.026   n/a        0     37,858        831,313 um2
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 \(1) From a global route of the placed database run apart from the flow.
@@ -84,7 +85,9 @@ cell figures are ``route-09``'s. (17) Release 1.2 on ``route-09``'s base; its DR
 checks found three Metal2 spacings beside held wires (``eco-03.rst``). (18) Both releases by one
 ``make signoff`` from a clean clone: release 1.1 rebuilt equal to
 ``route-09`` and release 1.2 on it, each SIGNOFF PASS; figures are release
-1.2's (``eco-05.rst``).
+1.2's (``eco-05.rst``). (19) As (18), from a clean clone of 16da874 with
+release 1.2's reset runs added to the bench and played on both releases'
+RTL; figures are release 1.2's (``eco-06.rst``).
 
 2. Sizing
 =========
