@@ -41,19 +41,20 @@ long-runs:
 -include flow/flow.mk
 -include flow/handoff/handoff.mk
 -include eco/eco.mk
+-include eco13/eco13.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# Function checks of both releases, release 1.2's reset runs on both
-# releases' RTL, the flow through placement with its
-# floorplan and constraint checks, and the early sign-off run on the placed
-# database
-ci: eco-src
+# Function checks of all three releases, release 1.3's reset runs on the
+# three releases' RTL, the flow through placement with its floorplan and
+# constraint checks, and the early sign-off run on the placed database
+ci: eco-src eco13-src
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j 8 --out build/signoff/ci-eco
-	bash tests/release_runs.sh build/eco/design.json build/eco/release_runs
+	$(SIGNOFF) run $(ECO13_CONFIG) --only lock,design,bench -j 8 --out build/signoff/ci-eco13
+	bash tests/release_runs.sh build/eco/design.json build/eco13/release_runs build/eco13/design.json
 	$(MAKE) flow-check
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/ci-early
 
@@ -62,13 +63,13 @@ ci: eco-src
 # -----------------------------------------------------------------------------
 
 # The whole chip from a clean checkout to GDS, every sign-off check in every
-# mode and corner, then the project's own scripts on the final chip: first
-# release 1.1 rebuilt from the frozen sources and held to its records, then
-# release 1.2 built on it (eco/eco.mk). Each part runs even when one before
-# it fails, so that the fill's density check does not hide the rest. The own
-# scripts, mostly single-threaded simulation, and the revision's build run
-# beside the base's sign-off run. RECORD=--record renews the figures of
-# runs/signoff.csv.
+# mode and corner, then the project's own scripts on the final chip: release
+# 1.1 rebuilt from the frozen sources and held to its records, release 1.2
+# built on it and held to its records (eco/eco.mk), and release 1.3 built on
+# release 1.2 (eco13/eco13.mk). Each part runs even when one before it fails,
+# so that the fill's density check does not hide the rest. The own scripts,
+# mostly single-threaded simulation, and the revisions' builds run beside
+# the sign-off runs. RECORD=--record renews the figures of runs/signoff.csv.
 RECORD       ?=
 SIGNOFF_JOBS ?= 8
 
@@ -78,10 +79,14 @@ signoff: flow-final
 	bash tests/base_identity.sh $(FLOW_RESULTS)/6_final.odb $(FINAL_GDS) > build/base_identity.log 2>&1 || status=1; \
 	bash tests/own_checks.sh $(FLOW_RESULTS) build/own_checks > build/own_checks.log 2>&1 & own=$$!; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/tohp $(RECORD) > build/signoff_tohp.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory eco-signoff RECORD=$(RECORD) > build/eco_signoff.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory eco-gds > build/eco_build.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory eco-checks RECORD=$(RECORD) > build/eco_signoff.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory eco13-signoff RECORD=$(RECORD) > build/eco13_signoff.log 2>&1 || status=1; \
+	wait $$eco || status=1; \
 	wait $$base || status=1; \
 	wait $$own || status=1; \
-	cat build/base_identity.log build/signoff_tohp.log build/own_checks.log build/eco_signoff.log; \
+	cat build/base_identity.log build/signoff_tohp.log build/own_checks.log build/eco_build.log \
+	    build/eco_signoff.log build/eco13_signoff.log; \
 	exit $$status
 
 clean:

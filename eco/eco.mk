@@ -15,7 +15,7 @@ ECO_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The router's result depends on its thread count, so it is pinned.
 ECO_THREADS = 4
 
-.PHONY: eco-src eco-release-runs eco-listed-misses eco-synth eco-route eco-final eco-gds eco-signoff eco-trial eco-handoff eco-fill-timing eco-picture
+.PHONY: eco-src eco-synth eco-route eco-final eco-gds eco-checks eco-signoff eco-trial eco-handoff eco-fill-timing eco-picture
 
 # -----------------------------------------------------------------------------
 # Patched sources and their synthesis
@@ -33,15 +33,6 @@ eco-src:
 	cd $(ECO_SRC) && $(PYTHON) model/generate.py reset_tx reset_core bist reset_core_running bist_running \
 	    rx_half_core_reset
 	$(PYTHON) eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) build/eco/design.json
-
-# Release 1.2's reset runs on its own RTL and on release 1.1's
-eco-release-runs: eco-src
-	bash tests/release_runs.sh build/eco/design.json build/eco/release_runs
-
-# Runs that fail on both releases, listed as misses in the README. The
-# target fails while they do.
-eco-listed-misses: eco-src
-	RELEASE_RUNS=rx_half_core_reset bash tests/release_runs.sh build/eco/design.json build/eco/listed_misses
 
 # The patched RTL synthesised as the base was, for the equivalence checks
 eco-synth: eco-src
@@ -86,18 +77,23 @@ eco-gds: eco-final
 # -----------------------------------------------------------------------------
 
 # The revision's own checks, the list of changed masks against the base's
-# GDS, the reset runs on both releases' RTL, and its sign-off configuration
-eco-signoff: eco-gds
+# GDS, its database and GDS against release 1.2's records, and its sign-off
+# configuration, on what eco-gds built. The reset runs of all three
+# releases are played by eco13-checks.
+eco-checks:
 	status=0; \
 	$(PYTHON_EXE) flow/finish/compare_layers.py $(FINAL_GDS) $(ECO_GDS) --metal-only --xor \
 	    > build/eco/masks.log 2>&1 || status=1; \
-	bash tests/release_runs.sh build/eco/design.json build/eco/release_runs > build/eco/release_runs.log 2>&1 || status=1; \
+	bash tests/base_identity.sh $(ECO_RESULTS)/6_final.odb $(ECO_GDS) 1.2 > build/eco/identity.log 2>&1 || status=1; \
 	DESIGN_JSON=build/eco/design.json SPARE_EDITS="$(ECO_EDITS)" bash tests/own_checks.sh $(ECO_RESULTS) build/eco/own_checks $(ECO_GDS) \
 	    > build/eco/own_checks.log 2>&1 & own=$$!; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/tohp-eco $(RECORD) || status=1; \
 	wait $$own || status=1; \
-	cat build/eco/masks.log build/eco/release_runs.log build/eco/own_checks.log; \
+	cat build/eco/masks.log build/eco/identity.log build/eco/own_checks.log; \
 	exit $$status
+
+eco-signoff: eco-gds
+	$(MAKE) --no-print-directory eco-checks RECORD=$(RECORD)
 
 # Hand-off views of release 1.2: the base's view scripts on the revision's
 # database and sealed GDS, each view read back. Run after eco-signoff; the

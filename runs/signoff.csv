@@ -33,3 +33,20 @@ tohp-eco,setup_slack_ns,0.752318
 tohp-eco,synth_cells,26795
 tohp-eco,timed_endpoints,73728
 tohp-eco,wire_length_um,3.23764e+06
+tohp-eco13,bench_events,387
+tohp-eco13,bench_line_bytes,142509
+tohp-eco13,bench_line_gaps,0
+tohp-eco13,bench_slot_overruns,0
+tohp-eco13,cell_area_um2,831313
+tohp-eco13,core_area_um2,2.91631e+06
+tohp-eco13,die_area_um2,6.72612e+06
+tohp-eco13,excepted_endpoints,16396
+tohp-eco13,exceptions,17
+tohp-eco13,hold_slack_ns,0.02629
+tohp-eco13,max_delays_ns,8
+tohp-eco13,period_ns,8.333
+tohp-eco13,power_mw,65.8389
+tohp-eco13,setup_slack_ns,0.752318
+tohp-eco13,synth_cells,26795
+tohp-eco13,timed_endpoints,73728
+tohp-eco13,wire_length_um,3.23767e+06

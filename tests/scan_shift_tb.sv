@@ -59,6 +59,10 @@ module scan_shift_tb;
     int          checked;
     int          flushed;
     logic [31:0] random;
+    logic        shifting;
+    realtime     first_shift;
+    realtime     last_unload;
+    int          reset_faults;
 
     task automatic compare(input int chain, input logic expected, input string what);
         if (scan_out[chain] !== expected) begin
@@ -70,7 +74,33 @@ module scan_shift_tb;
         end
     endtask
 
+    // rst_n steady while shifting
+    // In test_mode every domain reset follows rst_n, and its reset pins have
+    // no removal check, so any change from the first shift to the last unload
+    // fails the pattern even where no bit is lost.
+    initial shifting = 1'b0;
+    initial reset_faults = 0;
+
+    always @(reset_n) begin
+        if (shifting) begin
+            reset_faults = reset_faults + 1;
+            if (reset_faults <= 10) begin
+                $display("SCAN FAIL reset: rst_n is %b at %0t, inside the shift window from %0t", reset_n, $realtime, first_shift);
+            end
+        end
+    end
+
+    always @(posedge clock) begin
+        if (shifting && reset_n !== 1'b1) begin
+            reset_faults = reset_faults + 1;
+            if (reset_faults <= 10) begin
+                $display("SCAN FAIL reset: rst_n is %b at the clock edge at %0t", reset_n, $realtime);
+            end
+        end
+    end
+
     initial begin
+        $timeformat(-9, 1, " ns", 0);
         $readmemh("chain_lengths.hex", lengths);
         $readmemh("capture_table.hex", capture);
         longest = 0;
@@ -96,6 +126,8 @@ module scan_shift_tb;
         #(5 * HALF);
         reset_n     = 1'b1;
         @(negedge clock);
+        first_shift = $realtime;
+        shifting    = 1'b1;
 
         // ---------------------------------------------------------------------
         // Flush
@@ -157,12 +189,15 @@ module scan_shift_tb;
             end
             @(negedge clock);
         end
+        shifting    = 1'b0;
+        last_unload = $realtime;
 
+        $display("scan shift: rst_n checked from %0t to %0t, %0d faults", first_shift, last_unload, reset_faults);
         $display("scan shift: %0d flush bits and %0d captured bits checked, %0d errors", flushed, checked, errors);
         for (int c = 0; c < CHAINS; c++) begin
             $display("scan shift: chain %0d, length %0d, %0d errors", c, lengths[c], chain_errors[c]);
         end
-        if (errors == 0 && checked > 0) begin
+        if (errors == 0 && checked > 0 && reset_faults == 0) begin
             $display("SCAN PASS");
         end else begin
             $display("SCAN FAIL");
