@@ -13,10 +13,12 @@ The plan was worked through with concrete cases by reviewers who had no part
 in it and were given only the requirements and the plan. Findings R1 to R11
 come from the first review and R12 to R17 from a second one, which read the
 plan and the requirements without running anything. R18 to R22 concern the
-metal-only revision of release 1.1 (release 1.2). Every finding below held
-for the plan and is fixed in the Madurai-TOHP Specification. The last
-column names the bench run (``+test=NAME``), script or sign-off check that
-covers it.
+metal-only revision of release 1.1 (release 1.2), and R23 to R26 the
+functional metal-only revision of release 1.2 (release 1.3). Every finding
+below held for the plan and is fixed in the Madurai-TOHP Specification,
+except R24, which the specification states as a limitation. The last column
+names the bench run (``+test=NAME``), script or sign-off check that covers
+it.
 
 .. list-table::
    :header-rows: 1
@@ -238,6 +240,59 @@ covers it.
      - ``fill-01`` on release 1.1 (fill extracted as grounded metal: fast
        hold +0.001 to +0.020 ns); release 1.2's sign-off slack run reads
        +26.4 ps without the fill.
+   * - R23
+     - With the receive level on the pad reset but its arming still cleared
+       by ``core_rx_rst_n``, a core reset at receive toggle 1 shows no level
+       edge on release, so the first flip only arms. The scheduler runs one
+       more unaligned frame and aligns 125 to 250 us after the reset.
+     - medium
+     - In release 1.3 the receive detector's synchronizer, level and arming
+       follow the pad reset only, and only its pulse keeps
+       ``core_rx_rst_n`` (``eco13/rtl.patch``). The first flip after a
+       core, receive or BIST reset aligns the scheduler, and after the pad
+       reset the first flip still only arms.
+     - ``reset_core``: the scheduler aligns at the first receive flip after
+       a core reset at toggle 1. The ``[[fault]]``
+       ``tests/faults/rx_arming_on_rx_reset.patch``, which moves the arming
+       back to ``core_rx_rst_n``, must fail it.
+   * - R24
+     - A core reset set and cleared by two CONTROL writes lasts 4 to 56 us.
+       A transmit flip inside it, or the end of a copy that it cuts short,
+       changes the write half with no copy, and the words that no event
+       stores again go out with older overhead from the next flip on.
+     - medium
+     - Not fixed. The specification states the behaviour as a limitation of
+       every release (section 8.1), and the integration notes give the host
+       rule: after a core reset, the events store again every transmit
+       overhead word that they do not store in every frame.
+     - ``tx_flip_core_reset``: a core reset spanning a transmit flip with
+       the scheduler stopped, the add frames after the next two flips
+       checked against the stated behaviour. ``tx_flip_core_reset_copied``,
+       which expects the copy, is a listed miss.
+   * - R25
+     - All patches in ``eco/`` go into one patched copy, so a release 1.3
+       patch there gives release 1.2's configuration 1.3's RTL and bench
+       while 1.2's database still equals its record, and no check runs on
+       release 1.2 as it was released.
+     - high
+     - Release 1.3's patches and edits sit in ``eco13/`` and are applied
+       after ``eco/`` to a copy of their own (``build/eco13/src``), which
+       release 1.2's copy never sees. ``make signoff`` signs off all three
+       configurations, each with its own scripts.
+     - one clean ``make signoff`` with SIGNOFF PASS on all three
+       configurations
+   * - R26
+     - The bench holds twelve runs, sign-off's maximum, so
+       ``rx_half_core_reset`` can only be an extra bench, which the release
+       run does not count, and a ``[[fault]]`` naming it matches no counted
+       item.
+     - medium
+     - The receive case is folded into ``reset_core``: its first core reset
+       comes at receive toggle 1 with an event released as the core leaves
+       reset.
+     - ``[[fault]]`` ``tests/faults/rx_detector_release_1_2.patch``,
+       restoring release 1.2's receive detector, must fail ``reset_core``
+       in release 1.3's sign-off, with and without ``--release``.
 
 2. Results
 ==========
@@ -419,3 +474,32 @@ the trial ``eco-02`` and, for the runs added to R19, run ``eco-06``.
        The geometric bound on the fill reads -128 ps and is not taken as
        the chip's (``fill-01``).
      - timing
+
+R23 to R26 concern release 1.3. Their runs are planned, and no result is in
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 46 18
+
+   * - ID
+     - Test or run
+     - Result on release 1.3
+     - Source
+   * - R23
+     - ``reset_core``; fault ``rx_arming_on_rx_reset``
+     - planned
+     - bench, faults
+   * - R24
+     - ``tx_flip_core_reset``; ``tx_flip_core_reset_copied`` (listed miss)
+     - planned
+     - bench
+   * - R25
+     - ``make signoff`` of releases 1.1, 1.2 and 1.3 from a clean clone
+     - planned
+     - sign-off
+   * - R26
+     - fault ``rx_detector_release_1_2`` against ``reset_core``, with and
+       without ``--release``
+     - planned
+     - faults

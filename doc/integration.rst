@@ -414,13 +414,27 @@ undefined, and the host loads them (section 7). A reset of one domain alone
 is requested through the soft reset bits of CONTROL. What each reset clears
 and keeps is given in the specification, section 3.
 
-The host should clear ``sched_enable`` in the CONTROL write that sets the
-core reset and set it again in a later write. In both releases the receive
-edge detector leaves a core reset two core cycles after the scheduler, so
-an event released in the first cycles after the reset, with the scheduler
-still enabled, reads the receive half that is being captured when the
-receive toggle stands at 1 (bench run ``rx_half_core_reset``). Any later
-SPI write comes long after the detector has settled.
+Two host rules apply around a core reset (CONTROL bit 3).
+
+After every core reset, in every release, the routines must store once more
+each transmit overhead word that they do not store in every frame. A flip of
+the transmit toggle inside the core reset, or the end of a copy cut short by
+it, changes the core's write half with no copy, and from the next flip on
+such a word would carry the overhead sent before that flip (specification,
+section 8.1). The host has no path to ``ohb_tx``, so it arranges this
+through the routines. One store of each word after the reset is enough,
+because the copy at the next flip carries it on.
+
+As an erratum of releases 1.1 and 1.2 only, the host should also clear
+``sched_enable`` in the CONTROL write that sets the core reset and set it
+again in a later write. In those releases the receive edge detector leaves a core reset two core
+cycles after the scheduler, so an event released in the first cycles after
+the reset, with the scheduler still enabled, reads the receive half that is
+being captured when the receive toggle stands at 1 (bench run
+``rx_half_core_reset``). Any later SPI write comes long after the detector
+has settled. In release 1.3 the receive detector's level follows the toggle
+through a core reset, so the first event reads the last complete half and
+the rule is not needed (specification, section 8.2).
 
 7. Programming over SPI
 =======================
@@ -488,11 +502,17 @@ out with ``scan_en`` high again, and ``scan_en`` may change at any time while
 ``test_mode`` is high. Capture between the three clock domains is masked by
 pattern generation, because the clocks are not timed together.
 
+The constraints bound the paths from ``rst_n`` to the 7,799 flop reset pins
+with no removal check, so the tester must hold ``rst_n`` high and steady from
+the first shift cycle to the last unload, capture included.
+
 ``tests/scan_shift.sh`` simulates a flush of every chain and one load,
-capture and unload on a netlist, in Icarus without delays. On the final
-netlist of ``route-09`` it checked 3,745 flush bits and 4,980 captured bits
-with no error. It does not check shift-mode hold, which section 5.3 gives
-from static timing.
+capture and unload on a netlist, in Icarus without delays, and fails when
+``rst_n`` changes, or is not high at a clock edge, between the first shift
+and the last unload. On the final netlist of ``route-09`` it checked 3,745
+flush bits and 4,980 captured bits with no error, with ``rst_n`` high from
+120 ns to 112,960 ns. It does not check shift-mode hold, which section 5.3
+gives from static timing.
 
 8.2 Memory BIST
 ---------------

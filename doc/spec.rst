@@ -199,12 +199,14 @@ both line domains in reset in the same way (section 13).
 A reset of either domain also clears both ends of each crossing between the
 two, through reset synchronizers in each domain, so no toggle is left at a
 stale phase, and the configuration handshake sends the line configuration
-again. The core end of the receive frame toggle ignores the first toggle edge
-after such a reset. The synchronizer and level register at the core end of
-the transmit toggle are cleared by the pad reset alone, so they keep following
-``tx_toggle`` through a core reset, and every transmit edge that the core sees
-after a reset copies the finished half (section 8.1). The table below lists
-what a reset of each domain alone does.
+again. The core ends of the two frame toggles are the exception. Their
+synchronizers and level registers, and the arming of the receive edge
+detector, are cleared by the pad reset alone, so they keep following the
+toggles through a core, receive, transmit or BIST reset, and only the edge
+detectors' pulses are held by those resets. Sections 8.1 and 8.2 give, for
+each reset, which toggle edges copy or align the scheduler and which halves
+the core uses after it. The table below lists what a reset of each domain
+alone does.
 
 .. list-table::
    :header-rows: 1
@@ -223,20 +225,26 @@ what a reset of each domain alone does.
      - processor pipeline (a running event is dropped, with no overrun),
        scheduler timing,
        I/O decode, transmit copy, core ends of all line crossings but the
-       transmit toggle's level
+       frame toggles' synchronizers and levels and the receive arming
      - SPI port, registers and counters, scheduler table, test controller,
-       defect synchronizers, clock monitors, level of the transmit toggle,
-       contents of IMEM, DMEM and the register file
+       defect synchronizers, clock monitors, synchronizers and levels of both
+       frame toggles, receive arming, contents of IMEM, DMEM and the register
+       file
    * - receive
      - CONTROL bit 1, BIST
-     - framer, pointer interpreter, capture, line copy of the configuration,
-       both ends of the receive crossings
-     - ``ohb_rx`` contents, ``drop_clk``, receive clock monitor
+     - framer, pointer interpreter, capture, receive toggle and frame pulse,
+       line copy of the configuration, both ends of the other receive
+       crossings
+     - ``ohb_rx`` contents, ``drop_clk``, receive clock monitor, core end of
+       the receive toggle (its level follows the cleared toggle, and the
+       arming stays)
    * - transmit
      - CONTROL bit 2, BIST
-     - add framing, pointer generator, framer, transmit root gate, line copy of
-       the configuration, both ends of the transmit crossings
-     - ``ohb_tx`` contents, transmit clock monitor
+     - add framing, pointer generator, framer, transmit root gate, transmit
+       toggle and frame pulse, line copy of the configuration, both ends of
+       the other transmit crossings
+     - ``ohb_tx`` contents, transmit clock monitor, core end of the transmit
+       toggle (its level follows the cleared toggle)
 
 No port accepts a transfer while the logic behind it is in reset. The SPI port
 ignores all frames during the pad reset, and a frame that is under way when
@@ -529,8 +537,9 @@ are cleared by the pad reset alone. The edge detector is held in reset during
 the pad reset, a core reset, a transmit reset and BIST, and ``ohb_tx_copy``
 during the pad reset and a core reset. Every edge that the detector sees
 outside reset is a flip of ``tx_toggle`` and copies, the first flip after a
-reset included (review finding R19). The table below lists what each reset
-does to the toggle and which flip copies first after it.
+reset included (review finding R19). Release 1.3 behaves as release 1.2
+here. The table below lists what each reset does to the toggle, which flip
+copies first after it and which half the first event after it writes.
 
 .. list-table::
    :header-rows: 1
@@ -558,6 +567,10 @@ does to the toggle and which flip copies first after it.
        held, the core writes half 1
      - first flip after the line starts
      - first flip only armed, second flip copied
+   * - receive
+     - no change on the transmit side
+     - next flip
+     - as in release 1.2
    * - BIST entry
      - both line domains held in reset, ``tx_toggle`` cleared, stores and
        copy stopped, both halves left at zero
@@ -576,11 +589,17 @@ copy. The words that events stored into half 0 since the last flip are then
 never sent, and the first copy overwrites them unless an event stores them
 again after the reset.
 
-A flip that falls inside a core reset changes the write half without a copy,
-because the detector and the copy are held, and a core reset that comes while
-a copy runs ends it. From the next flip on, the words that no event stores
-again carry the overhead that was sent before that flip. The copy ends within
-about 200 core cycles of the flip.
+A core reset holds the edge detector and ``ohb_tx_copy`` but not the level.
+A flip of ``tx_toggle`` inside a core reset therefore changes the write half
+with no copy, and a core reset that comes while a copy runs ends that copy
+early. From the next flip on, the words that no event stores again carry the
+overhead that was sent before that flip (review finding R24). A copy ends
+within about 200 core cycles of its flip. A core reset requested over SPI
+lasts at least the 56 ``spi_sclk`` edges of the CONTROL write that clears
+it, 4 us at 15 MHz and 56 us at 1 MHz, against one flip every 125 us, so a
+reset of 56 us meets a flip or a copy in about 45% of cases. This is a known
+limitation of releases 1.1, 1.2 and 1.3. The Madurai-TOHP Integration Notes, section 6, give the host rule for
+it.
 
 In release 1.1 the synchronizer and the level register were cleared with the
 edge detector by every reset of either domain, and the first edge after a reset
@@ -592,6 +611,100 @@ after BIST. After a core reset with the toggle at 1, the level rose on leaving
 reset, which armed the detector without a copy and so kept the words stored
 before the reset, and the first flip copied, as in release 1.2. This is the
 only change of function in release 1.2.
+
+8.2 Receive toggle across resets
+--------------------------------
+
+The core end of the receive toggle has the same parts as the transmit end.
+The complement of its level is the core's read half, and its pulse is the
+receive frame pulse, which aligns the scheduler frame (section 10.2). The
+synchronizer, the level register and the arming of the edge detector are
+cleared by the pad reset alone. The pulse is held in reset by
+``core_rx_rst_n`` during the pad reset, a core reset, a receive reset and
+BIST, and after a core reset it is released two core cycles after the rest of
+the core. The first edge after the pad reset only arms the detector, because
+the receive side may leave reset in mid-frame. Every later edge that the
+detector sees outside reset gives a pulse, and an edge inside a reset only
+moves the level. The receive side flips only after a frame that it captured
+from its start, so the first flip after a core, receive or BIST reset ends a
+whole frame and aligns the scheduler at once (review finding R23).
+
+The table below lists, for release 1.3, what each reset does to the receive
+toggle and level, which flip gives the first pulse and which half the first
+event after the reset reads. After a core reset that event is entry 0 of the
+flywheel frame that starts when the core leaves reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 18 26
+
+   * - Reset
+     - Toggle and level
+     - First pulse
+     - Read half
+     - Releases 1.1 and 1.2
+   * - pad
+     - ``rx_frame_toggle``, the level and the arming cleared
+     - second flip, the first only arms
+     - half 1 until the first flip
+     - as in release 1.3
+   * - core, ``rx_frame_toggle`` at 1
+     - the receive line runs on and the toggle is kept, the level follows it
+       through the reset and the arming is kept, while the pulse is held
+     - first flip after the reset
+     - the last complete half (half 0)
+     - level and arming cleared, an event released as the core leaves reset
+       reads half 1, which is being captured, the level's rise on release
+       arms and the first flip gives the pulse
+   * - core, ``rx_frame_toggle`` at 0
+     - as with the toggle at 1
+     - first flip after the reset
+     - the last complete half (half 1)
+     - level and arming cleared, first flip only arms, second flip gives the
+       pulse
+   * - receive
+     - ``rx_frame_toggle`` cleared, the level follows it to 0 while the pulse
+       is held, so the clearing edge gives no pulse, arming kept
+     - first flip after the reset
+     - half 1, a frame from before the reset, until the first flip
+     - level and arming cleared, first flip only arms, second flip gives the
+       pulse
+   * - transmit
+     - no change on the receive side
+     - next flip
+     - unchanged
+     - as in release 1.3
+   * - BIST entry
+     - both line domains held in reset as by a receive and a transmit reset,
+       the level follows the cleared toggle to 0, arming kept, both halves of
+       both buffers left at zero
+     - none until exit
+     - half 1
+     - level and arming cleared
+   * - BIST exit
+     - the receive path searches for frame again
+     - first flip
+     - half 1 until the first flip
+     - first flip only arms, second flip gives the pulse
+
+A flip whose edge reaches the level inside a core reset, or within the two
+cycles by which the pulse's reset outlasts the core's, moves the level and
+the read half and gives no pulse. The scheduler then aligns at the next flip.
+The arming is set by the first level edge after the pad reset and is cleared
+only by the next pad reset. A core, receive or BIST reset that comes before
+that edge leaves the detector unarmed, so the first flip after it only arms,
+as after the pad reset.
+
+In releases 1.1 and 1.2 the synchronizer, the level and the arming were
+cleared with the pulse by every core, receive and BIST reset. After a core
+reset ``core_rst_n`` is released two core cycles before ``core_rx_rst_n``
+(``reset_ctrl``), and the cleared synchronizer then takes three more cycles
+to bring the level to the toggle. With the toggle at 1, an event released as
+the core left reset latched half 1 and read bytes of the frame being
+captured. With the toggle at 0, and after a receive reset or BIST, no edge
+was seen on release, so the first flip only armed the detector and the
+scheduler aligned at the second flip, one frame later than in release 1.3.
+The receive edge detector is the only change of function in release 1.3.
 
 9. Processor
 ============
@@ -917,6 +1030,11 @@ domain, so no lockup latch is needed. The chains are assigned as below.
 
 Capture between clock domains is masked by pattern generation, because the
 three clocks are not timed together.
+
+In ``test_mode`` every domain reset follows ``rst_n``, and the constraints
+bound the paths from ``rst_n`` to all 7,799 flop reset pins with no removal
+check. The tester must therefore hold ``rst_n`` high and steady from the first
+shift cycle to the last unload, capture included.
 
 Each ``rx_data`` bit is also line data for the receive registers. Where its
 chain is clocked by ``core_clk`` or ``add_clk`` (bits 0 to 4 and 7), a NOR
