@@ -254,7 +254,9 @@ it.
      - ``reset_core``: the scheduler aligns at the first receive flip after
        a core reset at toggle 1. The ``[[fault]]``
        ``tests/faults/rx_arming_on_rx_reset.patch``, which moves the arming
-       back to ``core_rx_rst_n``, must fail it.
+       back to ``core_rx_rst_n``, must fail it. ``reset_rx``: its first
+       receive reset comes at receive toggle 1, and the model gives its
+       clearing edge no pulse.
    * - R24
      - A core reset set and cleared by two CONTROL writes lasts 4 to 56 us.
        A transmit flip inside it, or the end of a copy that it cuts short,
@@ -475,8 +477,9 @@ the trial ``eco-02`` and, for the runs added to R19, run ``eco-06``.
        the chip's (``fill-01``).
      - timing
 
-R23 to R26 concern release 1.3. Their runs are planned, and no result is in
-yet.
+R23 to R26 concern release 1.3. The results below are from run ``eco-07``
+(release 1.3 built and signed off on a build that held releases 1.1 and
+1.2) unless a row names ``eco-08``.
 
 .. list-table::
    :header-rows: 1
@@ -488,11 +491,16 @@ yet.
      - Source
    * - R23
      - ``reset_core``; fault ``rx_arming_on_rx_reset``
-     - planned
+     - ``reset_core`` passes on release 1.3 and fails on 1.1 and 1.2; the
+       fault fails it (the scheduler aligns one frame late). The clearing
+       edge of ``reset_rx``'s receive reset is checked in the model only:
+       neither fault fails ``reset_rx``.
      - bench, faults
    * - R24
      - ``tx_flip_core_reset``; ``tx_flip_core_reset_copied`` (listed miss)
-     - planned
+     - not fixed: a full fix needs a second register (``eco-07``, section
+       3). ``tx_flip_core_reset`` passes on 1.2 and 1.3 and fails on 1.1;
+       ``tx_flip_core_reset_copied`` fails on every release.
      - bench
    * - R25
      - ``make signoff`` of releases 1.1, 1.2 and 1.3 from a clean clone
@@ -501,5 +509,6 @@ yet.
    * - R26
      - fault ``rx_detector_release_1_2`` against ``reset_core``, with and
        without ``--release``
-     - planned
+     - fails ``reset_core`` in sign-off (J0 ``01`` sent where the last
+       complete frame has ``5b``); the release run is in ``eco-08``
      - faults

@@ -1072,3 +1072,86 @@ back when written.
 The clock net to ``dmem1``'s A_CLK is held with the clock tree, so its
 strict antenna ratio stays at 213.8, within the 220 that sign-off's
 guidance lets stand against the limit of 200.
+
+16. Revision 1.3
+================
+
+Release 1.3 is a metal-only revision of release 1.2. Its base layers, every
+placed cell and its top metals are those of release 1.2, which has release
+1.1's. It is built by ``make signoff`` after release 1.2, from the committed
+patches and edits in ``eco13/`` applied to release 1.2's final database,
+and signed off with its own configuration (``signoff/tohp_eco13.toml``, the
+same locked limits, a ``[frozen]`` table against the rebuilt release 1.2,
+and goals of 0 cells added, removed, resized or moved and at most 2 nets
+rerouted).
+
+16.1 Changes and reasons
+------------------------
+
+.. table::
+
+   ======================= ===================================================================
+   Change                  Reason
+   ======================= ===================================================================
+   receive frame edge      In releases 1.1 and 1.2 a core reset cleared the receive
+   detector                detector's synchronizer, level and arming, and
+                           ``core_rx_rst_n`` ended two core cycles after the scheduler's
+                           reset, so an event released as the core left reset with the
+                           receive toggle at 1 read the half being captured, and with the
+                           toggle at 0 the scheduler aligned one frame late. In release 1.3
+                           the synchronizer, level and arming follow the pad reset only
+                           (specification, section 8.2). The RTL change is
+                           ``eco13/rtl.patch``; bench and model change by
+                           ``eco13/bench.patch``. The four reset pins move from
+                           ``core_rx_rst_n`` to ``net13190`` of the pad reset tree, whose
+                           ``sg13g2_buf_1`` drives seven reset pins with it.
+   ======================= ===================================================================
+
+The edits are listed in ``eco13/function.edits``. ``flow/eco/route_changed.py``
+routes only the two changed nets (``net13190`` and ``core_rx_rst_n``) while
+every other net's wiring is held. ``flow/eco/check_routed.py`` then measures
+their wiring against every other shape with the held wires as ordinary
+wiring, and ``flow/eco/compare_wires.py`` checks that no other net's wiring
+and no clock net changed. The transmit flip inside a core reset (section 6)
+is not changed, because restoring a copy cut short by a core reset needs a
+register that no spare group has (run ``eco-07``).
+
+16.2 Spare cells used and left
+------------------------------
+
+Release 1.3 uses no spare cell. The 1,317 spare cells that release 1.2
+left (section 15.2) are all left as they were.
+
+16.3 Changed masks
+------------------
+
+``flow/finish/compare_layers.py --metal-only --xor`` compares release 1.3's
+sealed and filled GDS with release 1.2's and with release 1.1's, layer by
+layer. Against release 1.2, 8 of the 58 layers differ: Metal2, Metal3 and
+Metal4, Via2 and Via3, and the fill of Metal2, Metal3 and Metal4. Against
+release 1.1, the 13 layers of release 1.2 differ (section 15.3). Every
+other layer is equal.
+
+16.4 Sign-off of release 1.3
+----------------------------
+
+Run ``eco-07`` gave SIGNOFF PASS on ``tohp-eco13`` with 31 checks passed,
+among them lock, equiv, rtl, frozen (base layers, pins, pin order, outline,
+ports, placement, clock tree and top metals of release 1.2 kept), goals
+(0 cells added, removed, resized or moved, 2 nets rerouted) and both
+faults. Every own script passes. Setup and hold at every mode and corner
+equal release 1.2's (section 15.4) within 0.01 ps: fast-corner hold is
++0.026 ns, slow-corner setup +0.752 ns in ``func`` and ``bist`` and
++1.826 ns in ``shift``.
+
+The views of release 1.3 are written by ``make eco13-handoff`` into
+``build/eco13/handoff``, with the same content as section 13, and each is
+read back when written.
+
+16.5 What stays open
+--------------------
+
+A transmit flip inside a core reset, or a copy cut short by one, still
+changes the write half with no copy, in every release, and the host rule of
+section 6 applies. The clock net to ``dmem1``'s A_CLK keeps its strict
+antenna ratio of 213.8, as in release 1.2.

@@ -15,99 +15,68 @@ BIST on all eight SRAMs. The chip is one flat level, `tohp`, in IHP SG13G2
 with 75 pads. The specification is `doc/spec.rst`, the ports and registers
 are in `doc/interface.rst`, the data for chip integration in
 `doc/integration.rst`, and the review findings with their tests in
-`doc/design_review.rst`.
+`doc/design_review.rst`. Release 1.1 is built from the frozen RTL and
+scripts, and the metal-only revisions 1.2 and 1.3 from the patches and
+edits in `eco/` and `eco13/` on the database of the release before.
 
 ![Routed tohp chip: pads (yellow), SRAM macros (red), standard cells (blue), top-metal grid](runs/tohp_final.png)
 
 The picture is the routed database of run `route-09` (see `runs/`).
 
-![Release 1.2: changed wiring (red) over the cells (faint), macros and pads](runs/release-1.2-changes.png)
+![Release 1.3: changed wiring (red) over the cells (faint), macros and pads](runs/release-1.3-changes.png)
 
-The second picture is release 1.2's database from run `eco-05`, without
-the top-metal grid: the wiring of the 22 nets that the revision changed is
-drawn in red, widened by 3 um on each side so that it shows at this scale,
-and the five spare logic cells that it uses in green (`make eco-picture`).
-The tie-high that it uses is not marked.
+The second picture is release 1.3's database from run `eco-07`, without
+the top-metal grid: the wiring of the two nets that the revision changed is
+drawn in red, widened by 3 um on each side so that it shows at this scale
+(`make eco13-picture`). The revision uses no spare cell.
 
 ## Status
 
-**Release 1.2** is signed off. It is a metal-only revision of release 1.1:
-its base layers, every placed cell and its top metals are release 1.1's,
-and only Metal1 to Metal5, their vias and their fill change. Its sources are
-release 1.1's frozen RTL and scripts with the patches and edits in `eco/`.
-Run `eco-05` took a clean clone of commit 94a44ba through one `make
-signoff`: it rebuilt release 1.1, found it equal to release 1.1's records
-(`tests/base_identity.sh`: final database sha256 260ebab1... and all 58
-layers of `runs/release-1.1-layers.tsv`), gave **SIGNOFF PASS** on `tohp`
-(29 passed, every figure equal to `route-09`'s), built release 1.2 on it and
-gave **SIGNOFF PASS** on `tohp-eco` (31 passed: frozen, goals with 0 cells
-added, removed, resized or moved and 22 nets rerouted, faults, record),
-with every own script passing on each release, the strict antenna deck
-included. `signoff run signoff/tohp_eco.toml --release` on the same results gave
-SIGNOFF PASS with the release bars (32 passed, lock included), and `make
-eco-handoff` wrote release 1.2's views and read each back. `runs/eco-05.rst` records the run.
+**Release 1.3** is a functional metal-only revision of release 1.2. Its
+base layers, every placed cell and its top metals are release 1.2's (and so
+release 1.1's), and only Metal1 to Metal5, their vias and their fill
+change. Its one change of function is the receive frame edge detector,
+whose synchronizer, level and arming now follow the pad reset only, so that
+the first event after a core reset reads the last complete frame and the
+first receive flip after a core, receive or BIST reset aligns the scheduler
+(specification, section 8.2). In the netlist four reset pins move from
+`core_rx_rst_n` to a net of the pad reset tree, and two nets are rerouted.
+Its sources are release 1.2's with the patches and edits in `eco13/`,
+applied to a copy of their own.
 
-Run `eco-06` repeated the whole `make signoff` from a clean clone of commit
-16da874, which adds two reset runs to release 1.2's bench and plays the
-reset runs on both releases' RTL (`tests/release_runs.sh`). It took 118
-minutes and gave the same verdicts and figures: release 1.1 rebuilt equal
-to its records, **SIGNOFF PASS** on `tohp` (30 passed, lock included) and on
-`tohp-eco` (32 passed, lock included; coverage 98.5% of lines and 95.5% of
-branches, mutants 28 of 30 and 19 of 20, with the new runs passing), the
-same 13 changed layers, the reset runs as expected on both releases and
-every own script passing on each. `signoff run signoff/tohp_eco.toml
---release` at 16da874 on `eco-05`'s results passed again (32 passed). The
-one commit after it, 2c88d0f, adds a listed miss (below) and changes no
-input of the flow or of a sign-off run. `runs/eco-06.rst` records it.
+Run `eco-07` built release 1.3 on release 1.2's database in the working
+build folder and gave **SIGNOFF PASS** on `tohp-eco13` (31 passed: lock,
+equiv, rtl, frozen against release 1.2, goals with 0 cells added, removed,
+resized or moved and 2 nets rerouted, both faults, bench 17 of 17), with
+every own script passing, the changed masks on the metal-only list against
+both earlier releases, and the reset runs as expected on all three
+releases' RTL. Its figures were recorded in `runs/signoff.csv` (commit
+718741c). Run `eco-08` repeats the whole `make signoff` of the three
+releases from a clean clone (below).
 
 | Item | State |
 |---|---|
-| Transmit copy from the first flip after any reset (specification sections 3 and 8.1, `eco/rtl.patch`) | closed in 1.2: `reset_tx`, `reset_core` (toggle at 1 and at 0) and `bist` pass on release 1.2's RTL and netlists; the fault patch restoring release 1.1 fails `reset_tx`, and on release 1.1's RTL all three fail (`tests/release_runs.sh`, `eco-06`) |
-| Routing of changed nets with every other net held (`flow/eco/route_changed.py`) | closed: trial `eco-02` rerouted 2 nets and no other net or clock net; in `eco-05` 17 nets changed wiring, no clock net |
-| Function from spare cells (`eco/function.edits`) | closed: one spare buffer and one spare tie (integration notes, section 15); sign-off's equiv and rtl pass |
-| Hold of +20 ps at every endpoint (`eco/hold.edits`) | closed: four spare multiplexers; fast hold +26.3 ps on sign-off's extraction and +34.8 ps with the drawn fill, every mode (`eco-05`) |
-| Timing with the fill's coupling (`flow/eco/fill_timing.sh`) | closed: release 1.1 in `fill-01` (slow and fast), release 1.2 in `eco-05` (slow, typical and fast), all three modes; the fill costs 139 ps of slow setup (+0.613 ns) |
-| Fill clearance set from that timing | kept at 0.2 um: 0.5 um costs 9 ps of hold on the `store_addr` paths and drops a Metal2 window to 24.1% (`fill-01`) |
-| Strict antenna deck (own check `antenna_strict`) | passes on both releases within sign-off's guidance of 220 against the ratio of 200; release 1.1 has three SRAM input nets over 200 (worst 213.8), release 1.2 reroutes the two data nets and keeps the clock net to `dmem1` A_CLK at 213.8, held with the clock tree |
-| Changed masks (`flow/finish/compare_layers.py --metal-only --xor`) | 13 of 58 layers differ: Metal1 to Metal5, Via1 to Via4, and the fill of Metal2 to Metal5 |
-| Release run, hand-off views, tag | done: `--release` SIGNOFF PASS (32 passed), 14 views written and read back, tag `1.2` |
-| Core-reset, pad-reset and BIST runs passing on release 1.1 as well | closed by two runs with the scheduler running, `reset_core_running` (core reset with the toggle at 1 and at 0) and `bist_running` (pad reset, BIST entry and exit): both pass on the RTL of both releases (`tests/release_runs.sh`, `eco-06`). `reset_core` and `bist`, which stop the scheduler after a store before the first flip, still fail on release 1.1, because 1.1 loses that overhead after those resets too; they were kept as they are |
-| Strict antenna ratio under 200 on every net of release 1.2 | open: the clock net to `dmem1` A_CLK stays at 213.8 (within the 220 that sign-off's guidance lets stand) |
-| Receive half read by the event released as the core leaves a core reset | open in both releases: the listed miss `rx_half_core_reset` fails on each (`make eco-listed-misses`, `eco-06`); not fixed |
-| Revision router checking its result with the held wires as regular wiring | open: `eco-03`'s three Metal2 spacings were found by sign-off, not by `flow/eco/route_changed.py` |
+| Receive half read by the first event after a core reset (R26, `eco13/rtl.patch`) | closed in 1.3: `reset_core`, one of the twelve counted runs, now has a core reset at receive toggle 1 with an event released as the core leaves reset; it passes on release 1.3 and fails on 1.1 and 1.2 (`tests/release_runs.sh`), and the fault restoring release 1.2's detector fails it (`eco-07`) |
+| Scheduler aligned at the first receive flip after a core reset (R23) | closed in 1.3: `reset_core` checks it, and the fault that moves only the arming back to `core_rx_rst_n` fails it; `reset_rx` has a receive reset at toggle 1, whose clearing edge the model gives no pulse (model check only) |
+| Transmit flip inside a core reset (R24) | open, listed: stated in the specification (section 8.1); `tx_flip_core_reset` checks the stated behaviour and passes on 1.2 and 1.3; `tx_flip_core_reset_copied`, which expects the copy, fails on every release (`make eco13-listed-misses`). A full fix needs a second register (`runs/eco-07.rst`, section 3); host rule in the integration notes, section 6 |
+| Sources of each release apart (R25) | closed: release 1.3's patches and edits in `eco13/`, applied after `eco/` to `build/eco13/src`; release 1.2's copy and configuration are unchanged |
+| Revision router checking its own result | closed: `flow/eco/check_routed.py` measures the rerouted wiring against every other shape with the held wires as ordinary wiring, in the stage; 0 violations on release 1.3 and on release 1.2's nets, 5 on a wire placed 0.1 um beside a rerouted net (`make eco13-route-case`) |
+| Hold of +20 ps on both extractions | closed on sign-off's extraction: +26.3 ps at the fast corner in every mode (`eco-07`); with the drawn fill: see `eco-07` |
+| Strict antenna deck on every rerouted net | passes: only the clock net to `dmem1` A_CLK stays over 200 (213.8, within the 220 that sign-off's guidance lets stand), as in release 1.2 |
+| Changed masks | against release 1.2: 8 of 58 layers (Metal2 to Metal4, Via2, Via3, the fill of Metal2 to Metal4); against release 1.1: the 13 of release 1.2 |
+| Test-mode reset held through scan | closed: specification section 13.1 and integration notes section 8.1 state it, and `tests/scan_shift.sh` fails when `rst_n` moves between the first shift and the last unload (seen failing on a 10 ns glitch) |
+| Clean `make signoff` of all three releases, release run, views, tag | in run `eco-08` |
 
-Release 1.1 stands as below.
+### Base figures
 
-Release 1.1 is **signed off**. Run `route-09` took commit 410626a from a
-clean clone through the whole flow to a sealed and filled GDS in one
-`make signoff`, with no stage repeated, and its `signoff run` gave
-**SIGNOFF PASS** on every check in the modes `func`, `shift` and `bist` at
-three corners (29 passed; frozen, rebuilt, levels, faults and record not
-applicable). Every own script passed beside it. Before the sign-off run
-started, the clone was brought to commit 28ee3d8, which empties
-`signoff/pending`; the commits in between change documents, run records and
-analysis scripts, none an input of the flow. `runs/route-09.rst` records the
-run, and `runs/signoff.csv` its recorded figures (commit 57ac960).
-
-Closed since `route-06`, the last run before release 1.0:
-
-- routing and DRC: the repair hook reads slack on a written copy of the
-  routed database, so that the router's patches stay (0 router and 0 DRC
-  markers, where `route-06` had 39,420);
-- crossings: each LOP level leaves `rx_pointer` from a register on the
-  receive stage clock (RTL, commit fbcf0b5);
-- grid and IR drop: the scan-input delay cells are held only once their
-  supplies are connected (drop 0.33% on VDD, 0.24% on VSS);
-- clock slew at the typical corner: leaf nets whose registers span more
-  than 400 um are cut, each part with its own buffer (117 ps against 150);
-- electrical: the repair round after routing sizes up the driver of each
-  capacitance or slew miss that the check of the routed copy lists (0 pins
-  over in every mode and corner).
-
-Runs `route-07` (stopped at global route) and `route-08` (its sign-off cut
-off by a machine shutdown, electrical open) lie in between. The correlation
-of the flow's estimates with sign-off is in `runs/corr-01.rst` and
-`runs/corr-02.rst`, and the hand-off views are built by `make handoff`.
+The figures below are release 1.1's, from run `route-09` and its sign-off.
+Releases 1.2 and 1.3 keep every placed cell and change only wiring, so the
+figures hold for them too, except hold slack (release 1.3: +26.3 ps at the
+fast corner, `eco-07`) and where a revision's section says otherwise. The
+power and standby figures are estimates, because they rest on power at the
+typical corner alone, from activity without cell delays, and on the SRAMs'
+scalar power entries. The correlation of the flow's estimates with
+sign-off is in `runs/corr-01.rst` and `runs/corr-02.rst`.
 
 **RTL.** The RTL was frozen at commit aaa5336. Two changes followed. At
 commit e7bdd0b an enabled channel that no AU-4 leaves unused shows LOP from
@@ -116,11 +85,6 @@ specification's section on pointer interpretation states (the long run
 `lop_start` failed on the frozen RTL and passes since). At commit fbcf0b5
 each LOP level leaves `rx_pointer` from a register, so that sign-off's
 crossing check sees one register per crossing.
-
-The figures below come from `route-09` and its sign-off. The power and
-standby figures are estimates, because they rest on power at the typical
-corner alone, from activity without cell delays, and on the SRAMs' scalar
-power entries.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
@@ -142,7 +106,7 @@ power entries.
 | Zero DRC, LVS and antenna errors on the final GDS | DRC 0 (863 rules with density), LVS 26 of 26, antenna 0 nets | `route-09` | met |
 | Sign-off checks lock, design, bench, coverage, mutants | all pass: lines 98.5%, branches 95.5%, mutants 28 of 30 and 19 of 20 | `route-09` | met |
 
-### Final chip
+### Final chip of release 1.1
 
 The final GDS of `route-09`, from its sign-off run and own scripts. Slack at
 each mode and corner, the worst of the register and port checks:
@@ -182,7 +146,7 @@ store address to the transmit copy. The repair round after routing took it
 to +0.050 ns on its own session's parasitics, which the extraction reads as
 +0.001 ns.
 
-### Sign-off run
+### Sign-off run of release 1.1
 
 One `signoff run signoff/tohp.toml -j 8 --record` on the layout of
 `route-09`, every check in every mode and corner:
@@ -240,16 +204,27 @@ run `lop_start` (LOP of an enabled channel before its first pointer
 evaluation) failed on the frozen RTL, passes since e7bdd0b, and runs in
 `make signoff` (`tests/long_runs.sh`).
 
-Release 1.2's bench adds two extra runs, `reset_core_running` and
-`bist_running`, which pass in its sign-off (`eco-06`). `tests/release_runs.sh`
-(`make eco-release-runs`, also in `make ci` and `make eco-signoff`) builds
-release 1.2's bench with Verilator on each release's RTL and plays five
-reset runs: the two new ones pass on both releases, and `reset_tx`,
-`reset_core` and `bist` pass on 1.2 and fail on 1.1 with a transmit
-comparison, as they must. It was seen failing with 1.2's RTL given as
-1.1's and with a case folder missing. One run is a listed miss:
-`rx_half_core_reset` fails on both releases (`make eco-listed-misses`,
-weaknesses below).
+Release 1.3's bench is release 1.2's with the receive case folded into
+`reset_core`, which now has four core resets: two at receive toggle 1 with
+the scheduler running, one checking the half that the first event reads
+(J0 of the last complete frame) and one checking that the scheduler aligns
+at the first receive flip, and the two of release 1.2 at transmit toggle 1
+and 0 with the scheduler stopped. `reset_rx` has its first receive reset at
+receive toggle 1. Its extra runs are `frame_loss`, `reset_core_running`,
+`bist_running`, `rx_half_core_reset` and `tx_flip_core_reset`.
+`tests/release_runs.sh` (`make eco13-release-runs`, also in `make ci` and
+`make signoff`) builds release 1.3's bench with Verilator on the RTL of each
+release and plays seven reset runs against the outcomes below; it was seen
+failing with release 1.3's RTL given as release 1.2's and with a design
+file missing.
+
+| Run | 1.1 | 1.2 | 1.3 |
+|---|---|---|---|
+| `reset_core_running`, `bist_running` | pass | pass | pass |
+| `reset_tx`, `bist` | fail | pass | pass |
+| `reset_core`, `rx_half_core_reset` | fail | fail | pass |
+| `tx_flip_core_reset` | fail | pass | pass |
+| `tx_flip_core_reset_copied` (listed miss, `make eco13-listed-misses`) | fail | fail | fail |
 
 Mutants: 28 of 30 over all modules and 19 of 20 in control logic are killed in
 `route-09`'s sign-off run (27 of 30 and 18 of 20 by the bench alone, without
@@ -276,25 +251,27 @@ Weaknesses known and left open:
   the core's write half changes at that edge without a copy. This holds
   after a transmit reset, the pad reset, BIST and a core reset with
   `tx_toggle` at 0: the release 1.2 runs `reset_tx`, `reset_core` and `bist`
-  all fail on release 1.1's RTL. Both releases lose the words stored into
+  all fail on release 1.1's RTL. Every release loses the words stored into
   half 0 since the last flip when a transmit reset comes with the toggle at
-  1, and a flip inside a core reset is not copied; no run tests the latter.
-- Both releases: an event released in the first cycles after a core reset
-  latches the receive half while the receive edge detector is still held in
-  reset, because its reset (`core_rx_rst_n`) ends two core cycles after that
-  of the scheduler (`core_rst_n`). The detector's level then reads 0, so
-  with the receive toggle at 1 that event reads the half that the receiver
-  is filling instead of the last complete frame. Release 1.1 has the same
-  on the transmit side, where such an event writes into the half being
-  sent; release 1.2's transmit level follows the pad reset only and closes
-  that. The receive side was found by reading a trace of `reset_core` under
-  Icarus and is not fixed. The run `rx_half_core_reset` shows it: it fails
-  on both releases (J0 of the frame being captured sent instead of the last
-  complete frame's; on release 1.1 the transmit side fails as well) and is a
-  listed miss, played by `make eco-listed-misses` and by nothing that CI or
-  `make signoff` runs. The other bench runs stop the scheduler during a
-  core reset or release their first event later, so none of them sees it.
-- Under Icarus, `reset_core` and `reset_core_running` fail on both releases:
+  1.
+- Releases 1.1 and 1.2: an event released in the first cycles after a core
+  reset latches the receive half while the receive edge detector is still
+  held in reset, because its reset (`core_rx_rst_n`) ends two core cycles
+  after that of the scheduler (`core_rst_n`). With the receive toggle at 1
+  that event reads the half that the receiver is filling. Release 1.3
+  closes it; the integration notes keep a host rule for the earlier
+  releases.
+- Every release: a transmit flip inside a core reset, or a copy cut short
+  by one, changes the write half with no copy, so words that no event
+  stores again go out with older overhead (listed miss
+  `tx_flip_core_reset_copied`, host rule in the integration notes,
+  section 6).
+- The clearing edge of a receive reset is shown to give no pulse by the
+  model alone: both receive faults pass `reset_rx`, so a detector that
+  pulsed there would be caught only if it moved the frames that
+  `reset_rx` compares.
+- Under Icarus, `reset_core` and `reset_core_running` of release 1.2's
+  bench fail on releases 1.1 and 1.2 (not tried on release 1.3's bench):
   the kit's SRAM model leaves unwritten words unknown, and the first frame
   event after the pad reset reads such a word of the receive half, which
   Verilator reads as 0. With that memory set to 0 at time 0 the run passes
@@ -310,19 +287,24 @@ Weaknesses known and left open:
   is not modelled, and the geometric bound on the fill's capacitance, about
   seven times the extraction, reads fast hold at -0.128 ns at an `rf1` BIST
   data input and was not tightened.
-- Release 1.2 keeps the clock net to `dmem1` A_CLK at a strict antenna ratio
-  of 213.8 (limit 200), within the 220 that sign-off's guidance allows; it
-  is held with the clock tree, so the revision does not reroute it.
+- Releases 1.2 and 1.3 keep the clock net to `dmem1` A_CLK at a strict
+  antenna ratio of 213.8 (limit 200), within the 220 that sign-off's
+  guidance allows; it is held with the clock tree, so neither revision
+  reroutes it.
 - The revision's router session checks the new wiring against the held
-  wires as special wiring, and in `eco-03` missed three Metal2 spacings that
-  sign-off's routing check found; their neighbours are now rerouted by
-  name in `eco/function.edits` and `eco/hold.edits`. A later revision
-  would meet the same gap: `flow/eco/route_changed.py` does not check its
-  result with the held wires as regular wiring.
+  wires as special wiring, and in `eco-03` missed three Metal2 spacings
+  that sign-off's routing check found. Release 1.3's stage measures its
+  result with `flow/eco/check_routed.py` (spacing tables and cut spacing of
+  the technology LEF only, no end-of-line or via enclosure rule);
+  `flow/eco/route_changed.py`, an input of release 1.2's database, is
+  unchanged. A rerun of `eco-03`'s edits did not reproduce its three
+  spacings, so the check was seen failing only on a drawn case.
 - In shift mode the false path and maximum delay from `rst_n` cover the
   reset pin of every flop, because every domain reset follows `rst_n`
-  there; this is safe only while the tester holds `rst_n` through shift
-  and capture, which no document states (integration notes, section 14).
+  there; this is safe only while the tester holds `rst_n` high from the
+  first shift to the last unload, which the specification (section 13.1)
+  and the integration notes (section 8.1) now state and the scan
+  simulation checks for its own pattern.
 - The placement is one block of cells over most of the core (the layout
   picture); the unit placement of the specification's floorplan section is
   not enforced. Regions that guide the line paths beside their buffers and
@@ -332,8 +314,8 @@ Weaknesses known and left open:
   floorplan, because it reads short nets at about twice their extracted
   wire (`runs/corr-02.rst`). The placement estimate reads nets up to
   100 fF about 1.55 times heavy as well, so repair at placement overworks.
-- Release 1.1 only: hold at the fast corner passes by 1 ps (release 1.2
-  reads +26.3 ps on sign-off's extraction and +34.8 ps with the fill). The repair round after routing
+- Release 1.1 only: hold at the fast corner passes by 1 ps (releases 1.2
+  and 1.3 read +26.3 ps on sign-off's extraction). The repair round after routing
   judges hold on its own session's parasitics, which read that path at least
   49 ps better than the extraction, and it is not repeated when the routed copy
   reads less margin than its target.
@@ -344,50 +326,32 @@ Weaknesses known and left open:
 
 ## Releases
 
-**Release 1.2** (tag `1.2`) is a metal-only revision of release 1.1. Its figures come from run `eco-05`, repeated by `eco-06` below: one
-`make signoff` from a clean clone of commit 94a44ba rebuilt release 1.1
-equal to its records and gave SIGNOFF PASS on `tohp` (29 passed) and on
-`tohp-eco` (31 passed), with every own script passing on each, the strict
-antenna deck included. `signoff run signoff/tohp_eco.toml --release` on the
-same results, from a clean clone of commit dc4abc0, gave SIGNOFF PASS with
-the release bars: 32 passed, among them lock, frozen, goals, faults and
-record (every figure equal to `runs/signoff.csv`), and coverage and mutants
-counted by the design's own bench alone (lines 97.4%, branches 94.3%,
-mutants 27 of 30 and 18 of 20). `make eco-handoff` wrote release 1.2's 14
-views from its final database (sha256 654e9120...) and sealed GDS, and each
-read-back passed. The commits from 94a44ba to the tag add the targets
-`eco-handoff`, `eco-fill-timing` and `eco-picture`, make `make handoff`
-write both releases' views, add the typical corner to the fill timing, and
-change documents and run records; none is an input of the build. The changes, the spare cells used and left and the
-changed masks are in section 15 of the integration notes.
+**Release 1.2** (tag `1.2` on 785e693, run `eco-05`, repeated by
+`eco-06`) is a metal-only revision of release 1.1: the transmit frame edge
+detector's synchronizer and level on the pad reset, so that every transmit
+edge after a reset copies, four spare multiplexers for fast hold, and two
+SRAM input nets jumped for the strict antenna deck (integration notes,
+section 15). One `make signoff` from a clean clone rebuilt release 1.1
+equal to its records and gave SIGNOFF PASS on `tohp` and on `tohp-eco`
+(32 passed in `eco-06`, lock, frozen, goals, faults and record among them),
+with every own script passing; `signoff run signoff/tohp_eco.toml
+--release` passed (32 passed) and `make eco-handoff` wrote and read back its
+views. Its final database has sha256 654e9120...
+(`runs/release-1.2-database.sha256`), its GDS the layer record
+`runs/release-1.2-layers.tsv`, and `make signoff` holds the rebuilt release
+1.2 to both (`tests/base_identity.sh`). Its errata are the receive half
+after a core reset (closed in 1.3) and the transmit flip inside a core
+reset (open in every release); the integration notes give a host rule for
+each.
 
-After the tag, commits 16da874 and 2c88d0f add to release 1.2's bench, not
-to its design: the runs `reset_core_running` and `bist_running`, which give
-the resets of `reset_core` and `bist` with the scheduler running and pass on
-both releases, the own check `tests/release_runs.sh`, and the listed miss
-`rx_half_core_reset`. Run `eco-06` (a clean `make signoff` of 16da874 and a
-`--release` run on `eco-05`'s results) signed both releases off again with
-release 1.2's database unchanged (sha256 654e9120...). The tag stays on
-785e693.
-
-**Release 1.1** (tag `1.1`). Its
-figures come from `route-09`: the flow ran at commit 410626a, sign-off read
-the empty pending list of 28ee3d8, and its figures were recorded in
-57ac960. The chip is **signed off**: `make signoff` from a clean clone gave
-SIGNOFF PASS, and every own script passed. `signoff run signoff/tohp.toml
---release` on the same results, at commit 57ac960, gave SIGNOFF PASS with
-the release bars: 30 checks passed, among them record, which compared the
-figures with `runs/signoff.csv`, and coverage and mutants counted by the
-design's own bench alone (lines 97.4%, branches 94.2%, mutants 27 of 30 and
-18 of 20); frozen, rebuilt, levels and faults do not apply.
-`make handoff` wrote every view from `route-09`'s final database and GDS
-(14 files), and each read-back passed. The integration notes
-(`doc/integration.rst`) and the review table (`doc/design_review.rst`) carry
-`route-09`'s figures. The commits from 57ac960 to the release change
-documents, run records and comments only. After the release, commit 95eba5c
-folds two copies of a pin move in the clock-tree script into one procedure;
-a clean run to the tree with it writes a tree database identical to
-`route-09`'s.
+**Release 1.1** (tag `1.1`, run `route-09`) is the frozen design. The flow
+ran at commit 410626a from a clean clone, and `signoff run` gave SIGNOFF
+PASS on every check in every mode and corner (29 passed), with every own
+script passing; `signoff run signoff/tohp.toml --release` passed (30
+passed) and `make handoff` wrote and read back its 14 views. Its figures
+are in `runs/signoff.csv` (commit 57ac960) and above under Base figures.
+Its final database has sha256 260ebab1... (`runs/release-1.1-database.sha256`)
+and its GDS the layer record `runs/release-1.1-layers.tsv`.
 
 Release 1.0 (tag `1.0`) carried the figures of `route-06`, whose sign-off
 ended in SIGNOFF FAIL on routing and DRC, crossings, grid and IR drop,
@@ -397,9 +361,11 @@ electrical and clock slew at the typical corner. It was not signed off, and
 ## Use
 
 The test command is `.ci/run`, which calls `make ci`. It runs the sign-off
-checks lock, design, bench, coverage and mutants, the flow through placement
-with the floorplan, scan and constraint checks (`make flow-check`), and
-`signoff run --early` on the placed database.
+checks lock, design, bench, coverage and mutants of release 1.1, lock,
+design and bench of releases 1.2 and 1.3, the reset runs on all three
+releases' RTL, the flow through placement with the floorplan, scan and
+constraint checks (`make flow-check`), and `signoff run --early` on the
+placed database.
 
 | Target | Does |
 |---|---|
@@ -415,11 +381,15 @@ with the floorplan, scan and constraint checks (`make flow-check`), and
 | `make flow-gds` | the flow's GDS with seal ring and fill, `build/final/tohp.gds` |
 | `make flow-picture` | the layout picture in `runs/` |
 | `make scan-shift` | shift, capture and unload through all eight chains on the placed netlist |
-| `make signoff` | release 1.1 from a clean checkout to GDS, its identity with release 1.1's records, release 1.2 built on it, and `signoff run` of every check in every mode and corner on each, with `tests/own_checks.sh` beside them (`RECORD=--record` renews `runs/signoff.csv`) |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty and SPEF at each corner, netlists and an SDC for each mode, each read back once: release 1.1's in `build/handoff`, release 1.2's in `build/eco/handoff` |
+| `make signoff` | release 1.1 from a clean checkout to GDS, release 1.2 built on it and release 1.3 on release 1.2, the first two held to their records, and `signoff run` of every check in every mode and corner on each, with `tests/own_checks.sh` beside them (`RECORD=--record` renews `runs/signoff.csv`) |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty and SPEF at each corner, netlists and an SDC for each mode, each read back once: release 1.1's in `build/handoff`, release 1.2's in `build/eco/handoff`, release 1.3's in `build/eco13/handoff` |
 | `make eco-handoff` | after `make signoff`: release 1.2's views alone |
 | `make eco-fill-timing` | after `make signoff`: release 1.2 timed with its drawn fill extracted, beside sign-off's extraction, in `build/eco/fill_timing` |
-| `make eco-signoff` | release 1.2 alone on a built base: patched sources, routing of the edits, GDS, layer comparison, own checks and `signoff/tohp_eco.toml` |
+| `make eco-signoff` | release 1.2 alone on a built base: patched sources, routing of the edits, GDS, layer comparison, identity with its records, own checks and `signoff/tohp_eco.toml` |
+| `make eco13-signoff` | release 1.3 alone on a built release 1.2: patched sources, routing of the edits and its spacing check, GDS, layer comparison against both earlier releases, reset runs on all three releases' RTL, own checks and `signoff/tohp_eco13.toml` |
+| `make eco13-handoff`, `make eco13-fill-timing`, `make eco13-picture` | release 1.3's views, its timing with the drawn fill, and `runs/release-1.3-changes.png` |
+| `make eco13-release-runs`, `make eco13-listed-misses` | the reset runs on the three releases' RTL; the listed miss `tx_flip_core_reset_copied` (fails while it is one) |
+| `make eco13-route-case` | the spacing check of the revision's routing on a drawn case, which it must fail |
 | `make eco-picture` | the picture of release 1.2's changes, `runs/release-1.2-changes.png` |
 | `make eco-trial` | the routing trial of one spare input moved and back (`eco-02`) |
 | `make mutant-proofs` | the equivalence proofs of the three surviving mutants |
