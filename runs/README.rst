@@ -46,6 +46,7 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    eco-04     bd447df  sign-off   +0.752        0           +0.026   n/a        0     37,858        831,313 um2
    eco-05     94a44ba  sign-off   +0.752 (18)   0           +0.026   n/a        0     37,858        831,313 um2
    eco-06     16da874  sign-off   +0.752 (19)   0           +0.026   n/a        0     37,858        831,313 um2
+   eco-07     718741c  sign-off   +0.752 (20)   0           +0.026   n/a        0     37,858        831,313 um2
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 \(1) From a global route of the placed database run apart from the flow.
@@ -87,7 +88,9 @@ checks found three Metal2 spacings beside held wires (``eco-03.rst``). (18) Both
 ``route-09`` and release 1.2 on it, each SIGNOFF PASS; figures are release
 1.2's (``eco-05.rst``). (19) As (18), from a clean clone of 16da874 with
 release 1.2's reset runs added to the bench and played on both releases'
-RTL; figures are release 1.2's (``eco-06.rst``).
+RTL; figures are release 1.2's (``eco-06.rst``). (20) Release 1.3 built on
+release 1.2 in a build folder that held both earlier releases; figures are
+release 1.3's (``eco-07.rst``).
 
 2. Sizing
 =========

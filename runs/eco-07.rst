@@ -154,6 +154,21 @@ and port checks, equals release 1.2's to 0.01 ps:
    bist   fast_1p32V_m40C  +4.348     +0.026
    ====== ================ ========== ==========
 
+``make eco13-fill-timing`` (drawn fill at 0.2 um extracted as grounded
+metal beside sign-off's extraction, every mode at the slow, typical and
+fast corners), 10 minutes:
+
+.. code-block:: text
+
+   func   fast_1p32V_m40C  hold      +0.026    +0.034    -0.128
+   func   slow_1p08V_125C  setup     +0.752    +0.613    -1.866
+   FILL TIMING PASS: worst setup +0.613 ns, worst hold +0.026 ns on sign-off's SPEF
+       and with the drawn fill, 0 hold endpoints under +20 ps
+
+The columns are sign-off's extraction, the extraction with the fill, and
+the geometric bound on the fill's capacitance, which is not taken as the
+chip's (``fill-01``). Both figures equal release 1.2's in ``eco-05``.
+
 The strict antenna deck finds only the clock net to ``dmem1``'s A_CLK over
 the kit's ratio (213.8), as in release 1.2, so both rerouted nets are under
 200.

@@ -61,7 +61,7 @@ releases from a clean clone (below).
 | Transmit flip inside a core reset (R24) | open, listed: stated in the specification (section 8.1); `tx_flip_core_reset` checks the stated behaviour and passes on 1.2 and 1.3; `tx_flip_core_reset_copied`, which expects the copy, fails on every release (`make eco13-listed-misses`). A full fix needs a second register (`runs/eco-07.rst`, section 3); host rule in the integration notes, section 6 |
 | Sources of each release apart (R25) | closed: release 1.3's patches and edits in `eco13/`, applied after `eco/` to `build/eco13/src`; release 1.2's copy and configuration are unchanged |
 | Revision router checking its own result | closed: `flow/eco/check_routed.py` measures the rerouted wiring against every other shape with the held wires as ordinary wiring, in the stage; 0 violations on release 1.3 and on release 1.2's nets, 5 on a wire placed 0.1 um beside a rerouted net (`make eco13-route-case`) |
-| Hold of +20 ps on both extractions | closed on sign-off's extraction: +26.3 ps at the fast corner in every mode (`eco-07`); with the drawn fill: see `eco-07` |
+| Hold of +20 ps on both extractions | closed: fast-corner hold +26.3 ps on sign-off's extraction and +34.4 ps with the drawn fill, every mode, no endpoint under +20 ps; setup with the fill +0.613 ns at the slow corner (`eco-07`, `make eco13-fill-timing`) |
 | Strict antenna deck on every rerouted net | passes: only the clock net to `dmem1` A_CLK stays over 200 (213.8, within the 220 that sign-off's guidance lets stand), as in release 1.2 |
 | Changed masks | against release 1.2: 8 of 58 layers (Metal2 to Metal4, Via2, Via3, the fill of Metal2 to Metal4); against release 1.1: the 13 of release 1.2 |
 | Test-mode reset held through scan | closed: specification section 13.1 and integration notes section 8.1 state it, and `tests/scan_shift.sh` fails when `rst_n` moves between the first shift and the last unload (seen failing on a 10 ns glitch) |
