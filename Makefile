@@ -68,8 +68,11 @@ ci: eco-src eco13-src
 # built on it and held to its records (eco/eco.mk), and release 1.3 built on
 # release 1.2 (eco13/eco13.mk). Each part runs even when one before it fails,
 # so that the fill's density check does not hide the rest. The own scripts,
-# mostly single-threaded simulation, and the revisions' builds run beside
-# the sign-off runs. RECORD=--record renews the figures of runs/signoff.csv.
+# mostly single-threaded simulation, and release 1.3's build run beside the
+# sign-off runs of the two earlier releases, and release 1.3's sign-off runs
+# after them, because three sign-off runs with their own scripts side by
+# side ran out of the machine's 47 GB (run eco-08). RECORD=--record renews
+# the figures of runs/signoff.csv.
 RECORD       ?=
 SIGNOFF_JOBS ?= 8
 
@@ -80,13 +83,14 @@ signoff: flow-final
 	bash tests/own_checks.sh $(FLOW_RESULTS) build/own_checks > build/own_checks.log 2>&1 & own=$$!; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/tohp $(RECORD) > build/signoff_tohp.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory eco-gds > build/eco_build.log 2>&1 || status=1; \
-	$(MAKE) --no-print-directory eco-checks RECORD=$(RECORD) > build/eco_signoff.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory eco13-signoff RECORD=$(RECORD) > build/eco13_signoff.log 2>&1 || status=1; \
-	wait $$eco || status=1; \
+	$(MAKE) --no-print-directory eco13-gds > build/eco13_build.log 2>&1 & build13=$$!; \
+	$(MAKE) --no-print-directory eco-checks RECORD=$(RECORD) > build/eco_signoff.log 2>&1 || status=1; \
+	wait $$build13 || status=1; \
 	wait $$base || status=1; \
 	wait $$own || status=1; \
+	$(MAKE) --no-print-directory eco13-checks RECORD=$(RECORD) > build/eco13_signoff.log 2>&1 || status=1; \
 	cat build/base_identity.log build/signoff_tohp.log build/own_checks.log build/eco_build.log \
-	    build/eco_signoff.log build/eco13_signoff.log; \
+	    build/eco_signoff.log build/eco13_build.log build/eco13_signoff.log; \
 	exit $$status
 
 clean:
