@@ -504,11 +504,14 @@ R23 to R26 concern release 1.3. The results below are from run ``eco-07``
      - bench
    * - R25
      - ``make signoff`` of releases 1.1, 1.2 and 1.3 from a clean clone
-     - planned
+     - ``eco-08``: releases 1.1 and 1.2 rebuilt equal to their records,
+       SIGNOFF PASS on ``tohp`` and ``tohp-eco13``, every own script
+       passing on each release; release 1.2's sign-off run was killed for
+       memory in that target and run alone afterwards on the same results
      - sign-off
    * - R26
      - fault ``rx_detector_release_1_2`` against ``reset_core``, with and
        without ``--release``
      - fails ``reset_core`` in sign-off (J0 ``01`` sent where the last
-       complete frame has ``5b``); the release run is in ``eco-08``
+       complete frame has ``5b``), in ``eco-08`` and in the release run
      - faults

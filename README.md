@@ -44,15 +44,24 @@ first receive flip after a core, receive or BIST reset aligns the scheduler
 Its sources are release 1.2's with the patches and edits in `eco13/`,
 applied to a copy of their own.
 
-Run `eco-07` built release 1.3 on release 1.2's database in the working
-build folder and gave **SIGNOFF PASS** on `tohp-eco13` (31 passed: lock,
-equiv, rtl, frozen against release 1.2, goals with 0 cells added, removed,
-resized or moved and 2 nets rerouted, both faults, bench 17 of 17), with
-every own script passing, the changed masks on the metal-only list against
-both earlier releases, and the reset runs as expected on all three
-releases' RTL. Its figures were recorded in `runs/signoff.csv` (commit
-718741c). Run `eco-08` repeats the whole `make signoff` of the three
-releases from a clean clone (below).
+Run `eco-08` took a clean clone of commit 4d7e325 through one `make
+signoff` of all three releases in 176 minutes. It rebuilt release 1.1 and
+release 1.2 equal to their records (final databases sha256 260ebab1... and
+654e9120..., every GDS layer equal), gave **SIGNOFF PASS** on `tohp` (30
+passed) and on `tohp-eco13` (32 passed: lock, equiv, rtl, frozen against
+release 1.2, goals with 0 cells added, removed, resized or moved and 2 nets
+rerouted, both faults, record), and every own script passed on each
+release, with the changed masks on the metal-only list and the reset runs
+as expected on all three releases' RTL. Release 1.2's own sign-off run in
+that target was killed when the machine ran out of memory; run alone on
+the same build folder afterwards it gave RERUN_VERDICT. `make signoff` now
+runs release 1.3's sign-off after the other two, an order not yet run
+whole. `signoff run signoff/tohp_eco13.toml --release` gave **SIGNOFF
+PASS** (32 passed, run on `eco-07`'s results, whose database and GDS equal
+`eco-08`'s), `make eco13-handoff` wrote and read back the views, and the
+tag is `1.3`. Release 1.3's final database has sha256 3ac9353e...
+(`runs/release-1.3-database.sha256`). `runs/eco-07.rst` and
+`runs/eco-08.rst` record the runs; the figures below name theirs.
 
 | Item | State |
 |---|---|
@@ -65,7 +74,7 @@ releases from a clean clone (below).
 | Strict antenna deck on every rerouted net | passes: only the clock net to `dmem1` A_CLK stays over 200 (213.8, within the 220 that sign-off's guidance lets stand), as in release 1.2 |
 | Changed masks | against release 1.2: 8 of 58 layers (Metal2 to Metal4, Via2, Via3, the fill of Metal2 to Metal4); against release 1.1: the 13 of release 1.2 |
 | Test-mode reset held through scan | closed: specification section 13.1 and integration notes section 8.1 state it, and `tests/scan_shift.sh` fails when `rst_n` moves between the first shift and the last unload (seen failing on a 10 ns glitch) |
-| Clean `make signoff` of all three releases, release run, views, tag | in run `eco-08` |
+| Clean `make signoff` of all three releases, release run, views, tag | `eco-08`: SIGNOFF PASS on `tohp` and `tohp-eco13` in the one run, release 1.2's run killed there by the machine's memory and RERUN_SHORT alone; `--release` SIGNOFF PASS (32 passed); views written and read back; tag `1.3` |
 
 ### Base figures
 
@@ -398,9 +407,11 @@ placed database.
 `tests/own_checks.sh` runs utilization (51 to 53%), spare coverage, signal
 layers (no signal wire above Metal5 outside a pad), scan shift on the final
 netlist, the four-state run, BIST on the final netlist, the standby power
-ratio and the long runs. A failing script passes the run only with a row of
-its key (no colon) in `signoff/pending`. The whole `make signoff` of both
-releases took 1 hour 49 minutes at twelve threads in `eco-05`. For release
+ratio, the long runs and the strict antenna deck. A failing script passes the run only with a row of
+its key (no colon) in `signoff/pending`. The whole `make signoff` of all
+three releases took 176 minutes in `eco-08`, with three sign-off runs side
+by side (one of them killed for memory); that of two releases took 1 hour
+49 minutes at twelve threads in `eco-05`. For release
 1.1 alone it took 1 hour 39 minutes in `route-09`: clean clone to global route in 15 minutes,
 detailed routing with the antenna rounds and the repair round 35, final
 report 5, seal ring and fill 2, and 42 minutes for the sign-off run with the
