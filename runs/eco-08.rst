@@ -63,7 +63,8 @@ from the same clone:
 
 .. code-block:: text
 
-   RERUN
+   SIGNOFF PASS tohp-eco: 32 passed; not applicable: rebuilt, levels
+       (lock, frozen 11 of 11, goals 10 of 10, faults 1 of 1, record 19 of 19), 42 minutes
 
 ``make signoff`` now runs release 1.3's sign-off run and own scripts after
 those of releases 1.1 and 1.2 (commit 0141d78), so that at most two sign-off
@@ -86,7 +87,8 @@ release 1.3's views and read each back:
 
 .. code-block:: text
 
-   HANDOFF
+   READ-BACK PASS
+   HANDOFF PASS: 14 files in /work/rel14/build/eco13/handoff after 117 s
 
 3. Records
 ==========

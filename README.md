@@ -54,12 +54,15 @@ rerouted, both faults, record), and every own script passed on each
 release, with the changed masks on the metal-only list and the reset runs
 as expected on all three releases' RTL. Release 1.2's own sign-off run in
 that target was killed when the machine ran out of memory; run alone on
-the same build folder afterwards it gave RERUN_VERDICT. `make signoff` now
+the same build folder afterwards it gave **SIGNOFF PASS** (32 passed, lock, frozen, goals, faults and record among them). `make signoff` now
 runs release 1.3's sign-off after the other two, an order not yet run
 whole. `signoff run signoff/tohp_eco13.toml --release` gave **SIGNOFF
-PASS** (32 passed, run on `eco-07`'s results, whose database and GDS equal
-`eco-08`'s), `make eco13-handoff` wrote and read back the views, and the
-tag is `1.3`. Release 1.3's final database has sha256 3ac9353e...
+PASS** (32 passed, run at commit d9abc37 on `eco-07`'s results, whose
+database and GDS equal `eco-08`'s), and `make eco13-handoff` wrote the 14
+views from `eco-08`'s results and read each back. The tag `1.3` is on the
+commit that adds these records; the commits after 4d7e325 change
+documents, run records and the order of the sign-off runs in `make
+signoff`, none an input of a build. Release 1.3's final database has sha256 3ac9353e...
 (`runs/release-1.3-database.sha256`). `runs/eco-07.rst` and
 `runs/eco-08.rst` record the runs; the figures below name theirs.
 
@@ -74,7 +77,7 @@ tag is `1.3`. Release 1.3's final database has sha256 3ac9353e...
 | Strict antenna deck on every rerouted net | passes: only the clock net to `dmem1` A_CLK stays over 200 (213.8, within the 220 that sign-off's guidance lets stand), as in release 1.2 |
 | Changed masks | against release 1.2: 8 of 58 layers (Metal2 to Metal4, Via2, Via3, the fill of Metal2 to Metal4); against release 1.1: the 13 of release 1.2 |
 | Test-mode reset held through scan | closed: specification section 13.1 and integration notes section 8.1 state it, and `tests/scan_shift.sh` fails when `rst_n` moves between the first shift and the last unload (seen failing on a 10 ns glitch) |
-| Clean `make signoff` of all three releases, release run, views, tag | `eco-08`: SIGNOFF PASS on `tohp` and `tohp-eco13` in the one run, release 1.2's run killed there by the machine's memory and RERUN_SHORT alone; `--release` SIGNOFF PASS (32 passed); views written and read back; tag `1.3` |
+| Clean `make signoff` of all three releases, release run, views, tag | `eco-08`: SIGNOFF PASS on `tohp` and `tohp-eco13` in the one run, release 1.2's run killed there by the machine's memory and SIGNOFF PASS (32 passed) alone; `--release` SIGNOFF PASS (32 passed); views written and read back; tag `1.3` |
 
 ### Base figures
 
