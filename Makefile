@@ -55,6 +55,7 @@ ci: eco-src eco13-src
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j 8 --out build/signoff/ci-eco
 	$(SIGNOFF) run $(ECO13_CONFIG) --only lock,design,bench -j 8 --out build/signoff/ci-eco13
 	bash tests/release_runs.sh build/eco/design.json build/eco13/release_runs build/eco13/design.json
+	$(MAKE) --no-print-directory eco13-clear-edge
 	$(MAKE) flow-check
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/ci-early
 

@@ -255,8 +255,9 @@ it.
        a core reset at toggle 1. The ``[[fault]]``
        ``tests/faults/rx_arming_on_rx_reset.patch``, which moves the arming
        back to ``core_rx_rst_n``, must fail it. ``reset_rx``: its first
-       receive reset comes at receive toggle 1, and the model gives its
-       clearing edge no pulse.
+       receive reset comes at receive toggle 1, and its clearing edge must
+       give no pulse (model, and the monitor of ``make
+       eco13-clear-edge``).
    * - R24
      - A core reset set and cleared by two CONTROL writes lasts 4 to 56 us.
        A transmit flip inside it, or the end of a copy that it cuts short,
@@ -492,9 +493,15 @@ R23 to R26 concern release 1.3. The results below are from run ``eco-07``
    * - R23
      - ``reset_core``; fault ``rx_arming_on_rx_reset``
      - ``reset_core`` passes on release 1.3 and fails on 1.1 and 1.2; the
-       fault fails it (the scheduler aligns one frame late). The clearing
-       edge of ``reset_rx``'s receive reset is checked in the model only:
-       neither fault fails ``reset_rx``.
+       fault fails it (the scheduler aligns one frame late). No bench
+       output shows a pulse from the clearing edge of ``reset_rx``'s
+       receive reset: a fault whose pulse follows the pad reset
+       (``tests/faults/rx_pulse_on_pad_reset.patch``) passes all twelve
+       runs. ``make eco13-clear-edge`` binds a monitor into the core
+       (``tests/rx_clear_edge_monitor.sv``) that allows one pulse for each
+       receive flip after the first; it passes the twelve runs and fails
+       that fault in ``reset_rx`` and ``bist`` (a check added after
+       ``eco-07`` and run by ``make ci``).
      - bench, faults
    * - R24
      - ``tx_flip_core_reset``; ``tx_flip_core_reset_copied`` (listed miss)

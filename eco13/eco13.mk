@@ -16,7 +16,7 @@ ECO13_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO13_WORK) FLOW_VARIANT=eco13
 TECH_LEF      = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-.PHONY: eco13-src eco13-release-runs eco13-listed-misses eco13-synth eco13-route eco13-route-case eco13-final \
+.PHONY: eco13-src eco13-release-runs eco13-listed-misses eco13-clear-edge eco13-synth eco13-route eco13-route-case eco13-final \
         eco13-gds eco13-checks eco13-signoff eco13-handoff eco13-fill-timing eco13-picture
 
 # -----------------------------------------------------------------------------
@@ -46,6 +46,22 @@ eco13-release-runs: eco-src eco13-src
 eco13-listed-misses: eco-src eco13-src
 	RELEASE_RUNS=tx_flip_core_reset_copied bash tests/release_runs.sh build/eco/design.json \
 	    build/eco13/listed_misses build/eco13/design.json
+
+# No receive frame pulse from a receive reset's clearing edge: the twelve
+# counted runs of release 1.3 with tests/rx_clear_edge_monitor.sv bound into
+# the core, then again with a fault whose pulse register follows the pad
+# reset alone, on which the monitor must fail. The bench alone passes that
+# fault, since the extra pulse moves the scheduler's frame but no output.
+eco13-clear-edge: eco13-src
+	bash tests/rx_clear_edge.sh build/eco13/clear_edge
+	if bash tests/rx_clear_edge.sh build/eco13/clear_edge_fault tests/faults/rx_pulse_on_pad_reset.patch \
+	    > build/eco13/clear_edge_fault.log 2>&1; then \
+	    echo "CLEAR-EDGE FAIL: the monitor passed tests/faults/rx_pulse_on_pad_reset.patch"; exit 1; \
+	fi
+	awk '$$1 == "reset_rx" && $$5 > 0 { found = 1 } END { exit !found }' build/eco13/clear_edge_fault/summary.txt || \
+	    { echo "CLEAR-EDGE FAIL: the monitor did not fail the fault's reset_rx"; exit 1; }
+	grep '^reset_rx ' build/eco13/clear_edge_fault/summary.txt
+	echo "CLEAR-EDGE PASS: the monitor fails on the fault"
 
 eco13-synth: eco13-src
 	$(ECO13_ORFS) VERILOG_FILES="$$(ls $(ECO13_SRC)/rtl/*.sv | sort | tr '\n' ' ')" synth

@@ -69,7 +69,7 @@ signoff`, none an input of a build. Release 1.3's final database has sha256 3ac9
 | Item | State |
 |---|---|
 | Receive half read by the first event after a core reset (R26, `eco13/rtl.patch`) | closed in 1.3: `reset_core`, one of the twelve counted runs, now has a core reset at receive toggle 1 with an event released as the core leaves reset; it passes on release 1.3 and fails on 1.1 and 1.2 (`tests/release_runs.sh`), and the fault restoring release 1.2's detector fails it (`eco-07`) |
-| Scheduler aligned at the first receive flip after a core reset (R23) | closed in 1.3: `reset_core` checks it, and the fault that moves only the arming back to `core_rx_rst_n` fails it; `reset_rx` has a receive reset at toggle 1, whose clearing edge the model gives no pulse (model check only) |
+| Scheduler aligned at the first receive flip after a core reset (R23) | closed in 1.3: `reset_core` checks it, and the fault that moves only the arming back to `core_rx_rst_n` fails it; `reset_rx` has a receive reset at toggle 1, whose clearing edge must give no pulse: the bench's outputs do not show such a pulse, so `make eco13-clear-edge` (in `make ci`) binds a monitor into the core that fails any receive frame pulse beyond one for each receive flip; it passes the twelve counted runs and fails the fault `tests/faults/rx_pulse_on_pad_reset.patch`, which the bench alone passes |
 | Transmit flip inside a core reset (R24) | open, listed: stated in the specification (section 8.1); `tx_flip_core_reset` checks the stated behaviour and passes on 1.2 and 1.3; `tx_flip_core_reset_copied`, which expects the copy, fails on every release (`make eco13-listed-misses`). A full fix needs a second register (`runs/eco-07.rst`, section 3); host rule in the integration notes, section 6 |
 | Sources of each release apart (R25) | closed: release 1.3's patches and edits in `eco13/`, applied after `eco/` to `build/eco13/src`; release 1.2's copy and configuration are unchanged |
 | Revision router checking its own result | closed: `flow/eco/check_routed.py` measures the rerouted wiring against every other shape with the held wires as ordinary wiring, in the stage; 0 violations on release 1.3 and on release 1.2's nets, 5 on a wire placed 0.1 um beside a rerouted net (`make eco13-route-case`) |
@@ -278,10 +278,13 @@ Weaknesses known and left open:
   stores again go out with older overhead (listed miss
   `tx_flip_core_reset_copied`, host rule in the integration notes,
   section 6).
-- The clearing edge of a receive reset is shown to give no pulse by the
-  model alone: both receive faults pass `reset_rx`, so a detector that
-  pulsed there would be caught only if it moved the frames that
-  `reset_rx` compares.
+- The twelve bench runs do not show a pulse from a receive reset's
+  clearing edge: the fault `tests/faults/rx_pulse_on_pad_reset.patch`,
+  whose pulse register follows the pad reset, passes all twelve, because
+  the extra pulse in `reset_rx` and `bist` moves the scheduler's frame but
+  no output that the bench compares. The monitor of `make eco13-clear-edge`
+  (`tests/rx_clear_edge.sh`, in `make ci`) fails it in `reset_rx` and
+  `bist`; sign-off's bench and `[[fault]]` list do not include the monitor.
 - Under Icarus, `reset_core` and `reset_core_running` of release 1.2's
   bench fail on releases 1.1 and 1.2 (not tried on release 1.3's bench):
   the kit's SRAM model leaves unwritten words unknown, and the first frame
@@ -401,6 +404,7 @@ placed database.
 | `make eco13-signoff` | release 1.3 alone on a built release 1.2: patched sources, routing of the edits and its spacing check, GDS, layer comparison against both earlier releases, reset runs on all three releases' RTL, own checks and `signoff/tohp_eco13.toml` |
 | `make eco13-handoff`, `make eco13-fill-timing`, `make eco13-picture` | release 1.3's views, its timing with the drawn fill, and `runs/release-1.3-changes.png` |
 | `make eco13-release-runs`, `make eco13-listed-misses` | the reset runs on the three releases' RTL; the listed miss `tx_flip_core_reset_copied` (fails while it is one) |
+| `make eco13-clear-edge` | release 1.3's twelve counted runs with the clearing-edge monitor bound into the core, then with the fault `rx_pulse_on_pad_reset`, on which it must fail |
 | `make eco13-route-case` | the spacing check of the revision's routing on a drawn case, which it must fail |
 | `make eco-picture` | the picture of release 1.2's changes, `runs/release-1.2-changes.png` |
 | `make eco-trial` | the routing trial of one spare input moved and back (`eco-02`) |
