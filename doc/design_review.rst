@@ -480,7 +480,7 @@ the trial ``eco-02`` and, for the runs added to R19, run ``eco-06``.
 
 R23 to R26 concern release 1.3. The results below are from run ``eco-07``
 (release 1.3 built and signed off on a build that held releases 1.1 and
-1.2) unless a row names ``eco-08``.
+1.2) unless a row names ``eco-08`` or ``eco-09``.
 
 .. list-table::
    :header-rows: 1
@@ -511,10 +511,12 @@ R23 to R26 concern release 1.3. The results below are from run ``eco-07``
      - bench
    * - R25
      - ``make signoff`` of releases 1.1, 1.2 and 1.3 from a clean clone
-     - ``eco-08``: releases 1.1 and 1.2 rebuilt equal to their records,
-       SIGNOFF PASS on ``tohp`` and ``tohp-eco13``, every own script
-       passing on each release; release 1.2's sign-off run was killed for
-       memory in that target and run alone afterwards on the same results
+     - ``eco-09``: releases 1.1 and 1.2 rebuilt equal to their records,
+       SIGNOFF PASS on ``tohp``, ``tohp-eco`` and ``tohp-eco13`` in the
+       one target, every own script passing on each release. In
+       ``eco-08`` release 1.2's sign-off run had been killed for memory
+       with three sign-off runs side by side; ``make signoff`` now runs at
+       most two at once
      - sign-off
    * - R26
      - fault ``rx_detector_release_1_2`` against ``reset_core``, with and

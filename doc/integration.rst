@@ -1135,9 +1135,11 @@ other layer is equal.
 16.4 Sign-off of release 1.3
 ----------------------------
 
-Run ``eco-08`` built release 1.3 from a clean clone after rebuilding
-releases 1.1 and 1.2 equal to their records, and gave SIGNOFF PASS on
-``tohp-eco13`` with 32 checks passed (``eco-07``, on the working build, 31),
+Run ``eco-09`` built release 1.3 from a clean clone in one ``make
+signoff`` after rebuilding releases 1.1 and 1.2 equal to their records, and
+gave SIGNOFF PASS on all three releases' configurations, on
+``tohp-eco13`` with 32 checks passed (``eco-08`` the same; ``eco-07``, on
+the working build, 31),
 among them lock, equiv, rtl, frozen (base layers, pins, pin order, outline,
 ports, placement, clock tree and top metals of release 1.2 kept), goals
 (0 cells added, removed, resized or moved, 2 nets rerouted) and both
@@ -1146,7 +1148,7 @@ equal release 1.2's (section 15.4) within 0.01 ps: fast-corner hold is
 +0.026 ns, slow-corner setup +0.752 ns in ``func`` and ``bist`` and
 +1.826 ns in ``shift``. With the drawn fill extracted, fast-corner hold is
 +0.034 ns and slow-corner setup +0.613 ns (``make eco13-fill-timing``,
-``eco-07``). ``signoff run signoff/tohp_eco13.toml --release`` passes with
+``eco-07`` and ``eco-09``). ``signoff run signoff/tohp_eco13.toml --release`` passes with
 32 checks. Release 1.3's final database has sha256 3ac9353e...
 (``runs/release-1.3-database.sha256``) and its GDS the per-layer record
 ``runs/release-1.3-layers.tsv``.

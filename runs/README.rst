@@ -48,6 +48,7 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    eco-06     16da874  sign-off   +0.752 (19)   0           +0.026   n/a        0     37,858        831,313 um2
    eco-07     718741c  sign-off   +0.752 (20)   0           +0.026   n/a        0     37,858        831,313 um2
    eco-08     4d7e325  sign-off   +0.752 (21)   0           +0.026   n/a        0     37,858        831,313 um2
+   eco-09     1ae325a  sign-off   +0.752 (22)   0           +0.026   n/a        0     37,858        831,313 um2
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 \(1) From a global route of the placed database run apart from the flow.
@@ -94,7 +95,10 @@ release 1.2 in a build folder that held both earlier releases; figures are
 release 1.3's (``eco-07.rst``). (21) All three releases by one ``make
 signoff`` from a clean clone of 4d7e325, releases 1.1 and 1.2 equal to
 their records; release 1.2's sign-off run was killed for memory and run
-again alone; figures are release 1.3's (``eco-08.rst``).
+again alone; figures are release 1.3's (``eco-08.rst``). (22) All three releases by one ``make signoff``
+from a clean clone of 1ae325a, in the order that runs at most two sign-off
+runs at once: every part passed, releases 1.1 and 1.2 equal to their
+records; figures are release 1.3's (``eco-09.rst``).
 
 2. Sizing
 =========

@@ -44,27 +44,27 @@ first receive flip after a core, receive or BIST reset aligns the scheduler
 Its sources are release 1.2's with the patches and edits in `eco13/`,
 applied to a copy of their own.
 
-Run `eco-08` took a clean clone of commit 4d7e325 through one `make
-signoff` of all three releases in 176 minutes. It rebuilt release 1.1 and
-release 1.2 equal to their records (final databases sha256 260ebab1... and
-654e9120..., every GDS layer equal), gave **SIGNOFF PASS** on `tohp` (30
-passed) and on `tohp-eco13` (32 passed: lock, equiv, rtl, frozen against
-release 1.2, goals with 0 cells added, removed, resized or moved and 2 nets
-rerouted, both faults, record), and every own script passed on each
-release, with the changed masks on the metal-only list and the reset runs
-as expected on all three releases' RTL. Release 1.2's own sign-off run in
-that target was killed when the machine ran out of memory; run alone on
-the same build folder afterwards it gave **SIGNOFF PASS** (32 passed, lock, frozen, goals, faults and record among them). `make signoff` now
-runs release 1.3's sign-off after the other two, an order not yet run
-whole. `signoff run signoff/tohp_eco13.toml --release` gave **SIGNOFF
-PASS** (32 passed, run at commit d9abc37 on `eco-07`'s results, whose
-database and GDS equal `eco-08`'s), and `make eco13-handoff` wrote the 14
-views from `eco-08`'s results and read each back. The tag `1.3` is on the
-commit that adds these records; the commits after 4d7e325 change
-documents, run records and the order of the sign-off runs in `make
-signoff`, none an input of a build. Release 1.3's final database has sha256 3ac9353e...
-(`runs/release-1.3-database.sha256`). `runs/eco-07.rst` and
-`runs/eco-08.rst` record the runs; the figures below name theirs.
+Run `eco-09` took a clean clone of commit 1ae325a, on a newly laid
+machine, through one `make signoff` of all three releases in 157 minutes,
+and the target ended without error. It rebuilt release 1.1 and release 1.2
+equal to their records (final databases sha256 260ebab1... and
+654e9120..., every GDS layer equal) and gave **SIGNOFF PASS** on `tohp` (30
+passed), on `tohp-eco` (32 passed) and on `tohp-eco13` (32 passed: lock,
+equiv, rtl, frozen against release 1.2, goals with 0 cells added, removed,
+resized or moved and 2 nets rerouted, both faults, record). Every own
+script passed on each release, with the changed masks on the metal-only
+list and the reset runs as expected on all three releases' RTL. Release
+1.3's final database has sha256 3ac9353e... (`runs/release-1.3-database.sha256`),
+the same as in `eco-07` and `eco-08`. On `eco-09`'s results, `signoff run
+signoff/tohp_eco13.toml --release` gave **SIGNOFF PASS** (32 passed), `make
+eco13-handoff` wrote the 14 views and read each back, and `make
+eco13-fill-timing` gave fast-corner hold +26.3 ps on sign-off's
+extraction and +34.4 ps with the drawn fill. The tag `1.3` is on the
+commit that adds `eco-09`'s record; the commits after 1ae325a add the
+clearing-edge monitor (`make eco13-clear-edge`, in `make ci`) and
+documents, and change nothing that `make signoff` reads. `runs/eco-07.rst`,
+`runs/eco-08.rst` and `runs/eco-09.rst` record the runs; the figures
+below name theirs.
 
 | Item | State |
 |---|---|
@@ -77,7 +77,7 @@ signoff`, none an input of a build. Release 1.3's final database has sha256 3ac9
 | Strict antenna deck on every rerouted net | passes: only the clock net to `dmem1` A_CLK stays over 200 (213.8, within the 220 that sign-off's guidance lets stand), as in release 1.2 |
 | Changed masks | against release 1.2: 8 of 58 layers (Metal2 to Metal4, Via2, Via3, the fill of Metal2 to Metal4); against release 1.1: the 13 of release 1.2 |
 | Test-mode reset held through scan | closed: specification section 13.1 and integration notes section 8.1 state it, and `tests/scan_shift.sh` fails when `rst_n` moves between the first shift and the last unload (seen failing on a 10 ns glitch) |
-| Clean `make signoff` of all three releases, release run, views, tag | `eco-08`: SIGNOFF PASS on `tohp` and `tohp-eco13` in the one run, release 1.2's run killed there by the machine's memory and SIGNOFF PASS (32 passed) alone; `--release` SIGNOFF PASS (32 passed); views written and read back; tag `1.3` |
+| Clean `make signoff` of all three releases, release run, views, tag | closed: `eco-09`, one `make signoff` from a clean clone, SIGNOFF PASS on `tohp`, `tohp-eco` and `tohp-eco13`, releases 1.1 and 1.2 equal to their records, every own script passing; `--release` SIGNOFF PASS (32 passed); views written and read back; tag `1.3` (in `eco-08` release 1.2's run had been killed for memory, which led to the order of commit 0141d78) |
 
 ### Base figures
 
@@ -416,8 +416,9 @@ layers (no signal wire above Metal5 outside a pad), scan shift on the final
 netlist, the four-state run, BIST on the final netlist, the standby power
 ratio, the long runs and the strict antenna deck. A failing script passes the run only with a row of
 its key (no colon) in `signoff/pending`. The whole `make signoff` of all
-three releases took 176 minutes in `eco-08`, with three sign-off runs side
-by side (one of them killed for memory); that of two releases took 1 hour
+three releases took 157 minutes in `eco-09`, with at most two sign-off
+runs side by side (176 minutes in `eco-08` with three, one of them killed
+for memory); that of two releases took 1 hour
 49 minutes at twelve threads in `eco-05`. For release
 1.1 alone it took 1 hour 39 minutes in `route-09`: clean clone to global route in 15 minutes,
 detailed routing with the antenna rounds and the repair round 35, final
