@@ -13,10 +13,12 @@ The plan was worked through with concrete cases by reviewers who had no part
 in it and were given only the requirements and the plan. Findings R1 to R11
 come from the first review and R12 to R17 from a second one, which read the
 plan and the requirements without running anything. R18 to R22 concern the
-metal-only revision of release 1.1 (release 1.2), and R23 to R26 the
-functional metal-only revision of release 1.2 (release 1.3). Every finding
-below held for the plan and is fixed in the Madurai-TOHP Specification,
-except R24, which the specification states as a limitation. The last column
+metal-only revision of release 1.1 (release 1.2), R23 to R26 the
+functional metal-only revision of release 1.2 (release 1.3), and R27 to R31
+the all-layer respin of release 1.3 for power and area (release 2.0). Every
+finding below held for the plan and is fixed in the Madurai-TOHP
+Specification or the flow, except R24, which the specification states as a
+limitation. The last column
 names the bench run (``+test=NAME``), script or sign-off check that covers
 it.
 
@@ -296,6 +298,72 @@ it.
      - ``[[fault]]`` ``tests/faults/rx_detector_release_1_2.patch``,
        restoring release 1.2's receive detector, must fail ``reset_core``
        in release 1.3's sign-off, with and without ``--release``.
+   * - R27
+     - The locked bench is release 1.3's, so every sign-off run fails its
+       lock item on a tree that still carries release 1.1's bench and
+       patches. A partial fold fails too: release 1.1's RTL fails
+       ``reset_core``, ``reset_tx`` and ``bist`` on the new bench, and the
+       patches no longer apply once ``rtl/`` is folded.
+     - high
+     - The patches of releases 1.2 and 1.3 are folded in one commit:
+       ``rtl/`` equals release 1.3's patched copy, ``tb/`` and
+       ``tests/cases`` equal the lock, the revision targets and
+       configurations leave the tree, and the extra runs and faults move
+       into ``signoff/tohp.toml``. Releases 1.1 to 1.3 are rebuilt from
+       the tree of their record.
+     - ``signoff lock`` and ``.ci/run`` on the fold commit; one rebuild of
+       releases 1.1 to 1.3 with its three verdicts
+   * - R28
+     - A plain spare flop fails the floorplan check as a flop without scan,
+       and a scan flop fails it as a flop on no chain. A do-not-touch flop
+       stops the tree builder (ODB-0370), and two flops a group take the
+       spares past the spare check's 1.2 to 1.8% at 770,000 um2.
+     - medium
+     - One scan flop a group with every input tied, off the chains and
+       named in the scan checks, free of do-not-touch; gates dropped to
+       keep the share.
+     - ``make flow-check`` and the tree stage on a placement with the new
+       groups, the spare check on the routed chip, and the list of edits
+       that the smaller groups still allow
+   * - R29
+     - Most repair buffers (62,619 of 64,473 um2 in ``route-09``) are made
+       at placement, so a better global-route estimate recovers little.
+       Unit regions in ``place-06`` acted as fences, stopped timing-driven
+       placement (RSZ-2008) and grew the cell area after the tree.
+     - medium
+     - The placement estimate, which reads nets up to 100 fF about 1.55
+       times heavy, is corrected first within the flow's settings and
+       bounded by the electrical misses of ``route-06`` and ``route-08``.
+       Repair is judged after global-route repair, and guided placement
+       keeps timing-driven placement on.
+     - ``tests/area_classes.tcl`` on the placed and globally routed
+       databases of a trial at the corrected estimate, and the electrical
+       check on one routed run
+   * - R30
+     - Sign-off's clock power needs a routed, extracted netlist, so each
+       tree trial judged by it costs a route. The flow's own figures do not
+       compare: global route reads the tree's nets at 142.9 pF against
+       98.1 pF extracted, and the flow's power uses the slow corner and
+       default activity.
+     - medium
+     - One tree-stage measure (typical corner, the workload's activity,
+       clock-net capacitance scaled to the extraction), calibrated once on
+       ``route-09``'s tree against its 10.48 mW. Only the chosen tree is
+       routed.
+     - the measure on ``route-09``'s tree database within a few percent of
+       10.48 mW, then on each trial
+   * - R31
+     - A latency bound of 2.0 ns came from placement parasitics, which read
+       the clock about 0.5 ns late, while sign-off's latency figure is a
+       mean. On ``route-09``'s worst path the clock reaches the processor's
+       root gate at 1.245 ns.
+     - medium
+     - The figure is named (maximum and mean register latency a clock at
+       the slow corner on sign-off's extraction), read on ``route-09`` as
+       the baseline, aimed at 20% below it, and its bound derived from the
+       delay up to the root gates and the levels that the fanout needs.
+     - the latency script on ``route-09``'s sign-off timing, then on one
+       tree trial
 
 2. Results
 ==========
@@ -524,3 +592,35 @@ R23 to R26 concern release 1.3. The results below are from run ``eco-07``
      - fails ``reset_core`` in sign-off (J0 ``01`` sent where the last
        complete frame has ``5b``), in ``eco-08`` and in the release run
      - faults
+
+R27 to R31 concern release 2.0. Each result names its run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 46 18
+
+   * - ID
+     - Test or run
+     - Result on release 2.0
+     - Source
+   * - R27
+     - ``signoff lock``; ``.ci/run`` on the fold commit
+     - ``fold-01``: LOCK PASS (107 locked files), the model's cases equal
+       the lock's, ``rtl/`` equal to release 1.3's patched copy
+     - lock, bench
+   * - R28
+     - ``make flow-check``, the tree stage and the spare check
+     - not run yet
+     - layout
+   * - R29
+     - area by class on a trial at the corrected estimate
+     - not run yet
+     - layout
+   * - R30
+     - the tree-stage power measure on ``route-09``
+     - not run yet
+     - power
+   * - R31
+     - the latency script on ``route-09``
+     - not run yet
+     - timing

@@ -944,6 +944,10 @@ pins are covered by the exception without a reason of their own.
 15. Revision 1.2
 ================
 
+Sections 15 and 16 describe the revisions as built. Their patches, edits,
+configurations and targets are those of commit 36bfce0, and the current
+tree holds their function folded into its sources.
+
 Release 1.2 is a metal-only revision of release 1.1 (``route-09``). Its
 active, poly and contact layers, every placed cell (decap and fill cells
 included), the Activ and GatPoly fill and the top metals are those of

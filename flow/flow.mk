@@ -9,7 +9,7 @@ FLOW_ORFS   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK)
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-eco flow-final flow-gds flow-check \
-        flow-picture flow-clean scan-shift
+        flow-picture flow-clean scan-shift fill-timing
 
 flow-synth:
 	$(FLOW_ORFS) synth
@@ -70,3 +70,10 @@ flow-picture: flow-final
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
+
+# Setup and hold with the drawn fill extracted, beside sign-off's extraction,
+# in every mode at the slow and fast corners. Run after make signoff, whose
+# parasitics it reads; only the drawn clearance of 0.2 um is timed.
+fill-timing:
+	FILL_CLEARANCES=0.2 FILL_THREADS=4 flow/eco/fill_timing.sh $(FLOW_RESULTS) build/signoff/tohp/parasitics \
+	    $(FINAL_GDS) build/fill_timing

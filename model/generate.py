@@ -137,11 +137,13 @@ class Run:
         self.core_resets = []
         self.loose = []
         self.bist = None
-        self.stale = None
-        self.scheduler_stop = None
+        self.scheduler_stops = []
         self.tx_starts = []
+        self.flips = []
         self.add_length = 0
         self.enabled = False
+        self.unframed = 0
+        self.copied = False
 
     # ------------------------------------------------------------------------
     # Streams
@@ -167,6 +169,10 @@ class Run:
         if add_frames:
             stream = source.Stream(AU4_MASK, add_frames, 2, ADD_POINTERS, self.add_actions, bus=True)
             self.add_bus = stream.bus_entries()
+            for frame in range(min(self.unframed, add_frames)):
+                entry = transmit.marker_entry(frame)
+                value, spe, _ = self.add_bus[entry]
+                self.add_bus[entry] = (value, spe, 0)
 
     def rx_entry_of(self, frame, row=0, column=0):
         """Receive entry of a frame position in the original stream, before gaps.
@@ -265,11 +271,11 @@ class Run:
     def control(self, value):
         return self.script.write(host.CONTROL, value)
 
-    def domain_reset(self, bit):
+    def domain_reset(self, bit, enable=host.SCHED_ENABLE):
         """Soft reset of one line domain alone, released at once."""
-        begin = self.control(host.SCHED_ENABLE | bit).end
+        begin = self.control(enable | bit).end
         self.script.wait(64)
-        end = self.control(host.SCHED_ENABLE).end
+        end = self.control(enable).end
         if bit == host.RX_RESET:
             self.rx_resets.append((begin, end))
             self.loose.append((begin, end + 4 * FRAME_NS))
@@ -528,25 +534,43 @@ def resolve_reads(run, cores):
             operation.mask = max(values) + slack + (system.TABLE_ENTRIES if kind == "events" else 1)
 
 
-def tx_boundaries(run, frames):
+def tx_flips(run, frames, starts):
+    """Flips of the transmit toggle as the core sees them.
+
+    The line flips the toggle at the end of row 9's overhead in every frame
+    that it sends, from each line start up to the next transmit reset or
+    BIST. A release from the margin before a flip up to the margin after
+    the next frame start may fall on either side of it.
+    """
     script = run.script
-    boundaries = []
-    for frame in range(frames):
-        flip = script.add_time(run.add_entry_of(frame - 1, 8, sdh.TOH_BYTES - 1) + transmit.FLIP_DELAY)
-        start = script.add_time(run.add_entry_of(frame) + transmit.LATENCY)
-        boundaries.append((flip - system.MARGIN, start + system.MARGIN))
-    return boundaries
+    holds = sorted([begin for begin, _ in run.tx_resets] + ([run.bist] if run.bist is not None else []))
+    flips = []
+    for start in starts:
+        if not start.exact:
+            raise ValueError("%s: the line start in frame %d is not exact" % (run.name, start.frame))
+        begin = script.add_time(run.add_entry_of(start.frame))
+        stop = next((time for time in holds if time > begin), None)
+        for frame in range(start.frame, frames):
+            time = script.add_time(run.add_entry_of(frame, 8, sdh.TOH_BYTES - 1) + transmit.FLIP_DELAY)
+            if stop is not None and time > stop - system.MARGIN:
+                if time < stop + system.MARGIN:
+                    raise ValueError("%s: flip of frame %d next to a transmit reset" % (run.name, frame))
+                break
+            following = script.add_time(run.add_entry_of(frame + 1) + transmit.LATENCY)
+            flips.append(system.Flip(frame, time, time - system.MARGIN, following + system.MARGIN))
+    return flips
 
 
 def tx_starts(run):
     """Line starts at power-up, after each transmit reset and after BIST.
 
-    The line starts at the first C1 marker after the add domain leaves reset.
+    The line starts at the first C1 marker after the add domain leaves reset,
+    at power-up that of the first framed add frame.
     The start is exact when no marker can fall between the earliest and the
     latest release.
     """
     script = run.script
-    starts = [transmit.LineStart(0)]
+    starts = [transmit.LineStart(run.unframed, 0 if run.unframed else None)]
     holds = [(begin, end, end) for begin, end in run.tx_resets]
     if run.bist is not None:
         holds.append(bist_window(run))
@@ -568,37 +592,15 @@ def tx_starts(run):
 
 
 def loosen(run, overhead, frames):
-    """Sequence bytes near a disturbance of the scheduler frame are loose.
-
-    A core reset restarts the scheduler's frame count, so the frames around
-    it carry no sequence check at all and the next frame starts afresh.
-    """
+    """Sequence bytes near a disturbance of the scheduler frame are loose."""
     script = run.script
-    windows = [(begin, end, ("sequence", False), 3) for begin, end in run.loose]
-    windows += [(begin, end, transmit.UNKNOWN, 1) for begin, end in run.core_resets]
-    for begin, end, replacement, after in windows:
+    for begin, end in run.loose:
         first = max(0, script.add_entry(begin - system.MARGIN) // sdh.FRAME_BYTES)
-        last = script.add_entry(end + system.MARGIN) // sdh.FRAME_BYTES + after
+        last = script.add_entry(end + system.MARGIN) // sdh.FRAME_BYTES + 3
         for frame in range(first, min(last + 1, frames)):
             for key in system.SEQUENCE_BYTES:
-                value = overhead[frame].get(key)
-                if isinstance(value, tuple) and value[0] == "sequence":
-                    overhead[frame][key] = replacement
-
-
-def stale_half(run, overhead, frames):
-    """Frames that send overhead from before the last transmit reset.
-
-    Only the sequence bytes of the checked frame are compared, for one
-    number in all six.
-    """
-    first, checked = run.stale
-    for frame in range(first, frames):
-        for key in overhead[frame]:
-            overhead[frame][key] = transmit.UNKNOWN
-        if frame == checked:
-            for key in system.SEQUENCE_BYTES:
-                overhead[frame][key] = ("sequence", False)
+                if transmit.is_sequence(overhead[frame].get(key)):
+                    overhead[frame][key] = ("sequence", False)
 
 
 def model(run):
@@ -623,7 +625,9 @@ def model(run):
         defects = defect_intervals(run, receiver) if run.rx_frames else [(host.RESET_RELEASE, end_time + 1e9)]
         # The receive halves hold unknown values until they are first
         # written, so the reads must hold for random and for zero contents.
-        cores = [system.Core(script.operations, run.program, captures, rx_resets, defects, end_time, value)
+        bist_times = [run.bist] if run.bist is not None else []
+        cores = [system.Core(script.operations, run.program, captures, rx_resets, defects, end_time, value,
+                             bist_times=bist_times)
                  for value in (None, 0)]
         for each in cores:
             each.simulate()
@@ -637,10 +641,14 @@ def model(run):
         frames = run.add_frames
         starts = tx_starts(run)
         if core is not None:
-            overhead = system.overhead_bytes(core, tx_boundaries(run, frames))
+            flips = tx_flips(run, frames, starts)
+            restarts = [begin for begin, _ in run.tx_resets]
+            clears = [run.bist] if run.bist is not None else []
+            halves = system.transmit_halves(core, flips, restarts, clears, frames, run.copied)
+            overhead = system.overhead_bytes(halves)
             loosen(run, overhead, frames)
-            if run.stale is not None:
-                stale_half(run, overhead, frames)
+            run.flips = flips
+            run.tx_halves = halves
         else:
             # March C- leaves every buffer word at zero
             zero_from = starts[-1].frame if run.bist is not None else frames
@@ -771,40 +779,76 @@ def reset_twice(run, bit, wait, entry_of, first, second):
     script.poll(host.STATUS, STATUS_ACKS, STATUS_ACKS, host.READ_CYCLES)
 
 
+# receive frames whose row 5 takes a receive reset, the first with the
+# receive toggle at 1
+RX_RESET_FRAMES = (3, 4)
+
+
 def run_reset_rx():
     run = Run("reset_rx", ["frame.S"], table(FRAME_ENTRY))
     run.line_errors += [(1, 4000, 0x03), (6, 8000, 0x01)]
     run.setup()
-    reset_twice(run, host.RX_RESET, run.script.wait_rx, run.rx_entry_of, 2, 3)
-    run.script.wait_rx(run.rx_entry_of(7, 0, 400))
+    reset_twice(run, host.RX_RESET, run.script.wait_rx, run.rx_entry_of, *RX_RESET_FRAMES)
+    run.script.wait_rx(run.rx_entry_of(8, 0, 400))
     run.final_checks()
     run.close()
+    run.verify = cleared_without_pulse
     return run
 
 
+def cleared_without_pulse(run):
+    """The first receive reset comes with the toggle at 1, whose clearing
+    edge gives no pulse, and the first capture after the reset does."""
+    begin, end = run.rx_resets[0]
+    receive_toggle_at_one(run, begin)
+    core = run.core
+    after = [index for index, capture in enumerate(core.captures) if capture["time"] > end]
+    if not after or after[0] not in core.pulse_captures:
+        raise ValueError("%s: no frame pulse at the first capture after the receive reset" % run.name)
+
+
+# add frames whose row 5 takes a transmit reset, each with the toggle at 1
+TX_RESET_FRAMES = (3, 7)
+
+
 def run_reset_tx():
-    plan = {OVERHEAD_SLOT: ("overhead", 4, 0)}
+    """Transmit resets with the toggle at 1, each after an event that stored
+    into half 0.
+
+    The scheduler stops before the first reset and stays stopped up to the
+    second flip after the line is back, so the add frames after those flips
+    send half 1 as it stood at the last flip before the reset. After the
+    second reset one event stores before the first flip, and every later
+    frame sends its overhead.
+    """
+    plan = {OVERHEAD_LATE: ("overhead", 4, 0)}
     run = Run("reset_tx", ["overhead.S"], plan)
 
     # justification asked in a first frame, where no J1 was seen before it
     run.add_actions[(0, 3)] = "inc"
     run.setup()
-    reset_twice(run, host.TX_RESET, run.script.wait_add, run.add_entry_of, 2, 4)
+    script = run.script
+    first, second = TX_RESET_FRAMES
+    script.wait_add(run.add_entry_of(first, 3))
+    run.scheduler_stops.append(run.control(0).end)
+    script.wait_add(run.add_entry_of(first, 4))
+    run.domain_reset(host.TX_RESET, 0)
+    script.poll(host.STATUS, STATUS_ACKS, STATUS_ACKS, host.READ_CYCLES)
+    run.write_config()
+    script.wait_add(run.add_entry_of(first + 3, 1))
+    run.control(host.SCHED_ENABLE)
 
-    # The scheduler stops after the event that follows the second reset and
-    # before the first toggle edge, which the core ignores. The copy after
-    # the next flip then overwrites the whole half that this event wrote,
-    # and add frame 8 sends it.
-    run.script.wait_add(run.add_entry_of(5, 4))
-    run.scheduler_stop = run.control(0).end
-    run.stale = (7, 8)
-    run.script.wait_add(run.add_entry_of(8, 8, sdh.TOH_BYTES))
+    script.wait_add(run.add_entry_of(second, 4))
+    run.domain_reset(host.TX_RESET)
+    script.poll(host.STATUS, STATUS_ACKS, STATUS_ACKS, host.READ_CYCLES)
+    script.wait_add(run.add_entry_of(second + 1, 4))
+    run.scheduler_stops.append(run.control(0).end)
+    script.wait_add(run.add_entry_of(second + 3, 8, sdh.TOH_BYTES))
     run.final_checks()
     run.close()
-    run.verify = stopped_before_edge
+    run.verify = stopped_around_resets
 
     # every channel withdrawn after the lines, so tx_clk stops behind two zero bytes
-    script = run.script
     script.wait_add(run.add_length - 1)
     script.wait(OUTPUT_DRAIN)
     script.write(host.LINE_CONFIG, AU4_MASK)
@@ -813,42 +857,104 @@ def run_reset_tx():
     return run
 
 
-def stopped_before_edge(run):
-    """An overhead event runs between the second transmit reset and the
-    scheduler stop, which falls clear of the first toggle edge after it."""
-    script = run.script
-    stop = run.scheduler_stop
-    _, release = run.tx_resets[-1]
-    line_start = run.tx_starts[-1].frame
-    edge = script.add_time(run.add_entry_of(line_start, 8, sdh.TOH_BYTES - 1) + transmit.FLIP_DELAY)
-    if not any(release + system.MARGIN < event.time < stop - system.MARGIN for event in run.core.releases):
-        raise ValueError("%s: no overhead event between the reset and the scheduler stop" % run.name)
-    if stop > edge - system.MARGIN:
-        raise ValueError("%s: the scheduler stops too close to the first toggle edge" % run.name)
-    if run.stale[0] != line_start + 2:
-        raise ValueError("%s: the line starts again in frame %d" % (run.name, line_start))
+def stopped_around_resets(run):
+    """Both transmit resets come with the toggle at 1. An event stores after
+    the last flip before the first reset and before the scheduler stops, and
+    another between the second reset and the next stop, and the frames
+    after the next two flips of each are compared."""
+    restarts = [host.RESET_RELEASE] + [begin for begin, _ in run.tx_resets]
+    for previous, begin in zip(restarts, restarts[1:]):
+        before = [flip for flip in run.flips if previous < flip.time < begin]
+        if len(before) % 2 != 1:
+            raise ValueError("%s: the toggle is not at 1 at the reset at %.0f ns" % (run.name, begin))
+    last = [flip for flip in run.flips if flip.time < run.tx_resets[0][0]][-1]
+    stores_before_flip(run, last.time, run.scheduler_stops[0])
+    stores_before_flip(run, run.tx_resets[1][1], run.scheduler_stops[1])
+
+
+def stores_before_flip(run, after, stop):
+    """An event stores between a time and a scheduler stop, no event stores
+    from the stop up to the second flip after it, and the sequence bytes of
+    the add frames after those two flips are compared."""
+    flips = [flip for flip in run.flips if flip.time > stop][:2]
+    if len(flips) < 2:
+        raise ValueError("%s: fewer than two flips after %.0f ns" % (run.name, stop))
+    if not any(after + system.MARGIN < event.time < stop - system.MARGIN and event.variants
+               for event in run.core.releases):
+        raise ValueError("%s: no overhead event between %.0f ns and the scheduler stop" % (run.name, after))
+    if stop > flips[0].earliest:
+        raise ValueError("%s: the scheduler stops too close to the flip at %.0f ns" % (run.name, flips[0].time))
+    if any(stop - system.MARGIN < event.time < flips[1].latest and event.variants for event in run.core.releases):
+        raise ValueError("%s: an overhead event runs before the flip at %.0f ns" % (run.name, flips[1].time))
+    for flip in flips:
+        frame = flip.frame + 1
+        line = run.tx_frames[frame] if transmit.FIRST_COMPARED <= frame < len(run.tx_frames) else None
+        kinds = {line[sdh.toh_position(row, column)] for row, column in system.SEQUENCE_BYTES} if line else set()
+        if not kinds or not all(transmit.is_sequence(kind) for kind in kinds):
+            raise ValueError("%s: the sequence bytes of add frame %d are not compared" % (run.name, frame))
+    return [flip.frame + 1 for flip in flips]
+
+
+# receive frames of the core resets in reset_core_running, with the
+# transmit toggle at 1 and then at 0
+CORE_RESET_FRAMES = (3, 6)
+
+# Receive frames and rows of the core resets of reset_core. The receive line
+# starts 3,000 bytes late, so every frame pulse falls about 52 us after a
+# transmit flip. The first two resets keep the scheduler enabled with the
+# receive toggle at 1. At the first a flip falls between the release and
+# the first frame pulse after it, and at the second between that pulse and
+# the flywheel's next frame start. The last two stop the scheduler with the
+# transmit toggle at 1 and at 0.
+RX_READ_RESET   = (3, 1)
+ALIGN_RESET     = (5, 7)
+HELD_RESETS     = ((7, 3), (10, 3))
+CORE_RX_OFFSET  = 3000
+J0_BYTE         = (0, 6)
 
 
 def run_reset_core():
-    plan = table(FRAME_ENTRY)
-    plan[OVERHEAD_SLOT] = ("overhead", 4, 0)
+    """Core resets with the line running, then a pad reset after the lines.
+
+    The first two core resets keep the scheduler enabled with the receive
+    toggle at 1. After the first the overhead event in entry 0, released as
+    the core leaves reset, must read the last complete frame, and after the
+    second the scheduler must align at the first frame pulse. The last two
+    fall after the frame's overhead event, and the scheduler stays stopped
+    until the second flip after each, so the add frames after those flips
+    must send what the event stored before the reset.
+    """
+    plan = {0: ("overhead", 4, 0), 1: ("frame", 0, 0)}
     run = Run("reset_core", ["frame.S", "overhead.S"], plan)
-    run.line_errors += [(4, 6000, 0x01)]
+    run.rx_offset = CORE_RX_OFFSET
+    run.line_errors += [(4, 6000, 0x01), (RX_READ_RESET[0] - 1, sdh.toh_position(*J0_BYTE), 0x5A)]
     run.setup()
     script = run.script
-    for frame, reconfigure in ((2, False), (3, True)):
-        if reconfigure:
-            run.write_config()
-        script.wait_rx(run.rx_entry_of(frame, 4))
-        begin = run.control(host.CORE_RESET).end
+
+    # scheduler enabled through the reset, so entry 0 is released at once
+    for frame, row in (RX_READ_RESET, ALIGN_RESET):
+        script.wait_rx(run.rx_entry_of(frame, row))
+        begin = run.control(host.SCHED_ENABLE | host.CORE_RESET).end
         script.wait(64)
         end = run.control(host.SCHED_ENABLE).end
+        run.core_resets.append((begin, end))
+
+    # scheduler stopped up to the second flip after the reset
+    for (frame, row), reconfigure in zip(HELD_RESETS, (False, True)):
+        if reconfigure:
+            run.write_config()
+        script.wait_rx(run.rx_entry_of(frame, row))
+        begin = run.control(host.CORE_RESET).end
+        script.wait(64)
+        end = run.control(0).end
         run.read_dmem(0x010)
         run.core_resets.append((begin, end))
-        run.loose.append((begin, end + 2 * FRAME_NS))
-    script.wait_rx(run.rx_entry_of(5, 0))
+        script.wait_add(run.add_entry_of(frame + 2, 1))
+        run.control(host.SCHED_ENABLE)
+    script.wait_add(run.add_entry_of(HELD_RESETS[-1][0] + 2, 8, sdh.TOH_BYTES))
     run.final_checks()
     run.close()
+    run.verify = checked_across_core_resets
 
     # pad reset after the lines, then a write in the first cycle after it
     script.wait_rx(len(run.rx_line) - 1)
@@ -862,6 +968,114 @@ def run_reset_core():
     script.read(host.LINE_CONFIG, 0)
     script.pins(host.PIN_IRQ_N, host.PIN_IRQ_N | host.PIN_ALARM_CORE | host.PIN_BIST_DONE | host.PIN_BIST_FAIL)
     return run
+
+
+def checked_across_core_resets(run):
+    read, align = run.core_resets[:2]
+    aligned_after_core_reset(run, *align)
+    first_event_after_core_reset(run, *read)
+    held_across_core_resets(run, run.core_resets[2:4])
+
+
+def held_across_core_resets(run, resets=None):
+    """The toggle stands at 1 at the first core reset and at 0 at the second,
+    and an event stores after the last flip before each."""
+    for (begin, _), toggle in zip(resets or run.core_resets, (1, 0)):
+        before = [flip for flip in run.flips if flip.time < begin]
+        if len(before) % 2 != toggle:
+            raise ValueError("%s: the toggle is not at %d at the core reset at %.0f ns" % (run.name, toggle, begin))
+        stores_before_flip(run, before[-1].time, begin)
+
+
+def receive_toggle_at_one(run, time):
+    if len([capture for capture in run.core.captures if capture["time"] < time]) % 2 != 1:
+        raise ValueError("%s: the receive toggle is not at 1 at %.0f ns" % (run.name, time))
+
+
+def aligned_after_core_reset(run, begin, end):
+    """The first capture after a core reset with the receive toggle at 1
+    gives a frame pulse, and without that pulse the add frame after the next
+    flip would send other overhead."""
+    receive_toggle_at_one(run, begin)
+    core = run.core
+    first = next(index for index, capture in enumerate(core.captures) if capture["time"] > end)
+    pulses = [index for index in core.pulse_captures if core.captures[index]["time"] > end]
+    if pulses[:1] != [first]:
+        raise ValueError("%s: the scheduler does not align at the first receive flip after %.0f ns"
+                         % (run.name, end))
+
+    unaligned = system.Core(*core.arguments, bist_times=core.bist_times)
+    kept = [index for index in unaligned.pulse_captures if index != first]
+    unaligned.pulse_captures = kept
+    unaligned.pulse_times = [unaligned.captures[index]["time"] for index in kept]
+    unaligned.simulate()
+    restarts = [when for when, _ in run.tx_resets]
+    halves = system.transmit_halves(unaligned, run.flips, restarts, [], run.add_frames)
+    flip = next(flip for flip in run.flips if flip.time > core.captures[first]["time"])
+    frame = flip.frame + 1
+    line = run.tx_frames[frame]
+    if halves[frame] == run.tx_halves[frame] or \
+            not all(transmit.is_sequence(line[sdh.toh_position(*key)]) for key in system.SEQUENCE_BYTES):
+        raise ValueError("%s: add frame %d does not show the alignment after %.0f ns" % (run.name, frame, end))
+
+
+# Row of the core resets with the scheduler running. The flywheel frame that
+# starts at the release then runs its overhead event clear of the flip.
+CORE_RESET_RUNNING_ROW = 2
+
+
+def run_reset_core_running():
+    """Core resets with the toggle at 1 and at 0, as in reset_core, but with
+    the scheduler enabled throughout, so an event stores before each flip.
+    """
+    plan = table(FRAME_ENTRY)
+    plan[OVERHEAD_LATE] = ("overhead", 4, 0)
+    run = Run("reset_core_running", ["frame.S", "overhead.S"], plan)
+    run.setup()
+    script = run.script
+    for frame in CORE_RESET_FRAMES:
+        script.wait_rx(run.rx_entry_of(frame, CORE_RESET_RUNNING_ROW))
+        begin = run.control(host.SCHED_ENABLE | host.CORE_RESET).end
+        script.wait(64)
+        end = run.control(host.SCHED_ENABLE).end
+        run.read_dmem(0x010)
+        run.core_resets.append((begin, end))
+    script.wait_add(run.add_entry_of(CORE_RESET_FRAMES[-1] + 2, 8, sdh.TOH_BYTES))
+    run.final_checks()
+    run.close()
+    run.verify = running_across_core_resets
+    return run
+
+
+def running_across_core_resets(run):
+    """The toggle stands at 1 at the first core reset and at 0 at the
+    second, and events store before each of the next two flips, the first
+    of them before the reset."""
+    for (begin, end), toggle in zip(run.core_resets, (1, 0)):
+        before = [flip for flip in run.flips if flip.time < begin]
+        if len(before) % 2 != toggle:
+            raise ValueError("%s: the toggle is not at %d at the core reset at %.0f ns" % (run.name, toggle, begin))
+        stores_between_flips(run, before[-1].latest, end)
+
+
+def stores_between_flips(run, after, reset):
+    """An event stores between a time and the first flip after a reset and
+    another between that flip and the next, and the sequence bytes of the
+    add frames after both flips are compared."""
+    flips = [flip for flip in run.flips if flip.time > reset][:2]
+    if len(flips) < 2:
+        raise ValueError("%s: fewer than two flips after %.0f ns" % (run.name, reset))
+    windows = [(after, flips[0].earliest), (flips[0].latest, flips[1].earliest)]
+    for begin, end in windows:
+        if not any(begin + system.MARGIN < event.time < end - system.MARGIN and event.variants
+                   for event in run.core.releases):
+            raise ValueError("%s: no overhead event between %.0f ns and %.0f ns" % (run.name, begin, end))
+    for flip in flips:
+        frame = flip.frame + 1
+        line = run.tx_frames[frame] if transmit.FIRST_COMPARED <= frame < len(run.tx_frames) else None
+        kinds = {line[sdh.toh_position(row, column)] for row, column in system.SEQUENCE_BYTES} if line else set()
+        if not kinds or not all(transmit.is_sequence(kind) for kind in kinds):
+            raise ValueError("%s: the sequence bytes of add frame %d are not compared" % (run.name, frame))
 
 
 def run_rx_clock_stop():
@@ -1182,20 +1396,186 @@ def full_traces(run):
             raise ValueError("%s: trace ring of channel %d holds %s" % (run.name, channel, sorted(ring)))
 
 
+# BIST run: the add bus carries its first C1 marker in this frame, the
+# overhead event's slot, and the add frame in which BIST starts
+BIST_UNFRAMED  = 2
+BIST_SLOT      = 82
+BIST_FRAME     = 5
+
+
 def run_bist():
-    run = Run("bist")
+    """Stores before the first flip after the pad reset and after BIST.
+
+    The line starts with add frame 2, and the scheduler stops after one
+    overhead event before the first flip. BIST over SPI then clears every
+    macro while the line runs, the routine is loaded again, and once more one
+    event runs before the first flip after the line is back.
+    """
+    run = Run("bist", ["overhead.S"], {BIST_SLOT: ("overhead", 4, 0)})
+    run.unframed = BIST_UNFRAMED
     run.setup()
     script = run.script
-    script.wait_rx(run.rx_entry_of(1, 1))
+    script.wait_add(run.add_entry_of(BIST_UNFRAMED, 5, 500))
+    run.scheduler_stops.append(run.control(0).end)
+
+    script.wait_add(run.add_entry_of(BIST_FRAME, 0, 100))
     begin = run.control(host.BIST_START).end
     run.bist = begin
     script.poll(host.BIST_STATUS, 0x1, 0x1, BIST_CYCLES[1])
     script.read(host.BIST_STATUS, 0x1, 0xFF03)
     script.read(host.STATUS, 0x20, 0x60)
     script.pins(host.PIN_BIST_DONE, host.PIN_BIST_DONE | host.PIN_BIST_FAIL | host.PIN_ALARM_CORE)
+
+    # BIST leaves IMEM at zero
+    run.load()
+    run.control(host.SCHED_ENABLE)
+    script.wait_add(run.add_entry_of(BIST_FRAME + 1, 6, 450))
+    run.scheduler_stops.append(run.control(0).end)
+    script.wait_add(run.add_entry_of(BIST_FRAME + 3, 8, sdh.TOH_BYTES))
     run.final_checks()
-    run.close(run.rx_entry_of(5, 6), run.add_entry_of(5, 6))
+    run.close()
+    run.verify = stores_before_first_flips
     return run
+
+
+def stores_before_first_flips(run):
+    """One event stores after the pad reset and one after BIST, each before
+    the first flip of its line start."""
+    starts = [host.RESET_RELEASE, bist_window(run)[2]]
+    for after, stop in zip(starts, run.scheduler_stops):
+        stores_before_flip(run, after, stop)
+    line_start = run.tx_starts[-1].frame
+    if [flip.frame for flip in run.flips if flip.time > run.bist][:1] != [line_start]:
+        raise ValueError("%s: the line is not back in frame %d" % (run.name, line_start))
+
+
+def run_bist_running():
+    """BIST over SPI mid-traffic, as in bist, but with the scheduler running
+    from the pad reset up to BIST and again from the reload after it."""
+    run = Run("bist_running", ["overhead.S"], {BIST_SLOT: ("overhead", 4, 0)})
+    run.unframed = BIST_UNFRAMED
+    run.setup()
+    script = run.script
+    script.wait_add(run.add_entry_of(BIST_FRAME, 0, 100))
+    begin = run.control(host.BIST_START).end
+    run.bist = begin
+    script.poll(host.BIST_STATUS, 0x1, 0x1, BIST_CYCLES[1])
+    script.read(host.BIST_STATUS, 0x1, 0xFF03)
+    script.pins(host.PIN_BIST_DONE, host.PIN_BIST_DONE | host.PIN_BIST_FAIL | host.PIN_ALARM_CORE)
+
+    # BIST leaves IMEM at zero
+    run.load()
+    run.control(host.SCHED_ENABLE)
+    script.wait_add(run.add_entry_of(BIST_FRAME + 3, 8, sdh.TOH_BYTES))
+    run.final_checks()
+    run.close()
+    run.verify = running_across_pad_reset_and_bist
+    return run
+
+
+def running_across_pad_reset_and_bist(run):
+    """Events store before each of the first two flips after the pad reset
+    and after BIST."""
+    for after in (host.RESET_RELEASE, bist_window(run)[2]):
+        stores_between_flips(run, after, after)
+
+
+# Receive frame and row of the core reset in rx_half_core_reset, with the
+# receive line delayed so that the frame pulses fall clear of the transmit
+# flips. J0 of the frame before it carries a line error.
+RX_HALF_RESET  = (3, 2)
+RX_HALF_OFFSET = CORE_RX_OFFSET
+
+
+def run_rx_half_core_reset():
+    """A core reset with the receive toggle at 1 and the overhead routine in
+    entry 0, so the event released as the core leaves reset copies the last
+    complete frame's J0, which differs from that of the frame being
+    captured."""
+    frame, row = RX_HALF_RESET
+    run = Run("rx_half_core_reset", ["overhead.S"], {0: ("overhead", 4, 0)})
+    run.rx_offset = RX_HALF_OFFSET
+    run.line_errors += [(frame - 1, sdh.toh_position(*J0_BYTE), 0x5A)]
+    run.setup()
+    script = run.script
+    script.wait_rx(run.rx_entry_of(frame, row))
+    begin = run.control(host.SCHED_ENABLE | host.CORE_RESET).end
+    script.wait(64)
+    end = run.control(host.SCHED_ENABLE).end
+    run.core_resets.append((begin, end))
+    script.wait_add(run.add_entry_of(frame + 3, 8, sdh.TOH_BYTES))
+    run.final_checks()
+    run.close()
+    run.verify = lambda run: first_event_after_core_reset(run, *run.core_resets[0])
+    return run
+
+
+def first_event_after_core_reset(run, begin, end):
+    """The receive toggle stands at 1 at the core reset, the event released
+    with it stores before the next flip and no other event does, and the
+    frame after that flip sends J0 of the last complete frame."""
+    receive_toggle_at_one(run, begin)
+    flip = next(flip for flip in run.flips if flip.time > end)
+    released = [event.time for event in run.core.releases
+                if end <= event.time < flip.latest and event.variants]
+    if len(released) != 1 or released[0] > end + system.MARGIN or released[0] > flip.earliest:
+        raise ValueError("%s: one event must store between the core reset and the flip at %.0f ns"
+                         % (run.name, flip.time))
+    frame = flip.frame + 1
+    sent = run.tx_frames[frame][sdh.toh_position(*J0_BYTE)]
+    if not isinstance(sent, int):
+        raise ValueError("%s: J0 of add frame %d is not compared" % (run.name, frame))
+
+
+# Add frame after whose flip the last event stores, and the core reset
+# that spans the next flip. The reset also spans the receive capture that
+# follows that flip, so it lasts about 41 us, within the 4 to 56 us of a
+# reset given in two host writes.
+TX_FLIP_FRAME = 4
+TX_FLIP_RESET = 4500
+
+
+def tx_flip_core_reset(name, copied):
+    """A core reset spanning a transmit flip with the scheduler stopped.
+
+    One overhead event stores after the flip before the reset, and the
+    scheduler stays stopped up to the second flip after the reset. The
+    flip inside the reset changes the write half with no copy, so the add
+    frame after the next flip sends the overhead of the frame before that
+    store. With copied set, the expectation is the copy as the core leaves
+    reset, which no release does.
+    """
+    run = Run(name, ["overhead.S"], {OVERHEAD_LATE: ("overhead", 4, 0)})
+    run.copied = copied
+    run.setup()
+    script = run.script
+    frame = TX_FLIP_FRAME
+    script.wait_add(run.add_entry_of(frame + 1, 4))
+    run.scheduler_stops.append(run.control(0).end)
+    script.wait_add(run.add_entry_of(frame + 1, 7))
+    begin = run.control(host.CORE_RESET).end
+    script.wait(TX_FLIP_RESET)
+    end = run.control(0).end
+    run.core_resets.append((begin, end))
+    script.wait_add(run.add_entry_of(frame + 3, 8, sdh.TOH_BYTES))
+    run.final_checks()
+    run.close()
+    run.verify = flip_inside_core_reset
+    return run
+
+
+def flip_inside_core_reset(run):
+    """Exactly one flip falls inside the core reset, an event stores between
+    the flip before it and the scheduler stop, and the add frames after the
+    flip inside and the next one are compared."""
+    begin, end = run.core_resets[0]
+    inside = [flip for flip in run.flips if begin < flip.time < end]
+    if len(inside) != 1:
+        raise ValueError("%s: %d flips inside the core reset" % (run.name, len(inside)))
+    before = [flip for flip in run.flips if flip.time < run.scheduler_stops[0]]
+    frames = stores_before_flip(run, before[-1].time, run.scheduler_stops[0])
+    if frames[0] != inside[0].frame + 1:
+        raise ValueError("%s: the first flip after the scheduler stop is not in the core reset" % run.name)
 
 
 # fault entry points and their slots, far enough apart for a read between
@@ -1364,6 +1744,11 @@ RUNS = {
     "tx_phase":      run_tx_phase,
     "j1_trace":      run_j1_trace,
     "bist":          run_bist,
+    "reset_core_running": run_reset_core_running,
+    "bist_running":  run_bist_running,
+    "rx_half_core_reset": run_rx_half_core_reset,
+    "tx_flip_core_reset": lambda: tx_flip_core_reset("tx_flip_core_reset", False),
+    "tx_flip_core_reset_copied": lambda: tx_flip_core_reset("tx_flip_core_reset_copied", True),
     "faults":        run_faults,
     "frame_loss":    run_frame_loss,
     "lop_start":     run_lop_start,

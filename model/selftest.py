@@ -47,10 +47,11 @@ def check_tx(entries, line):
                 errors.append((frame, i, "exact"))
             elif kind == transmit.CLASS_EITHER and value not in (data, second):
                 errors.append((frame, i, "either"))
-            elif kind in (transmit.CLASS_SEQUENCE, transmit.CLASS_LOOSE):
+            elif kind in (transmit.CLASS_SEQUENCE, transmit.CLASS_LOOSE, transmit.CLASS_RISE):
                 sequence.add(value ^ key)
                 if loose is None:
                     loose = kind == transmit.CLASS_LOOSE
+                    rises = (second,) if kind == transmit.CLASS_RISE else (0, 1, 2) if loose else (1,)
             elif kind == transmit.CLASS_RELATIVE:
                 if tags.setdefault(second, value ^ data) != value ^ data:
                     errors.append((frame, i, "relative"))
@@ -78,7 +79,7 @@ def check_tx(entries, line):
         elif previous_sequence is None:
             if not loose:
                 errors.append((frame, 0, "sequence without a previous frame"))
-        elif (value - previous_sequence) % 256 not in ((0, 1, 2) if loose else (1,)):
+        elif (value - previous_sequence) % 256 not in rises:
             errors.append((frame, 0, "sequence rise"))
         previous_sequence = value
     return errors
@@ -184,6 +185,23 @@ def test_scheduler():
         expect(False, "a read of a word that a host write and a store reach in either order is refused")
     except ValueError:
         expect(True, "a read of a word that a host write and a store reach in either order is refused")
+
+
+def test_receive_pulses():
+    """The receive detector arms at the first edge after the pad reset, holds
+    the pulse in a core or receive reset and stays armed through both."""
+    us = 1000.0
+    operations = [host.Operation(host.OP_WRITE, host.CONTROL, host.CORE_RESET, 0, 300 * us, 300 * us),
+                  host.Operation(host.OP_WRITE, host.CONTROL, 0, 0, 340 * us, 340 * us)]
+    captures = [capture(time * us) for time in (100, 200, 320, 400, 450, 600)]
+    core = system.Core(operations, None, captures, [500 * us], [], 800 * us)
+    expect(core.pulse_captures == [1, 3, 4, 5],
+           "first edge arms, an edge in a core reset gives no pulse, arming kept %s" % core.pulse_captures)
+    try:
+        system.Core(operations, None, captures + [capture(303 * us)], [500 * us], [], 800 * us)
+        expect(False, "a capture next to a core reset edge is refused")
+    except ValueError:
+        expect(True, "a capture next to a core reset edge is refused")
 
 
 def test_fixed_reads():
@@ -342,6 +360,42 @@ def test_transmit_rules():
            "a frame cut by a reset is known up to the cut")
 
 
+def test_transmit_halves():
+    """Every flip copies, the first after a transmit reset included, a
+    release next to a flip may land on either side of it, and a flip inside
+    a core reset copies nothing."""
+    us = 1000.0
+
+    def release(time, value):
+        return types.SimpleNamespace(time=time * us, frame_count=int(time), variants=[{1: (value, 0)}])
+
+    flips = [system.Flip(frame, time * us, (time - 8) * us, (time + 22) * us)
+             for frame, time in enumerate((100, 225, 350, 475, 600))]
+    core = types.SimpleNamespace(releases=[release(50, 0xA), release(105, 0xD), release(260, 0xB),
+                                           release(420, 0xC)],
+                                 uncertain_writes=[], core_resets=[])
+    sent = system.transmit_halves(core, flips, [400 * us], [], 6)
+    values = [sorted(written[0] for written, _ in frame[1]) if frame else None for frame in sent]
+    expect(values == [None, [0xA, 0xD], [0xD], [0xB], [0xC], [0xC]],
+           "each flip copies, the first after a transmit reset included %s" % values)
+
+    core.core_resets = [(230 * us, 235 * us)]
+    try:
+        system.transmit_halves(core, flips, [400 * us], [], 6)
+        expect(False, "a flip next to a core reset is refused")
+    except ValueError:
+        expect(True, "a flip next to a core reset is refused")
+
+    # a flip inside a core reset switches the write half with no copy
+    core.releases = core.releases[:3]
+    core.core_resets = [(300 * us, 400 * us)]
+    for copied, expected in ((False, 0xD), (True, 0xB)):
+        sent = system.transmit_halves(core, flips, [], [], 6, copied)
+        values = [sorted(written[0] for written, _ in frame[1]) if frame else None for frame in sent]
+        expect(values == [None, [0xA, 0xD], [0xD], [0xB], [expected], [expected]],
+               "a flip inside a core reset, copied %s %s" % (copied, values))
+
+
 def test_run_files(folder):
     for name in sorted(generate.RUNS):
         path = os.path.join(folder, name)
@@ -377,6 +431,8 @@ def _sequence(run):
         kind = next(iter(kinds))
         if isinstance(kind, tuple) and kind[0] == "sequence":
             value = (value + 1) & 0xFF
+        elif isinstance(kind, tuple) and kind[0] == "rise":
+            value = (value + kind[1]) & 0xFF
         numbers[frame] = value
     return numbers
 
@@ -390,6 +446,8 @@ def main(arguments):
     test_transmit_rules()
     test_scheduler()
     test_fixed_reads()
+    test_receive_pulses()
+    test_transmit_halves()
     folder = arguments[0] if arguments else generate.CASES
     test_run_files(folder)
     print("%d failed" % len(FAILURES))

@@ -105,8 +105,9 @@ class Core:
     """
 
     def __init__(self, operations, program, captures, rx_resets, defects, end_time, power_up=None,
-                 shift=None, transmit=True):
+                 shift=None, transmit=True, bist_times=()):
         self.arguments = (operations, program, captures, rx_resets, defects, end_time, power_up)
+        self.bist_times = sorted(bist_times)
         self.operations = operations
         self.program = program
         self.transmit = transmit
@@ -134,6 +135,7 @@ class Core:
         """Scheduler enable and core reset intervals from the script."""
         self.enables = []
         self.core_resets = []
+        self.pad_resets = []
         self.dmem_writes = []
         self.table_writes = {}
         self.mailbox = []
@@ -143,6 +145,7 @@ class Core:
         for operation in self.operations:
             if operation.code == host.OP_RESET:
                 self.core_resets.append((operation.start, operation.end))
+                self.pad_resets.append(operation.start)
                 if enabled_since is not None:
                     self.enables.append((enabled_since, operation.start))
                     enabled_since = None
@@ -156,7 +159,7 @@ class Core:
                 if not value & host.SCHED_ENABLE and enabled_since is not None:
                     self.enables.append((enabled_since, operation.end))
                     enabled_since = None
-                if value & (host.CORE_RESET | host.BIST_START) and reset_since is None:
+                if value & host.CORE_RESET and reset_since is None:
                     reset_since = operation.end
                 if not value & host.CORE_RESET and reset_since is not None:
                     self.core_resets.append((reset_since, operation.end))
@@ -201,12 +204,14 @@ class Core:
             begin = reset_end
         segments.append((begin, self.end_time))
 
+        # FRAME_COUNT is a register, so it counts on across a core reset
         starts = []
+        count = 0
         for segment_begin, segment_end in segments:
             last = segment_begin
             kind = "flywheel"
             anchor = None
-            count = 1
+            count += 1
             starts.append((last, kind, count, anchor))
             index = bisect.bisect_right(self.pulse_times, last)
             while last < segment_end:
@@ -250,38 +255,52 @@ class Core:
     def _pulses(self):
         """Indices of the captures whose toggle edge gives a frame pulse.
 
-        The first edge after a reset of either end only arms the edge
-        detector. A core reset leaves the detector armed at once when the
-        toggle stands at 1, because the level then changes on release.
+        The detector's level and arming are cleared by the pad reset alone
+        and follow the toggle through every other reset, so only the first
+        edge after the pad reset arms without a pulse. A core reset, a
+        receive reset and BIST hold the pulse. An edge inside that hold
+        gives no pulse, but the level follows it and it arms the detector.
+        A receive reset or BIST clears the toggle at once, so its clearing
+        edge always falls inside the hold.
         """
+        holds = sorted(self.core_resets)
+        for capture in self.captures:
+            for begin, end in holds:
+                for edge in (begin, end):
+                    if abs(capture["time"] - edge) < MARGIN:
+                        raise ValueError("receive capture at %.0f ns within the margin of a core reset edge at %.0f ns"
+                                         % (capture["time"], edge))
+
         events = [(capture["time"], 2, index) for index, capture in enumerate(self.captures)]
         events += [(time, 0, None) for time in self.rx_resets]
-        events += [(begin, 1, True) for begin, _ in self.core_resets]
-        events += [(end, 1, False) for _, end in self.core_resets]
+        events += [(time, 1, None) for time in self.pad_resets]
         toggle = 0
         armed = False
-        in_reset = False
         pulses = []
-        for _, kind, value in sorted(events, key=lambda event: event[:2]):
+        for time, kind, index in sorted(events, key=lambda event: event[:2]):
             if kind == 0:
+                armed = armed or toggle == 1
+                toggle = 0
+            elif kind == 1:
                 toggle = 0
                 armed = False
-            elif kind == 1:
-                in_reset = value
-                armed = not value and toggle == 1
             else:
                 toggle ^= 1
-                if armed and not in_reset:
-                    pulses.append(value)
-                armed = not in_reset
+                held = any(begin <= time < end for begin, end in holds)
+                if armed and not held:
+                    pulses.append(index)
+                armed = True
         return pulses
 
     def half_at(self, time):
         """Receive half that an event reads: its words, the bits of them not
         yet written, and the time the core switched to it.
 
-        A receive reset sets the toggle to 0, so the core reads half 1 until
-        the first frame after it is captured.
+        The core reads the complement of the detector's level, which follows
+        the toggle through a core reset, so the first event after one reads
+        the last complete frame. A receive reset sets the toggle to 0, so the
+        core reads half 1 until the first frame after it is captured. BIST
+        leaves both halves at zero.
         """
         index = bisect.bisect_right(self.capture_times, time)
         reset = self.rx_resets[bisect.bisect_right(self.rx_resets, time) - 1] \
@@ -292,6 +311,9 @@ class Core:
             older = [c for c in self.captures if c["time"] < reset and c["half"] == 1]
             capture = older[-1] if older else None
             switched = reset
+        cleared = [when for when in self.bist_times if when <= time and (capture is None or capture["time"] < when)]
+        if cleared:
+            return {word: 0 for word in range(128)}, {}, cleared[-1]
         if capture is None:
             return {}, UNWRITTEN, switched
         return capture["words"], capture["unknown"], switched
@@ -316,7 +338,8 @@ class Core:
             shadow.dmem = list(processor.dmem)
             inputs = rv32i.EventInputs(self.fill(half, pattern), word & 0xFF, release.entry, word >> 8 & 7,
                                        status, release.frame_count, 0, table)
-            outputs.append(shadow.run_event(word >> 11 & 0x3FF, word >> 8 & 7, inputs, SLOT_CYCLES).ohb_tx)
+            limit = release.limit if release.stop == "reset" else SLOT_CYCLES
+            outputs.append(shadow.run_event(word >> 11 & 0x3FF, word >> 8 & 7, inputs, limit).ohb_tx)
         low, high = outputs
         writes = {}
         for stored in set(low) | set(high):
@@ -383,10 +406,17 @@ class Core:
         frame_times = [start for start, _, _, _ in starts]
         frame_counts = {start: count for start, _, count, _ in starts}
 
+        # BIST leaves data memory and the register file at zero
+        writes += [(time, None, 0) for time in self.bist_times]
+        writes.sort(key=lambda write: write[0])
         for release in releases:
             while write_index < len(writes) and writes[write_index][0] <= release.time:
                 _, address, data = writes[write_index]
-                processor.dmem[address] = data
+                if address is None:
+                    processor.dmem = [0] * len(processor.dmem)
+                    processor.registers = [[0] * 32 for _ in processor.registers]
+                else:
+                    processor.dmem[address] = data
                 write_index += 1
             snapshots.append(Snapshot(release.time, list(processor.dmem), events,
                                       frame_counts.get(release.frame_start, 0),
@@ -464,7 +494,7 @@ class Core:
     # ------------------------------------------------------------------------
 
     def shifted(self, shift):
-        core = Core(*self.arguments, shift=shift, transmit=False)
+        core = Core(*self.arguments, shift=shift, transmit=False, bist_times=self.bist_times)
         core.simulate()
         return core
 
@@ -561,44 +591,130 @@ class Core:
 # Transmit overhead per transmit frame
 # ----------------------------------------------------------------------------
 
-def overhead_bytes(core, boundaries):
-    """Per transmit frame, {(row, column): value} for the transmit model.
+class Flip:
+    """A flip of the transmit toggle, at the end of row 9's overhead of an
+    add frame. A release between earliest and latest may fall on either
+    side of it."""
 
-    boundaries[f] is the (earliest, latest) time at which the half that
-    frame f sends stops taking writes.
+    def __init__(self, frame, time, earliest, latest):
+        self.frame = frame
+        self.time = time
+        self.earliest = earliest
+        self.latest = latest
+
+
+def transmit_halves(core, flips, restarts, clears, frames, copied=False):
+    """Words of the transmit half that each add frame sends, as candidates.
+
+    Every flip that the core sees copies the finished half into the new
+    write half, except the words stored there since the flip. A transmit
+    reset or BIST (restarts) clears the toggle, so the core writes half 1
+    from then on, and BIST (clears) leaves both halves at zero.
+
+    A core reset holds the pulse and the copy but not the level, so a flip
+    inside it changes the write half with no copy, and from the next flip
+    on the words that no event stores again carry the overhead sent before
+    it. With copied set, the copy is done as the core leaves reset instead,
+    which is the behaviour that no release has.
+
+    Returns per frame {word: [(written, count)]}, where written is (value,
+    unknown bits) or None, and count is the frame count of the event that
+    stored it, or None. A frame that no flip precedes gets {}.
     """
-    writes = {word: [] for word in TX_WORDS}
+    stores = {}
     for release in core.releases:
         for variant in release.variants:
             for word in TX_WORDS:
                 if word in variant:
-                    writes[word].append((release.time, variant[word], release.frame_count))
+                    stores.setdefault(release.time, {}).setdefault(word, []).append(
+                        (variant[word], release.frame_count))
     for time, words in core.uncertain_writes:
         for word in words:
-            if word in writes:
-                writes[word].append((time, (0, 0xFFFFFFFF), None))
-    for word in writes:
-        writes[word].sort(key=lambda item: item[0])
+            if word in TX_WORDS:
+                stores.setdefault(time, {}).setdefault(word, []).append((None, None))
 
-    # the last release before the boundary, in every variant, and all inside it
-    frames = []
-    for earliest, latest in boundaries:
-        candidates = {}
-        for word, items in writes.items():
-            before = [item for item in items if item[0] < earliest]
-            inside = [item for item in items if earliest <= item[0] <= latest]
-            if before:
-                before = [item for item in before if item[0] == before[-1][0]]
-            else:
-                before = [(0, None, None)]
-            candidates[word] = before + inside
-        frames.append(candidates)
+    for time in stores:
+        for when in list(restarts) + list(clears):
+            if abs(time - when) < MARGIN:
+                raise ValueError("transmit store at %.0f ns within the margin of a transmit restart at %.0f ns"
+                                 % (time, when))
+    # A flip next to a core reset or a restart may fall on either side of
+    # it, so the runs keep both apart.
+    held = []
+    for flip in flips:
+        for begin, end in core.core_resets:
+            if begin + MARGIN <= flip.time <= end - MARGIN:
+                held.append(flip)
+            elif begin - MARGIN < flip.time < end + MARGIN:
+                raise ValueError("transmit flip at %.0f ns next to a core reset" % flip.time)
+        for when in list(restarts) + list(clears):
+            if abs(flip.time - when) < MARGIN:
+                raise ValueError("transmit flip at %.0f ns next to a transmit restart" % flip.time)
 
+    # steps in time order, each flip with the stores inside its window
+    steps = []
+    windowed = set()
+    for flip in flips:
+        if flip in held:
+            steps.append((flip.time, 3, "held", flip))
+            continue
+        inside = sorted(time for time in stores if flip.earliest <= time <= flip.latest)
+        windowed.update(inside)
+        steps.append((flip.earliest, 3, "flip", (flip, inside)))
+    steps += [(time, 2, "store", time) for time in stores if time not in windowed]
+    steps += [(time, 0, "restart", None) for time in restarts]
+    steps += [(time, 1, "clear", None) for time in clears]
+
+    unwritten = [(None, None)]
+    halves = [{word: unwritten for word in TX_WORDS} for _ in range(2)]
+    write = 1
+    sent = [{} for _ in range(frames)]
+    for _, _, kind, detail in sorted(steps, key=lambda step: step[:2]):
+        if kind == "restart":
+            write = 1
+        elif kind == "clear":
+            zero = [((0, 0), None)]
+            halves = [{word: zero for word in TX_WORDS} for _ in range(2)]
+            write = 1
+        elif kind == "store":
+            for word, items in stores[detail].items():
+                halves[write][word] = items
+        elif kind == "held":
+            # no event runs in the reset, so the window holds no store
+            finished = halves[write]
+            if copied:
+                halves[1 - write] = dict(finished)
+            write = 1 - write
+            if detail.frame + 1 < frames:
+                sent[detail.frame + 1] = dict(finished)
+        else:
+            flip, inside = detail
+            # Some of the window's stores may still reach the finished half,
+            # and the new half ends with the last of them or with the copy.
+            finished = halves[write]
+            seen = {word: list(items) for word, items in finished.items()}
+            latest = {}
+            for time in inside:
+                for word, items in stores[time].items():
+                    seen[word] += items
+                    latest[word] = items
+            halves[write] = seen
+            halves[1 - write] = {word: latest.get(word, finished[word]) for word in TX_WORDS}
+            write = 1 - write
+            if flip.frame + 1 < frames:
+                sent[flip.frame + 1] = dict(seen)
+    return sent
+
+
+def overhead_bytes(halves):
+    """Per transmit frame, {(row, column): value} for the transmit model,
+    from the half words that transmit_halves gives for each frame."""
     result = []
     previous_sequence = None
-    for candidates in frames:
+    for candidates in halves:
         values = {}
         sequence = set()
+        plain = set()
         unknown_sequence = False
         for row in range(9):
             for column in range(9):
@@ -607,13 +723,16 @@ def overhead_bytes(core, boundaries):
                     continue
                 lane = column % 4
                 options = set()
-                for _, written, count in candidates[word]:
+                for written, count in candidates[word]:
                     if written is None or written[1] >> (8 * lane) & 0xFF:
                         options.add(None)
                     else:
                         options.add(written[0] >> (8 * lane) & 0xFF)
                         if (row, column) in SEQUENCE_BYTES:
-                            sequence.add(count & 0xFF)
+                            if count is None:
+                                plain.add(written[0] >> (8 * lane) & 0xFF)
+                            else:
+                                sequence.add(count & 0xFF)
                 if (row, column) in SEQUENCE_BYTES:
                     unknown_sequence |= None in options
                     continue
@@ -627,15 +746,25 @@ def overhead_bytes(core, boundaries):
             else:
                 low, high = sorted(options)
                 frame[key] = ("either", ("overhead",) + key, low, high)
-        if unknown_sequence or not sequence:
+
+        # The rise from the frame before is exact when both numbers are
+        # known, and 0 to 2 otherwise.
+        if plain and not sequence and not unknown_sequence and len(plain) == 1:
+            value = plain.pop()
+            for key in SEQUENCE_BYTES:
+                frame[key] = value
+            previous_sequence = None
+        elif unknown_sequence or plain or not sequence:
             for key in SEQUENCE_BYTES:
                 frame[key] = ("unknown",)
             previous_sequence = None
         else:
-            strict = (len(sequence) == 1 and previous_sequence is not None and len(previous_sequence) == 1
-                      and (min(sequence) - min(previous_sequence)) % 256 == 1)
+            kind = ("sequence", False)
+            if len(sequence) == 1 and previous_sequence is not None and len(previous_sequence) == 1:
+                rise = (min(sequence) - min(previous_sequence)) % 256
+                kind = ("sequence", True) if rise == 1 else ("rise", rise)
             for key in SEQUENCE_BYTES:
-                frame[key] = ("sequence", strict)
+                frame[key] = kind
             previous_sequence = sequence
         result.append(frame)
     return result

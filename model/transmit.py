@@ -11,6 +11,7 @@ import sdh
 # A frame byte is an int when exact, or one of these tuples:
 #   ("either", variable, value_if_false, value_if_true)
 #   ("sequence", strict)
+#   ("rise", rise)               sequence number, rise from the frame before
 #   ("relative", tag, value)     B3, exact up to one unknown XOR per tag
 #   ("b1",) and ("b2",)          section parity, checked by rule
 #   ("unknown",)
@@ -27,6 +28,7 @@ CLASS_LOOSE    = 4
 CLASS_RELATIVE = 5
 CLASS_B1       = 6
 CLASS_B2       = 7
+CLASS_RISE     = 8
 
 FIRST_POINTER  = "first pointer"
 FIRST_COMPARED = 2
@@ -382,13 +384,16 @@ class Transmitter:
         if frame > FIRST_COMPARED and previous_sequence:
             return
         for position in OVERHEAD_POSITIONS:
-            value = line[position]
-            if isinstance(value, tuple) and value[0] == "sequence":
+            if is_sequence(line[position]):
                 line[position] = ("sequence", False)
 
 
+def is_sequence(value):
+    return isinstance(value, tuple) and value[0] in ("sequence", "rise")
+
+
 def carries_sequence(line):
-    return any(isinstance(line[p], tuple) and line[p][0] == "sequence" for p in OVERHEAD_POSITIONS)
+    return any(is_sequence(line[p]) for p in OVERHEAD_POSITIONS)
 
 
 # ----------------------------------------------------------------------------
@@ -407,6 +412,8 @@ def expectation(frames):
                 entries.append((value[2] ^ key, CLASS_EITHER, value[3] ^ key, key))
             elif value[0] == "sequence":
                 entries.append((0, CLASS_SEQUENCE if value[1] else CLASS_LOOSE, 0, key))
+            elif value[0] == "rise":
+                entries.append((0, CLASS_RISE, value[1], key))
             elif value[0] == "relative":
                 entries.append((value[2] ^ key, CLASS_RELATIVE, value[1] & 0xFF, key))
             elif value[0] == "b1":
@@ -428,7 +435,7 @@ def scrambled_line(frames, sequence=None, choices=None, offsets=None):
                 kind = value[0]
                 if kind == "either":
                     value = value[3] if (choices or {}).get(value[1]) else value[2]
-                elif kind == "sequence":
+                elif kind in ("sequence", "rise"):
                     value = (sequence or {}).get(index, 0)
                 elif kind == "relative":
                     value = value[2] ^ (offsets or {}).get(value[1], 0)

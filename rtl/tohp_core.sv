@@ -841,20 +841,31 @@ module tohp_core #(
         .cfg_load         ()
     );
 
+    // The receive level and arming follow rx_frame_toggle through a core,
+    // receive or BIST reset, so the first event after a core reset reads the
+    // last complete half, and the first flip after such a reset aligns the
+    // scheduler. Only the pad reset clears them.
     frame_sync u_rx_frame_sync (
-        .clk    (core_clk),
-        .rst_n  (core_rx_rst_n),
-        .toggle (rx_frame_toggle),
-        .level  (rx_frame_level),
-        .pulse  (rx_frame_pulse)
+        .clk         (core_clk),
+        .rst_n       (core_rx_rst_n),
+        .level_rst_n (core_base_rst_n),
+        .toggle      (rx_frame_toggle),
+        .level       (rx_frame_level),
+        .pulse       (rx_frame_pulse)
     );
 
-    frame_sync u_tx_frame_sync (
-        .clk    (core_clk),
-        .rst_n  (core_add_rst_n),
-        .toggle (tx_toggle),
-        .level  (tx_frame_level),
-        .pulse  (tx_frame_pulse)
+    // A transmit reset clears tx_toggle and holds the pulse in reset until
+    // the level has followed it, and a core reset alone leaves the level at
+    // the toggle's, so every edge seen after a reset is a real flip.
+    frame_sync #(
+        .FIRST_EDGE_ARMS (1'b0)
+    ) u_tx_frame_sync (
+        .clk         (core_clk),
+        .rst_n       (core_add_rst_n),
+        .level_rst_n (core_base_rst_n),
+        .toggle      (tx_toggle),
+        .level       (tx_frame_level),
+        .pulse       (tx_frame_pulse)
     );
 
     // defect levels, one synchronizer per bit

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# chip.toml : modes, corners and crossings of both releases
+# chip.toml : modes, corners, macros and crossings of the chip
 # -----------------------------------------------------------------------------
 
 # -----------------------------------------------------------------------------

@@ -23,3 +23,33 @@ files    = ["tb/tohp_tb_pkg.sv", "tb/tohp_tb_report.sv", "tb/tohp_tb_case_file.s
             "tb/tohp_tb_line_player.sv", "tb/tohp_tb_spi_host.sv", "tb/tohp_tb_drop_checker.sv",
             "tb/tohp_tb_tx_checker.sv", "tb/tohp_tb.sv"]
 plusargs = ["+test=frame_loss"]
+
+# Reset runs beyond the twelve: the resets of reset_core and bist with the
+# scheduler running, the receive half after a core reset alone, and a
+# transmit flip inside a core reset
+[[extra_bench]]
+top      = "tohp_tb"
+files    = ["tb/tohp_tb_pkg.sv", "tb/tohp_tb_report.sv", "tb/tohp_tb_case_file.sv", "tb/tohp_tb_clock.sv",
+            "tb/tohp_tb_line_player.sv", "tb/tohp_tb_spi_host.sv", "tb/tohp_tb_drop_checker.sv",
+            "tb/tohp_tb_tx_checker.sv", "tb/tohp_tb.sv"]
+plusargs = ["+test=reset_core_running", "+test=bist_running", "+test=rx_half_core_reset",
+            "+test=tx_flip_core_reset"]
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+
+# transmit detector of release 1.1: the first flip after a reset only arms
+[[fault]]
+patch = "tests/faults/first_flip_arms.patch"
+fails = "bench:run/test=reset_tx"
+
+# receive detector of release 1.2: level and arming cleared by a core reset
+[[fault]]
+patch = "tests/faults/rx_detector_release_1_2.patch"
+fails = "bench:run/test=reset_core"
+
+# level kept but arming cleared by a core reset: the first flip only arms
+[[fault]]
+patch = "tests/faults/rx_arming_on_rx_reset.patch"
+fails = "bench:run/test=reset_core"

@@ -39,6 +39,7 @@ module tohp_tb_tx_checker
     localparam int CLASS_B3       = 5;
     localparam int CLASS_B1       = 6;
     localparam int CLASS_B2       = 7;
+    localparam int CLASS_RISE     = 8;
 
     int          file_errors;
     int          check_errors;
@@ -112,7 +113,8 @@ module tohp_tb_tx_checker
     // ------------------------------------------------------------------------
     // Sequence number rule
     // ------------------------------------------------------------------------
-    task automatic check_number(input logic [7:0] value, input int rule, output string why);
+    task automatic check_number(input logic [7:0] value, input int rule, input logic [7:0] expected_rise,
+                                output string why);
         why = "";
         if (have_number && number_frame == frame) begin
             if (value !== number)
@@ -122,12 +124,14 @@ module tohp_tb_tx_checker
 
         rise = value - number;
         if (!have_number || number_frame != frame - 1) begin
-            if (rule == CLASS_SEQUENCE)
+            if (rule != CLASS_SLIP)
                 why = $sformatf("sequence number %02h with none in the frame before", value);
         end else if (rule == CLASS_SEQUENCE && rise != 8'd1) begin
             why = $sformatf("sequence number %02h after %02h, the rise must be 1", value, number);
         end else if (rule == CLASS_SLIP && rise > 8'd2) begin
             why = $sformatf("sequence number %02h after %02h, the rise must be 0 to 2", value, number);
+        end else if (rule == CLASS_RISE && rise != expected_rise) begin
+            why = $sformatf("sequence number %02h after %02h, the rise must be %0d", value, number, expected_rise);
         end
 
         number       = value;
@@ -161,8 +165,9 @@ module tohp_tb_tx_checker
                                     entry[7:0] ^ scrambler[position], tag ^ scrambler[position]);
 
             CLASS_SEQUENCE,
-            CLASS_SLIP:
-                check_number(line_byte, entry_class, why);
+            CLASS_SLIP,
+            CLASS_RISE:
+                check_number(line_byte, entry_class, tag, why);
 
             CLASS_B3: begin
                 if (b3_known[tag] && (tx_data ^ entry[7:0]) !== b3_offset[tag])

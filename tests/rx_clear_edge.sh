@@ -1,12 +1,11 @@
 #!/bin/bash
 # -----------------------------------------------------------------------------
-# rx_clear_edge.sh : release 1.3's bench runs with the clearing-edge monitor
+# rx_clear_edge.sh : bench runs with the clearing-edge monitor
 # -----------------------------------------------------------------------------
 
 # Usage: rx_clear_edge.sh [WORK [FAULT_PATCH]]
 #
-# Copies release 1.3's patched sources (make eco13-src), applies FAULT_PATCH
-# when one is given, binds tests/rx_clear_edge_monitor.sv into tohp_core and
+# Copies the sources, applies FAULT_PATCH when one is given, binds tests/rx_clear_edge_monitor.sv into tohp_core and
 # plays the twelve counted bench runs. It passes when every run ends with
 # BENCH PASS, the monitor saw no pulse from a clearing edge in any run, and
 # reset_rx met at least one clearing edge. A crash, a time-out, a run without
@@ -15,10 +14,9 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=${1:-$root/build/eco13/clear_edge}
+work=${1:-$root/build/clear_edge}
 fault=${2:-}
-json=$root/build/eco13/design.json
-src=$root/build/eco13/src
+json=$root/design.json
 limit_s=600
 threads=4
 runs=(workload standby reset_rx reset_tx reset_core rx_clock_stop reframe io_bypass tx_phase j1_trace bist faults)
@@ -32,7 +30,7 @@ for tool in verilator python3 timeout patch; do
     command -v "$tool" > /dev/null || fail "$tool not found"
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT not set"
-[ -f "$json" ] || fail "$json not found (make eco13-src)"
+[ -f "$json" ] || fail "$json not found"
 [ -z "$fault" ] || [ -f "$fault" ] || fail "$fault not found"
 [ -z "$fault" ] || fault=$(cd "$(dirname "$fault")" && pwd)/$(basename "$fault")
 
@@ -40,10 +38,11 @@ rm -rf "$work"
 mkdir -p "$work" || fail "cannot make $work"
 work=$(cd "$work" && pwd)
 
-# The copy keeps the patched tree's layout under build/eco13/src, so that a
-# fault patch written against that tree applies as it does for sign-off.
+# The copy keeps the tree's layout, so that a fault patch applies as it does
+# for sign-off.
 copy=$work/tree
-mkdir -p "$copy/build/eco13" && cp -r "$src" "$copy/build/eco13/src" || fail "cannot copy $src"
+mkdir -p "$copy/tests" && cp -r "$root/rtl" "$root/tb" "$root/design.json" "$copy/" && cp -r "$root/tests/cases" "$copy/tests/" \
+    || fail "cannot copy the sources"
 if [ -n "$fault" ]; then
     patch -s -p1 -d "$copy" < "$fault" > "$work/patch.log" 2>&1 || fail "$fault does not apply, see $work/patch.log"
 fi
@@ -66,13 +65,13 @@ done
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 memories=("$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
           "$kit/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$kit/RM_IHPSG13_2P_256x32_c2_bm_bist.v")
-for file in "${memories[@]}" "$root/tests/release_runs_cells.sv" "$root/tests/rx_clear_edge_monitor.sv"; do
+for file in "${memories[@]}" "$root/tests/bench_cells.sv" "$root/tests/rx_clear_edge_monitor.sv"; do
     [ -f "$file" ] || fail "$file not found"
 done
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL --top-module tohp_tb -j "$threads" \
-    --Mdir "$work/obj" -o bench "$root/tests/release_runs_cells.sv" "${memories[@]}" $files \
+    --Mdir "$work/obj" -o bench "$root/tests/bench_cells.sv" "${memories[@]}" $files \
     "$root/tests/rx_clear_edge_monitor.sv" > "$work/build.log" 2>&1 || fail "build failed, see $work/build.log"
 
 # The bench finds its case files from the project's root, in the copy.

@@ -1,16 +1,14 @@
 // -----------------------------------------------------------------------------
-// rx_clear_edge_monitor.sv : no receive frame pulse from a receive reset's
-//                            clearing edge (release 1.3)
+// rx_clear_edge_monitor.sv : receive frame pulses from flips only
 // -----------------------------------------------------------------------------
 
-// Bound into tohp_core of release 1.3's RTL by tests/rx_clear_edge.sh. The
-// receive toggle changes in two ways: a flip by the capture at a frame start,
-// with the receive domain out of reset, and its return to 0 when a receive
-// reset clears it. Only a flip may make a frame pulse in the core. In release
-// 1.3 the receive detector's arming is cleared by the pad reset alone, so the
-// first flip after the pad reset only arms it, and the core may give at most
-// one pulse for each later flip. A pulse beyond that count came from a
-// clearing edge.
+// Bound into tohp_core by tests/rx_clear_edge.sh. The receive toggle changes
+// in two ways: a flip by the capture at a frame start, with the receive
+// domain out of reset, and its return to 0 when a receive reset clears it.
+// Only a flip may make a frame pulse in the core. The receive detector's
+// arming is cleared by the pad reset alone, so the first flip after the pad
+// reset only arms it, and the core may give at most one pulse for each later
+// flip. A pulse beyond that count came from a clearing edge.
 //
 // The monitor prints its counts at the end, so that the script can refuse a
 // run that met no clearing edge, which would check nothing.

@@ -15,69 +15,34 @@ BIST on all eight SRAMs. The chip is one flat level, `tohp`, in IHP SG13G2
 with 75 pads. The specification is `doc/spec.rst`, the ports and registers
 are in `doc/interface.rst`, the data for chip integration in
 `doc/integration.rst`, and the review findings with their tests in
-`doc/design_review.rst`. Release 1.1 is built from the frozen RTL and
-scripts, and the metal-only revisions 1.2 and 1.3 from the patches and
-edits in `eco/` and `eco13/` on the database of the release before.
+`doc/design_review.rst`.
+
+The tree holds release 1.3's function: the RTL, model, bench and bench
+cases of the metal-only revisions 1.2 and 1.3 are folded into `rtl/`,
+`model/`, `tb/` and `tests/cases`, and the bench is the locked one. Release
+2.0, the all-layer respin of release 1.3 for power and area, is built from
+this tree and is in progress.
 
 ![Routed tohp chip: pads (yellow), SRAM macros (red), standard cells (blue), top-metal grid](runs/tohp_final.png)
 
-The picture is the routed database of run `route-09` (see `runs/`).
-
-![Release 1.3: changed wiring (red) over the cells (faint), macros and pads](runs/release-1.3-changes.png)
-
-The second picture is release 1.3's database from run `eco-07`, without
-the top-metal grid: the wiring of the two nets that the revision changed is
-drawn in red, widened by 3 um on each side so that it shows at this scale
-(`make eco13-picture`). The revision uses no spare cell.
+The picture is the routed database of run `route-09` (release 1.1, whose
+cells and layout releases 1.2 and 1.3 keep).
 
 ## Status
 
-**Release 1.3** is a functional metal-only revision of release 1.2. Its
-base layers, every placed cell and its top metals are release 1.2's (and so
-release 1.1's), and only Metal1 to Metal5, their vias and their fill
-change. Its one change of function is the receive frame edge detector,
-whose synchronizer, level and arming now follow the pad reset only, so that
-the first event after a core reset reads the last complete frame and the
-first receive flip after a core, receive or BIST reset aligns the scheduler
-(specification, section 8.2). In the netlist four reset pins move from
-`core_rx_rst_n` to a net of the pad reset tree, and two nets are rerouted.
-Its sources are release 1.2's with the patches and edits in `eco13/`,
-applied to a copy of their own.
-
-Run `eco-09` took a clean clone of commit 1ae325a, on a newly laid
-machine, through one `make signoff` of all three releases in 157 minutes,
-and the target ended without error. It rebuilt release 1.1 and release 1.2
-equal to their records (final databases sha256 260ebab1... and
-654e9120..., every GDS layer equal) and gave **SIGNOFF PASS** on `tohp` (30
-passed), on `tohp-eco` (32 passed) and on `tohp-eco13` (32 passed: lock,
-equiv, rtl, frozen against release 1.2, goals with 0 cells added, removed,
-resized or moved and 2 nets rerouted, both faults, record). Every own
-script passed on each release, with the changed masks on the metal-only
-list and the reset runs as expected on all three releases' RTL. Release
-1.3's final database has sha256 3ac9353e... (`runs/release-1.3-database.sha256`),
-the same as in `eco-07` and `eco-08`. On `eco-09`'s results, `signoff run
-signoff/tohp_eco13.toml --release` gave **SIGNOFF PASS** (32 passed), `make
-eco13-handoff` wrote the 14 views and read each back, and `make
-eco13-fill-timing` gave fast-corner hold +26.3 ps on sign-off's
-extraction and +34.4 ps with the drawn fill. The tag `1.3` is on the
-commit that adds `eco-09`'s record; the commits after 1ae325a add the
-clearing-edge monitor (`make eco13-clear-edge`, in `make ci`) and
-documents, and change nothing that `make signoff` reads. `runs/eco-07.rst`,
-`runs/eco-08.rst` and `runs/eco-09.rst` record the runs; the figures
-below name theirs.
+Release 2.0 keeps release 1.3's function, pinout, pad order, macros,
+clocks, modes and locked limits, with a new netlist and layout. Its
+work is below; every figure names the run that made it, and each run
+record names its commit.
 
 | Item | State |
 |---|---|
-| Receive half read by the first event after a core reset (R26, `eco13/rtl.patch`) | closed in 1.3: `reset_core`, one of the twelve counted runs, now has a core reset at receive toggle 1 with an event released as the core leaves reset; it passes on release 1.3 and fails on 1.1 and 1.2 (`tests/release_runs.sh`), and the fault restoring release 1.2's detector fails it (`eco-07`) |
-| Scheduler aligned at the first receive flip after a core reset (R23) | closed in 1.3: `reset_core` checks it, and the fault that moves only the arming back to `core_rx_rst_n` fails it; `reset_rx` has a receive reset at toggle 1, whose clearing edge must give no pulse: the bench's outputs do not show such a pulse, so `make eco13-clear-edge` (in `make ci`) binds a monitor into the core that fails any receive frame pulse beyond one for each receive flip; it passes the twelve counted runs and fails the fault `tests/faults/rx_pulse_on_pad_reset.patch`, which the bench alone passes |
-| Transmit flip inside a core reset (R24) | open, listed: stated in the specification (section 8.1); `tx_flip_core_reset` checks the stated behaviour and passes on 1.2 and 1.3; `tx_flip_core_reset_copied`, which expects the copy, fails on every release (`make eco13-listed-misses`). A full fix needs a second register (`runs/eco-07.rst`, section 3); host rule in the integration notes, section 6 |
-| Sources of each release apart (R25) | closed: release 1.3's patches and edits in `eco13/`, applied after `eco/` to `build/eco13/src`; release 1.2's copy and configuration are unchanged |
-| Revision router checking its own result | closed: `flow/eco/check_routed.py` measures the rerouted wiring against every other shape with the held wires as ordinary wiring, in the stage; 0 violations on release 1.3 and on release 1.2's nets, 5 on a wire placed 0.1 um beside a rerouted net (`make eco13-route-case`) |
-| Hold of +20 ps on both extractions | closed: fast-corner hold +26.3 ps on sign-off's extraction and +34.4 ps with the drawn fill, every mode, no endpoint under +20 ps; setup with the fill +0.613 ns at the slow corner (`eco-07`, `make eco13-fill-timing`) |
-| Strict antenna deck on every rerouted net | passes: only the clock net to `dmem1` A_CLK stays over 200 (213.8, within the 220 that sign-off's guidance lets stand), as in release 1.2 |
-| Changed masks | against release 1.2: 8 of 58 layers (Metal2 to Metal4, Via2, Via3, the fill of Metal2 to Metal4); against release 1.1: the 13 of release 1.2 |
-| Test-mode reset held through scan | closed: specification section 13.1 and integration notes section 8.1 state it, and `tests/scan_shift.sh` fails when `rst_n` moves between the first shift and the last unload (seen failing on a 10 ns glitch) |
-| Clean `make signoff` of all three releases, release run, views, tag | closed: `eco-09`, one `make signoff` from a clean clone, SIGNOFF PASS on `tohp`, `tohp-eco` and `tohp-eco13`, releases 1.1 and 1.2 equal to their records, every own script passing; `--release` SIGNOFF PASS (32 passed); views written and read back; tag `1.3` (in `eco-08` release 1.2's run had been killed for memory, which led to the order of commit 0141d78) |
+| Fold of releases 1.2 and 1.3 into the tree (R27) | closed (`fold-01`): `rtl/` equals release 1.3's patched copy; the model's cases equal the locked ones, and `tb/` and `tests/cases` equal the lock (`signoff lock`: LOCK PASS, 107 files); the extra runs and three faults are in `signoff/tohp.toml`; the revision targets and configurations left the tree |
+| Releases 1.1 to 1.3 rebuilt from commit 36bfce0 | open |
+| Baseline measures on `route-09` (clock power, latency, estimate gaps, area by class) | open |
+| Planned clock tree, placement by unit, hold in the flow, spare flops, outline | open |
+| Release 2.0 sign-off, record, release run, views, tag | open |
+| Transmit flip inside a core reset (R24) | open, listed miss `tx_flip_core_reset_copied` (`make listed-misses`, fails while it is one); host rule in the integration notes, section 6 |
 
 ### Base figures
 
@@ -216,19 +181,17 @@ run `lop_start` (LOP of an enabled channel before its first pointer
 evaluation) failed on the frozen RTL, passes since e7bdd0b, and runs in
 `make signoff` (`tests/long_runs.sh`).
 
-Release 1.3's bench is release 1.2's with the receive case folded into
-`reset_core`, which now has four core resets: two at receive toggle 1 with
-the scheduler running, one checking the half that the first event reads
-(J0 of the last complete frame) and one checking that the scheduler aligns
-at the first receive flip, and the two of release 1.2 at transmit toggle 1
-and 0 with the scheduler stopped. `reset_rx` has its first receive reset at
-receive toggle 1. Its extra runs are `frame_loss`, `reset_core_running`,
-`bist_running`, `rx_half_core_reset` and `tx_flip_core_reset`.
-`tests/release_runs.sh` (`make eco13-release-runs`, also in `make ci` and
-`make signoff`) builds release 1.3's bench with Verilator on the RTL of each
-release and plays seven reset runs against the outcomes below; it was seen
-failing with release 1.3's RTL given as release 1.2's and with a design
-file missing.
+The bench is release 1.3's, locked. `reset_core` has four core resets: two
+at receive toggle 1 with the scheduler running, one checking the half that
+the first event reads (J0 of the last complete frame) and one checking that
+the scheduler aligns at the first receive flip, and two at transmit toggle
+1 and 0 with the scheduler stopped. `reset_rx` has its first receive reset
+at receive toggle 1. The extra runs are `frame_loss`, `reset_core_running`,
+`bist_running`, `rx_half_core_reset` and `tx_flip_core_reset`, and three
+faults (`tests/faults/`) restore the transmit detector of release 1.1 and
+the receive detector and arming of release 1.2; each must fail its run
+(`reset_tx`, `reset_core`). Release 1.3's reset runs against the three
+releases' RTL are in `runs/eco-09.rst`:
 
 | Run | 1.1 | 1.2 | 1.3 |
 |---|---|---|---|
@@ -236,7 +199,7 @@ file missing.
 | `reset_tx`, `bist` | fail | pass | pass |
 | `reset_core`, `rx_half_core_reset` | fail | fail | pass |
 | `tx_flip_core_reset` | fail | pass | pass |
-| `tx_flip_core_reset_copied` (listed miss, `make eco13-listed-misses`) | fail | fail | fail |
+| `tx_flip_core_reset_copied` (listed miss, `make listed-misses`) | fail | fail | fail |
 
 Mutants: 28 of 30 over all modules and 19 of 20 in control logic are killed in
 `route-09`'s sign-off run (27 of 30 and 18 of 20 by the bench alone, without
@@ -282,7 +245,7 @@ Weaknesses known and left open:
   clearing edge: the fault `tests/faults/rx_pulse_on_pad_reset.patch`,
   whose pulse register follows the pad reset, passes all twelve, because
   the extra pulse in `reset_rx` and `bist` moves the scheduler's frame but
-  no output that the bench compares. The monitor of `make eco13-clear-edge`
+  no output that the bench compares. The monitor of `make clear-edge`
   (`tests/rx_clear_edge.sh`, in `make ci`) fails it in `reset_rx` and
   `bist`; sign-off's bench and `[[fault]]` list do not include the monitor.
 - Under Icarus, `reset_core` and `reset_core_running` of release 1.2's
@@ -290,7 +253,7 @@ Weaknesses known and left open:
   the kit's SRAM model leaves unwritten words unknown, and the first frame
   event after the pad reset reads such a word of the receive half, which
   Verilator reads as 0. With that memory set to 0 at time 0 the run passes
-  under Icarus. `tests/release_runs.sh` therefore uses Verilator, as
+  under Icarus. `tests/listed_misses.sh` therefore uses Verilator, as
   sign-off does.
 - The new check in `faults` holds only while the add end has answered
   exactly one transfer since its last reset, which the run's order gives.
@@ -306,14 +269,6 @@ Weaknesses known and left open:
   antenna ratio of 213.8 (limit 200), within the 220 that sign-off's
   guidance allows; it is held with the clock tree, so neither revision
   reroutes it.
-- The revision's router session checks the new wiring against the held
-  wires as special wiring, and in `eco-03` missed three Metal2 spacings
-  that sign-off's routing check found. Release 1.3's stage measures its
-  result with `flow/eco/check_routed.py` (spacing tables and cut spacing of
-  the technology LEF only, no end-of-line or via enclosure rule);
-  `flow/eco/route_changed.py`, an input of release 1.2's database, is
-  unchanged. A rerun of `eco-03`'s edits did not reproduce its three
-  spacings, so the check was seen failing only on a drawn case.
 - In shift mode the false path and maximum delay from `rst_n` cover the
   reset pin of every flop, because every domain reset follows `rst_n`
   there; this is safe only while the tester holds `rst_n` high from the
@@ -341,54 +296,55 @@ Weaknesses known and left open:
 
 ## Releases
 
-**Release 1.2** (tag `1.2` on 785e693, run `eco-05`, repeated by
-`eco-06`) is a metal-only revision of release 1.1: the transmit frame edge
-detector's synchronizer and level on the pad reset, so that every transmit
-edge after a reset copies, four spare multiplexers for fast hold, and two
-SRAM input nets jumped for the strict antenna deck (integration notes,
-section 15). One `make signoff` from a clean clone rebuilt release 1.1
-equal to its records and gave SIGNOFF PASS on `tohp` and on `tohp-eco`
-(32 passed in `eco-06`, lock, frozen, goals, faults and record among them),
-with every own script passing; `signoff run signoff/tohp_eco.toml
---release` passed (32 passed) and `make eco-handoff` wrote and read back its
-views. Its final database has sha256 654e9120...
-(`runs/release-1.2-database.sha256`), its GDS the layer record
-`runs/release-1.2-layers.tsv`, and `make signoff` holds the rebuilt release
-1.2 to both (`tests/base_identity.sh`). Its errata are the receive half
-after a core reset (closed in 1.3) and the transmit flip inside a core
-reset (open in every release); the integration notes give a host rule for
-each.
+**Release 1.3** (tag `1.3` on 36bfce0, run `eco-09`) is a functional
+metal-only revision of release 1.2: the receive frame edge detector's
+synchronizer, level and arming follow the pad reset only, so that the first
+event after a core reset reads the last complete frame and the first
+receive flip after a core, receive or BIST reset aligns the scheduler
+(specification, section 8.2). One `make signoff` from a clean clone of
+1ae325a rebuilt releases 1.1 and 1.2 equal to their records and gave
+SIGNOFF PASS on `tohp` (30 passed), `tohp-eco` (32) and `tohp-eco13` (32),
+every own script passing; `--release` passed and its views were written and
+read back. Fast-corner hold was +26.3 ps on sign-off's extraction and +34.4
+ps with the drawn fill. Its final database has sha256 3ac9353e...
+(`runs/release-1.3-database.sha256`).
+
+**Release 1.2** (tag `1.2` on 785e693, run `eco-05`, repeated by `eco-06`)
+is a metal-only revision of release 1.1: the transmit frame edge detector's
+synchronizer and level on the pad reset, so that every transmit edge after
+a reset copies, four spare multiplexers for fast hold, and two SRAM input
+nets jumped for the strict antenna deck (integration notes, section 15).
+Its final database has sha256 654e9120... (`runs/release-1.2-database.sha256`).
 
 **Release 1.1** (tag `1.1`, run `route-09`) is the frozen design. The flow
 ran at commit 410626a from a clean clone, and `signoff run` gave SIGNOFF
 PASS on every check in every mode and corner (29 passed), with every own
-script passing; `signoff run signoff/tohp.toml --release` passed (30
-passed) and `make handoff` wrote and read back its 14 views. Its figures
-are in `runs/signoff.csv` (commit 57ac960) and above under Base figures.
-Its final database has sha256 260ebab1... (`runs/release-1.1-database.sha256`)
-and its GDS the layer record `runs/release-1.1-layers.tsv`.
+script passing; `--release` passed (30 passed) and `make handoff` wrote and
+read back its 14 views. Its figures are in `runs/signoff.csv` (commit
+57ac960) and above under Base figures. Its final database has sha256
+260ebab1... (`runs/release-1.1-database.sha256`).
 
 Release 1.0 (tag `1.0`) carried the figures of `route-06`, whose sign-off
 ended in SIGNOFF FAIL on routing and DRC, crossings, grid and IR drop,
-electrical and clock slew at the typical corner. It was not signed off, and
-`signoff run --release` was not run for it.
+electrical and clock slew at the typical corner. It was not signed off.
 
 ## Use
 
 The test command is `.ci/run`, which calls `make ci`. It runs the sign-off
-checks lock, design, bench, coverage and mutants of release 1.1, lock,
-design and bench of releases 1.2 and 1.3, the reset runs on all three
-releases' RTL, the flow through placement with the floorplan, scan and
-constraint checks (`make flow-check`), and `signoff run --early` on the
-placed database.
+checks lock, design, bench, coverage, mutants and faults, the
+clearing-edge monitor (`make clear-edge`), the flow through placement with
+the floorplan, scan and constraint checks (`make flow-check`), and `signoff
+run --early` on the placed database.
 
 | Target | Does |
 |---|---|
 | `make bench` | sign-off checks lock, design and bench |
 | `make mutants` | sign-off mutant check |
-| `make vectors` | regenerates `tests/cases` from the reference model |
+| `make vectors` | regenerates `tests/cases` from the reference model (equal to the locked cases) |
 | `make long-runs` | the bench runs kept out of CI (`lop_start`); `make signoff` runs them too |
 | `make four-state` | the bench in Icarus from unknown states, control outputs judged for X |
+| `make clear-edge` | the twelve counted runs with the clearing-edge monitor bound into the core, then with the fault `rx_pulse_on_pad_reset`, on which it must fail |
+| `make listed-misses` | the listed miss `tx_flip_core_reset_copied` (fails while it is one) |
 | `make flow-place` | synthesis, floorplan and placement under `build/flow` |
 | `make flow-check` | placement and the floorplan, scan and constraint checks |
 | `make flow-final` | the flow through clock tree, routing (with the repair against the extraction in the router's session when timing misses) and the final database, netlist and SPEF |
@@ -396,18 +352,9 @@ placed database.
 | `make flow-gds` | the flow's GDS with seal ring and fill, `build/final/tohp.gds` |
 | `make flow-picture` | the layout picture in `runs/` |
 | `make scan-shift` | shift, capture and unload through all eight chains on the placed netlist |
-| `make signoff` | release 1.1 from a clean checkout to GDS, release 1.2 built on it and release 1.3 on release 1.2, the first two held to their records, and `signoff run` of every check in every mode and corner on each, with `tests/own_checks.sh` beside them (`RECORD=--record` renews `runs/signoff.csv`) |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty and SPEF at each corner, netlists and an SDC for each mode, each read back once: release 1.1's in `build/handoff`, release 1.2's in `build/eco/handoff`, release 1.3's in `build/eco13/handoff` |
-| `make eco-handoff` | after `make signoff`: release 1.2's views alone |
-| `make eco-fill-timing` | after `make signoff`: release 1.2 timed with its drawn fill extracted, beside sign-off's extraction, in `build/eco/fill_timing` |
-| `make eco-signoff` | release 1.2 alone on a built base: patched sources, routing of the edits, GDS, layer comparison, identity with its records, own checks and `signoff/tohp_eco.toml` |
-| `make eco13-signoff` | release 1.3 alone on a built release 1.2: patched sources, routing of the edits and its spacing check, GDS, layer comparison against both earlier releases, reset runs on all three releases' RTL, own checks and `signoff/tohp_eco13.toml` |
-| `make eco13-handoff`, `make eco13-fill-timing`, `make eco13-picture` | release 1.3's views, its timing with the drawn fill, and `runs/release-1.3-changes.png` |
-| `make eco13-release-runs`, `make eco13-listed-misses` | the reset runs on the three releases' RTL; the listed miss `tx_flip_core_reset_copied` (fails while it is one) |
-| `make eco13-clear-edge` | release 1.3's twelve counted runs with the clearing-edge monitor bound into the core, then with the fault `rx_pulse_on_pad_reset`, on which it must fail |
-| `make eco13-route-case` | the spacing check of the revision's routing on a drawn case, which it must fail |
-| `make eco-picture` | the picture of release 1.2's changes, `runs/release-1.2-changes.png` |
-| `make eco-trial` | the routing trial of one spare input moved and back (`eco-02`) |
+| `make signoff` | the chip from a clean checkout to GDS and `signoff run` of every check in every mode and corner, with `tests/own_checks.sh` beside it (`RECORD=--record` renews `runs/signoff.csv`) |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty and SPEF at each corner, netlists and an SDC for each mode, each read back once, in `build/handoff` |
+| `make fill-timing` | after `make signoff`: setup and hold with the drawn fill extracted, beside sign-off's extraction, in `build/fill_timing` |
 | `make mutant-proofs` | the equivalence proofs of the three surviving mutants |
 | `make ci` | the checks that CI runs |
 
@@ -415,11 +362,8 @@ placed database.
 layers (no signal wire above Metal5 outside a pad), scan shift on the final
 netlist, the four-state run, BIST on the final netlist, the standby power
 ratio, the long runs and the strict antenna deck. A failing script passes the run only with a row of
-its key (no colon) in `signoff/pending`. The whole `make signoff` of all
-three releases took 157 minutes in `eco-09`, with at most two sign-off
-runs side by side (176 minutes in `eco-08` with three, one of them killed
-for memory); that of two releases took 1 hour
-49 minutes at twelve threads in `eco-05`. For release
+its key (no colon) in `signoff/pending`. The whole `make signoff` of
+releases 1.1 to 1.3 took 157 minutes in `eco-09`. For release
 1.1 alone it took 1 hour 39 minutes in `route-09`: clean clone to global route in 15 minutes,
 detailed routing with the antenna rounds and the repair round 35, final
 report 5, seal ring and fill 2, and 42 minutes for the sign-off run with the
