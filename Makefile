@@ -60,6 +60,7 @@ listed-misses:
 
 -include flow/flow.mk
 -include flow/handoff/handoff.mk
+-include flow/releases/releases.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -310,9 +310,9 @@ it.
        ``tests/cases`` equal the lock, the revision targets and
        configurations leave the tree, and the extra runs and faults move
        into ``signoff/tohp.toml``. Releases 1.1 to 1.3 are rebuilt from
-       the tree of their record.
-     - ``signoff lock`` and ``.ci/run`` on the fold commit; one rebuild of
-       releases 1.1 to 1.3 with its three verdicts
+       the tree of their record by ``make releases-1x``.
+     - ``signoff lock`` and ``.ci/run`` on the fold commit; one run of
+       ``make releases-1x`` with its three verdicts
    * - R28
      - A plain spare flop fails the floorplan check as a flop without scan,
        and a scan flop fails it as a flop on no chain. A do-not-touch flop
@@ -604,9 +604,11 @@ R27 to R31 concern release 2.0. Each result names its run.
      - Result on release 2.0
      - Source
    * - R27
-     - ``signoff lock``; ``.ci/run`` on the fold commit
+     - ``signoff lock``; ``.ci/run`` on the fold commit; ``make
+       releases-1x``
      - ``fold-01``: LOCK PASS (107 locked files), the model's cases equal
-       the lock's, ``rtl/`` equal to release 1.3's patched copy
+       the lock's, ``rtl/`` equal to release 1.3's patched copy.
+       ``make releases-1x``: not run yet
      - lock, bench
    * - R28
      - ``make flow-check``, the tree stage and the spare check

@@ -945,8 +945,9 @@ pins are covered by the exception without a reason of their own.
 ================
 
 Sections 15 and 16 describe the revisions as built. Their patches, edits,
-configurations and targets are those of commit 36bfce0, and the current
-tree holds their function folded into its sources.
+configurations and targets are those of commit 36bfce0, from which ``make
+releases-1x`` rebuilds releases 1.1 to 1.3; the current tree holds their
+function folded into its sources.
 
 Release 1.2 is a metal-only revision of release 1.1 (``route-09``). Its
 active, poly and contact layers, every placed cell (decap and fill cells

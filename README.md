@@ -21,7 +21,8 @@ The tree holds release 1.3's function: the RTL, model, bench and bench
 cases of the metal-only revisions 1.2 and 1.3 are folded into `rtl/`,
 `model/`, `tb/` and `tests/cases`, and the bench is the locked one. Release
 2.0, the all-layer respin of release 1.3 for power and area, is built from
-this tree and is in progress.
+this tree and is in progress. Releases 1.1 to 1.3 are rebuilt from the
+tree of their record (see Releases).
 
 ![Routed tohp chip: pads (yellow), SRAM macros (red), standard cells (blue), top-metal grid](runs/tohp_final.png)
 
@@ -38,7 +39,7 @@ record names its commit.
 | Item | State |
 |---|---|
 | Fold of releases 1.2 and 1.3 into the tree (R27) | closed (`fold-01`): `rtl/` equals release 1.3's patched copy; the model's cases equal the locked ones, and `tb/` and `tests/cases` equal the lock (`signoff lock`: LOCK PASS, 107 files); the extra runs and three faults are in `signoff/tohp.toml`; the revision targets and configurations left the tree |
-| Releases 1.1 to 1.3 rebuilt from commit 36bfce0 | open |
+| Releases 1.1 to 1.3 rebuilt from commit 36bfce0 (`make releases-1x`) | running, not yet recorded |
 | Baseline measures on `route-09` (clock power, latency, estimate gaps, area by class) | open |
 | Planned clock tree, placement by unit, hold in the flow, spare flops, outline | open |
 | Release 2.0 sign-off, record, release run, views, tag | open |
@@ -328,6 +329,17 @@ Release 1.0 (tag `1.0`) carried the figures of `route-06`, whose sign-off
 ended in SIGNOFF FAIL on routing and DRC, crossings, grid and IR drop,
 electrical and clock slew at the typical corner. It was not signed off.
 
+Releases 1.1, 1.2 and 1.3 are rebuilt by `make releases-1x`, which clones
+this repository's history at commit 36bfce0 (the record of `eco-09`) into
+`build/releases/1.3` and runs that tree's own `make signoff`: release 1.1
+from its frozen sources, release 1.2 and release 1.3 from their patches and
+edits on the database before, the first two held to their database hashes
+and layer records, and each signed off with its own configuration and own
+scripts. It needs a clone with the whole history, takes about two and a half
+hours, and is not part of CI. The locked bench lies outside that tree, so
+the lock item of its sign-off runs reads not applicable there.
+`flow/releases/verdicts.sh` reads the verdicts from its log.
+
 ## Use
 
 The test command is `.ci/run`, which calls `make ci`. It runs the sign-off
@@ -355,6 +367,7 @@ run --early` on the placed database.
 | `make signoff` | the chip from a clean checkout to GDS and `signoff run` of every check in every mode and corner, with `tests/own_checks.sh` beside it (`RECORD=--record` renews `runs/signoff.csv`) |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty and SPEF at each corner, netlists and an SDC for each mode, each read back once, in `build/handoff` |
 | `make fill-timing` | after `make signoff`: setup and hold with the drawn fill extracted, beside sign-off's extraction, in `build/fill_timing` |
+| `make releases-1x` | releases 1.1 to 1.3 rebuilt and signed off from the tree of commit 36bfce0 (not in CI) |
 | `make mutant-proofs` | the equivalence proofs of the three surviving mutants |
 | `make ci` | the checks that CI runs |
 
