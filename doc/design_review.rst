@@ -607,8 +607,9 @@ R27 to R31 concern release 2.0. Each result names its run.
      - ``signoff lock``; ``.ci/run`` on the fold commit; ``make
        releases-1x``
      - ``fold-01``: LOCK PASS (107 locked files), the model's cases equal
-       the lock's, ``rtl/`` equal to release 1.3's patched copy.
-       ``make releases-1x``: not run yet
+       the lock's, ``rtl/`` equal to release 1.3's patched copy;
+       ``.ci/run`` passed on a clean clone of e0b8b6b. ``make
+       releases-1x``: not run yet
      - lock, bench
    * - R28
      - ``make flow-check``, the tree stage and the spare check

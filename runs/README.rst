@@ -49,6 +49,7 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    eco-07     718741c  sign-off   +0.752 (20)   0           +0.026   n/a        0     37,858        831,313 um2
    eco-08     4d7e325  sign-off   +0.752 (21)   0           +0.026   n/a        0     37,858        831,313 um2
    eco-09     1ae325a  sign-off   +0.752 (22)   0           +0.026   n/a        0     37,858        831,313 um2
+   fold-01    e0b8b6b  CI         n/a           n/a         n/a      n/a        n/a   n/a           n/a
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 \(1) From a global route of the placed database run apart from the flow.
