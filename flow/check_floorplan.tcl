@@ -297,17 +297,21 @@ foreach {side vdd vss iovdd iovss} $supply_plan {
 # Scan
 # -----------------------------------------------------------------------------
 
+# The spare groups' flops (spare_g05_sdfrbpq_1_1) stay off the chains.
 set scan_flops  {}
+set spare_flops {}
 set plain_flops {}
 foreach inst $cells {
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $master]} {
+    if {[string match sg13g2_sdf* $master] && [regexp {^spare_g\d+_sdf} [$inst getName]]} {
+        lappend spare_flops $inst
+    } elseif {[string match sg13g2_sdf* $master]} {
         lappend scan_flops $inst
     } elseif {[string match sg13g2_df* $master]} {
         lappend plain_flops [$inst getName]
     }
 }
-puts "[llength $scan_flops] scan flops"
+puts "[llength $scan_flops] scan flops, [llength $spare_flops] spare flops"
 if {![llength $scan_flops]} {
     fail "no scan flops"
 }
@@ -464,6 +468,27 @@ if {[llength $missing]} {
 }
 if {[llength $unenabled]} {
     fail "[llength $unenabled] scan flops without the scan_en pad on SCE, first [lindex $unenabled 0]"
+}
+
+# Spare flops: off the chains, every input on a tie cell, and free of
+# do-not-touch, which would stop the tree builder.
+foreach inst $spare_flops {
+    set name [$inst getName]
+    if {[dict exists $on_chain $name]} {
+        fail "spare flop $name is on chain [dict get $on_chain $name]"
+    }
+    if {[$inst isDoNotTouch]} {
+        fail "spare flop $name is do-not-touch"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
+            continue
+        }
+        set driver [expr {[$iterm getNet] eq "NULL" ? "NULL" : [driver_of [$iterm getNet]]}]
+        if {$driver eq "NULL" || ![string match sg13g2_tie* [[$driver getMaster] getName]]} {
+            fail "spare flop $name has [[$iterm getMTerm] getName] off a tie cell"
+        }
+    }
 }
 
 # -----------------------------------------------------------------------------

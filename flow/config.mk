@@ -51,12 +51,17 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# Square core at 52% with the 808,373 um2 of standard cells of the first
-# routed chip and 703,946 um2 of SRAM: 3,556 sites by 452 rows (1,706.88 x
-# 1,708.56 um). The pad ring takes 320 um on each side and the supply ring
-# channel 45 um. The 26 pads of the east row set the die height.
-export DIE_AREA  = 0 0 2437 2760
-export CORE_AREA = 364.8 525.42 2071.68 2233.98
+# Square core at 52% utilization, side = sqrt((cells + 703,946 um2 SRAM) /
+# 0.52), the width rounded up to whole 0.48 um sites and the height to whole
+# 3.78 um rows. Macro keep-outs are not in the count. For the planned 770,000
+# um2 of cells that is 3,508 sites by 446 rows (1,683.84 x 1,685.88 um), which
+# holds 51 to 53% for 743,818 to 800,593 um2 of cells, and the rows left by
+# the macros and their keep-outs take 2,035,200 um2 of it. The pad ring
+# and supply ring channel take 364.8 um on each side, so the die is 2,414 um
+# wide. The 26 pads of the east row set the die height of 2,760 um, and the
+# core is centred in it on the row grid.
+export DIE_AREA  = 0 0 2414 2760
+export CORE_AREA = 364.8 536.76 2048.64 2222.64
 
 export FOOTPRINT_TCL       = $(FLOW_DIR)/floorplan/pads.tcl
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan/keep.tcl

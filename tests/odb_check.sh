@@ -13,10 +13,11 @@ log=$work/$check.log
 
 # check           verdict
 case "$check" in
+    pad_order)      verdict_word=PAD-ORDER ;;
     signal_layers)  verdict_word=SIGNAL-LAYERS ;;
     spare_coverage) verdict_word=SPARES ;;
     utilization)    verdict_word=UTILIZATION ;;
-    *) echo "usage: $0 signal_layers|spare_coverage|utilization [database] [work folder]"; exit 2 ;;
+    *) echo "usage: $0 pad_order|signal_layers|spare_coverage|utilization [database] [work folder]"; exit 2 ;;
 esac
 
 fail() {

@@ -19,6 +19,7 @@ checks=(
     utilization     "tests/odb_check.sh utilization $results/6_final.odb $work/utilization"
     spare_coverage  "tests/odb_check.sh spare_coverage $results/6_final.odb $work/spare_coverage"
     signal_layers   "tests/odb_check.sh signal_layers $results/6_final.odb $work/signal_layers"
+    pad_order       "tests/odb_check.sh pad_order $results/6_final.odb $work/pad_order"
     scan_shift      "env SCAN_DATABASE=$results/6_final.odb tests/scan_shift.sh $results $work/scan_shift"
     four_state      "tests/four_state.sh $work/four_state"
     bist_netlist    "env BIST_SEED=20261220 tests/bist_netlist.sh $results/6_final.odb $work/bist_netlist"

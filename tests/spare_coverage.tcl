@@ -2,6 +2,8 @@
 # spare_coverage.tcl : spare groups against reach, area and ties
 # -----------------------------------------------------------------------------
 
+# The share is spare area over the area of all other standard cells, fill
+# and decap excluded.
 set reach      200.0
 set share_low  1.2
 set share_high 1.8
@@ -96,9 +98,42 @@ if {$beyond} {
 # -----------------------------------------------------------------------------
 
 set share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : Inf}]
-puts [format "spares: %.2f%% of standard-cell area, near 1.5%% wanted (%.1f to %.1f%%)" $share $share_low $share_high]
+puts [format "spares: %.2f%% of the other cells' area, near 1.5%% wanted (%.1f to %.1f%%)" $share $share_low $share_high]
 if {$share < $share_low || $share > $share_high} {
-    lappend failures [format "spare area %.2f%% of cell area, not near 1.5%%" $share]
+    lappend failures [format "spare area %.2f%% of the other cells' area, outside %.1f to %.1f%%" $share $share_low $share_high]
+}
+
+# -----------------------------------------------------------------------------
+# Flops
+# -----------------------------------------------------------------------------
+
+# Each group holds one scan flop, free of do-not-touch because the tree
+# builder stops at a held flop.
+set flops [dict create]
+set held  {}
+foreach inst $spares {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        regexp {^spare_([^_]+)_} [$inst getName] -> group
+        dict incr flops $group
+        if {[$inst isDoNotTouch]} {
+            lappend held [$inst getName]
+        }
+    }
+}
+set odd {}
+foreach group [dict keys $groups] {
+    set count [expr {[dict exists $flops $group] ? [dict get $flops $group] : 0}]
+    if {$count != 1} {
+        lappend odd "$group ($count)"
+    }
+}
+puts "spares: [tcl::mathop::+ 0 {*}[dict values $flops]] spare flops, [llength $odd] groups without exactly one,\
+    [llength $held] do-not-touch"
+if {[llength $odd]} {
+    lappend failures "[llength $odd] groups without exactly one scan flop, first [lindex $odd 0]"
+}
+if {[llength $held]} {
+    lappend failures "[llength $held] spare flops do-not-touch, first [lindex $held 0]"
 }
 
 # -----------------------------------------------------------------------------
@@ -132,7 +167,7 @@ foreach inst $spares {
         continue
     }
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK} || ![$iterm isInputSignal]} {
             continue
         }
         incr inputs
@@ -188,4 +223,4 @@ if {[llength $failures]} {
     puts "SPARES FAIL [join $failures {; }]"
     exit 1
 }
-puts [format "SPARES PASS %d groups, %.2f%% of cell area, farthest cell %.1f um" [dict size $groups] $share $farthest]
+puts [format "SPARES PASS %d groups, %.2f%% of the other cells' area, farthest cell %.1f um" [dict size $groups] $share $farthest]

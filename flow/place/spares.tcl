@@ -5,15 +5,14 @@
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-# The clock tree and repair still add cells after global placement, and the
-# share is judged on the final database. A growth of 10% is allowed for, which
-# keeps the share under 1.8% at placement as well.
-set spare_share 0.015
-set growth      [expr {[info exists ::env(SPARE_GROWTH)] ? $::env(SPARE_GROWTH) : 0.10}]
-
 # Every cell must lie within 200 um of a group. Groups are planned for 190 um,
 # which leaves room for legalisation and for the cells that repair moves.
 set plan_reach  190.0
+
+# Each group is one scan flop and fourteen gates, 235.9 um2 with their five
+# tie cells. Forty-nine groups then take 1.52% of the other cells at 770,000
+# um2 of cells in all.
+set spare_flop sg13g2_sdfrbpq_1
 
 # master            inputs tied
 set spare_cells {
@@ -101,7 +100,7 @@ proc master_area {name} {
 proc input_pins {name} {
     set pins {}
     foreach mterm [[[ord::get_db] findMaster $name] getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
             lappend pins [$mterm getName]
         }
     }
@@ -116,17 +115,6 @@ proc tie_count {group_cells level fanout} {
         }
     }
     return [expr {($pins + $fanout - 1) / $fanout}]
-}
-
-proc group_area {group_cells tie_cells fanout} {
-    set area 0.0
-    foreach {master tied} $group_cells {
-        set area [expr {$area + [master_area $master]}]
-    }
-    foreach {level tie_master tie_pin} $tie_cells {
-        set area [expr {$area + [tie_count $group_cells $level $fanout] * [master_area $tie_master]}]
-    }
-    return $area
 }
 
 # -----------------------------------------------------------------------------
@@ -275,32 +263,14 @@ while {[llength $outside]} {
 }
 
 # -----------------------------------------------------------------------------
-# Group size
-# -----------------------------------------------------------------------------
-
-set group_target [expr {$spare_share * (1.0 + $growth) * $cell_area / [llength $places]}]
-
-# Cells are added in list order while that brings the group closer to its
-# share of the target.
-set group_cells {}
-set entry 0
-while {1} {
-    set longer [concat $group_cells [lrange $spare_cells $entry $entry+1]]
-    if {[group_area $longer $tie_cells $tie_fanout] - $group_target > $group_target - [group_area $group_cells $tie_cells $tie_fanout]} {
-        break
-    }
-    set group_cells $longer
-    set entry [expr {($entry + 2) % [llength $spare_cells]}]
-}
-
-# -----------------------------------------------------------------------------
 # Groups
 # -----------------------------------------------------------------------------
 
 # Cells are put in from the left of each cluster row. Supplies are joined
 # before do-not-touch is set, because global_connect skips such cells.
 set spares {}
-set spare_nets {}
+set held {}
+set held_nets {}
 set group 0
 foreach place $places {
     incr group
@@ -309,18 +279,32 @@ foreach place $places {
 
     set instances {}
     foreach {level tie_master tie_pin} $tie_cells {
-        for {set i 0} {$i < [tie_count $group_cells $level $tie_fanout]} {incr i} {
+        for {set i 0} {$i < [tie_count $spare_cells $level $tie_fanout]} {incr i} {
             set tie [odb::dbInst_create $block [$db findMaster $tie_master] ${prefix}tie${level}_$i]
             set net [odb::dbNet_create $block ${prefix}${level}_$i]
             [$tie findITerm $tie_pin] connect $net
             lappend instances $tie
-            lappend spare_nets $net
+            lappend held $tie
+            lappend held_nets $net
         }
         set load($level) 0
     }
 
+    # The flop is held in reset with every input on a tie cell of its own.
+    # It stays free of do-not-touch, because the tree builder stops at a
+    # held flop (ODB-0370), and so do its tie cell and net.
+    set tie  [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${prefix}tielow_flop]
+    set net  [odb::dbNet_create $block ${prefix}low_flop]
+    set flop [odb::dbInst_create $block [$db findMaster $spare_flop] \
+        ${prefix}[string range $spare_flop [string length sg13g2_] end]_1]
+    [$tie findITerm L_LO] connect $net
+    foreach pin [input_pins $spare_flop] {
+        [$flop findITerm $pin] connect $net
+    }
+    lappend instances $tie $flop
+
     set count [dict create]
-    foreach {master_name level} $group_cells {
+    foreach {master_name level} $spare_cells {
         set short [string range $master_name [string length sg13g2_] end]
         dict incr count $short
         set inst [odb::dbInst_create $block [$db findMaster $master_name] ${prefix}${short}_[dict get $count $short]]
@@ -330,6 +314,7 @@ foreach place $places {
             incr load($level)
         }
         lappend instances $inst
+        lappend held $inst
     }
 
     set cursor_x [expr {$centre_x - $cluster_width / 2}]
@@ -351,10 +336,10 @@ foreach place $places {
 
 global_connect
 
-foreach inst $spares {
+foreach inst $held {
     $inst setDoNotTouch 1
 }
-foreach net $spare_nets {
+foreach net $held_nets {
     $net setDoNotTouch 1
 }
 
@@ -368,7 +353,6 @@ foreach inst $spares {
 }
 puts [format "spares: grid %d x %d at %.1f x %.1f um, %d groups moved off macros, %d dropped, %d added" \
     $grid_columns $grid_rows $pitch_x $pitch_y $moved $dropped $added]
-puts [format "spares: %d groups of %d cells, %d cells, %.0f um2, %.2f%% of %.0f um2 placed cell area (%.2f%% after %.1f%% growth)" \
-    [llength $places] [expr {[llength $spares] / [llength $places]}] [llength $spares] $spare_area \
-    [expr {100.0 * $spare_area / $cell_area}] $cell_area \
-    [expr {100.0 * $spare_area / ($cell_area * (1.0 + $growth))}] [expr {100.0 * $growth}]]
+puts [format "spares: %d groups of %d cells with one %s each, %d cells, %.0f um2, %.2f%% of %.0f um2 placed cell area" \
+    [llength $places] [expr {[llength $spares] / [llength $places]}] $spare_flop [llength $spares] $spare_area \
+    [expr {100.0 * $spare_area / $cell_area}] $cell_area]
