@@ -50,6 +50,8 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    eco-08     4d7e325  sign-off   +0.752 (21)   0           +0.026   n/a        0     37,858        831,313 um2
    eco-09     1ae325a  sign-off   +0.752 (22)   0           +0.026   n/a        0     37,858        831,313 um2
    fold-01    e0b8b6b  CI         n/a           n/a         n/a      n/a        n/a   n/a           n/a
+   spare-01   e0b8b6b  placement  not read      not read    not run  not run    n/a   not read      729,158 um2
+   base-01    410626a  measures   +0.752        0           +0.001   n/a        n/a   37,858        831,313 um2
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 \(1) From a global route of the placed database run apart from the flow.
