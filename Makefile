@@ -80,7 +80,8 @@ ci:
 # -----------------------------------------------------------------------------
 
 # The chip from a clean checkout to GDS, every sign-off check in every mode
-# and corner, and the project's own scripts on the final chip beside it.
+# and corner, the project's own scripts on the final chip beside it, and
+# those that read sign-off's extraction and power figures after it.
 # RECORD=--record renews the figures of runs/signoff.csv.
 RECORD       ?=
 SIGNOFF_JOBS ?= 8
@@ -91,7 +92,9 @@ signoff: flow-final
 	bash tests/own_checks.sh $(FLOW_RESULTS) build/own_checks > build/own_checks.log 2>&1 & own=$$!; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/tohp $(RECORD) > build/signoff_tohp.log 2>&1 || status=1; \
 	wait $$own || status=1; \
-	cat build/signoff_tohp.log build/own_checks.log; \
+	bash tests/own_checks.sh $(FLOW_RESULTS) build/own_checks_signoff $(FINAL_GDS) signoff > build/own_checks_signoff.log 2>&1 \
+	    || status=1; \
+	cat build/signoff_tohp.log build/own_checks.log build/own_checks_signoff.log; \
 	exit $$status
 
 clean:

@@ -149,6 +149,11 @@ export POST_DETAIL_ROUTE_TCL        = $(FLOW_DIR)/route/antennas.tcl
 export TOHP_ROUTE_ECO ?= 1
 export DETAILED_ROUTE_END_ITERATION = 30
 
+# Rounds repeat until the routed copy, on sign-off's extraction, holds at
+# least 20 ps of hold at every endpoint, release 2.0's goal.
+export ECO_ROUNDS           = 3
+export TOHP_ECO_HOLD_TARGET = 0.020
+
 # The route stage erases the repair settings of the earlier stages, so the
 # repair in its session takes them under names of its own.
 export TOHP_ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)

@@ -53,3 +53,30 @@ fails = "bench:run/test=reset_core"
 [[fault]]
 patch = "tests/faults/rx_arming_on_rx_reset.patch"
 fails = "bench:run/test=reset_core"
+
+# -----------------------------------------------------------------------------
+# Release 2.0 goals
+# -----------------------------------------------------------------------------
+
+# Power and area against route-09 (10.48 mW of clock network power, 831,313
+# um2 of standard cells, die 6,726,120 um2). Standard-cell power, clock tree
+# area and register latency are held by own scripts.
+[[goal]]
+figure = "clock_power_mw"
+max    = 7.3
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 770000
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.40
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.020
+
+[[goal]]
+figure = "die_area_um2"
+max    = 6726120

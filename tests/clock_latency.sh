@@ -15,7 +15,7 @@ clocks=${LATENCY_CLOCKS:-core_clk rx_clk add_clk drop_clk tx_clk}
 sdc=${LATENCY_SDC:-$root/flow/constraints/tohp.sdc}
 
 fail() {
-    echo "CLOCK LATENCY FAIL: $*"
+    echo "CLOCK-LATENCY FAIL: $*"
     exit 1
 }
 
@@ -39,4 +39,20 @@ grep -E '^(Error|clock_latency):' "$log" | grep -v '^clock_latency: done'
 grep -q '^clock_latency: done$' "$log" || fail "no result, see $log"
 
 cat "$work/latency.txt"
-echo "CLOCK LATENCY DONE: $mode $corner, $(grep -c '	register	' "$work/pins.tsv") register pins"
+echo "CLOCK-LATENCY DONE: $mode $corner, $(grep -c '	register	' "$work/pins.tsv") register pins"
+
+# Bounds on each clock's maximum, as CLOCK=NS pairs
+[ -n "${LATENCY_LIMITS:-}" ] || exit 0
+over=0
+for limit in ${LATENCY_LIMITS//,/ }; do
+    clock=${limit%%=*}
+    bound=${limit#*=}
+    maximum=$(awk -v clock="$clock" '$1 == clock && $2 ~ /^[0-9]+$/ { print $3 }' "$work/latency.txt")
+    [ -n "$maximum" ] || fail "no registers of $clock in $work/latency.txt"
+    if awk -v value="$maximum" -v bound="$bound" 'BEGIN { exit !(value > bound) }'; then
+        echo "$clock: maximum $maximum ns over $bound ns"
+        over=1
+    fi
+done
+[ $over = 0 ] || fail "maximum latency over its bound"
+echo "CLOCK-LATENCY PASS: every maximum within $LATENCY_LIMITS"

@@ -17,7 +17,8 @@
 # session and repairs design rules too, but the router there takes the routed
 # nets as fresh work and does not end in useful time (runs/eco-01.rst).
 # ECO_INPUT and ECO_OUTPUT name databases in the results folder. ECO_ROUNDS
-# (default 1) repeats the round while setup or hold still miss.
+# (default 1) repeats the round while setup misses or hold reads under
+# TOHP_ECO_HOLD_TARGET (default 0) on the copy's extraction.
 
 # Sourced by the flow's detailed-route hook, the stage runs in the router's
 # own session (::all_args holds the router's arguments there); run alone, it
@@ -171,6 +172,12 @@ set_placement_padding -global \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+
+# The session's own parasitics read release 1.1's store_addr to transmit copy
+# path 49 ps better than the extraction, which then left +1 ps after one
+# round. A round therefore follows whenever the written copy, read on
+# sign-off's extraction, holds less than the target.
+set hold_target [expr {[info exists ::env(TOHP_ECO_HOLD_TARGET)] ? $::env(TOHP_ECO_HOLD_TARGET) : 0.0}]
 if {$::eco_in_session} {
     set drt_args $::all_args
 } else {
@@ -267,14 +274,14 @@ proc tohp_repair_electrical {misses} {
 set ::tohp_misses {}
 if {$::eco_in_session} {
     lassign [tohp_check before 1] setup hold electrical
-    set needed [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
+    set needed [expr {$setup < 0 || $hold < $hold_target || $electrical > 0}]
     if {$needed} {
         tohp_report "before repair"
     }
 } else {
     tohp_extract before
     tohp_report "before repair"
-    set needed [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0}]
+    set needed [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_target}]
 }
 
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -403,14 +410,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     if {$::eco_in_session} {
         lassign [tohp_check round$round [expr {$round < $rounds}]] setup hold electrical
-        set needed [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
+        set needed [expr {$setup < 0 || $hold < $hold_target || $electrical > 0}]
     } else {
         tohp_extract round$round
         tohp_report "after round $round"
-        set needed [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0}]
+        set needed [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_target}]
     }
 }
 
+if {$needed} {
+    puts "eco: still short after $rounds rounds: setup or hold under [format %.3f $hold_target] ns, or electrical misses"
+}
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
 }
