@@ -142,11 +142,11 @@ fabric and the transmit copy (every gate with more than 64 sinks, counted
 through the gates below it). They are placed at the core edge in front of
 their clock pad and take the clock straight from the pad, and a
 ``sg13g2_buf_16`` beside each gate drives the tree below it. The finer gates
-(scheduler entries, register banks, pointer channel banks, configuration
-copies) hang on the trees like registers. Below a small gated branch the
-tree builder drives all its cluster buffers from one buffer (up to 32 loads),
-so each such buffer is given one more level of copies with at most eight
-loads each.
+(scheduler entries, register banks, pointer channel banks, byte slots,
+configuration copies) hang on the trees like registers. Below a small gated
+branch the tree builder drives all its cluster buffers from one buffer (up to
+32 loads), so each such buffer is given one more level of copies with at most
+eight loads each.
 
 The tree builder balances sinks inside one branch but not the branches of a
 pad against each other. After the tree is built, every branch from a clock
@@ -960,8 +960,14 @@ entries. The clock gates below are part of the RTL, and all gates are open in
      - framer, descrambler, B1 and B2
      - ``rx_los`` is low, closing one cycle after it rises
    * - ``rx_pointer`` channel gate
-     - H1 delay line and B3 ring
+     - H1 delay, B3 parities and their slot gates
      - a channel is enabled
+   * - byte slot gates (12 in each of ``tx_add``, ``tx_pointer``,
+       ``tx_framer``, ``rx_section_parity`` and ``rx_pointer``)
+     - one byte slot of twelve: J1 sighting and four bytes of the 48-byte
+       delay, pointer state and B3 parity, transmit B2 parity, receive B2
+       parity, H1 byte and B3 parity
+     - the unit's slot counter names that slot (one cycle in twelve)
    * - ``rx_pointer`` stage gate
      - stages 1 to 5 except the drop bus registers
      - LOS is low, a channel is enabled, a configuration loads, or for 24
@@ -979,7 +985,9 @@ entries. The clock gates below are part of the RTL, and all gates are open in
      - pipeline, IMEM, DMEM, register file
      - an event runs or drains, the host accesses a memory, BIST runs
    * - register banks (``regs_bank``)
-     - each table entry and register bank, the table behind one gate
+     - each table entry and register bank, the table behind one gate, the
+       B1 values of both line paths, and the scheduler's read data and
+       release fields below its event gate
      - the bank is written
    * - scheduler read select (``sched``)
      - one-hot read select

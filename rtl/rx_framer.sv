@@ -370,6 +370,7 @@ module rx_framer (
     rx_section_parity u_section_parity (
         .clk              (framer_clk),
         .rst_n            (rst_n),
+        .test_mode        (test_mode),
         .aligned_byte     (aligned_byte),
         .aligned_start    (aligned_start),
         .line_data        (line_data),

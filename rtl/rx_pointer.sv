@@ -53,6 +53,8 @@ module rx_pointer (
     localparam logic [3:0] LAST_ROW       = 4'd8;
     localparam logic [3:0] NDF_ENABLED    = 4'b1001;
     localparam logic [3:0] NDF_NORMAL     = 4'b0110;
+    localparam int         SLOTS          = 12;
+    localparam logic [3:0] LAST_SLOT      = 4'd11;
 
     typedef struct packed {
         logic       active;
@@ -128,6 +130,34 @@ module rx_pointer (
         .test_enable (test_mode),
         .clk_out     (channel_clk)
     );
+
+    // ------------------------------------------------------------------------
+    // Byte slot clocks
+    // ------------------------------------------------------------------------
+
+    // The H1 delay and the B3 parities keep twelve byte slots. The slot
+    // counts channel clock cycles from reset, and each slot's registers are
+    // clocked only while the count names it. The parity unit takes the same
+    // count and clocks.
+    logic [3:0]       slot;
+    logic [SLOTS-1:0] slot_clk;
+
+    always_ff @(posedge channel_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot <= '0;
+        end else begin
+            slot <= (slot == LAST_SLOT) ? '0 : slot + 4'd1;
+        end
+    end
+
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+        tohp_clock_gate u_slot_gate (
+            .clk_in      (channel_clk),
+            .enable      (slot == 4'(s)),
+            .test_enable (test_mode),
+            .clk_out     (slot_clk[s])
+        );
+    end
 
     // ------------------------------------------------------------------------
     // Stage clock
@@ -268,24 +298,25 @@ module rx_pointer (
     end
 
     // H1 of a channel comes 12 bytes ahead of its H2
-    logic [7:0] h1_delay [12];
+    logic [7:0] h1_delay [SLOTS];
 
-    always_ff @(posedge channel_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int index = 0; index < 12; index++) begin
-                h1_delay[index] <= '0;
-            end
-        end else begin
-            h1_delay[0] <= p1_data;
-            for (int index = 1; index < 12; index++) begin
-                h1_delay[index] <= h1_delay[index - 1];
+    for (genvar s = 0; s < SLOTS; s++) begin : g_h1
+        logic [7:0] h1;
+
+        always_ff @(posedge slot_clk[s] or negedge rst_n) begin
+            if (!rst_n) begin
+                h1 <= '0;
+            end else begin
+                h1 <= p1_data;
             end
         end
+
+        assign h1_delay[s] = h1;
     end
 
     logic [15:0] p1_word;
 
-    assign p1_word = {h1_delay[11], p1_data};
+    assign p1_word = {h1_delay[slot], p1_data};
 
     // ------------------------------------------------------------------------
     // Stage 2: channel state read
@@ -699,7 +730,8 @@ module rx_pointer (
     logic       output_enable;
 
     rx_path_parity u_path_parity (
-        .clk          (channel_clk),
+        .slot         (slot),
+        .slot_clk     (slot_clk),
         .rst_n        (rst_n),
         .data         (p4_data),
         .clear        (p4_clear),

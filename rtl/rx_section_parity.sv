@@ -4,6 +4,7 @@
 module rx_section_parity (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
 
     // line byte before descrambling
     input  logic [7:0]  aligned_byte,
@@ -24,6 +25,8 @@ module rx_section_parity (
     localparam logic [3:0]  B1_ROW      = 4'd1;
     localparam logic [3:0]  B2_ROW      = 4'd4;
     localparam logic [3:0]  MSOH_ROW    = 4'd3;
+    localparam int          SLOTS       = 12;
+    localparam logic [3:0]  LAST_SLOT   = 4'd11;
 
     function automatic logic [3:0] bit_count(input logic [7:0] value);
         logic [3:0] result;
@@ -45,15 +48,25 @@ module rx_section_parity (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            b1_running  <= '0;
-            b1_expected <= '0;
+            b1_running <= '0;
         end else if (aligned_start) begin
-            b1_running  <= aligned_byte;
-            b1_expected <= b1_running;
+            b1_running <= aligned_byte;
         end else begin
-            b1_running  <= b1_running ^ aligned_byte;
+            b1_running <= b1_running ^ aligned_byte;
         end
     end
+
+    // loaded once a frame
+    regs_bank #(
+        .WIDTH (8)
+    ) u_b1_expected (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .enable    (aligned_start),
+        .data_in   (b1_running),
+        .data_out  (b1_expected)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -74,10 +87,14 @@ module rx_section_parity (
     // B2
     // ------------------------------------------------------------------------
 
-    // Both rings rotate every cycle, so the head always holds the byte lane
-    // (column modulo 12) of the current byte. A row is a multiple of 12 bytes.
-    logic [7:0] b2_running  [12];
-    logic [7:0] b2_expected [12];
+    // The slot counts from reset, one step a byte, so the head slot always
+    // holds the byte lane (column modulo 12) of the current byte. A row is a
+    // multiple of 12 bytes. Each slot is clocked in one byte of twelve.
+    logic [3:0] slot;
+    logic [7:0] b2_running  [SLOTS];
+    logic [7:0] b2_expected [SLOTS];
+    logic [7:0] b2_running_next;
+    logic [7:0] b2_expected_next;
     logic       b2_fill;
     logic [7:0] b2_term;
     logic [7:0] b2_difference;
@@ -90,20 +107,33 @@ module rx_section_parity (
     assign b2_fill = (line_row == 4'd0) && (line_column < B2_BYTES);
     assign b2_term = (line_row < MSOH_ROW && line_column < TOH_COLUMNS) ? 8'h00 : line_data;
 
+    assign b2_running_next  = b2_fill ? b2_term : b2_running[slot] ^ b2_term;
+    assign b2_expected_next = b2_fill ? b2_running[slot] : b2_expected[slot];
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int lane = 0; lane < 12; lane++) begin
-                b2_running[lane]  <= '0;
-                b2_expected[lane] <= '0;
-            end
+            slot <= '0;
         end else begin
-            for (int lane = 0; lane < 11; lane++) begin
-                b2_running[lane]  <= b2_running[lane + 1];
-                b2_expected[lane] <= b2_expected[lane + 1];
-            end
-            b2_running[11]  <= b2_fill ? b2_term : b2_running[0] ^ b2_term;
-            b2_expected[11] <= b2_fill ? b2_running[0] : b2_expected[0];
+            slot <= (slot == LAST_SLOT) ? '0 : slot + 4'd1;
         end
+    end
+
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+        logic [15:0] current;
+
+        regs_bank #(
+            .WIDTH (16)
+        ) u_slot (
+            .clk       (clk),
+            .rst_n     (rst_n),
+            .test_mode (test_mode),
+            .enable    (slot == 4'(s)),
+            .data_in   ({b2_running_next, b2_expected_next}),
+            .data_out  (current)
+        );
+
+        assign b2_running[s]  = current[15:8];
+        assign b2_expected[s] = current[7:0];
     end
 
     assign b2_total = b2_sum + {3'd0, bit_count(b2_difference)};
@@ -117,7 +147,7 @@ module rx_section_parity (
             b2_sum        <= '0;
             b2_errors     <= '0;
         end else begin
-            b2_difference <= line_data ^ b2_expected[0];
+            b2_difference <= line_data ^ b2_expected[slot];
             b2_check      <= (line_row == B2_ROW) && (line_column < B2_BYTES);
             b2_first      <= (line_column == 11'd0);
             b2_last       <= (line_column == B2_BYTES - 11'd1);

@@ -235,27 +235,36 @@ module sched #(
     assign read_data = node[0];
 
     // processor reads
-    always_ff @(posedge event_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            io_rdata <= '0;
-        end else if (read_for_io) begin
-            io_rdata <= read_data;
-        end
-    end
+    regs_bank #(
+        .WIDTH (22)
+    ) u_io_rdata (
+        .clk       (event_clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .enable    (read_for_io),
+        .data_in   (read_data),
+        .data_out  (io_rdata)
+    );
 
     // host reads and writes
+    regs_bank #(
+        .WIDTH (22)
+    ) u_table_rdata (
+        .clk       (event_clk),
+        .rst_n     (table_rst_n),
+        .test_mode (test_mode),
+        .enable    (read_for_host),
+        .data_in   (read_data),
+        .data_out  (table_rdata)
+    );
+
     always_ff @(posedge event_clk or negedge table_rst_n) begin
         if (!table_rst_n) begin
             host_read_pending <= 1'b0;
             host_index        <= '0;
             table_ack         <= 1'b0;
-            table_rdata       <= '0;
         end else begin
             table_ack <= write_accept || read_for_host;
-
-            if (read_for_host) begin
-                table_rdata <= read_data;
-            end
 
             if (grant_host) begin
                 host_read_pending <= 1'b0;
@@ -411,19 +420,17 @@ module sched #(
         end
     end
 
-    always_ff @(posedge event_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            start_pc       <= '0;
-            start_context  <= '0;
-            start_argument <= '0;
-            start_index    <= '0;
-        end else if (release_now) begin
-            start_pc       <= release_entry[20:11];
-            start_context  <= release_entry[10:8];
-            start_argument <= release_entry[7:0];
-            start_index    <= 7'(slot_index);
-        end
-    end
+    // release fields
+    regs_bank #(
+        .WIDTH (28)
+    ) u_start (
+        .clk       (event_clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .enable    (release_now),
+        .data_in   ({release_entry[20:0], 7'(slot_index)}),
+        .data_out  ({start_pc, start_context, start_argument, start_index})
+    );
 
     // ------------------------------------------------------------------------
     // Skipped entries

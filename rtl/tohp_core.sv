@@ -188,6 +188,7 @@ module tohp_core #(
     logic        tx_cfg_valid;
     logic        add_framed;
     logic [3:0]  add_index;
+    logic [3:0]  add_slot;
     logic        ahead_spe;
     logic        ahead_h3;
     logic        ahead_stuff;
@@ -710,6 +711,7 @@ module tohp_core #(
     tx_add u_tx_add (
         .clk           (tx_gated_clk),
         .rst_n         (add_rst_n),
+        .test_mode     (test_mode),
         .add_data      (add_data),
         .add_spe       (add_spe),
         .add_j1        (add_j1),
@@ -723,6 +725,7 @@ module tohp_core #(
         .ahead_stuff   (ahead_stuff),
         .j1_offset     (j1_offset),
         .j1_seen       (j1_seen),
+        .slot          (add_slot),
         .delayed_data  (delayed_data),
         .delayed_j1    (delayed_j1),
         .delayed_row   (delayed_row),
@@ -732,9 +735,11 @@ module tohp_core #(
     tx_pointer u_tx_pointer (
         .clk           (tx_gated_clk),
         .rst_n         (add_rst_n),
+        .test_mode     (test_mode),
         .cfg_au4       (tx_cfg_au4),
         .cfg_enable    (tx_cfg_enable),
         .index         (add_index),
+        .slot          (add_slot),
         .ahead_spe     (ahead_spe),
         .ahead_h3      (ahead_h3),
         .ahead_stuff   (ahead_stuff),
@@ -755,6 +760,7 @@ module tohp_core #(
     tx_framer u_tx_framer (
         .clk           (tx_gated_clk),
         .rst_n         (add_rst_n),
+        .test_mode     (test_mode),
         .cfg_valid     (tx_cfg_valid),
         .cfg_enable    (tx_cfg_enable),
         .stream_data   (stream_data),
@@ -762,6 +768,7 @@ module tohp_core #(
         .stream_row    (stream_row),
         .stream_group  (stream_group),
         .stream_index  (stream_index),
+        .slot          (add_slot),
         .a_men         (ohb_tx_a_men),
         .a_ren         (ohb_tx_a_ren),
         .a_wen         (ohb_tx_a_wen),

@@ -4,6 +4,7 @@
 module tx_add (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
 
     // add bus
     input  logic [7:0]  add_data,
@@ -23,6 +24,7 @@ module tx_add (
     output logic        ahead_stuff,
     output logic [9:0]  j1_offset,
     output logic        j1_seen,
+    output logic [3:0]  slot,
 
     // bus 48 bytes later
     output logic [7:0]  delayed_data,
@@ -38,6 +40,10 @@ module tx_add (
     // 4 * AU-3 number + STM-1 number, so the twelve channels repeat every
     // 12 bytes through TOH and payload alike.
     localparam int         DELAY                = 48;
+    localparam int         SLOTS                = 12;
+    localparam int         DEPTH                = DELAY / SLOTS;
+    localparam int         HELD_BITS            = 9 * DEPTH;
+    localparam logic [3:0] LAST_SLOT            = 4'd11;
     localparam logic [3:0] LAST_ROW             = 4'd8;
     localparam logic [6:0] LAST_GROUP           = 7'd89;
     localparam logic [3:0] LAST_INDEX           = 4'd11;
@@ -57,6 +63,15 @@ module tx_add (
         logic [9:0] offset;
     } sighting_t;
 
+    // one byte slot: the sighting and the last bytes received in it, newest
+    // in the low nine bits
+    typedef logic [HELD_BITS-1:0] held_t;
+
+    typedef struct packed {
+        sighting_t sighting;
+        held_t     held;
+    } slot_t;
+
     logic [7:0]  in_data;
     logic        in_spe;
     logic        in_j1;
@@ -69,10 +84,12 @@ module tx_add (
     logic        j1_found;
     logic [9:0]  row_base;
     logic [9:0]  offset;
-    sighting_t   sightings [12];
+    sighting_t   sightings [SLOTS];
+    held_t       held_bytes [SLOTS];
+    held_t       held_head;
     sighting_t   sighting_head;
     sighting_t   sighting_next;
-    logic [8:0]  delay_line [DELAY];
+    logic [8:0]  delay_out;
 
     function automatic logic [10:0] next_group(input logic [3:0] row_now, input logic [6:0] group_now);
         logic [3:0] row_next;
@@ -105,8 +122,8 @@ module tx_add (
     // Framing
     // ------------------------------------------------------------------------
     // Every C1 marker loads the counters, so a marker elsewhere re-aligns at
-    // once and a missing one leaves the counters running on. The channel rings
-    // keep turning, so a step that is not a multiple of 12 bytes hands each
+    // once and a missing one leaves the counters running on. The byte slots
+    // keep counting, so a step that is not a multiple of 12 bytes hands each
     // channel another one's state, which its NDF corrects a frame later.
     assign provisioned = cfg_valid && (cfg_enable != '0);
     assign marker      = provisioned && in_j1 && !in_spe;
@@ -170,7 +187,7 @@ module tx_add (
 
     // A new pointer frame starts at the positive stuff opportunity, where the
     // pointer engine takes the last sighting, so the sighting clears there.
-    assign sighting_head = sightings[0];
+    assign sighting_head = sightings[slot];
 
     always_comb begin
         sighting_next = sighting_head;
@@ -183,42 +200,56 @@ module tx_add (
         end
     end
 
-    // channel ring, head is the channel of the byte received
+    assign j1_offset = sighting_head.offset;
+    assign j1_seen   = sighting_head.seen;
+
+    // ------------------------------------------------------------------------
+    // Byte slots
+    // ------------------------------------------------------------------------
+    // Slot s holds the sighting of the channel whose byte arrives while the
+    // count is s, and the last four bytes that arrived in it, the oldest of
+    // them 48 bytes ago. The count runs from reset and no marker moves it.
+    // Each slot is clocked only while the count names it, one byte in twelve,
+    // and the pointer generator and the framer keep their channels in the
+    // same slots.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int i = 0; i < 12; i++) begin
-                sightings[i] <= '0;
-            end
+            slot <= '0;
         end else begin
-            for (int i = 0; i < 11; i++) begin
-                sightings[i] <= sightings[i+1];
-            end
-            sightings[11] <= sighting_next;
+            slot <= (slot == LAST_SLOT) ? '0 : slot + 4'd1;
         end
     end
 
-    assign j1_offset = sighting_head.offset;
-    assign j1_seen   = sighting_head.seen;
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+        slot_t next;
+        slot_t current;
+
+        assign next.sighting = sighting_next;
+        assign next.held     = {current.held[HELD_BITS-10:0], j1_mark, in_data};
+
+        regs_bank #(
+            .WIDTH ($bits(slot_t))
+        ) u_slot (
+            .clk       (clk),
+            .rst_n     (rst_n),
+            .test_mode (test_mode),
+            .enable    (slot == 4'(s)),
+            .data_in   (next),
+            .data_out  (current)
+        );
+
+        assign sightings[s]  = current.sighting;
+        assign held_bytes[s] = current.held;
+    end
 
     // ------------------------------------------------------------------------
     // Justification look-ahead delay
     // ------------------------------------------------------------------------
     // The 48 bytes are a multiple of 12, so the delayed byte always belongs
     // to the same channel as the byte received.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int i = 0; i < DELAY; i++) begin
-                delay_line[i] <= '0;
-            end
-        end else begin
-            delay_line[0] <= {j1_mark, in_data};
-            for (int i = 1; i < DELAY; i++) begin
-                delay_line[i] <= delay_line[i-1];
-            end
-        end
-    end
-
-    assign delayed_j1   = delay_line[DELAY-1][8];
-    assign delayed_data = delay_line[DELAY-1][7:0];
+    assign held_head    = held_bytes[slot];
+    assign delay_out    = held_head[HELD_BITS-1 -: 9];
+    assign delayed_j1   = delay_out[8];
+    assign delayed_data = delay_out[7:0];
 
 endmodule

@@ -4,6 +4,7 @@
 module tx_framer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
 
     // line configuration
     input  logic        cfg_valid,
@@ -15,6 +16,7 @@ module tx_framer (
     input  logic [3:0]  stream_row,
     input  logic [6:0]  stream_group,
     input  logic [3:0]  stream_index,
+    input  logic [3:0]  slot,
 
     // transmit overhead buffer, port A
     output logic        a_men,
@@ -50,6 +52,7 @@ module tx_framer (
     localparam logic [3:0] WORD2_INDEX    = 4'd4;
     localparam logic [6:0] LAST_GROUP     = 7'd2;
     localparam logic [3:0] LAST_INDEX     = 4'd8;
+    localparam int         SLOTS          = 12;
 
     typedef struct packed {
         logic [7:0] sum;
@@ -74,7 +77,7 @@ module tx_framer (
     logic [1:0]  read_word;
     logic [6:0]  word_address;
     logic [7:0]  line_byte;
-    parity_t     b2_ring [12];
+    parity_t     b2_slots [SLOTS];
     parity_t     b2_head;
     parity_t     b2_next;
     logic        b2_counted;
@@ -213,7 +216,7 @@ module tx_framer (
     // one BIP-8 per byte index in the group, RSOH excluded
     assign b2_counted = !(toh && (stream_row < RSOH_ROWS));
 
-    assign b2_head = b2_ring[0];
+    assign b2_head = b2_slots[slot];
 
     always_comb begin
         b2_next = b2_head;
@@ -226,17 +229,23 @@ module tx_framer (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int i = 0; i < 12; i++) begin
-                b2_ring[i] <= '0;
-            end
-        end else begin
-            for (int i = 0; i < 11; i++) begin
-                b2_ring[i] <= b2_ring[i+1];
-            end
-            b2_ring[11] <= b2_next;
-        end
+    // Each byte index keeps its parity in one slot, clocked only while the
+    // add side's count names it, one byte in twelve.
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+        parity_t current;
+
+        regs_bank #(
+            .WIDTH ($bits(parity_t))
+        ) u_slot (
+            .clk       (clk),
+            .rst_n     (rst_n),
+            .test_mode (test_mode),
+            .enable    (slot == 4'(s)),
+            .data_in   (b2_next),
+            .data_out  (current)
+        );
+
+        assign b2_slots[s] = current;
     end
 
     // ------------------------------------------------------------------------
@@ -310,16 +319,24 @@ module tx_framer (
     // over the scrambled frame as sent
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            b1_sum      <= '0;
-            b1_previous <= '0;
+            b1_sum <= '0;
+        end else if (tx_frame_start) begin
+            b1_sum <= tx_data;
         end else begin
-            if (tx_frame_start) begin
-                b1_previous <= b1_sum;
-                b1_sum      <= tx_data;
-            end else begin
-                b1_sum <= b1_sum ^ tx_data;
-            end
+            b1_sum <= b1_sum ^ tx_data;
         end
     end
+
+    // loaded once a frame
+    regs_bank #(
+        .WIDTH (8)
+    ) u_b1_previous (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .enable    (tx_frame_start),
+        .data_in   (b1_sum),
+        .data_out  (b1_previous)
+    );
 
 endmodule

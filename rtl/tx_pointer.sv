@@ -4,6 +4,7 @@
 module tx_pointer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
 
     // line configuration
     input  logic [3:0]  cfg_au4,
@@ -11,6 +12,7 @@ module tx_pointer (
 
     // add bus as received
     input  logic [3:0]  index,
+    input  logic [3:0]  slot,
     input  logic        ahead_spe,
     input  logic        ahead_h3,
     input  logic        ahead_stuff,
@@ -57,6 +59,7 @@ module tx_pointer (
     localparam logic [6:0] PAYLOAD_GROUP  = 7'd3;
     localparam logic [6:0] B3_COUNT       = 7'd87;
     localparam logic [6:0] COUNT_LIMIT    = 7'd88;
+    localparam int         SLOTS          = 12;
 
     typedef struct packed {
         logic [9:0] value;
@@ -71,10 +74,17 @@ module tx_pointer (
         logic [1:0] mode;
     } follow_t;
 
-    channel_t    channels [12];
+    typedef struct packed {
+        channel_t   channel;
+        logic [7:0] previous;
+    } slot_t;
+
+    logic [3:0]  slot_plus_4;
+    logic [3:0]  slot_plus_8;
+    channel_t    channels [SLOTS];
     channel_t    head;
     channel_t    head_next;
-    logic [7:0]  previous_parity [12];
+    logic [7:0]  previous_parity [SLOTS];
     logic [7:0]  previous_next;
     follow_t     follow_delay [4];
     follow_t     follow_here;
@@ -97,7 +107,7 @@ module tx_pointer (
     logic [7:0]  b3_value;
     logic [7:0]  sent;
 
-    assign head = channels[0];
+    assign head = channels[slot];
 
     // ------------------------------------------------------------------------
     // Channel of the byte
@@ -153,9 +163,13 @@ module tx_pointer (
     assign follow_next.restart = restart;
     assign follow_next.mode    = mode_here;
 
-    // An AU-4 keeps one parity per byte of the group, four and eight bytes
-    // ahead of the head in the ring.
-    assign b3_value = au4 ? (previous_parity[0] ^ previous_parity[4] ^ previous_parity[8]) : previous_parity[0];
+    // An AU-4 keeps one parity per byte of the group, in the slots four and
+    // eight bytes after the head.
+    assign slot_plus_4 = (slot >= 4'd8) ? slot - 4'd8 : slot + 4'd4;
+    assign slot_plus_8 = (slot >= 4'd4) ? slot - 4'd4 : slot + 4'd8;
+
+    assign b3_value = au4 ? (previous_parity[slot] ^ previous_parity[slot_plus_4] ^ previous_parity[slot_plus_8])
+                          : previous_parity[slot];
 
     // Disabled channels send AU-AIS, all ones in H1, H2, H3 and payload.
     always_comb begin
@@ -182,7 +196,7 @@ module tx_pointer (
     // an idle channel does not send an increment every frame.
     always_comb begin
         head_next     = head;
-        previous_next = previous_parity[0];
+        previous_next = previous_parity[slot];
 
         // justification opportunities of the bus received
         if (ahead_h3) begin
@@ -216,24 +230,37 @@ module tx_pointer (
         end
     end
 
-    // channel ring, head is the channel of both the received and the delayed byte
+    // ------------------------------------------------------------------------
+    // Byte slots
+    // ------------------------------------------------------------------------
+    // The head slot belongs to both the received and the delayed byte. Each
+    // slot is clocked only while the add side's count names it, one byte in
+    // twelve.
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+        slot_t current;
+
+        regs_bank #(
+            .WIDTH ($bits(slot_t))
+        ) u_slot (
+            .clk       (clk),
+            .rst_n     (rst_n),
+            .test_mode (test_mode),
+            .enable    (slot == 4'(s)),
+            .data_in   ({head_next, previous_next}),
+            .data_out  (current)
+        );
+
+        assign channels[s]        = current.channel;
+        assign previous_parity[s] = current.previous;
+    end
+
+    // follow decisions, four bytes
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int i = 0; i < 12; i++) begin
-                channels[i]        <= '0;
-                previous_parity[i] <= '0;
-            end
             for (int i = 0; i < 4; i++) begin
                 follow_delay[i] <= '0;
             end
         end else begin
-            for (int i = 0; i < 11; i++) begin
-                channels[i]        <= channels[i+1];
-                previous_parity[i] <= previous_parity[i+1];
-            end
-            channels[11]        <= head_next;
-            previous_parity[11] <= previous_next;
-
             follow_delay[0] <= follow_next;
             for (int i = 1; i < 4; i++) begin
                 follow_delay[i] <= follow_delay[i-1];

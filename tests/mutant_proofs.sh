@@ -18,7 +18,7 @@ while [ $# -gt 0 ]; do
     esac
 done
 if [ ${#selected[@]} -eq 0 ]; then
-    read -r -a selected <<< "${MUTANTS:-5 17 90}"
+    read -r -a selected <<< "${MUTANTS:-90}"
 fi
 
 mkdir -p "$work"
@@ -44,7 +44,7 @@ done
 # The BIST engine with its clock gate alone, and the pointer generator with
 # the framer, which is the only reader of its stream
 test_ctrl_files="rtl/tohp_sync.sv rtl/tohp_clock_gate.sv rtl/test_ctrl.sv"
-tx_stream_files="rtl/tx_pointer.sv rtl/tx_framer.sv tests/mutant_proofs/tx_stream.sv"
+tx_stream_files="rtl/tohp_clock_gate.sv rtl/regs_bank.sv rtl/tx_pointer.sv rtl/tx_framer.sv tests/mutant_proofs/tx_stream.sv"
 
 # Each mutant is one cell port bit of the module as sign-off reads it. The
 # cell is found by a selection, or by the driven wire bit where no

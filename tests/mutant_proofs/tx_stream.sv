@@ -33,13 +33,25 @@ module tx_stream (
     logic [3:0] stream_row;
     logic [6:0] stream_group;
     logic [3:0] stream_index;
+    logic [3:0] slot;
+
+    // byte slot count, as tx_add keeps it
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot <= '0;
+        end else begin
+            slot <= (slot == 4'd11) ? '0 : slot + 4'd1;
+        end
+    end
 
     tx_pointer u_pointer (
         .clk           (clk),
         .rst_n         (rst_n),
+        .test_mode     (1'b0),
         .cfg_au4       (cfg_au4),
         .cfg_enable    (cfg_enable),
         .index         (index),
+        .slot          (slot),
         .ahead_spe     (ahead_spe),
         .ahead_h3      (ahead_h3),
         .ahead_stuff   (ahead_stuff),
@@ -60,6 +72,7 @@ module tx_stream (
     tx_framer u_framer (
         .clk           (clk),
         .rst_n         (rst_n),
+        .test_mode     (1'b0),
         .cfg_valid     (cfg_valid),
         .cfg_enable    (cfg_enable),
         .stream_data   (stream_data),
@@ -67,6 +80,7 @@ module tx_stream (
         .stream_row    (stream_row),
         .stream_group  (stream_group),
         .stream_index  (stream_index),
+        .slot          (slot),
         .a_men         (a_men),
         .a_ren         (a_ren),
         .a_wen         (a_wen),
