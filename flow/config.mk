@@ -86,14 +86,10 @@ export DONT_BUFFER_PORTS      = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place/global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place/supplies.tcl
 
-# Regions for the line paths' units during global placement only, off by
-# default (runs/place-06.rst). With regions the timing-driven placer stops in
-# its buffering (RSZ-2008), so the guided placement is wirelength-driven.
-export TOHP_PLACE_GUIDES ?= 0
-ifeq ($(TOHP_PLACE_GUIDES),1)
-export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place/guides.tcl
-export GPL_TIMING_DRIVEN      = 0
-endif
+# Units are placed by the macros, the pads and timing, with no region. A
+# region fences every other cell out of its box and piles its own cells on
+# the box edge, where the timing-driven placer stops (RSZ-2008), and seeds
+# are lost in the first iterations (runs/place-07.rst).
 
 # Design-rule repair leaves each load a fifth under Liberty's limit: in
 # route-06 two outputs that the estimate kept under 300 fF came to 350 and

@@ -9,8 +9,9 @@
 # resistances, which sign-off also uses. Capacitance is the stock value times
 # a factor fitted to the extraction of a routed chip, then scaled per corner
 # as sign-off scales the extraction.
-set wire_fit(route) 1.34
-set wire_fit(place) 1.50
+set wire_fit(route)  1.34
+set wire_fit(clock)  1.50
+set wire_fit(signal) 1.28
 set corner_scale    {slow 1.12 fast 0.88 typ 1.00}
 
 set metal_ohms {
@@ -58,8 +59,14 @@ foreach {corner_args scale} $settings {
         set_layer_rc {*}$corner_args -via $via -resistance $ohms
     }
 
-    # placement estimates, Metal2 and Metal3 wiring with a via every 20 um
-    set place_cap [expr {1.76e-4 * $wire_fit(place) * $scale}]
-    set_wire_rc {*}$corner_args -signal -resistance 1.5e-3 -capacitance $place_cap
-    set_wire_rc {*}$corner_args -clock  -resistance 1.5e-3 -capacitance $place_cap
+    # Placement estimates, Metal2 and Metal3 wiring with a via every 20 um.
+    # At 1.50 the signal nets under 100 fF read about 1.58 times their
+    # extraction and those over 100 fF 1.18 times (runs/place-07.rst). The
+    # signal factor is the lowest at which the nets over 100 fF together
+    # still read no lighter than extracted, because design-rule repair must
+    # see their full load (route-06, route-08). Clock nets keep 1.50.
+    foreach {kind fit} {signal signal clock clock} {
+        set place_cap [expr {1.76e-4 * $wire_fit($fit) * $scale}]
+        set_wire_rc {*}$corner_args -$kind -resistance 1.5e-3 -capacitance $place_cap
+    }
 }
