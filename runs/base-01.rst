@@ -265,3 +265,13 @@ on a different tree, and a cloned gate that the workload does not name runs
 at its clock's rate there. ``correlate.tcl`` does not check that the
 extraction covers the timed nets, so ``estimate_gap.py`` relies on sign-off's
 SPEF being complete. No ``make`` target calls the three scripts yet.
+
+8. Recalibration after ``place-07``
+===================================
+
+``place-07`` lowered the placement estimate's signal wire factor from 1.50
+to 1.28, which the leaf nets take, so the tree measure was derived again on
+``route-09``'s ``4_cts`` with the committed ``flow/route/parasitics.tcl``.
+The gate and tree factors stay (0.438, 0.511) and the leaf factor becomes
+0.649. With them the measure reads 10.491 mW of clock network power on
+``route-09``'s ``4_cts``, against sign-off's 10.48 mW.

@@ -26,8 +26,8 @@ foreach file [concat [corner_libraries typ_1p20V_25C] $::env(TREE_ODB) $::env(TR
 # sign-off's typical extraction (runs/base-01.rst). The estimate gives leaf
 # nets the signal wire and the nets above them the clock wire, so the factors
 # hold only for the placement RC that they were derived with (F/m).
-set clock_scale {gate 0.438 tree 0.510 leaf 0.554}
-set calibrated_wire {signal 2.64e-10 clock 2.64e-10}
+set clock_scale {gate 0.438 tree 0.511 leaf 0.649}
+set calibrated_wire {signal 2.2528e-10 clock 2.64e-10}
 
 # -----------------------------------------------------------------------------
 # Typical corner, workload mode
