@@ -609,7 +609,9 @@ R27 to R31 concern release 2.0. Each result names its run.
      - ``fold-01``: LOCK PASS (107 locked files), the model's cases equal
        the lock's, ``rtl/`` equal to release 1.3's patched copy;
        ``.ci/run`` passed on a clean clone of e0b8b6b. ``make
-       releases-1x``: not run yet
+       releases-1x`` (``rel-01``): SIGNOFF PASS on ``tohp``, ``tohp-eco``
+       and ``tohp-eco13``, releases 1.1 and 1.2 equal to their records,
+       every own script passing
      - lock, bench
    * - R28
      - ``make flow-check``, the tree stage and the spare check

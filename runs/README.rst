@@ -52,6 +52,7 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    fold-01    e0b8b6b  CI         n/a           n/a         n/a      n/a        n/a   n/a           n/a
    spare-01   e0b8b6b  placement  not read      not read    not run  not run    n/a   not read      729,158 um2
    base-01    410626a  measures   +0.752        0           +0.001   n/a        n/a   37,858        831,313 um2
+   rel-01     125e4b7  sign-off   +0.752 (24)   0           +0.026   n/a        0     37,858        831,313 um2
    place-07   11170a5  global rt. -0.580 (23)   -19.88 ns   +0.013   0          n/a   not read      824,589 um2
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
@@ -105,7 +106,9 @@ runs at once: every part passed, releases 1.1 and 1.2 equal to their
 records; figures are release 1.3's (``eco-09.rst``). (23) Trial ``p1``
 of ``place-07``, the flow's own figure at global route after repair, from a
 netlist of release 1.3's RTL; ``spare-01`` gives the placed cell area and
-``base-01`` ``route-09``'s figures read again.
+``base-01`` ``route-09``'s figures read again. (24) Releases 1.1 to 1.3
+rebuilt by ``make releases-1x`` from commit 36bfce0's tree: every part
+passed; figures are release 1.3's.
 
 2. Sizing
 =========

@@ -39,7 +39,7 @@ record names its commit.
 | Item | State |
 |---|---|
 | Fold of releases 1.2 and 1.3 into the tree (R27) | closed (`fold-01`): `rtl/` equals release 1.3's patched copy; the model's cases equal the locked ones, and `tb/` and `tests/cases` equal the lock (`signoff lock`: LOCK PASS, 107 files); the extra runs and three faults are in `signoff/tohp.toml`; the revision targets and configurations left the tree; `.ci/run` passed on a clean clone of the fold commit e0b8b6b (16 minutes) |
-| Releases 1.1 to 1.3 rebuilt from commit 36bfce0 (`make releases-1x`) | running, not yet recorded |
+| Releases 1.1 to 1.3 rebuilt from commit 36bfce0 (`make releases-1x`) | closed (`rel-01`): exit 0 in 186 minutes, SIGNOFF PASS on `tohp` (29 passed), `tohp-eco` (31) and `tohp-eco13` (31), releases 1.1 and 1.2 equal to their records, release 1.3's database sha256 3ac9353e... again, every own script passing; the lock item reads not applicable there |
 | Baseline measures on `route-09` (clock power, latency, estimate gaps, area by class) | open |
 | Planned clock tree, placement by unit, hold in the flow, spare flops, outline | open |
 | Release 2.0 sign-off, record, release run, views, tag | open |
