@@ -108,16 +108,18 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # SDC), so that repair also sees scan shift hold.
 export SIGNOFF_MODE ?= flow
 
-# Leaf clusters of 8 for the library's fanout limit of 8, at most 60 um
-# across so that a leaf's wire stays short enough for the clock slew limit,
-# and a buffer every 200 um on the trunks. Left to itself the tree builder
-# drove every leaf with buf_16 (1,870 of them, 84,823 um2 in route-03); a
-# leaf of eight flops within 60 um needs buf_8.
+# The trunks and gated branches are placed by the hook before the tree
+# builder, which then builds only the trees below the register taps (the
+# hook adds their nets as -clk_nets). Its leaves are clusters of 8, the
+# library's fanout limit, within 100 um, which buf_4 drives within the clock
+# slew target, with buf_8 above them every 400 um. Dummy loads are left out,
+# since the taps are not balanced against the gated branches by load.
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts/clock_gates.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-                                -sink_clustering_buffer sg13g2_buf_8 \
-                                -distance_between_buffers 200
+                                -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+                                -sink_clustering_buffer sg13g2_buf_4 \
+                                -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+                                -distance_between_buffers 400 -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts/post_cts.tcl
 export TOHP_SDC               = $(FLOW_DIR)/constraints/tohp.sdc

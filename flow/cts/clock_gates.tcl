@@ -1,29 +1,364 @@
 # -----------------------------------------------------------------------------
-# clock_gates.tcl : root clock gates beside their clock pads
+# clock_gates.tcl : planned clock tree: gates, branches, taps, trunks
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] clock_procs.tcl]
 
+set block [ord::get_db_block]
+
 # -----------------------------------------------------------------------------
-# Gates to the pads
+# Root gates split by sink cluster
 # -----------------------------------------------------------------------------
 
-# Each root gate sits at the core edge in front of its clock pad, so that it
-# can take the clock straight from the pad once the tree is built.
-set block [ord::get_db_block]
-set core  [$block getCoreArea]
-set edge  [ord::microns_to_dbu 20.0]
+# A root gate whose farthest load lies more than this from the centre of its
+# loads would drive a long gated trunk, so its loads are cut in two across
+# the longer side where the two parts are tightest, and each part gets its
+# own copy of the gate. The transmit domain is split (its add port sits by the
+# east pads, 1.5 mm from its framer in the south band). The processor, at
+# 1.38 mm, stays whole: split at 1.0 mm, its two halves lost 90 ps of setup
+# on the paths between them to on-chip variation past their common trunk.
+set ::trunk_reach 1500.0
+
+proc tohp_groups {points} {
+    if {[tohp_reach $points] <= $::trunk_reach} {
+        return [list $points]
+    }
+    lassign [tohp_cut $points] first second
+    if {[llength $first] < 16 || [llength $second] < 16} {
+        return [list $points]
+    }
+    return [concat [tohp_groups $first] [tohp_groups $second]]
+}
 
 foreach {gate pad} [tohp_root_gates] {
-    set box [$pad getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set x [expr {max([$core xMin] + $edge / 10, min([$core xMax] - $edge, $x))}]
-    set y [expr {max([$core yMin] + $edge / 10, min([$core yMax] - $edge, $y))}]
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
-    puts "clock_gates: [$gate getName] to ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) at [$pad getName]"
+    set out [[$gate findITerm GCLK] getNet]
+    set points [lmap iterm [tohp_input_loads $out] {tohp_point $iterm}]
+    set groups [tohp_groups $points]
+    if {[llength $groups] == 1} {
+        continue
+    }
+    set copy 0
+    foreach group [lrange $groups 1 end] {
+        incr copy
+        set name [$gate getName]_$copy
+        set clone [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach pin {CLK GATE SCE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${name}_clk]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach point $group {
+            set iterm [lindex $point 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $clone setPlacementStatus PLACED
+    }
+    puts [format "clock_gates: %s split into %d by sink cluster (%s loads)" [$gate getName] \
+        [llength $groups] [join [lmap group $groups {llength $group}] ", "]]
 }
+
+# -----------------------------------------------------------------------------
+# Tree cells
+# -----------------------------------------------------------------------------
+
+# Sizes come from the clock pin slew target of 150 ps at the typical corner,
+# kept to 120 ps at the placement estimate (0.264 fF/um, a sink pin about
+# 3 fF, a buffer input 4 to 17 fF). The load that keeps each cell's output
+# slew there: buf_4 100 fF, buf_8 200 fF, buf_16 400 fF. Inner nodes drive
+# further buffers and set the latency, so they keep 80 ps: buf_4 60 fF,
+# buf_8 130 fF, buf_16 270 fF. A leaf drives at most 8 sinks (the library's
+# fanout limit) within 400 um of wire span.
+set ::leaf_loads     {sg13g2_buf_4 100.0 sg13g2_buf_8 200.0 sg13g2_buf_16 400.0}
+set ::node_loads     {sg13g2_buf_4 60.0 sg13g2_buf_8 130.0 sg13g2_buf_16 270.0}
+set ::fanout         8
+set ::leaf_span      400.0
+set ::sink_cap       3.0
+set ::input_cap      8.0
+set ::wire_cap       0.264
+set ::repeater_pitch 700.0
+set ::trunk_cell     sg13g2_buf_16
+
+proc tohp_load {pins pin_cap span} {
+    return [expr {$pins * $pin_cap + 1.2 * $span * $::wire_cap}]
+}
+
+# Smallest cell that drives a load of so many pins over this wire span
+proc tohp_cell_for {loads pins pin_cap span} {
+    set load [tohp_load $pins $pin_cap $span]
+    foreach {cell limit} $loads {
+        if {$load <= $limit} {
+            return $cell
+        }
+    }
+    return $cell
+}
+
+# Repeaters along the path from one point to another, x first
+proc tohp_drive {input from to prefix} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {int($length / $::repeater_pitch)}]
+    for {set index 1} {$index <= $count} {incr index} {
+        set along [expr {$length * $index / ($count + 1)}]
+        if {$along <= abs($x1 - $x0)} {
+            set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+            set y $y0
+        } else {
+            set x $x1
+            set rest [expr {$along - abs($x1 - $x0)}]
+            set y [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]
+        }
+        set input [tohp_add_buffer $::trunk_cell ${prefix}_r$index $input $x $y]
+    }
+    return $input
+}
+
+# Cut into parts of even count across the longer side, so that every branch
+# below a node has the same depth
+proc tohp_even_parts {points count} {
+    if {$count <= 1 || [llength $points] < 2} {
+        return [list $points]
+    }
+    set sorted [lsort -real -index [tohp_long_axis $points] $points]
+    set first [expr {$count / 2}]
+    set cut [expr {max(1, round([llength $sorted] * double($first) / $count))}]
+    return [concat [tohp_even_parts [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+                   [tohp_even_parts [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+# Parts below one node: as few as keep the tree at its least depth for the
+# fanout, and the widest leaves split once more while the fanout allows.
+proc tohp_node_parts {points} {
+    set capacity $::fanout
+    while {$capacity * $::fanout < [llength $points]} {
+        set capacity [expr {$capacity * $::fanout}]
+    }
+    set parts [tohp_even_parts $points [expr {([llength $points] + $capacity - 1) / $capacity}]]
+    if {$capacity > $::fanout} {
+        return $parts
+    }
+    set result {}
+    set spare [expr {$::fanout - [llength $parts]}]
+    foreach part [lsort -command {apply {{a b} {expr {[tohp_span $b] > [tohp_span $a] ? 1 : -1}}}} $parts] {
+        if {$spare > 0 && [tohp_span $part] > $::leaf_span && [llength $part] > 1} {
+            lappend result {*}[tohp_even_parts $part 2]
+            incr spare -1
+        } else {
+            lappend result $part
+        }
+    }
+    return $result
+}
+
+# One tree node at the centre of its sinks, driven from a point upstream
+proc tohp_node {input from points prefix} {
+    set centre [tohp_centre $points]
+    set input [tohp_drive $input $from $centre $prefix]
+    set span [tohp_span [concat $points [list $centre]]]
+    if {[llength $points] <= $::fanout
+        && [tohp_load [llength $points] $::sink_cap $span] <= [lindex $::leaf_loads end]} {
+        set cell [tohp_cell_for $::leaf_loads [llength $points] $::sink_cap $span]
+        set net [tohp_add_buffer $cell $prefix $input {*}$centre]
+        foreach point $points {
+            set iterm [lindex $point 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        return
+    }
+    if {[llength $points] <= $::fanout} {
+        # sinks too far apart for one leaf
+        set parts [tohp_cut_until $points tohp_span $::leaf_span]
+    } else {
+        set parts [tohp_node_parts $points]
+    }
+    if {[llength $parts] > $::fanout} {
+        error "clock_gates: $prefix needs [llength $parts] branches"
+    }
+    set centres [lmap part $parts {tohp_centre $part}]
+    set cell [tohp_cell_for $::node_loads [llength $parts] $::input_cap [tohp_span [concat $centres [list $centre]]]]
+    set net [tohp_add_buffer $cell $prefix $input {*}$centre]
+    set index 0
+    foreach part $parts {
+        tohp_node $net $centre $part ${prefix}_b$index
+        incr index
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Gated branches
+# -----------------------------------------------------------------------------
+
+# Every gate sits at the centre of its loads, inner gates first, and drives
+# one buffer beside it, since its cell keeps the slew target only up to about
+# 27 fF. That buffer is the root of a tree whose nodes sit at the centres of
+# even parts of the sinks, so a gate of so many sinks gets the same depth
+# wherever they lie. A scheduler entry's 22 registers, spread over 500 um,
+# get three or four leaves, where the tree builder gave each entry about ten
+# buffers and two dummy loads.
+proc tohp_gate_depth {inst} {
+    set depth 0
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [tohp_net_driver $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set above [$driver getInst]
+        if {[string match sg13g2_slgcp* [[$above getMaster] getName]]} {
+            incr depth
+            set net [[$above findITerm CLK] getNet]
+        } elseif {[tohp_is_clock_buffer $above]} {
+            set net [[$above findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return $depth
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+        lappend gates [list [tohp_gate_depth $inst] $inst]
+    }
+}
+set cells [llength [$block getInsts]]
+foreach entry [lsort -integer -decreasing -index 0 $gates] {
+    set gate [lindex $entry 1]
+    set out [[$gate findITerm GCLK] getNet]
+    set points [lmap iterm [tohp_input_loads $out] {tohp_point $iterm}]
+    if {![llength $points]} {
+        continue
+    }
+    lassign [tohp_centre $points] x y
+    $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $gate setPlacementStatus PLACED
+    regsub -all {[^A-Za-z0-9]+} [$gate getName] _ label
+    tohp_node $out [list $x $y] $points clkbuf_node_$label
+}
+puts "clock_gates: [llength $gates] gates at their loads, [expr {[llength [$block getInsts]] - $cells}] buffers below them"
+
+# -----------------------------------------------------------------------------
+# Register taps
+# -----------------------------------------------------------------------------
+
+# The registers and macros that a clock pad reaches without a gate are cut
+# into groups of at most 400 um reach, and each group hangs on a tap buffer,
+# so that it enters the trunk like a gate and gets a tree of the same kind.
+set ::tap_reach 400.0
+set ::tap_cell  sg13g2_buf_8
+
+set clock_pads {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_pad_(core|rx|add)_clk\.} [$inst getName]]} {
+        lappend clock_pads $inst
+    }
+}
+
+set ::tree_nets {}
+foreach pad $clock_pads {
+    set net [[$pad findITerm p2c] getNet]
+    set points {}
+    foreach iterm [tohp_input_loads $net] {
+        if {![string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+            lappend points [tohp_point $iterm]
+        }
+    }
+    if {![llength $points]} {
+        continue
+    }
+    regsub -all {[^A-Za-z0-9]+} [$pad getName] _ label
+    set index 0
+    foreach group [tohp_cut_until $points tohp_reach $::tap_reach] {
+        lassign [tohp_centre $group] x y
+        set tap [tohp_add_buffer $::tap_cell clkbuf_tap_${label}_$index $net $x $y]
+        foreach point $group {
+            set iterm [lindex $point 2]
+            $iterm disconnect
+            $iterm connect $tap
+        }
+        lappend ::tree_nets [$tap getName]
+        incr index
+    }
+    puts "clock_gates: [llength $points] registers and macros on [$pad getName] behind $index taps"
+}
+
+# -----------------------------------------------------------------------------
+# Trunks from the pads
+# -----------------------------------------------------------------------------
+
+# Each clock pad drives one buffer at the core edge in front of it. From there
+# the trunk cuts the gates and taps into at most 4 groups at the edge and 8
+# further in, with a trunk buffer at the centre of each group, so that every
+# branch runs straight from the pad towards its loads. A run longer than the
+# repeater pitch gets repeaters along its path: a buf_16 drives 700 um of
+# trunk (about 185 fF) and the next buffer within the inner nodes' slew.
+set ::edge_fanout 4
+
+proc tohp_trunk {input from points count prefix} {
+    set index 0
+    foreach part [tohp_split $points $count] {
+        if {[llength $part] == 1} {
+            lassign [lindex $part 0] x y iterm
+            set net [tohp_drive $input $from [list $x $y] ${prefix}_b$index]
+            $iterm disconnect
+            $iterm connect $net
+        } else {
+            set centre [tohp_centre $part]
+            set node [tohp_add_buffer $::trunk_cell ${prefix}_b$index \
+                [tohp_drive $input $from $centre ${prefix}_b$index] {*}$centre]
+            tohp_trunk $node $centre $part $::fanout ${prefix}_b$index
+        }
+        incr index
+    }
+}
+
+proc tohp_split {points count} {
+    set parts [list $points]
+    while {[llength $parts] < $count} {
+        set parts [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $parts]
+        set largest [lindex $parts 0]
+        if {[llength $largest] < 2} {
+            break
+        }
+        set parts [concat [tohp_cut $largest] [lrange $parts 1 end]]
+    }
+    return $parts
+}
+
+set core [$block getCoreArea]
+foreach pad $clock_pads {
+    set net [[$pad findITerm p2c] getNet]
+    set points [lmap iterm [tohp_input_loads $net] {tohp_point $iterm}]
+    set box [$pad getBBox]
+    set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2)) / 1000.0}]
+    set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2)) / 1000.0}]
+    regsub -all {[^A-Za-z0-9]+} [$pad getName] _ label
+    set edge [tohp_add_buffer $::trunk_cell clkbuf_trunk_${label} $net $x $y]
+    foreach point $points {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $edge
+    }
+    set cells [llength [$block getInsts]]
+    tohp_trunk $edge [list $x $y] $points $::edge_fanout clkbuf_trunk_${label}
+    puts "clock_gates: [$pad getName] trunk of [expr {[llength [$block getInsts]] - $cells + 1}] buffers to [llength $points] gates and taps"
+}
+
+# -----------------------------------------------------------------------------
+# Nets for the tree builder
+# -----------------------------------------------------------------------------
+
+# The tree builder works on the taps' nets alone, and the trunks and gated
+# branches keep the buffers placed here. The flow reads CTS_ARGS after this
+# hook. The tree builder splits the list at spaces and takes the names as they
+# stand, so the list goes in braces, not as a Tcl list, which would brace the
+# names that hold brackets.
+append ::env(CTS_ARGS) " -clk_nets {[join $::tree_nets]}"
 
 source [file join [file dirname [info script]] scan_inputs.tcl]
 

@@ -38,9 +38,25 @@ proc tohp_root_gates {} {
     return $gates
 }
 
+proc tohp_input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
 proc tohp_is_clock_buffer {inst} {
     set master [[$inst getMaster] getName]
     return [expr {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]}]
+}
+
+# Buffers of the tree builder, not those placed by the hooks
+proc tohp_is_tree_buffer {inst} {
+    set name [$inst getName]
+    return [expr {[string match clkbuf_* $name] && ![regexp {^clkbuf_(trunk|node|tap)_} $name]}]
 }
 
 # Clock pins of registers and macros below a load pin of a clock net
@@ -118,4 +134,98 @@ proc clock_pad_of {net} {
         }
     }
     return ""
+}
+
+# -----------------------------------------------------------------------------
+# Geometry of loads
+# -----------------------------------------------------------------------------
+
+proc tohp_point {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2000.0}] $iterm]
+}
+
+proc tohp_span {members} {
+    set xs [lmap member $members {lindex $member 0}]
+    set ys [lmap member $members {lindex $member 1}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc tohp_centre {points} {
+    set count [llength $points]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $count}]
+    return [list $x $y]
+}
+
+proc tohp_reach {points} {
+    lassign [tohp_centre $points] cx cy
+    return [tcl::mathfunc::max {*}[lmap point $points {
+        expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}
+    }]]
+}
+
+# Index of the longer side of the points' bounding box, x 0 and y 1
+proc tohp_long_axis {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+}
+
+# Cut along the longer side of the bounding box at the place where the two
+# parts' summed squared spread is least
+proc tohp_cut {points} {
+    set axis [tohp_long_axis $points]
+    set sorted [lsort -real -index $axis $points]
+    set values [lmap point $sorted {lindex $point $axis}]
+    set count [llength $values]
+    set total 0.0
+    set total_square 0.0
+    foreach value $values {
+        set total [expr {$total + $value}]
+        set total_square [expr {$total_square + $value * $value}]
+    }
+    set best Inf
+    set cut 1
+    set left 0.0
+    set left_square 0.0
+    for {set index 1} {$index < $count} {incr index} {
+        set value [lindex $values [expr {$index - 1}]]
+        set left [expr {$left + $value}]
+        set left_square [expr {$left_square + $value * $value}]
+        set right_count [expr {$count - $index}]
+        set spread [expr {$left_square - $left * $left / $index
+                          + ($total_square - $left_square) - ($total - $left) ** 2 / $right_count}]
+        if {$spread < $best} {
+            set best $spread
+            set cut $index
+        }
+    }
+    return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+}
+
+# Groups cut where they are tightest until a measure of each (tohp_span,
+# tohp_reach) is within a limit
+proc tohp_cut_until {points measure limit} {
+    if {[llength $points] < 2 || [$measure $points] <= $limit} {
+        return [list $points]
+    }
+    lassign [tohp_cut $points] first second
+    return [concat [tohp_cut_until $first $measure $limit] [tohp_cut_until $second $measure $limit]]
+}
+
+# Clock buffer at a point, driven from a net; gives its output net
+proc tohp_add_buffer {master name input x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $out
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    return $out
 }

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# post_cts.tcl : clock structure after the tree, then timing repair
+# post_cts.tcl : tap trees, forwarded clocks, then timing repair
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] clock_procs.tcl]
@@ -37,40 +37,6 @@ proc tohp_delay_chain {iterm cells prefix} {
 set ::tohp_inserted {}
 
 # -----------------------------------------------------------------------------
-# Root gates on the pads
-# -----------------------------------------------------------------------------
-
-# The tree builder hangs every gate on its macro tree, a millimetre from the
-# pad and back. Each root gate takes its clock straight from the pad instead,
-# and a strong buffer beside it drives the tree below.
-set root_pads {}
-set root_gates [tohp_root_gates]
-foreach {gate pad} $root_gates {
-    set pad_net [[$pad findITerm p2c] getNet]
-    set clock   [$gate findITerm CLK]
-    set old     [$clock getNet]
-    $clock disconnect
-    $clock connect $pad_net
-    tohp_remove_dead_buffers $old
-    if {$pad ni $root_pads} {
-        lappend root_pads $pad
-    }
-    puts "clock tree: [$gate getName] clocked from [$pad getName]"
-}
-
-# The resizer refuses to insert while the placement parasitics still show the
-# old connections.
-estimate_parasitics -placement
-
-foreach {gate pad} $root_gates {
-    regsub -all {[^A-Za-z0-9]+} [$gate getName] _ label
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [[[$gate findITerm GCLK] getNet] getName]] \
-        -location [tohp_location $gate] -buffer_name clkroot_$label -net_name clkroot_${label}_net]
-    set_dont_touch $buffer
-    lappend ::tohp_inserted $buffer
-}
-
-# -----------------------------------------------------------------------------
 # Fanout of the tree buffers
 # -----------------------------------------------------------------------------
 
@@ -84,12 +50,10 @@ proc tohp_move_load {iterm net} {
     $inst setDoNotTouch $held
 }
 
-# Below a small gated branch the tree builder clusters the sinks and then
-# drives every cluster buffer from one buffer (32 loads under the scheduler's
-# entry and select gates, the host port and the receive capture), where the
-# library allows 8. Such a buffer gets one more level: its loads are sorted by
-# x and cut into runs of at most 8, each behind a copy of the buffer at the
-# runs' centre. Branch balancing below allows for the extra level.
+# The tree builder can drive more loads from one buffer than the library's
+# limit of 8 (16 loads under a register tap). Such a buffer gets one more
+# level: its loads are sorted by x and cut into runs of at most 8, each behind
+# a copy of the buffer at the runs' centre.
 proc tohp_split_loads {net master loads limit prefix} {
     set block  [ord::get_db_block]
     set count  [llength $loads]
@@ -124,21 +88,11 @@ proc tohp_split_loads {net master loads limit prefix} {
     puts "clock tree: [$net getName] had $count loads, now $runs buffers of at most $size"
 }
 
-proc tohp_input_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
-
 proc tohp_split_fanout {limit} {
     set wide {}
     foreach net [[ord::get_db_block] getNets] {
         set driver [tohp_net_driver $net]
-        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        if {$driver eq "NULL" || ![tohp_is_tree_buffer [$driver getInst]]} {
             continue
         }
         set loads [tohp_input_loads $net]
@@ -156,46 +110,18 @@ proc tohp_split_fanout {limit} {
 # Span of the leaves
 # -----------------------------------------------------------------------------
 
-# The tree builder's clusters are at most 60 um across, but the last buffer
-# of a small gated tree can still drive registers spread far apart: in
-# route-06 a scheduler entry bank's leaf buffer drove six registers over
-# 480 x 240 um, and its far pin's clock slew was 153 ps at the typical corner
-# against 150 ps. A leaf net whose loads span more than this half-perimeter
-# is cut in two across its longer side, again until each part fits, and each
-# part gets a buffer beside it, driven from the same net as the original, so
-# that the leaf keeps its depth in the tree. The parts have a few loads each,
-# so buf_8 drives them: copies of the buf_16 leaves at a span of 300 um added
-# 32,392 um2 (717 cells), a point of utilization.
-set ::leaf_span 400.0
-set ::leaf_copy sg13g2_buf_8
-
-proc tohp_span {members} {
-    set xs [lmap member $members {lindex $member 0}]
-    set ys [lmap member $members {lindex $member 1}]
-    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-
-proc tohp_bisect {members span} {
-    if {[llength $members] < 2 || [tohp_span $members] <= $span} {
-        return [list $members]
-    }
-    set xs [lmap member $members {lindex $member 0}]
-    set ys [lmap member $members {lindex $member 1}]
-    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                     >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sorted [lsort -real -index $index $members]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [tohp_bisect [lrange $sorted 0 [expr {$half - 1}]] $span] \
-                   [tohp_bisect [lrange $sorted $half end] $span]]
-}
+# A leaf net of the tree builder whose loads span more than the leaf span of
+# the hand-built branches is cut where its loads are tightest, again until
+# each part fits, and each part gets a buffer beside it, driven from the same
+# net as the original, so that the leaf keeps its depth in the tree.
+set ::leaf_copy sg13g2_buf_4
 
 proc tohp_split_span {span} {
     set block [ord::get_db_block]
     set wide {}
     foreach net [$block getNets] {
         set driver [tohp_net_driver $net]
-        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        if {$driver eq "NULL" || ![tohp_is_tree_buffer [$driver getInst]]} {
             continue
         }
         set loads [tohp_input_loads $net]
@@ -216,11 +142,8 @@ proc tohp_split_span {span} {
     foreach {net driver members} $wide {
         set buffer [$driver getInst]
         set above  [[$buffer findITerm A] getNet]
-        set master [$buffer getMaster]
-        if {[$master getName] eq "sg13g2_buf_16"} {
-            set master [[ord::get_db] findMaster $::leaf_copy]
-        }
-        set parts  [tohp_bisect $members $span]
+        set master [[ord::get_db] findMaster $::leaf_copy]
+        set parts  [tohp_cut_until $members tohp_span $span]
         regsub -all {[^A-Za-z0-9]+} [$net getName] _ label
         # The part nearest the original buffer stays on it.
         lassign [tohp_location $buffer] bx by
@@ -267,66 +190,32 @@ puts "clock tree: [tohp_split_span $::leaf_span] leaf buffers added for span"
 puts "clock tree: [tohp_split_fanout 8] tree buffers split for fanout"
 
 # -----------------------------------------------------------------------------
-# Branch balancing
+# Branch latency
 # -----------------------------------------------------------------------------
 
-# Each branch from a clock pad (root gate, macro tree, register tree) is
-# delayed to the latest branch mean of its clock. The tree builder balances
-# inside a branch but leaves the gated branches up to 2.5 ns apart.
-# Slow-corner delays of the cells with a light load:
-set delay_cells {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd1_1 0.25}
-set tolerance   0.12
-
+# Mean slow-corner arrival below each root gate, for the record. The
+# branches are balanced by the depth of their trees, not by delay cells.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set chains 0
-foreach pad $root_pads {
-    set branches {}
-    set latest 0.0
-    foreach load [[[$pad findITerm p2c] getNet] getITerms] {
-        if {![$load isInputSignal]} {
-            continue
-        }
-        set sinks [tohp_sinks_below $load]
-        if {![llength $sinks]} {
-            continue
-        }
-        set mean [tohp_mean_arrival $sinks]
-        lappend branches $load $mean [llength $sinks]
-        set latest [expr {max($latest, $mean)}]
-    }
-    foreach {load mean count} $branches {
-        set need [expr {$latest - $mean}]
-        set cells {}
-        foreach {cell delay} $delay_cells {
-            while {$need > $delay - $tolerance / 2} {
-                lappend cells $cell
-                set need [expr {$need - $delay}]
-            }
-        }
-        set inst [$load getInst]
-        puts [format "clock tree: %-50s %5d sinks mean %.3f ns, %d delay cells" \
-            [$inst getName] $count $mean [llength $cells]]
-        if {[llength $cells]} {
-            tohp_delay_chain $load $cells clkdelay_$chains
-            incr chains
-        }
+set clock_pads {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_pad_(core|rx|add)_clk\.} [$inst getName]]} {
+        lappend clock_pads $inst
     }
 }
-
-# -----------------------------------------------------------------------------
-# Pad fanout
-# -----------------------------------------------------------------------------
-
-# The clock pads drive the root gates, the macro and register trees and their
-# delay chains (37 loads on core_clk), where the library allows 8. One level
-# of equal buffers behind the pad keeps the branches balanced.
-foreach pad $root_pads {
-    set net [[$pad findITerm p2c] getNet]
-    set loads [tohp_input_loads $net]
-    if {[llength $loads] > 8} {
-        tohp_split_loads $net [[ord::get_db] findMaster sg13g2_buf_16] $loads 8 clkpad
+foreach pad $clock_pads {
+    foreach gate [$block getInsts] {
+        if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]
+            || [clock_pad_of [[$gate findITerm CLK] getNet]] ne [$pad getName]} {
+            continue
+        }
+        set sinks [tohp_sinks_below [$gate findITerm CLK]]
+        if {[llength $sinks] <= $::root_gate_sinks} {
+            continue
+        }
+        puts [format "clock tree: %-48s %5d sinks mean %.3f ns" [$gate getName] [llength $sinks] \
+            [tohp_mean_arrival $sinks]]
     }
 }
 
@@ -368,8 +257,8 @@ proc tohp_port_registers {pad} {
     return $registers
 }
 
-# The forwarded clock leaves from the leaf branch that clocks most of its
-# bus's output registers, so that clock and data share the tree.
+# The forwarded clock leaves beside the leaf that clocks most of its bus's
+# output registers, so that clock and data share the tree.
 foreach {clock_port data_ports clock_pad} {
     drop_clk {drop_data_* drop_spe drop_j1} u_pad_rx_clk.u_cell
     tx_clk   {tx_data_*}                    u_pad_add_clk.u_cell
@@ -399,19 +288,24 @@ foreach {clock_port data_ports clock_pad} {
     set iterm [$pad findITerm c2p]
     set old [$iterm getNet]
     $iterm disconnect
-    if {[llength [$leaf_net getITerms]] < 9} {
-        $iterm connect $leaf_net
-    } else {
-        # The leaf is full, so a twin of its buffer on the same branch drives the pad.
-        set leaf_buffer [[tohp_net_driver $leaf_net] getInst]
-        set twin [odb::dbInst_create $block [$leaf_buffer getMaster] forward_$clock_port]
-        set twin_net [odb::dbNet_create $block forward_${clock_port}_net]
-        [$twin findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-        [$twin findITerm X] connect $twin_net
-        $iterm connect $twin_net
-        set box [$leaf_buffer getBBox]
-        $twin setLocation [$box xMin] [$box yMin]
-        $twin setPlacementStatus PLACED
+
+    # A buffer beside the leaf's own drives the pad, so that the wire to the
+    # pad stays off the registers' clock pins.
+    set leaf_buffer [[tohp_net_driver $leaf_net] getInst]
+    set twin [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] forward_$clock_port]
+    set twin_net [odb::dbNet_create $block forward_${clock_port}_net]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$twin findITerm X] connect $twin_net
+    $iterm connect $twin_net
+    set box [$leaf_buffer getBBox]
+    $twin setLocation [$box xMin] [$box yMin]
+    $twin setPlacementStatus PLACED
+
+    # A full branch gets one more level for all its leaves, the pad's too.
+    set above [[$leaf_buffer findITerm A] getNet]
+    if {[llength [tohp_input_loads $above]] > 8} {
+        tohp_split_loads $above [[ord::get_db] findMaster sg13g2_buf_8] [tohp_input_loads $above] 8 clksplit
     }
     tohp_remove_dead_buffers $old
     estimate_parasitics -placement
