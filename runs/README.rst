@@ -54,6 +54,7 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    base-01    410626a  measures   +0.752        0           +0.001   n/a        n/a   37,858        831,313 um2
    rel-01     125e4b7  sign-off   +0.752 (24)   0           +0.026   n/a        0     37,858        831,313 um2
    place-07   11170a5  global rt. -0.580 (23)   -19.88 ns   +0.013   0          n/a   not read      824,589 um2
+   tree-01    2711b78  clock tree +0.036 (25)   not read    n/a      n/a        n/a   not read      772,011 um2
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 \(1) From a global route of the placed database run apart from the flow.
@@ -108,7 +109,9 @@ of ``place-07``, the flow's own figure at global route after repair, from a
 netlist of release 1.3's RTL; ``spare-01`` gives the placed cell area and
 ``base-01`` ``route-09``'s figures read again. (24) Releases 1.1 to 1.3
 rebuilt by ``make releases-1x`` from commit 36bfce0's tree: every part
-passed; figures are release 1.3's.
+passed; figures are release 1.3's. (25) Trial ``t12`` of ``tree-01``, the
+planned tree on ``route-09``'s placed database, setup after the flow's
+repair on the placement estimate.
 
 2. Sizing
 =========
