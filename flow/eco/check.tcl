@@ -85,4 +85,9 @@ foreach line [split $text "\n"] {
     }
 }
 puts "eco check: $pads pad-pin electrical lines not counted"
+# Hold endpoints under the round's target, for the delay cells of the round
+set hold_target [expr {[info exists ::env(TOHP_ECO_HOLD_TARGET)] ? $::env(TOHP_ECO_HOLD_TARGET) : 0.0}]
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_target] {
+    puts "eco check: hold miss [get_full_name [get_property $path endpoint]] [format %.3f [get_property $path slack]]"
+}
 puts "eco check: setup [format %.3f [sta::worst_slack -max]] hold [format %.3f [sta::worst_slack -min]] electrical $core"

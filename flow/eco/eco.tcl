@@ -209,6 +209,8 @@ proc tohp_check {label keep} {
     puts "eco: $label setup $setup hold $hold, $electrical electrical misses at core pins (written copy, $log)"
     set ::tohp_misses [regexp -all -line -inline {^eco check: electrical miss \(max (?:slew|capacitance)\) (\S+)\s} [exec cat $log]]
     set ::tohp_misses [lmap {- pin} $::tohp_misses {set pin}]
+    set ::tohp_hold_misses [regexp -all -line -inline {^eco check: hold miss (\S+) (\S+)$} [exec cat $log]]
+    set ::tohp_hold_misses [lmap {- pin slack} $::tohp_hold_misses {list $pin $slack}]
     if {[llength $::tohp_misses] != $electrical} {
         error "eco: check $label listed [llength $::tohp_misses] of $electrical electrical misses (see $log)"
     }
@@ -263,6 +265,42 @@ proc tohp_upsize {pin_name steps} {
     return 1
 }
 
+# The session's own parasitics read some hold paths 35 to 70 ps better than
+# the extraction (route-09's store_addr path, route-10's dmem1 A_DIN pins),
+# so repair_timing passes over them. Each endpoint that the copy's check
+# lists under the target gets a delay cell in front of it, when its setup
+# slack leaves room for one.
+proc tohp_hold_delays {misses} {
+    set added 0
+    foreach miss $misses {
+        lassign $miss pin_name slack
+        set pin [get_pins -quiet $pin_name]
+        if {[llength $pin] != 1} {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+        }
+        if {[llength $pin] != 1} {
+            puts "eco: hold miss $pin_name not found"
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        if {$setup < 0.5} {
+            puts "eco: hold miss $pin_name ($slack ns) left, setup slack $setup ns"
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        set name tohp_hold_[incr ::tohp_hold_count]
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name $net] -load_pins $pin \
+            -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+            -buffer_name $name -net_name ${name}_net
+        puts "eco: $name before $pin_name ($slack ns)"
+        incr added
+    }
+    return $added
+}
+set ::tohp_hold_count 0
+set ::tohp_hold_misses {}
+
 proc tohp_repair_electrical {misses} {
     set sized 0
     foreach pin_name [lsort -unique $misses] {
@@ -301,6 +339,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
         repair_design_helper
     }
     repair_timing_helper
+    if {$::eco_in_session} {
+        puts "eco: round $round, [tohp_hold_delays $::tohp_hold_misses] delay cells for hold"
+    }
 
     # Only the new and the resized cells move in legalisation.
     set held {}
