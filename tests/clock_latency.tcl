@@ -145,7 +145,11 @@ set unannotated {}
 set registers {}
 set macro_pins {}
 set sinks {}
+# Spare flops have their clock pin tied and are left out by name.
 foreach pin [all_registers -clock_pins] {
+    if {[string match spare_g* [get_full_name [$pin instance]]]} {
+        continue
+    }
     set clocks [get_property $pin clocks]
     if {[llength $clocks] == 0} {
         error "clock_latency: no clock reaches [name $pin]"
