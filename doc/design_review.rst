@@ -615,17 +615,30 @@ R27 to R31 concern release 2.0. Each result names its run.
      - lock, bench
    * - R28
      - ``make flow-check``, the tree stage and the spare check
-     - not run yet
+     - ``spare-01``: the floorplan and scan checks pass with one scan flop
+       in each of 49 groups and fail on a spare flop put on a chain, a
+       functional flop left off and a held spare flop. ``route-10``: the
+       tree stage ran with the new groups (no ODB-0370), and the spare
+       check on the routed chip passes (1.48%, farthest cell 169.3 um).
+       Release 1.2's edits still fit; ``tx_flip_core_reset_copied`` would
+       need two spare flops
      - layout
    * - R29
      - area by class on a trial at the corrected estimate
-     - not run yet
+     - ``place-07``: repair at global route 68,225 to 59,208 um2 at the
+       signal factor 1.28; ``route-10``: electrical passes on the routed
+       chip at every corner. Repair and hold stay at 72,953 um2, over the
+       40,000 um2 goal
      - layout
    * - R30
      - the tree-stage power measure on ``route-09``
-     - not run yet
+     - ``base-01``: 10.491 mW on ``route-09``'s tree against 10.48 mW;
+       ``tree-01``: 5.67 mW for the planned tree on ``route-09``'s
+       placement; ``route-10``: sign-off reads 4.487 mW routed
      - power
    * - R31
      - the latency script on ``route-09``
-     - not run yet
+     - ``base-01``: maxima 3.362, 2.883 and 2.758 ns (core, rx, add);
+       ``route-10``: 3.170, 2.966 and 3.114 ns, over the bounds of 2.690,
+       2.306 and 2.206 ns; the bound's derivation is in ``tree-01``
      - timing

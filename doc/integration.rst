@@ -1169,3 +1169,47 @@ A transmit flip inside a core reset, or a copy cut short by one, still
 changes the write half with no copy, in every release, and the host rule of
 section 6 applies. The clock net to ``dmem1``'s A_CLK keeps its strict
 antenna ratio of 213.8, as in release 1.2.
+
+17. Release 2.0
+===============
+
+Release 2.0 is an all-layer respin of release 1.3 for power and area. Its
+function, registers, pinout, pad order and names, pad edges, macros, clocks,
+modes and limits are release 1.3's. It is not signed off yet. The figures
+below are from run ``route-10``, the first full build, whose sign-off failed
+on hold, clock skew and slew, and the area goals.
+
+17.1 Changes for the board
+--------------------------
+
+The die is 23 um narrower, so the east row and its bond pads lie 23 um
+further west, and the south and north pads close up to pitches of 97 um and
+206 um, which moves each by 1 to 18 um. The west row and every pad's height
+are unchanged. The pad order is checked against release 1.3's by
+``tests/pad_order.tcl``.
+
+.. table::
+
+   ================================== ======================= =======================
+   Item                               Release 1.3             Release 2.0 (``route-10``)
+   ================================== ======================= =======================
+   die                                2,437 x 2,760 um        2,414 x 2,760 um
+   core                               1,706.88 x 1,708.56 um  1,683.84 x 1,685.88 um
+   pad pitch south, north             98 um, 208 um           97 um, 206 um
+   standard cells                     831,313 um2             792,457 um2
+   standard-cell power (sign-off)     25.90 mW                14.39 mW
+   ================================== ======================= =======================
+
+17.2 Changes for the tester
+---------------------------
+
+The chains keep their scan ins, scan outs and clocks. Their lengths in
+``route-10`` are 946, 947, 947, 947, 947, 847, 847 and 1,382 flops (7,810
+in all), because the slot banks of the line-clock units hold a few more
+registers and the folded transmit detector one fewer. In ``test_mode`` every
+slot gate is open, so every slot of a bank loads the bank's next value in
+each capture cycle, where release 1.3's rings shifted by one; capture values
+differ from release 1.3's and come from pattern generation on the release 2.0
+netlist. Each of the 49 spare groups holds one scan flop
+(``spare_gNN_sdfrbpq_1_1``) with every input on a tie-low cell, so it is
+held in reset, is on no chain and is never clocked.

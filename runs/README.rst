@@ -55,6 +55,7 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    rel-01     125e4b7  sign-off   +0.752 (24)   0           +0.026   n/a        0     37,858        831,313 um2
    place-07   11170a5  global rt. -0.580 (23)   -19.88 ns   +0.013   0          n/a   not read      824,589 um2
    tree-01    2711b78  clock tree +0.036 (25)   not read    n/a      n/a        n/a   not read      772,011 um2
+   route-10   2711b78  sign-off   +0.487        0           -0.033   0          0     not read      792,457 um2
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 \(1) From a global route of the placed database run apart from the flow.

@@ -24,10 +24,11 @@ cases of the metal-only revisions 1.2 and 1.3 are folded into `rtl/`,
 this tree and is in progress. Releases 1.1 to 1.3 are rebuilt from the
 tree of their record (see Releases).
 
-![Routed tohp chip: pads (yellow), SRAM macros (red), standard cells (blue), top-metal grid](runs/tohp_final.png)
+![Routed tohp chip of release 2.0, run route-10: pads (yellow), SRAM macros (red), standard cells (blue), top-metal grid](runs/route-10.png)
 
-The picture is the routed database of run `route-09` (release 1.1, whose
-cells and layout releases 1.2 and 1.3 keep).
+The picture is the routed database of run `route-10`, the first full build
+of release 2.0 (not signed off). `runs/tohp_final.png` is `route-09`'s
+(release 1.1, whose cells and layout releases 1.2 and 1.3 keep).
 
 ## Status
 
@@ -40,9 +41,34 @@ record names its commit.
 |---|---|
 | Fold of releases 1.2 and 1.3 into the tree (R27) | closed (`fold-01`): `rtl/` equals release 1.3's patched copy; the model's cases equal the locked ones, and `tb/` and `tests/cases` equal the lock (`signoff lock`: LOCK PASS, 107 files); the extra runs and three faults are in `signoff/tohp.toml`; the revision targets and configurations left the tree; `.ci/run` passed on a clean clone of the fold commit e0b8b6b (16 minutes) |
 | Releases 1.1 to 1.3 rebuilt from commit 36bfce0 (`make releases-1x`) | closed (`rel-01`): exit 0 in 186 minutes, SIGNOFF PASS on `tohp` (29 passed), `tohp-eco` (31) and `tohp-eco13` (31), releases 1.1 and 1.2 equal to their records, release 1.3's database sha256 3ac9353e... again, every own script passing; the lock item reads not applicable there |
-| Baseline measures on `route-09` (clock power, latency, estimate gaps, area by class) | open |
-| Planned clock tree, placement by unit, hold in the flow, spare flops, outline | open |
-| Release 2.0 sign-off, record, release run, views, tag | open |
+| Baseline measures on `route-09` (R30, R31) | closed (`base-01`): register latency on sign-off's slow extraction, maximum and mean, core_clk 3.362/2.677 ns, rx_clk 2.883/2.535, add_clk 2.758/2.432 (`tests/clock_latency.sh`); tree-stage clock power (`flow/measure/tree_power.sh`) reads 10.491 mW on `route-09`'s tree against sign-off's 10.48; placement and global-route estimates 2.30 and 1.26 ns pessimistic on the 100 worst paths |
+| Planned clock tree (step 4) | built (`tree-01`): root gates split by sink cluster, trunks and gated branches placed by the flow from slew-derived loads, no balance cells or dummy loads; on `route-09`'s placement 37,520 um2 and 5.67 mW at the tree stage; routed in `route-10` (figures below) |
+| Placement by unit and estimate correlation (step 5, R29) | done as far as settings reach (`place-07`): the placement estimate's signal factor 1.28 (was 1.50) cut repair at global route from 68,225 to 59,208 um2 on one netlist; regions leave the flow, because they fence other cells and pile their own on the edge (RSZ-2008), and the timing-driven placer already puts the units along the data flow (`runs/place-07.png`). The repair and hold target of 40,000 um2 is out of reach: the fanout limit of 8 alone needs about 29,600 um2 of buffers |
+| Hold in the flow (step 6) | open: the routed repair round repeats up to three times against 20 ps on the copy's extraction, but in `route-10` it stalled at -33 ps at two `dmem1` A_DIN pins, which its session read 230 ps better than the extraction; the round now adds a delay cell at each endpoint that the copy lists (commit 27a4564), tried in a session, not yet routed |
+| Spare flops (step 7, R28) | built (`spare-01`): one scan flop a group, inputs tied, off the chains, no do-not-touch, 14 gates; 1.52% at 770,000 um2; release 1.2's edits still fit; `tx_flip_core_reset_copied` now needs two spare flops, because the folded RTL has no arming flop in the transmit detector |
+| Outline (step 8) | built (`spare-01`): core 1,683.84 x 1,685.88 um, die 2,414 x 2,760 um; pad order, names and edges checked against `route-09` by `tests/pad_order.tcl` (in the own checks) |
+| RTL for power (step 9) | built (`rtl-01`): the line-clock rings of twelve channel slots became banks behind one clock gate a slot, and rare loads are gated; 1,780 flops that drew 8.5 mW of `route-09`'s 14.07 mW of sequential power; every bench run, extra run and listed miss keeps its release 1.3 outcome; +15,074 um2 at synthesis |
+| Release 2.0 sign-off, record, release run, views, tag (step 10) | open: `route-10`, the first full build of release 2.0 (working build, commit 2711b78), gave SIGNOFF FAIL with 27 checks passed (DRC, LVS, routing, equiv, gatesim, power, IR drop among them) and slack, clocks, goals and record failed; each miss stands in `signoff/pending`. No release run, views or tag yet |
+
+The table gives the release 2.0 targets, `route-09` beside `route-10`. The
+2.0 figures are from `route-10`'s sign-off run and own scripts
+(`runs/route-10.rst`), `route-09`'s from `base-01`.
+
+| Figure | `route-09` | `route-10` | Target | State |
+|---|---|---|---|---|
+| Clock network power (`clock_power_mw`) | 10.48 mW | 4.49 mW | at most 7.3 mW | met |
+| Standard-cell power (clock, sequential, combinational) | 25.90 mW | 14.39 mW | at most 22.0 mW | met |
+| Clock tree buffers and gates | 93,071 um2 | 39,732 um2 | at most 50,000 um2 | met |
+| Repair and hold buffers | 73,030 um2 | 72,953 um2 | at most 40,000 um2 | missed; the fanout limit alone needs about 29,600 um2 |
+| Standard-cell area (`cell_area_um2`) | 831,313 um2 | 792,457 um2 | at most 770,000 um2 | missed by 22,457 um2 |
+| Die area | 6,726,120 um2 | 6,662,640 um2 | at most `route-09`'s | met |
+| Setup, slow corner | +0.752 ns | +0.487 ns | at least +0.40 ns | met |
+| Hold, fast corner, sign-off's extraction | +0.001 ns | -0.033 ns | at least +0.020 ns | missed |
+| Maximum register latency core / rx / add | 3.362 / 2.883 / 2.758 ns | 3.170 / 2.966 / 3.114 ns | 20% below `route-09`'s | missed |
+| Standby ratio (limit) | 10.8% | 19.7% | under 15% | missed: standby 3.46 mW unchanged while full load fell |
+| Port register skew, clock pin slew (sign-off clocks) | pass | 0.533 ns on `add_clk`, 565 ps at 39 pins | 0.5 ns, 150 ps | missed |
+| Strict antenna deck | 213.8 worst | 262.2 worst, 2 nets beyond 220 | at most 220 | missed |
+| Utilization, spares, scan, BIST, four-state, pad order | pass | pass | | met |
 | Transmit flip inside a core reset (R24) | open, listed miss `tx_flip_core_reset_copied` (`make listed-misses`, fails while it is one); host rule in the integration notes, section 6 |
 
 ### Base figures
@@ -202,8 +228,13 @@ releases' RTL are in `runs/eco-09.rst`:
 | `tx_flip_core_reset` | fail | pass | pass |
 | `tx_flip_core_reset_copied` (listed miss, `make listed-misses`) | fail | fail | fail |
 
-Mutants: 28 of 30 over all modules and 19 of 20 in control logic are killed in
-`route-09`'s sign-off run (27 of 30 and 18 of 20 by the bench alone, without
+On release 2.0's RTL the draw has changed: `route-10`'s sign-off run kills
+29 of 30 over all modules and 18 of 20 in control logic by the bench alone,
+and mutant 90 (below) is the one survivor with the extra bench;
+`MUTANTS="90 15 96" make mutant-proofs` proves 90 and fails on 15 and 96, as
+it must (the harness now has the transmit slot count). The rest of this
+paragraph is release 1.1's. Mutants: 28 of 30 over all modules and 19 of 20
+in control logic are killed in `route-09`'s sign-off run (27 of 30 and 18 of 20 by the bench alone, without
 the extra bench, which is what a release counts). The runs `faults`
 (a core reset while `add_clk` is stopped) and `reset_tx` (the copy after a
 transmit reset) were extended to kill two survivors. Three survivors remain,
@@ -221,6 +252,20 @@ toggle while the engine is idle:
 | 90 | bit 2 of the BIST wait count inverted in a read phase | the count is not read in that state and is cleared on entry to the drain state, so the BIST length and `bist_done` do not change |
 
 Weaknesses known and left open:
+
+- Release 2.0 is not signed off. `route-10` misses hold by 33 ps, the
+  standby ratio, port register skew and clock slew, register latency, the
+  strict antenna deck, and the area targets (`runs/route-10.rst`).
+- The reference model's rule that the sequence rises from 0 to 2 is wrong
+  after a core reset with the scheduler enabled; the bench runs place their
+  resets clear of it.
+- Release 1.3's open case `tx_flip_core_reset_copied` now needs two spare
+  flops in a metal-only fix of release 2.0, not one: the folded transmit
+  detector has no arming flop left to reuse (`runs/spare-01.rst`).
+- The tree-stage power measure was calibrated on `route-09`'s tree and
+  read 5.67 mW for the planned tree on `route-09`'s placement; it was not
+  compared with sign-off on a release 2.0 tree, and the activity it uses is
+  `route-09`'s, whose names do not cover `rtl-01`'s new gates.
 
 - Release 1.1 only (closed in 1.2): overhead that events write between a
   reset and the first toggle edge after it is lost one frame later, because
