@@ -51,7 +51,7 @@ record names its commit.
 | Release 2.0 sign-off, record, release run, views, tag (step 10) | open: `route-10`, the first full build of release 2.0 (working build, commit 2711b78), gave SIGNOFF FAIL with 27 checks passed (DRC, LVS, routing, equiv, gatesim, power, IR drop among them) and slack, clocks, goals and record failed; each miss stands in `signoff/pending`. No release run, views or tag yet |
 
 The table gives the release 2.0 targets, `route-09` beside `route-10`. The
-2.0 figures are from `route-10`'s sign-off run and own scripts
+2.0 figures are from `route-10`'s sign-off run and own scripts at commit 2711b78
 (`runs/route-10.rst`), `route-09`'s from `base-01`.
 
 | Figure | `route-09` | `route-10` | Target | State |
