@@ -108,18 +108,12 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # SDC), so that repair also sees scan shift hold.
 export SIGNOFF_MODE ?= flow
 
-# The trunks and gated branches are placed by the hook before the tree
-# builder, which then builds only the trees below the register taps (the
-# hook adds their nets as -clk_nets). Its leaves are clusters of 8, the
-# library's fanout limit, within 100 um, which buf_4 drives within the clock
-# slew target, with buf_8 above them every 400 um. Dummy loads are left out,
-# since the taps are not balanced against the gated branches by load.
+# The hook builds every clock net before the tree builder's turn: trunks
+# from the pads, the gates (those on a trunk at its start), and below each
+# gate and register tap a tree whose leaves drive at most 8 sinks (the
+# library's fanout limit) within 400 um, buffer sizes from the slew target.
+# The tree builder, which has nothing left to build, is not run.
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts/clock_gates.tcl
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
-                                -sink_clustering_buffer sg13g2_buf_4 \
-                                -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
-                                -distance_between_buffers 400 -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts/post_cts.tcl
 export TOHP_SDC               = $(FLOW_DIR)/constraints/tohp.sdc
@@ -133,7 +127,7 @@ export HOLD_SLACK_MARGIN      = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route/layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route/pre_global_route.tcl
 export TOHP_LAYERS_TCL      = $(FLOW_DIR)/route/layers.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route/decap.tcl
 

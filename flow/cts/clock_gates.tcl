@@ -95,6 +95,41 @@ proc tohp_cell_for {loads pins pin_cap span} {
     return $cell
 }
 
+# Input capacitance of the loads, in fF, from Liberty: a clock gate's clock
+# pin takes 5.8 fF at the typical corner, twice a flop's 3.2, which the
+# slew estimate must see where a leaf drives eight gates (the scheduler
+# entries' gates read 154 ps at typical on 4_cts of route-11).
+proc tohp_sink_cap {iterm} {
+    set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+    if {![info exists ::tohp_pin_caps($key)]} {
+        set cap 0.0
+        foreach lib_pin [get_lib_pins -quiet $key] {
+            set cap [expr {max($cap, 1000.0 * [get_property $lib_pin capacitance])}]
+        }
+        set ::tohp_pin_caps($key) [expr {$cap > 0.0 ? $cap : $::sink_cap}]
+    }
+    return $::tohp_pin_caps($key)
+}
+
+proc tohp_points_cap {points} {
+    set sum 0.0
+    foreach point $points {
+        set sum [expr {$sum + [tohp_sink_cap [lindex $point 2]]}]
+    }
+    return $sum
+}
+
+# Smallest cell that drives the pins of these points over this wire span
+proc tohp_leaf_cell {points span} {
+    set load [expr {[tohp_points_cap $points] + 1.2 * $span * $::wire_cap}]
+    foreach {cell limit} $::leaf_loads {
+        if {$load <= $limit} {
+            return $cell
+        }
+    }
+    return ""
+}
+
 # Repeaters along the path from one point to another, x first
 proc tohp_drive {input from to prefix} {
     lassign $from x0 y0
@@ -158,9 +193,8 @@ proc tohp_node {input from points prefix} {
     set centre [tohp_centre $points]
     set input [tohp_drive $input $from $centre $prefix]
     set span [tohp_span [concat $points [list $centre]]]
-    if {[llength $points] <= $::fanout
-        && [tohp_load [llength $points] $::sink_cap $span] <= [lindex $::leaf_loads end]} {
-        set cell [tohp_cell_for $::leaf_loads [llength $points] $::sink_cap $span]
+    set cell [tohp_leaf_cell $points $span]
+    if {[llength $points] <= $::fanout && $cell ne ""} {
         set net [tohp_add_buffer $cell $prefix $input {*}$centre]
         foreach point $points {
             set iterm [lindex $point 2]
@@ -172,6 +206,9 @@ proc tohp_node {input from points prefix} {
     if {[llength $points] <= $::fanout} {
         # sinks too far apart for one leaf
         set parts [tohp_cut_until $points tohp_span $::leaf_span]
+        if {[llength $parts] < 2} {
+            set parts [tohp_even_parts $points 2]
+        }
     } else {
         set parts [tohp_node_parts $points]
     }
@@ -220,6 +257,63 @@ proc tohp_gate_depth {inst} {
     return $depth
 }
 
+# Point at the core edge in front of a clock pad, where its trunk starts
+proc tohp_pad_edge {pad} {
+    set core [[ord::get_db_block] getCoreArea]
+    set box [$pad getBBox]
+    set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2)) / 1000.0}]
+    set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2)) / 1000.0}]
+    return [list $x $y]
+}
+
+# The clock pad whose net, through buffers alone, reaches a gate's clock
+# pin; empty for a gate behind another gate
+proc tohp_trunk_pad {gate} {
+    set net [[$gate findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [tohp_net_driver $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[regexp {^u_pad_(core|rx|add)_clk\.} [$inst getName]]} {
+            return $inst
+        }
+        if {![tohp_is_clock_buffer $inst]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# A gate on a pad's trunk sits at the trunk's start, by the core edge in
+# front of the pad, and a trunk buffer beside it drives the wire to its
+# loads, with repeaters on the way. In standby, when the gate is off, that
+# wire stops with the branch; placed at its loads, the gate left the whole
+# trunk up to it running (1.04 mW of trunk buffers at standby on 4_cts of
+# route-11, a third of the standby standard-cell power). The branch keeps
+# its depth below the buffer at the loads' centre.
+#
+# At the trunk's start the gate's clock comes about 1.8 ns before that of
+# the registers that launch its enable, and the enable must come back to the
+# pad. A gate moves there only where its gating check, and that of every
+# gate below it, has at least 6 ns with ideal clocks on the placement: on
+# route-11's placement, the gates with less (processor, scheduler table,
+# event and select, fabric, copy, four register gates, host port) read -3.8
+# to -0.4 ns at the start, while those kept from 6.0 ns up met. The others
+# stay at their loads and the trunk reaches them.
+set ::start_gate_margin 6.0
+
+proc tohp_ideal_gate_slack {gate} {
+    set slack Inf
+    foreach checked [concat [list $gate] [tohp_gates_below $gate]] {
+        set slack [expr {min($slack, [get_property [tohp_pin [$checked findITerm GATE]] slack_max])}]
+    }
+    return $slack
+}
+estimate_parasitics -placement
+
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
@@ -227,6 +321,7 @@ foreach inst [$block getInsts] {
     }
 }
 set cells [llength [$block getInsts]]
+set at_trunk 0
 foreach entry [lsort -integer -decreasing -index 0 $gates] {
     set gate [lindex $entry 1]
     set out [[$gate findITerm GCLK] getNet]
@@ -234,23 +329,36 @@ foreach entry [lsort -integer -decreasing -index 0 $gates] {
     if {![llength $points]} {
         continue
     }
+    regsub -all {[^A-Za-z0-9]+} [$gate getName] _ label
+    set pad [tohp_trunk_pad $gate]
+    if {$pad ne "" && [tohp_ideal_gate_slack $gate] >= $::start_gate_margin} {
+        lassign [tohp_pad_edge $pad] x y
+        $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $gate setPlacementStatus PLACED
+        set drive [tohp_add_buffer $::trunk_cell clkbuf_node_${label}_drive $out $x $y]
+        tohp_node $drive [list $x $y] $points clkbuf_node_$label
+        incr at_trunk
+        continue
+    }
     lassign [tohp_centre $points] x y
     $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $gate setPlacementStatus PLACED
-    regsub -all {[^A-Za-z0-9]+} [$gate getName] _ label
     tohp_node $out [list $x $y] $points clkbuf_node_$label
 }
-puts "clock_gates: [llength $gates] gates at their loads, [expr {[llength [$block getInsts]] - $cells}] buffers below them"
+puts "clock_gates: [llength $gates] gates, $at_trunk of them at their trunk's start and the rest at their loads,\
+    [expr {[llength [$block getInsts]] - $cells}] buffers below them"
 
 # -----------------------------------------------------------------------------
 # Register taps
 # -----------------------------------------------------------------------------
 
 # The registers and macros that a clock pad reaches without a gate are cut
-# into groups of at most 400 um reach, and each group hangs on a tap buffer,
-# so that it enters the trunk like a gate and gets a tree of the same kind.
+# into groups of at most 400 um reach, and each group gets a tree of the
+# kind built below the gates, whose root, the tap, enters the trunk like a
+# gate. The tree builder gave the 214 registers and macros of route-11's
+# taps 68 buffers, 0.90 mW at standby, where leaves of 8 sinks need about 30
+# (4_cts of route-11).
 set ::tap_reach 400.0
-set ::tap_cell  sg13g2_buf_8
 
 set clock_pads {}
 foreach inst [$block getInsts] {
@@ -259,7 +367,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-set ::tree_nets {}
 foreach pad $clock_pads {
     set net [[$pad findITerm p2c] getNet]
     set points {}
@@ -275,13 +382,7 @@ foreach pad $clock_pads {
     set index 0
     foreach group [tohp_cut_until $points tohp_reach $::tap_reach] {
         lassign [tohp_centre $group] x y
-        set tap [tohp_add_buffer $::tap_cell clkbuf_tap_${label}_$index $net $x $y]
-        foreach point $group {
-            set iterm [lindex $point 2]
-            $iterm disconnect
-            $iterm connect $tap
-        }
-        lappend ::tree_nets [$tap getName]
+        tohp_node $net [list $x $y] $group clkbuf_tap_${label}_$index
         incr index
     }
     puts "clock_gates: [llength $points] registers and macros on [$pad getName] behind $index taps"
@@ -330,13 +431,10 @@ proc tohp_split {points count} {
     return $parts
 }
 
-set core [$block getCoreArea]
 foreach pad $clock_pads {
     set net [[$pad findITerm p2c] getNet]
     set points [lmap iterm [tohp_input_loads $net] {tohp_point $iterm}]
-    set box [$pad getBBox]
-    set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2)) / 1000.0}]
-    set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2)) / 1000.0}]
+    lassign [tohp_pad_edge $pad] x y
     regsub -all {[^A-Za-z0-9]+} [$pad getName] _ label
     set edge [tohp_add_buffer $::trunk_cell clkbuf_trunk_${label} $net $x $y]
     foreach point $points {
@@ -350,15 +448,16 @@ foreach pad $clock_pads {
 }
 
 # -----------------------------------------------------------------------------
-# Nets for the tree builder
+# Tree builder
 # -----------------------------------------------------------------------------
 
-# The tree builder works on the taps' nets alone, and the trunks and gated
-# branches keep the buffers placed here. The flow reads CTS_ARGS after this
-# hook. The tree builder splits the list at spaces and takes the names as they
-# stand, so the list goes in braces, not as a Tcl list, which would brace the
-# names that hold brackets.
-append ::env(CTS_ARGS) " -clk_nets {[join $::tree_nets]}"
+# Every clock net now has its buffers, down to leaves of at most 8 sinks, so
+# the flow's call of the tree builder, which follows this hook, is replaced
+# by a note. Given no nets, the builder would buffer the trunks again.
+rename ::clock_tree_synthesis ::tohp_tree_builder_unused
+proc ::clock_tree_synthesis {args} {
+    puts "clock_gates: every clock net was built by the hook, the tree builder is not run"
+}
 
 source [file join [file dirname [info script]] scan_inputs.tcl]
 

@@ -229,3 +229,25 @@ proc tohp_add_buffer {master name input x y} {
     $buffer setPlacementStatus PLACED
     return $out
 }
+
+# Gates below a gate, through buffers
+proc tohp_gates_below {gate} {
+    set found {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach load [tohp_input_loads $net] {
+                set inst [$load getInst]
+                if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+                    lappend found $inst
+                    lappend next [[$inst findITerm GCLK] getNet]
+                } elseif {[tohp_is_clock_buffer $inst]} {
+                    lappend next [[$inst findITerm X] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}

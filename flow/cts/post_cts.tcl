@@ -190,6 +190,175 @@ puts "clock tree: [tohp_split_span $::leaf_span] leaf buffers added for span"
 puts "clock tree: [tohp_split_fanout 8] tree buffers split for fanout"
 
 # -----------------------------------------------------------------------------
+# Gates with late enables
+# -----------------------------------------------------------------------------
+
+# A gate placed at its trunk's start (clock_gates.tcl) gets its clock about
+# 1.7 ns before its enable's registers do, and its enable must come back to
+# it. Where that leaves the gating check of the gate, or of a gate below it,
+# less than 0.5 ns at the slow corner (on route-11's placement, the
+# processor, event, select, fabric and receive capture gates and three
+# register gates, down to -3.78 ns before repair; with the scheduler
+# table's gate at the start, two entry gates kept -0.47 ns after it), the gate goes
+# back to its loads: the trunk buffer and repeaters in front of its tree
+# then run ahead of it, as the trunk did before, and it gates only its tree.
+set ::gate_check_margin 0.5
+
+proc tohp_gate_back {gate} {
+    set block [ord::get_db_block]
+    regsub -all {[^A-Za-z0-9]+} [$gate getName] _ label
+    set drive [$block findInst clkbuf_node_${label}_drive]
+    set root  [$block findInst clkbuf_node_$label]
+    if {$drive eq "NULL" || $root eq "NULL"} {
+        error "post_cts: [$gate getName] has no trunk buffer and tree root"
+    }
+    set trunk [[$gate findITerm CLK] getNet]
+    set gated [[$gate findITerm GCLK] getNet]
+    set feed  [[$root findITerm A] getNet]
+    [$drive findITerm A] disconnect
+    [$drive findITerm A] connect $trunk
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $feed
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $gated
+    set box [$root getBBox]
+    $gate setLocation [$box xMin] [$box yMin]
+    $gate setPlacementStatus PLACED
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set back {}
+foreach gate [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} {
+        continue
+    }
+    regsub -all {[^A-Za-z0-9]+} [$gate getName] _ label
+    if {[$block findInst clkbuf_node_${label}_drive] eq "NULL"} {
+        continue
+    }
+    set slack Inf
+    foreach checked [concat [list $gate] [tohp_gates_below $gate]] {
+        set slack [expr {min($slack, [get_property [tohp_pin [$checked findITerm GATE]] slack_max])}]
+    }
+    if {$slack < $::gate_check_margin} {
+        lappend back $gate $slack
+    }
+}
+foreach {gate slack} $back {
+    tohp_gate_back $gate
+    puts [format "clock tree: %s back at its loads, gating check %.3f ns at its trunk's start" [$gate getName] $slack]
+}
+puts "clock tree: [expr {[llength $back] / 2}] gates back at their loads"
+
+# -----------------------------------------------------------------------------
+# Line port registers
+# -----------------------------------------------------------------------------
+
+# Sign-off holds the registers on the line ports' paths within 0.5 ns of
+# their clock's mean arrival at every corner. Those of the add port and the
+# transmit and drop buses sit near their pads and the clock's entry, on
+# short branches: on 4_cts of route-11, before this step, the add port
+# registers arrived 0.60 ns, the transmit data registers 0.56 ns and the drop
+# registers 0.52 ns before the mean at the slow corner (route-10: 0.533 and
+# 0.524 ns on its extraction). Each leaf that clocks such a register more
+# than 0.3 ns before the mean gets one more level, a buffer in front of its
+# leaf buffer, until it comes within 0.3 ns: the branch is lengthened by
+# structure, as the other branches are deep by theirs. The synchronised and
+# asynchronous ports (host, alarms, loss of signal) are not timed against
+# the clock and are left alone.
+set ::line_ports     {rx_data* add_data* add_spe add_j1 drop_data* drop_spe drop_j1 tx_data*}
+set ::port_skew_goal 0.3
+set ::port_level     sg13g2_buf_4
+
+proc tohp_port_registers_timed {} {
+    set registers [dict create]
+    foreach pattern $::line_ports {
+        foreach port [get_ports $pattern] {
+            if {[get_property $port direction] eq "input"} {
+                set pins [get_fanout -from $port -endpoints_only -flat]
+            } else {
+                set pins [get_fanin -to $port -startpoints_only -flat]
+            }
+            foreach pin $pins {
+                set cell [lindex [get_cells -quiet -of_objects $pin] 0]
+                if {$cell eq ""} {
+                    continue
+                }
+                set inst [sta::sta_to_db_inst $cell]
+                if {$inst ne "NULL"} {
+                    dict set registers [$inst getName] $inst
+                }
+            }
+        }
+    }
+    return [dict values $registers]
+}
+
+proc tohp_balance_ports {} {
+    set block [ord::get_db_block]
+    set means [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^u_pad_(core|rx|add)_clk\.} [$inst getName]]} {
+            continue
+        }
+        set sinks {}
+        foreach load [tohp_input_loads [[$inst findITerm p2c] getNet]] {
+            lappend sinks {*}[tohp_sinks_below $load]
+        }
+        dict set means [$inst getName] [tohp_mean_arrival $sinks]
+    }
+    set late [dict create]
+    foreach inst [tohp_port_registers_timed] {
+        set name [$inst getName]
+        if {[$inst findITerm CLK] eq "NULL"} {
+            continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        set pad [clock_pad_of $net]
+        if {![dict exists $means $pad]} {
+            continue
+        }
+        set early [expr {[dict get $means $pad] - [get_property [tohp_pin [$inst findITerm CLK]] arrival_max_rise]}]
+        if {$early <= $::port_skew_goal} {
+            continue
+        }
+        set key [$net getName]
+        if {![dict exists $late $key] || [lindex [dict get $late $key] 0] < $early} {
+            dict set late $key [list $early $name]
+        }
+    }
+    set added 0
+    dict for {key entry} $late {
+        lassign $entry early name
+        set driver [tohp_net_driver [$block findNet $key]]
+        if {$driver eq "NULL" || ![tohp_is_clock_buffer [$driver getInst]]} {
+            puts [format "clock tree: port register %s %.3f ns early, leaf %s has no buffer to lengthen" $name $early $key]
+            continue
+        }
+        set leaf [$driver getInst]
+        set buffer_name clkbuf_port_[incr ::tohp_port_levels]
+        set buffer [insert_buffer -buffer_cell $::port_level -load_pins [tohp_pin [$leaf findITerm A]] \
+            -location [tohp_location $leaf] -buffer_name $buffer_name -net_name ${buffer_name}_net]
+        [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+        puts [format "clock tree: port register %s %.3f ns before the mean, %s in front of %s" \
+            $name $early $buffer_name [$leaf getName]]
+        incr added
+    }
+    return $added
+}
+set ::tohp_port_levels 0
+
+set_propagated_clock [all_clocks]
+for {set round 1} {$round <= 8} {incr round} {
+    estimate_parasitics -placement
+    if {[tohp_balance_ports] == 0} {
+        break
+    }
+}
+puts "clock tree: $::tohp_port_levels levels added in front of line port register leaves"
+
+# -----------------------------------------------------------------------------
 # Branch latency
 # -----------------------------------------------------------------------------
 

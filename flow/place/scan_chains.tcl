@@ -79,6 +79,26 @@ proc first_stage {inst} {
     return [expr {$net ne "NULL" && [regexp {\.stage1(\[\d+\])?$} [$net getName]]}]
 }
 
+# A chain's first and last flops are on port paths in shift mode, where
+# sign-off holds their clock arrival within 1.2 ns of the clock's mean. The
+# flops behind a clock gate are the bulk of each domain and arrive near its
+# mean, while the few on the ungated taps by the clock pads arrive up to
+# 1.9 ns before it (the add clock monitor's divider, 4_cts of route-11).
+# Each chain therefore starts and ends on a flop behind a gate.
+proc gated {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set master [[[$iterm getInst] getMaster] getName]
+            return [expr {[string match sg13g2_slgcp* $master] || [string match sg13g2_lgcp* $master]}]
+        }
+    }
+    return 0
+}
+
 set chains [dict create]
 foreach clock {core_clk rx_clk add_clk} {
     set members {}
@@ -110,14 +130,25 @@ foreach clock {core_clk rx_clk add_clk} {
         set flops_of_chain [lrange $ordered $start [expr {$end - 1}]]
         set start $end
 
-        # swap the last flop that is no first stage to the end
-        set last [expr {[llength $flops_of_chain] - 1}]
-        set swap $last
-        while {$swap >= 0 && [first_stage [lindex $flops_of_chain $swap]]} {
+        # the first gated flop to the start
+        set head 0
+        while {$head < [llength $flops_of_chain] && ![gated [lindex $flops_of_chain $head]]} {
+            incr head
+        }
+        if {$head == [llength $flops_of_chain]} {
+            error "scan_chains: chain $chain holds no flop behind a clock gate"
+        }
+        set first [lindex $flops_of_chain $head]
+        set flops_of_chain [linsert [lreplace $flops_of_chain $head $head] 0 $first]
+
+        # the last gated flop that is no first stage to the end
+        set swap [expr {[llength $flops_of_chain] - 1}]
+        while {$swap > 0 && ([first_stage [lindex $flops_of_chain $swap]]
+                             || ![gated [lindex $flops_of_chain $swap]])} {
             incr swap -1
         }
-        if {$swap < 0} {
-            error "scan_chains: chain $chain holds only synchronizer first stages"
+        if {$swap <= 0} {
+            error "scan_chains: chain $chain has no gated flop to end on that is no synchronizer first stage"
         }
         set tail [lindex $flops_of_chain $swap]
         set flops_of_chain [lreplace $flops_of_chain $swap $swap]
