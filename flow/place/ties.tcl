@@ -7,8 +7,8 @@
 # have no reset (every flop of the kit has one). After global placement the
 # pins of each level are cut into groups of at most 8, the library's fanout
 # limit, within 100 um, and each group shares one tie cell at its centre.
-set tie_group_fanout 8
-set tie_group_span   100.0
+set ::tie_group_fanout 8
+set ::tie_group_span   100.0
 
 proc tie_span {points} {
     set xs [lmap p $points {lindex $p 0}]
