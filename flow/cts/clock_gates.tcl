@@ -119,8 +119,42 @@ proc tohp_points_cap {points} {
     return $sum
 }
 
-# Smallest cell that drives the pins of these points over this wire span
+# SRAM outlines. A leaf whose sinks lie on two sides of an SRAM has its wire
+# routed round it: in route-11, leaves of scheduler entries with sinks above
+# and below rf1 (703 um wide) gave the registers up to 808 ps of clock slew
+# at the slow corner on the extraction, and route-10 565 ps at typical.
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::macro_boxes [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
+                                    [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+    }
+}
+
+# Whether the box round these points overlaps an SRAM
+proc tohp_across_macro {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    foreach box $::macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Smallest cell that drives the pins of these points over this wire span,
+# none for sinks on two sides of an SRAM
 proc tohp_leaf_cell {points span} {
+    if {[llength $points] > 1 && [tohp_across_macro $points]} {
+        return ""
+    }
     set load [expr {[tohp_points_cap $points] + 1.2 * $span * $::wire_cap}]
     foreach {cell limit} $::leaf_loads {
         if {$load <= $limit} {
