@@ -132,17 +132,27 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Whether the box round these points overlaps an SRAM
+# Whether some of these points lie below an SRAM and some above it, or some
+# left of it and some right of it, within its span on the other axis
 proc tohp_across_macro {points} {
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    set x0 [tcl::mathfunc::min {*}$xs]
-    set x1 [tcl::mathfunc::max {*}$xs]
-    set y0 [tcl::mathfunc::min {*}$ys]
-    set y1 [tcl::mathfunc::max {*}$ys]
     foreach box $::macro_boxes {
         lassign $box bx0 by0 bx1 by1
-        if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+        set below 0
+        set above 0
+        set left 0
+        set right 0
+        foreach point $points {
+            lassign $point x y
+            if {$x > $bx0 && $x < $bx1} {
+                if {$y <= $by0} { set below 1 }
+                if {$y >= $by1} { set above 1 }
+            }
+            if {$y > $by0 && $y < $by1} {
+                if {$x <= $bx0} { set left 1 }
+                if {$x >= $bx1} { set right 1 }
+            }
+        }
+        if {($below && $above) || ($left && $right)} {
             return 1
         }
     }
