@@ -4,8 +4,12 @@
 
 # Metal2 carries the pin access and Metal3 the short hops, so the global
 # router leaves them more room and the detailed router converges sooner.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# With the gates' repeater chains from the trunk starts and the SRAM input
+# diodes, route-12's first global route ended with 81 overflows (Metal2 to
+# Metal5 alike) in the channels between dmem0, dmem1 and rf1 at 0.65, 0.50,
+# 0.15 and 0.15; each layer gives 0.05 back.
+set_global_routing_layer_adjustment Metal2 0.60
+set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.10
 set_routing_layers -signal Metal2-Metal5
