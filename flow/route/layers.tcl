@@ -7,9 +7,10 @@
 # With the gates' repeater chains from the trunk starts and the SRAM input
 # diodes, route-12's first global route ended with 81 overflows (Metal2 to
 # Metal5 alike) in the channels between dmem0, dmem1 and rf1 at 0.65, 0.50,
-# 0.15 and 0.15; each layer gives 0.05 back.
-set_global_routing_layer_adjustment Metal2 0.60
-set_global_routing_layer_adjustment Metal3 0.45
+# 0.15 and 0.15, and with 16 (Metal2 2, Metal3 8, Metal5 6) at 0.60, 0.45,
+# 0.10 and 0.10, all at the edges of rf1 and dmem0 facing each other.
+set_global_routing_layer_adjustment Metal2 0.55
+set_global_routing_layer_adjustment Metal3 0.40
 set_global_routing_layer_adjustment Metal4 0.10
-set_global_routing_layer_adjustment Metal5 0.10
+set_global_routing_layer_adjustment Metal5 0.05
 set_routing_layers -signal Metal2-Metal5
