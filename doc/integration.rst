@@ -1213,3 +1213,13 @@ differ from release 1.3's and come from pattern generation on the release 2.0
 netlist. Each of the 49 spare groups holds one scan flop
 (``spare_gNN_sdfrbpq_1_1``) with every input on a tie-low cell, so it is
 held in reset, is on no chain and is never clocked.
+
+From ``route-12`` on, each chain starts and ends on a flop behind a clock
+gate (chain 7, for instance, ends on ``u_tx_config.cfg_enable[0]`` where
+``route-10``'s ended on the add clock monitor's divider), so the order of
+the flops along each chain differs from ``route-10``'s; the tester reads
+the order from ``scan_chains.txt`` of the build it tests. The chains keep
+their lengths, ports and clocks. ``route-12`` has 50 spare groups (the grid
+of 7 x 7 and one added where a macro displaced a group). Tie cells are
+shared by up to eight pins, so a stuck-at fault on one tie output now
+covers up to eight tied pins.
