@@ -128,7 +128,8 @@ proc class_of {inst} {
     if {[matches $name $::clock_names] || [is_root_gate $inst]} {
         return clock
     }
-    if {[string match hold* $name]} {
+    # the routed repair's delay cells are tohp_hold_*
+    if {[string match hold* $name] || [string match tohp_hold_* $name]} {
         return hold
     }
     if {[matches $name $::repair_names]} {

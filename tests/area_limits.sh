@@ -41,6 +41,11 @@ for value in "$clock" "$hold" "$repair" "$total"; do
     [[ "$value" =~ ^[0-9]+$ ]] || fail "unreadable area table, see $log"
 done
 
+# A cell in no class would escape both limits.
+unclassified=$(awk '/^area: .* has [0-9]+ unclassified cells/ { print $4 }' "$log" | head -n 1)
+[[ "$unclassified" =~ ^[0-9]+$ ]] || fail "no unclassified count, see $log"
+[ "$unclassified" -eq 0 ] || fail "$(grep -m1 '^area: .* unclassified' "$log")"
+
 echo "clock tree $clock um2 (at most $clock_max), repair $repair + hold $hold um2 (at most $repair_max together), total $total um2"
 [ "$clock" -le "$clock_max" ] || fail "clock tree $clock um2 over $clock_max"
 [ $((repair + hold)) -le "$repair_max" ] || fail "repair and hold $((repair + hold)) um2 over $repair_max"
