@@ -45,9 +45,15 @@ foreach {master_name pin_name} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
         if {$net eq "NULL"} {
             continue
         }
+        # Pins by their own position: an SRAM's origin lies up to 700 um from
+        # its pins (route-12 grouped tied SRAM inputs by the origin, so their
+        # tie nets ran along the SRAM edges and 971 of them got diodes).
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
-                lassign [[$iterm getInst] getLocation] x y
+                lassign [$iterm getAvgXY] found x y
+                if {!$found} {
+                    lassign [[$iterm getInst] getLocation] x y
+                }
                 lappend points [list [expr {$x / 1000.0}] [expr {$y / 1000.0}] $iterm]
             }
         }
