@@ -142,9 +142,11 @@ export TOHP_ROUTE_ECO ?= 1
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # Rounds repeat until the routed copy, on sign-off's extraction, holds at
-# least 20 ps of hold at every endpoint, release 2.0's goal.
+# least 25 ps of hold at every endpoint: release 2.0's goal is 20 ps on the
+# extraction and 20 ps with the drawn fill, which took 1 ps off route-10's
+# worst endpoint, and route-11's rounds stopped at +22 ps.
 export ECO_ROUNDS           = 3
-export TOHP_ECO_HOLD_TARGET = 0.020
+export TOHP_ECO_HOLD_TARGET = 0.025
 
 # The route stage erases the repair settings of the earlier stages, so the
 # repair in its session takes them under names of its own.
