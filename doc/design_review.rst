@@ -621,24 +621,32 @@ R27 to R31 concern release 2.0. Each result names its run.
        tree stage ran with the new groups (no ODB-0370), and the spare
        check on the routed chip passes (1.48%, farthest cell 169.3 um).
        Release 1.2's edits still fit; ``tx_flip_core_reset_copied`` would
-       need two spare flops
+       need two spare flops. ``route-12``: 50 groups, 1.49%, one spare flop
+       each, none held; the check failed on 82 tie cells that SRAM input
+       diodes loaded past 8 pins (a fault of the tie sharing, fixed in
+       6d03c0a, not yet run)
      - layout
    * - R29
      - area by class on a trial at the corrected estimate
      - ``place-07``: repair at global route 68,225 to 59,208 um2 at the
        signal factor 1.28; ``route-10``: electrical passes on the routed
        chip at every corner. Repair and hold stay at 72,953 um2, over the
-       40,000 um2 goal
+       40,000 um2 goal. ``route-12``: repair 62,230 and hold 15,985 um2;
+       electrical failed on tie nets along SRAM edges (same fault)
      - layout
    * - R30
      - the tree-stage power measure on ``route-09``
      - ``base-01``: 10.491 mW on ``route-09``'s tree against 10.48 mW;
        ``tree-01``: 5.67 mW for the planned tree on ``route-09``'s
-       placement; ``route-10``: sign-off reads 4.487 mW routed
+       placement; ``route-10``: sign-off reads 4.487 mW routed.
+       ``route-11``: the standby script at the tree stage, 3.307 mW of
+       standby cells, 2.636 mW with gates at their trunk's start and
+       hand-built tap trees; ``route-12`` routed: 15.8%
      - power
    * - R31
      - the latency script on ``route-09``
      - ``base-01``: maxima 3.362, 2.883 and 2.758 ns (core, rx, add);
        ``route-10``: 3.170, 2.966 and 3.114 ns, over the bounds of 2.690,
-       2.306 and 2.206 ns; the bound's derivation is in ``tree-01``
+       2.306 and 2.206 ns; the bound's derivation is in ``tree-01``.
+       ``route-12``: not run when its record was written
      - timing

@@ -1177,7 +1177,13 @@ Release 2.0 is an all-layer respin of release 1.3 for power and area. Its
 function, registers, pinout, pad order and names, pad edges, macros, clocks,
 modes and limits are release 1.3's. It is not signed off yet. The figures
 below are from run ``route-10``, the first full build, whose sign-off failed
-on hold, clock skew and slew, and the area goals.
+on hold, clock skew and slew, and the area goals, and where named from
+``route-12``, the candidate from a clean checkout, whose sign-off passed
+slack and port register skew and failed on register clock slew at seven
+pins and on SRAM input slew on shared tie nets (``runs/route-12.rst``).
+For the board, ``route-12`` keeps ``route-10``'s die, pad positions and
+port timing budgets; its standard-cell power at full load is in the run
+record.
 
 17.1 Changes for the board
 --------------------------

@@ -56,6 +56,8 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    place-07   11170a5  global rt. -0.580 (23)   -19.88 ns   +0.013   0          n/a   not read      824,589 um2
    tree-01    2711b78  clock tree +0.036 (25)   not read    n/a      n/a        n/a   not read      772,011 um2
    route-10   2711b78  sign-off   +0.487        0           -0.033   0          0     not read      792,457 um2
+   route-11   5033e18  routed     +0.492 (26)   0           +0.022   0          0     not read      793,170 um2
+   route-12   5e8994a  sign-off   +0.620 (27)   0           +0.025   0          0     not read      801,636 um2
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 \(1) From a global route of the placed database run apart from the flow.
@@ -112,7 +114,11 @@ netlist of release 1.3's RTL; ``spare-01`` gives the placed cell area and
 rebuilt by ``make releases-1x`` from commit 36bfce0's tree: every part
 passed; figures are release 1.3's. (25) Trial ``t12`` of ``tree-01``, the
 planned tree on ``route-09``'s placed database, setup after the flow's
-repair on the placement estimate.
+repair on the placement estimate. (26) Stopped after the routed repair;
+slack and hold on the repair's own copy extracted as sign-off extracts,
+cell area on ``5_route``. (27) Clean checkout, resumed after stops
+(``route-12.rst``); setup and hold from the flow's final extraction,
+sign-off's in ``route-12.rst``.
 
 2. Sizing
 =========

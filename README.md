@@ -24,11 +24,13 @@ cases of the metal-only revisions 1.2 and 1.3 are folded into `rtl/`,
 this tree and is in progress. Releases 1.1 to 1.3 are rebuilt from the
 tree of their record (see Releases).
 
-![Routed tohp chip of release 2.0, run route-10: pads (yellow), SRAM macros (red), standard cells (blue), top-metal grid](runs/route-10.png)
+![Routed tohp chip of release 2.0, run route-12: pads (yellow), SRAM macros (red), standard cells (blue), top-metal grid](runs/route-12.png)
 
-The picture is the routed database of run `route-10`, the first full build
-of release 2.0 (not signed off). `runs/tohp_final.png` is `route-09`'s
-(release 1.1, whose cells and layout releases 1.2 and 1.3 keep).
+The picture is the routed database of run `route-12`, the release 2.0
+candidate from a clean checkout (not signed off). `runs/route-10.png` is
+the first full build of release 2.0, and `runs/tohp_final.png` is
+`route-09`'s (release 1.1, whose cells and layout releases 1.2 and 1.3
+keep).
 
 ## Status
 
@@ -42,33 +44,36 @@ record names its commit.
 | Fold of releases 1.2 and 1.3 into the tree (R27) | closed (`fold-01`): `rtl/` equals release 1.3's patched copy; the model's cases equal the locked ones, and `tb/` and `tests/cases` equal the lock (`signoff lock`: LOCK PASS, 107 files); the extra runs and three faults are in `signoff/tohp.toml`; the revision targets and configurations left the tree; `.ci/run` passed on a clean clone of the fold commit e0b8b6b (16 minutes) |
 | Releases 1.1 to 1.3 rebuilt from commit 36bfce0 (`make releases-1x`) | closed (`rel-01`): exit 0 in 186 minutes, SIGNOFF PASS on `tohp` (29 passed), `tohp-eco` (31) and `tohp-eco13` (31), releases 1.1 and 1.2 equal to their records, release 1.3's database sha256 3ac9353e... again, every own script passing; the lock item reads not applicable there |
 | Baseline measures on `route-09` (R30, R31) | closed (`base-01`): register latency on sign-off's slow extraction, maximum and mean, core_clk 3.362/2.677 ns, rx_clk 2.883/2.535, add_clk 2.758/2.432 (`tests/clock_latency.sh`); tree-stage clock power (`flow/measure/tree_power.sh`) reads 10.491 mW on `route-09`'s tree against sign-off's 10.48; placement and global-route estimates 2.30 and 1.26 ns pessimistic on the 100 worst paths |
-| Planned clock tree (step 4) | built (`tree-01`): root gates split by sink cluster, trunks and gated branches placed by the flow from slew-derived loads, no balance cells or dummy loads; on `route-09`'s placement 37,520 um2 and 5.67 mW at the tree stage; routed in `route-10` (figures below) |
+| Planned clock tree (step 4) | built (`tree-01`, `route-11`, `route-12`): root gates split by sink cluster, trunks and gated branches placed by the flow from slew-derived loads, no balance cells or dummy loads. Since `route-12` the flow builds every clock net itself and the tree builder is not run: a gate on a trunk sits at the trunk's start where its gating check allows (19 of 32), so its wire stops with it in standby; register taps get the same hand-built trees; leaves are sized from Liberty's pin capacitance and do not span an SRAM; leaves of line port registers get buffer levels until they lie within 0.3 ns of their clock's mean (`runs/route-11.rst`) |
 | Placement by unit and estimate correlation (step 5, R29) | done as far as settings reach (`place-07`): the placement estimate's signal factor 1.28 (was 1.50) cut repair at global route from 68,225 to 59,208 um2 on one netlist; regions leave the flow, because they fence other cells and pile their own on the edge (RSZ-2008), and the timing-driven placer already puts the units along the data flow (`runs/place-07.png`). The repair and hold target of 40,000 um2 is out of reach: the fanout limit of 8 alone needs about 29,600 um2 of buffers |
-| Hold in the flow (step 6) | open: the routed repair round repeats up to three times against 20 ps on the copy's extraction, but in `route-10` it stalled at -33 ps at two `dmem1` A_DIN pins, which its session read 230 ps better than the extraction; the round now adds a delay cell at each endpoint that the copy lists (commit 27a4564), tried in a session, not yet routed |
-| Spare flops (step 7, R28) | built (`spare-01`): one scan flop a group, inputs tied, off the chains, no do-not-touch, 14 gates; 1.52% at 770,000 um2; release 1.2's edits still fit; `tx_flip_core_reset_copied` now needs two spare flops, because the folded RTL has no arming flop in the transmit detector |
+| Hold in the flow (step 6) | done on sign-off's extraction, open with fill: the routed repair round puts a delay cell before each endpoint that the copy's extraction lists under the target. `route-11`: -58 to +22 ps with 42 cells; `route-12`: -53 to +25 ps with 29 cells, and sign-off's slack check passes in every mode and corner. The target is now 25 ps (commit 5241852), so that 20 ps stand with the drawn fill; not yet run |
+| Spare flops (step 7, R28) | built (`spare-01`): one scan flop a group, inputs tied, off the chains, no do-not-touch, 14 gates; 1.52% at 770,000 um2; release 1.2's edits still fit; `tx_flip_core_reset_copied` now needs two spare flops, because the folded RTL has no arming flop in the transmit detector. `route-12`: 50 groups, 1.49%; its spare check failed only on tie cells that the SRAM input diodes loaded past 8 pins (see the tie fault below) |
 | Outline (step 8) | built (`spare-01`): core 1,683.84 x 1,685.88 um, die 2,414 x 2,760 um; pad order, names and edges checked against `route-09` by `tests/pad_order.tcl` (in the own checks) |
 | RTL for power (step 9) | built (`rtl-01`): the line-clock rings of twelve channel slots became banks behind one clock gate a slot, and rare loads are gated; 1,780 flops that drew 8.5 mW of `route-09`'s 14.07 mW of sequential power; every bench run, extra run and listed miss keeps its release 1.3 outcome; +15,074 um2 at synthesis |
-| Release 2.0 sign-off, record, release run, views, tag (step 10) | open: `route-10`, the first full build of release 2.0 (working build, commit 2711b78), gave SIGNOFF FAIL with 27 checks passed (DRC, LVS, routing, equiv, gatesim, power, IR drop among them) and slack, clocks, goals and record failed; each miss stands in `signoff/pending`. No release run, views or tag yet |
+| Release 2.0 sign-off, record, release run, views, tag (step 10) | open: `route-12`, `make signoff RECORD=--record` from a clean checkout (commit 5e8994a), gave SIGNOFF FAIL (slack, port register skew, routing, LVS, IR drop, gatesim, equiv and mutants passed; clocks and electrical failed, and the rest had not ended when this was written) (`runs/route-12.rst`); `route-10`, the first full build, gave SIGNOFF FAIL with 27 checks passed. Each miss stands in `signoff/pending`. No release run, views or tag yet |
 
-The table gives the release 2.0 targets, `route-09` beside `route-10`. The
-2.0 figures are from `route-10`'s sign-off run and own scripts at commit 2711b78
-(`runs/route-10.rst`), `route-09`'s from `base-01`.
+The table gives the release 2.0 targets, `route-09` beside `route-10` and
+`route-12`. The `route-12` figures are from the sign-off run and own scripts
+of a clean checkout at commit 5e8994a (`runs/route-12.rst`), `route-10`'s
+from its run at 2711b78, `route-09`'s from `base-01`.
 
-| Figure | `route-09` | `route-10` | Target | State |
-|---|---|---|---|---|
-| Clock network power (`clock_power_mw`) | 10.48 mW | 4.49 mW | at most 7.3 mW | met |
-| Standard-cell power (clock, sequential, combinational) | 25.90 mW | 14.39 mW | at most 22.0 mW | met |
-| Clock tree buffers and gates | 93,071 um2 | 39,732 um2 | at most 50,000 um2 | met |
-| Repair and hold buffers | 73,030 um2 | 72,953 um2 | at most 40,000 um2 | missed; the fanout limit alone needs about 29,600 um2 |
-| Standard-cell area (`cell_area_um2`) | 831,313 um2 | 792,457 um2 | at most 770,000 um2 | missed by 22,457 um2 |
-| Die area | 6,726,120 um2 | 6,662,640 um2 | at most `route-09`'s | met |
-| Setup, slow corner | +0.752 ns | +0.487 ns | at least +0.40 ns | met |
-| Hold, fast corner, sign-off's extraction | +0.001 ns | -0.033 ns | at least +0.020 ns | missed |
-| Maximum register latency core / rx / add | 3.362 / 2.883 / 2.758 ns | 3.170 / 2.966 / 3.114 ns | 20% below `route-09`'s | missed |
-| Standby ratio (limit) | 10.8% | 19.7% | under 15% | missed: standby 3.46 mW unchanged while full load fell |
-| Port register skew, clock pin slew (sign-off clocks) | pass | 0.533 ns on `add_clk`, 565 ps at 39 pins | 0.5 ns, 150 ps | missed |
-| Strict antenna deck | 213.8 worst | 262.2 worst, 2 nets beyond 220 | at most 220 | missed |
-| Utilization, spares, scan, BIST, four-state, pad order | pass | pass | | met |
+| Figure | `route-09` | `route-10` | `route-12` | Target | State (`route-12`) |
+|---|---|---|---|---|---|
+| Clock network power (`clock_power_mw`) | 10.48 mW | 4.49 mW | not read at landing (power check passed) | at most 7.3 mW | open |
+| Standard-cell power (clock, sequential, combinational) | 25.90 mW | 14.39 mW | not read at landing; 17.54 mW in the standby script | at most 22.0 mW | open |
+| Clock tree buffers and gates | 93,071 um2 | 39,732 um2 | 43,097 um2 | at most 50,000 um2 | met |
+| Repair and hold buffers | 73,030 um2 | 72,953 um2 | 78,215 um2 | at most 40,000 um2 | missed; the fanout limit alone needs about 29,600 um2 |
+| Standard-cell area (`cell_area_um2`) | 831,313 um2 | 792,457 um2 | 801,636 um2 | at most 770,000 um2 | missed (third attempt, shared ties, undone by the tie fault's diodes) |
+| Die area | 6,726,120 um2 | 6,662,640 um2 | 6,662,640 um2 | at most `route-09`'s | met |
+| Setup, slow corner | +0.752 ns | +0.487 ns | +0.620 ns (flow's final extraction; sign-off slack passed) | at least +0.40 ns | met |
+| Hold, fast corner, sign-off's extraction | +0.001 ns | -0.033 ns | +0.025 ns (flow's final extraction; sign-off slack passed in every mode and corner) | at least +0.020 ns | met on the flow's extraction; sign-off's goal not read at landing |
+| Maximum register latency core / rx / add | 3.362 / 2.883 / 2.758 ns | 3.170 / 2.966 / 3.114 ns | not run at landing | 20% below `route-09`'s | open |
+| Standby ratio (limit) | 10.8% | 19.7% | 15.8% | under 15% | missed: 2.772 against 17.540 mW |
+| Port register skew (sign-off clocks) | pass | 0.533 ns on `add_clk` | pass in every mode | 0.5 ns (1.2 in shift) | met |
+| Register clock pin slew at typical (sign-off clocks) | pass | 565 ps at 39 pins | 324 ps at 7 pins | 150 ps | missed |
+| SRAM input slew (sign-off electrical) | pass | pass | 0.80 ns at 49 tied pins | 0.38 ns (fast) | missed: tie fault, fixed in 6d03c0a |
+| Strict antenna deck | 213.8 worst | 262.2 worst, 2 nets beyond 220 | not ended at landing | at most 220 | open |
+| Utilization, spares, scan, BIST, four-state, pad order | pass | pass | utilization 53.0%, spare check failed (tie fault); the rest pass | | utilization and spares missed |
 | Transmit flip inside a core reset (R24) | open, listed miss `tx_flip_core_reset_copied` (`make listed-misses`, fails while it is one); host rule in the integration notes, section 6 |
 
 ### Base figures
@@ -253,9 +258,21 @@ toggle while the engine is idle:
 
 Weaknesses known and left open:
 
-- Release 2.0 is not signed off. `route-10` misses hold by 33 ps, the
-  standby ratio, port register skew and clock slew, register latency, the
-  strict antenna deck, and the area targets (`runs/route-10.rst`).
+- Release 2.0 is not signed off. `route-12`, the candidate from a clean
+  checkout at 5e8994a, passes slack in every mode and corner, port register
+  skew, DRC, LVS, IR drop and the rest listed in `runs/route-12.rst`, and
+  misses register clock slew at 7 scheduler and test registers (324 ps
+  against 150 at typical), the SRAM input slew on tie nets, the area
+  goals, utilization, the standby ratio (15.8%), and register latency.
+- The tie sharing of `route-12` placed an SRAM's tied pins at the SRAM's
+  origin, so shared tie nets ran along SRAM edges: slew at 49 SRAM inputs,
+  971 SRAM input diodes where about 250 were planned, 82 tie cells over 8
+  loads and 53.0% utilization followed from it. Commit 6d03c0a groups pins
+  by their own position; no flow has run with it yet.
+- Leaves of scheduler entries near SRAM corners still see up to 324 ps of
+  clock slew at typical after routing; the leaf rule of 84538e5 catches
+  only sinks on two opposite sides of an SRAM. Nodes whose sinks' mean lies
+  on an SRAM are placed there and moved to its edge by legalisation.
 - The reference model's rule that the sequence rises from 0 to 2 is wrong
   after a core reset with the scheduler enabled; the bench runs place their
   resets clear of it.
