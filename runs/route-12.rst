@@ -108,10 +108,36 @@ port register skew in every mode (``route-10``: 0.533 ns on ``add_clk``,
         u_core.u_cpu.rf1.u_macro/B_BIST_BM[31] 0.7951 ns (at most 0.38)
 
 The electrical misses are the SRAM inputs on shared tie nets (section 2).
-DRC, faults, levels, goals and record had not ended when this record was
-written; the verdict, without an entry for electrical in the clone's
-pending list, is SIGNOFF FAIL. The own scripts that read sign-off's output
-(standard-cell power, register latency, fill timing) had not run.
+DRC passed (3 of 3, 4,416 s), faults passed. The verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tohp (not signed off): 25 passed; failed: slack, electrical,
+   goals, record; open: clocks; not applicable: lock, frozen, rebuilt, levels
+
+Slack, the hold goal and record failed only on ``route-10``'s pending rows
+(``tohp:slack``, ``tohp:goals:hold_slack_ns``, ``tohp:record``), under
+which nothing failed; goals also missed ``cell_area_um2`` (801,636 against
+770,000). The run wrote its 17 figures to the clone's ``runs/signoff.csv``;
+they are not committed, since the run did not pass.
+
+.. table::
+
+   ============================== ============ ============ ============
+   Figure                         ``route-09`` ``route-10`` ``route-12``
+   ============================== ============ ============ ============
+   clock network power            10.480 mW    4.487 mW     4.362 mW
+   sequential power               14.074 mW    7.713 mW     7.709 mW
+   combinational power            1.343 mW     2.186 mW     2.244 mW
+   standard-cell power            25.897 mW    14.385 mW    14.315 mW
+   setup, slow corner             +0.752 ns    +0.487 ns    +0.620 ns
+   hold, worst mode and corner    +0.001 ns    -0.033 ns    +0.025 ns
+   cell area                      831,313 um2  792,457 um2  801,636 um2
+   ============================== ============ ============ ============
+
+The own scripts that read sign-off's output (standard-cell power, register
+latency, fill timing) and the strict antenna deck had not ended when this
+record was written.
 
 5. Causes and next steps
 ========================

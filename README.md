@@ -50,7 +50,7 @@ record names its commit.
 | Spare flops (step 7, R28) | built (`spare-01`): one scan flop a group, inputs tied, off the chains, no do-not-touch, 14 gates; 1.52% at 770,000 um2; release 1.2's edits still fit; `tx_flip_core_reset_copied` now needs two spare flops, because the folded RTL has no arming flop in the transmit detector. `route-12`: 50 groups, 1.49%; its spare check failed only on tie cells that the SRAM input diodes loaded past 8 pins (see the tie fault below) |
 | Outline (step 8) | built (`spare-01`): core 1,683.84 x 1,685.88 um, die 2,414 x 2,760 um; pad order, names and edges checked against `route-09` by `tests/pad_order.tcl` (in the own checks) |
 | RTL for power (step 9) | built (`rtl-01`): the line-clock rings of twelve channel slots became banks behind one clock gate a slot, and rare loads are gated; 1,780 flops that drew 8.5 mW of `route-09`'s 14.07 mW of sequential power; every bench run, extra run and listed miss keeps its release 1.3 outcome; +15,074 um2 at synthesis |
-| Release 2.0 sign-off, record, release run, views, tag (step 10) | open: `route-12`, `make signoff RECORD=--record` from a clean checkout (commit 5e8994a), gave SIGNOFF FAIL (slack, port register skew, routing, LVS, IR drop, gatesim, equiv and mutants passed; clocks and electrical failed, and the rest had not ended when this was written) (`runs/route-12.rst`); `route-10`, the first full build, gave SIGNOFF FAIL with 27 checks passed. Each miss stands in `signoff/pending`. No release run, views or tag yet |
+| Release 2.0 sign-off, record, release run, views, tag (step 10) | open: `route-12`, `make signoff RECORD=--record` from a clean checkout (commit 5e8994a), gave SIGNOFF FAIL with 25 checks passed (DRC, LVS, routing, IR drop, power, gatesim, equiv, mutants, faults among them); slack and the hold goal met but failed on `route-10`'s stale pending rows, electrical (SRAM inputs on shared tie nets), the cell area goal, record (stale row; the run wrote its figures, not committed), and clocks open on register slew (`runs/route-12.rst`); `route-10`, the first full build, gave SIGNOFF FAIL with 27 checks passed. Each miss stands in `signoff/pending`. No release run, views or tag yet |
 
 The table gives the release 2.0 targets, `route-09` beside `route-10` and
 `route-12`. The `route-12` figures are from the sign-off run and own scripts
@@ -59,14 +59,14 @@ from its run at 2711b78, `route-09`'s from `base-01`.
 
 | Figure | `route-09` | `route-10` | `route-12` | Target | State (`route-12`) |
 |---|---|---|---|---|---|
-| Clock network power (`clock_power_mw`) | 10.48 mW | 4.49 mW | not read at landing (power check passed) | at most 7.3 mW | open |
-| Standard-cell power (clock, sequential, combinational) | 25.90 mW | 14.39 mW | not read at landing; 17.54 mW in the standby script | at most 22.0 mW | open |
+| Clock network power (`clock_power_mw`) | 10.48 mW | 4.49 mW | 4.36 mW | at most 7.3 mW | met |
+| Standard-cell power (clock, sequential, combinational) | 25.90 mW | 14.39 mW | 14.32 mW (clock 4.36, sequential 7.71, combinational 2.24) | at most 22.0 mW | met |
 | Clock tree buffers and gates | 93,071 um2 | 39,732 um2 | 43,097 um2 | at most 50,000 um2 | met |
 | Repair and hold buffers | 73,030 um2 | 72,953 um2 | 78,215 um2 | at most 40,000 um2 | missed; the fanout limit alone needs about 29,600 um2 |
 | Standard-cell area (`cell_area_um2`) | 831,313 um2 | 792,457 um2 | 801,636 um2 | at most 770,000 um2 | missed (third attempt, shared ties, undone by the tie fault's diodes) |
 | Die area | 6,726,120 um2 | 6,662,640 um2 | 6,662,640 um2 | at most `route-09`'s | met |
-| Setup, slow corner | +0.752 ns | +0.487 ns | +0.620 ns (flow's final extraction; sign-off slack passed) | at least +0.40 ns | met |
-| Hold, fast corner, sign-off's extraction | +0.001 ns | -0.033 ns | +0.025 ns (flow's final extraction; sign-off slack passed in every mode and corner) | at least +0.020 ns | met on the flow's extraction; sign-off's goal not read at landing |
+| Setup, slow corner | +0.752 ns | +0.487 ns | +0.620 ns | at least +0.40 ns | met |
+| Hold, fast corner, sign-off's extraction | +0.001 ns | -0.033 ns | +0.025 ns, every mode and corner | at least +0.020 ns | met (with the drawn fill not yet read) |
 | Maximum register latency core / rx / add | 3.362 / 2.883 / 2.758 ns | 3.170 / 2.966 / 3.114 ns | not run at landing | 20% below `route-09`'s | open |
 | Standby ratio (limit) | 10.8% | 19.7% | 15.8% | under 15% | missed: 2.772 against 17.540 mW |
 | Port register skew (sign-off clocks) | pass | 0.533 ns on `add_clk` | pass in every mode | 0.5 ns (1.2 in shift) | met |
