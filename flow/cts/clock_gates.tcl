@@ -132,10 +132,33 @@ foreach inst [$block getInsts] {
     }
 }
 
+# SRAMs side by side with a channel of less than 50 um between them (imem1
+# and rf1, imem0 and rf0: 30 um) are also taken as one: a leaf of scheduler
+# entry 44 on the placement of route-13 had a sink above the channel between
+# imem1 and rf1 and the rest below it, and routes through a channel of SRAM
+# pins go round.
+set ::macro_channel 50.0
+set ::obstacle_boxes $::macro_boxes
+foreach first $::macro_boxes {
+    foreach second $::macro_boxes {
+        lassign $first ax0 ay0 ax1 ay1
+        lassign $second bx0 by0 bx1 by1
+        if {$bx0 <= $ax0} {
+            continue
+        }
+        set gap_x [expr {$bx0 - $ax1}]
+        set overlap_y [expr {min($ay1, $by1) - max($ay0, $by0)}]
+        if {$gap_x >= 0 && $gap_x < $::macro_channel && $overlap_y > 0} {
+            lappend ::obstacle_boxes [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] \
+                                           [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
+        }
+    }
+}
+
 # Whether some of these points lie below an SRAM and some above it, or some
 # left of it and some right of it, within its span on the other axis
 proc tohp_across_macro {points} {
-    foreach box $::macro_boxes {
+    foreach box $::obstacle_boxes {
         lassign $box bx0 by0 bx1 by1
         set below 0
         set above 0
@@ -173,6 +196,46 @@ proc tohp_leaf_cell {points span} {
     }
     return ""
 }
+
+# A tree cell's site: the centre of its loads, or, where that centre lies on
+# an SRAM, the load nearest to it. The legaliser moves a cell off an SRAM to
+# the nearest row, which can be on the far side from its loads: in route-12,
+# leaves of scheduler entries with their centre on an SRAM corner gave seven
+# registers 324 ps of clock slew at typical on the extraction.
+set ::macro_margin 2.0
+
+proc tohp_on_macro {x y} {
+    foreach box $::macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 - $::macro_margin && $x < $bx1 + $::macro_margin
+            && $y > $by0 - $::macro_margin && $y < $by1 + $::macro_margin} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc tohp_site {points} {
+    lassign [tohp_centre $points] cx cy
+    if {![tohp_on_macro $cx $cy]} {
+        return [list $cx $cy]
+    }
+    set best Inf
+    foreach point $points {
+        lassign $point x y
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best && ![tohp_on_macro $x $y]} {
+            set best $distance
+            set site [list $x $y]
+        }
+    }
+    if {$best == Inf} {
+        return [list $cx $cy]
+    }
+    incr ::tohp_moved_off_macro
+    return $site
+}
+set ::tohp_moved_off_macro 0
 
 # Repeaters along the path from one point to another, x first
 proc tohp_drive {input from to prefix} {
@@ -234,7 +297,7 @@ proc tohp_node_parts {points} {
 
 # One tree node at the centre of its sinks, driven from a point upstream
 proc tohp_node {input from points prefix} {
-    set centre [tohp_centre $points]
+    set centre [tohp_site $points]
     set input [tohp_drive $input $from $centre $prefix]
     set span [tohp_span [concat $points [list $centre]]]
     set cell [tohp_leaf_cell $points $span]
@@ -384,7 +447,7 @@ foreach entry [lsort -integer -decreasing -index 0 $gates] {
         incr at_trunk
         continue
     }
-    lassign [tohp_centre $points] x y
+    lassign [tohp_site $points] x y
     $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $gate setPlacementStatus PLACED
     tohp_node $out [list $x $y] $points clkbuf_node_$label
@@ -425,7 +488,7 @@ foreach pad $clock_pads {
     regsub -all {[^A-Za-z0-9]+} [$pad getName] _ label
     set index 0
     foreach group [tohp_cut_until $points tohp_reach $::tap_reach] {
-        lassign [tohp_centre $group] x y
+        lassign [tohp_site $group] x y
         tohp_node $net [list $x $y] $group clkbuf_tap_${label}_$index
         incr index
     }
@@ -453,7 +516,7 @@ proc tohp_trunk {input from points count prefix} {
             $iterm disconnect
             $iterm connect $net
         } else {
-            set centre [tohp_centre $part]
+            set centre [tohp_site $part]
             set node [tohp_add_buffer $::trunk_cell ${prefix}_b$index \
                 [tohp_drive $input $from $centre ${prefix}_b$index] {*}$centre]
             tohp_trunk $node $centre $part $::fanout ${prefix}_b$index
@@ -498,6 +561,7 @@ foreach pad $clock_pads {
 # Every clock net now has its buffers, down to leaves of at most 8 sinks, so
 # the flow's call of the tree builder, which follows this hook, is replaced
 # by a note. Given no nets, the builder would buffer the trunks again.
+puts "clock_gates: $::tohp_moved_off_macro tree cells and gates sited at a load, their loads' centre on an SRAM"
 rename ::clock_tree_synthesis ::tohp_tree_builder_unused
 proc ::clock_tree_synthesis {args} {
     puts "clock_gates: every clock net was built by the hook, the tree builder is not run"
