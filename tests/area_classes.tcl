@@ -32,7 +32,8 @@ set apart {
 }
 
 set clock_names  {clkbuf_* clkload* clksplit_* clkspan_* clkpad_* clkdelay_* clkroot_* forward_*}
-set repair_names {rebuffer* split* place* fanout* wire* max_length* max_cap* load_slew*}
+# tohp_slew_* are the routed repair's buffers after drivers with no larger size
+set repair_names {rebuffer* split* place* fanout* wire* max_length* max_cap* load_slew* tohp_slew_*}
 set root_gate_sinks 64
 
 proc is_through {master} {

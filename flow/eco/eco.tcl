@@ -237,10 +237,17 @@ proc tohp_upsize {pin_name steps} {
     if {[llength $pin] != 1} {
         error "eco: no single pin $pin_name"
     }
+    # a buffer given in this round serves its driver and every listed load
+    if {[dict exists $::tohp_buffered [get_full_name [get_cells -of_objects $pin]]]} {
+        return 0
+    }
     if {[get_property $pin direction] ne "output"} {
         set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     }
     set cell [get_cells -of_objects $pin]
+    if {[dict exists $::tohp_buffered [get_full_name $cell]]} {
+        return 0
+    }
     set master [get_property $cell ref_name]
     set inst [sta::sta_to_db_inst $cell]
     if {$inst eq "NULL" || [$inst isDoNotTouch] || ![regexp {^(sg13g2_\w+)_(\d+)$} $master - base size]} {
@@ -257,13 +264,37 @@ proc tohp_upsize {pin_name steps} {
         }
     }
     if {$chosen eq ""} {
-        puts "eco: [get_full_name $cell] ($master) has no larger size"
-        return 0
+        return [tohp_buffer_driver $pin $master]
     }
     replace_cell $cell $chosen
     puts "eco: [get_full_name $cell] $master -> $chosen for $pin_name"
     return 1
 }
+
+# A driver with no larger size gets a buffer beside it that takes all its
+# loads. In route-13 an o21ai_1 above rf1 drove an inverter 300 um below it,
+# whose wire the router took round the SRAM: 2.79 ns of slew at the slow
+# corner against Liberty's 2.51.
+proc tohp_buffer_driver {pin master} {
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {![llength $loads]} {
+        puts "eco: [get_full_name $pin] ($master) has no larger size and no loads to buffer"
+        return 0
+    }
+    set name tohp_slew_[incr ::tohp_slew_count]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -load_pins $loads \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name $name -net_name ${name}_net
+    dict set ::tohp_buffered [get_full_name [get_cells -of_objects $pin]] 1
+    foreach load $loads {
+        dict set ::tohp_buffered [get_full_name [get_cells -of_objects $load]] 1
+    }
+    puts "eco: buffer ${name}* (sg13g2_buf_8) after [get_full_name $pin] ($master has no larger size), [llength $loads] loads"
+    return 1
+}
+set ::tohp_slew_count 0
 
 # The session's own parasitics read some hold paths 35 to 70 ps better than
 # the extraction (route-09's store_addr path, route-10's dmem1 A_DIN pins),
@@ -302,6 +333,7 @@ set ::tohp_hold_count 0
 set ::tohp_hold_misses {}
 
 proc tohp_repair_electrical {misses} {
+    set ::tohp_buffered [dict create]
     set sized 0
     foreach pin_name [lsort -unique $misses] {
         incr sized [tohp_upsize $pin_name 2]
@@ -334,7 +366,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     global_route -start_incremental
     if {$::eco_in_session} {
-        puts "eco: round $round, [tohp_repair_electrical $::tohp_misses] drivers sized up"
+        puts "eco: round $round, [tohp_repair_electrical $::tohp_misses] drivers sized up or buffered"
     } else {
         repair_design_helper
     }
@@ -408,7 +440,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
     puts "eco: round $round, $block_nets nets on SRAM and pad pins to route again"
     puts "eco: round $round, $changed cells new, resized or moved, $removed removed, $destroyed nets to route again"
 
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+    # The routed nets count as usage here, so new cells in a full channel
+    # (route-13's second round: delay cells at imem0 and imem1 A_DIN[24],
+    # between the two SRAMs' pin rows) overflow it, and the step stopped the
+    # flow with GRT-0116. The router takes the overflow; its markers are
+    # counted below.
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
 
     # In a new session the router reroutes every net that has guides, and the
     # global route has given guides to all of them (482,919 markers in its
@@ -441,7 +478,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         puts "eco: round $round, [llength $marked] nets with router markers routed again: [lmap net $marked {$net getName}]"
         global_route -start_incremental
         tohp_reroute $marked
-        global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${round}_markers.rpt
+        global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${round}_markers.rpt
         detailed_route {*}$drt_args
     }
 
