@@ -132,58 +132,70 @@ foreach inst [$block getInsts] {
     }
 }
 
-# SRAMs side by side with a channel of less than 50 um between them (imem1
-# and rf1, imem0 and rf0: 30 um) are also taken as one: a leaf of scheduler
-# entry 44 on the placement of route-13 had a sink above the channel between
-# imem1 and rf1 and the rest below it, and routes through a channel of SRAM
-# pins go round.
+# The channel between two SRAMs side by side less than 50 um apart (imem1
+# and rf1, imem0 and rf0: 30 um, lined with both SRAMs' pins) counts as an
+# SRAM too: in route-13, leaves of scheduler entries 19 and 63 with sinks
+# above the rf1 row and one sink below it, reached through that channel or
+# round rf1, gave registers 206 and 271 ps of clock slew at typical.
 set ::macro_channel 50.0
 set ::obstacle_boxes $::macro_boxes
 foreach first $::macro_boxes {
     foreach second $::macro_boxes {
         lassign $first ax0 ay0 ax1 ay1
         lassign $second bx0 by0 bx1 by1
-        if {$bx0 <= $ax0} {
-            continue
-        }
         set gap_x [expr {$bx0 - $ax1}]
         set overlap_y [expr {min($ay1, $by1) - max($ay0, $by0)}]
-        if {$gap_x >= 0 && $gap_x < $::macro_channel && $overlap_y > 0} {
-            lappend ::obstacle_boxes [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] \
-                                           [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
+        if {$gap_x > 0 && $gap_x < $::macro_channel && $overlap_y > 0} {
+            lappend ::obstacle_boxes [list $ax1 [expr {max($ay0, $by0)}] $bx0 [expr {min($ay1, $by1)}]]
+        }
+        set gap_y [expr {$by0 - $ay1}]
+        set overlap_x [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+        if {$gap_y > 0 && $gap_y < $::macro_channel && $overlap_x > 0} {
+            lappend ::obstacle_boxes [list [expr {max($ax0, $bx0)}] $ay1 [expr {min($ax1, $bx1)}] $by0]
         }
     }
 }
 
-# Whether some of these points lie below an SRAM and some above it, or some
-# left of it and some right of it, within its span on the other axis
-proc tohp_across_macro {points} {
+# Whether a straight run between two points crosses the inside of a box
+proc tohp_run_crosses {x0 y0 x1 y1 box} {
+    lassign $box bx0 by0 bx1 by1
+    return [expr {max($x0, $x1) > $bx0 + 1.0 && min($x0, $x1) < $bx1 - 1.0
+                  && max($y0, $y1) > $by0 + 1.0 && min($y0, $y1) < $by1 - 1.0}]
+}
+
+# Whether both L-shaped routes between two points cross an SRAM or a
+# channel between two, so that the wire must go round
+proc tohp_blocked {first second} {
+    lassign $first x0 y0
+    lassign $second x1 y1
+    set x_first 0
+    set y_first 0
     foreach box $::obstacle_boxes {
-        lassign $box bx0 by0 bx1 by1
-        set below 0
-        set above 0
-        set left 0
-        set right 0
-        foreach point $points {
-            lassign $point x y
-            if {$x > $bx0 && $x < $bx1} {
-                if {$y <= $by0} { set below 1 }
-                if {$y >= $by1} { set above 1 }
-            }
-            if {$y > $by0 && $y < $by1} {
-                if {$x <= $bx0} { set left 1 }
-                if {$x >= $bx1} { set right 1 }
-            }
+        if {[tohp_run_crosses $x0 $y0 $x1 $y0 $box] || [tohp_run_crosses $x1 $y0 $x1 $y1 $box]} {
+            set x_first 1
         }
-        if {($below && $above) || ($left && $right)} {
-            return 1
+        if {[tohp_run_crosses $x0 $y0 $x0 $y1 $box] || [tohp_run_crosses $x0 $y1 $x1 $y1 $box]} {
+            set y_first 1
+        }
+    }
+    return [expr {$x_first && $y_first}]
+}
+
+# Whether some two of these points can only be joined round an SRAM
+proc tohp_across_macro {points} {
+    set count [llength $points]
+    for {set i 0} {$i < $count} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            if {[tohp_blocked [lindex $points $i] [lindex $points $j]]} {
+                return 1
+            }
         }
     }
     return 0
 }
 
 # Smallest cell that drives the pins of these points over this wire span,
-# none for sinks on two sides of an SRAM
+# none for sinks that only a wire round an SRAM joins
 proc tohp_leaf_cell {points span} {
     if {[llength $points] > 1 && [tohp_across_macro $points]} {
         return ""
@@ -324,6 +336,12 @@ proc tohp_node {input from points prefix} {
     }
     set centres [lmap part $parts {tohp_centre $part}]
     set cell [tohp_cell_for $::node_loads [llength $parts] $::input_cap [tohp_span [concat $centres [list $centre]]]]
+    # a branch that only a wire round an SRAM reaches gets the largest cell
+    foreach part_centre $centres {
+        if {[tohp_blocked $centre $part_centre]} {
+            set cell $::trunk_cell
+        }
+    }
     set net [tohp_add_buffer $cell $prefix $input {*}$centre]
     set index 0
     foreach part $parts {
@@ -507,6 +525,29 @@ foreach pad $clock_pads {
 # trunk (about 185 fF) and the next buffer within the inner nodes' slew.
 set ::edge_fanout 4
 
+# A trunk node is sized from its load like the tree's inner nodes: the
+# inputs below it (a buf_16's 17 fF each, the largest) and the wire up to
+# each branch's first repeater. With a buf_16 at every node, nodes with two
+# short branches drew 17 uW each at standby; sized, the standby estimate at
+# the tree stage fell from 2.590 to 2.489 mW on route-13's placement.
+proc tohp_trunk_cell {centre points} {
+    set load 0.0
+    foreach child [tohp_split $points $::fanout] {
+        set end [expr {[llength $child] == 1 ? [lrange [lindex $child 0] 0 1] : [tohp_site $child]}]
+        set run [expr {abs([lindex $end 0] - [lindex $centre 0]) + abs([lindex $end 1] - [lindex $centre 1])}]
+        if {$run > $::repeater_pitch} {
+            set run [expr {$run / (int($run / $::repeater_pitch) + 1)}]
+        }
+        set load [expr {$load + 17.0 + 1.2 * $::wire_cap * $run}]
+    }
+    foreach {cell limit} $::node_loads {
+        if {$load <= $limit} {
+            return $cell
+        }
+    }
+    return $::trunk_cell
+}
+
 proc tohp_trunk {input from points count prefix} {
     set index 0
     foreach part [tohp_split $points $count] {
@@ -517,7 +558,7 @@ proc tohp_trunk {input from points count prefix} {
             $iterm connect $net
         } else {
             set centre [tohp_site $part]
-            set node [tohp_add_buffer $::trunk_cell ${prefix}_b$index \
+            set node [tohp_add_buffer [tohp_trunk_cell $centre $part] ${prefix}_b$index \
                 [tohp_drive $input $from $centre ${prefix}_b$index] {*}$centre]
             tohp_trunk $node $centre $part $::fanout ${prefix}_b$index
         }

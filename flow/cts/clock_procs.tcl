@@ -140,7 +140,16 @@ proc clock_pad_of {net} {
 # Geometry of loads
 # -----------------------------------------------------------------------------
 
+# A load's place: an SRAM's clock pin where it lies on the SRAM's edge (rf1,
+# flipped, has it on its top edge, 700 um wide: route-13's processor leaf
+# took the SRAM's centre for it and sat below rf1), other cells' centres.
 proc tohp_point {iterm} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}] $iterm]
+        }
+    }
     set box [[$iterm getInst] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
                  [expr {([$box yMin] + [$box yMax]) / 2000.0}] $iterm]
