@@ -263,6 +263,13 @@ proc tohp_upsize {pin_name steps} {
             }
         }
     }
+    if {$chosen eq "" && [string match sg13g2_buf_* $master]} {
+        # a buffer is not followed by another: route-13's first round put a
+        # buf_8 after a buf_16 that it had just sized up for another pin of
+        # the same net
+        puts "eco: [get_full_name $cell] ($master) has no larger size"
+        return 0
+    }
     if {$chosen eq ""} {
         return [tohp_buffer_driver $pin $master]
     }
