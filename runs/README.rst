@@ -58,6 +58,7 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    route-10   2711b78  sign-off   +0.487        0           -0.033   0          0     not read      792,457 um2
    route-11   5033e18  routed     +0.492 (26)   0           +0.022   0          0     not read      793,170 um2
    route-12   5e8994a  sign-off   +0.620 (27)   0           +0.025   0          0     not read      801,636 um2
+   route-13   3d149a8  stopped    +0.463 (28)   0           +0.049   0          0     37,786        796,110 um2
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 \(1) From a global route of the placed database run apart from the flow.
@@ -118,7 +119,11 @@ repair on the placement estimate. (26) Stopped after the routed repair;
 slack and hold on the repair's own copy extracted as sign-off extracts,
 cell area on ``5_route``. (27) Clean checkout, resumed after stops
 (``route-12.rst``); setup and hold from the flow's final extraction,
-sign-off's in ``route-12.rst``.
+sign-off's in ``route-12.rst``. (28) Clean checkout of f6c36ee through
+placement, scripts of fa18a6c from the tree on and 3d149a8's routed repair
+(``route-13.rst``); setup and hold on the repair's copy extracted as
+sign-off extracts. Its sign-off run passed slack and electrical and was
+stopped once clocks had failed on register clock slew at five pins.
 
 2. Sizing
 =========
