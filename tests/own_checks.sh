@@ -64,7 +64,7 @@ for ((i = 0; i < ${#checks[@]}; i += 2)); do
     echo "own check $key: $command"
     (cd "$root" && $command) > "$work/$key.log" 2>&1
     result=$?
-    verdict=$(grep -E '^[A-Z-]+ (PASS|FAIL)' "$work/$key.log" | tail -n 1)
+    verdict=$(grep -E '^[A-Z][A-Z -]* (PASS|FAIL)' "$work/$key.log" | tail -n 1)
     [ -n "$verdict" ] || verdict="no verdict line"
     if [ $result -eq 0 ]; then
         state=PASS
