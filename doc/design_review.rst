@@ -624,7 +624,9 @@ R27 to R31 concern release 2.0. Each result names its run.
        need two spare flops. ``route-12``: 50 groups, 1.49%, one spare flop
        each, none held; the check failed on 82 tie cells that SRAM input
        diodes loaded past 8 pins (a fault of the tie sharing, fixed in
-       6d03c0a, not yet run)
+       6d03c0a). ``route-14`` (release 2.0): 49 groups, 1.47%, farthest
+       cell 169.7 um, 194 shared tie cells of at most 8 loads; the spare
+       check and the scan checks pass
      - layout
    * - R29
      - area by class on a trial at the corrected estimate
@@ -632,7 +634,9 @@ R27 to R31 concern release 2.0. Each result names its run.
        signal factor 1.28; ``route-10``: electrical passes on the routed
        chip at every corner. Repair and hold stay at 72,953 um2, over the
        40,000 um2 goal. ``route-12``: repair 62,230 and hold 15,985 um2;
-       electrical failed on tie nets along SRAM edges (same fault)
+       electrical failed on tie nets along SRAM edges (same fault).
+       ``route-14``: electrical passes in every mode and corner; repair
+       61,387 and hold 16,607 um2, the goal missed after three attempts
      - layout
    * - R30
      - the tree-stage power measure on ``route-09``
@@ -641,12 +645,17 @@ R27 to R31 concern release 2.0. Each result names its run.
        placement; ``route-10``: sign-off reads 4.487 mW routed.
        ``route-11``: the standby script at the tree stage, 3.307 mW of
        standby cells, 2.636 mW with gates at their trunk's start and
-       hand-built tap trees; ``route-12`` routed: 15.8%
+       hand-built tap trees; ``route-12`` routed: 15.8%. ``route-14``:
+       sign-off reads 4.264 mW of clock network power; the standby ratio
+       is 15.4% (trunk nodes sized from their load took 0.10 mW of
+       standby at the tree stage of ``route-13``'s placement)
      - power
    * - R31
      - the latency script on ``route-09``
      - ``base-01``: maxima 3.362, 2.883 and 2.758 ns (core, rx, add);
        ``route-10``: 3.170, 2.966 and 3.114 ns, over the bounds of 2.690,
        2.306 and 2.206 ns; the bound's derivation is in ``tree-01``.
-       ``route-12``: not run when its record was written
+       ``route-12``: not run when its record was written. ``route-14``
+       (release 2.0): 3.696, 3.079 and 3.279 ns, means 2.407, 2.643 and
+       2.821 ns; the bound is missed
      - timing

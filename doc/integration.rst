@@ -1175,15 +1175,12 @@ antenna ratio of 213.8, as in release 1.2.
 
 Release 2.0 is an all-layer respin of release 1.3 for power and area. Its
 function, registers, pinout, pad order and names, pad edges, macros, clocks,
-modes and limits are release 1.3's. It is not signed off yet. The figures
-below are from run ``route-10``, the first full build, whose sign-off failed
-on hold, clock skew and slew, and the area goals, and where named from
-``route-12``, the candidate from a clean checkout, whose sign-off passed
-slack and port register skew and failed on register clock slew at seven
-pins and on SRAM input slew on shared tie nets (``runs/route-12.rst``).
-For the board, ``route-12`` keeps ``route-10``'s die, pad positions and
-port timing budgets; its standard-cell power at full load is in the run
-record.
+modes and limits are release 1.3's. It is run ``route-14``
+(``runs/route-14.rst``), signed off with SIGNOFF PASS and its release run
+passed; its hand-off views are written by ``make handoff`` from the build.
+The figures below are ``route-14``'s unless another run is named. Its die,
+pad positions and port timing budgets are those of ``route-10``, the
+first full build of release 2.0.
 
 17.1 Changes for the board
 --------------------------
@@ -1197,21 +1194,23 @@ are unchanged. The pad order is checked against release 1.3's by
 .. table::
 
    ================================== ======================= =======================
-   Item                               Release 1.3             Release 2.0 (``route-10``)
+   Item                               Release 1.3             Release 2.0 (``route-14``)
    ================================== ======================= =======================
    die                                2,437 x 2,760 um        2,414 x 2,760 um
    core                               1,706.88 x 1,708.56 um  1,683.84 x 1,685.88 um
    pad pitch south, north             98 um, 208 um           97 um, 206 um
-   standard cells                     831,313 um2             792,457 um2
-   standard-cell power (sign-off)     25.90 mW                14.39 mW
+   standard cells                     831,313 um2             799,301 um2
+   standard-cell power (sign-off)     25.90 mW                14.21 mW
+   chip power, full load (sign-off)   65.8 mW                 54.1 mW
+   static IR drop, VDD / VSS          0.330% / 0.244%         0.212% / 0.147%
    ================================== ======================= =======================
 
 17.2 Changes for the tester
 ---------------------------
 
 The chains keep their scan ins, scan outs and clocks. Their lengths in
-``route-10`` are 946, 947, 947, 947, 947, 847, 847 and 1,382 flops (7,810
-in all), because the slot banks of the line-clock units hold a few more
+``route-10`` and ``route-14`` are 946, 947, 947, 947, 947, 847, 847 and
+1,382 flops (7,810 in all), because the slot banks of the line-clock units hold a few more
 registers and the folded transmit detector one fewer. In ``test_mode`` every
 slot gate is open, so every slot of a bank loads the bank's next value in
 each capture cycle, where release 1.3's rings shifted by one; capture values
@@ -1225,7 +1224,24 @@ gate (chain 7, for instance, ends on ``u_tx_config.cfg_enable[0]`` where
 ``route-10``'s ended on the add clock monitor's divider), so the order of
 the flops along each chain differs from ``route-10``'s; the tester reads
 the order from ``scan_chains.txt`` of the build it tests. The chains keep
-their lengths, ports and clocks. ``route-12`` has 50 spare groups (the grid
-of 7 x 7 and one added where a macro displaced a group). Tie cells are
-shared by up to eight pins, so a stuck-at fault on one tie output now
-covers up to eight tied pins.
+their lengths, ports and clocks. ``route-14`` has 49 spare groups on a grid
+of 7 x 7 (``route-12`` had one more, added where a macro displaced a
+group), each with its scan flop ``spare_gNN_sdfrbpq_1_1`` on no chain.
+Tie cells are shared by up to eight pins within 100 um (194 tie cells for
+832 tied pins), so a stuck-at fault on one tie output covers up to eight
+tied pins.
+
+17.3 What stayed and what is open
+---------------------------------
+
+Pinout, pad order, names and edges, supply pads, the SPI register map, the
+test and BIST modes and the port timing budgets are release 1.3's; the
+host rules of section 6 still apply, including that for a transmit flip
+inside a core reset (listed miss ``tx_flip_core_reset_copied``). Release
+2.0 misses three of its own power and area targets, which change nothing
+at the board: standard-cell area (799,301 um2 against 770,000), repair and
+hold buffers (77,994 um2 against 40,000) and the standby ratio (15.4%
+against 15%, an estimate from typical-corner power); its register clock
+latency at the slow corner (core 3.696 ns at most) is longer than release
+1.3's (3.362 ns). The I/O timing at the pads is held by sign-off's port
+budgets in every mode.

@@ -59,6 +59,7 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    route-11   5033e18  routed     +0.492 (26)   0           +0.022   0          0     not read      793,170 um2
    route-12   5e8994a  sign-off   +0.620 (27)   0           +0.025   0          0     not read      801,636 um2
    route-13   3d149a8  stopped    +0.463 (28)   0           +0.049   0          0     37,786        796,110 um2
+   route-14   5f702d7  sign-off   +0.596 (29)   0           +0.029   0          0     37,936        799,301 um2
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 \(1) From a global route of the placed database run apart from the flow.
@@ -123,7 +124,9 @@ sign-off's in ``route-12.rst``. (28) Clean checkout of f6c36ee through
 placement, scripts of fa18a6c from the tree on and 3d149a8's routed repair
 (``route-13.rst``); setup and hold on the repair's copy extracted as
 sign-off extracts. Its sign-off run passed slack and electrical and was
-stopped once clocks had failed on register clock slew at five pins.
+stopped once clocks had failed on register clock slew at five pins. (29) Release 2.0: ``route-13``'s placement, scripts of d1a01f8 from the
+tree on and 5f702d7's routed repair, sign-off at b1d567b; sign-off's
+figures, SIGNOFF PASS (``route-14.rst``).
 
 2. Sizing
 =========

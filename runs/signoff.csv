@@ -3,19 +3,19 @@ tohp,bench_events,387
 tohp,bench_line_bytes,142509
 tohp,bench_line_gaps,0
 tohp,bench_slot_overruns,0
-tohp,cell_area_um2,831313
-tohp,core_area_um2,2.91631e+06
-tohp,die_area_um2,6.72612e+06
-tohp,excepted_endpoints,16396
+tohp,cell_area_um2,799301
+tohp,core_area_um2,2.83875e+06
+tohp,die_area_um2,6.66264e+06
+tohp,excepted_endpoints,16468
 tohp,exceptions,17
-tohp,hold_slack_ns,0.001035
+tohp,hold_slack_ns,0.029091
 tohp,max_delays_ns,8
 tohp,period_ns,8.333
-tohp,power_mw,65.8348
-tohp,setup_slack_ns,0.752227
-tohp,synth_cells,26796
-tohp,timed_endpoints,73731
-tohp,wire_length_um,3.23635e+06
+tohp,power_mw,54.07
+tohp,setup_slack_ns,0.595806
+tohp,synth_cells,28390
+tohp,timed_endpoints,74046
+tohp,wire_length_um,3.55777e+06
 tohp-eco,bench_events,387
 tohp-eco,bench_line_bytes,142509
 tohp-eco,bench_line_gaps,0
