@@ -23,7 +23,7 @@ cases of the metal-only revisions 1.2 and 1.3 are folded into `rtl/`,
 
 **Release 2.0** is the all-layer respin of release 1.3 for power and area,
 built from this tree by run `route-14` (record `runs/route-14.rst`; design
-files of commit b1d567b, record and documents of the commit tagged `2.0`,
+files of commit b1d567b, record and documents of commit 8336f97, tagged `2.0` and
 named under Releases). `signoff run` gave SIGNOFF PASS on `tohp` (29
 passed; lock, frozen, rebuilt, levels and record not applicable) and
 `--release` passed (30 passed). It keeps release 1.3's function, pinout, pad order,
@@ -405,7 +405,7 @@ Weaknesses known and left open:
 
 ## Releases
 
-**Release 2.0** (tag `2.0`, run `route-14`) is the all-layer
+**Release 2.0** (tag `2.0` on 8336f97, run `route-14`) is the all-layer
 respin of release 1.3 for power and area (Status). Its flow ran from the
 placement of a clean clone of f6c36ee with the scripts of d1a01f8 and
 5f702d7, and its sign-off and own scripts at b1d567b (`runs/route-14.rst`
