@@ -80,15 +80,6 @@ set ::wire_cap       0.264
 set ::repeater_pitch 700.0
 set ::trunk_cell     sg13g2_buf_16
 
-# Leaves below the gates are sized for the inner nodes' 80 ps (up to the
-# largest cell's 400 fF), for latency: on route-15's global route a buf_4
-# leaf of eight registers took 0.29 to 0.31 ns at the slow corner where a
-# buf_16 node of eight loads took 0.20 to 0.22, and the latest registers of
-# each clock sit below two gates and two such levels. The free-running
-# register taps keep 120 ps, since they run in standby.
-set ::gate_leaf_loads {sg13g2_buf_4 60.0 sg13g2_buf_8 130.0 sg13g2_buf_16 400.0}
-set ::tohp_leaf_table $::gate_leaf_loads
-
 proc tohp_load {pins pin_cap span} {
     return [expr {$pins * $pin_cap + 1.2 * $span * $::wire_cap}]
 }
@@ -210,7 +201,7 @@ proc tohp_leaf_cell {points span} {
         return ""
     }
     set load [expr {[tohp_points_cap $points] + 1.2 * $span * $::wire_cap}]
-    foreach {cell limit} $::tohp_leaf_table {
+    foreach {cell limit} $::leaf_loads {
         if {$load <= $limit} {
             return $cell
         }
@@ -292,21 +283,8 @@ proc tohp_even_parts {points count} {
                    [tohp_even_parts [lrange $sorted $cut end] [expr {$count - $first}]]]
 }
 
-# Wire span of sinks that one leaf can drive, Inf for sinks that only a wire
-# round an SRAM joins
-proc tohp_leaf_measure {points} {
-    if {[llength $points] > 1 && [tohp_across_macro $points]} {
-        return Inf
-    }
-    return [tohp_span $points]
-}
-
 # Parts below one node: as few as keep the tree at its least depth for the
-# fanout. Where the next level is the leaves, parts that no leaf can drive
-# (across an SRAM, or wider than the leaf span) are cut while the fanout
-# allows, those across an SRAM first, so that no leaf needs a level of its
-# own below it: in route-15's tree a scheduler entry's 22 registers round rf1
-# took four buffers below their gate, each halving adding one.
+# fanout, and the widest leaves split once more while the fanout allows.
 proc tohp_node_parts {points} {
     set capacity $::fanout
     while {$capacity * $::fanout < [llength $points]} {
@@ -316,53 +294,26 @@ proc tohp_node_parts {points} {
     if {$capacity > $::fanout} {
         return $parts
     }
-    while {[llength $parts] < $::fanout} {
-        set worst -1
-        set worst_measure $::leaf_span
-        set index 0
-        foreach part $parts {
-            set measure [tohp_leaf_measure $part]
-            if {[llength $part] > 1 && $measure > $worst_measure} {
-                set worst $index
-                set worst_measure $measure
-            }
-            incr index
+    set result {}
+    set spare [expr {$::fanout - [llength $parts]}]
+    foreach part [lsort -command {apply {{a b} {expr {[tohp_span $b] > [tohp_span $a] ? 1 : -1}}}} $parts] {
+        if {$spare > 0 && [tohp_span $part] > $::leaf_span && [llength $part] > 1} {
+            lappend result {*}[tohp_even_parts $part 2]
+            incr spare -1
+        } else {
+            lappend result $part
         }
-        if {$worst < 0} {
-            break
-        }
-        set parts [concat [lreplace $parts $worst $worst] [tohp_cut [lindex $parts $worst]]]
     }
-    return $parts
+    return $result
 }
 
-# Site of a branch point driven from a point upstream: that point brought
-# into the box of its branches' ends, so that the wire from upstream to
-# every branch end is no longer than the shortest path. At the loads'
-# centre, a branch point far from its driver sent its near branches out and
-# back: in route-15's tree the transmit gate at its trunk's start by the east
-# pads drove 2.2 mm west to its loads' centre and its add slots' branch came
-# back 0.6 mm east. Where that point lies on an SRAM, the loads' site.
-proc tohp_branch_site {from ends fallback} {
-    set xs [lmap end $ends {lindex $end 0}]
-    set ys [lmap end $ends {lindex $end 1}]
-    lassign $from x y
-    set x [expr {max([tcl::mathfunc::min {*}$xs], min([tcl::mathfunc::max {*}$xs], $x))}]
-    set y [expr {max([tcl::mathfunc::min {*}$ys], min([tcl::mathfunc::max {*}$ys], $y))}]
-    if {[tohp_on_macro $x $y]} {
-        return $fallback
-    }
-    return [list $x $y]
-}
-
-# One tree node, driven from a point upstream: a leaf at the centre of its
-# sinks, an inner node at its branch point
+# One tree node at the centre of its sinks, driven from a point upstream
 proc tohp_node {input from points prefix} {
     set centre [tohp_site $points]
+    set input [tohp_drive $input $from $centre $prefix]
     set span [tohp_span [concat $points [list $centre]]]
     set cell [tohp_leaf_cell $points $span]
     if {[llength $points] <= $::fanout && $cell ne ""} {
-        set input [tohp_drive $input $from $centre $prefix]
         set net [tohp_add_buffer $cell $prefix $input {*}$centre]
         foreach point $points {
             set iterm [lindex $point 2]
@@ -372,9 +323,8 @@ proc tohp_node {input from points prefix} {
         return
     }
     if {[llength $points] <= $::fanout} {
-        # sinks too far apart for one leaf, or across an SRAM: one leaf for
-        # each group that one can drive, all on this level
-        set parts [tohp_cut_until $points tohp_leaf_measure $::leaf_span]
+        # sinks too far apart for one leaf
+        set parts [tohp_cut_until $points tohp_span $::leaf_span]
         if {[llength $parts] < 2} {
             set parts [tohp_even_parts $points 2]
         }
@@ -385,8 +335,6 @@ proc tohp_node {input from points prefix} {
         error "clock_gates: $prefix needs [llength $parts] branches"
     }
     set centres [lmap part $parts {tohp_centre $part}]
-    set centre [tohp_branch_site $from $centres $centre]
-    set input [tohp_drive $input $from $centre $prefix]
     set cell [tohp_cell_for $::node_loads [llength $parts] $::input_cap [tohp_span [concat $centres [list $centre]]]]
     # a branch that only a wire round an SRAM reaches gets the largest cell
     foreach part_centre $centres {
@@ -401,63 +349,6 @@ proc tohp_node {input from points prefix} {
         incr index
     }
 }
-
-# -----------------------------------------------------------------------------
-# Gates split where their tree's first level would have two branches
-# -----------------------------------------------------------------------------
-
-# Below a gate, the tree takes as many levels as its loads need at 8 each
-# (tohp_node_parts): 9 to 64 loads two levels, 65 to 512 three. Where the
-# first level would have no more than two branches (9 to 16 loads, 65 to
-# 128), a second copy of the gate takes half of the loads, cut across the
-# longer side, and each copy's tree is a level shorter. The copy is one
-# gate cell; the level it saves was 0.17 to 0.23 ns at the slow corner on
-# route-15's global route, on the paths of each clock's latest registers
-# (scheduler table, 65 to 128 entry gates; receive slots, 16 registers).
-proc tohp_first_branches {count} {
-    set capacity $::fanout
-    while {$capacity * $::fanout < $count} {
-        set capacity [expr {$capacity * $::fanout}]
-    }
-    return [expr {($count + $capacity - 1) / $capacity}]
-}
-
-set halved 0
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set out [[$inst findITerm GCLK] getNet]
-    set loads [tohp_input_loads $out]
-    if {[llength $loads] <= $::fanout || [tohp_first_branches [llength $loads]] > 2} {
-        continue
-    }
-    set points [lmap iterm $loads {tohp_point $iterm}]
-    lassign [tohp_even_parts $points 2] first second
-    set name [$inst getName]_h
-    set clone [odb::dbInst_create $block [$inst getMaster] $name]
-    foreach pin {CLK GATE SCE} {
-        [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
-    }
-    set net [odb::dbNet_create $block ${name}_clk]
-    $net setSigType CLOCK
-    [$clone findITerm GCLK] connect $net
-    foreach point $second {
-        set iterm [lindex $point 2]
-        $iterm disconnect
-        $iterm connect $net
-    }
-    # each copy at its loads until the gates are sited below, so that the
-    # gating checks read before then see its enable wire (a copy left at the
-    # origin kept five gates from their trunk's start)
-    foreach copy [list $inst $clone] part [list $first $second] {
-        lassign [tohp_site $part] x y
-        $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-        $copy setPlacementStatus PLACED
-    }
-    incr halved
-}
-puts "clock_gates: $halved gates halved, a level less below each"
 
 # -----------------------------------------------------------------------------
 # Gated branches
@@ -593,7 +484,6 @@ puts "clock_gates: [llength $gates] gates, $at_trunk of them at their trunk's st
 # taps 68 buffers, 0.90 mW at standby, where leaves of 8 sinks need about 30
 # (4_cts of route-11).
 set ::tap_reach 400.0
-set ::tohp_leaf_table $::leaf_loads
 
 set clock_pads {}
 foreach inst [$block getInsts] {
@@ -667,10 +557,7 @@ proc tohp_trunk {input from points count prefix} {
             $iterm disconnect
             $iterm connect $net
         } else {
-            set ends [lmap child [tohp_split $part $::fanout] {
-                expr {[llength $child] == 1 ? [lrange [lindex $child 0] 0 1] : [tohp_site $child]}
-            }]
-            set centre [tohp_branch_site $from $ends [tohp_site $part]]
+            set centre [tohp_site $part]
             set node [tohp_add_buffer [tohp_trunk_cell $centre $part] ${prefix}_b$index \
                 [tohp_drive $input $from $centre ${prefix}_b$index] {*}$centre]
             tohp_trunk $node $centre $part $::fanout ${prefix}_b$index

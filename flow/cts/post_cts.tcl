@@ -264,11 +264,7 @@ puts "clock tree: [expr {[llength $back] / 2}] gates back at their loads"
 # 0.524 ns on its extraction). Each leaf that clocks such a register more
 # than 0.3 ns before the mean gets one more level, a buffer in front of its
 # leaf buffer, until it comes within 0.3 ns: the branch is lengthened by
-# structure, as the other branches are deep by theirs. The level drives the
-# early port registers alone: put in front of the whole leaf, it delayed the
-# other loads too, and on route-15's global route three levels in front of a
-# transmit node that also drives the add slots' gates put 0.46 ns on
-# add_clk's latest registers (3.718 ns). The synchronised and
+# structure, as the other branches are deep by theirs. The synchronised and
 # asynchronous ports (host, alarms, loss of signal) are not timed against
 # the clock and are left alone.
 set ::line_ports     {rx_data* add_data* add_spe add_j1 drop_data* drop_spe drop_j1 tx_data*}
@@ -313,7 +309,6 @@ proc tohp_balance_ports {} {
         dict set means [$inst getName] [tohp_mean_arrival $sinks]
     }
     set late [dict create]
-    set pins [dict create]
     foreach inst [tohp_port_registers_timed] {
         set name [$inst getName]
         if {[$inst findITerm CLK] eq "NULL"} {
@@ -332,7 +327,6 @@ proc tohp_balance_ports {} {
         if {![dict exists $late $key] || [lindex [dict get $late $key] 0] < $early} {
             dict set late $key [list $early $name]
         }
-        dict lappend pins $key [$inst findITerm CLK]
     }
     set added 0
     dict for {key entry} $late {
@@ -343,13 +337,12 @@ proc tohp_balance_ports {} {
             continue
         }
         set leaf [$driver getInst]
-        set loads [dict get $pins $key]
         set buffer_name clkbuf_port_[incr ::tohp_port_levels]
-        set buffer [insert_buffer -buffer_cell $::port_level -load_pins [lmap load $loads {tohp_pin $load}] \
+        set buffer [insert_buffer -buffer_cell $::port_level -load_pins [tohp_pin [$leaf findITerm A]] \
             -location [tohp_location $leaf] -buffer_name $buffer_name -net_name ${buffer_name}_net]
         [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
-        puts [format "clock tree: port register %s %.3f ns before the mean, %s after %s to %d port registers" \
-            $name $early $buffer_name [$leaf getName] [llength $loads]]
+        puts [format "clock tree: port register %s %.3f ns before the mean, %s in front of %s" \
+            $name $early $buffer_name [$leaf getName]]
         incr added
     }
     return $added
