@@ -60,6 +60,9 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    route-12   5e8994a  sign-off   +0.620 (27)   0           +0.025   0          0     not read      801,636 um2
    route-13   3d149a8  stopped    +0.463 (28)   0           +0.049   0          0     37,786        796,110 um2
    route-14   5f702d7  sign-off   +0.596 (29)   0           +0.029   0          0     37,936        799,301 um2
+   route-15   de99c24  sign-off   +0.596 (30)   0           +0.029   0          0     37,936        799,301 um2
+   lat-01     56c00e4  global rt. -0.056 (31)   not read    n/a      0          n/a   not read      not read
+   route-16   56c00e4  sign-off   +0.930 (32)   0           +0.025   0          0     not read      800,250 um2
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 \(1) From a global route of the placed database run apart from the flow.
@@ -126,7 +129,13 @@ placement, scripts of fa18a6c from the tree on and 3d149a8's routed repair
 sign-off extracts. Its sign-off run passed slack and electrical and was
 stopped once clocks had failed on register clock slew at five pins. (29) Release 2.0: ``route-13``'s placement, scripts of d1a01f8 from the
 tree on and 5f702d7's routed repair, sign-off at b1d567b; sign-off's
-figures, SIGNOFF PASS (``route-14.rst``).
+figures, SIGNOFF PASS (``route-14.rst``). (30) Release 2.0 again, one
+``make signoff`` from a clean clone with no stage repeated; final database
+bit for bit that of ``route-14`` (``route-15.rst``). (31) Tree-stage trials
+on ``route-15``'s placement judged by register latency at global route;
+the figure is the last trial's global-route estimate (``lat-01.rst``).
+(32) ``lat-01``'s last tree from a clean clone, SIGNOFF PASS, strict
+antenna deck failed (``route-16.rst``).
 
 2. Sizing
 =========

@@ -78,7 +78,7 @@ from `base-01`.
 | Setup, slow corner | +0.752 ns | +0.620 ns | +0.596 ns | at least +0.40 ns | met |
 | Hold, worst mode and corner, sign-off's extraction | +0.001 ns | +0.025 ns | +0.029 ns | at least +0.020 ns | met |
 | Hold with the drawn fill (`make fill-timing`) | +0.020 ns (`fill-01`) | not read | +0.035 ns at the fast corner; setup +0.178 ns at the slow | at least +0.020 ns | met |
-| Maximum register latency core / rx / add, slow | 3.362 / 2.883 / 2.758 ns | not read | 3.696 / 3.079 / 3.279 ns | 20% below `route-09`'s: 2.690 / 2.306 / 2.206 ns | missed |
+| Maximum register latency core / rx / add, slow | 3.362 / 2.883 / 2.758 ns | not read | 3.696 / 3.079 / 3.279 ns | 20% below `route-09`'s: 2.690 / 2.306 / 2.206 ns | missed; best 2.847 / 2.743 / 2.651 ns in `route-16` (not released, strict antenna failed) |
 | Standby ratio (limit) | 10.8% | 15.8% | 15.4% (2.684 of 17.461 mW) | under 15% | missed after three attempts |
 | Register clock pin slew at typical (sign-off clocks) | 117 ps | 324 ps at 7 pins | 107 ps | 150 ps | met |
 | Port register skew (sign-off clocks) | pass | pass | 0.305 ns worst | 0.5 ns (1.2 in shift) | met |
@@ -108,11 +108,21 @@ section 6):
   and the core trunk 0.461 mW at standby, the 54 defect synchronizer flops
   0.278 mW and the receive trunk 0.205 mW; taking more needs gating those
   registers in the RTL.
-- Register latency: the trunks from the clock pads across the core, the
-  gate and the tree under it; in `route-14` the six latest core registers
-  are scheduler entries whose trees reach round rf1, the core maximum is
-  1.29 ns over the mean (3.696 against 2.407 ns). No attempt aimed at
-  latency alone.
+- Register latency: four tree trials judged at global route (`lat-01`:
+  branch points toward their driver, leaves on one level, port levels in
+  front of the port registers alone, gated leaves sized for 80 ps, gates
+  halved where their tree's first level has two branches) and one full
+  run of the last (`route-16`, commit 56c00e4): maxima 2.847 / 2.743 /
+  2.651 ns, 15%, 5% and 4% below `route-09`'s, with SIGNOFF PASS, setup
+  +0.930 ns and hold +0.025 ns, but the strict antenna deck failed on two
+  SRAM address nets (233.1 and 221.7 against 220), so that tree is not in
+  a release and the main line keeps release 2.0's. An estimate of the
+  least latency that the gates and the placement allow (`runs/lat-01.rst`,
+  section 3: pad, edge buffer, wire at the repeated trunk's 0.33 ns/mm,
+  two gates, the levels that the fanout of 8 needs) gives 2.28 / 2.34 /
+  2.43 ns: the rx and add targets lie below it, since their latest
+  registers sit below two of the RTL's gates, 1.8 to 2.1 mm from their
+  clock pad.
 
 ### Base figures
 
@@ -316,9 +326,12 @@ Weaknesses known and left open:
 - Hold stands 9 ps over its goal at the fast corner on sign-off's
   extraction (+29 ps, target 20); the routed repair targets 25 ps on its
   copy's extraction.
-- `route-14`'s sign-off ran in a clone without the locked copy beside it,
-  so its lock item reads not applicable; `signoff lock` on the working
-  checkout of the release commit gave LOCK PASS.
+- `route-14`'s and `route-15`'s sign-off ran in clones without the locked
+  copy beside them, so their lock item reads not applicable; `signoff
+  lock` on the working checkout gave LOCK PASS.
+- `route-16`'s strict antenna misses (`imem1` A_ADDR[1] 233.1, `imem0`
+  A_ADDR[5] 221.7 on Metal2) were not looked into; the latency tree waits
+  on them.
 - The reference model's rule that the sequence rises from 0 to 2 is wrong
   after a core reset with the scheduler enabled; the bench runs place their
   resets clear of it.
@@ -410,7 +423,10 @@ respin of release 1.3 for power and area (Status). Its flow ran from the
 placement of a clean clone of f6c36ee with the scripts of d1a01f8 and
 5f702d7, and its sign-off and own scripts at b1d567b (`runs/route-14.rst`
 says which stage ran which commit; no file that an earlier stage reads
-changed between them). `signoff run` gave SIGNOFF PASS (29 passed), the
+changed between them). Run `route-15`, one `make signoff RECORD=--record`
+from a clean clone of de99c24 with no stage repeated, rebuilt its final
+database bit for bit (same sha256) and gave the same SIGNOFF PASS and
+figures (`runs/route-15.rst`). `signoff run` gave SIGNOFF PASS (29 passed), the
 record `runs/signoff.csv` was renewed by that run, `signoff run --release`
 passed, and `make handoff` wrote and read back its 14 views. Own scripts:
 all pass but `area_limits`, `standby_power` and `clock_latency`, which
