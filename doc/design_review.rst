@@ -657,5 +657,9 @@ R27 to R31 concern release 2.0. Each result names its run.
        2.306 and 2.206 ns; the bound's derivation is in ``tree-01``.
        ``route-12``: not run when its record was written. ``route-14``
        (release 2.0): 3.696, 3.079 and 3.279 ns, means 2.407, 2.643 and
-       2.821 ns; the bound is missed
+       2.821 ns; the bound is missed. ``lat-01``: four tree trials at global
+       route and an estimate of the least latency from the gates, the
+       fanout levels and the wire (2.28, 2.34, 2.43 ns); ``route-16``:
+       2.847, 2.743 and 2.651 ns with SIGNOFF PASS, not released (strict
+       antenna deck failed)
      - timing
