@@ -19,7 +19,8 @@ module config_sync (
     output logic [3:0]  cfg_au4,
     output logic [11:0] cfg_enable,
     output logic        cfg_valid,
-    output logic        cfg_load
+    output logic        cfg_load,
+    output logic [11:0] cfg_restart
 );
 
     // ------------------------------------------------------------------------
@@ -112,15 +113,27 @@ module config_sync (
         .clk_out     (cfg_clk)
     );
 
+    // channels whose enable or AU-4 bit the load changes
+    logic [11:0] changed;
+
+    always_comb begin
+        for (int channel = 0; channel < 12; channel++) begin
+            changed[channel] = (held_enable[channel] != cfg_enable[channel])
+                               || (held_au4[channel / 3] != cfg_au4[channel / 3]);
+        end
+    end
+
     always_ff @(posedge cfg_clk or negedge line_rst_n) begin
         if (!line_rst_n) begin
-            cfg_au4    <= 4'd0;
-            cfg_enable <= 12'd0;
-            cfg_valid  <= 1'b0;
+            cfg_au4     <= 4'd0;
+            cfg_enable  <= 12'd0;
+            cfg_valid   <= 1'b0;
+            cfg_restart <= 12'd0;
         end else begin
-            cfg_au4    <= held_au4;
-            cfg_enable <= held_enable;
-            cfg_valid  <= 1'b1;
+            cfg_au4     <= held_au4;
+            cfg_enable  <= held_enable;
+            cfg_valid   <= 1'b1;
+            cfg_restart <= changed;
         end
     end
 

@@ -118,7 +118,7 @@ module cpu (
     logic        start_q;
     logic [9:0]  start_pc_q;
     logic [2:0]  context_q;
-    logic [3:0]  start_window;
+    logic [2:0]  start_window;
     logic        end_event;
     logic        front_kill;
     logic        back_kill;
@@ -392,7 +392,7 @@ module cpu (
             start_q      <= 1'b0;
             start_pc_q   <= 10'd0;
             context_q    <= 3'd0;
-            start_window <= 4'd0;
+            start_window <= 3'd0;
             busy         <= 1'b0;
             done         <= 1'b0;
             abort        <= 1'b0;
@@ -401,7 +401,7 @@ module cpu (
             abort_cause  <= 3'd0;
         end else begin
             start_q      <= start;
-            start_window <= {start_window[2:0], start_q};
+            start_window <= {start_window[1:0], start_q};
             done         <= x_fire && x_ecall;
             abort        <= x_fault;
             overrun      <= stop && busy && !end_event;
@@ -458,7 +458,7 @@ module cpu (
     // and host_ack follows two cycles later. No grant falls into the first
     // five cycles of an event.
     assign host_grant = host_req && !host_go && !host_after_imem && !host_after_dmem && !host_ack
-                     && !start && !start_q && (start_window[2:0] == 3'd0) && !bist_active;
+                     && !start && !start_q && (start_window == 3'd0) && !bist_active;
 
     assign host_capture = host_imem_q ? (host_bank_q ? inst1_q : inst0_q)
                                       : (host_bank_q ? dmem1_q : dmem0_q);
@@ -1225,10 +1225,24 @@ module cpu (
         end
     end
 
+    // cycles since the latest release, so that a cut and a new start are
+    // judged from the new start
+    logic [2:0] release_age;
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            release_age <= 3'd7;
+        end else if (start) begin
+            release_age <= 3'd0;
+        end else if (release_age != 3'd7) begin
+            release_age <= release_age + 3'd1;
+        end
+    end
+
     /* verilator lint_off SYNCASYNCNET */
     first_instruction_in_time: assert property (
         @(posedge clk) disable iff (!rst_n)
-        !(start_window[3] && busy) || (x_valid && (pc_x == start_pc_q))
+        !((release_age == 3'd4) && busy) || (x_valid && (pc_x == start_pc_q))
     );
 
     load_register_ready: assert property (

@@ -196,6 +196,8 @@ module rx_capture (
 
     logic       stream_write;
     logic       second_j1;
+    logic [6:0] poh_address;
+    logic [1:0] poh_lane;
     logic [6:0] stream_address;
     logic [1:0] stream_lane;
 
@@ -203,15 +205,67 @@ module rx_capture (
     assign second_j1    = (path_poh_row == 4'd0) && (count_base.j1_count != 2'd0);
 
     always_comb begin
+        if (second_j1) begin
+            poh_address = POH_BASE + times_three(path_channel) + 7'd2;
+            poh_lane    = 2'd2;
+        end else begin
+            poh_address = POH_BASE + times_three(path_channel) + {5'd0, path_poh_row[3:2]};
+            poh_lane    = path_poh_row[1:0];
+        end
+
         if (path_toh) begin
             stream_address = {2'd0, path_toh_word};
             stream_lane    = path_toh_lane;
-        end else if (second_j1) begin
-            stream_address = POH_BASE + times_three(path_channel) + 7'd2;
-            stream_lane    = 2'd2;
         end else begin
-            stream_address = POH_BASE + times_three(path_channel) + {5'd0, path_poh_row[3:2]};
-            stream_lane    = path_poh_row[1:0];
+            stream_address = poh_address;
+            stream_lane    = poh_lane;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Path overhead in H3
+    // ------------------------------------------------------------------------
+
+    // A path overhead byte that a negative justification puts into H3 of
+    // STM-1 #1 meets that byte's TOH capture. The TOH word is written first
+    // and the path overhead write waits for the next byte without one. The
+    // three H3 bytes of STM-1 #1 are the only such bytes, so three places
+    // are enough.
+    typedef struct packed {
+        logic       half;
+        logic [6:0] address;
+        logic [1:0] lane;
+        logic [7:0] data;
+    } waiting_write_t;
+
+    waiting_write_t waiting [3];
+    logic [1:0]     waiting_count;
+    logic           waiting_push;
+    logic           waiting_write;
+
+    assign waiting_push  = stream_write && path_toh && path_poh;
+    assign waiting_write = !stream_write && (waiting_count != 2'd0);
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            waiting_count <= '0;
+            for (int index = 0; index < 3; index++) begin
+                waiting[index] <= '0;
+            end
+        end else if (waiting_push) begin
+            waiting[waiting_count] <= '{half: stream_half, address: poh_address, lane: poh_lane, data: drop_data};
+            waiting_count          <= waiting_count + 2'd1;
+        end else if (waiting_write) begin
+            waiting[0]    <= waiting[1];
+            waiting[1]    <= waiting[2];
+            waiting_count <= waiting_count - 2'd1;
+        end
+    end
+
+    always @(posedge rx_clk) begin
+        if (waiting_push) begin
+            assert (waiting_count != 2'd3)
+                else $error("rx_capture: path overhead write lost behind H3");
         end
     end
 
@@ -233,7 +287,7 @@ module rx_capture (
     assign entry_channel  = {1'b0, entry[1:0], 1'b0} + {2'd0, entry[1:0]} + {2'd0, entry[3:2]};
     assign entry_enabled  = cfg_enable[entry_channel] && (!cfg_au4[entry[1:0]] || entry[3:2] == 2'd0);
     assign status_channel = entry_channel;
-    assign status_write   = (status_step != STEP_IDLE) && !filling && !stream_write;
+    assign status_write   = (status_step != STEP_IDLE) && !filling && !stream_write && !waiting_write;
     assign chain_shift    = filling || (status_write && status_step == STEP_POINTER);
 
     always_comb begin
@@ -341,7 +395,8 @@ module rx_capture (
     end
 
     assign capture_enable = path_frame_start || armed || filling || ring_loaded
-                         || (status_step != STEP_IDLE) || frame_done || toggle_due || a_men;
+                         || (status_step != STEP_IDLE) || frame_done || toggle_due || a_men
+                         || (waiting_count != 2'd0);
 
     tohp_clock_gate u_capture_gate (
         .clk_in      (rx_clk),
@@ -364,13 +419,17 @@ module rx_capture (
             a_din       <= '0;
             write_lanes <= '0;
         end else begin
-            a_men <= stream_write || status_write;
-            a_wen <= stream_write || status_write;
+            a_men <= stream_write || waiting_write || status_write;
+            a_wen <= stream_write || waiting_write || status_write;
 
             if (stream_write) begin
                 a_addr      <= {stream_half, stream_address};
                 a_din       <= {4{drop_data}};
                 write_lanes <= lane_enable(stream_lane);
+            end else if (waiting_write) begin
+                a_addr      <= {waiting[0].half, waiting[0].address};
+                a_din       <= {4{waiting[0].data}};
+                write_lanes <= lane_enable(waiting[0].lane);
             end else if (status_write) begin
                 a_addr      <= {frame_number[0], status_address};
                 a_din       <= status_data;

@@ -11,6 +11,7 @@ module rx_pointer (
     input  logic [11:0]      cfg_enable,
     input  logic             cfg_valid,
     input  logic             cfg_load,
+    input  logic [11:0]      cfg_restart,
 
     // framed byte stream
     input  logic [7:0]       line_data,
@@ -64,6 +65,7 @@ module rx_pointer (
         logic [9:0] candidate;
         logic [1:0] candidate_count;
         logic [2:0] invalid_count;
+        logic [2:0] ndf_count;
         logic [1:0] ais_count;
         logic [1:0] guard;
         logic       increment;
@@ -192,6 +194,22 @@ module rx_pointer (
         .test_enable (test_mode),
         .clk_out     (stage_clk)
     );
+
+    // The channels that a configuration load changes restart in the cycle
+    // after it. Their banks read as empty then, and the bytes and the pointer
+    // already read from them are taken as from an empty bank.
+    logic        load_done;
+    logic [11:0] restart_now;
+
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_done <= 1'b0;
+        end else begin
+            load_done <= cfg_load;
+        end
+    end
+
+    assign restart_now = load_done ? cfg_restart : 12'd0;
 
     // ------------------------------------------------------------------------
     // Stage 1: column decode
@@ -385,13 +403,16 @@ module rx_pointer (
     logic           event_decrement;
     logic           event_new;
     logic           event_invalid;
+    logic           invalid_point;
+    logic           stale_read;
     logic           new_accept;
     logic           lop_trigger;
     logic           ais_trigger;
 
     // event decode
     always_comb begin
-        engine_in          = p2_current.active ? p2_current : start_state();
+        stale_read         = restart_now[p2_info.channel];
+        engine_in          = (p2_current.active && !stale_read) ? p2_current : start_state();
         value_flips        = p2_value ^ engine_in.value;
         for (int index = 0; index < 5; index++) begin
             increment_flips[index] = value_flips[2 * index + 1];
@@ -420,8 +441,13 @@ module rx_pointer (
         event_invalid      = !event_ais && !event_ndf && !event_normal && !event_increment
                              && !event_decrement && !event_new;
 
+        // A new value counts as invalid too, and NDFs have their own count
+        // (ITU-T G.783, Annex C). Acceptance of a new value wins over LOP.
+        invalid_point      = event_invalid || event_new;
         new_accept         = event_new && equal_candidate && (engine_in.candidate_count == 2'd2);
-        lop_trigger        = (event_invalid || event_ndf) && (engine_in.invalid_count == 3'd7);
+        lop_trigger        = ((invalid_point && (engine_in.invalid_count == 3'd7))
+                              || (event_ndf && (engine_in.ndf_count == 3'd7)))
+                             && !new_accept;
         ais_trigger        = event_ais && (engine_in.ais_count == 2'd2);
     end
 
@@ -440,10 +466,16 @@ module rx_pointer (
             engine_next.ais_count = engine_in.ais_count + 2'd1;
         end
 
-        if (!event_invalid && !event_ndf) begin
+        if (!invalid_point || new_accept) begin
             engine_next.invalid_count = '0;
         end else if (engine_in.invalid_count != 3'd7) begin
             engine_next.invalid_count = engine_in.invalid_count + 3'd1;
+        end
+
+        if (!event_ndf) begin
+            engine_next.ndf_count = '0;
+        end else if (engine_in.ndf_count != 3'd7) begin
+            engine_next.ndf_count = engine_in.ndf_count + 3'd1;
         end
 
         if (!event_new) begin
@@ -526,7 +558,7 @@ module rx_pointer (
     // behind one gate that opens at every H2.
     tohp_clock_gate u_eval_gate (
         .clk_in      (rx_clk),
-        .enable      (p2_eval),
+        .enable      (p2_eval || load_done),
         .test_enable (test_mode),
         .clk_out     (eval_clk)
     );
@@ -537,12 +569,13 @@ module rx_pointer (
         logic           bank_write;
         logic           bank_clk;
         channel_state_t state;
+        channel_state_t view;
 
         assign bank_write = p2_eval && (p2_slot_channel == 4'(channel));
 
         tohp_clock_gate u_bank_gate (
             .clk_in      (eval_clk),
-            .enable      (bank_write),
+            .enable      (bank_write || restart_now[channel]),
             .test_enable (test_mode),
             .clk_out     (bank_clk)
         );
@@ -550,33 +583,36 @@ module rx_pointer (
         always_ff @(posedge bank_clk or negedge rst_n) begin
             if (!rst_n) begin
                 state <= '0;
+            end else if (restart_now[channel] && !bank_write) begin
+                state <= '0;
             end else begin
                 state <= engine_next;
             end
         end
 
-        // A channel that the configuration enables, and that no AU-4 leaves
-        // unused, is in LOP from the moment that configuration arrives until
-        // its pointer has been evaluated (specification, section 6.2: pointer
-        // interpretation). Its bank still holds the reset state until then.
+        assign view = restart_now[channel] ? '0 : state;
+
+        // An enabled channel that no AU-4 leaves unused is in LOP while its
+        // bank is empty, from the configuration's arrival until its pointer
+        // is evaluated (specification, Pointer interpretation).
         logic channel_used;
         logic channel_lop;
 
         assign channel_used = cfg_valid && cfg_enable[channel]
                               && (!cfg_au4[channel / 3] || (channel % 3) == 0);
-        assign channel_lop  = state.active ? state.lop : channel_used;
+        assign channel_lop  = view.active ? view.lop : channel_used;
 
-        assign bank[channel]     = state;
+        assign bank[channel]     = view;
         assign lop_next[channel] = channel_lop;
         assign ais[channel]      = state.ais;
 
         // laid out as bits 14:0 of the pointer status word
-        assign status_field[channel] = {state.ndf,
-                                        state.decrement,
-                                        state.increment,
-                                        state.ais,
+        assign status_field[channel] = {view.ndf,
+                                        view.decrement,
+                                        view.increment,
+                                        view.ais,
                                         channel_lop,
-                                        state.value};
+                                        view.value};
     end
 
     assign status_pointer = status_field[status_channel];
@@ -630,7 +666,7 @@ module rx_pointer (
             p3_info           <= p2_info;
             p3_pointer_row    <= divide_row;
             p3_pointer_column <= 7'(p2_current.value - divide_base);
-            p3_live           <= p2_current.active && !p2_current.lop && !p2_current.ais
+            p3_live           <= p2_current.active && !stale_read && !p2_current.lop && !p2_current.ais
                                  && cfg_enable[p2_info.channel];
             p3_increment      <= p2_current.increment;
             p3_decrement      <= p2_current.decrement;

@@ -155,6 +155,7 @@ module tohp_core #(
     logic [11:0] rx_cfg_enable;
     logic        rx_cfg_valid;
     logic        rx_cfg_load;
+    logic [11:0] rx_cfg_restart;
     logic [7:0]  line_data;
     logic [3:0]  line_row;
     logic [10:0] line_column;
@@ -617,6 +618,7 @@ module tohp_core #(
         .cfg_enable       (rx_cfg_enable),
         .cfg_valid        (rx_cfg_valid),
         .cfg_load         (rx_cfg_load),
+        .cfg_restart      (rx_cfg_restart),
         .line_data        (line_data),
         .line_row         (line_row),
         .line_column      (line_column),
@@ -828,7 +830,8 @@ module tohp_core #(
         .cfg_au4          (rx_cfg_au4),
         .cfg_enable       (rx_cfg_enable),
         .cfg_valid        (rx_cfg_valid),
-        .cfg_load         (rx_cfg_load)
+        .cfg_load         (rx_cfg_load),
+        .cfg_restart      (rx_cfg_restart)
     );
 
     config_sync u_tx_config (
@@ -845,7 +848,8 @@ module tohp_core #(
         .cfg_au4          (tx_cfg_au4),
         .cfg_enable       (tx_cfg_enable),
         .cfg_valid        (tx_cfg_valid),
-        .cfg_load         ()
+        .cfg_load         (),
+        .cfg_restart      ()
     );
 
     // The receive level and arming follow rx_frame_toggle through a core,
@@ -856,20 +860,24 @@ module tohp_core #(
         .clk         (core_clk),
         .rst_n       (core_rx_rst_n),
         .level_rst_n (core_base_rst_n),
+        .core_rst_n  (core_rst_n),
         .toggle      (rx_frame_toggle),
         .level       (rx_frame_level),
         .pulse       (rx_frame_pulse)
     );
 
     // A transmit reset clears tx_toggle and holds the pulse in reset until
-    // the level has followed it, and a core reset alone leaves the level at
-    // the toggle's, so every edge seen after a reset is a real flip.
+    // the level has followed it, so every edge seen after a reset is a real
+    // flip. A flip inside a core reset gives its pulse, and so its copy, as
+    // the core leaves reset.
     frame_sync #(
-        .FIRST_EDGE_ARMS (1'b0)
+        .FIRST_EDGE_ARMS (1'b0),
+        .CORE_RESET_EDGE (1'b1)
     ) u_tx_frame_sync (
         .clk         (core_clk),
         .rst_n       (core_add_rst_n),
         .level_rst_n (core_base_rst_n),
+        .core_rst_n  (core_rst_n),
         .toggle      (tx_toggle),
         .level       (tx_frame_level),
         .pulse       (tx_frame_pulse)

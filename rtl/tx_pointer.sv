@@ -180,10 +180,10 @@ module tx_pointer (
             sent = follow ? H1_CONCATENATE : pointer_word[15:8];
         end else if (pointer_row && (delayed_group == H2_GROUP)) begin
             sent = follow ? H2_CONCATENATE : pointer_word[7:0];
-        end else if (h3_here) begin
-            sent = (mode_here == MODE_DECREMENT) ? delayed_data : 8'h00;
         end else if (b3_here) begin
             sent = b3_value;
+        end else if (h3_here) begin
+            sent = (mode_here == MODE_DECREMENT) ? delayed_data : 8'h00;
         end
     end
 

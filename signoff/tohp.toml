@@ -36,6 +36,19 @@ plusargs = ["+test=reset_core_running", "+test=bist_running", "+test=rx_half_cor
             "+test=tx_flip_core_reset"]
 
 # -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# Full load: the workload enables the scheduler at 730 us, in mid-frame, and
+# the scheduler frame from 764 us to 889 us has every channel provisioned and
+# carrying traffic, every entry firing once and the host port idle. The power
+# and IR drop checks judge that frame, the same window as the standby ratio's
+# full load (tests/standby_power.sh). The set-up over SPI before it is left out.
+[power]
+from_ns = 764000
+to_ns   = 889000
+
+# -----------------------------------------------------------------------------
 # Faults
 # -----------------------------------------------------------------------------
 
