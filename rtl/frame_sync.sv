@@ -9,6 +9,7 @@ module frame_sync #(
     input  logic rst_n,
     input  logic level_rst_n,
     input  logic core_rst_n,
+    input  logic busy,
     input  logic toggle,
     output logic level,
     output logic pulse
@@ -55,10 +56,11 @@ module frame_sync #(
         end
     end
 
-    // With CORE_RESET_EDGE set, a level that moved during a core reset gives
-    // one pulse as the detector leaves reset. The level seen last is kept
-    // through a core reset alone, and follows the toggle through the other
-    // resets of the detector, whose clearing of the toggle is no flip.
+    // With CORE_RESET_EDGE set, a level whose pulse has not been served to
+    // the end (busy low again) when a core reset comes gives one pulse as the
+    // detector leaves reset. The level taken is kept through a core reset,
+    // and follows the toggle through the other resets of the detector, whose
+    // clearing of the toggle is no flip.
     if (CORE_RESET_EDGE) begin : g_core_reset_edge
         logic running;
         logic core_running;
@@ -83,12 +85,12 @@ module frame_sync #(
         always_ff @(posedge clk or negedge level_rst_n) begin
             if (!level_rst_n) begin
                 taken <= 1'b0;
-            end else if (running || core_running) begin
+            end else if ((running || core_running) && !busy && !pulse && (toggle_sync == level)) begin
                 taken <= toggle_sync;
             end
         end
 
-        assign catch_up = !running && (toggle_sync != taken);
+        assign catch_up = !running && !core_running && (toggle_sync != taken);
     end else begin : g_no_core_reset_edge
         assign catch_up = 1'b0;
     end

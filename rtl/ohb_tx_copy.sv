@@ -24,7 +24,8 @@ module ohb_tx_copy (
     output logic [7:0]  b_addr,
     output logic [31:0] b_din,
     input  logic [31:0] b_dout,
-    output logic [31:0] capture
+    output logic [31:0] capture,
+    output logic        copying
 );
 
     localparam logic [4:0] LAST_WORD = 5'd26;
@@ -59,6 +60,7 @@ module ohb_tx_copy (
     logic copy_clk;
 
     assign copy_enable = flip || store_valid || bist_active || state != C_IDLE || read_issued;
+    assign copying     = (state != C_IDLE);
 
     tohp_clock_gate u_copy_gate (
         .clk_in      (clk),

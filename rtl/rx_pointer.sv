@@ -580,18 +580,6 @@ module rx_pointer (
             .clk_out     (bank_clk)
         );
 
-        always_ff @(posedge bank_clk or negedge rst_n) begin
-            if (!rst_n) begin
-                state <= '0;
-            end else if (restart_now[channel] && !bank_write) begin
-                state <= '0;
-            end else begin
-                state <= engine_next;
-            end
-        end
-
-        assign view = restart_now[channel] ? '0 : state;
-
         // An enabled channel that no AU-4 leaves unused is in LOP while its
         // bank is empty, from the configuration's arrival until its pointer
         // is evaluated (specification, Pointer interpretation).
@@ -600,6 +588,20 @@ module rx_pointer (
 
         assign channel_used = cfg_valid && cfg_enable[channel]
                               && (!cfg_au4[channel / 3] || (channel % 3) == 0);
+
+        // An H2 in the restart cycle still carries the old enable, so it is
+        // taken only for a channel that the new configuration uses.
+        always_ff @(posedge bank_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                state <= '0;
+            end else if (restart_now[channel] && !(bank_write && channel_used)) begin
+                state <= '0;
+            end else begin
+                state <= engine_next;
+            end
+        end
+
+        assign view = restart_now[channel] ? '0 : state;
         assign channel_lop  = view.active ? view.lop : channel_used;
 
         assign bank[channel]     = view;

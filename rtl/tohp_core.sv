@@ -205,6 +205,7 @@ module tohp_core #(
     logic [6:0]  stream_group;
     logic [3:0]  stream_index;
     logic        tx_toggle;
+    logic        tx_copying;
 
     // overhead buffers
     logic        ohb_rx_a_men;
@@ -549,7 +550,8 @@ module tohp_core #(
         .b_addr       (ohb_tx_b_addr),
         .b_din        (ohb_tx_b_din),
         .b_dout       (ohb_tx_b_dout),
-        .capture      (capture_ohb_tx)
+        .capture      (capture_ohb_tx),
+        .copying      (tx_copying)
     );
 
     // ------------------------------------------------------------------------
@@ -861,6 +863,7 @@ module tohp_core #(
         .rst_n       (core_rx_rst_n),
         .level_rst_n (core_base_rst_n),
         .core_rst_n  (core_rst_n),
+        .busy        (1'b0),
         .toggle      (rx_frame_toggle),
         .level       (rx_frame_level),
         .pulse       (rx_frame_pulse)
@@ -868,8 +871,8 @@ module tohp_core #(
 
     // A transmit reset clears tx_toggle and holds the pulse in reset until
     // the level has followed it, so every edge seen after a reset is a real
-    // flip. A flip inside a core reset gives its pulse, and so its copy, as
-    // the core leaves reset.
+    // flip. A flip inside a core reset, or a copy that a core reset cut
+    // short, gives a pulse, and so a whole copy, as the core leaves reset.
     frame_sync #(
         .FIRST_EDGE_ARMS (1'b0),
         .CORE_RESET_EDGE (1'b1)
@@ -878,6 +881,7 @@ module tohp_core #(
         .rst_n       (core_add_rst_n),
         .level_rst_n (core_base_rst_n),
         .core_rst_n  (core_rst_n),
+        .busy        (tx_copying),
         .toggle      (tx_toggle),
         .level       (tx_frame_level),
         .pulse       (tx_frame_pulse)
