@@ -414,16 +414,18 @@ undefined, and the host loads them (section 7). A reset of one domain alone
 is requested through the soft reset bits of CONTROL. What each reset clears
 and keeps is given in the specification, section 3.
 
-Two host rules apply around a core reset (CONTROL bit 3).
+Two host rules apply around a core reset (CONTROL bit 3) in earlier
+releases, the first in releases 1.1 to 2.0 and the second in releases 1.1
+and 1.2. The current design needs neither.
 
-After every core reset, in every release, the routines must store once more
-each transmit overhead word that they do not store in every frame. A flip of
-the transmit toggle inside the core reset, or the end of a copy cut short by
-it, changes the core's write half with no copy, and from the next flip on
-such a word would carry the overhead sent before that flip (specification,
-section 8.1). The host has no path to ``ohb_tx``, so it arranges this
-through the routines. One store of each word after the reset is enough,
-because the copy at the next flip carries it on.
+In releases 1.1 to 2.0, after every core reset the routines must store once
+more each transmit overhead word that they do not store in every frame. A
+flip of the transmit toggle inside the core reset, or the end of a copy cut
+short by it, changes the core's write half with no copy, and from the next
+flip on such a word would carry the overhead sent before that flip
+(specification, section 8.1). The host has no path to ``ohb_tx``, so it
+arranges this through the routines. One store of each word after the reset
+is enough, because the copy at the next flip carries it on.
 
 As an erratum of releases 1.1 and 1.2 only, the host should also clear
 ``sched_enable`` in the CONTROL write that sets the core reset and set it
@@ -930,11 +932,13 @@ each reason rests on is listed below.
                                   ``spi_sclk`` edge and is sampled on the next one, at least 8
                                   core cycles later (interface document, section 3.2). The
                                   testbench reads over SPI at that rate without delays.
-   pin reset in ``shift``         design intent only. The reset pins of all flops are bounded
-                                  from ``rst_n`` and their removal is not checked, which is safe
-                                  only while the tester holds ``rst_n`` steady through shift and
-                                  capture. Neither the specification nor this document states
-                                  that, and the crossing check does not search ``shift``.
+   pin reset in ``shift``         design intent and the tester's rule. The reset pins of all
+                                  flops are bounded from ``rst_n`` and their removal is not
+                                  checked, which is safe only while the tester holds ``rst_n``
+                                  high and steady through shift and capture, as section 8.1 and
+                                  the specification (section 13.1) require. The scan shift
+                                  simulation checks that its own pattern does, and the crossing
+                                  check does not search ``shift``.
    ============================== ==============================================================
 
 The SDC's comment on lines 166 and 167 names the synchronizers, which holds in
@@ -1166,7 +1170,7 @@ read back when written.
 --------------------
 
 A transmit flip inside a core reset, or a copy cut short by one, still
-changes the write half with no copy, in every release, and the host rule of
+changes the write half with no copy in release 1.3, and the host rule of
 section 6 applies. The clock net to ``dmem1``'s A_CLK keeps its strict
 antenna ratio of 213.8, as in release 1.2.
 

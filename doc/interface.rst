@@ -395,8 +395,17 @@ repeat the others. Its bits are listed below.
    ====== =================== =====================================================
 
 Each write to LINE_CONFIG sends the configuration to both line domains, even
-when its value is unchanged. STATUS bits 7 and 8 are low from the write until
-the copy has arrived. The fields are listed below.
+when its value is unchanged. Its request leaves two core cycles after the
+register changes, and each line domain loads its copy at the third edge of its
+own clock after that. This load is the configuration's arrival, 4 or 5 line
+clock edges (42 to 56 ns) after the register changes, or one edge later when
+the first synchronizer flop meets the request as it changes. While a domain
+has not answered an earlier write, the request to it waits, and leaves at the
+third core clock edge after that domain has loaded the earlier copy. This adds
+at most 3 line clock edges and 3 core clock edges (64 ns). Writes made in that
+time are sent as one, with the last value. STATUS bit 7 or 8 falls at the
+core clock edge after the register changes and rises at the third core clock
+edge after its domain's copy has arrived. The fields are listed below.
 
 .. table::
 
@@ -426,11 +435,17 @@ STATUS holds the levels below, synchronized into the core.
    27:16    bit 16 + ``k``: channel ``k`` is in LOP or AIS
    ======== ==========================================================================
 
-The clock activity bits follow the monitors of the Madurai-TOHP Specification, section 11.
-ALARM bits are set by the events below and stay set until the
-host writes a one to them. A set in the same cycle as the clear wins.
-ALARM_MASK has the same layout, and ``irq_n`` follows one core cycle after a
-change.
+The clock activity bits follow the monitors of the Madurai-TOHP Specification,
+section 11. STATUS bits 16 to 27 follow the receive domain's LOP and AIS
+levels at the second core clock edge after those change. A channel's AIS level
+changes at the ``rx_clk`` edge ``n`` + 6 and its LOP level at ``n`` + 7, where
+``n`` is the edge that samples the first bit of the channel's H2 (of an AU-4,
+its first H2), so its STATUS bit follows at most 107 ns (13 core cycles) after
+``n``. The LOP that a configuration's arrival gives an enabled channel reaches
+its level at the next ``rx_clk`` edge. ALARM bits are set by the events below
+and stay set until the host writes a one to them. A set in the same cycle as
+the clear wins. ALARM_MASK has the same layout, and ``irq_n`` follows one core
+cycle after a change.
 
 .. table::
 
@@ -554,9 +569,14 @@ that are not written keep old contents.
    127          frame number, written last                       status
    ============ ================================================ =================
 
-Path overhead is written only for a channel in NORM. The frame number counts
-completed frames from 0 after the receive reset. The pointer status word
-holds the fields below.
+Path overhead is written only for a channel in NORM. In a frame with a new
+pointer value, the path overhead words take the bytes at the places of the new
+value from the pointer row on. A path overhead byte that a negative
+justification carries in H3 of STM-1 #1 is written to its path overhead word
+as well as to the TOH word of H3. The TOH word is written first, and the path
+overhead word follows within a few bytes, in the same half. The frame number
+counts completed frames from 0 after the receive reset. The pointer status
+word holds the fields below.
 
 .. table::
 

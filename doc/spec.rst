@@ -132,28 +132,62 @@ provisioned and during a transmit reset (section 12).
 2.1 Clock trees
 ---------------
 
-Each input clock has one tree, built by the flow's tree builder with leaf
-clusters of eight sinks (the library's fanout limit) and trunk buffers every
-200 um. The root clock gates stop whole domains or blocks: the processor with
-its memories, the BIST engine, the transmit domain, the receive framer, the
+Each input clock has one tree, built by the flow's own scripts
+(``flow/cts/clock_gates.tcl`` and ``flow/cts/post_cts.tcl``). The flow's tree
+builder is not run. Each clock pad drives a ``sg13g2_buf_16`` at the core edge
+in front of it. From there the trunk divides the gates and taps that it feeds
+into at most four groups, and each group into at most eight, with a buffer
+sized from its load at the centre of each group and a ``sg13g2_buf_16``
+repeater every 700 um along the way.
+
+The root clock gates stop whole domains or blocks: the processor with its
+memories, the BIST engine, the transmit domain, the receive framer, the
 pointer engine with its stages and channel banks, the capture side and chain,
 the scheduler's table, read select and event side, the host port, the I/O
 fabric and the transmit copy (every gate with more than 64 sinks, counted
-through the gates below it). They are placed at the core edge in front of
-their clock pad and take the clock straight from the pad, and a
-``sg13g2_buf_16`` beside each gate drives the tree below it. The finer gates
-(scheduler entries, register banks, pointer channel banks, byte slots,
-configuration copies) hang on the trees like registers. Below a small gated
-branch the tree builder drives all its cluster buffers from one buffer (up to
-32 loads), so each such buffer is given one more level of copies with at most
-eight loads each.
+through the gates below it). A root gate whose farthest load lies more than
+1.5 mm from the centre of its loads is copied once for each cluster of them,
+so the transmit domain has one gate for the framer's band and one for the add
+port by the east pads. A gate on a trunk whose gating check, and that of every
+gate below it, has at least 6 ns with ideal clocks on the placement sits at
+the trunk's start, by the core edge in front of its pad, so that the trunk
+stops with the gate in standby. The other gates sit at the centre of their
+loads, and a gate at a trunk's start goes back to its loads when its gating
+check at the slow corner falls below 0.5 ns once the tree is built. The finer
+gates (scheduler entries, register banks, pointer channel banks, byte slots,
+configuration copies) hang on the trees like registers.
 
-The tree builder balances sinks inside one branch but not the branches of a
-pad against each other. After the tree is built, every branch from a clock
-pad is therefore delayed with delay cells to the latest branch mean of its
-clock, measured at the slow corner. The SRAM clock pins of the processor stay
-about 0.8 ns ahead of its registers, which gives the SRAM read paths that
-much more time.
+Every gate drives one buffer beside it, because the gate cell keeps the slew
+target only up to about 27 fF. Below that buffer the nodes of the tree sit at
+the centres of even parts of the sinks, so a gate of N sinks gets
+ceil(log8 N) levels wherever its sinks lie. A leaf drives at most eight sinks
+(the library's fanout limit) within 400 um of wire span, and a leaf whose
+sinks could only be joined round an SRAM, or through a channel narrower than
+50 um between two SRAMs, is cut in two. Each cell is sized from its load at
+the placement estimate, a leaf for 120 ps of output slew (``sg13g2_buf_4`` up
+to 100 fF, ``sg13g2_buf_8`` up to 200 fF, ``sg13g2_buf_16`` up to 400 fF) and
+an inner node for 80 ps (60, 130 and 270 fF). A node whose branch crosses an
+SRAM gets a ``sg13g2_buf_16``. The registers and macros that a pad reaches
+without a gate are cut into groups of at most 400 um reach, and each group
+gets a tree of the same kind, whose root (a tap) joins the trunk like a gate.
+
+No delay cell or dummy load balances the branches. The depth of a branch
+follows from its sink count, and the trunk runs straight from the pad to each
+group. The registers on the paths of the line ports are the exception,
+because sign-off holds them within 0.5 ns of their clock's mean arrival. A
+leaf that clocks such a register more than 0.3 ns before the mean gets a
+``sg13g2_buf_4`` in front of it, one at a time, until it comes within 0.3 ns.
+Release 2.0 (run ``route-14``) has 232 gates, 20 of them at their trunk's
+start, 6, 4 and 2 taps on ``core_clk``, ``rx_clk`` and ``add_clk``, and 53
+such levels in front of line port leaves.
+
+The SRAM clock pins are sinks of their trees like registers, each taken at its
+place on the SRAM's pin edge. They get no lead over the registers that capture
+their read data, so the SRAM read paths have only the margin of section 16,
+which must also cover the clock skew between the pin and its capture register.
+In ``route-14`` the worst setup path at the slow corner lies elsewhere
+(``u_test_ctrl.bist_active`` to the processor's clock gate enable, +0.596 ns),
+so every SRAM read path has at least that slack.
 
 A forwarded clock leaves from the leaf that clocks most of its bus's output
 registers, so clock and data share the tree up to the leaf. The pins need
@@ -228,8 +262,8 @@ alone does.
        frame toggles' synchronizers and levels and the receive arming
      - SPI port, registers and counters, scheduler table, test controller,
        defect synchronizers, clock monitors, synchronizers and levels of both
-       frame toggles, receive arming, contents of IMEM, DMEM and the register
-       file
+       frame toggles, receive arming, the last level seen by the transmit
+       detector, contents of IMEM, DMEM and the register file
    * - receive
      - CONTROL bit 1, BIST
      - framer, pointer interpreter, capture, receive toggle and frame pulse,
@@ -343,7 +377,8 @@ Bit 7 of ``rx_data`` is the first bit on the line. The framer looks for 12 A1
 bytes followed by 12 A2 bytes at each of the eight bit offsets. A pattern found
 while hunting sets the offset and the frame position. The receiver is in frame
 (OOF low) when the full pattern is found again at the same place one frame
-later, and it goes out of frame after four consecutive frames whose pattern is
+later. If it is not found there, the framer hunts again from that point. The
+receiver goes out of frame after four consecutive frames whose pattern is
 wrong. LOF is set when OOF has lasted 24 frames (3 ms) and is cleared when in
 frame has lasted 24 frames.
 
@@ -363,13 +398,9 @@ One engine serves the 12 byte-interleaved channels and keeps a state per
 channel. Each enabled channel's pointer is evaluated once per frame at its H2
 (an AU-4 at its first H1/H2 pair). The NDF counts as enabled or normal when at
 least 3 of its 4 bits match, and the I or D bits count as inverted when at
-least 3 of the 5 differ from the current value. The channel states follow the
-rules below. A channel is in LOP from the moment the line configuration that
-enables it arrives, before its pointer has been evaluated once, so STATUS and
-its pointer status word show LOP until three equal pointers have been found. A
-disabled channel, and a channel that an AU-4 leaves unused, holds no state and
-never shows LOP or AIS. No pointer is evaluated while the receiver is out of
-frame or under LOS, and the channel states hold until it is back in frame.
+least 3 of the 5 differ from the current value. No pointer is evaluated while
+the receiver is out of frame or under LOS, and the channel states hold until
+it is back in frame. The channel states follow the rules below.
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +428,7 @@ frame or under LOS, and the channel states hold until it is back in frame.
        same value
      - new value, state NORM
    * - NORM, AIS
-     - 8 consecutive invalid pointers or NDFs
+     - 8 consecutive invalid pointers, or 8 consecutive NDFs
      - LOP
    * - NORM, LOP
      - 3 consecutive AIS indications (H1H2 all ones)
@@ -405,6 +436,15 @@ frame or under LOS, and the channel states hold until it is back in frame.
    * - AIS
      - NDF enabled, value in range
      - new value, state NORM
+
+An invalid pointer is any pointer that no other row covers, and a pointer with
+NDF normal and an in-range value other than the current one counts as invalid
+as well (ITU-T G.783), also while it is counted towards a new value. The two
+counts of the LOP row are kept apart. Each starts again at any pointer that
+it does not count, and the count of invalid pointers also at an accepted new
+value, so an NDF ends a run of invalid pointers. Where the eighth invalid
+pointer is also the third equal new value, the new value is accepted and the
+channel stays in NORM.
 
 While a channel is in NORM and enabled, its VC bytes are driven with
 ``drop_spe`` high and its J1 byte with ``drop_j1`` high as well. H3 belongs to
@@ -422,6 +462,19 @@ The bits in error are counted into the frame in which the B3 byte arrives.
 
 A byte on ``rx_data`` whose first bit is sampled at ``rx_clk`` edge ``n``
 appears on ``drop_data`` after edge ``n + 8``.
+
+A line configuration arrives in the receive domain at one ``rx_clk`` edge (the
+Madurai-TOHP Interface, section 5). There every channel whose enable bit
+changes, either way, or whose STM-1's AU-4 bit changes, returns to its start
+state. An enabled channel that no AU-4 leaves unused is then in LOP from that
+arrival, before its pointer has been evaluated once, so STATUS and its pointer
+status word show LOP, and its bytes pass with ``drop_spe`` low, until three
+equal pointers have been found. A disabled channel, and a channel that an
+AU-4 leaves unused, holds no state and never shows LOP or AIS. A write that
+leaves a channel enabled, with its STM-1's AU-4 mode unchanged, leaves the
+channel's state as it is. The drop bus follows a new configuration from the
+byte whose first bit is sampled 5 edges before its arrival, so bytes already
+on their way to ``drop_data`` take it as well.
 
 6.3 Capture
 -----------
@@ -441,7 +494,9 @@ low marks the C1 place (row 0, ``b`` 24), and each marker sets the add frame
 phase at once while a channel is provisioned. ``add_spe`` marks VC bytes and
 ``add_j1`` with ``add_spe`` marks J1. In an AU-4 only the first byte of each
 group of three may carry J1. The values of the TOH bytes on the add bus are
-ignored.
+ignored. ``add_spe`` is read only at H3, at the byte after H3 and with
+``add_j1``. Every other payload byte of a provisioned channel is taken as VC
+data whatever ``add_spe`` shows.
 
 The bus is delayed by 48 bytes, so a justification at H3 is known before H1
 and H2 of the same frame are sent (review finding R12). Each channel's pointer
@@ -458,12 +513,14 @@ before, by the rules below in order.
 #. Otherwise the pointer is repeated with NDF normal.
 
 A justification is taken only from a channel that carried a J1 in the frame
-before, so the first frame after the line starts signals none. H3 carries the
-add bus byte in a negative justification and zero otherwise, and the stuff
-byte of a positive justification carries the add bus byte. An AU-4 sends 0x93
-and 0xFF in H1* and H2*. A disabled channel sends AU-AIS, all ones in H1, H2,
-H3 and all payload bytes. The B3 byte of each VC is replaced by the BIP-8 of
-the previous VC as sent.
+before, so the first frame after the line starts signals none. A
+justification before the first NDF after a line start refers to the
+generator's last value, 0 after a reset. H3 carries zero, except in a
+negative justification, where it carries the VC byte of that place from the
+add bus. The stuff byte of a positive justification carries the add bus byte.
+An AU-4 sends 0x93 and 0xFF in H1* and H2*. A disabled channel sends AU-AIS,
+all ones in H1, H2, H3 and all payload bytes. The B3 byte of each VC is
+replaced by the BIP-8 of the previous VC as sent, in H3 as well.
 
 The framer then inserts the section overhead as listed below, scrambles and
 sends the line.
@@ -518,7 +575,8 @@ half, which the add path takes from the frame after the next flip. Each event
 therefore finishes its stores long before that half is read (review finding
 R10). The first flip after the line starts, after the pad reset, a transmit
 reset or BIST, starts the use of the buffer, and the frame before it carries
-zero in the buffer bytes.
+zero in the buffer bytes. A line start after a withdrawal of every channel
+sends the buffer from its first frame.
 
 The add frame and the scheduler frame drift apart, so there can be two flips
 without a release in between. After each flip, once the running event has
@@ -533,13 +591,19 @@ have priority over it on port B.
 The core end of the transmit toggle is a two-flop synchronizer and a level
 register, whose complement is the core's write half, followed by an edge
 detector, whose pulse starts the copy. The synchronizer and the level register
-are cleared by the pad reset alone. The edge detector is held in reset during
-the pad reset, a core reset, a transmit reset and BIST, and ``ohb_tx_copy``
-during the pad reset and a core reset. Every edge that the detector sees
-outside reset is a flip of ``tx_toggle`` and copies, the first flip after a
-reset included (review finding R19). Release 1.3 behaves as release 1.2
-here. The table below lists what each reset does to the toggle, which flip
-copies first after it and which half the first event after it writes.
+are cleared by the pad reset alone. The edge detector's pulse is held in reset
+during the pad reset, a core reset, a transmit reset and BIST, and
+``ohb_tx_copy`` during the pad reset and a core reset. Every edge that the
+detector sees outside reset is a flip of ``tx_toggle`` and copies, the first
+flip after a reset included (review finding R19). The detector also keeps the
+last level whose copy has ended. That record follows the level through every
+reset but a core reset, and when the detector leaves a core reset, a level
+that moved during the reset, or whose copy the reset cut short, gives one
+pulse. A flip inside a core reset is therefore copied as the core leaves
+reset, and a copy that a core reset ends early is made again from word 0.
+The table below lists what each
+reset does to the toggle, which flip copies first after it and which half the
+first event after it writes.
 
 .. list-table::
    :header-rows: 1
@@ -554,13 +618,14 @@ copies first after it and which half the first event after it writes.
      - first flip
      - first flip only armed, second flip copied
    * - core, ``tx_toggle`` at 1
-     - toggle kept, the level follows it and shows no edge on leaving reset,
-       the write half is unchanged
-     - first flip after the reset
+     - toggle kept, the level follows it through the reset, the write half
+       changes only with a flip inside the reset
+     - a flip inside the reset as the core leaves it, else the first flip
+       after the reset
      - level cleared, its edge on leaving reset armed, first flip copied
    * - core, ``tx_toggle`` at 0
      - as with the toggle at 1
-     - first flip after the reset
+     - as with the toggle at 1
      - first flip only armed, second flip copied
    * - transmit
      - ``tx_toggle`` cleared, the level follows it to 0 while the detector is
@@ -570,12 +635,12 @@ copies first after it and which half the first event after it writes.
    * - receive
      - no change on the transmit side
      - next flip
-     - as in release 1.2
+     - the same
    * - BIST entry
      - both line domains held in reset, ``tx_toggle`` cleared, stores and
        copy stopped, both halves left at zero
      - none until exit
-     - as in release 1.2
+     - the same
    * - BIST exit
      - the line starts again, the core writes half 1
      - first flip
@@ -589,17 +654,16 @@ copy. The words that events stored into half 0 since the last flip are then
 never sent, and the first copy overwrites them unless an event stores them
 again after the reset.
 
-A core reset holds the edge detector and ``ohb_tx_copy`` but not the level.
-A flip of ``tx_toggle`` inside a core reset therefore changes the write half
-with no copy, and a core reset that comes while a copy runs ends that copy
-early. From the next flip on, the words that no event stores again carry the
-overhead that was sent before that flip (review finding R24). A copy ends
-within about 200 core cycles of its flip. A core reset requested over SPI
-lasts at least the 56 ``spi_sclk`` edges of the CONTROL write that clears
-it, 4 us at 15 MHz and 56 us at 1 MHz, against one flip every 125 us, so a
-reset of 56 us meets a flip or a copy in about 45% of cases. This is a known
-limitation of releases 1.1, 1.2 and 1.3. The Madurai-TOHP Integration Notes, section 6, give the host rule for
-it.
+In releases 1.1 to 2.0 the detector keeps no record of the last level, so a
+flip of ``tx_toggle`` inside a core reset changes the write half with no copy,
+and a core reset that comes while a copy runs ends that copy early for good
+(review finding R24). From the next flip on, the words that no event stores
+again carry the overhead that was sent before that flip. A core reset
+requested over SPI lasts at least the 56 ``spi_sclk`` edges of the CONTROL
+write that clears it, 4 us at 15 MHz and 56 us at 1 MHz, so in those releases
+a reset of 56 us meets a flip or a copy in about 45% of cases. The
+Madurai-TOHP Integration Notes, section 6, give the host rule for those
+releases.
 
 In release 1.1 the synchronizer and the level register were cleared with the
 edge detector by every reset of either domain, and the first edge after a reset
@@ -609,8 +673,7 @@ without a copy, and the overhead that events had stored before that flip was
 replaced one flip later by the older contents of the other half, or by zero
 after BIST. After a core reset with the toggle at 1, the level rose on leaving
 reset, which armed the detector without a copy and so kept the words stored
-before the reset, and the first flip copied, as in release 1.2. This is the
-only change of function in release 1.2.
+before the reset, and the first flip copied, as in release 1.2.
 
 8.2 Receive toggle across resets
 --------------------------------
@@ -795,7 +858,9 @@ or jump redirects F from X and discards the three instructions in I, D and R.
 An event starts when the scheduler's release pulse is high (cycle 0). F drives
 the start address in cycle 1 and the first instruction reaches X in cycle 5,
 which meets the specification's limit of 5 cycles with no cycle to spare. An
-RTL assertion checks this at each release.
+RTL assertion checks this in cycle 5 of the running event, counted from its
+latest release, so that an event started just after a cut is judged from its
+own start.
 
 ECALL in X ends the event. Younger instructions are discarded and older ones
 complete. An abort ends the event in the same way without executing the
@@ -873,13 +938,23 @@ fix review findings R4 and R14.
 #. A pulse during the last slot is held and starts the frame when that slot
    ends.
 #. A pulse within 8 cycles after the start of a frame that the flywheel
-   began only corrects the phase. Slot 0 is stretched by up to 9 cycles and
-   nothing is released again.
+   began (the cycle in which entry 0 is released) only corrects the phase,
+   and nothing is released again. A pulse ``d`` cycles after that start
+   stretches slot 0 by ``d`` + 2 cycles, so by up to 10 cycles.
 #. Any other pulse cuts the frame and restarts it at slot 0 at once. The
    running event is stopped and counted as an overrun, and the valid entries
    of the cut frame that were not released are counted as skipped.
 #. Without a pulse, the flywheel starts the next frame 15,000 cycles after a
    frame that it began, or 15,016 cycles after a frame that a pulse began.
+
+The receive path flips its toggle at ``rx_clk`` edge ``n`` + 68, where ``n``
+is the edge that samples the first bit of row 0, ``b`` 0 of a frame on
+``rx_data``, and one edge later for each path overhead byte that row 0
+carries before the status words of the frame before are written (at most one
+for each channel, so at most ``n`` + 80). The pulse follows at the third core
+clock edge after the flip. A frame that it starts by rule 1 or 4 begins at
+the fifth core clock edge after the flip, with the release of entry 0, which
+is 0.91 to 1.07 us after row 0, ``b`` 0 reached ``rx_data``.
 
 The receive clock activity monitor forces the core's view of the receiver to
 out of frame when ``rx_clk`` stops (review finding R1). No pulse comes then,
@@ -974,7 +1049,8 @@ entries. The clock gates below are part of the RTL, and all gates are open in
        cycles after the last of these
    * - ``rx_pointer`` state gates (12)
      - one channel's pointer state, behind one gate for all twelve
-     - that channel's H2 passes
+     - that channel's H2 passes, or a configuration that restarts it
+       arrives
    * - ``rx_capture`` capture gate
      - frame tracking, count ring, status steps and port A
      - a captured frame runs, its status is written or the ring is not empty
@@ -1120,28 +1196,27 @@ from the LEF sizes in the PDK.
    total                                                          703,946
    ================================== ====== ==================== ==============
 
-The core side is the square root of (cell area + 703,946 um2) / 0.52. The
-table below gives it for the first estimate, for the first synthesis and for
-the first routed chip (run ``route-03``). The synthesized netlist held
-601,200 um2 of standard cells with scan flops, and 17.5% for the clock tree
-and repair and 1.5% for spare groups were added to it. The routed chip held
-808,373 um2, and its core of 1,653.12 um was then 55.4% full, so the core was
-sized again from the routed cell area.
+The core side is the square root of (cell area + 703,946 um2) / 0.52. It is
+sized for the 770,000 um2 of standard cells that release 2.0 aims at, with the
+width rounded up to whole sites of 0.48 um and the height to whole rows of
+3.78 um, as derived below.
 
 .. table::
 
-   ============================== ================= ===================== =====================
-   Quantity                       First estimate    First synthesis       First routed chip
-   ============================== ================= ===================== =====================
-   standard-cell area             650,000 um2       715,428 um2           808,373 um2
-   core area at 52%               2,603,742 um2     2,729,565 um2         2,908,306 um2
-   core side                      1,613.6 um        1,652.1 um            1,705.4 um
-   core side in the flow          1,610.4 um        1,653.12 x 1,651.86   1,706.88 x 1,708.56
-   ============================== ================= ===================== =====================
+   ================================== ============================================
+   Quantity                           Release 2.0
+   ================================== ============================================
+   standard-cell area, planned        770,000 um2
+   core area at 52%                   2,834,512 um2
+   core side                          1,683.6 um
+   core in the flow                   1,683.84 x 1,685.88 um (3,508 sites, 446 rows)
+   standard cells for 51% to 53%      743,818 to 800,593 um2
+   standard cells of ``route-14``     799,301 um2 (52.95%)
+   ================================== ============================================
 
-The flow places the core at 1,706.88 um by 1,708.56 um, which is 3,556 sites
-of 0.48 um and 452 rows of 3.78 um. A routed chip is accepted between 51% and
-53%, that is with 782,000 to 840,000 um2 of standard cells in this core.
+A routed chip is accepted between 51% and 53% utilization. Release 2.0 (run
+``route-14``) lies near the top of that band, because its cells take 29,301
+um2 more than planned.
 
 14.2 Die size
 -------------
@@ -1165,11 +1240,12 @@ the seal ring. The east edge carries the most pads and sets the die height.
 Some supply pads break the kit's rules where they abut another pad, so each
 pad has an I/O filler of at least 1 um on each side. The die width follows
 from the core, the 44.8 um supply ring channel on each side, the pad and the
-140 um margin, which gives 1,706.88 + 2 x (44.8 + 180 + 140) = 2,436.5 um,
-rounded up to 2,437 um. The die is 2,437 um by 2,760 um (6.73 mm2, within the
-6,730,000 um2 limit) and is pad-limited in height only. The south pad row is
-1,757 um long and holds 18 pads, and the west row of 2,120 um holds 23. The
-pads sit on the edges below.
+140 um margin, which gives 1,683.84 + 2 x (44.8 + 180 + 140) = 2,413.4 um,
+rounded up to 2,414 um. The die is 2,414 um by 2,760 um (6.66 mm2, within the
+6,730,000 um2 limit) and is pad-limited in height only. The core's lower left
+corner sits at (364.8, 536.76) um in the die. The south pad row between the
+corner cells is 1,774 um long and holds 18 pads, and the west row of 2,120 um
+holds 23. The pads sit on the edges below.
 
 .. table::
 
@@ -1206,14 +1282,14 @@ placement is listed below, with the core's lower left corner as origin.
    ============ ============= ================================ =============
 
 The processor block fills the north-west of the core. Its rows are
-416.64 + 30 + 702.83 = 1,149.7 um long, leaving a corridor of 557.2 um to the
+416.64 + 30 + 702.83 = 1,149.7 um long, leaving a corridor of 534.1 um to the
 east edge for the scheduler and the processor's connections south. The
 pipeline runs in the channel between the rows, 220 um high between the IMEMs
 and 274.4 um between the register files, whose bit columns are aligned. The
 data memories sit flush with the east edge under that corridor, from 602.7 um
 to 1,085.4 um below the north edge, and take the load/store address from the
 east end of the channel. The overhead buffers sit in the south corners with
-a corridor of 1,706.88 - 2 x 702.83 = 301.2 um between them. The receive path
+a corridor of 1,683.84 - 2 x 702.83 = 278.2 um between them. The receive path
 runs west to east and the transmit path east to west in the band above them.
 The host port, registers, reset synchronizers and test controller sit in the
 south corridor beside their pads, and the core clock trunk runs north through

@@ -15,6 +15,7 @@ EQUAL_TO_NEW  = 3
 INVALID_TO_LOP = 8
 ADJUST_GAP    = 3
 LOF_FRAMES    = 24
+VC3_COLUMNS   = 87
 
 NORM = 0
 LOP  = 1
@@ -41,6 +42,7 @@ class PointerState:
         self.candidate = None
         self.equal = 0
         self.invalid = 0
+        self.ndf_run = 0
         self.ais = 0
         self.last_adjust = -100
         self.flags = 0
@@ -74,13 +76,22 @@ class PointerState:
         return True
 
     def interpret(self, frame, h1, h2):
-        """Apply one frame's pointer, return the flags increment/decrement/NDF."""
+        """Apply one frame's pointer, return the flags increment/decrement/NDF.
+
+        Invalid pointers and NDF_enable pointers are counted apart, as in
+        ITU-T G.783 Annex C. A new value with NDF normal is an invalid
+        pointer as well, and one NDF_enable ends a run of invalid pointers.
+        """
         word = h1 << 8 | h2
         ndf = word >> 12
         value = word & 0x3FF
+        in_range = value < sdh.POINTER_RANGE
+        normal = sdh.ndf_matches(ndf, sdh.NDF_NORMAL)
+        enabled = sdh.ndf_matches(ndf, sdh.NDF_ENABLED)
         self.justification = None
         self.flags = 0
         previous = self.state
+        ndf_run = 0
 
         if word == 0xFFFF:
             self.ais += 1
@@ -88,23 +99,24 @@ class PointerState:
             self.invalid = 0
             if self.ais >= AIS_TO_AIS and self.state != AIS:
                 self.state = AIS
-        elif ndf == sdh.NDF_ENABLED and value < sdh.POINTER_RANGE and self.state != LOP:
+        elif enabled and in_range and self.state != LOP:
             self.ais = 0
             self.equal = 0
             self.invalid = 0
+            ndf_run = self.ndf_run + 1
             self.state = NORM
             self.value = value
             self.last_adjust = frame
             self.flags = 4
-        elif ndf == sdh.NDF_NORMAL and self._adjustment(frame, value):
+        elif normal and self._adjustment(frame, value):
             self.ais = 0
             self.invalid = 0
             self.equal = 0
-        elif ndf == sdh.NDF_NORMAL and value < sdh.POINTER_RANGE:
+        elif normal and in_range:
             self.ais = 0
-            self.invalid = 0
             if self.state == NORM and value == self.value:
                 self.equal = 0
+                self.invalid = 0
             else:
                 if value == self.candidate:
                     self.equal += 1
@@ -113,6 +125,10 @@ class PointerState:
                     self.equal = 1
                 if self.state == NORM:
                     self.invalid += 1
+                else:
+                    self.invalid = 0
+
+                # acceptance wins over LOP at an eighth invalid pointer
                 if self.equal >= EQUAL_TO_NEW:
                     self.state = NORM
                     self.value = value
@@ -123,9 +139,11 @@ class PointerState:
             self.equal = 0
             self.invalid += 1
 
-        if self.invalid >= INVALID_TO_LOP and self.state != LOP:
+        self.ndf_run = ndf_run
+        if (self.invalid >= INVALID_TO_LOP or self.ndf_run >= INVALID_TO_LOP) and self.state != LOP:
             self.state = LOP
             self.invalid = 0
+            self.ndf_run = 0
         if self.state != NORM or previous != NORM:
             self.clear_parity()
         return self.flags
@@ -139,8 +157,13 @@ class Receiver:
     """Byte by byte model of rx_framer, rx_pointer and rx_capture."""
 
     def __init__(self, au4_mask, enable_mask):
-        self.channels = sdh.channel_plan(au4_mask)
+        self.au4_mask = au4_mask
         self.enable_mask = enable_mask
+        self._layout()
+        self.reset()
+
+    def _layout(self):
+        self.channels = sdh.channel_plan(self.au4_mask)
         self.owner = [None] * sdh.FRAME_BYTES
         self.pointer_byte = {}
         self.h3_owner = {}
@@ -152,7 +175,29 @@ class Receiver:
             for position in channel.h3:
                 self.h3_owner[position] = channel.number
         self.by_number = {channel.number: channel for channel in self.channels}
-        self.reset()
+
+    def configure(self, au4_mask, enable_mask):
+        """Arrival of a line configuration in the receive domain.
+
+        A channel whose enable bit or whose STM-1's AU-4 bit changes starts
+        again in LOP, and every other channel keeps its state.
+        """
+        before = self.pointers
+        changed = {number for number in range(sdh.CHANNELS)
+                   if (self.enable_mask ^ enable_mask) >> number & 1
+                   or (self.au4_mask ^ au4_mask) >> (number // 3) & 1}
+        self.au4_mask = au4_mask
+        self.enable_mask = enable_mask
+        self._layout()
+        self.pointers = {}
+        for channel in self.channels:
+            number = channel.number
+            if number in before and number not in changed:
+                self.pointers[number] = before[number]
+                continue
+            self.pointers[number] = PointerState(channel)
+            if self._enabled(number) and self.level_at(("state", number), self.entry) != LOP:
+                self.changes.append((self.entry, ("state", number, LOP)))
 
     def reset(self):
         self.state = "search"
@@ -180,10 +225,11 @@ class Receiver:
     def _new_frame_status(self):
         self.b1_errors = 0
         self.b2_errors = 0
-        self.b3_errors = {c.number: 0 for c in self.channels}
-        self.j1_bytes = {c.number: [] for c in self.channels}
-        self.flags = {c.number: 0 for c in self.channels}
+        self.b3_errors = {number: 0 for number in range(sdh.CHANNELS)}
+        self.j1_bytes = {number: [] for number in range(sdh.CHANNELS)}
+        self.flags = {number: 0 for number in range(sdh.CHANNELS)}
         self.toh = {}
+        self.poh = {}
 
     def _enabled(self, number):
         return self.enable_mask >> number & 1
@@ -200,11 +246,14 @@ class Receiver:
         """
         half = self.frame_counter % 2
         words = self.halves[half]
-        for (row, column), value in self.toh.items():
-            word = row * 3 + column // 4
-            shift = 8 * (column % 4)
+        lanes = {(row * 3 + column // 4, column % 4): value for (row, column), value in self.toh.items()}
+        lanes.update(self.poh)
+        for number in range(sdh.CHANNELS):
+            lanes[(34 + 3 * number, 1)] = min(len(self.j1_bytes[number]), 2)
+        for (word, lane), value in lanes.items():
+            shift = 8 * lane
             words[word] = (words.get(word, 0) & ~(0xFF << shift)) | value << shift
-            self.written[half].add((row, column))
+            self.written[half].add((word, lane))
         self.frame_counter = (self.frame_counter + 1) & 0xFFFFFFFF
         words[96] = self.b1_errors
         words[97] = self.b2_errors
@@ -218,19 +267,14 @@ class Receiver:
                 status |= 1 << 15
             status |= (self.frame_counter & 0xF) << 16
             words[110 + number] = status
-            j1 = self.j1_bytes.get(number, [])
-            first = j1[0] if j1 else 0
-            second = j1[1] if len(j1) > 1 else 0
-            words[32 + 3 * number] = first
-            words[34 + 3 * number] = min(len(j1), 2) << 8 | second << 16
         words[122] = (1 if self.oof_seen else 0) | (self.frame_counter & 0xFF) << 8
         words[127] = self.frame_counter
         unknown = {}
-        for row in range(sdh.ROWS):
-            for column in range(9):
-                if (row, column) not in self.written[half]:
-                    word = row * 3 + column // 4
-                    unknown[word] = unknown.get(word, 0) | 0xFF << 8 * (column % 4)
+        places = [(row * 3 + column // 4, column % 4) for row in range(sdh.ROWS) for column in range(9)]
+        places += [(word, lane) for word in range(32, 32 + 3 * sdh.CHANNELS) for lane in range(4)]
+        for word, lane in places:
+            if (word, lane) not in self.written[half]:
+                unknown[word] = unknown.get(word, 0) | 0xFF << 8 * lane
         self.frames.append({"entry": entry, "words": dict(words), "half": half,
                             "oof_seen": self.oof_seen, "unknown": unknown})
 
@@ -250,8 +294,21 @@ class Receiver:
         if pointer.justification == "inc" and p < channel.width:
             return 0, 0
         j1 = p == channel.j1_position(pointer.value)
+        if p % channel.width == 0:
+            row, column = divmod(p // channel.width, VC3_COLUMNS)
+            if column == pointer.value % VC3_COLUMNS:
+                self._path_overhead(number, (row - pointer.value // VC3_COLUMNS) % sdh.ROWS, data)
         self._parity(number, pointer, channel, data, j1)
         return 1, 1 if j1 else 0
+
+    def _path_overhead(self, number, row, data):
+        """POH byte of a channel in NORM, written as it passes. A second J1
+        in one frame goes to lane 2 of the third word."""
+        base = 32 + 3 * number
+        if row == 0 and self.j1_bytes[number]:
+            self.poh[(base + 2, 2)] = data
+        else:
+            self.poh[(base + row // 4, row % 4)] = data
 
     def _parity(self, number, pointer, channel, data, j1):
         if j1:
@@ -294,8 +351,8 @@ class Receiver:
     def run(self, line, events=None):
         """Drop entries (data, spe, j1, check), frame captures, framing changes.
 
-        events maps an entry index to a list of ("los", level), ("reset", level)
-        or ("blind", count); each acts from that entry on. The framer's
+        events maps an entry index to a list of ("los", level), ("reset", level),
+        ("blind", count) or ("config", LINE_CONFIG); each acts from that entry on. The framer's
         counter runs on out of frame and stops under LOS, and a frame is
         captured only when it starts in frame.
         """
@@ -335,6 +392,8 @@ class Receiver:
                             self.phase = sdh.FRAME_BYTES - 1
                 elif kind == "blind":
                     blind_until = max(blind_until, entry + value)
+                elif kind == "config":
+                    self.configure(value & 0xF, value >> 16 & 0xFFF)
 
             check = CHECK_NONE if entry < blind_until else CHECK_ALL
             self.history = self.history[1:] + bytes([raw])
@@ -409,12 +468,19 @@ class Receiver:
                 role = self.pointer_byte.get(position)
                 if role is not None:
                     self._pointer_byte(role, data)
+                # H3 of a decrement holds the byte before offset 0, the
+                # last column of the last row, which is J1 at pointer 782
                 number = self.h3_owner.get(position)
                 if number is not None:
                     pointer = self.pointers[number]
+                    channel = self.by_number[number]
                     if pointer.state == NORM and pointer.justification == "dec" and self._enabled(number):
                         spe = 1
-                        self._parity(number, pointer, self.by_number[number], data, False)
+                        first_byte = position == channel.h3[0]
+                        j1 = 1 if first_byte and pointer.value == sdh.POINTER_RANGE - 1 else 0
+                        if first_byte and pointer.value % VC3_COLUMNS == VC3_COLUMNS - 1:
+                            self._path_overhead(number, (sdh.ROWS - 1 - pointer.value // VC3_COLUMNS), data)
+                        self._parity(number, pointer, channel, data, j1)
                 if acquiring and (spe or self.h3_owner.get(position) is not None):
                     check &= CHECK_DATA
             else:

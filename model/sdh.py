@@ -113,6 +113,11 @@ def bit_errors(expected, received):
 # Pointer words
 # ----------------------------------------------------------------------------
 
+def ndf_matches(ndf, pattern):
+    """NDF counts as a pattern when at least 3 of its 4 bits match."""
+    return bin((ndf ^ pattern) & 0xF).count("1") <= 1
+
+
 def pointer_bytes(value, ndf=NDF_NORMAL):
     word = (ndf << 12) | (SS_BITS << 10) | (value & 0x3FF)
     return word >> 8, word & 0xFF

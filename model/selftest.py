@@ -252,6 +252,79 @@ def test_receive_round_trip():
     expect(totals == [1, 1, 1], "one line bit error is seen in B1, B2 and B3")
 
 
+def pointer_states(words):
+    """States of a channel in NORM at 300 after each pointer word."""
+    state = receive.PointerState(sdh.Channel(3, False))
+    for frame in range(3):
+        state.interpret(frame, *sdh.pointer_bytes(300))
+    states = []
+    for frame, word in enumerate(words, 3):
+        state.interpret(frame, word >> 8, word & 0xFF)
+        states.append(state.state)
+    return states, state.value
+
+
+def test_pointer_counts():
+    """LOP counts of ITU-T G.783: new values are invalid pointers, NDFs are
+    counted apart and end a run of invalid pointers."""
+    def word(value, ndf=sdh.NDF_NORMAL):
+        high, low = sdh.pointer_bytes(value, ndf)
+        return high << 8 | low
+
+    news = generate.new_values(300, 8)
+    states, _ = pointer_states([word(value) for value in news])
+    expect(states[6] == receive.NORM and states[7] == receive.LOP, "LOP at the eighth new value %s" % states)
+
+    invalid = word(300, 0)
+    states, value = pointer_states([invalid] * 5 + [word(400, sdh.NDF_ENABLED)] + [invalid] * 2 + [word(400)])
+    expect(receive.LOP not in states and value == 400, "an NDF ends a run of invalid pointers %s" % states)
+
+    states, _ = pointer_states([word(300, sdh.NDF_ENABLED)] * 8)
+    expect(states[6] == receive.NORM and states[7] == receive.LOP, "LOP at the eighth NDF in a row")
+
+    accepted = next(value for value in news if value != news[4])
+    states, value = pointer_states([word(value) for value in news[:5]] + [word(accepted)] * 3)
+    expect(states[-1] == receive.NORM and value == accepted, "a third equal new value at the eighth invalid "
+           "pointer is accepted %s" % states)
+
+    states, _ = pointer_states([word(300, 0b0111)] * 8)
+    expect(receive.LOP not in states, "an NDF with one bit wrong still counts as normal")
+
+
+def test_configuration():
+    """A configuration that changes a channel's enable or its STM-1's AU-4
+    bit starts that channel again, and the others keep their state."""
+    stream = source.Stream(generate.AU4_MASK, 6, 1, generate.POINTERS)
+    line = stream.line()
+    first = 4 * sdh.FRAME_BYTES + 5 * sdh.ROW_BYTES
+    second = first + 2 * sdh.ROW_BYTES
+    events = {first: [("config", (generate.ENABLES & ~(1 << 9)) << 16 | 0b0001)],
+              second: [("config", generate.ENABLES << 16 | 0b0001)]}
+    receiver = receive.Receiver(generate.AU4_MASK, generate.ENABLES)
+    receiver.run(line, events)
+    states = {number: receiver.level_at(("state", number), second + 10) for number in (0, 3, 6, 7, 9, 10)}
+    expect(states == {0: receive.NORM, 3: receive.NORM, 6: receive.LOP, 7: receive.LOP, 9: receive.LOP,
+                      10: receive.NORM},
+           "channels of a changed STM-1 and a channel enabled again start in LOP %s" % states)
+
+
+def test_h3_overhead():
+    """B3 and J1 of a decrement in H3 of STM-1 #1 reach their path overhead
+    lanes in the frame in which they arrive."""
+    pointers = dict(generate.POINTERS)
+    pointers.update({0: 696, 1: 0})
+    stream = source.Stream(0b0100, 7, 1, pointers, {(0, 4): "dec", (1, 4): "dec"})
+    line = stream.line()
+    receiver = receive.Receiver(0b0100, generate.ENABLES)
+    drop = receiver.run(line)
+    frame = [each for each in receiver.frames if each["entry"] == 5 * sdh.FRAME_BYTES][0]
+    h3 = [4 * sdh.FRAME_BYTES + sdh.Channel(number, False).h3[0] for number in (0, 1)]
+    sent = [stream.data[position + sdh.FRAME_BYTES] for position in h3]
+    lanes = [frame["words"][32] >> 8 & 0xFF, frame["words"][35] & 0xFF]
+    expect(lanes == sent, "B3 and J1 in H3 are captured %s %s" % (lanes, sent))
+    expect(drop[h3[1]][2] == 1 and not drop[h3[0]][2], "J1 in H3 is marked on the drop bus")
+
+
 def test_framing():
     stream = source.Stream(generate.AU4_MASK, 32, 1, generate.POINTERS)
     stream.bad_framing = set(range(2, 31))
@@ -363,7 +436,7 @@ def test_transmit_rules():
 def test_transmit_halves():
     """Every flip copies, the first after a transmit reset included, a
     release next to a flip may land on either side of it, and a flip inside
-    a core reset copies nothing."""
+    a core reset is copied as the core leaves reset."""
     us = 1000.0
 
     def release(time, value):
@@ -386,14 +459,13 @@ def test_transmit_halves():
     except ValueError:
         expect(True, "a flip next to a core reset is refused")
 
-    # a flip inside a core reset switches the write half with no copy
+    # a flip inside a core reset is copied as the core leaves it
     core.releases = core.releases[:3]
     core.core_resets = [(300 * us, 400 * us)]
-    for copied, expected in ((False, 0xD), (True, 0xB)):
-        sent = system.transmit_halves(core, flips, [], [], 6, copied)
-        values = [sorted(written[0] for written, _ in frame[1]) if frame else None for frame in sent]
-        expect(values == [None, [0xA, 0xD], [0xD], [0xB], [expected], [expected]],
-               "a flip inside a core reset, copied %s %s" % (copied, values))
+    sent = system.transmit_halves(core, flips, [], [], 6)
+    values = [sorted(written[0] for written, _ in frame[1]) if frame else None for frame in sent]
+    expect(values == [None, [0xA, 0xD], [0xD], [0xB], [0xB], [0xB]],
+           "a flip inside a core reset is copied as the core leaves it %s" % values)
 
 
 def test_run_files(folder):
@@ -409,13 +481,22 @@ def test_run_files(folder):
             start = transmit.FIRST_COMPARED * sdh.FRAME_BYTES
             stored = vectors.read_stream(os.path.join(path, "tx_expect.hex"))
             current = run.tx[start:run.add_length]
-            expect(stored == current, "%s: tx_expect.hex equals the model" % name)
+            if name in generate.CONTRADICTED:
+                # kept as committed, and listed as long as the model differs
+                expect(stored != current, "%s: tx_expect.hex kept as committed, the model differs (%s)"
+                       % (name, generate.CONTRADICTED[name]))
+            else:
+                expect(stored == current, "%s: tx_expect.hex equals the model" % name)
             line = transmit.scrambled_line(run.tx_frames, sequence=_sequence(run))
             errors = check_tx(current, line[start:run.add_length])
             expect(not errors, "%s: model transmit line passes tx_expect.hex %s" % (name, errors[:3]))
         if run.rx_frames:
             stored = vectors.read_stream(os.path.join(path, "rx_line.hex"))
             expect([value for (value,) in stored] == list(run.rx_line), "%s: rx_line.hex equals the model" % name)
+            first = next(i for i, (_, spe, j1, check) in enumerate(run.drop)
+                         if j1 and not spe and check == receive.CHECK_ALL)
+            stored = vectors.read_stream(os.path.join(path, "drop_expect.hex"))
+            expect(stored == run.drop[first:], "%s: drop_expect.hex equals the model" % name)
         for stream in ("rx_line.hex", "add_bus.hex", "drop_expect.hex", "tx_expect.hex"):
             if os.path.exists(os.path.join(path, stream)):
                 depth = len(vectors.read_stream(os.path.join(path, stream)))
@@ -442,6 +523,9 @@ def main(arguments):
     test_aborts()
     test_receive_round_trip()
     test_framing()
+    test_pointer_counts()
+    test_configuration()
+    test_h3_overhead()
     test_transmit_round_trip()
     test_transmit_rules()
     test_scheduler()

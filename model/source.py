@@ -97,8 +97,9 @@ class Stream:
     """Frames of one direction with pointer actions per channel and frame.
 
     Actions: "inc", "dec", "inc_first", "dec_first", "invalid", "ais",
-    ("ndf", value), ("jump", value) and ("ndf_invalid", value). The last
-    sends NDF with a value past 782 and keeps the VC where it was.
+    ("ndf", value), ("jump", value), ("ndf_invalid", value) and
+    ("pointer", value). The last two send NDF with a value past 782, or
+    NDF normal with any value, and keep the VC where it was.
     """
 
     def __init__(self, au4_mask, frames, seed, pointers, actions=None, bus=False):
@@ -166,6 +167,9 @@ class Stream:
             h1, h2 = sdh.pointer_bytes(pointer, ndf=0)
         elif kind == "ndf_invalid":
             h1, h2 = sdh.pointer_bytes(moved, sdh.NDF_ENABLED)
+            moved = None
+        elif kind == "pointer":
+            h1, h2 = sdh.pointer_bytes(moved)
             moved = None
         elif kind in ("ndf", "jump"):
             pointer = moved

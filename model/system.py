@@ -102,12 +102,15 @@ class Core:
     power_up: the value of every receive half word before its first write,
     random when None.
     shift: (first, delta) moves the captures from index first on by delta ns.
+    near_resets: captures next to a core reset edge are taken as placed,
+    with or without a pulse, instead of being refused.
     """
 
     def __init__(self, operations, program, captures, rx_resets, defects, end_time, power_up=None,
-                 shift=None, transmit=True, bist_times=()):
+                 shift=None, transmit=True, bist_times=(), near_resets=False):
         self.arguments = (operations, program, captures, rx_resets, defects, end_time, power_up)
         self.bist_times = sorted(bist_times)
+        self.near_resets = near_resets
         self.operations = operations
         self.program = program
         self.transmit = transmit
@@ -264,7 +267,7 @@ class Core:
         edge always falls inside the hold.
         """
         holds = sorted(self.core_resets)
-        for capture in self.captures:
+        for capture in [] if self.near_resets else self.captures:
             for begin, end in holds:
                 for edge in (begin, end):
                     if abs(capture["time"] - edge) < MARGIN:
@@ -494,7 +497,8 @@ class Core:
     # ------------------------------------------------------------------------
 
     def shifted(self, shift):
-        core = Core(*self.arguments, shift=shift, transmit=False, bist_times=self.bist_times)
+        core = Core(*self.arguments, shift=shift, transmit=False, bist_times=self.bist_times,
+                    near_resets=self.near_resets)
         core.simulate()
         return core
 
@@ -603,7 +607,7 @@ class Flip:
         self.latest = latest
 
 
-def transmit_halves(core, flips, restarts, clears, frames, copied=False):
+def transmit_halves(core, flips, restarts, clears, frames):
     """Words of the transmit half that each add frame sends, as candidates.
 
     Every flip that the core sees copies the finished half into the new
@@ -611,11 +615,9 @@ def transmit_halves(core, flips, restarts, clears, frames, copied=False):
     reset or BIST (restarts) clears the toggle, so the core writes half 1
     from then on, and BIST (clears) leaves both halves at zero.
 
-    A core reset holds the pulse and the copy but not the level, so a flip
-    inside it changes the write half with no copy, and from the next flip
-    on the words that no event stores again carry the overhead sent before
-    it. With copied set, the copy is done as the core leaves reset instead,
-    which is the behaviour that no release has.
+    A core reset holds the pulse and the copy but not the level. When the
+    level changed during the reset, the copy starts as the core leaves it,
+    and no event has stored in between, so the flip copies as any other.
 
     Returns per frame {word: [(written, count)]}, where written is (value,
     unknown bits) or None, and count is the frame count of the event that
@@ -644,6 +646,8 @@ def transmit_halves(core, flips, restarts, clears, frames, copied=False):
     for flip in flips:
         for begin, end in core.core_resets:
             if begin + MARGIN <= flip.time <= end - MARGIN:
+                if any(begin <= other.time <= end for other in held):
+                    raise ValueError("two transmit flips inside the core reset at %.0f ns" % begin)
                 held.append(flip)
             elif begin - MARGIN < flip.time < end + MARGIN:
                 raise ValueError("transmit flip at %.0f ns next to a core reset" % flip.time)
@@ -682,8 +686,7 @@ def transmit_halves(core, flips, restarts, clears, frames, copied=False):
         elif kind == "held":
             # no event runs in the reset, so the window holds no store
             finished = halves[write]
-            if copied:
-                halves[1 - write] = dict(finished)
+            halves[1 - write] = dict(finished)
             write = 1 - write
             if detail.frame + 1 < frames:
                 sent[detail.frame + 1] = dict(finished)

@@ -26,14 +26,57 @@ plusargs = ["+test=frame_loss"]
 
 # Reset runs beyond the twelve: the resets of reset_core and bist with the
 # scheduler running, the receive half after a core reset alone, and a
-# transmit flip inside a core reset
+# transmit flip inside a core reset, copied as the core leaves reset.
+# tx_flip_core_reset plays the same stimulus and expects no copy, which the
+# design no longer makes. It is a listed miss (make listed-misses) and a row
+# of signoff/pending.
 [[extra_bench]]
 top      = "tohp_tb"
 files    = ["tb/tohp_tb_pkg.sv", "tb/tohp_tb_report.sv", "tb/tohp_tb_case_file.sv", "tb/tohp_tb_clock.sv",
             "tb/tohp_tb_line_player.sv", "tb/tohp_tb_spi_host.sv", "tb/tohp_tb_drop_checker.sv",
             "tb/tohp_tb_tx_checker.sv", "tb/tohp_tb.sv"]
 plusargs = ["+test=reset_core_running", "+test=bist_running", "+test=rx_half_core_reset",
-            "+test=tx_flip_core_reset"]
+            "+test=tx_flip_core_reset_copied"]
+
+# pointer states start again at a configuration that changes a channel
+[[extra_bench]]
+top      = "tohp_tb"
+files    = ["tb/tohp_tb_pkg.sv", "tb/tohp_tb_report.sv", "tb/tohp_tb_case_file.sv", "tb/tohp_tb_clock.sv",
+            "tb/tohp_tb_line_player.sv", "tb/tohp_tb_spi_host.sv", "tb/tohp_tb_drop_checker.sv",
+            "tb/tohp_tb_tx_checker.sv", "tb/tohp_tb.sv"]
+plusargs = ["+test=pointer_reload"]
+
+# invalid pointers and NDFs counted apart, new values with NDF normal invalid
+[[extra_bench]]
+top      = "tohp_tb"
+files    = ["tb/tohp_tb_pkg.sv", "tb/tohp_tb_report.sv", "tb/tohp_tb_case_file.sv", "tb/tohp_tb_clock.sv",
+            "tb/tohp_tb_line_player.sv", "tb/tohp_tb_spi_host.sv", "tb/tohp_tb_drop_checker.sv",
+            "tb/tohp_tb_tx_checker.sv", "tb/tohp_tb.sv"]
+plusargs = ["+test=lop_count"]
+
+# B3 in H3 on receive (AU-4 of STM-1 #1) and on transmit
+[[extra_bench]]
+top      = "tohp_tb"
+files    = ["tb/tohp_tb_pkg.sv", "tb/tohp_tb_report.sv", "tb/tohp_tb_case_file.sv", "tb/tohp_tb_clock.sv",
+            "tb/tohp_tb_line_player.sv", "tb/tohp_tb_spi_host.sv", "tb/tohp_tb_drop_checker.sv",
+            "tb/tohp_tb_tx_checker.sv", "tb/tohp_tb.sv"]
+plusargs = ["+test=h3_overhead_au4"]
+
+# B3, J1 and H4 in H3 on receive (AU-3 of STM-1 #1), B3 in H3 on transmit
+[[extra_bench]]
+top      = "tohp_tb"
+files    = ["tb/tohp_tb_pkg.sv", "tb/tohp_tb_report.sv", "tb/tohp_tb_case_file.sv", "tb/tohp_tb_clock.sv",
+            "tb/tohp_tb_line_player.sv", "tb/tohp_tb_spi_host.sv", "tb/tohp_tb_drop_checker.sv",
+            "tb/tohp_tb_tx_checker.sv", "tb/tohp_tb.sv"]
+plusargs = ["+test=h3_overhead_au3"]
+
+# a frame pulse that cuts entry 1 one cycle after its release, against the slot-start assertion
+[[extra_bench]]
+top      = "tohp_tb"
+files    = ["tb/tohp_tb_pkg.sv", "tb/tohp_tb_report.sv", "tb/tohp_tb_case_file.sv", "tb/tohp_tb_clock.sv",
+            "tb/tohp_tb_line_player.sv", "tb/tohp_tb_spi_host.sv", "tb/tohp_tb_drop_checker.sv",
+            "tb/tohp_tb_tx_checker.sv", "tb/tohp_tb.sv"]
+plusargs = ["+test=slot_start_cut"]
 
 # -----------------------------------------------------------------------------
 # Power

@@ -8,7 +8,7 @@
 # Builds the bench with Verilator on the design's RTL and plays each listed
 # miss. It prints each run's outcome and fails while any of them fails, so a
 # fix shows as a pass here. A crash, a time-out or a run without a verdict
-# line is an error, never a pass.
+# line is an error, never a pass. With no run listed it passes and says so.
 
 set -u
 
@@ -18,9 +18,11 @@ json=$root/design.json
 limit_s=600
 threads=4
 
-# tx_flip_core_reset_copied expects the copy when the core leaves a reset
-# inside which the transmit toggle flipped, which the design does not make.
-runs=(tx_flip_core_reset_copied)
+# tx_flip_core_reset is a locked case that expects no copy after a transmit
+# flip inside a core reset. The design copies it as the core leaves reset
+# (tx_flip_core_reset_copied), so the case's expectation is contradicted and
+# it stays listed here, unedited.
+runs=(tx_flip_core_reset)
 
 fail() {
     echo "LISTED-MISSES FAIL: $*"
@@ -32,6 +34,11 @@ for tool in verilator python3 timeout; do
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT not set"
 [ -f "$json" ] || fail "$json not found"
+
+if [ ${#runs[@]} -eq 0 ]; then
+    echo "LISTED-MISSES PASS: no run is listed as a miss"
+    exit 0
+fi
 
 rm -rf "$work"
 mkdir -p "$work" || fail "cannot make $work"
