@@ -209,6 +209,14 @@ proc tohp_leaf_cell {points span} {
     return ""
 }
 
+# Whether these sinks cannot share one leaf
+proc tohp_leaf_misfit {points} {
+    if {[tohp_span $points] > $::leaf_span} {
+        return 1
+    }
+    return [expr {[llength $points] > 1 && [tohp_across_macro $points]}]
+}
+
 # A tree cell's site: the centre of its loads, or, where that centre lies on
 # an SRAM, the load nearest to it. The legaliser moves a cell off an SRAM to
 # the nearest row, which can be on the far side from its loads: in route-12,
@@ -323,8 +331,12 @@ proc tohp_node {input from points prefix} {
         return
     }
     if {[llength $points] <= $::fanout} {
-        # sinks too far apart for one leaf
-        set parts [tohp_cut_until $points tohp_span $::leaf_span]
+        # Sinks too far apart for one leaf, or on two sides of an SRAM, are
+        # cut into leaves below this node at once. Cut in two a level at a
+        # time, a lone SRAM clock pin went three levels deeper than the
+        # registers beside it (dmem0 in route-17, 0.86 ns late against its
+        # read data's capture registers).
+        set parts [tohp_cut_until $points tohp_leaf_misfit 0]
         if {[llength $parts] < 2} {
             set parts [tohp_even_parts $points 2]
         }
