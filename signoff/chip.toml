@@ -93,9 +93,9 @@ reason = "The pin reset and the soft resets reach each domain through its own re
 scheme = "qualified"
 from   = ["u_core.u_rx_config.held_enable", "u_core.u_rx_config.held_au4",
           "u_core.u_tx_config.held_enable", "u_core.u_tx_config.held_au4"]
-to     = ["u_core.u_rx_config.cfg_enable", "u_core.u_rx_config.cfg_au4",
+to     = ["u_core.u_rx_config.cfg_enable", "u_core.u_rx_config.cfg_au4", "u_core.u_rx_config.cfg_restart",
           "u_core.u_tx_config.cfg_enable", "u_core.u_tx_config.cfg_au4"]
-reason = "The line configuration is held in the core while the request toggle crosses, and the line side loads it when the synchronized toggle changes."
+reason = "The line configuration is held in the core while the request toggle crosses, and the line side loads it, and the mask of the receive channels that it changes, when the synchronized toggle changes."
 
 [[crossing]]
 scheme = "other"
