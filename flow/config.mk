@@ -148,9 +148,15 @@ export DETAILED_ROUTE_END_ITERATION = 30
 export ECO_ROUNDS           = 3
 export TOHP_ECO_HOLD_TARGET = 0.025
 
+# Setup likewise repeats to 0.45 ns, above the release goal of 0.40 ns at
+# the slow corner: route-17's copy read +0.135 ns (scheduler read_select to
+# next_entry, buf_1 and buf_2 on nets of 120 to 370 fF), which the repair
+# left alone at its margin of 0.05 ns.
+export TOHP_ECO_SETUP_TARGET = 0.45
+
 # The route stage erases the repair settings of the earlier stages, so the
 # repair in its session takes them under names of its own.
-export TOHP_ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export TOHP_ECO_SETUP_MARGIN = $(TOHP_ECO_SETUP_TARGET)
 export TOHP_ECO_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
 export TOHP_ECO_CAP_MARGIN   = $(CAP_MARGIN)
 

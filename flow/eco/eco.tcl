@@ -178,6 +178,7 @@ set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 # round. A round therefore follows whenever the written copy, read on
 # sign-off's extraction, holds less than the target.
 set hold_target [expr {[info exists ::env(TOHP_ECO_HOLD_TARGET)] ? $::env(TOHP_ECO_HOLD_TARGET) : 0.0}]
+set setup_target [expr {[info exists ::env(TOHP_ECO_SETUP_TARGET)] ? $::env(TOHP_ECO_SETUP_TARGET) : 0.0}]
 if {$::eco_in_session} {
     set drt_args $::all_args
 } else {
@@ -351,14 +352,14 @@ proc tohp_repair_electrical {misses} {
 set ::tohp_misses {}
 if {$::eco_in_session} {
     lassign [tohp_check before 1] setup hold electrical
-    set needed [expr {$setup < 0 || $hold < $hold_target || $electrical > 0}]
+    set needed [expr {$setup < $setup_target || $hold < $hold_target || $electrical > 0}]
     if {$needed} {
         tohp_report "before repair"
     }
 } else {
     tohp_extract before
     tohp_report "before repair"
-    set needed [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_target}]
+    set needed [expr {[sta::worst_slack -max] < $setup_target || [sta::worst_slack -min] < $hold_target}]
 }
 
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -495,11 +496,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     if {$::eco_in_session} {
         lassign [tohp_check round$round [expr {$round < $rounds}]] setup hold electrical
-        set needed [expr {$setup < 0 || $hold < $hold_target || $electrical > 0}]
+        set needed [expr {$setup < $setup_target || $hold < $hold_target || $electrical > 0}]
     } else {
         tohp_extract round$round
         tohp_report "after round $round"
-        set needed [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_target}]
+        set needed [expr {[sta::worst_slack -max] < $setup_target || [sta::worst_slack -min] < $hold_target}]
     }
 }
 
