@@ -253,7 +253,7 @@ module rx_capture (
                 waiting[index] <= '0;
             end
         end else if (waiting_push) begin
-            waiting[waiting_count] <= '{half: stream_half, address: poh_address, lane: poh_lane, data: drop_data};
+            waiting[waiting_count] <= {stream_half, poh_address, poh_lane, drop_data};
             waiting_count          <= waiting_count + 2'd1;
         end else if (waiting_write) begin
             waiting[0]    <= waiting[1];
