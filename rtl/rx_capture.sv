@@ -427,9 +427,9 @@ module rx_capture (
                 a_din       <= {4{drop_data}};
                 write_lanes <= lane_enable(stream_lane);
             end else if (waiting_write) begin
-                a_addr      <= {waiting[0].half, waiting[0].address};
-                a_din       <= {4{waiting[0].data}};
-                write_lanes <= lane_enable(waiting[0].lane);
+                a_addr      <= waiting[0][17:10];
+                a_din       <= {4{waiting[0][7:0]}};
+                write_lanes <= lane_enable(waiting[0][9:8]);
             end else if (status_write) begin
                 a_addr      <= {frame_number[0], status_address};
                 a_din       <= status_data;
