@@ -17,8 +17,8 @@ metal-only revision of release 1.1 (release 1.2), R23 to R26 the
 functional metal-only revision of release 1.2 (release 1.3), and R27 to R31
 the all-layer respin of release 1.3 for power and area (release 2.0). Every
 finding below held for the plan and is fixed in the Madurai-TOHP
-Specification or the flow, except R24, which the specification states as a
-limitation. The last column
+Specification or the flow. R24 was a stated limitation of releases 1.1 to
+2.0 and is fixed in release 2.1. The last column
 names the bench run (``+test=NAME``), script or sign-off check that covers
 it.
 
@@ -266,14 +266,15 @@ it.
        changes the write half with no copy, and the words that no event
        stores again go out with older overhead from the next flip on.
      - medium
-     - Not fixed. The specification states the behaviour as a limitation of
-       every release (section 8.1), and the integration notes give the host
-       rule: after a core reset, the events store again every transmit
-       overhead word that they do not store in every frame.
-     - ``tx_flip_core_reset``: a core reset spanning a transmit flip with
-       the scheduler stopped, the add frames after the next two flips
-       checked against the stated behaviour. ``tx_flip_core_reset_copied``,
-       which expects the copy, is a listed miss.
+     - Release 2.1: the transmit edge detector keeps the last level whose
+       copy has ended, through a core reset, and gives one pulse as it
+       leaves a core reset when the level moved or its copy was cut short
+       (specification, section 8.1). Releases 1.1 to 2.0 state it as a
+       limitation with a host rule in the integration notes.
+     - ``tx_flip_core_reset_copied``: a core reset spanning a transmit flip
+       with the scheduler stopped, the copy expected as the core leaves
+       reset. ``tx_flip_core_reset`` (locked), which expects no copy, is a
+       listed miss of release 2.1.
    * - R25
      - All patches in ``eco/`` go into one patched copy, so a release 1.3
        patch there gives release 1.2's configuration 1.3's RTL and bench
@@ -573,9 +574,9 @@ R23 to R26 concern release 1.3. The results below are from run ``eco-07``
      - bench, faults
    * - R24
      - ``tx_flip_core_reset``; ``tx_flip_core_reset_copied`` (listed miss)
-     - not fixed: a full fix needs a second register (``eco-07``, section
-       3). ``tx_flip_core_reset`` passes on 1.2 and 1.3 and fails on 1.1;
-       ``tx_flip_core_reset_copied`` fails on every release.
+     - ``tx_flip_core_reset`` passes on 1.2 to 2.0 and fails on 1.1 and
+       2.1; ``tx_flip_core_reset_copied`` fails on 1.1 to 2.0 and passes on
+       2.1 (respin commit e1357b4, bench under Verilator).
      - bench
    * - R25
      - ``make signoff`` of releases 1.1, 1.2 and 1.3 from a clean clone

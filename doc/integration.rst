@@ -605,10 +605,14 @@ power is left out), and the SRAM Liberty gives only scalar power entries.
    standby against full load, standard cells              10.8%     ``tests/standby_power.sh``
    =========================================== ========== ========= =============================
 
-The two full-load figures differ because sign-off averages the whole
-``workload`` run, which begins with the set-up over SPI, while the standby
-script measures a 125 us window late in the run. The limit on standby is 15%
-of full-load standard-cell power.
+The two totals differ because sign-off averaged the whole ``workload`` run
+in ``route-09``, which begins with the set-up over SPI and fires the
+scheduler for three frames only, so its 65.83 mW is less than full load.
+The standby script's full-load figures come from the scheduler frame of 764
+to 889 us of that run, in which every channel carries traffic and every
+entry fires once (74.1 mW in all). From release 2.1 on, sign-off's power
+and IR-drop checks take the same frame (section 18). The limit on standby
+is 15% of full-load standard-cell power.
 
 The static IR drop must stay under 2% per rail at 1.25 times full-load power,
 which is 1.6% (19.2 mV) at full-load power. The worst drop of each rail in
@@ -624,7 +628,8 @@ which is 1.6% (19.2 mV) at full-load power. The worst drop of each rail in
    ========== ============================== ===============================
 
 Sign-off's analysis is static, takes each instance's power from the
-``workload`` power check above, and feeds each rail at its five pad pins
+``workload`` power check above (in ``route-09`` the whole-run average, below
+full load), and feeds each rail at its five pad pins
 with ideal sources. It leaves out the pads' own current and does not analyse
 IOVDD and IOVSS, so its figures are estimates as well. It finds the worst VDD
 drop on a hold buffer at (1,522, 1,240) um and the worst VSS drop on a clock
@@ -1204,10 +1209,14 @@ are unchanged. The pad order is checked against release 1.3's by
    core                               1,706.88 x 1,708.56 um  1,683.84 x 1,685.88 um
    pad pitch south, north             98 um, 208 um           97 um, 206 um
    standard cells                     831,313 um2             799,301 um2
-   standard-cell power (sign-off)     25.90 mW                14.21 mW
-   chip power, full load (sign-off)   65.8 mW                 54.1 mW
+   standard-cell power, run average   25.90 mW                14.21 mW
+   chip power, run average            65.8 mW                 54.1 mW
    static IR drop, VDD / VSS          0.330% / 0.244%         0.212% / 0.147%
    ================================== ======================= =======================
+
+The power figures and the IR drop of both releases rest on sign-off's
+average over the whole ``workload`` run, which lies below full load
+(section 10). Release 2.1's full-load figures are in section 18.
 
 17.2 Changes for the tester
 ---------------------------
@@ -1241,7 +1250,7 @@ tied pins.
 Pinout, pad order, names and edges, supply pads, the SPI register map, the
 test and BIST modes and the port timing budgets are release 1.3's; the
 host rules of section 6 still apply, including that for a transmit flip
-inside a core reset (listed miss ``tx_flip_core_reset_copied``). Release
+inside a core reset. Release
 2.0 misses three of its own power and area targets, which change nothing
 at the board: standard-cell area (799,301 um2 against 770,000), repair and
 hold buffers (77,994 um2 against 40,000) and the standby ratio (15.4%
@@ -1249,3 +1258,67 @@ against 15%, an estimate from typical-corner power); its register clock
 latency at the slow corner (core 3.696 ns at most) is longer than release
 1.3's (3.362 ns). The I/O timing at the pads is held by sign-off's port
 budgets in every mode.
+
+18. Release 2.1
+===============
+
+Release 2.1 is a respin of release 2.0 for five design faults. Its pinout,
+pad order, names and edges, die, core, macros, clocks, modes, register map
+and port timing budgets are release 2.0's. It is run ``route-18``
+(``runs/route-18.rst``), signed off with SIGNOFF PASS, and its hand-off
+views are written by ``make handoff`` from the build. The figures below are
+``route-18``'s.
+
+18.1 Changes for the host
+-------------------------
+
+The changes of function are given in the specification: a line
+configuration that changes a channel's enable bit or its STM-1's AU-4 bit
+restarts that channel's pointer state at its arrival (section 6.2), LOP is
+counted as ITU-T G.783 counts it (section 6.2), a path overhead byte in H3
+of STM-1 #1 is captured and a B3 in H3 carries the BIP-8 (sections 7 and
+8), and a transmit flip inside a core reset, or a copy that a core reset
+cuts short, is copied as the core leaves reset (section 8.1). The host rule
+of section 6 for a transmit flip inside a core reset is therefore not
+needed in release 2.1.
+
+18.2 Power at full load
+-----------------------
+
+Sign-off's power and IR-drop checks take the scheduler frame of 764 to 889
+us of the ``workload`` run, in which every channel is provisioned and
+carries traffic and every scheduler entry fires once. The figures are
+estimates, at the typical corner with activity from a simulation without
+cell delays, as in section 10. The table gives them.
+
+.. table::
+
+   =========================================== ================== ===========================
+   Figure                                      Full load          Source (``route-18``)
+   =========================================== ================== ===========================
+   standard cells, clock network               5.11 mW            sign-off power check
+   standard cells, registers                   9.76 mW            sign-off power check
+   standard cells, other logic                 3.02 mW            sign-off power check
+   macros                                      0.67 mW            sign-off power check
+   pads                                        42.43 mW           sign-off power check
+   total                                       60.99 mW           sign-off power check
+   static IR drop, VDD                         0.360% (4.32 mV)   sign-off IR check
+   static IR drop, VSS                         0.150% (1.81 mV)   sign-off IR check
+   standby against full load, standard cells   14.8%              ``tests/standby_power.sh``
+   =========================================== ================== ===========================
+
+For the supply budget, 1.25 times full-load power is 76.2 mW. The drop
+stays far below the limit of 1.6% at full-load power. Release 2.0's figures
+in section 17 are averages over the whole run and lie below full load.
+
+18.3 What is open
+-----------------
+
+Utilization is 53.6%, over the band of 51% to 53%, because the respin
+added about 20,000 um2 of cells (818,465 um2 in all) in release 2.0's core.
+It changes nothing at the board. Repair and hold buffers (82,812 um2
+against 40,000) and register clock latency stay open as in release 2.0.
+With the drawn fill extracted, hold at one scan input of scheduler entry 3
+reads +16 ps at the fast corner against the goal of +20 ps (+55 ps on
+sign-off's extraction), which concerns the tester's shift timing margin
+only slightly and is open.

@@ -1216,7 +1216,9 @@ width rounded up to whole sites of 0.48 um and the height to whole rows of
 
 A routed chip is accepted between 51% and 53% utilization. Release 2.0 (run
 ``route-14``) lies near the top of that band, because its cells take 29,301
-um2 more than planned.
+um2 more than planned. Release 2.1 (run ``route-18``) keeps this outline
+with 818,465 um2 of cells, 53.6%, and so lies above the band. Within it
+the core would need about 11 um more on a side.
 
 14.2 Die size
 -------------

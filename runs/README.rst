@@ -63,6 +63,8 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    route-15   de99c24  sign-off   +0.596 (30)   0           +0.029   0          0     37,936        799,301 um2
    lat-01     56c00e4  global rt. -0.056 (31)   not read    n/a      0          n/a   not read      not read
    route-16   56c00e4  sign-off   +0.930 (32)   0           +0.025   0          0     not read      800,250 um2
+   route-17   e1357b4  sign-off   +0.135 (33)   0           +0.051   54 / 0     0     not read      821,711 um2
+   route-18   62fb9ec  sign-off   +0.525 (34)   0           +0.039   0          0     not read      818,465 um2
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 \(1) From a global route of the placed database run apart from the flow.
@@ -135,7 +137,12 @@ bit for bit that of ``route-14`` (``route-15.rst``). (31) Tree-stage trials
 on ``route-15``'s placement judged by register latency at global route;
 the figure is the last trial's global-route estimate (``lat-01.rst``).
 (32) ``lat-01``'s last tree from a clean clone, SIGNOFF PASS, strict
-antenna deck failed (``route-16.rst``).
+antenna deck failed (``route-16.rst``). (33) The respin's RTL with release 2.0's scripts in the
+working checkout; the first global route overflowed (54), and with the
+capacity of 1715b98 it had none; SIGNOFF FAIL on crossings and the setup
+goal (``route-17.rst``). (34) Release 2.1: ``route-17``'s placement, the
+tree of 639972f, global route with 1715b98's capacity and the routed
+repair of 62fb9ec, sign-off at 29a52e6 (``route-18.rst``).
 
 2. Sizing
 =========

@@ -17,9 +17,41 @@ are in `doc/interface.rst`, the data for chip integration in
 `doc/integration.rst`, and the review findings with their tests in
 `doc/design_review.rst`.
 
-The tree holds release 1.3's function: the RTL, model, bench and bench
-cases of the metal-only revisions 1.2 and 1.3 are folded into `rtl/`,
-`model/`, `tb/` and `tests/cases`, and the bench is the locked one.
+The tree holds release 2.1's function: release 1.3's, folded into `rtl/`,
+`model/`, `tb/` and `tests/cases` with the locked bench, and the five
+mends of the respin below.
+
+**Release 2.1** is the respin of release 2.0 for five design faults, built
+by run `route-18` (record `runs/route-18.rst`; design files of commit
+29a52e6, record and documents of the commit tagged `2.1`, named under
+Releases):
+
+- A line configuration that changes a channel's enable bit, or its
+  STM-1's AU-4 bit, puts that channel back to its start state at the
+  configuration's arrival: LOP until three equal pointers and no VC marked
+  on the drop bus from the old pointer (run `pointer_reload`).
+- LOP counting follows ITU-T G.783: a new pointer value counts as an
+  invalid pointer, and eight invalid pointers or eight NDFs give LOP on two
+  counts, an NDF ending a run of invalid pointers (`lop_count`).
+- A path overhead byte that a negative justification puts into H3 of
+  STM-1 #1 is captured into its path overhead word, and a B3 in H3 is sent
+  as the BIP-8 of the previous VC (`h3_overhead_au4`, `h3_overhead_au3`).
+- The slot-start assertion judges the event that runs, so a start right
+  after a cut no longer trips it (`slot_start_cut`).
+- A transmit flip inside a core reset, and a copy that a core reset cuts
+  short, are copied as the core leaves reset (`tx_flip_core_reset_copied`).
+
+`signoff run` gave SIGNOFF PASS on `tohp` (30 passed; frozen, rebuilt,
+levels and record not applicable), with setup +0.525 ns and hold +0.039 ns,
+and `--release` @RELEASE@. Sign-off's power and IR-drop checks now judge
+full load, the scheduler frame of 764 to 889 us of the workload run in
+which every channel is provisioned and every entry fires: chip 60.99 mW,
+standard cells 17.89 mW, IR drop 0.360% on VDD (`route-18`). Open: the
+utilization of 53.6% is over its band of 51% to 53%, and repair and hold
+area and register latency stay missed as in release 2.0, and hold with the
+drawn fill reads +16 ps at one endpoint against its goal of 20; the locked case
+`tx_flip_core_reset`, which expects the old behaviour of the fifth fault,
+fails and is a listed miss. The standby ratio, 14.8%, now meets its limit.
 
 **Release 2.0** is the all-layer respin of release 1.3 for power and area,
 built from this tree by run `route-14` (record `runs/route-14.rst`; design
@@ -34,15 +66,34 @@ open below (cell area, repair and hold area, standby ratio), and so is
 register latency. Releases 1.1 to 1.3 are rebuilt from the tree of their
 record (see Releases).
 
-![Routed tohp chip of release 2.0, run route-14: pads (yellow), SRAM macros (red), standard cells (blue), top-metal grid](runs/route-14.png)
+![Routed tohp chip of release 2.1, run route-18: pads (yellow), SRAM macros (red), standard cells (blue), top-metal grid](runs/route-18.png)
 
-The picture is the routed database of run `route-14`, release 2.0.
-`runs/route-13.png` and `runs/route-12.png` are the two candidates before
+The picture is the routed database of run `route-18`, release 2.1.
+`runs/route-14.png` is release 2.0's, `runs/route-13.png` and `runs/route-12.png` are the two candidates before
 it, `runs/route-10.png` the first full build of release 2.0, and
 `runs/tohp_final.png` is `route-09`'s (release 1.1, whose cells and layout
 releases 1.2 and 1.3 keep).
 
 ## Status
+
+### Release 2.1
+
+| Item | State |
+|---|---|
+| Pointer state at a configuration change | closed (`route-18`): restart at the arrival of a load that changes a channel's enable or its STM-1's AU-4 bit; run `pointer_reload` fails on release 2.0's RTL and passes |
+| LOP counting (ITU-T G.783) | closed (`route-18`): new values count as invalid pointers, NDFs on their own count; run `lop_count` fails on release 2.0's RTL and passes |
+| Overhead carried in H3 | closed (`route-18`): path overhead in H3 of STM-1 #1 captured through a three-place queue, B3 in H3 sent as the BIP-8; runs `h3_overhead_au4` and `h3_overhead_au3` fail on release 2.0's RTL and pass |
+| Slot-start assertion after a cut | closed (`route-18`): the assertion judges the running event; run `slot_start_cut` fails on release 2.0's RTL through the assertion and passes |
+| Transmit flip inside a core reset (R24) | closed (`route-18`): copied as the core leaves reset, and a copy cut short is made again; `tx_flip_core_reset_copied` passes and is an extra run; the locked case `tx_flip_core_reset` expects no copy, fails, and stays unedited as a listed miss (`make listed-misses`) and a row of `signoff/pending` |
+| Full-load power and IR drop | closed (`route-18`): sign-off's power window is 764 to 889 us of the workload run; chip 60.99 mW, standard cells 17.89 mW, IR drop 0.360% VDD and 0.150% VSS; figures of earlier runs are marked as whole-run averages here and in the integration notes |
+| Documents (clock tree and outline of release 2.0, slot 0 stretch, behaviour left open, times) | closed: specification, interface and integration notes |
+| Layout and sign-off | closed (`route-17`, `route-18`): `route-17` overflowed at global route (54) and failed crossings and the setup goal; with the global-route capacity, the tree and the routed repair mended, `route-18` gave SIGNOFF PASS (30 passed) and `--release` @RELEASE@ |
+| Utilization | open (`route-18`): 53.6% against 51% to 53%; the core needs about 11 um more on a side, a new outline and layout (`signoff/pending`) |
+| Repair and hold area, register latency | open as in release 2.0 (`route-18`: 82,812 um2; 3.670 / 3.019 / 3.545 ns) |
+| Hold with the drawn fill | open (`route-18`): +0.016 ns against +0.020 ns at one scan input of scheduler entry 3 at the fast corner (+0.055 ns on sign-off's extraction); needs an ECO and a new sign-off (`signoff/pending`) |
+| Standby ratio | met (`route-18`): 14.8% against 15% |
+
+### Release 2.0
 
 Release 2.0 keeps release 1.3's function, pinout, pad order, macros,
 clocks, modes and locked limits, with a new netlist and layout. Every
@@ -158,7 +209,7 @@ crossing check sees one register per crossing.
 | No unknown control output after reset (four-state) | `tests/four_state.sh` passes | `route-09` | met |
 | Memory BIST on the netlist, `add_clk` at a random phase and stopped (R2) | pass on the final netlist, all eight macros, `bist_done` at core cycle 5,160 (limit 5,189), `bist_fail` low | `route-09` | met |
 | Standby power under 15% of full-load standard-cell power (R9) | 10.8% on the routed chip (estimate) | `route-09` | met |
-| Static IR drop under 1.6% at full-load power | VDD 0.330% (3.96 mV), VSS 0.244% (2.92 mV) | `route-09` | met |
+| Static IR drop under 1.6% at full-load power | VDD 0.330% (3.96 mV), VSS 0.244% (2.92 mV), at the power averaged over the whole workload run, below full load | `route-09` | met |
 | Spare groups near 1.5% of cell area, every cell within 200 um | 49 groups, 1.43% of cell area, farthest cell 175.7 um | `route-09` | met |
 | Zero DRC, LVS and antenna errors on the final GDS | DRC 0 (863 rules with density), LVS 26 of 26, antenna 0 nets | `route-09` | met |
 | Sign-off checks lock, design, bench, coverage, mutants | all pass: lines 98.5%, branches 95.5%, mutants 28 of 30 and 19 of 20 | `route-09` | met |
@@ -184,7 +235,7 @@ The other results of the same run:
 
 | Item | Result |
 |---|---|
-| Power at full load | 65.8 mW (sign-off, typical corner, workload activity, pads' switching in; estimate) |
+| Power, averaged over the whole workload run | 65.8 mW (sign-off, typical corner, pads' switching in; estimate). The run includes the set-up over SPI and fires the scheduler for three frames only, so this is less than full load; the full-load frame read 74.1 mW (`tests/standby_power.sh`) |
 | Standby power | 10.8% of full-load standard-cell power (`tests/standby_power.sh`; estimate) |
 | IR drop per rail | VDD 0.330% (3.96 mV), VSS 0.244% (2.92 mV); static, supplies at the pads, the pads' own current left out |
 | DRC | 0 markers (863 rules of the kit's deck, density included); the kit's 961 Pad.fR markers where its bond pads meet its I/O cells are not counted |
@@ -261,13 +312,33 @@ run `lop_start` (LOP of an enabled channel before its first pointer
 evaluation) failed on the frozen RTL, passes since e7bdd0b, and runs in
 `make signoff` (`tests/long_runs.sh`).
 
+The respin of release 2.1 adds five extra runs from the reference model,
+each of which fails on release 2.0's RTL for its fault and passes on the
+respin's (played under Verilator at 4 threads): `pointer_reload` (LOP from
+a configuration that re-enables channels within a frame, or changes an
+STM-1 between AU-3 and AU-4, drop bus low until three equal pointers),
+`lop_count` (LOP after eight new values, after eight invalid pointers with
+one errored new value among them, and after eight NDFs, no LOP where an NDF
+breaks a run of invalid pointers), `h3_overhead_au4` and `h3_overhead_au3`
+(B3, J1 and H4 carried in H3 by a negative justification captured into
+`ohb_rx`, and B3 in H3 sent as the BIP-8) and `slot_start_cut` (a frame
+pulse that cuts entry 1 one cycle after its release, on which release
+2.0's slot-start assertion fails). `tx_flip_core_reset_copied` passes on
+the respin and is an extra run. The locked case `tx_flip_core_reset`
+expects no copy after a transmit flip inside a core reset, which the
+respin makes, so it fails on the respin (sequence number rise 0 where 255
+is due, at the first add frame after the second flip). It is kept unedited
+as a listed miss (`make listed-misses`) and a row of `signoff/pending`, and
+it is not in the extra bench.
+
 The bench is release 1.3's, locked. `reset_core` has four core resets: two
 at receive toggle 1 with the scheduler running, one checking the half that
 the first event reads (J0 of the last complete frame) and one checking that
 the scheduler aligns at the first receive flip, and two at transmit toggle
 1 and 0 with the scheduler stopped. `reset_rx` has its first receive reset
 at receive toggle 1. The extra runs are `frame_loss`, `reset_core_running`,
-`bist_running`, `rx_half_core_reset` and `tx_flip_core_reset`, and three
+`bist_running`, `rx_half_core_reset`, `tx_flip_core_reset_copied` and the
+five runs of the respin above, and three
 faults (`tests/faults/`) restore the transmit detector of release 1.1 and
 the receive detector and arming of release 1.2; each must fail its run
 (`reset_tx`, `reset_core`). Release 1.3's reset runs against the three
@@ -279,9 +350,15 @@ releases' RTL are in `runs/eco-09.rst`:
 | `reset_tx`, `bist` | fail | pass | pass |
 | `reset_core`, `rx_half_core_reset` | fail | fail | pass |
 | `tx_flip_core_reset` | fail | pass | pass |
-| `tx_flip_core_reset_copied` (listed miss, `make listed-misses`) | fail | fail | fail |
+| `tx_flip_core_reset_copied` | fail | fail | fail |
 
-On release 2.0's RTL the draw has changed: `route-10`'s sign-off run kills
+On release 2.0 both `tx_flip_core_reset` runs keep release 1.3's outcome;
+on release 2.1 `tx_flip_core_reset` fails and `tx_flip_core_reset_copied`
+passes.
+
+On release 2.1's RTL (`route-18`'s sign-off run) the bench with the extra
+runs kills 30 of 30 mutants over all modules and 19 of 20 in control
+logic; mutant 90 (below) is again the one survivor. On release 2.0's RTL the draw has changed: `route-10`'s sign-off run kills
 29 of 30 over all modules and 18 of 20 in control logic by the bench alone,
 and mutant 90 (below) is the one survivor with the extra bench;
 `MUTANTS="90 15 96" make mutant-proofs` proves 90 and fails on 15 and 96, as
@@ -306,9 +383,11 @@ toggle while the engine is idle:
 
 Weaknesses known and left open:
 
-- Release 2.0 misses three of its targets, standard-cell area, repair and
-  hold area and the standby ratio, each after three attempts, and its
-  register latency is longer than release 1.3's (Status). The cell area
+- Release 2.1 misses utilization (53.6%, band 51% to 53%): its core is
+  release 2.0's and the respin added about 20,000 um2 of cells. Release
+  2.0 missed standard-cell area, repair and hold area and the standby
+  ratio, each after three attempts; release 2.1 meets the standby ratio.
+  Register latency of both is longer than release 1.3's (Status). The cell area
   goal was taken out of `signoff/tohp.toml` so that the release could go
   on; `area_limits`, `standby_power` and `clock_latency` stand open in
   `signoff/pending`.
@@ -335,9 +414,6 @@ Weaknesses known and left open:
 - The reference model's rule that the sequence rises from 0 to 2 is wrong
   after a core reset with the scheduler enabled; the bench runs place their
   resets clear of it.
-- Release 1.3's open case `tx_flip_core_reset_copied` now needs two spare
-  flops in a metal-only fix of release 2.0, not one: the folded transmit
-  detector has no arming flop left to reuse (`runs/spare-01.rst`).
 - The tree-stage power measure was calibrated on `route-09`'s tree and
   read 5.67 mW for the planned tree on `route-09`'s placement; it was not
   compared with sign-off on a release 2.0 tree, and the activity it uses is
@@ -358,11 +434,18 @@ Weaknesses known and left open:
   that event reads the half that the receiver is filling. Release 1.3
   closes it; the integration notes keep a host rule for the earlier
   releases.
-- Every release: a transmit flip inside a core reset, or a copy cut short
-  by one, changes the write half with no copy, so words that no event
-  stores again go out with older overhead (listed miss
-  `tx_flip_core_reset_copied`, host rule in the integration notes,
-  section 6).
+- Releases 1.1 to 2.0: a transmit flip inside a core reset, or a copy cut
+  short by one, changes the write half with no copy, so words that no event
+  stores again go out with older overhead (host rule in the integration
+  notes, section 6). Release 2.1 copies as the core leaves reset. A core
+  reset that overlaps a transmit reset with the toggle at 1 copies too,
+  which the model does not hold and no run plays.
+- Releases 1.1 to 2.0: a configuration that re-enables a channel before
+  its next H2, or changes its STM-1's AU-4 bit, leaves its old pointer
+  state marking the drop bus; new pointer values did not count towards
+  LOP, and one NDF count served both invalid pointers and NDFs; a path
+  overhead byte in H3 of STM-1 #1 was not captured, and a B3 in H3 was
+  sent as the add bus byte. Release 2.1 mends each.
 - The twelve bench runs do not show a pulse from a receive reset's
   clearing edge: the fault `tests/faults/rx_pulse_on_pad_reset.patch`,
   whose pulse register follows the pad reset, passes all twelve, because
@@ -417,6 +500,19 @@ Weaknesses known and left open:
   wires, so why the count read 0 is not known.
 
 ## Releases
+
+**Release 2.1** (tag `2.1`, run `route-18`) is the respin of release 2.0
+for five design faults (above). Synthesis to placement ran at e1357b4
+(`route-17`, whose netlist the RTL of 29a52e6 gives byte for byte), the
+tree at 639972f, global route with 1715b98's capacity, the route stage
+with 62fb9ec's repair, and `make signoff RECORD=--record` at 29a52e6
+(`runs/route-18.rst`). `signoff run` gave SIGNOFF PASS (30 passed), the
+record `runs/signoff.csv` was renewed by that run, `signoff run --release`
+@RELEASE@, and `make handoff` @HANDOFF@. Own scripts: all pass but
+`utilization`, `area_limits`, `clock_latency` and `fill_timing`, which
+stand open in `signoff/pending`. A `make signoff` from a clean clone was not run, so a
+rebuild bit for bit is not shown. Its final database has sha256 9bf789ba...
+(`runs/release-2.1-database.sha256`).
 
 **Release 2.0** (tag `2.0` on 8336f97, run `route-14`) is the all-layer
 respin of release 1.3 for power and area (Status). Its flow ran from the
@@ -492,7 +588,7 @@ run --early` on the placed database.
 | `make long-runs` | the bench runs kept out of CI (`lop_start`); `make signoff` runs them too |
 | `make four-state` | the bench in Icarus from unknown states, control outputs judged for X |
 | `make clear-edge` | the twelve counted runs with the clearing-edge monitor bound into the core, then with the fault `rx_pulse_on_pad_reset`, on which it must fail |
-| `make listed-misses` | the listed miss `tx_flip_core_reset_copied` (fails while it is one) |
+| `make listed-misses` | the listed miss `tx_flip_core_reset`, a locked case whose expectation the respin contradicts (fails while it is one) |
 | `make flow-place` | synthesis, floorplan and placement under `build/flow` |
 | `make flow-check` | placement and the floorplan, scan and constraint checks |
 | `make flow-final` | the flow through clock tree, routing (with the repair against the extraction in the router's session when timing misses) and the final database, netlist and SPEF |
