@@ -16,8 +16,9 @@ script changed after e1357b4). The tree stage ran with 639972f's tree
 script, global route with 1715b98's capacity, and the route stage with the
 routed repair of 62fb9ec, in a work folder beside the checkout; the result
 was moved into ``build/flow`` and ``make signoff RECORD=--record`` ran at
-29a52e6 from the finish stage on, with ``signoff/pending`` as committed in
-the record's commit. No stage of the flow was repeated. A ``make signoff``
+29a52e6 from the finish stage on; ``signoff/pending`` then held the
+utilization row and no standby row, and the fill timing row was added
+after the run (25f6b03). No stage of the flow was repeated. A ``make signoff``
 from a clean clone was not run in this session, so it has not been shown
 that it rebuilds this database bit for bit.
 
@@ -61,6 +62,16 @@ The worst setup path at the slow corner runs from the processor's
 BIST capture registers, +0.356 ns in ``route-17``, no longer appears among
 the worst. The scheduler path of ``route-17`` (+0.135 ns) was repaired in
 the round.
+
+``signoff run --release`` on the same build then passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS tohp: 31 passed; not applicable: frozen, rebuilt, levels
+
+with the record check holding the 19 figures of ``runs/signoff.csv``.
+``make handoff`` wrote the 14 views and read each back (HANDOFF PASS, 150
+s), and ``signoff lock`` gave LOCK PASS in the working checkout.
 
 Power and IR drop are judged in the scheduler frame of 764 to 889 us of
 the ``workload`` run, with every channel provisioned and every entry

@@ -43,7 +43,7 @@ Releases):
 
 `signoff run` gave SIGNOFF PASS on `tohp` (30 passed; frozen, rebuilt,
 levels and record not applicable), with setup +0.525 ns and hold +0.039 ns,
-and `--release` @RELEASE@. Sign-off's power and IR-drop checks now judge
+and `signoff run --release` passed (31 passed). Sign-off's power and IR-drop checks now judge
 full load, the scheduler frame of 764 to 889 us of the workload run in
 which every channel is provisioned and every entry fires: chip 60.99 mW,
 standard cells 17.89 mW, IR drop 0.360% on VDD (`route-18`). Open: the
@@ -87,11 +87,14 @@ releases 1.2 and 1.3 keep).
 | Transmit flip inside a core reset (R24) | closed (`route-18`): copied as the core leaves reset, and a copy cut short is made again; `tx_flip_core_reset_copied` passes and is an extra run; the locked case `tx_flip_core_reset` expects no copy, fails, and stays unedited as a listed miss (`make listed-misses`) and a row of `signoff/pending` |
 | Full-load power and IR drop | closed (`route-18`): sign-off's power window is 764 to 889 us of the workload run; chip 60.99 mW, standard cells 17.89 mW, IR drop 0.360% VDD and 0.150% VSS; figures of earlier runs are marked as whole-run averages here and in the integration notes |
 | Documents (clock tree and outline of release 2.0, slot 0 stretch, behaviour left open, times) | closed: specification, interface and integration notes |
-| Layout and sign-off | closed (`route-17`, `route-18`): `route-17` overflowed at global route (54) and failed crossings and the setup goal; with the global-route capacity, the tree and the routed repair mended, `route-18` gave SIGNOFF PASS (30 passed) and `--release` @RELEASE@ |
+| Layout and sign-off | closed (`route-17`, `route-18`): `route-17` overflowed at global route (54) and failed crossings and the setup goal; with the global-route capacity, the tree and the routed repair mended, `route-18` gave SIGNOFF PASS (30 passed), `--release` passed (31 passed) and `make handoff` wrote and read back its 14 views |
 | Utilization | open (`route-18`): 53.6% against 51% to 53%; the core needs about 11 um more on a side, a new outline and layout (`signoff/pending`) |
 | Repair and hold area, register latency | open as in release 2.0 (`route-18`: 82,812 um2; 3.670 / 3.019 / 3.545 ns) |
 | Hold with the drawn fill | open (`route-18`): +0.016 ns against +0.020 ns at one scan input of scheduler entry 3 at the fast corner (+0.055 ns on sign-off's extraction); needs an ECO and a new sign-off (`signoff/pending`) |
 | Standby ratio | met (`route-18`): 14.8% against 15% |
+
+Release 2.1's figures beside release 2.0's are in `runs/route-18.rst`,
+section 5. The tables below are release 2.0's.
 
 ### Release 2.0
 
@@ -508,7 +511,8 @@ tree at 639972f, global route with 1715b98's capacity, the route stage
 with 62fb9ec's repair, and `make signoff RECORD=--record` at 29a52e6
 (`runs/route-18.rst`). `signoff run` gave SIGNOFF PASS (30 passed), the
 record `runs/signoff.csv` was renewed by that run, `signoff run --release`
-@RELEASE@, and `make handoff` @HANDOFF@. Own scripts: all pass but
+passed (31 passed), and `make handoff` wrote and read back its 14 views
+(150 s); `signoff lock` gave LOCK PASS in the working checkout. Own scripts: all pass but
 `utilization`, `area_limits`, `clock_latency` and `fill_timing`, which
 stand open in `signoff/pending`. A `make signoff` from a clean clone was not run, so a
 rebuild bit for bit is not shown. Its final database has sha256 9bf789ba...
