@@ -23,8 +23,7 @@ mends of the respin below.
 
 **Release 2.1** is the respin of release 2.0 for five design faults, built
 by run `route-18` (record `runs/route-18.rst`; design files of commit
-29a52e6, record and documents of the commit tagged `2.1`, named under
-Releases):
+29a52e6, record and documents of commit f075183, tagged `2.1`):
 
 - A line configuration that changes a channel's enable bit, or its
   STM-1's AU-4 bit, puts that channel back to its start state at the
@@ -504,7 +503,7 @@ Weaknesses known and left open:
 
 ## Releases
 
-**Release 2.1** (tag `2.1`, run `route-18`) is the respin of release 2.0
+**Release 2.1** (tag `2.1` on f075183, run `route-18`) is the respin of release 2.0
 for five design faults (above). Synthesis to placement ran at e1357b4
 (`route-17`, whose netlist the RTL of 29a52e6 gives byte for byte), the
 tree at 639972f, global route with 1715b98's capacity, the route stage
