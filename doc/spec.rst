@@ -1197,28 +1197,27 @@ from the LEF sizes in the PDK.
    ================================== ====== ==================== ==============
 
 The core side is the square root of (cell area + 703,946 um2) / 0.52. It is
-sized for the 770,000 um2 of standard cells that release 2.0 aims at, with the
-width rounded up to whole sites of 0.48 um and the height to whole rows of
-3.78 um, as derived below.
+sized for the 818,465 um2 of standard cells of release 2.1 (run
+``route-18``), with the width rounded up to whole sites of 0.48 um and the
+height to whole rows of 3.78 um, as derived below. The result is the outline
+of releases 1.1 to 1.3.
 
 .. table::
 
    ================================== ============================================
-   Quantity                           Release 2.0
+   Quantity                           Value
    ================================== ============================================
-   standard-cell area, planned        770,000 um2
-   core area at 52%                   2,834,512 um2
-   core side                          1,683.6 um
-   core in the flow                   1,683.84 x 1,685.88 um (3,508 sites, 446 rows)
-   standard cells for 51% to 53%      743,818 to 800,593 um2
-   standard cells of ``route-14``     799,301 um2 (52.95%)
+   standard-cell area                 818,465 um2
+   core area at 52%                   2,927,713 um2
+   core side                          1,711.1 um
+   core in the flow                   1,706.88 x 1,708.56 um (3,556 sites, 452 rows)
+   standard cells for 51% to 53%      783,371 to 841,696 um2
    ================================== ============================================
 
-A routed chip is accepted between 51% and 53% utilization. Release 2.0 (run
-``route-14``) lies near the top of that band, because its cells take 29,301
-um2 more than planned. Release 2.1 (run ``route-18``) keeps this outline
-with 818,465 um2 of cells, 53.6%, and so lies above the band. Within it
-the core would need about 11 um more on a side.
+A routed chip is accepted between 51% and 53% utilization. The core keeps
+release 1.3's 3,556 sites and 452 rows, about 4 um under the exact side,
+which puts 818,465 um2 of cells at 52.2% and keeps the die width in whole
+micrometres within the die limit.
 
 14.2 Die size
 -------------
@@ -1242,11 +1241,11 @@ the seal ring. The east edge carries the most pads and sets the die height.
 Some supply pads break the kit's rules where they abut another pad, so each
 pad has an I/O filler of at least 1 um on each side. The die width follows
 from the core, the 44.8 um supply ring channel on each side, the pad and the
-140 um margin, which gives 1,683.84 + 2 x (44.8 + 180 + 140) = 2,413.4 um,
-rounded up to 2,414 um. The die is 2,414 um by 2,760 um (6.66 mm2, within the
+140 um margin, which gives 1,706.88 + 2 x (44.8 + 180 + 140) = 2,436.5 um,
+rounded up to 2,437 um. The die is 2,437 um by 2,760 um (6.73 mm2, within the
 6,730,000 um2 limit) and is pad-limited in height only. The core's lower left
-corner sits at (364.8, 536.76) um in the die. The south pad row between the
-corner cells is 1,774 um long and holds 18 pads, and the west row of 2,120 um
+corner sits at (364.8, 525.42) um in the die. The south pad row between the
+corner cells is 1,797 um long and holds 18 pads, and the west row of 2,120 um
 holds 23. The pads sit on the edges below.
 
 .. table::
@@ -1284,14 +1283,14 @@ placement is listed below, with the core's lower left corner as origin.
    ============ ============= ================================ =============
 
 The processor block fills the north-west of the core. Its rows are
-416.64 + 30 + 702.83 = 1,149.7 um long, leaving a corridor of 534.1 um to the
+416.64 + 30 + 702.83 = 1,149.7 um long, leaving a corridor of 557.2 um to the
 east edge for the scheduler and the processor's connections south. The
 pipeline runs in the channel between the rows, 220 um high between the IMEMs
 and 274.4 um between the register files, whose bit columns are aligned. The
 data memories sit flush with the east edge under that corridor, from 602.7 um
 to 1,085.4 um below the north edge, and take the load/store address from the
 east end of the channel. The overhead buffers sit in the south corners with
-a corridor of 1,683.84 - 2 x 702.83 = 278.2 um between them. The receive path
+a corridor of 1,706.88 - 2 x 702.83 = 301.2 um between them. The receive path
 runs west to east and the transmit path east to west in the band above them.
 The host port, registers, reset synchronizers and test controller sit in the
 south corridor beside their pads, and the core clock trunk runs north through

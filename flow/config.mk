@@ -53,15 +53,15 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 
 # Square core at 52% utilization, side = sqrt((cells + 703,946 um2 SRAM) /
 # 0.52), the width rounded up to whole 0.48 um sites and the height to whole
-# 3.78 um rows. Macro keep-outs are not in the count. For the planned 770,000
-# um2 of cells that is 3,508 sites by 446 rows (1,683.84 x 1,685.88 um), which
-# holds 51 to 53% for 743,818 to 800,593 um2 of cells, and the rows left by
-# the macros and their keep-outs take 2,035,200 um2 of it. The pad ring
-# and supply ring channel take 364.8 um on each side, so the die is 2,414 um
-# wide. The 26 pads of the east row set the die height of 2,760 um, and the
-# core is centred in it on the row grid.
-export DIE_AREA  = 0 0 2414 2760
-export CORE_AREA = 364.8 536.76 2048.64 2222.64
+# 3.78 um rows. Macro keep-outs are not in the count. Release 2.1 carries
+# 818,465 um2 of cells (route-18), which gives 3,556 sites by 452 rows
+# (1,706.88 x 1,708.56 um), the outline of release 1.3. It holds 51 to 53%
+# for 783,371 to 841,696 um2 of cells. The pad ring and supply ring channel
+# take 364.8 um on each side, so the die is 2,437 um wide. The 26 pads of the
+# east row set the die height of 2,760 um, and the core is centred in it on
+# the row grid.
+export DIE_AREA  = 0 0 2437 2760
+export CORE_AREA = 364.8 525.42 2071.68 2233.98
 
 export FOOTPRINT_TCL       = $(FLOW_DIR)/floorplan/pads.tcl
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan/keep.tcl
@@ -142,11 +142,13 @@ export TOHP_ROUTE_ECO ?= 1
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # Rounds repeat until the routed copy, on sign-off's extraction, holds at
-# least 25 ps of hold at every endpoint: release 2.0's goal is 20 ps on the
-# extraction and 20 ps with the drawn fill, which took 1 ps off route-10's
-# worst endpoint, and route-11's rounds stopped at +22 ps.
+# least 70 ps of hold at every endpoint. The goal is 20 ps on the extraction
+# and 20 ps with the drawn fill, and in route-18 the fill took up to 39 ps
+# at the fast corner from endpoints whose capture clock arrives 0.4 to 0.9
+# ns after the launch clock (about 5% of that skew, one endpoint left at
+# +16 ps). The target leaves room for 50 ps.
 export ECO_ROUNDS           = 3
-export TOHP_ECO_HOLD_TARGET = 0.025
+export TOHP_ECO_HOLD_TARGET = 0.07
 
 # Setup likewise repeats to 0.45 ns, above the release goal of 0.40 ns at
 # the slow corner: route-17's copy read +0.135 ns (scheduler read_select to
