@@ -1321,4 +1321,67 @@ against 40,000) and register clock latency stay open as in release 2.0.
 With the drawn fill extracted, hold at one scan input of scheduler entry 3
 reads +16 ps at the fast corner against the goal of +20 ps (+55 ps on
 sign-off's extraction), which concerns the tester's shift timing margin
-only slightly and is open.
+only slightly. Release 2.2 closes both (section 19).
+
+19. Release 2.2
+===============
+
+Release 2.2 is release 2.1 laid out again in a larger core. Its RTL,
+function, pinout, pad order, names and edges, macros, clocks, modes,
+register map and port timing budgets are release 2.1's. It is run
+``route-19`` (``runs/route-19.rst``), signed off with SIGNOFF PASS, and its
+hand-off views are written by ``make handoff`` from the build. The figures
+below are ``route-19``'s.
+
+19.1 Changes for the board
+--------------------------
+
+The core is sized again at 52% from release 2.1's cells, which gives the
+core and die of release 1.3 (specification, section 14). The die is 23 um
+wider than release 2.1's, so the east row and its bond pads lie 23 um
+further east, and the south and north pads spread to pitches of 98 um and
+208 um. The west row and every pad's height are unchanged.
+
+.. table::
+
+   ================================== ======================= =======================
+   Item                               Release 2.1             Release 2.2 (``route-19``)
+   ================================== ======================= =======================
+   die                                2,414 x 2,760 um        2,437 x 2,760 um
+   core                               1,683.84 x 1,685.88 um  1,706.88 x 1,708.56 um
+   pad pitch south, north             97 um, 206 um           98 um, 208 um
+   utilization                        53.6%                   52.1%
+   ================================== ======================= =======================
+
+19.2 Power at full load
+-----------------------
+
+The figures are taken in the same full-load frame as in section 18.2 and
+are estimates for the same reasons.
+
+.. table::
+
+   =========================================== ================== ===========================
+   Figure                                      Full load          Source (``route-19``)
+   =========================================== ================== ===========================
+   standard cells, clock network               4.90 mW            sign-off power check
+   standard cells, registers                   9.76 mW            sign-off power check
+   standard cells, other logic                 3.02 mW            sign-off power check
+   macros                                      0.67 mW            sign-off power check
+   pads                                        42.43 mW           sign-off power check
+   total                                       60.79 mW           sign-off power check
+   static IR drop, VDD                         0.224% (2.69 mV)   sign-off IR check
+   static IR drop, VSS                         0.156% (1.87 mV)   sign-off IR check
+   standby against full load, standard cells   13.8%              ``tests/standby_power.sh``
+   =========================================== ================== ===========================
+
+19.3 Timing and what is open
+----------------------------
+
+Setup at the slow corner is +0.802 ns and hold at the fast corner +0.070
+ns on sign-off's extraction, and +0.066 ns with the drawn fill extracted,
+so the scan shift margin that section 18.3 names is restored. Repair and
+hold buffers (82,190 um2 against 40,000) and register clock latency (3.238
+ns at most on ``core_clk``) stay open as in releases 2.0 and 2.1, and
+change nothing at the board.
+

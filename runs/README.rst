@@ -65,6 +65,7 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    route-16   56c00e4  sign-off   +0.930 (32)   0           +0.025   0          0     not read      800,250 um2
    route-17   e1357b4  sign-off   +0.135 (33)   0           +0.051   54 / 0     0     not read      821,711 um2
    route-18   62fb9ec  sign-off   +0.525 (34)   0           +0.039   0          0     not read      818,465 um2
+   route-19   506582e  sign-off   +0.802 (35)   0           +0.070   0          0     38,217        815,963 um2
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 \(1) From a global route of the placed database run apart from the flow.
@@ -142,7 +143,11 @@ working checkout; the first global route overflowed (54), and with the
 capacity of 1715b98 it had none; SIGNOFF FAIL on crossings and the setup
 goal (``route-17.rst``). (34) Release 2.1: ``route-17``'s placement, the
 tree of 639972f, global route with 1715b98's capacity and the routed
-repair of 62fb9ec, sign-off at 29a52e6 (``route-18.rst``).
+repair of 62fb9ec, sign-off at 29a52e6 (``route-18.rst``). (35) Release
+2.2: release 1.3's outline and a hold target of 70 ps in the routed
+repair, one flow from an empty build folder and ``make signoff`` at
+506582e; sign-off's figures, SIGNOFF PASS; standard cells without the 980
+spare cells (``route-19.rst``).
 
 2. Sizing
 =========

@@ -17,9 +17,23 @@ are in `doc/interface.rst`, the data for chip integration in
 `doc/integration.rst`, and the review findings with their tests in
 `doc/design_review.rst`.
 
-The tree holds release 2.1's function: release 1.3's, folded into `rtl/`,
-`model/`, `tb/` and `tests/cases` with the locked bench, and the five
-mends of the respin below.
+The tree holds release 2.2: release 2.1's function (release 1.3's, folded
+into `rtl/`, `model/`, `tb/` and `tests/cases` with the locked bench, and
+the five mends of the respin below) in release 1.3's outline.
+
+**Release 2.2** is release 2.1 laid out again in a larger core, built by
+run `route-19` (record `runs/route-19.rst`; flow and `make signoff` at
+commit 506582e from an empty build folder). Its RTL, pinout and pad order
+are release 2.1's. The core is sized again from release 2.1's cells, which
+gives release 1.3's core of 1,706.88 x 1,708.56 um and die of 2,437 x
+2,760 um, and the routed repair holds 70 ps of hold on sign-off's
+extraction, so that the drawn fill leaves at least 20 ps. `signoff run`
+gave SIGNOFF PASS on `tohp` (30 passed), with setup +0.802 ns and hold
++0.070 ns (+0.066 ns with the drawn fill), utilization 52.1%, full-load
+power 60.79 mW and IR drop 0.224% on VDD. Open: repair and hold area
+(82,190 um2 against 40,000) and register latency (3.238 / 3.017 / 3.267
+ns), as in releases 2.0 and 2.1; the locked case `tx_flip_core_reset`
+stays a listed miss.
 
 **Release 2.1** is the respin of release 2.0 for five design faults, built
 by run `route-18` (record `runs/route-18.rst`; design files of commit
@@ -45,10 +59,11 @@ levels and record not applicable), with setup +0.525 ns and hold +0.039 ns,
 and `signoff run --release` passed (31 passed). Sign-off's power and IR-drop checks now judge
 full load, the scheduler frame of 764 to 889 us of the workload run in
 which every channel is provisioned and every entry fires: chip 60.99 mW,
-standard cells 17.89 mW, IR drop 0.360% on VDD (`route-18`). Open: the
-utilization of 53.6% is over its band of 51% to 53%, and repair and hold
-area and register latency stay missed as in release 2.0, and hold with the
-drawn fill reads +16 ps at one endpoint against its goal of 20; the locked case
+standard cells 17.89 mW, IR drop 0.360% on VDD (`route-18`). Open in
+release 2.1: the utilization of 53.6% is over its band of 51% to 53%, and
+hold with the drawn fill reads +16 ps at one endpoint against its goal of
+20 (both closed in release 2.2), and repair and hold area and register
+latency stay missed as in release 2.0; the locked case
 `tx_flip_core_reset`, which expects the old behaviour of the fifth fault,
 fails and is a listed miss. The standby ratio, 14.8%, now meets its limit.
 
@@ -65,15 +80,31 @@ open below (cell area, repair and hold area, standby ratio), and so is
 register latency. Releases 1.1 to 1.3 are rebuilt from the tree of their
 record (see Releases).
 
-![Routed tohp chip of release 2.1, run route-18: pads (yellow), SRAM macros (red), standard cells (blue), top-metal grid](runs/route-18.png)
+![Routed tohp chip of release 2.2, run route-19: pads (yellow), SRAM macros (red), standard cells (blue), top-metal grid](runs/route-19.png)
 
-The picture is the routed database of run `route-18`, release 2.1.
-`runs/route-14.png` is release 2.0's, `runs/route-13.png` and `runs/route-12.png` are the two candidates before
+The picture is the routed database of run `route-19`, release 2.2.
+`runs/route-18.png` is release 2.1's, `runs/route-14.png` release 2.0's, `runs/route-13.png` and `runs/route-12.png` are the two candidates before
 it, `runs/route-10.png` the first full build of release 2.0, and
 `runs/tohp_final.png` is `route-09`'s (release 1.1, whose cells and layout
 releases 1.2 and 1.3 keep).
 
 ## Status
+
+### Release 2.2
+
+| Item | State |
+|---|---|
+| Utilization | closed (`route-19`): 52.1% (51% to 53%) in a core of 1,706.88 x 1,708.56 um, die 2,437 x 2,760 um (6,726,120 um2, goal at most 6,730,000) |
+| Hold with the drawn fill | closed (`route-19`): +0.066 ns with the fill extracted, +0.070 ns on sign-off's extraction, 0 endpoints under +0.020 ns (`fill_timing`) |
+| Layout and sign-off | closed (`route-19`): SIGNOFF PASS (30 passed), setup +0.802 ns, hold +0.070 ns; `signoff run --release` passed (31 passed); `make handoff` wrote and read back its 14 views (HANDOFF PASS, 115 s) |
+| Full-load power and IR drop | `route-19`: chip 60.79 mW, standard cells 17.69 mW (clock 4.90, registers 9.76, other logic 3.02), IR drop 0.224% VDD and 0.156% VSS |
+| Standby ratio | met (`route-19`): 13.8% against 15% |
+| Repair and hold area | open (`route-19`): repair 64,832 + hold 17,358 = 82,190 um2 against 40,000 (`signoff/pending`) |
+| Register latency | open (`route-19`): maxima 3.238 / 3.017 / 3.267 ns (core, rx, add) against 2.690 / 2.306 / 2.206 ns (`signoff/pending`) |
+| Locked case `tx_flip_core_reset` | open as a listed miss, as in release 2.1 (`make listed-misses`, `signoff/pending`) |
+
+Release 2.2's figures beside release 2.1's are in `runs/route-19.rst`,
+section 5.
 
 ### Release 2.1
 
@@ -87,9 +118,9 @@ releases 1.2 and 1.3 keep).
 | Full-load power and IR drop | closed (`route-18`): sign-off's power window is 764 to 889 us of the workload run; chip 60.99 mW, standard cells 17.89 mW, IR drop 0.360% VDD and 0.150% VSS; figures of earlier runs are marked as whole-run averages here and in the integration notes |
 | Documents (clock tree and outline of release 2.0, slot 0 stretch, behaviour left open, times) | closed: specification, interface and integration notes |
 | Layout and sign-off | closed (`route-17`, `route-18`): `route-17` overflowed at global route (54) and failed crossings and the setup goal; with the global-route capacity, the tree and the routed repair mended, `route-18` gave SIGNOFF PASS (30 passed), `--release` passed (31 passed) and `make handoff` wrote and read back its 14 views |
-| Utilization | open (`route-18`): 53.6% against 51% to 53%; the core needs about 11 um more on a side, a new outline and layout (`signoff/pending`) |
+| Utilization | open in 2.1 (`route-18`): 53.6% against 51% to 53%; closed in release 2.2 with a new outline (`route-19`) |
 | Repair and hold area, register latency | open as in release 2.0 (`route-18`: 82,812 um2; 3.670 / 3.019 / 3.545 ns) |
-| Hold with the drawn fill | open (`route-18`): +0.016 ns against +0.020 ns at one scan input of scheduler entry 3 at the fast corner (+0.055 ns on sign-off's extraction); needs an ECO and a new sign-off (`signoff/pending`) |
+| Hold with the drawn fill | open in 2.1 (`route-18`): +0.016 ns against +0.020 ns at one scan input of scheduler entry 3 at the fast corner (+0.055 ns on sign-off's extraction); closed in release 2.2 (`route-19`) |
 | Standby ratio | met (`route-18`): 14.8% against 15% |
 
 Release 2.1's figures beside release 2.0's are in `runs/route-18.rst`,
@@ -358,7 +389,7 @@ On release 2.0 both `tx_flip_core_reset` runs keep release 1.3's outcome;
 on release 2.1 `tx_flip_core_reset` fails and `tx_flip_core_reset_copied`
 passes.
 
-On release 2.1's RTL (`route-18`'s sign-off run) the bench with the extra
+On release 2.1's RTL (`route-18`'s and `route-19`'s sign-off runs) the bench with the extra
 runs kills 30 of 30 mutants over all modules and 19 of 20 in control
 logic; mutant 90 (below) is again the one survivor. On release 2.0's RTL the draw has changed: `route-10`'s sign-off run kills
 29 of 30 over all modules and 18 of 20 in control logic by the bench alone,
@@ -385,13 +416,13 @@ toggle while the engine is idle:
 
 Weaknesses known and left open:
 
-- Release 2.1 misses utilization (53.6%, band 51% to 53%): its core is
-  release 2.0's and the respin added about 20,000 um2 of cells. Release
-  2.0 missed standard-cell area, repair and hold area and the standby
-  ratio, each after three attempts; release 2.1 meets the standby ratio.
-  Register latency of both is longer than release 1.3's (Status). The cell area
-  goal was taken out of `signoff/tohp.toml` so that the release could go
-  on; `area_limits`, `standby_power` and `clock_latency` stand open in
+- Release 2.0 missed standard-cell area, repair and hold area and the
+  standby ratio, each after three attempts; releases 2.1 and 2.2 meet the
+  standby ratio, and release 2.2 meets utilization again (52.1%), which
+  release 2.1 missed (53.6%) in release 2.0's core. Register latency of
+  releases 2.0 to 2.2 misses its target (Status). The cell
+  area goal was taken out of `signoff/tohp.toml` so that the release
+  could go on; `area_limits` and `clock_latency` stand open in
   `signoff/pending`.
 - The clock tree keeps leaves off the SRAMs and the channels between them,
   but not every inner node and trunk branch: a probe of `route-14`'s tree
@@ -502,6 +533,18 @@ Weaknesses known and left open:
   wires, so why the count read 0 is not known.
 
 ## Releases
+
+**Release 2.2** (tag `2.2`, run `route-19`) is release 2.1
+in release 1.3's outline, with the routed repair's hold target at 70 ps
+(Status). The flow ran once from an empty build folder at 506582e, and
+`make signoff RECORD=--record` on the same build at 506582e (exit status
+0, `runs/route-19.rst`). `signoff run` gave SIGNOFF PASS (30 passed), the
+record `runs/signoff.csv` was renewed by that run, `signoff run --release`
+passed (31 passed), and `make handoff` wrote and read back its 14 views (115 s).
+Own scripts: all pass but `area_limits` and `clock_latency`, which stand
+open in `signoff/pending`. A `make signoff` from a clean clone was not
+run. Its final database has sha256 25261edd...
+(`runs/release-2.2-database.sha256`).
 
 **Release 2.1** (tag `2.1` on f075183, run `route-18`) is the respin of release 2.0
 for five design faults (above). Synthesis to placement ran at e1357b4
