@@ -23,7 +23,8 @@ the five mends of the respin below) in release 1.3's outline.
 
 **Release 2.2** is release 2.1 laid out again in a larger core, built by
 run `route-19` (record `runs/route-19.rst`; flow and `make signoff` at
-commit 506582e from an empty build folder). Its RTL, pinout and pad order
+commit 506582e from an empty build folder, record and documents of commit
+09be9b7, tagged `2.2`). Its RTL, pinout and pad order
 are release 2.1's. The core is sized again from release 2.1's cells, which
 gives release 1.3's core of 1,706.88 x 1,708.56 um and die of 2,437 x
 2,760 um, and the routed repair holds 70 ps of hold on sign-off's
@@ -534,7 +535,7 @@ Weaknesses known and left open:
 
 ## Releases
 
-**Release 2.2** (tag `2.2`, run `route-19`) is release 2.1
+**Release 2.2** (tag `2.2` on 09be9b7, run `route-19`) is release 2.1
 in release 1.3's outline, with the routed repair's hold target at 70 ps
 (Status). The flow ran once from an empty build folder at 506582e, and
 `make signoff RECORD=--record` on the same build at 506582e (exit status
