@@ -136,9 +136,21 @@ record). Power and IR drop are judged in the full-load frame in both.
    wire length                        3.77 m              3.56 m
    ================================== =================== ===================
 
-6. Not run or not shown
-=======================
+6. Rebuild from a clean clone
+=============================
 
-No ``make signoff`` from a clean clone followed, so a rebuild bit for bit
-from a fresh checkout is not shown; the flow did run in one pass from an
-empty build folder at the commit it names.
+``make signoff`` (without ``RECORD``) ran in a fresh clone of 7bdbc36, whose
+design files are those of 506582e, from an empty build folder. Its final
+database has the same sha256 (25261edd...) as ``route-19``'s, and its
+sealed GDS differs only in the file's timestamps: KLayout's layout
+comparison reads the two as identical. Sign-off there:
+
+.. code-block:: text
+
+   SIGNOFF PASS tohp: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+with the record check holding the 19 figures of ``runs/signoff.csv`` (the
+lock check has no lock beside a fresh clone). The own scripts gave the same
+verdicts as in section 4 (hold with the fill +0.066 ns again), and ``make signoff`` exited with status 0 after 2 hours 7 minutes. In a second
+clone of 7bdbc36, ``.ci/run`` passed with an empty HOME in 881 s, and its
+placed database equals ``route-19``'s byte for byte.

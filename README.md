@@ -97,7 +97,7 @@ releases 1.2 and 1.3 keep).
 |---|---|
 | Utilization | closed (`route-19`): 52.1% (51% to 53%) in a core of 1,706.88 x 1,708.56 um, die 2,437 x 2,760 um (6,726,120 um2, goal at most 6,730,000) |
 | Hold with the drawn fill | closed (`route-19`): +0.066 ns with the fill extracted, +0.070 ns on sign-off's extraction, 0 endpoints under +0.020 ns (`fill_timing`) |
-| Layout and sign-off | closed (`route-19`): SIGNOFF PASS (30 passed), setup +0.802 ns, hold +0.070 ns; `signoff run --release` passed (31 passed); `make handoff` wrote and read back its 14 views (HANDOFF PASS, 115 s) |
+| Layout and sign-off | closed (`route-19`): SIGNOFF PASS (30 passed), setup +0.802 ns, hold +0.070 ns; `signoff run --release` passed (31 passed); `make handoff` wrote and read back its 14 views (HANDOFF PASS, 115 s); a `make signoff` from a clean clone rebuilt the final database bit for bit and passed sign-off |
 | Full-load power and IR drop | `route-19`: chip 60.79 mW, standard cells 17.69 mW (clock 4.90, registers 9.76, other logic 3.02), IR drop 0.224% VDD and 0.156% VSS |
 | Standby ratio | met (`route-19`): 13.8% against 15% |
 | Repair and hold area | open (`route-19`): repair 64,832 + hold 17,358 = 82,190 um2 against 40,000 (`signoff/pending`) |
@@ -543,8 +543,11 @@ in release 1.3's outline, with the routed repair's hold target at 70 ps
 record `runs/signoff.csv` was renewed by that run, `signoff run --release`
 passed (31 passed), and `make handoff` wrote and read back its 14 views (115 s).
 Own scripts: all pass but `area_limits` and `clock_latency`, which stand
-open in `signoff/pending`. A `make signoff` from a clean clone was not
-run. Its final database has sha256 25261edd...
+open in `signoff/pending`. One `make signoff` from a clean clone of
+7bdbc36 rebuilt the final database bit for bit (same sha256) and a GDS
+that KLayout's comparison reads as identical, and gave SIGNOFF PASS with
+the record check passing (`runs/route-19.rst`, section 6). Its final
+database has sha256 25261edd...
 (`runs/release-2.2-database.sha256`).
 
 **Release 2.1** (tag `2.1` on f075183, run `route-18`) is the respin of release 2.0
