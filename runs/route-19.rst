@@ -151,6 +151,7 @@ comparison reads the two as identical. Sign-off there:
 
 with the record check holding the 19 figures of ``runs/signoff.csv`` (the
 lock check has no lock beside a fresh clone). The own scripts gave the same
-verdicts as in section 4 (hold with the fill +0.066 ns again), and ``make signoff`` exited with status 0 after 2 hours 7 minutes. In a second
-clone of 7bdbc36, ``.ci/run`` passed with an empty HOME in 881 s, and its
+verdicts as in section 4 (hold with the fill +0.066 ns again), and ``make
+signoff`` exited with status 0 after 2 hours 7 minutes. In a second clone
+of 7bdbc36, ``.ci/run`` passed with an empty HOME in 881 s, and its
 placed database equals ``route-19``'s byte for byte.
