@@ -4,6 +4,7 @@
 module ohb_tx_copy (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        base_rst_n,
     input  logic        test_mode,
     input  logic        bist_active,
 
@@ -24,8 +25,7 @@ module ohb_tx_copy (
     output logic [7:0]  b_addr,
     output logic [31:0] b_din,
     input  logic [31:0] b_dout,
-    output logic [31:0] capture,
-    output logic        copying
+    output logic [31:0] capture
 );
 
     localparam logic [4:0] LAST_WORD = 5'd26;
@@ -38,29 +38,32 @@ module ohb_tx_copy (
     } copy_t;
 
     copy_t       state;
+    logic        running;
     logic        destination;
+    logic        half_moved;
     logic [4:0]  word;
-    logic [26:0] stored;
+    logic [26:0] current;
     logic        read_issued;
     logic        store_now;
     logic        copy_read;
     logic        copy_write;
-    logic        word_stored;
+    logic        word_current;
 
-    assign store_now   = store_valid && !bist_active;
-    assign word_stored = stored[word];
-    assign copy_read   = (state == C_READ) && !store_now && !word_stored;
-    assign copy_write  = (state == C_WRITE) && !store_now && !word_stored && !read_issued;
+    assign store_now    = store_valid && !bist_active;
+    assign half_moved   = (write_half != destination);
+    assign word_current = current[word];
+    assign copy_read    = (state == C_READ) && !store_now && !word_current;
+    assign copy_write   = (state == C_WRITE) && !store_now && !word_current && !read_issued;
 
     // ------------------------------------------------------------------------
     // Clock gate
     // ------------------------------------------------------------------------
-    // Between copies only a flip, a store or BIST can change a register.
+    // Between copies only a flip, a move of the write half, a store or BIST
+    // can change a register.
     logic copy_enable;
     logic copy_clk;
 
-    assign copy_enable = flip || store_valid || bist_active || state != C_IDLE || read_issued;
-    assign copying     = (state != C_IDLE);
+    assign copy_enable = flip || half_moved || store_valid || bist_active || state != C_IDLE || read_issued;
 
     tohp_clock_gate u_copy_gate (
         .clk_in      (clk),
@@ -70,17 +73,36 @@ module ohb_tx_copy (
     );
 
     // ------------------------------------------------------------------------
-    // Stores since the flip
+    // Current words of the write half
     // ------------------------------------------------------------------------
-    // A word that an event stored into the new half is newer than the
-    // finished half, so the copy skips it, even after reading it.
+    // A set bit marks a word whose last store or copied value lies in the
+    // destination half, a clear bit one that still lies in the other half.
+    // The record and the destination are kept through a core reset, so a
+    // copy cut short goes on from it. A flip inverts the record, also one
+    // inside a core reset, because the halves swap roles. A transmit reset
+    // or BIST moves the write half without a flip and leaves nothing to copy.
     always_ff @(posedge copy_clk or negedge rst_n) begin
         if (!rst_n) begin
-            stored <= 27'd0;
-        end else if (flip) begin
-            stored <= 27'd0;
+            running <= 1'b0;
+        end else begin
+            running <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge copy_clk or negedge base_rst_n) begin
+        if (!base_rst_n) begin
+            destination <= 1'b1;
+            current     <= '1;
+        end else if (bist_active) begin
+            destination <= write_half;
+            current     <= '1;
+        end else if (half_moved) begin
+            destination <= write_half;
+            current     <= (flip || !running) ? ~current : '1;
         end else if (store_now && (store_addr[7] == destination) && (store_addr[6:0] <= 7'(LAST_WORD))) begin
-            stored[store_addr[4:0]] <= 1'b1;
+            current[store_addr[4:0]] <= 1'b1;
+        end else if (copy_write) begin
+            current[word] <= 1'b1;
         end
     end
 
@@ -88,11 +110,11 @@ module ohb_tx_copy (
     // Copy sequence
     // ------------------------------------------------------------------------
     // The event that runs at the flip still writes the finished half, so the
-    // copy starts once no event runs.
+    // copy starts once no event runs. After a core reset the sequence starts
+    // again at word 0 and passes the words already current.
     always_ff @(posedge copy_clk or negedge rst_n) begin
         if (!rst_n) begin
-            state       <= C_IDLE;
-            destination <= 1'b0;
+            state       <= C_WAIT;
             word        <= 5'd0;
             read_issued <= 1'b0;
         end else begin
@@ -101,13 +123,14 @@ module ohb_tx_copy (
             if (bist_active) begin
                 state <= C_IDLE;
             end else if (flip) begin
-                state       <= C_WAIT;
-                destination <= write_half;
-                word        <= 5'd0;
+                state <= C_WAIT;
+                word  <= 5'd0;
             end else begin
                 case (state)
                     C_WAIT: begin
-                        if (!event_active) begin
+                        if (&current) begin
+                            state <= C_IDLE;
+                        end else if (!event_active) begin
                             state <= C_READ;
                         end
                     end
@@ -115,14 +138,14 @@ module ohb_tx_copy (
                     C_READ: begin
                         if (copy_read) begin
                             state <= C_WRITE;
-                        end else if (word_stored) begin
+                        end else if (word_current) begin
                             state <= copy_t'((word == LAST_WORD) ? C_IDLE : C_READ);
                             word  <= word + 5'd1;
                         end
                     end
 
                     C_WRITE: begin
-                        if (copy_write || word_stored) begin
+                        if (copy_write || word_current) begin
                             state <= copy_t'((word == LAST_WORD) ? C_IDLE : C_READ);
                             word  <= word + 5'd1;
                         end

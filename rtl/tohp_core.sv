@@ -205,7 +205,6 @@ module tohp_core #(
     logic [6:0]  stream_group;
     logic [3:0]  stream_index;
     logic        tx_toggle;
-    logic        tx_copying;
 
     // overhead buffers
     logic        ohb_rx_a_men;
@@ -536,6 +535,7 @@ module tohp_core #(
     ohb_tx_copy u_ohb_tx_copy (
         .clk          (core_clk),
         .rst_n        (core_rst_n),
+        .base_rst_n   (core_base_rst_n),
         .test_mode    (test_mode),
         .bist_active  (bist_active),
         .flip         (tx_frame_pulse),
@@ -550,8 +550,7 @@ module tohp_core #(
         .b_addr       (ohb_tx_b_addr),
         .b_din        (ohb_tx_b_din),
         .b_dout       (ohb_tx_b_dout),
-        .capture      (capture_ohb_tx),
-        .copying      (tx_copying)
+        .capture      (capture_ohb_tx)
     );
 
     // ------------------------------------------------------------------------
@@ -862,8 +861,6 @@ module tohp_core #(
         .clk         (core_clk),
         .rst_n       (core_rx_rst_n),
         .level_rst_n (core_base_rst_n),
-        .core_rst_n  (core_rst_n),
-        .busy        (1'b0),
         .toggle      (rx_frame_toggle),
         .level       (rx_frame_level),
         .pulse       (rx_frame_pulse)
@@ -871,17 +868,14 @@ module tohp_core #(
 
     // A transmit reset clears tx_toggle and holds the pulse in reset until
     // the level has followed it, so every edge seen after a reset is a real
-    // flip. A flip inside a core reset, or a copy that a core reset cut
-    // short, gives a pulse, and so a whole copy, as the core leaves reset.
+    // flip. The level follows flips inside a core reset without a pulse,
+    // and ohb_tx_copy takes them up as the core leaves reset.
     frame_sync #(
-        .FIRST_EDGE_ARMS (1'b0),
-        .CORE_RESET_EDGE (1'b1)
+        .FIRST_EDGE_ARMS (1'b0)
     ) u_tx_frame_sync (
         .clk         (core_clk),
         .rst_n       (core_add_rst_n),
         .level_rst_n (core_base_rst_n),
-        .core_rst_n  (core_rst_n),
-        .busy        (tx_copying),
         .toggle      (tx_toggle),
         .level       (tx_frame_level),
         .pulse       (tx_frame_pulse)
