@@ -435,8 +435,9 @@ def test_transmit_rules():
 
 def test_transmit_halves():
     """Every flip copies, the first after a transmit reset included, a
-    release next to a flip may land on either side of it, and a flip inside
-    a core reset is copied as the core leaves reset."""
+    release next to a flip may land on either side of it, a flip inside a
+    core reset is copied as the core leaves reset, and a copy that a core
+    reset cuts short is whole once the reset has ended."""
     us = 1000.0
 
     def release(time, value):
@@ -452,12 +453,12 @@ def test_transmit_halves():
     expect(values == [None, [0xA, 0xD], [0xD], [0xB], [0xC], [0xC]],
            "each flip copies, the first after a transmit reset included %s" % values)
 
-    core.core_resets = [(230 * us, 235 * us)]
+    core.core_resets = [(215 * us, 222 * us)]
     try:
         system.transmit_halves(core, flips, [400 * us], [], 6)
-        expect(False, "a flip next to a core reset is refused")
+        expect(False, "a flip next to the end of a core reset is refused")
     except ValueError:
-        expect(True, "a flip next to a core reset is refused")
+        expect(True, "a flip next to the end of a core reset is refused")
 
     # a flip inside a core reset is copied as the core leaves it
     core.releases = core.releases[:3]
@@ -466,6 +467,22 @@ def test_transmit_halves():
     values = [sorted(written[0] for written, _ in frame[1]) if frame else None for frame in sent]
     expect(values == [None, [0xA, 0xD], [0xD], [0xB], [0xB], [0xB]],
            "a flip inside a core reset is copied as the core leaves it %s" % values)
+
+    # a core reset cuts the copy of the flip at 225 us after a store into the new half
+    core.releases = [release(50, 0xA), release(223, 0xB), release(226, 0xC)]
+    core.core_resets = [(226.5 * us, 230 * us)]
+    sent = system.transmit_halves(core, flips, [], [], 6)
+    values = [sorted(written[0] for written, _ in frame[1]) if frame else None for frame in sent]
+    expect(values == [None, [0xA], [0xA, 0xB, 0xC], [0xC], [0xC], [0xC]],
+           "a store after a flip whose copy a core reset cuts is sent after the next flip %s" % values)
+
+    # the same reset spans the next flip, which sends the cut half
+    core.core_resets = [(226.5 * us, 360 * us)]
+    sent = system.transmit_halves(core, flips, [], [], 6)
+    values = [sorted(written[0] for written, _ in frame[1]) if frame else None for frame in sent]
+    expect(values == [None, [0xA], [0xA, 0xB, 0xC], [0xA, 0xC], [0xC], [0xC]],
+           "a half whose copy a core reset cuts is sent whole after the first flip after the reset %s"
+           % values)
 
 
 def test_run_files(folder):

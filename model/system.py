@@ -34,6 +34,10 @@ PULSE_JITTER    = 4
 TX_WORDS        = (1, 2) + tuple(range(3, 9)) + (12, 13) + tuple(range(14, 27))
 SEQUENCE_BYTES  = ((0, 7), (0, 8), (4, 4), (4, 7), (8, 1), (8, 4))
 
+# transmit half copy
+COPY_WORDS       = 27
+COPY_WORD_CYCLES = 3
+
 
 def table_word(start, context, argument):
     return 1 << 21 | (start & 0x3FF) << 11 | (context & 7) << 8 | (argument & 0xFF)
@@ -618,6 +622,11 @@ def transmit_halves(core, flips, restarts, clears, frames):
     A core reset holds the pulse and the copy but not the level. When the
     level changed during the reset, the copy starts as the core leaves it,
     and no event has stored in between, so the flip copies as any other.
+    A core reset may also cut a copy short, and the copy is then made again
+    as the core leaves reset without overwriting the words stored since its
+    flip, so the new half is whole once the reset has ended. A frame that
+    the line sends from that half while the reset still runs may carry
+    either the copied word or the older one.
 
     Returns per frame {word: [(written, count)]}, where written is (value,
     unknown bits) or None, and count is the frame count of the event that
@@ -640,15 +649,20 @@ def transmit_halves(core, flips, restarts, clears, frames):
             if abs(time - when) < MARGIN:
                 raise ValueError("transmit store at %.0f ns within the margin of a transmit restart at %.0f ns"
                                  % (time, when))
-    # A flip next to a core reset or a restart may fall on either side of
-    # it, so the runs keep both apart.
+    # A flip next to the end of a core reset or a restart may fall on
+    # either side of it, so the runs keep both apart. A flip next to the
+    # start of a core reset gives the same halves on either side of it, and
+    # the reset may cut its copy short.
     held = []
+    cut = {}
     for flip in flips:
         for begin, end in core.core_resets:
             if begin + MARGIN <= flip.time <= end - MARGIN:
                 if any(begin <= other.time <= end for other in held):
                     raise ValueError("two transmit flips inside the core reset at %.0f ns" % begin)
                 held.append(flip)
+            elif flip.time - MARGIN < begin < copy_end(core, flip):
+                cut[flip] = (begin, end)
             elif begin - MARGIN < flip.time < end + MARGIN:
                 raise ValueError("transmit flip at %.0f ns next to a core reset" % flip.time)
         for when in list(restarts) + list(clears):
@@ -673,25 +687,36 @@ def transmit_halves(core, flips, restarts, clears, frames):
     halves = [{word: unwritten for word in TX_WORDS} for _ in range(2)]
     write = 1
     sent = [{} for _ in range(frames)]
+    last = None
     for _, _, kind, detail in sorted(steps, key=lambda step: step[:2]):
         if kind == "restart":
             write = 1
+            last = None
         elif kind == "clear":
             zero = [((0, 0), None)]
             halves = [{word: zero for word in TX_WORDS} for _ in range(2)]
             write = 1
+            last = None
         elif kind == "store":
             for word, items in stores[detail].items():
                 halves[write][word] = items
         elif kind == "held":
             # no event runs in the reset, so the window holds no store
             finished = halves[write]
+            line = dict(finished)
+
+            # the copy that this reset cut may have stopped at any word
+            if last is not None and cut.get(last[0]) == reset_of(core, detail):
+                line = {word: items + [item for item in last[1][word] if item not in items]
+                        for word, items in finished.items()}
             halves[1 - write] = dict(finished)
             write = 1 - write
+            last = None
             if detail.frame + 1 < frames:
-                sent[detail.frame + 1] = dict(finished)
+                sent[detail.frame + 1] = line
         else:
             flip, inside = detail
+            last = (flip, halves[1 - write])
             # Some of the window's stores may still reach the finished half,
             # and the new half ends with the last of them or with the copy.
             finished = halves[write]
@@ -707,6 +732,21 @@ def transmit_halves(core, flips, restarts, clears, frames):
             if flip.frame + 1 < frames:
                 sent[flip.frame + 1] = dict(seen)
     return sent
+
+
+def copy_end(core, flip):
+    """Latest time at which the copy of a flip can end. It starts once the
+    event that runs at the flip has ended, takes three cycles a word, and
+    each store on port B delays it by a cycle."""
+    cycle = host.CORE_NS
+    end = flip.time + MARGIN + (SLOT_CYCLES + COPY_WORDS * COPY_WORD_CYCLES) * cycle
+    stores = sum(max((len(variant) for variant in release.variants), default=0) for release in core.releases
+                 if flip.time - MARGIN - SLOT_CYCLES * cycle <= release.time <= end)
+    return end + stores * cycle
+
+
+def reset_of(core, flip):
+    return next((begin, end) for begin, end in core.core_resets if begin <= flip.time <= end)
 
 
 def overhead_bytes(halves):
