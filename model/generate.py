@@ -10,6 +10,7 @@ import sys
 
 import assembler
 import receive
+import rv32i
 import script as host
 import sdh
 import source
@@ -129,13 +130,14 @@ class Run:
     """
 
     def __init__(self, name, routines=(), table=None, rx_ppm=0, add_ppm=0, config=LINE_CONFIG,
-                 traffic=True, margin=system.MARGIN, add=True):
+                 traffic=True, margin=system.MARGIN, add=True, receive=True):
         self.name = name
         self.au4 = config & 0xF
         self.margin = margin
         self.script = host.Script(rx_ppm, add_ppm)
         self.traffic = traffic
         self.add = add
+        self.receive = receive
         self.bad_framing = set()
         self.verify = None
         self.rx_frames = 0
@@ -230,7 +232,9 @@ class Run:
         minimum = (transmit.FIRST_COMPARED + 1) * sdh.FRAME_BYTES
         rx_needed = max(script.rx_entry(script.now) + TAIL, rx_entry, minimum)
         add_needed = max(script.add_entry(script.now) + TAIL, add_entry, minimum)
-        rx_frames = 1
+        if not self.receive:
+            rx_needed = 0
+        rx_frames = 1 if rx_needed else 0
         while self.rx_entry_of(rx_frames) < rx_needed:
             rx_frames += 1
         for frame, position, _ in self.line_errors:
@@ -249,12 +253,21 @@ class Run:
     def write_config(self):
         self.script.write(host.LINE_CONFIG, self.config)
 
-    def setup(self, load=True):
+    def setup(self, load=True, phase=None):
+        """ID, line configuration, line start and routines.
+
+        With phase given, the lines start that long after a flywheel frame
+        start, which places the add frames against the slots of a run
+        without receive frame pulses.
+        """
         script = self.script
         script.read(host.ID, ID_VALUE)
         if self.traffic:
             self.write_config()
             script.poll(host.STATUS, STATUS_ACKS, STATUS_ACKS, host.READ_CYCLES)
+        if phase is not None:
+            period = system.FRAME_CYCLES * host.CORE_NS
+            wait_until(script, script.now + (phase - script.now + host.RESET_RELEASE) % period)
         script.start()
         if self.routines and load:
             self.load()
@@ -1623,6 +1636,130 @@ def flip_inside_core_reset(run):
         raise ValueError("%s: the first flip after the scheduler stop is not in the core reset" % run.name)
 
 
+# Runs whose core reset cuts a transmit copy short. Every slot runs slot.S,
+# and no receive line is sent, so the flywheel alone starts the frames and
+# the slots are placed to a few cycles. The model puts the flip of
+# COPY_CUT_FRAME at COPY_CUT_FLIP cycles into a slot, and the end of the
+# CONTROL write that resets the core and stops the scheduler at
+# COPY_CUT_RESET cycles into the next slot. The bench sees them about 75
+# and 30 cycles into those slots, after the store of the second event and
+# with the copy at about word 11.
+COPY_CUT_FRAME = 4
+COPY_CUT_FLIP  = 80
+COPY_CUT_RESET = 45
+
+# row 9 bytes of slot.S: the entry index in column 9, and the frame count
+# in columns 6 to 8 (column 5 is a sequence byte)
+INDEX_BYTE     = (8, 8)
+COUNT_BYTES    = ((8, 5), (8, 6), (8, 7))
+
+# slot of the flip, and core cycles between the two CONTROL writes
+STORE_CASE     = (38, 64)
+FLIP_CASE      = (93, 17000)
+
+
+def copy_cut(name, plan, slot, span, last_frame):
+    """A flip late in one slot, and a core reset early in the next slot
+    that cuts the copy of that flip.
+
+    The reset lasts span core cycles, the scheduler stays stopped after it,
+    and the run ends after row 9 of add frame last_frame.
+    """
+    run = Run(name, ["slot.S"], plan, receive=False)
+    script = run.script
+    cycle = host.CORE_NS
+    flip_entry = run.add_entry_of(COPY_CUT_FRAME, 8, sdh.TOH_BYTES - 1) + transmit.FLIP_DELAY
+    lead = (flip_entry + 1) * script.add_period + cycle
+    run.setup(phase=(slot * system.SLOT_CYCLES + COPY_CUT_FLIP) * cycle - lead)
+
+    period = system.FRAME_CYCLES * cycle
+    flip = script.add_time(flip_entry)
+    frame = host.RESET_RELEASE + math.floor((flip - host.RESET_RELEASE) / period) * period
+    reset = frame + ((slot + 1) * system.SLOT_CYCLES + COPY_CUT_RESET) * cycle
+    wait_until(script, reset - (host.WRITE_CYCLES + host.WORD_CYCLES) * cycle)
+    begin = run.control(host.CORE_RESET).end
+    script.wait(span)
+    end = run.control(0).end
+    run.core_resets.append((begin, end))
+    script.wait_add(run.add_entry_of(last_frame, 8, sdh.TOH_BYTES))
+    run.final_checks()
+    run.close()
+    return run
+
+
+def run_tx_copy_cut_store():
+    """The core reset ends before the next flip, and the add frame after
+    that flip must carry the index that the slot after the cut flip
+    stored."""
+    slot, span = STORE_CASE
+    plan = {entry: ("slot_index", 0, 0) for entry in range(system.TABLE_ENTRIES)}
+    run = copy_cut("tx_copy_cut_store", plan, slot, span, COPY_CUT_FRAME + 2)
+    run.verify = lambda run: copy_cut_sent(run, slot, 0, {INDEX_BYTE: slot + 1})
+    return run
+
+
+def run_tx_copy_cut_flip():
+    """The core reset spans the next flip and ends about 20 us after it.
+
+    The slot after the cut flip stores its index alone, and every other
+    slot also stores the frame count. The add frame after the first flip
+    after the reset must carry that index, and the frame count that the
+    finished half of the cut flip held.
+    """
+    slot, span = FLIP_CASE
+    plan = {entry: ("slot_count", 0, 0) for entry in range(system.TABLE_ENTRIES)}
+    plan[slot + 1] = ("slot_index", 0, 0)
+    run = copy_cut("tx_copy_cut_flip", plan, slot, span, COPY_CUT_FRAME + 3)
+
+    def verify(run):
+        flip = next(flip for flip in run.flips if flip.frame == COPY_CUT_FRAME)
+        _, count = max((release.time, release.frame_count) for release in run.core.releases
+                       if release.entry == slot and release.time < flip.time)
+        expected = {key: count & 0xFF for key in COUNT_BYTES}
+        expected[INDEX_BYTE] = slot + 1
+        copy_cut_sent(run, slot, 1, expected)
+
+    run.verify = verify
+    return run
+
+
+def first_tx_store(release):
+    """Time of the first transmit half store of an event, None without one."""
+    cycles = [cycle for cycle, address in release.result.stores
+              if rv32i.OHB_TX_BASE <= address < rv32i.OHB_TX_BASE + rv32i.OHB_BYTES]
+    return release.time + cycles[0] * host.CORE_NS if cycles else None
+
+
+def copy_cut_sent(run, slot, inside, expected):
+    """The event of a slot stores before the flip, the event of the next
+    slot stores after it and before the core reset, and the reset begins
+    before the copy can have ended. A number of flips fall inside the
+    reset, and the add frame after the first flip after it sends the
+    expected bytes, each compared exactly."""
+    begin, end = run.core_resets[0]
+    flip = next(flip for flip in run.flips if flip.frame == COPY_CUT_FRAME)
+    before, after = [next(release for release in run.core.releases
+                          if release.entry == entry and abs(release.time - flip.time) < system.MARGIN)
+                     for entry in (slot, slot + 1)]
+    if first_tx_store(before) is None or first_tx_store(before) >= flip.time:
+        raise ValueError("%s: entry %d does not store before the flip" % (run.name, slot))
+    if after.time <= flip.time or first_tx_store(after) is None or first_tx_store(after) >= begin:
+        raise ValueError("%s: entry %d does not store between the flip and the reset" % (run.name, slot + 1))
+    copied = before.time + (before.result.cycles + system.COPY_WORDS * system.COPY_WORD_CYCLES) * host.CORE_NS
+    if not flip.time < begin < copied:
+        raise ValueError("%s: the core reset does not cut the copy" % run.name)
+    if len([each for each in run.flips if begin < each.time < end]) != inside:
+        raise ValueError("%s: not %d flips inside the core reset" % (run.name, inside))
+
+    following = next(each for each in run.flips if each.time > end)
+    frame = following.frame + 1
+    for (row, column), value in expected.items():
+        sent = run.tx_frames[frame][sdh.toh_position(row, column)]
+        if sent != value:
+            raise ValueError("%s: add frame %d sends %s in row %d column %d, not %d"
+                             % (run.name, frame, sent, row, column, value))
+
+
 # ----------------------------------------------------------------------------
 # Respin runs
 # ----------------------------------------------------------------------------
@@ -1977,6 +2114,8 @@ RUNS = {
     "rx_half_core_reset": run_rx_half_core_reset,
     "tx_flip_core_reset": lambda: tx_flip_core_reset("tx_flip_core_reset"),
     "tx_flip_core_reset_copied": lambda: tx_flip_core_reset("tx_flip_core_reset_copied"),
+    "tx_copy_cut_store": run_tx_copy_cut_store,
+    "tx_copy_cut_flip": run_tx_copy_cut_flip,
     "faults":        run_faults,
     "frame_loss":    run_frame_loss,
     "lop_start":     run_lop_start,

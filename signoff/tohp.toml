@@ -29,14 +29,16 @@ plusargs = ["+test=frame_loss"]
 # transmit flip inside a core reset, copied as the core leaves reset.
 # tx_flip_core_reset plays the same stimulus and expects no copy, which the
 # design no longer makes. It is a listed miss (make listed-misses) and a row
-# of signoff/pending.
+# of signoff/pending. Two more cut a transmit copy short with a core reset:
+#   tx_copy_cut_store   a store into the new half kept
+#   tx_copy_cut_flip    the next flip inside the same reset
 [[extra_bench]]
 top      = "tohp_tb"
 files    = ["tb/tohp_tb_pkg.sv", "tb/tohp_tb_report.sv", "tb/tohp_tb_case_file.sv", "tb/tohp_tb_clock.sv",
             "tb/tohp_tb_line_player.sv", "tb/tohp_tb_spi_host.sv", "tb/tohp_tb_drop_checker.sv",
             "tb/tohp_tb_tx_checker.sv", "tb/tohp_tb.sv"]
 plusargs = ["+test=reset_core_running", "+test=bist_running", "+test=rx_half_core_reset",
-            "+test=tx_flip_core_reset_copied"]
+            "+test=tx_flip_core_reset_copied", "+test=tx_copy_cut_store", "+test=tx_copy_cut_flip"]
 
 # pointer states start again at a configuration that changes a channel
 [[extra_bench]]
