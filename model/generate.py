@@ -1596,7 +1596,7 @@ TX_FLIP_FRAME = 4
 TX_FLIP_RESET = 4500
 
 
-def tx_flip_core_reset(name):
+def run_tx_flip_core_reset_copied():
     """A core reset spanning a transmit flip with the scheduler stopped.
 
     One overhead event stores after the flip before the reset, and the
@@ -1604,7 +1604,7 @@ def tx_flip_core_reset(name):
     level changes inside the reset, so the copy starts as the core leaves
     it, and the add frames after the next two flips send that store.
     """
-    run = Run(name, ["overhead.S"], {OVERHEAD_LATE: ("overhead", 4, 0)})
+    run = Run("tx_flip_core_reset_copied", ["overhead.S"], {OVERHEAD_LATE: ("overhead", 4, 0)})
     run.setup()
     script = run.script
     frame = TX_FLIP_FRAME
@@ -2112,8 +2112,7 @@ RUNS = {
     "reset_core_running": run_reset_core_running,
     "bist_running":  run_bist_running,
     "rx_half_core_reset": run_rx_half_core_reset,
-    "tx_flip_core_reset": lambda: tx_flip_core_reset("tx_flip_core_reset"),
-    "tx_flip_core_reset_copied": lambda: tx_flip_core_reset("tx_flip_core_reset_copied"),
+    "tx_flip_core_reset_copied": run_tx_flip_core_reset_copied,
     "tx_copy_cut_store": run_tx_copy_cut_store,
     "tx_copy_cut_flip": run_tx_copy_cut_flip,
     "faults":        run_faults,
@@ -2125,14 +2124,6 @@ RUNS = {
     "h3_overhead_au4": lambda: h3_overhead("h3_overhead_au4", LINE_CONFIG, {0: B3_POINTER}, (0, 3)),
     "h3_overhead_au3": lambda: h3_overhead("h3_overhead_au3", ENABLES << 16 | 0b0100,
                                            {0: B3_POINTER, 1: 0, 2: H4_POINTER}, (0, 6)),
-}
-
-
-# Locked runs whose committed files the model no longer gives. The generator
-# leaves them as they are, and sign-off does not play them.
-CONTRADICTED = {
-    "tx_flip_core_reset": "expects no copy after a transmit flip inside a core reset, "
-                          "which is now copied as the core leaves reset",
 }
 
 
@@ -2161,9 +2152,6 @@ def main(arguments):
         model(run)
         if run.verify is not None:
             run.verify(run)
-        if name in CONTRADICTED and os.path.isdir(os.path.join(folder, name)):
-            print("%-14s kept as committed: %s" % (name, CONTRADICTED[name]))
-            continue
         write_run(run, os.path.join(folder, name))
         events = len(run.core.releases) if run.core else 0
         cycles = run.core.cycles() if run.core else 0

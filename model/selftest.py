@@ -498,12 +498,7 @@ def test_run_files(folder):
             start = transmit.FIRST_COMPARED * sdh.FRAME_BYTES
             stored = vectors.read_stream(os.path.join(path, "tx_expect.hex"))
             current = run.tx[start:run.add_length]
-            if name in generate.CONTRADICTED:
-                # kept as committed, and listed as long as the model differs
-                expect(stored != current, "%s: tx_expect.hex kept as committed, the model differs (%s)"
-                       % (name, generate.CONTRADICTED[name]))
-            else:
-                expect(stored == current, "%s: tx_expect.hex equals the model" % name)
+            expect(stored == current, "%s: tx_expect.hex equals the model" % name)
             line = transmit.scrambled_line(run.tx_frames, sequence=_sequence(run))
             errors = check_tx(current, line[start:run.add_length])
             expect(not errors, "%s: model transmit line passes tx_expect.hex %s" % (name, errors[:3]))

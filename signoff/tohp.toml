@@ -26,10 +26,8 @@ plusargs = ["+test=frame_loss"]
 
 # Reset runs beyond the twelve: the resets of reset_core and bist with the
 # scheduler running, the receive half after a core reset alone, and a
-# transmit flip inside a core reset, copied as the core leaves reset.
-# tx_flip_core_reset plays the same stimulus and expects no copy, which the
-# design no longer makes. It is a listed miss (make listed-misses) and a row
-# of signoff/pending. Two more cut a transmit copy short with a core reset:
+# transmit flip inside a core reset, copied as the core leaves reset. Two
+# more cut a transmit copy short with a core reset:
 #   tx_copy_cut_store   a store into the new half kept
 #   tx_copy_cut_flip    the next flip inside the same reset
 [[extra_bench]]

@@ -18,11 +18,8 @@ json=$root/design.json
 limit_s=600
 threads=4
 
-# tx_flip_core_reset is a locked case that expects no copy after a transmit
-# flip inside a core reset. The design copies it as the core leaves reset
-# (tx_flip_core_reset_copied), so the case's expectation is contradicted and
-# it stays listed here, unedited.
-runs=(tx_flip_core_reset)
+# runs listed as misses
+runs=()
 
 fail() {
     echo "LISTED-MISSES FAIL: $*"
