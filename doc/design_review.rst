@@ -266,15 +266,17 @@ it.
        changes the write half with no copy, and the words that no event
        stores again go out with older overhead from the next flip on.
      - medium
-     - Release 2.1: the transmit edge detector keeps the last level whose
-       copy has ended, through a core reset, and gives one pulse as it
-       leaves a core reset when the level moved or its copy was cut short
-       (specification, section 8.1). Releases 1.1 to 2.0 state it as a
-       limitation with a host rule in the integration notes.
+     - Release 2.3: ``ohb_tx_copy`` keeps its destination half and one bit
+       a word (current value in the destination or in the other half)
+       through a core reset, inverts the bits at every flip, one inside a
+       core reset included, and copies the words not yet current as the
+       core leaves reset (specification, section 8.1). Releases 1.1 to 2.2
+       state it as a limitation with a host rule in the integration notes.
      - ``tx_flip_core_reset_copied``: a core reset spanning a transmit flip
        with the scheduler stopped, the copy expected as the core leaves
-       reset. ``tx_flip_core_reset`` (locked), which expects no copy, is a
-       listed miss of release 2.1.
+       reset. ``tx_copy_cut_store``: a store since the flip, then a core
+       reset that cuts the copy. ``tx_copy_cut_flip``: a core reset that
+       cuts the copy and spans the next flip.
    * - R25
      - All patches in ``eco/`` go into one patched copy, so a release 1.3
        patch there gives release 1.2's configuration 1.3's RTL and bench
@@ -573,10 +575,12 @@ R23 to R26 concern release 1.3. The results below are from run ``eco-07``
        ``eco-07`` and run by ``make ci``).
      - bench, faults
    * - R24
-     - ``tx_flip_core_reset``; ``tx_flip_core_reset_copied`` (listed miss)
-     - ``tx_flip_core_reset`` passes on 1.2 to 2.0 and fails on 1.1 and
-       2.1; ``tx_flip_core_reset_copied`` fails on 1.1 to 2.0 and passes on
-       2.1 (respin commit e1357b4, bench under Verilator).
+     - ``tx_flip_core_reset_copied``, ``tx_copy_cut_store``,
+       ``tx_copy_cut_flip``
+     - ``tx_flip_core_reset_copied`` fails on 1.1 to 2.0 and passes from
+       2.1 on. ``tx_copy_cut_store`` and ``tx_copy_cut_flip`` fail on 2.2
+       (38 and 93 sent in row 8, column 8 where 39 and 94 are expected) and
+       pass on 2.3 (bench under Verilator).
      - bench
    * - R25
      - ``make signoff`` of releases 1.1, 1.2 and 1.3 from a clean clone

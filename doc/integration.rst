@@ -415,17 +415,20 @@ is requested through the soft reset bits of CONTROL. What each reset clears
 and keeps is given in the specification, section 3.
 
 Two host rules apply around a core reset (CONTROL bit 3) in earlier
-releases, the first in releases 1.1 to 2.0 and the second in releases 1.1
+releases, the first in releases 1.1 to 2.2 and the second in releases 1.1
 and 1.2. The current design needs neither.
 
-In releases 1.1 to 2.0, after every core reset the routines must store once
-more each transmit overhead word that they do not store in every frame. A
-flip of the transmit toggle inside the core reset, or the end of a copy cut
-short by it, changes the core's write half with no copy, and from the next
-flip on such a word would carry the overhead sent before that flip
-(specification, section 8.1). The host has no path to ``ohb_tx``, so it
-arranges this through the routines. One store of each word after the reset
-is enough, because the copy at the next flip carries it on.
+In releases 1.1 to 2.2, after every core reset the routines must store once
+more each transmit overhead word that they do not store in every frame. In
+releases 1.1 to 2.0 a flip of the transmit toggle inside the core reset, or
+the end of a copy cut short by it, changes the core's write half with no
+copy, and from the next flip on such a word would carry the overhead sent
+before that flip. In releases 2.1 and 2.2 a copy that the core reset cuts
+short is made again over the words stored since the flip, and when the
+reset also spans the next flip neither copy is made (specification, section
+8.1). The host has no path to ``ohb_tx``, so it arranges this through the
+routines. One store of each word after the reset is enough, because the
+copy at the next flip carries it on.
 
 As an erratum of releases 1.1 and 1.2 only, the host should also clear
 ``sched_enable`` in the CONTROL write that sets the core reset and set it
@@ -1277,10 +1280,10 @@ configuration that changes a channel's enable bit or its STM-1's AU-4 bit
 restarts that channel's pointer state at its arrival (section 6.2), LOP is
 counted as ITU-T G.783 counts it (section 6.2), a path overhead byte in H3
 of STM-1 #1 is captured and a B3 in H3 carries the BIP-8 (sections 7 and
-8), and a transmit flip inside a core reset, or a copy that a core reset
-cuts short, is copied as the core leaves reset (section 8.1). The host rule
-of section 6 for a transmit flip inside a core reset is therefore not
-needed in release 2.1.
+8), and a transmit flip inside a core reset is copied as the core leaves
+reset (section 8.1). A copy that a core reset cuts short is not restored
+right in releases 2.1 and 2.2, so the host rule of section 6 for a core
+reset still applies to them.
 
 18.2 Power at full load
 -----------------------

@@ -163,7 +163,8 @@ the centres of even parts of the sinks, so a gate of N sinks gets
 ceil(log8 N) levels wherever its sinks lie. A leaf drives at most eight sinks
 (the library's fanout limit) within 400 um of wire span, and a leaf whose
 sinks could only be joined round an SRAM, or through a channel narrower than
-50 um between two SRAMs, is cut in two. Each cell is sized from its load at
+50 um between two SRAMs, is cut, below its node, into as many leaves as its
+sinks need. Each cell is sized from its load at
 the placement estimate, a leaf for 120 ps of output slew (``sg13g2_buf_4`` up
 to 100 fF, ``sg13g2_buf_8`` up to 200 fF, ``sg13g2_buf_16`` up to 400 fF) and
 an inner node for 80 ps (60, 130 and 270 fF). A node whose branch crosses an
@@ -592,15 +593,31 @@ The core end of the transmit toggle is a two-flop synchronizer and a level
 register, whose complement is the core's write half, followed by an edge
 detector, whose pulse starts the copy. The synchronizer and the level register
 are cleared by the pad reset alone. The edge detector's pulse is held in reset
-during the pad reset, a core reset, a transmit reset and BIST, and
-``ohb_tx_copy`` during the pad reset and a core reset. Every edge that the
-detector sees outside reset is a flip of ``tx_toggle`` and copies, the first
-flip after a reset included (review finding R19). The detector also keeps the
-last level whose copy has ended. That record follows the level through every
-reset but a core reset, and when the detector leaves a core reset, a level
-that moved during the reset, or whose copy the reset cut short, gives one
-pulse. A flip inside a core reset is therefore copied as the core leaves
-reset, and a copy that a core reset ends early is made again from word 0.
+during the pad reset, a core reset, a transmit reset and BIST. Every edge that
+the detector sees outside reset is a flip of ``tx_toggle`` and copies, the
+first flip after a reset included (review finding R19).
+
+``ohb_tx_copy`` keeps the copy's destination half and, for each of words 0 to
+26, one bit that tells whether the word's current value (its last store, or
+the value last copied where no event stored it) lies in the destination or
+in the other half. A store into the destination or a copied word sets its
+bit, and the copy copies each word whose bit is clear. A flip swaps the roles
+of the two halves, so it inverts every bit. The bits and the destination are
+cleared by the pad reset alone. Inside a core reset they follow the write
+half, each flip inverting the bits as it would outside, while the copy
+sequence is held in reset and starts again from word 0 as the core leaves
+it. A flip inside a core reset, and the rest of a copy that a core reset cut
+short, are therefore copied as the core leaves reset, without overwriting a
+word stored since the flip. After any core reset the write half holds every
+word's current value once that copy has ended, and the add frame after the
+next flip sends it. A frame sent after a flip inside a core reset comes from
+a half whose copy the reset may have cut short, so its words that no event
+stored since the flip before can carry that half's older contents. A
+transmit reset or BIST moves the write half without a flip and sets every
+bit, so nothing is copied. A transmit reset inside a core reset with
+``tx_toggle`` at 1 moves the write half as a flip would, and the current
+words are then copied into half 1.
+
 The table below lists what each
 reset does to the toggle, which flip copies first after it and which half the
 first event after it writes.
@@ -620,8 +637,8 @@ first event after it writes.
    * - core, ``tx_toggle`` at 1
      - toggle kept, the level follows it through the reset, the write half
        changes only with a flip inside the reset
-     - a flip inside the reset as the core leaves it, else the first flip
-       after the reset
+     - a flip inside the reset, or the rest of a copy that the reset cut
+       short, as the core leaves it, else the first flip after the reset
      - level cleared, its edge on leaving reset armed, first flip copied
    * - core, ``tx_toggle`` at 0
      - as with the toggle at 1
@@ -658,7 +675,12 @@ In releases 1.1 to 2.0 the detector keeps no record of the last level, so a
 flip of ``tx_toggle`` inside a core reset changes the write half with no copy,
 and a core reset that comes while a copy runs ends that copy early for good
 (review finding R24). From the next flip on, the words that no event stores
-again carry the overhead that was sent before that flip. A core reset
+again carry the overhead that was sent before that flip. In releases 2.1 and
+2.2 the detector kept the last level whose copy had ended, and a core reset
+cleared the copy's record of words stored since the flip. A copy that a core
+reset cut short was then made again from word 0 over the words stored since
+the flip, and when the reset also spanned the next flip neither copy was
+made. A core reset
 requested over SPI lasts at least the 56 ``spi_sclk`` edges of the CONTROL
 write that clears it, 4 us at 15 MHz and 56 us at 1 MHz, so in those releases
 a reset of 56 us meets a flip or a copy in about 45% of cases. The
