@@ -473,10 +473,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     detailed_route {*}$drt_args
 
+    # The repair's own incremental global route meets the congestion that the
+    # round's global route allowed, and without -allow_congestion the router
+    # then refuses its guides (DRT-0352, route-20's first route stage, after a
+    # jumper on one net).
     set antenna_round 0
     while {[check_antennas] && $antenna_round < 3} {
         incr antenna_round
-        repair_antennas -iterations 3
+        repair_antennas -iterations 3 -allow_congestion
         detailed_route {*}$drt_args
     }
 
