@@ -1,6 +1,7 @@
 # -----------------------------------------------------------------------------
-# pre_global_route.tcl : diodes at the SRAM inputs, then routing capacity
+# pre_global_route.tcl : series buffers, SRAM input diodes, routing capacity
 # -----------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] series_buffers.tcl]
 source [file join [file dirname [info script]] macro_diodes.tcl]
 source [file join [file dirname [info script]] layers.tcl]
