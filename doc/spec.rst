@@ -206,6 +206,13 @@ the forwarded buses untimed and sign-off checks them one corner at a time.
 2.2 Repair after routing
 ------------------------
 
+Before global routing, each run of three or more buffers in series on a
+setup path under 0.45 ns, each buffer the only load of its input net and
+driving one pin, is taken out where the hold slack after the run exceeds
+60% of its slow-corner delay by 100 ps (``flow/route/series_buffers.tcl``).
+The setup repair of the tree stage can leave such runs, which only add
+delay, and the global router's session cannot remove a buffer.
+
 After detailed routing and the antenna rounds, the router's session writes
 a copy of the routed database, and a process of its own extracts the copy
 with the kit's rules, scales capacitance by 1.12 at the slow corner and 0.88
@@ -259,12 +266,13 @@ alone does.
      - CONTROL bit 3
      - processor pipeline (a running event is dropped, with no overrun),
        scheduler timing,
-       I/O decode, transmit copy, core ends of all line crossings but the
+       I/O decode, transmit copy sequence, core ends of all line crossings but the
        frame toggles' synchronizers and levels and the receive arming
      - SPI port, registers and counters, scheduler table, test controller,
        defect synchronizers, clock monitors, synchronizers and levels of both
-       frame toggles, receive arming, the last level seen by the transmit
-       detector, contents of IMEM, DMEM and the register file
+       frame toggles, receive arming, the transmit copy's destination half
+       and record of current words, contents of IMEM, DMEM and the register
+       file
    * - receive
      - CONTROL bit 1, BIST
      - framer, pointer interpreter, capture, receive toggle and frame pulse,

@@ -156,6 +156,12 @@ export TOHP_ECO_HOLD_TARGET = 0.07
 # left alone at its margin of 0.05 ns.
 export TOHP_ECO_SETUP_TARGET = 0.45
 
+# Slew above which a driver on a setup path under the target is sized up or
+# buffered in the routed repair (ns, slowest corner). On route-20's routed
+# copy the pins of the abort path read 0.04 to 0.40 ns, and 1.54 ns after
+# the one gate that drove a 400 um wire alone.
+export TOHP_ECO_SLEW_LIMIT   = 0.35
+
 # The route stage erases the repair settings of the earlier stages, so the
 # repair in its session takes them under names of its own.
 export TOHP_ECO_SETUP_MARGIN = $(TOHP_ECO_SETUP_TARGET)

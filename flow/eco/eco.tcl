@@ -349,6 +349,33 @@ proc tohp_repair_electrical {misses} {
     return $sized
 }
 
+# Drivers of slow transitions on setup paths under the target. In route-20 a
+# nand3_1 with no larger size drove a 400 um wire on the processor's abort
+# path (1.30 ns, 1.54 ns of slew at the slow corner), which repair_timing
+# passed over. Each driver of a pin on such a path whose slew exceeds the
+# limit is sized up, or gets a buffer beside it, as for a slew miss.
+proc tohp_slow_drivers {target limit} {
+    set drivers [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+                          -slack_max $target -sort_by_slack] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $limit} {
+                continue
+            }
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {[llength $driver] == 1} {
+                dict set drivers [get_full_name $driver] 1
+            }
+        }
+    }
+    set sized 0
+    foreach name [dict keys $drivers] {
+        incr sized [tohp_upsize $name 2]
+    }
+    return $sized
+}
+
 set ::tohp_misses {}
 if {$::eco_in_session} {
     lassign [tohp_check before 1] setup hold electrical
@@ -375,6 +402,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     global_route -start_incremental
     if {$::eco_in_session} {
         puts "eco: round $round, [tohp_repair_electrical $::tohp_misses] drivers sized up or buffered"
+        puts "eco: round $round, [tohp_slow_drivers $setup_target $::env(TOHP_ECO_SLEW_LIMIT)] drivers of slow transitions sized up or buffered"
     } else {
         repair_design_helper
     }
