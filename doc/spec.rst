@@ -222,7 +222,10 @@ because extraction in the router's session drops the router's patches.
 
 When anything misses, a repair round in the router's session reads that
 extraction, sizes up the driver of each listed slew or capacitance miss by
-up to two drive steps, and repairs setup and hold with a margin of 50 ps.
+up to two drive steps, does the same for the driver of each pin with more
+than 0.35 ns of slew on a setup path under 0.45 ns, putting a buffer beside
+a driver that has no larger size, and repairs setup and hold with a margin
+of 50 ps.
 Only new and resized cells move in legalization, the change is routed in the
 same session, and the copy is checked again. Design repair is left out of
 the round, because in the router's session it works on wire-load models.
