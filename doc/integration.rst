@@ -1388,3 +1388,57 @@ hold buffers (82,190 um2 against 40,000) and register clock latency (3.238
 ns at most on ``core_clk``) stay open as in releases 2.0 and 2.1, and
 change nothing at the board.
 
+
+20. Release 2.3
+===============
+
+Release 2.3 is a respin of release 2.2 for the transmit copy across a core
+reset. Its pinout, pad order, names and edges, die, core, macros, clocks,
+modes, register map and port timing budgets are release 2.2's. It is run
+``route-20`` (``runs/route-20.rst``), with SIGNOFF PASS, and its hand-off
+views are written by ``make handoff`` from the build. The figures below are
+``route-20``'s.
+
+20.1 Changes for the host
+-------------------------
+
+A copy of the transmit half that a core reset cuts short is finished as the
+core leaves reset, without overwriting a word that an event stored since
+the flip, and a flip inside the same reset is copied as well (specification,
+section 8.1). After any core reset, the add frame after the next flip
+carries, in each word, the last store before the reset or the last value
+copied. The host rule of section 6 is therefore not needed in release 2.3.
+
+20.2 Power at full load
+-----------------------
+
+The figures are taken in the same full-load frame as in section 18.2 and
+are estimates for the same reasons.
+
+.. table::
+
+   =========================================== ================== ===========================
+   Figure                                      Full load          Source (``route-20``)
+   =========================================== ================== ===========================
+   standard cells, clock network               4.95 mW            sign-off power check
+   standard cells, registers                   9.76 mW            sign-off power check
+   standard cells, other logic                 3.05 mW            sign-off power check
+   macros                                      0.67 mW            sign-off power check
+   pads                                        42.43 mW           sign-off power check
+   total                                       60.86 mW           sign-off power check
+   static IR drop, VDD                         0.219% (2.62 mV)   sign-off IR check
+   static IR drop, VSS                         0.165% (1.98 mV)   sign-off IR check
+   standby against full load, standard cells   14.4%              ``tests/standby_power.sh``
+   =========================================== ================== ===========================
+
+20.3 Timing and what is open
+----------------------------
+
+Setup at the slow corner is +0.566 ns and hold at the fast corner +0.043
+ns on sign-off's extraction, at the ``drop_spe`` output against
+``drop_clk``, and +0.041 ns with the drawn fill extracted. The strict
+antenna deck reads three SRAM input nets on Metal2 at 246.0 to 265.5
+against 200, beyond its tolerance of 1.1, while sign-off's antenna check
+passes. Repair and hold buffers (84,027 um2 against 40,000) and register
+clock latency (3.378 ns at most, on ``add_clk``) stay open as in releases
+2.0 to 2.2. None of them changes anything at the board.

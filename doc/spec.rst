@@ -178,17 +178,19 @@ group. The registers on the paths of the line ports are the exception,
 because sign-off holds them within 0.5 ns of their clock's mean arrival. A
 leaf that clocks such a register more than 0.3 ns before the mean gets a
 ``sg13g2_buf_4`` in front of it, one at a time, until it comes within 0.3 ns.
-Release 2.0 (run ``route-14``) has 232 gates, 20 of them at their trunk's
-start, 6, 4 and 2 taps on ``core_clk``, ``rx_clk`` and ``add_clk``, and 53
-such levels in front of line port leaves.
+Release 2.3 (run ``route-20``) has 232 gates, 19 of them at their trunk's
+start once one has gone back to its loads, 8, 4 and 1 taps on ``core_clk``,
+``rx_clk`` and ``add_clk``, and 41 such levels in front of line port
+leaves.
 
 The SRAM clock pins are sinks of their trees like registers, each taken at its
 place on the SRAM's pin edge. They get no lead over the registers that capture
 their read data, so the SRAM read paths have only the margin of section 16,
 which must also cover the clock skew between the pin and its capture register.
-In ``route-14`` the worst setup path at the slow corner lies elsewhere
-(``u_test_ctrl.bist_active`` to the processor's clock gate enable, +0.596 ns),
-so every SRAM read path has at least that slack.
+In ``route-20`` the worst setup path at the slow corner is itself an SRAM
+read path, from ``dmem0``'s read data to its BIST capture register (+0.566
+ns on sign-off's extraction), so every SRAM read path has at least that
+slack.
 
 A forwarded clock leaves from the leaf that clocks most of its bus's output
 registers, so clock and data share the tree up to the leaf. The pins need

@@ -66,6 +66,7 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    route-17   e1357b4  sign-off   +0.135 (33)   0           +0.051   54 / 0     0     not read      821,711 um2
    route-18   62fb9ec  sign-off   +0.525 (34)   0           +0.039   0          0     not read      818,465 um2
    route-19   506582e  sign-off   +0.802 (35)   0           +0.070   0          0     38,217        815,963 um2
+   route-20   0dc41b3  sign-off   +0.566 (36)   0           +0.043   0          0     38,466        818,639 um2
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 \(1) From a global route of the placed database run apart from the flow.
@@ -147,7 +148,11 @@ repair of 62fb9ec, sign-off at 29a52e6 (``route-18.rst``). (35) Release
 2.2: release 1.3's outline and a hold target of 70 ps in the routed
 repair, one flow from an empty build folder and ``make signoff`` at
 506582e; sign-off's figures, SIGNOFF PASS; standard cells without the 980
-spare cells (``route-19.rst``).
+spare cells (``route-19.rst``). (36) Release 2.3: the transmit copy's mend (f763979), series
+buffers taken out before global routing and drivers of slow transitions
+buffered in the routed repair, the route stage run four times from the same
+tree; sign-off's figures at 0dc41b3; standard cells without the 980 spare
+cells; the strict antenna deck failed (``route-20.rst``).
 
 2. Sizing
 =========

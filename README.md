@@ -17,9 +17,27 @@ are in `doc/interface.rst`, the data for chip integration in
 `doc/integration.rst`, and the review findings with their tests in
 `doc/design_review.rst`.
 
-The tree holds release 2.2: release 2.1's function (release 1.3's, folded
-into `rtl/`, `model/`, `tb/` and `tests/cases` with the locked bench, and
-the five mends of the respin below) in release 1.3's outline.
+The tree holds release 2.3: release 2.2 with the transmit copy kept across
+a core reset (release 1.3's function, folded into `rtl/`, `model/`, `tb/`
+and `tests/cases` with the locked bench, the five mends of release 2.1 and
+the mend of release 2.3 below) in release 1.3's outline.
+
+**Release 2.3** is the respin of release 2.2 for the transmit copy across a
+core reset, built by run `route-20` (record `runs/route-20.rst`; flow and
+`make signoff` at commit 0dc41b3). A copy that a core reset cut short
+overwrote the words stored since its flip, and a cut copy followed by a
+flip inside the same reset was not made. `ohb_tx_copy` now keeps its
+destination half and one bit a word through a core reset and finishes the
+copy as the core leaves reset (bench runs `tx_copy_cut_store` and
+`tx_copy_cut_flip`, which fail on release 2.2's RTL). The locked case
+`tx_flip_core_reset` has left the lock and the tree. `signoff run` gave
+SIGNOFF PASS on `tohp` (30 passed), with setup +0.566 ns and hold +0.043
+ns, utilization 52.2%, full-load power 60.86 mW and IR drop 0.219% on VDD.
+Open: the strict antenna deck reads three SRAM input nets beyond its
+tolerance (worst 265.5 against 200), and repair and hold area (84,027 um2
+against 40,000) and register latency (2.941 / 3.025 / 3.378 ns) stay
+missed as in releases 2.0 to 2.2, each in `signoff/pending`. The release is
+therefore not signed off by every own script.
 
 **Release 2.2** is release 2.1 laid out again in a larger core, built by
 run `route-19` (record `runs/route-19.rst`; flow and `make signoff` at
@@ -34,7 +52,7 @@ gave SIGNOFF PASS on `tohp` (30 passed), with setup +0.802 ns and hold
 power 60.79 mW and IR drop 0.224% on VDD. Open: repair and hold area
 (82,190 um2 against 40,000) and register latency (3.238 / 3.017 / 3.267
 ns), as in releases 2.0 and 2.1; the locked case `tx_flip_core_reset`
-stays a listed miss.
+stayed a listed miss.
 
 **Release 2.1** is the respin of release 2.0 for five design faults, built
 by run `route-18` (record `runs/route-18.rst`; design files of commit
@@ -52,8 +70,9 @@ by run `route-18` (record `runs/route-18.rst`; design files of commit
   as the BIP-8 of the previous VC (`h3_overhead_au4`, `h3_overhead_au3`).
 - The slot-start assertion judges the event that runs, so a start right
   after a cut no longer trips it (`slot_start_cut`).
-- A transmit flip inside a core reset, and a copy that a core reset cuts
-  short, are copied as the core leaves reset (`tx_flip_core_reset_copied`).
+- A transmit flip inside a core reset is copied as the core leaves reset
+  (`tx_flip_core_reset_copied`). A copy that a core reset cut short was
+  not restored right until release 2.3.
 
 `signoff run` gave SIGNOFF PASS on `tohp` (30 passed; frozen, rebuilt,
 levels and record not applicable), with setup +0.525 ns and hold +0.039 ns,
@@ -65,8 +84,8 @@ release 2.1: the utilization of 53.6% is over its band of 51% to 53%, and
 hold with the drawn fill reads +16 ps at one endpoint against its goal of
 20 (both closed in release 2.2), and repair and hold area and register
 latency stay missed as in release 2.0; the locked case
-`tx_flip_core_reset`, which expects the old behaviour of the fifth fault,
-fails and is a listed miss. The standby ratio, 14.8%, now meets its limit.
+`tx_flip_core_reset`, which expected the old behaviour of the fifth fault,
+failed and was a listed miss. The standby ratio, 14.8%, now meets its limit.
 
 **Release 2.0** is the all-layer respin of release 1.3 for power and area,
 built from this tree by run `route-14` (record `runs/route-14.rst`; design
@@ -81,15 +100,36 @@ open below (cell area, repair and hold area, standby ratio), and so is
 register latency. Releases 1.1 to 1.3 are rebuilt from the tree of their
 record (see Releases).
 
-![Routed tohp chip of release 2.2, run route-19: pads (yellow), SRAM macros (red), standard cells (blue), top-metal grid](runs/route-19.png)
+![Routed tohp chip of release 2.3, run route-20: pads (yellow), SRAM macros (red), standard cells (blue), top-metal grid](runs/route-20.png)
 
-The picture is the routed database of run `route-19`, release 2.2.
-`runs/route-18.png` is release 2.1's, `runs/route-14.png` release 2.0's, `runs/route-13.png` and `runs/route-12.png` are the two candidates before
+The picture is the routed database of run `route-20`, release 2.3.
+`runs/route-19.png` is release 2.2's, `runs/route-18.png` release 2.1's, `runs/route-14.png` release 2.0's, `runs/route-13.png` and `runs/route-12.png` are the two candidates before
 it, `runs/route-10.png` the first full build of release 2.0, and
 `runs/tohp_final.png` is `route-09`'s (release 1.1, whose cells and layout
 releases 1.2 and 1.3 keep).
 
 ## Status
+
+### Release 2.3
+
+The figures below are `route-20`'s, from `make signoff RECORD=--record` at
+0dc41b3 and the release run on the same build.
+
+| Item | State |
+|---|---|
+| Transmit copy across a core reset (R24) | closed (`route-20`): the copy's destination half and one bit a word survive a core reset, every flip inverts the bits, and the copy goes on from word 0 as the core leaves reset; `tx_copy_cut_store` (a store since the flip, 39 expected in row 8, column 8) and `tx_copy_cut_flip` (a cut copy and a flip inside one reset, 94 expected) fail on release 2.2's RTL and pass, and are extra runs beside `tx_flip_core_reset_copied` |
+| Locked case `tx_flip_core_reset` | closed: it has left the lock, and its case, pending row and listed miss left the tree; `make listed-misses` lists no run |
+| Layout and sign-off | `route-20`: SIGNOFF PASS (30 passed), setup +0.566 ns, hold +0.043 ns (a `drop_spe` port path; +0.071 ns inside the core); RELEASE_RUN; HANDOFF_RUN |
+| Full-load power and IR drop | `route-20`: chip 60.86 mW, standard cells 17.76 mW (clock 4.95, registers 9.76, other logic 3.05), IR drop 0.219% VDD and 0.165% VSS |
+| Utilization, standby ratio, hold with the drawn fill | `route-20`: 52.2% (51% to 53%); standby 14.4% against 15%; hold with the drawn fill +0.041 ns, 0 endpoints under +0.020 ns (`fill_timing`) |
+| Strict antenna deck | open (`route-20`): three SRAM input nets on Metal2 beyond the tolerance of 1.1 (`rf1` A_ADDR[7] 265.5, `imem0` A_BIST_ADDR[5] 247.5 and A_BIST_ADDR[6] 246.0, limit 200), where the flow's and sign-off's antenna checks pass; not analysed further (`signoff/pending`) |
+| Repair and hold area | open (`route-20`): repair 67,291 + hold 16,736 = 84,027 um2 against 40,000 (`signoff/pending`) |
+| Register latency | open (`route-20`): maxima 2.941 / 3.025 / 3.378 ns (core, rx, add) against 2.690 / 2.306 / 2.206 ns (`signoff/pending`) |
+
+The route stage needed four attempts on one tree (`runs/route-20.rst`,
+section 2): the routed repair's antenna step now allows congestion, runs of
+buffers in series leave setup paths before global routing, and the routed
+repair buffers drivers of slow transitions on setup paths.
 
 ### Release 2.2
 
@@ -102,7 +142,7 @@ releases 1.2 and 1.3 keep).
 | Standby ratio | met (`route-19`): 13.8% against 15% |
 | Repair and hold area | open (`route-19`): repair 64,832 + hold 17,358 = 82,190 um2 against 40,000 (`signoff/pending`) |
 | Register latency | open (`route-19`): maxima 3.238 / 3.017 / 3.267 ns (core, rx, add) against 2.690 / 2.306 / 2.206 ns (`signoff/pending`) |
-| Locked case `tx_flip_core_reset` | open as a listed miss, as in release 2.1 (`make listed-misses`, `signoff/pending`) |
+| Locked case `tx_flip_core_reset` | open as a listed miss, as in release 2.1; closed in release 2.3, where it left the lock |
 
 Release 2.2's figures beside release 2.1's are in `runs/route-19.rst`,
 section 5.
@@ -115,7 +155,7 @@ section 5.
 | LOP counting (ITU-T G.783) | closed (`route-18`): new values count as invalid pointers, NDFs on their own count; run `lop_count` fails on release 2.0's RTL and passes |
 | Overhead carried in H3 | closed (`route-18`): path overhead in H3 of STM-1 #1 captured through a three-place queue, B3 in H3 sent as the BIP-8; runs `h3_overhead_au4` and `h3_overhead_au3` fail on release 2.0's RTL and pass |
 | Slot-start assertion after a cut | closed (`route-18`): the assertion judges the running event; run `slot_start_cut` fails on release 2.0's RTL through the assertion and passes |
-| Transmit flip inside a core reset (R24) | closed (`route-18`): copied as the core leaves reset, and a copy cut short is made again; `tx_flip_core_reset_copied` passes and is an extra run; the locked case `tx_flip_core_reset` expects no copy, fails, and stays unedited as a listed miss (`make listed-misses`) and a row of `signoff/pending` |
+| Transmit flip inside a core reset (R24) | `route-18`: copied as the core leaves reset (`tx_flip_core_reset_copied`); a copy cut short was made again over the words stored since its flip, and not at all when the reset also spanned the next flip, which release 2.3 mends; the locked case `tx_flip_core_reset` expected no copy and was a listed miss |
 | Full-load power and IR drop | closed (`route-18`): sign-off's power window is 764 to 889 us of the workload run; chip 60.99 mW, standard cells 17.89 mW, IR drop 0.360% VDD and 0.150% VSS; figures of earlier runs are marked as whole-run averages here and in the integration notes |
 | Documents (clock tree and outline of release 2.0, slot 0 stretch, behaviour left open, times) | closed: specification, interface and integration notes |
 | Layout and sign-off | closed (`route-17`, `route-18`): `route-17` overflowed at global route (54) and failed crossings and the setup goal; with the global-route capacity, the tree and the routed repair mended, `route-18` gave SIGNOFF PASS (30 passed), `--release` passed (31 passed) and `make handoff` wrote and read back its 14 views |
@@ -358,12 +398,11 @@ breaks a run of invalid pointers), `h3_overhead_au4` and `h3_overhead_au3`
 `ohb_rx`, and B3 in H3 sent as the BIP-8) and `slot_start_cut` (a frame
 pulse that cuts entry 1 one cycle after its release, on which release
 2.0's slot-start assertion fails). `tx_flip_core_reset_copied` passes on
-the respin and is an extra run. The locked case `tx_flip_core_reset`
-expects no copy after a transmit flip inside a core reset, which the
-respin makes, so it fails on the respin (sequence number rise 0 where 255
-is due, at the first add frame after the second flip). It is kept unedited
-as a listed miss (`make listed-misses`) and a row of `signoff/pending`, and
-it is not in the extra bench.
+the respin and is an extra run. Release 2.3 adds `tx_copy_cut_store` and
+`tx_copy_cut_flip` (a core reset that cuts a transmit copy, after a store
+into the new half, and across the next flip), which fail on release 2.2's
+RTL with 38 and 93 sent in row 8, column 8 where 39 and 94 are due, and
+pass on release 2.3's.
 
 The bench is release 1.3's, locked. `reset_core` has four core resets: two
 at receive toggle 1 with the scheduler running, one checking the half that
@@ -371,8 +410,9 @@ the first event reads (J0 of the last complete frame) and one checking that
 the scheduler aligns at the first receive flip, and two at transmit toggle
 1 and 0 with the scheduler stopped. `reset_rx` has its first receive reset
 at receive toggle 1. The extra runs are `frame_loss`, `reset_core_running`,
-`bist_running`, `rx_half_core_reset`, `tx_flip_core_reset_copied` and the
-five runs of the respin above, and three
+`bist_running`, `rx_half_core_reset`, `tx_flip_core_reset_copied`,
+`tx_copy_cut_store`, `tx_copy_cut_flip` and the five runs of the respin
+above, and three
 faults (`tests/faults/`) restore the transmit detector of release 1.1 and
 the receive detector and arming of release 1.2; each must fail its run
 (`reset_tx`, `reset_core`). Release 1.3's reset runs against the three
@@ -383,16 +423,15 @@ releases' RTL are in `runs/eco-09.rst`:
 | `reset_core_running`, `bist_running` | pass | pass | pass |
 | `reset_tx`, `bist` | fail | pass | pass |
 | `reset_core`, `rx_half_core_reset` | fail | fail | pass |
-| `tx_flip_core_reset` | fail | pass | pass |
 | `tx_flip_core_reset_copied` | fail | fail | fail |
 
-On release 2.0 both `tx_flip_core_reset` runs keep release 1.3's outcome;
-on release 2.1 `tx_flip_core_reset` fails and `tx_flip_core_reset_copied`
-passes.
+`tx_flip_core_reset_copied` fails on release 2.0 too and passes from
+release 2.1 on.
 
-On release 2.1's RTL (`route-18`'s and `route-19`'s sign-off runs) the bench with the extra
-runs kills 30 of 30 mutants over all modules and 19 of 20 in control
-logic; mutant 90 (below) is again the one survivor. On release 2.0's RTL the draw has changed: `route-10`'s sign-off run kills
+On the RTL of releases 2.1 to 2.3 (the sign-off runs of `route-18`,
+`route-19` and `route-20`) the bench with the extra runs kills 30 of 30
+mutants over all modules and 19 of 20 in control logic; mutant 90 (below)
+is again the one survivor. On release 2.0's RTL the draw has changed: `route-10`'s sign-off run kills
 29 of 30 over all modules and 18 of 20 in control logic by the bench alone,
 and mutant 90 (below) is the one survivor with the extra bench;
 `MUTANTS="90 15 96" make mutant-proofs` proves 90 and fails on 15 and 96, as
@@ -535,6 +574,18 @@ Weaknesses known and left open:
 
 ## Releases
 
+**Release 2.3** (run `route-20`) is release 2.2 with the transmit copy
+kept across a core reset (Status). Synthesis to the tree stage ran once
+from an empty build folder at f763979, and the global route and route
+stages again from that tree with the flow of 0dc41b3, whose earlier stages
+are those of f763979; `make signoff RECORD=--record` ran on the same build
+at 0dc41b3 (exit status 2, `runs/route-20.rst`). `signoff run` gave
+SIGNOFF PASS (30 passed), the record `runs/signoff.csv` was renewed by that
+run, RELEASE_SENTENCE Own scripts: all pass but `antenna_strict`,
+`area_limits` and `clock_latency`, which stand open in `signoff/pending`.
+No clean-clone rebuild was run. Its final database has sha256 95887be2...
+(`runs/release-2.3-database.sha256`).
+
 **Release 2.2** (tag `2.2` on 09be9b7, run `route-19`) is release 2.1
 in release 1.3's outline, with the routed repair's hold target at 70 ps
 (Status). The flow ran once from an empty build folder at 506582e, and
@@ -548,7 +599,9 @@ open in `signoff/pending`. One `make signoff` from a clean clone of
 that KLayout's comparison reads as identical, and gave SIGNOFF PASS with
 the record check passing (`runs/route-19.rst`, section 6). Its final
 database has sha256 25261edd...
-(`runs/release-2.2-database.sha256`).
+(`runs/release-2.2-database.sha256`). Release 2.2 loses transmit overhead
+around a core reset as described under Release 2.3, and the host rule of
+the integration notes, section 6, applies to it.
 
 **Release 2.1** (tag `2.1` on f075183, run `route-18`) is the respin of release 2.0
 for five design faults (above). Synthesis to placement ran at e1357b4
@@ -638,7 +691,7 @@ run --early` on the placed database.
 | `make long-runs` | the bench runs kept out of CI (`lop_start`); `make signoff` runs them too |
 | `make four-state` | the bench in Icarus from unknown states, control outputs judged for X |
 | `make clear-edge` | the twelve counted runs with the clearing-edge monitor bound into the core, then with the fault `rx_pulse_on_pad_reset`, on which it must fail |
-| `make listed-misses` | the listed miss `tx_flip_core_reset`, a locked case whose expectation the respin contradicts (fails while it is one) |
+| `make listed-misses` | the runs listed as misses, each failing the target while it fails; none is listed now |
 | `make flow-place` | synthesis, floorplan and placement under `build/flow` |
 | `make flow-check` | placement and the floorplan, scan and constraint checks |
 | `make flow-final` | the flow through clock tree, routing (with the repair against the extraction in the router's session when timing misses) and the final database, netlist and SPEF |
