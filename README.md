@@ -113,13 +113,14 @@ releases 1.2 and 1.3 keep).
 ### Release 2.3
 
 The figures below are `route-20`'s, from `make signoff RECORD=--record` at
-0dc41b3 and the release run on the same build.
+0dc41b3 and the release run on the same build. Release 2.3 is not tagged,
+because the strict antenna deck is open.
 
 | Item | State |
 |---|---|
 | Transmit copy across a core reset (R24) | closed (`route-20`): the copy's destination half and one bit a word survive a core reset, every flip inverts the bits, and the copy goes on from word 0 as the core leaves reset; `tx_copy_cut_store` (a store since the flip, 39 expected in row 8, column 8) and `tx_copy_cut_flip` (a cut copy and a flip inside one reset, 94 expected) fail on release 2.2's RTL and pass, and are extra runs beside `tx_flip_core_reset_copied` |
 | Locked case `tx_flip_core_reset` | closed: it has left the lock, and its case, pending row and listed miss left the tree; `make listed-misses` lists no run |
-| Layout and sign-off | `route-20`: SIGNOFF PASS (30 passed), setup +0.566 ns, hold +0.043 ns (a `drop_spe` port path; +0.071 ns inside the core); RELEASE_RUN; HANDOFF_RUN |
+| Layout and sign-off | `route-20`: SIGNOFF PASS (30 passed), setup +0.566 ns, hold +0.043 ns (a `drop_spe` port path; +0.071 ns inside the core); `signoff run --release` passed (31 passed); `make handoff` wrote and read back its 14 views (HANDOFF PASS, 109 s); `make signoff` ended with exit status 2 on the strict antenna deck (below) |
 | Full-load power and IR drop | `route-20`: chip 60.86 mW, standard cells 17.76 mW (clock 4.95, registers 9.76, other logic 3.05), IR drop 0.219% VDD and 0.165% VSS |
 | Utilization, standby ratio, hold with the drawn fill | `route-20`: 52.2% (51% to 53%); standby 14.4% against 15%; hold with the drawn fill +0.041 ns, 0 endpoints under +0.020 ns (`fill_timing`) |
 | Strict antenna deck | open (`route-20`): three SRAM input nets on Metal2 beyond the tolerance of 1.1 (`rf1` A_ADDR[7] 265.5, `imem0` A_BIST_ADDR[5] 247.5 and A_BIST_ADDR[6] 246.0, limit 200), where the flow's and sign-off's antenna checks pass; not analysed further (`signoff/pending`) |
@@ -510,9 +511,19 @@ Weaknesses known and left open:
 - Releases 1.1 to 2.0: a transmit flip inside a core reset, or a copy cut
   short by one, changes the write half with no copy, so words that no event
   stores again go out with older overhead (host rule in the integration
-  notes, section 6). Release 2.1 copies as the core leaves reset. A core
-  reset that overlaps a transmit reset with the toggle at 1 copies too,
-  which the model does not hold and no run plays.
+  notes, section 6). Release 2.1 copies a flip inside a core reset as the
+  core leaves reset, and release 2.3 also finishes a copy that a core reset
+  cut short (releases 2.1 and 2.2 overwrote the words stored since the
+  flip, or made no copy when the reset also spanned the next flip). A core
+  reset that overlaps a transmit reset with the toggle at 1 copies into
+  half 1 as the core leaves reset, which the model does not hold and no run
+  plays.
+- The routed repair in the router's session cannot remove buffers:
+  `remove_buffers` there crashes OpenROAD in `GlobalRouter::removeNet`
+  (seen in `route-20`, and again in a session of its own after a global
+  route). Runs of buffers in series are therefore taken out before global
+  routing, on the placement estimate, and the routed repair leaves any that
+  later stages add.
 - Releases 1.1 to 2.0: a configuration that re-enables a channel before
   its next H2, or changes its STM-1's AU-4 bit, leaves its old pointer
   state marking the drop bus; new pointer values did not count towards
@@ -574,14 +585,15 @@ Weaknesses known and left open:
 
 ## Releases
 
-**Release 2.3** (run `route-20`) is release 2.2 with the transmit copy
+**Release 2.3** (run `route-20`, not tagged) is release 2.2 with the transmit copy
 kept across a core reset (Status). Synthesis to the tree stage ran once
 from an empty build folder at f763979, and the global route and route
 stages again from that tree with the flow of 0dc41b3, whose earlier stages
 are those of f763979; `make signoff RECORD=--record` ran on the same build
 at 0dc41b3 (exit status 2, `runs/route-20.rst`). `signoff run` gave
 SIGNOFF PASS (30 passed), the record `runs/signoff.csv` was renewed by that
-run, RELEASE_SENTENCE Own scripts: all pass but `antenna_strict`,
+run, `signoff run --release` passed (31 passed), and `make handoff` wrote and
+read back its 14 views (109 s). Own scripts: all pass but `antenna_strict`,
 `area_limits` and `clock_latency`, which stand open in `signoff/pending`.
 No clean-clone rebuild was run. Its final database has sha256 95887be2...
 (`runs/release-2.3-database.sha256`).
