@@ -615,8 +615,8 @@ first flip after a reset included (review finding R19).
 the value last copied where no event stored it) lies in the destination or
 in the other half. A store into the destination or a copied word sets its
 bit, and the copy copies each word whose bit is clear. A flip swaps the roles
-of the two halves, so it inverts every bit. The bits and the destination are
-cleared by the pad reset alone. Inside a core reset they follow the write
+of the two halves, so it inverts every bit. Only the pad reset resets the
+bits and the destination, to every bit set and half 1. Inside a core reset they follow the write
 half, each flip inverting the bits as it would outside, while the copy
 sequence is held in reset and starts again from word 0 as the core leaves
 it. A flip inside a core reset, and the rest of a copy that a core reset cut
