@@ -6,10 +6,15 @@
 # higher metal joins to a gate, which the kit's deck and the router's check
 # both do, so nets into the SRAM inputs read up to 262 against 200 in
 # route-10 (worst rf1 A_ADDR[5]) while both passed. Before global routing,
-# each SRAM input whose net spans more than 300 um (half-perimeter of its
-# pins, 254 of 1,832 such inputs on route-11's placement) gets a diode placed
-# at the pin, which the router joins on the lower metals beside it.
-set ::macro_diode_span 300.0
+# each SRAM input whose net spans more than 150 um (half-perimeter of its
+# pins) gets a diode placed at the pin, which the router joins on the lower
+# metals beside it. At 300 um (route-11 to route-20) the deck read route-20's
+# rf1 A_ADDR[7] at 265.5 and imem0 A_BIST_ADDR[5] and [6] at 247.5 and
+# 246.0, on nets of 253, 291 and 245 um whose single Metal2 run to the pin
+# was most of their length, and its two other SRAM inputs over 200 (rf1
+# A_DIN[14] 211.9, imem0 A_BIST_REN 216.6) on nets of 207 and 250 um. On
+# route-20's placement 169 more SRAM inputs span 150 to 300 um.
+set ::macro_diode_span 150.0
 
 set block  [ord::get_db_block]
 set diode  [[ord::get_db] findMaster sg13g2_antennanp]
