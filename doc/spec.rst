@@ -226,8 +226,11 @@ When anything misses, a repair round in the router's session reads that
 extraction, sizes up the driver of each listed slew or capacitance miss by
 up to two drive steps, does the same for the driver of each pin with more
 than 0.35 ns of slew on a setup path under 0.45 ns, putting a buffer beside
-a driver that has no larger size, and repairs setup and hold with a margin
-of 50 ps.
+a driver that has no larger size, and repairs setup with a margin of 0.45
+ns and hold with a margin of 50 ps. Up to three rounds run, while setup
+reads under 0.45 ns or hold under 0.07 ns on the copy's extraction, or a
+slew, capacitance or fanout limit misses at a core pin (``ECO_ROUNDS``,
+``TOHP_ECO_SETUP_TARGET``, ``TOHP_ECO_HOLD_TARGET``).
 Only new and resized cells move in legalization, the change is routed in the
 same session, and the copy is checked again. Design repair is left out of
 the round, because in the router's session it works on wire-load models.
