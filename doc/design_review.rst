@@ -18,7 +18,8 @@ functional metal-only revision of release 1.2 (release 1.3), and R27 to R31
 the all-layer respin of release 1.3 for power and area (release 2.0). Every
 finding below held for the plan and is fixed in the Madurai-TOHP
 Specification or the flow. R24 was a stated limitation of releases 1.1 to
-2.0 and is fixed in release 2.1. The last column
+2.0; release 2.1 fixed a flip inside a core reset, and release 2.3 a copy
+that a core reset cuts short. The last column
 names the bench run (``+test=NAME``), script or sign-off check that covers
 it.
 
@@ -218,7 +219,11 @@ it.
        nets pass unchecked.
      - medium
      - The stricter form of the deck runs on the final GDS as an own check.
-       Nets over the ratio are rerouted with jumps, never with diodes.
+       In the metal-only release 1.2, nets over the ratio were rerouted
+       with jumps. From release 2.1 on, each SRAM input whose net
+       spans more than a set length gets a diode at its pin before global
+       routing (``flow/route/macro_diodes.tcl``): 300 um in releases 2.1
+       and 2.2, 150 um from release 2.3.
      - ``antenna-01``: 34 markers on three SRAM input nets of release 1.1
        (worst 213.8), every core-to-pad net below the ratio. The own check
        lets a net stand up to 1.1 times the ratio (220 against 200), as
@@ -531,7 +536,9 @@ the trial ``eco-02`` and, for the runs added to R19, run ``eco-06``.
      - pass within sign-off's guidance. Release 1.1: three SRAM input nets
        over the ratio of 200 (213.8, 210.9, 205.0). Release 1.2: only the
        clock net to ``dmem1`` A_CLK (213.8), which is held with the clock
-       tree. Every core-to-pad net is below the ratio in both.
+       tree. Every core-to-pad net is below the ratio in both. Release 2.3:
+       ``route-20`` (300 um) failed on three SRAM input nets beyond the
+       tolerance (worst 265.5); ``route-21`` (150 um) passed with 0 markers.
      - own check
    * - R21
      - ``tests/base_identity.sh``; ``flow/finish/compare_layers.py

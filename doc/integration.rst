@@ -1395,9 +1395,9 @@ change nothing at the board.
 Release 2.3 is a respin of release 2.2 for the transmit copy across a core
 reset. Its pinout, pad order, names and edges, die, core, macros, clocks,
 modes, register map and port timing budgets are release 2.2's. It is run
-``route-20`` (``runs/route-20.rst``), with SIGNOFF PASS, and its hand-off
-views are written by ``make handoff`` from the build. The figures below are
-``route-20``'s.
+``route-21`` (``runs/route-21.rst``), with SIGNOFF PASS and every own
+script passing or listed open, and its hand-off views are written by
+``make handoff`` from the build. The figures below are ``route-21``'s.
 
 20.1 Changes for the host
 -------------------------
@@ -1418,27 +1418,25 @@ are estimates for the same reasons.
 .. table::
 
    =========================================== ================== ===========================
-   Figure                                      Full load          Source (``route-20``)
+   Figure                                      Full load          Source (``route-21``)
    =========================================== ================== ===========================
-   standard cells, clock network               4.95 mW            sign-off power check
-   standard cells, registers                   9.76 mW            sign-off power check
-   standard cells, other logic                 3.05 mW            sign-off power check
+   standard cells, clock network               4.93 mW            sign-off power check
+   standard cells, registers                   9.75 mW            sign-off power check
+   standard cells, other logic                 3.04 mW            sign-off power check
    macros                                      0.67 mW            sign-off power check
    pads                                        42.43 mW           sign-off power check
-   total                                       60.86 mW           sign-off power check
-   static IR drop, VDD                         0.219% (2.62 mV)   sign-off IR check
-   static IR drop, VSS                         0.165% (1.98 mV)   sign-off IR check
+   total                                       60.82 mW           sign-off power check
+   static IR drop, VDD                         0.218% (2.61 mV)   sign-off IR check
+   static IR drop, VSS                         0.165% (1.97 mV)   sign-off IR check
    standby against full load, standard cells   14.4%              ``tests/standby_power.sh``
    =========================================== ================== ===========================
 
 20.3 Timing and what is open
 ----------------------------
 
-Setup at the slow corner is +0.566 ns and hold at the fast corner +0.043
+Setup at the slow corner is +0.590 ns and hold at the fast corner +0.040
 ns on sign-off's extraction, at the ``drop_spe`` output against
-``drop_clk``, and +0.041 ns with the drawn fill extracted. The strict
-antenna deck reads three SRAM input nets on Metal2 at 246.0 to 265.5
-against 200, beyond its tolerance of 1.1, while sign-off's antenna check
-passes. Repair and hold buffers (84,027 um2 against 40,000) and register
-clock latency (3.378 ns at most, on ``add_clk``) stay open as in releases
-2.0 to 2.2. None of them changes anything at the board.
+``drop_clk``, and +0.040 ns with the drawn fill extracted. The strict
+antenna deck reads no marker. Repair and hold buffers (83,927 um2 against
+40,000) and register clock latency (3.402 ns at most, on ``add_clk``) stay
+open as in releases 2.0 to 2.2. Neither changes anything at the board.

@@ -178,7 +178,7 @@ group. The registers on the paths of the line ports are the exception,
 because sign-off holds them within 0.5 ns of their clock's mean arrival. A
 leaf that clocks such a register more than 0.3 ns before the mean gets a
 ``sg13g2_buf_4`` in front of it, one at a time, until it comes within 0.3 ns.
-Release 2.3 (run ``route-20``) has 232 gates, 19 of them at their trunk's
+Release 2.3 (runs ``route-20`` and ``route-21``, one tree) has 232 gates, 19 of them at their trunk's
 start once one has gone back to its loads, 8, 4 and 1 taps on ``core_clk``,
 ``rx_clk`` and ``add_clk``, and 41 such levels in front of line port
 leaves.
@@ -187,8 +187,8 @@ The SRAM clock pins are sinks of their trees like registers, each taken at its
 place on the SRAM's pin edge. They get no lead over the registers that capture
 their read data, so the SRAM read paths have only the margin of section 16,
 which must also cover the clock skew between the pin and its capture register.
-In ``route-20`` the worst setup path at the slow corner is itself an SRAM
-read path, from ``dmem0``'s read data to its BIST capture register (+0.566
+In ``route-21`` the worst setup path at the slow corner is itself an SRAM
+read path, from ``imem0``'s read data to its BIST capture register (+0.590
 ns on sign-off's extraction), so every SRAM read path has at least that
 slack.
 
@@ -214,6 +214,14 @@ driving one pin, is taken out where the hold slack after the run exceeds
 60% of its slow-corner delay by 100 ps (``flow/route/series_buffers.tcl``).
 The setup repair of the tree stage can leave such runs, which only add
 delay, and the global router's session cannot remove a buffer.
+
+Also before global routing, each SRAM input whose net spans more than 150
+um (half-perimeter of its pins) gets an ``sg13g2_antennanp`` diode at its
+pin (``flow/route/macro_diodes.tcl``; 413 in ``route-21``). The router's
+antenna check counts a driver that only a higher metal joins to the gate;
+the strict antenna deck counts only a diode or driver that the lower metals
+join, and with the diodes from 300 um it read up to 265.5 against 200 on
+such nets in ``route-20``.
 
 After detailed routing and the antenna rounds, the router's session writes
 a copy of the routed database, and a process of its own extracts the copy

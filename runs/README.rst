@@ -67,6 +67,7 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    route-18   62fb9ec  sign-off   +0.525 (34)   0           +0.039   0          0     not read      818,465 um2
    route-19   506582e  sign-off   +0.802 (35)   0           +0.070   0          0     38,217        815,963 um2
    route-20   0dc41b3  sign-off   +0.566 (36)   0           +0.043   0          0     38,466        818,639 um2
+   route-21   9c97dce  sign-off   +0.590 (37)   0           +0.040   0          0     38,657        819,456 um2
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 \(1) From a global route of the placed database run apart from the flow.
@@ -152,7 +153,12 @@ spare cells (``route-19.rst``). (36) Release 2.3: the transmit copy's mend (f763
 buffers taken out before global routing and drivers of slow transitions
 buffered in the routed repair, the route stage run four times from the same
 tree; sign-off's figures at 0dc41b3; standard cells without the 980 spare
-cells; the strict antenna deck failed (``route-20.rst``).
+cells; the strict antenna deck failed (``route-20.rst``). (37) Release 2.3 as
+signed off: a diode at each SRAM input on a net over 150 um, one flow from
+an empty build folder at 9c97dce whose stages up to the tree equal
+``route-20``'s byte for byte, ``make signoff`` at a445ab8; sign-off's
+figures, SIGNOFF PASS, strict antenna deck 0 markers; standard cells
+without the 980 spare cells (``route-21.rst``).
 
 2. Sizing
 =========

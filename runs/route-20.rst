@@ -168,3 +168,7 @@ with this run's figures.
 
 The final database has sha256 95887be2... (``runs/release-2.3-database.sha256``).
 No clean-clone rebuild was run for this release.
+
+``route-21`` (``route-21.rst``) took the cause of the strict antenna
+deck's failure apart, placed diodes at SRAM inputs from a net span of 150
+um and is the database that release 2.3 signs off.

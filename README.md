@@ -23,21 +23,22 @@ and `tests/cases` with the locked bench, the five mends of release 2.1 and
 the mend of release 2.3 below) in release 1.3's outline.
 
 **Release 2.3** is the respin of release 2.2 for the transmit copy across a
-core reset, built by run `route-20` (record `runs/route-20.rst`; flow and
-`make signoff` at commit 0dc41b3). A copy that a core reset cut short
+core reset, built by run `route-21` (record `runs/route-21.rst`; flow from
+an empty build folder at commit 9c97dce, `make signoff` at a445ab8, record
+and documents of the commit tagged `2.3`). A copy that a core reset cut short
 overwrote the words stored since its flip, and a cut copy followed by a
 flip inside the same reset was not made. `ohb_tx_copy` now keeps its
 destination half and one bit a word through a core reset and finishes the
 copy as the core leaves reset (bench runs `tx_copy_cut_store` and
 `tx_copy_cut_flip`, which fail on release 2.2's RTL). The locked case
-`tx_flip_core_reset` has left the lock and the tree. `signoff run` gave
-SIGNOFF PASS on `tohp` (30 passed), with setup +0.566 ns and hold +0.043
-ns, utilization 52.2%, full-load power 60.86 mW and IR drop 0.219% on VDD.
-Open: the strict antenna deck reads three SRAM input nets beyond its
-tolerance (worst 265.5 against 200), and repair and hold area (84,027 um2
-against 40,000) and register latency (2.941 / 3.025 / 3.378 ns) stay
-missed as in releases 2.0 to 2.2, each in `signoff/pending`. The release is
-therefore not signed off by every own script.
+`tx_flip_core_reset` has left the lock and the tree. A diode now sits at
+each SRAM input on a net over 150 um, so the strict antenna deck reads no
+marker. `signoff run` gave SIGNOFF PASS on `tohp` (30 passed), with setup
++0.590 ns and hold +0.040 ns, utilization 52.2%, full-load power 60.82 mW
+and IR drop 0.218% on VDD, and `signoff run --release` passed (31 passed).
+Open: repair and hold area (83,927 um2 against 40,000) and register latency
+(2.951 / 2.977 / 3.402 ns) stay missed as in releases 2.0 to 2.2, each in
+`signoff/pending`.
 
 **Release 2.2** is release 2.1 laid out again in a larger core, built by
 run `route-19` (record `runs/route-19.rst`; flow and `make signoff` at
@@ -100,10 +101,10 @@ open below (cell area, repair and hold area, standby ratio), and so is
 register latency. Releases 1.1 to 1.3 are rebuilt from the tree of their
 record (see Releases).
 
-![Routed tohp chip of release 2.3, run route-20: pads (yellow), SRAM macros (red), standard cells (blue), top-metal grid](runs/route-20.png)
+![Routed tohp chip of release 2.3, run route-21: pads (yellow), SRAM macros (red), standard cells (blue), top-metal grid](runs/route-21.png)
 
-The picture is the routed database of run `route-20`, release 2.3.
-`runs/route-19.png` is release 2.2's, `runs/route-18.png` release 2.1's, `runs/route-14.png` release 2.0's, `runs/route-13.png` and `runs/route-12.png` are the two candidates before
+The picture is the routed database of run `route-21`, release 2.3.
+`runs/route-20.png` is the first layout of release 2.3's RTL (strict antenna deck failed), `runs/route-19.png` is release 2.2's, `runs/route-18.png` release 2.1's, `runs/route-14.png` release 2.0's, `runs/route-13.png` and `runs/route-12.png` are the two candidates before
 it, `runs/route-10.png` the first full build of release 2.0, and
 `runs/tohp_final.png` is `route-09`'s (release 1.1, whose cells and layout
 releases 1.2 and 1.3 keep).
@@ -112,25 +113,27 @@ releases 1.2 and 1.3 keep).
 
 ### Release 2.3
 
-The figures below are `route-20`'s, from `make signoff RECORD=--record` at
-0dc41b3 and the release run on the same build. Release 2.3 is not tagged,
-because the strict antenna deck is open.
+The figures below are `route-21`'s, from `make signoff RECORD=--record` at
+a445ab8 on a flow from an empty build folder at 9c97dce, and the release
+run and `make handoff` on the same build. Release 2.3 is tagged `2.3`.
 
 | Item | State |
 |---|---|
-| Transmit copy across a core reset (R24) | closed (`route-20`): the copy's destination half and one bit a word survive a core reset, every flip inverts the bits, and the copy goes on from word 0 as the core leaves reset; `tx_copy_cut_store` (a store since the flip, 39 expected in row 8, column 8) and `tx_copy_cut_flip` (a cut copy and a flip inside one reset, 94 expected) fail on release 2.2's RTL and pass, and are extra runs beside `tx_flip_core_reset_copied` |
+| Transmit copy across a core reset (R24) | closed (`route-21`): the copy's destination half and one bit a word survive a core reset, every flip inverts the bits, and the copy goes on from word 0 as the core leaves reset; `tx_copy_cut_store` (a store since the flip, 39 expected in row 8, column 8) and `tx_copy_cut_flip` (a cut copy and a flip inside one reset, 94 expected) fail on release 2.2's RTL and pass, and are extra runs beside `tx_flip_core_reset_copied` |
 | Locked case `tx_flip_core_reset` | closed: it has left the lock, and its case, pending row and listed miss left the tree; `make listed-misses` lists no run |
-| Layout and sign-off | `route-20`: SIGNOFF PASS (30 passed), setup +0.566 ns, hold +0.043 ns (a `drop_spe` port path; +0.071 ns inside the core); `signoff run --release` passed (31 passed); `make handoff` wrote and read back its 14 views (HANDOFF PASS, 109 s); `make signoff` ended with exit status 2 on the strict antenna deck (below) |
-| Full-load power and IR drop | `route-20`: chip 60.86 mW, standard cells 17.76 mW (clock 4.95, registers 9.76, other logic 3.05), IR drop 0.219% VDD and 0.165% VSS |
-| Utilization, standby ratio, hold with the drawn fill | `route-20`: 52.2% (51% to 53%); standby 14.4% against 15%; hold with the drawn fill +0.041 ns, 0 endpoints under +0.020 ns (`fill_timing`) |
-| Strict antenna deck | open (`route-20`): three SRAM input nets on Metal2 beyond the tolerance of 1.1 (`rf1` A_ADDR[7] 265.5, `imem0` A_BIST_ADDR[5] 247.5 and A_BIST_ADDR[6] 246.0, limit 200), where the flow's and sign-off's antenna checks pass; not analysed further (`signoff/pending`) |
-| Repair and hold area | open (`route-20`): repair 67,291 + hold 16,736 = 84,027 um2 against 40,000 (`signoff/pending`) |
-| Register latency | open (`route-20`): maxima 2.941 / 3.025 / 3.378 ns (core, rx, add) against 2.690 / 2.306 / 2.206 ns (`signoff/pending`) |
+| Layout and sign-off | closed (`route-21`): SIGNOFF PASS (30 passed), setup +0.590 ns, hold +0.040 ns (a `drop_spe` port path; +0.070 ns inside the core); `make signoff` exit status 0 with every own script passing or open in `signoff/pending`; `signoff run --release` passed (31 passed, 31 min 35 s); `make handoff` wrote and read back its 14 views (HANDOFF PASS, 112 s) |
+| Full-load power and IR drop | `route-21`: chip 60.82 mW, standard cells 17.72 mW (clock 4.93, registers 9.75, other logic 3.04), IR drop 0.218% VDD and 0.165% VSS |
+| Utilization, standby ratio, hold with the drawn fill | `route-21`: 52.2% (51% to 53%); standby 14.4% against 15%; hold with the drawn fill +0.040 ns, 0 endpoints under +0.020 ns (`fill_timing`) |
+| Strict antenna deck | closed (`route-21`): 0 markers (`antenna_strict`), with a diode at each SRAM input on a net over 150 um (413 diodes); `route-20`, with diodes from 300 um, had three SRAM input nets beyond the tolerance (worst `rf1` A_ADDR[7] 265.5 against 200), each at the end of a Metal2 run of 180 to 190 um that joined its driver only through a higher metal |
+| Rebuild | `route-21` ran synthesis to GDS from an empty build folder; its databases up to the tree stage equal `route-20`'s byte for byte. No rebuild from a fresh clone was run for this release |
+| Repair and hold area | open (`route-21`): repair 66,734 + hold 17,193 = 83,927 um2 against 40,000 (`signoff/pending`) |
+| Register latency | open (`route-21`): maxima 2.951 / 2.977 / 3.402 ns (core, rx, add) against 2.690 / 2.306 / 2.206 ns (`signoff/pending`) |
 
-The route stage needed four attempts on one tree (`runs/route-20.rst`,
-section 2): the routed repair's antenna step now allows congestion, runs of
-buffers in series leave setup paths before global routing, and the routed
-repair buffers drivers of slow transitions on setup paths.
+The route stage of release 2.3's first layout needed four attempts on one
+tree (`runs/route-20.rst`, section 2): the routed repair's antenna step now
+allows congestion, runs of buffers in series leave setup paths before
+global routing, and the routed repair buffers drivers of slow transitions
+on setup paths. `route-21` ran with those changes once through.
 
 ### Release 2.2
 
@@ -430,7 +433,7 @@ releases' RTL are in `runs/eco-09.rst`:
 release 2.1 on.
 
 On the RTL of releases 2.1 to 2.3 (the sign-off runs of `route-18`,
-`route-19` and `route-20`) the bench with the extra runs kills 30 of 30
+`route-19`, `route-20` and `route-21`) the bench with the extra runs kills 30 of 30
 mutants over all modules and 19 of 20 in control logic; mutant 90 (below)
 is again the one survivor. On release 2.0's RTL the draw has changed: `route-10`'s sign-off run kills
 29 of 30 over all modules and 18 of 20 in control logic by the bench alone,
@@ -524,6 +527,12 @@ Weaknesses known and left open:
   route). Runs of buffers in series are therefore taken out before global
   routing, on the placement estimate, and the routed repair leaves any that
   later stages add.
+- Diodes at SRAM inputs go by the net's span before global routing (150
+  um), not by the Metal2 that the router then joins to the pin. A shorter
+  net that the router detours could carry a Metal2 run over the strict
+  deck's ratio (about 140 um at an SRAM pin, scaled from `route-20`); the
+  strict deck on the final GDS (`antenna_strict`) is the check, and read 0
+  markers in `route-21`.
 - Releases 1.1 to 2.0: a configuration that re-enables a channel before
   its next H2, or changes its STM-1's AU-4 bit, leaves its old pointer
   state marking the drop bus; new pointer values did not count towards
@@ -585,18 +594,20 @@ Weaknesses known and left open:
 
 ## Releases
 
-**Release 2.3** (run `route-20`, not tagged) is release 2.2 with the transmit copy
-kept across a core reset (Status). Synthesis to the tree stage ran once
-from an empty build folder at f763979, and the global route and route
-stages again from that tree with the flow of 0dc41b3, whose earlier stages
-are those of f763979; `make signoff RECORD=--record` ran on the same build
-at 0dc41b3 (exit status 2, `runs/route-20.rst`). `signoff run` gave
-SIGNOFF PASS (30 passed), the record `runs/signoff.csv` was renewed by that
-run, `signoff run --release` passed (31 passed), and `make handoff` wrote and
-read back its 14 views (109 s). Own scripts: all pass but `antenna_strict`,
-`area_limits` and `clock_latency`, which stand open in `signoff/pending`.
-No clean-clone rebuild was run. Its final database has sha256 95887be2...
-(`runs/release-2.3-database.sha256`).
+**Release 2.3** (run `route-21`, tagged `2.3`) is release 2.2 with the
+transmit copy kept across a core reset (Status) and a diode at each SRAM
+input on a net over 150 um. The flow ran from an empty build folder at
+9c97dce (`make flow-final`, 42 minutes at twelve threads), and `make
+signoff RECORD=--record` on the same build at a445ab8, which changes only
+`signoff/pending` and the specification (exit status 0, 52 minutes,
+`runs/route-21.rst`). `signoff run` gave SIGNOFF PASS (30 passed), the
+record `runs/signoff.csv` was renewed by that run, `signoff run --release`
+passed (31 passed), and `make handoff` wrote and read back its 14 views
+(112 s). Own scripts: all pass but `area_limits` and `clock_latency`, which
+stand open in `signoff/pending`. Its final database has sha256 0dee93a4...
+(`runs/release-2.3-database.sha256`). The first layout of the same RTL,
+`route-20` (`runs/route-20.rst`), failed the strict antenna deck and was
+not released.
 
 **Release 2.2** (tag `2.2` on 09be9b7, run `route-19`) is release 2.1
 in release 1.3's outline, with the routed repair's hold target at 70 ps
@@ -727,7 +738,10 @@ it standard-cell power (at most 22.0 mW), register latency
 its key (no colon) in `signoff/pending`. For release 2.0 (`route-14`) the
 flow took 24 minutes from a clean clone to placement and 36 from the tree
 stage to the final database, the sign-off run 51 minutes with the layout
-set of own scripts beside it, and the scripts after it 8 minutes. The whole `make signoff` of
+set of own scripts beside it, and the scripts after it 8 minutes. For
+release 2.3 (`route-21`) the flow took 42 minutes from an empty build
+folder to the final database and `make signoff` 52 minutes after it, at
+twelve threads. The whole `make signoff` of
 releases 1.1 to 1.3 took 157 minutes in `eco-09`. For release
 1.1 alone it took 1 hour 39 minutes in `route-09`: clean clone to global route in 15 minutes,
 detailed routing with the antenna rounds and the repair round 35, final
