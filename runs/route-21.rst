@@ -150,3 +150,16 @@ um2 and hold buffers 17,193 um2 against 40,000 together; clock tree
    ================================== =================== ===================
 
 The final database has sha256 0dee93a4... (``runs/release-2.3-database.sha256``).
+
+6. Rebuild from a fresh clone
+=============================
+
+``make flow-final`` in a fresh clone of 9dbddab (the commit tagged
+``2.3``), from an empty build folder at twelve threads, ended with exit
+status 0 in 45 minutes. Its ``6_final.odb`` has sha256 0dee93a4..., the
+recorded one, and its ``6_final.v`` is equal. Its ``6_final.gds`` differs
+only in the date fields of the library and cell records: a digest of every
+GDS record with those dates left out is the same for both files (a
+throwaway script, not part of the project). ``5_1_grt.odb`` differs in
+bytes while ``5_route.odb`` is equal; what differs in it was not read.
+Sign-off was not run again on the clone.

@@ -125,7 +125,7 @@ run and `make handoff` on the same build. Release 2.3 is tagged `2.3`.
 | Full-load power and IR drop | `route-21`: chip 60.82 mW, standard cells 17.72 mW (clock 4.93, registers 9.75, other logic 3.04), IR drop 0.218% VDD and 0.165% VSS |
 | Utilization, standby ratio, hold with the drawn fill | `route-21`: 52.2% (51% to 53%); standby 14.4% against 15%; hold with the drawn fill +0.040 ns, 0 endpoints under +0.020 ns (`fill_timing`) |
 | Strict antenna deck | closed (`route-21`): 0 markers (`antenna_strict`), with a diode at each SRAM input on a net over 150 um (413 diodes); `route-20`, with diodes from 300 um, had three SRAM input nets beyond the tolerance (worst `rf1` A_ADDR[7] 265.5 against 200), each at the end of a Metal2 run of 180 to 190 um that joined its driver only through a higher metal |
-| Rebuild | `route-21` ran synthesis to GDS from an empty build folder; its databases up to the tree stage equal `route-20`'s byte for byte. No rebuild from a fresh clone was run for this release |
+| Rebuild | closed: `make flow-final` in a fresh clone of the commit tagged `2.3`, from an empty build folder, gave a final database with the recorded sha256 (`runs/release-2.3-database.sha256`), an equal final netlist, and a flow GDS equal but for the date fields of its library and cell records (read by a record-by-record digest outside the project); sign-off was not run again on that clone. `route-21`'s databases up to the tree stage also equal `route-20`'s byte for byte |
 | Repair and hold area | open (`route-21`): repair 66,734 + hold 17,193 = 83,927 um2 against 40,000 (`signoff/pending`) |
 | Register latency | open (`route-21`): maxima 2.951 / 2.977 / 3.402 ns (core, rx, add) against 2.690 / 2.306 / 2.206 ns (`signoff/pending`) |
 
