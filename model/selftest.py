@@ -436,8 +436,9 @@ def test_transmit_rules():
 def test_transmit_halves():
     """Every flip copies, the first after a transmit reset included, a
     release next to a flip may land on either side of it, a flip inside a
-    core reset is copied as the core leaves reset, and a copy that a core
-    reset cuts short is whole once the reset has ended."""
+    core reset or next to its end is copied as the core leaves reset, and
+    a copy that a core reset cuts short is whole once the reset has
+    ended."""
     us = 1000.0
 
     def release(time, value):
@@ -453,12 +454,18 @@ def test_transmit_halves():
     expect(values == [None, [0xA, 0xD], [0xD], [0xB], [0xC], [0xC]],
            "each flip copies, the first after a transmit reset included %s" % values)
 
+    # a flip next to the end of a core reset, refused only with a store between
     core.core_resets = [(215 * us, 222 * us)]
+    sent = system.transmit_halves(core, flips, [400 * us], [], 6)
+    held = [sorted(written[0] for written, _ in frame[1]) if frame else None for frame in sent]
+    expect(held == values, "a flip next to the end of a core reset is copied %s" % held)
+    core.releases.insert(2, release(223, 0xE))
     try:
         system.transmit_halves(core, flips, [400 * us], [], 6)
-        expect(False, "a flip next to the end of a core reset is refused")
+        expect(False, "a flip next to the end of a core reset with a store between is refused")
     except ValueError:
-        expect(True, "a flip next to the end of a core reset is refused")
+        expect(True, "a flip next to the end of a core reset with a store between is refused")
+    del core.releases[2]
 
     # a flip inside a core reset is copied as the core leaves it
     core.releases = core.releases[:3]

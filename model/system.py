@@ -622,6 +622,10 @@ def transmit_halves(core, flips, restarts, clears, frames):
     A core reset holds the pulse and the copy but not the level. When the
     level changed during the reset, the copy starts as the core leaves it,
     and no event has stored in between, so the flip copies as any other.
+    A flip next to the end of a core reset is copied as the core leaves
+    reset or as a flip after it. With no store from the reset's start to
+    the end of the flip's window both give the same halves, so such a flip
+    is taken as one inside the reset.
     A core reset may also cut a copy short, and the copy is then made again
     as the core leaves reset without overwriting the words stored since its
     flip, so the new half is whole once the reset has ended. A frame that
@@ -649,18 +653,24 @@ def transmit_halves(core, flips, restarts, clears, frames):
             if abs(time - when) < MARGIN:
                 raise ValueError("transmit store at %.0f ns within the margin of a transmit restart at %.0f ns"
                                  % (time, when))
-    # A flip next to the end of a core reset or a restart may fall on
-    # either side of it, so the runs keep both apart. A flip next to the
-    # start of a core reset gives the same halves on either side of it, and
-    # the reset may cut its copy short.
-    held = []
+    # A flip next to a restart may fall on either side of it, so the runs
+    # keep both apart. A flip next to the start of a core reset gives the
+    # same halves on either side of it, and the reset may cut its copy
+    # short. A flip next to the end of a core reset does so only while no
+    # event stores between the two, since a store before a flip after the
+    # reset goes into the finished half.
+    held = {}
     cut = {}
     for flip in flips:
         for begin, end in core.core_resets:
-            if begin + MARGIN <= flip.time <= end - MARGIN:
-                if any(begin <= other.time <= end for other in held):
+            inside = begin + MARGIN <= flip.time <= end - MARGIN
+            if inside or (abs(flip.time - end) < MARGIN and begin <= flip.time - MARGIN):
+                if (begin, end) in held.values():
                     raise ValueError("two transmit flips inside the core reset at %.0f ns" % begin)
-                held.append(flip)
+                if not inside and any(begin <= time <= flip.latest for time in stores):
+                    raise ValueError("transmit flip at %.0f ns next to the end of a core reset, with a store"
+                                     " between them" % flip.time)
+                held[flip] = (begin, end)
             elif flip.time - MARGIN < begin < copy_end(core, flip):
                 cut[flip] = (begin, end)
             elif begin - MARGIN < flip.time < end + MARGIN:
@@ -701,12 +711,12 @@ def transmit_halves(core, flips, restarts, clears, frames):
             for word, items in stores[detail].items():
                 halves[write][word] = items
         elif kind == "held":
-            # no event runs in the reset, so the window holds no store
+            # no store falls in the reset, nor in the window of a flip at its end
             finished = halves[write]
             line = dict(finished)
 
             # the copy that this reset cut may have stopped at any word
-            if last is not None and cut.get(last[0]) == reset_of(core, detail):
+            if last is not None and cut.get(last[0]) == held[detail]:
                 line = {word: items + [item for item in last[1][word] if item not in items]
                         for word, items in finished.items()}
             halves[1 - write] = dict(finished)
@@ -743,10 +753,6 @@ def copy_end(core, flip):
     stores = sum(max((len(variant) for variant in release.variants), default=0) for release in core.releases
                  if flip.time - MARGIN - SLOT_CYCLES * cycle <= release.time <= end)
     return end + stores * cycle
-
-
-def reset_of(core, flip):
-    return next((begin, end) for begin, end in core.core_resets if begin <= flip.time <= end)
 
 
 def overhead_bytes(halves):
