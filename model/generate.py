@@ -1596,6 +1596,16 @@ TX_FLIP_FRAME = 4
 TX_FLIP_RESET = 4500
 
 
+def end_core_reset(run, begin, last_frame):
+    """The CONTROL write that ends a core reset with the scheduler left
+    stopped, and the final checks after row 9 of add frame last_frame."""
+    end = run.control(0).end
+    run.core_resets.append((begin, end))
+    run.script.wait_add(run.add_entry_of(last_frame, 8, sdh.TOH_BYTES))
+    run.final_checks()
+    run.close()
+
+
 def run_tx_flip_core_reset_copied():
     """A core reset spanning a transmit flip with the scheduler stopped.
 
@@ -1613,11 +1623,7 @@ def run_tx_flip_core_reset_copied():
     script.wait_add(run.add_entry_of(frame + 1, 7))
     begin = run.control(host.CORE_RESET).end
     script.wait(TX_FLIP_RESET)
-    end = run.control(0).end
-    run.core_resets.append((begin, end))
-    script.wait_add(run.add_entry_of(frame + 3, 8, sdh.TOH_BYTES))
-    run.final_checks()
-    run.close()
+    end_core_reset(run, begin, frame + 3)
     run.verify = flip_inside_core_reset
     return run
 
@@ -1658,6 +1664,21 @@ STORE_CASE     = (38, 64)
 FLIP_CASE      = (93, 17000)
 
 
+def place_flips(run, frame, slot, offset):
+    """Lines started so that the flip of an add frame reaches the core
+    offset cycles into a slot. Returns the time of that flip and the start
+    of the flywheel frame in which it falls."""
+    script = run.script
+    cycle = host.CORE_NS
+    flip_entry = run.add_entry_of(frame, 8, sdh.TOH_BYTES - 1) + transmit.FLIP_DELAY
+    lead = (flip_entry + 1) * script.add_period + cycle
+    run.setup(phase=(slot * system.SLOT_CYCLES + offset) * cycle - lead)
+
+    period = system.FRAME_CYCLES * cycle
+    flip = script.add_time(flip_entry)
+    return flip, host.RESET_RELEASE + math.floor((flip - host.RESET_RELEASE) / period) * period
+
+
 def copy_cut(name, plan, slot, span, last_frame):
     """A flip late in one slot, and a core reset early in the next slot
     that cuts the copy of that flip.
@@ -1668,22 +1689,12 @@ def copy_cut(name, plan, slot, span, last_frame):
     run = Run(name, ["slot.S"], plan, receive=False)
     script = run.script
     cycle = host.CORE_NS
-    flip_entry = run.add_entry_of(COPY_CUT_FRAME, 8, sdh.TOH_BYTES - 1) + transmit.FLIP_DELAY
-    lead = (flip_entry + 1) * script.add_period + cycle
-    run.setup(phase=(slot * system.SLOT_CYCLES + COPY_CUT_FLIP) * cycle - lead)
-
-    period = system.FRAME_CYCLES * cycle
-    flip = script.add_time(flip_entry)
-    frame = host.RESET_RELEASE + math.floor((flip - host.RESET_RELEASE) / period) * period
+    _, frame = place_flips(run, COPY_CUT_FRAME, slot, COPY_CUT_FLIP)
     reset = frame + ((slot + 1) * system.SLOT_CYCLES + COPY_CUT_RESET) * cycle
     wait_until(script, reset - (host.WRITE_CYCLES + host.WORD_CYCLES) * cycle)
     begin = run.control(host.CORE_RESET).end
     script.wait(span)
-    end = run.control(0).end
-    run.core_resets.append((begin, end))
-    script.wait_add(run.add_entry_of(last_frame, 8, sdh.TOH_BYTES))
-    run.final_checks()
-    run.close()
+    end_core_reset(run, begin, last_frame)
     return run
 
 
@@ -1730,6 +1741,15 @@ def first_tx_store(release):
     return release.time + cycles[0] * host.CORE_NS if cycles else None
 
 
+def check_sent(run, frame, expected):
+    """Each expected byte of an add frame, compared exactly."""
+    for (row, column), value in expected.items():
+        sent = run.tx_frames[frame][sdh.toh_position(row, column)]
+        if sent != value:
+            raise ValueError("%s: add frame %d sends %s in row %d column %d, not %d"
+                             % (run.name, frame, sent, row, column, value))
+
+
 def copy_cut_sent(run, slot, inside, expected):
     """The event of a slot stores before the flip, the event of the next
     slot stores after it and before the core reset, and the reset begins
@@ -1752,12 +1772,80 @@ def copy_cut_sent(run, slot, inside, expected):
         raise ValueError("%s: not %d flips inside the core reset" % (run.name, inside))
 
     following = next(each for each in run.flips if each.time > end)
-    frame = following.frame + 1
-    for (row, column), value in expected.items():
-        sent = run.tx_frames[frame][sdh.toh_position(row, column)]
-        if sent != value:
-            raise ValueError("%s: add frame %d sends %s in row %d column %d, not %d"
-                             % (run.name, frame, sent, row, column, value))
+    check_sent(run, following.frame + 1, expected)
+
+
+# Run whose core reset ends as the transmit level changes for a flip. Every
+# slot runs slot_count, and no receive line is sent, so the slots and the
+# flips are placed to a few cycles. The flips reach the core RESET_END_FLIP
+# cycles into slot RESET_END_SLOT. The CONTROL write that resets the core
+# and stops the scheduler ends RESET_END_BEGIN cycles into the frame before
+# the flip of RESET_END_FRAME, after the last slot. The write that ends the
+# reset is placed from row 8 of that add frame, RESET_END_LAG cycles after
+# the flip as the model places it. The bench then releases core_rst_n one
+# core cycle before the level register changes, so ohb_tx_copy sees the
+# move of the write half at the second edge after the release, the middle
+# of the three edges at which release 2.3 makes no copy.
+RESET_END_FRAME = 5
+RESET_END_SLOT  = 28
+RESET_END_FLIP  = 60
+RESET_END_BEGIN = 14600
+RESET_END_LAG   = 8
+
+
+def run_tx_flip_core_reset_end():
+    """A core reset that ends as the transmit level changes for a flip.
+
+    The reset lasts about 31 us, and the scheduler stays stopped after it.
+    The add frames after the next two flips must carry the index and the
+    frame count that entry 123 stored before the reset.
+    """
+    plan = {entry: ("slot_count", 0, 0) for entry in range(system.TABLE_ENTRIES)}
+    run = Run("tx_flip_core_reset_end", ["slot.S"], plan, receive=False)
+    script = run.script
+    cycle = host.CORE_NS
+    flip, frame = place_flips(run, RESET_END_FRAME, RESET_END_SLOT, RESET_END_FLIP)
+    write = (host.WRITE_CYCLES + host.WORD_CYCLES) * cycle
+    wait_until(script, frame - (system.FRAME_CYCLES - RESET_END_BEGIN) * cycle - write)
+    begin = run.control(host.CORE_RESET).end
+
+    # placed from the add line, which also places the flip
+    script.wait_add(run.add_entry_of(RESET_END_FRAME, 7, sdh.TOH_BYTES))
+    script.wait(round((flip + RESET_END_LAG * cycle - write - script.now) / cycle))
+    end_core_reset(run, begin, RESET_END_FRAME + 3)
+    run.verify = reset_end_sent
+    return run
+
+
+def reset_end_sent(run):
+    """The copy of the flip before the core reset has ended and entry 123
+    has stored when the reset begins, the reset ends RESET_END_LAG cycles
+    after the flip of RESET_END_FRAME, no other flip falls next to or
+    inside the reset, and no event runs from the reset on. The add frames
+    after the next two flips send entry 123's index and frame count, each
+    byte compared exactly."""
+    cycle = host.CORE_NS
+    begin, end = run.core_resets[0]
+    flip = next(flip for flip in run.flips if flip.frame == RESET_END_FRAME)
+    before = next(flip for flip in run.flips if flip.frame == RESET_END_FRAME - 1)
+    if system.copy_end(run.core, before) >= begin:
+        raise ValueError("%s: the copy of add frame %d may still run at the core reset" % (run.name, before.frame))
+    if abs((end - flip.time) / cycle - RESET_END_LAG) > 1:
+        raise ValueError("%s: the core reset ends %.1f cycles after the flip of add frame %d, not %d"
+                         % (run.name, (end - flip.time) / cycle, flip.frame, RESET_END_LAG))
+    if [each for each in run.flips if each is not flip and begin - system.MARGIN < each.time < end + system.MARGIN]:
+        raise ValueError("%s: another flip falls next to or inside the core reset" % run.name)
+
+    last = max((release for release in run.core.releases if release.time < begin), key=lambda each: each.time)
+    if last.entry != system.TABLE_ENTRIES - 1 or last.result.ended != "ecall":
+        raise ValueError("%s: entry %d runs last before the core reset" % (run.name, last.entry))
+    if any(release.time >= begin for release in run.core.releases):
+        raise ValueError("%s: an event runs after the core reset" % run.name)
+
+    expected = {key: last.frame_count & 0xFF for key in COUNT_BYTES}
+    expected[INDEX_BYTE] = last.entry
+    check_sent(run, flip.frame + 2, expected)
+    check_sent(run, flip.frame + 3, expected)
 
 
 # ----------------------------------------------------------------------------
@@ -2115,6 +2203,7 @@ RUNS = {
     "tx_flip_core_reset_copied": run_tx_flip_core_reset_copied,
     "tx_copy_cut_store": run_tx_copy_cut_store,
     "tx_copy_cut_flip": run_tx_copy_cut_flip,
+    "tx_flip_core_reset_end": run_tx_flip_core_reset_end,
     "faults":        run_faults,
     "frame_loss":    run_frame_loss,
     "lop_start":     run_lop_start,

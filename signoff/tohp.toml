@@ -26,17 +26,19 @@ plusargs = ["+test=frame_loss"]
 
 # Reset runs beyond the twelve: the resets of reset_core and bist with the
 # scheduler running, the receive half after a core reset alone, and a
-# transmit flip inside a core reset, copied as the core leaves reset. Two
-# more cut a transmit copy short with a core reset:
-#   tx_copy_cut_store   a store into the new half kept
-#   tx_copy_cut_flip    the next flip inside the same reset
+# transmit flip inside a core reset, copied as the core leaves reset. Three
+# more place a core reset against a transmit copy or flip:
+#   tx_copy_cut_store        a cut copy, a store into the new half kept
+#   tx_copy_cut_flip         a cut copy, the next flip inside the same reset
+#   tx_flip_core_reset_end   a flip in the cycles after the core reset ends
 [[extra_bench]]
 top      = "tohp_tb"
 files    = ["tb/tohp_tb_pkg.sv", "tb/tohp_tb_report.sv", "tb/tohp_tb_case_file.sv", "tb/tohp_tb_clock.sv",
             "tb/tohp_tb_line_player.sv", "tb/tohp_tb_spi_host.sv", "tb/tohp_tb_drop_checker.sv",
             "tb/tohp_tb_tx_checker.sv", "tb/tohp_tb.sv"]
 plusargs = ["+test=reset_core_running", "+test=bist_running", "+test=rx_half_core_reset",
-            "+test=tx_flip_core_reset_copied", "+test=tx_copy_cut_store", "+test=tx_copy_cut_flip"]
+            "+test=tx_flip_core_reset_copied", "+test=tx_copy_cut_store", "+test=tx_copy_cut_flip",
+            "+test=tx_flip_core_reset_end"]
 
 # pointer states start again at a configuration that changes a channel
 [[extra_bench]]
