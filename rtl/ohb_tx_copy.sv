@@ -5,6 +5,7 @@ module ohb_tx_copy (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        base_rst_n,
+    input  logic        pulse_rst_n,
     input  logic        test_mode,
     input  logic        bist_active,
 
@@ -38,7 +39,9 @@ module ohb_tx_copy (
     } copy_t;
 
     copy_t       state;
+    logic        pulse_live;
     logic        running;
+    logic        moved_flip;
     logic        destination;
     logic        half_moved;
     logic [4:0]  word;
@@ -51,6 +54,7 @@ module ohb_tx_copy (
 
     assign store_now    = store_valid && !bist_active;
     assign half_moved   = (write_half != destination);
+    assign moved_flip   = half_moved && (flip || !running);
     assign word_current = current[word];
     assign copy_read    = (state == C_READ) && !store_now && !word_current;
     assign copy_write   = (state == C_WRITE) && !store_now && !word_current && !read_issued;
@@ -63,7 +67,8 @@ module ohb_tx_copy (
     logic copy_enable;
     logic copy_clk;
 
-    assign copy_enable = flip || half_moved || store_valid || bist_active || state != C_IDLE || read_issued;
+    assign copy_enable = flip || half_moved || store_valid || bist_active || state != C_IDLE || read_issued
+                      || (pulse_live && !running);
 
     tohp_clock_gate u_copy_gate (
         .clk_in      (clk),
@@ -81,10 +86,26 @@ module ohb_tx_copy (
     // copy cut short goes on from it. A flip inverts the record, also one
     // inside a core reset, because the halves swap roles. A transmit reset
     // or BIST moves the write half without a flip and leaves nothing to copy.
+    //
+    // The detector's pulse is held by its own reset (pulse_rst_n), which
+    // ends some cycles after the core reset. From the core reset on, a move
+    // of the write half is taken as a flip until running is set, one edge
+    // after the pulse has left its reset, so a level change that falls
+    // between the two ends is copied as a flip inside the core reset, and
+    // a later one comes with its pulse. A transmit reset alone leaves
+    // running set.
+    always_ff @(posedge clk or negedge pulse_rst_n) begin
+        if (!pulse_rst_n) begin
+            pulse_live <= 1'b0;
+        end else begin
+            pulse_live <= 1'b1;
+        end
+    end
+
     always_ff @(posedge copy_clk or negedge rst_n) begin
         if (!rst_n) begin
             running <= 1'b0;
-        end else begin
+        end else if (pulse_live) begin
             running <= 1'b1;
         end
     end
@@ -98,7 +119,7 @@ module ohb_tx_copy (
             current     <= '1;
         end else if (half_moved) begin
             destination <= write_half;
-            current     <= (flip || !running) ? ~current : '1;
+            current     <= moved_flip ? ~current : '1;
         end else if (store_now && (store_addr[7] == destination) && (store_addr[6:0] <= 7'(LAST_WORD))) begin
             current[store_addr[4:0]] <= 1'b1;
         end else if (copy_write) begin
@@ -110,8 +131,9 @@ module ohb_tx_copy (
     // Copy sequence
     // ------------------------------------------------------------------------
     // The event that runs at the flip still writes the finished half, so the
-    // copy starts once no event runs. After a core reset the sequence starts
-    // again at word 0 and passes the words already current.
+    // copy starts once no event runs. After a core reset, and at each move
+    // taken as a flip, the sequence starts again at word 0 and passes the
+    // words already current.
     always_ff @(posedge copy_clk or negedge rst_n) begin
         if (!rst_n) begin
             state       <= C_WAIT;
@@ -122,7 +144,7 @@ module ohb_tx_copy (
 
             if (bist_active) begin
                 state <= C_IDLE;
-            end else if (flip) begin
+            end else if (flip || moved_flip) begin
                 state <= C_WAIT;
                 word  <= 5'd0;
             end else begin

@@ -536,6 +536,7 @@ module tohp_core #(
         .clk          (core_clk),
         .rst_n        (core_rst_n),
         .base_rst_n   (core_base_rst_n),
+        .pulse_rst_n  (core_add_rst_n),
         .test_mode    (test_mode),
         .bist_active  (bist_active),
         .flip         (tx_frame_pulse),
