@@ -18,8 +18,9 @@ functional metal-only revision of release 1.2 (release 1.3), and R27 to R31
 the all-layer respin of release 1.3 for power and area (release 2.0). Every
 finding below held for the plan and is fixed in the Madurai-TOHP
 Specification or the flow. R24 was a stated limitation of releases 1.1 to
-2.0; release 2.1 fixed a flip inside a core reset, and release 2.3 a copy
-that a core reset cuts short. The last column
+2.0; release 2.1 fixed a flip inside a core reset, release 2.3 a copy
+that a core reset cuts short, and release 2.4 a flip in the first cycles
+after a core reset. The last column
 names the bench run (``+test=NAME``), script or sign-off check that covers
 it.
 
@@ -275,13 +276,17 @@ it.
        a word (current value in the destination or in the other half)
        through a core reset, inverts the bits at every flip, one inside a
        core reset included, and copies the words not yet current as the
-       core leaves reset (specification, section 8.1). Releases 1.1 to 2.2
+       core leaves reset (specification, section 8.1). Release 2.4: a move
+       of the write half is taken as a flip until the detector's pulse has
+       left its own reset, and restarts the copy. Releases 1.1 to 2.3
        state it as a limitation with a host rule in the integration notes.
      - ``tx_flip_core_reset_copied``: a core reset spanning a transmit flip
        with the scheduler stopped, the copy expected as the core leaves
        reset. ``tx_copy_cut_store``: a store since the flip, then a core
        reset that cuts the copy. ``tx_copy_cut_flip``: a core reset that
-       cuts the copy and spans the next flip.
+       cuts the copy and spans the next flip. ``tx_flip_core_reset_end``:
+       a core reset that ends one core cycle before the transmit level
+       changes.
    * - R25
      - All patches in ``eco/`` go into one patched copy, so a release 1.3
        patch there gives release 1.2's configuration 1.3's RTL and bench
@@ -583,11 +588,15 @@ R23 to R26 concern release 1.3. The results below are from run ``eco-07``
      - bench, faults
    * - R24
      - ``tx_flip_core_reset_copied``, ``tx_copy_cut_store``,
-       ``tx_copy_cut_flip``
+       ``tx_copy_cut_flip``, ``tx_flip_core_reset_end``
      - ``tx_flip_core_reset_copied`` fails on 1.1 to 2.0 and passes from
        2.1 on. ``tx_copy_cut_store`` and ``tx_copy_cut_flip`` fail on 2.2
        (38 and 93 sent in row 8, column 8 where 39 and 94 are expected) and
-       pass on 2.3 (bench under Verilator).
+       pass from 2.3 on. ``tx_flip_core_reset_end`` fails on 2.3 (28 sent
+       where 123 is expected) and passes on 2.4; with the reset's end moved
+       in 25 one-cycle steps across the flip, 2.3 fails at three adjacent
+       steps and 2.4 at none (bench under Verilator, scratch cases not
+       kept).
      - bench
    * - R25
      - ``make signoff`` of releases 1.1, 1.2 and 1.3 from a clean clone

@@ -415,20 +415,22 @@ is requested through the soft reset bits of CONTROL. What each reset clears
 and keeps is given in the specification, section 3.
 
 Two host rules apply around a core reset (CONTROL bit 3) in earlier
-releases, the first in releases 1.1 to 2.2 and the second in releases 1.1
+releases, the first in releases 1.1 to 2.3 and the second in releases 1.1
 and 1.2. The current design needs neither.
 
-In releases 1.1 to 2.2, after every core reset the routines must store once
+In releases 1.1 to 2.3, after every core reset the routines must store once
 more each transmit overhead word that they do not store in every frame. In
 releases 1.1 to 2.0 a flip of the transmit toggle inside the core reset, or
 the end of a copy cut short by it, changes the core's write half with no
 copy, and from the next flip on such a word would carry the overhead sent
 before that flip. In releases 2.1 and 2.2 a copy that the core reset cuts
 short is made again over the words stored since the flip, and when the
-reset also spans the next flip neither copy is made (specification, section
-8.1). The host has no path to ``ohb_tx``, so it arranges this through the
-routines. One store of each word after the reset is enough, because the
-copy at the next flip carries it on.
+reset also spans the next flip neither copy is made. In release 2.3 a flip
+that reaches the core in the first three core cycles after the reset ends
+is not copied (specification, section 8.1). The host has no path to
+``ohb_tx``, so it arranges this through the routines. One store of each
+word after the reset is enough, because the copy at the next flip carries
+it on.
 
 As an erratum of releases 1.1 and 1.2 only, the host should also clear
 ``sched_enable`` in the CONTROL write that sets the core reset and set it
@@ -1405,9 +1407,9 @@ script passing or listed open, and its hand-off views are written by
 A copy of the transmit half that a core reset cuts short is finished as the
 core leaves reset, without overwriting a word that an event stored since
 the flip, and a flip inside the same reset is copied as well (specification,
-section 8.1). After any core reset, the add frame after the next flip
-carries, in each word, the last store before the reset or the last value
-copied. The host rule of section 6 is therefore not needed in release 2.3.
+section 8.1). A flip that reaches the core in the first three core cycles
+after the reset ends is not copied, so the host rule of section 6 still
+applies to release 2.3.
 
 20.2 Power at full load
 -----------------------

@@ -632,15 +632,26 @@ half, each flip inverting the bits as it would outside, while the copy
 sequence is held in reset and starts again from word 0 as the core leaves
 it. A flip inside a core reset, and the rest of a copy that a core reset cut
 short, are therefore copied as the core leaves reset, without overwriting a
-word stored since the flip. After any core reset the write half holds every
-word's current value once that copy has ended, and the add frame after the
-next flip sends it. A frame sent after a flip inside a core reset comes from
-a half whose copy the reset may have cut short, so its words that no event
-stored since the flip before can carry that half's older contents. A
-transmit reset or BIST moves the write half without a flip and sets every
-bit, so nothing is copied. A transmit reset inside a core reset with
-``tx_toggle`` at 1 moves the write half as a flip would, and the current
-words are then copied into half 1.
+word stored since the flip.
+
+The edge detector's pulse leaves its reset two core cycles after the rest
+of the core, because its reset also follows the transmit domain's. From the
+start of a core reset until the first edge at which a move of the write half
+can come with the pulse, ``ohb_tx_copy`` takes every move as a flip, inverts
+the bits and starts its sequence again from word 0. A level change that reaches
+the core in the first cycles after a core reset is therefore copied as one
+inside it, and a later one comes with its pulse, so a flip is copied
+however the end of the reset falls against it.
+
+After any core reset the write half holds every word's current value once
+that copy has ended, and the add frame after the first flip after that sends
+it. A frame sent after a flip inside a core reset, or after one that comes
+before that copy has ended, can carry its half's older contents in the words
+that no event stored since the flip before. A transmit reset or BIST moves
+the write half without a flip and sets every bit, so nothing is copied. A
+transmit reset that begins inside a core reset, or before that edge after
+it, with ``tx_toggle`` at 1 moves the write half as a flip would, and the
+current words are then copied into half 1.
 
 The table below lists what each
 reset does to the toggle, which flip copies first after it and which half the
@@ -707,9 +718,14 @@ the flip, and when the reset also spanned the next flip neither copy was
 made. A core reset
 requested over SPI lasts at least the 56 ``spi_sclk`` edges of the CONTROL
 write that clears it, 4 us at 15 MHz and 56 us at 1 MHz, so in those releases
-a reset of 56 us meets a flip or a copy in about 45% of cases. The
-Madurai-TOHP Integration Notes, section 6, give the host rule for those
-releases.
+a reset of 56 us meets a flip or a copy in about 45% of cases. In release
+2.3 a move of the write half was taken as a flip only until the first edge
+after the core reset, while the pulse left its reset two cycles later. A
+level change that reached the core in the first three cycles after a core
+reset was then neither copied as one inside the reset nor seen by the
+detector, and the words that no event stored again carried older overhead
+from the next flip on. The Madurai-TOHP Integration Notes, section 6, give
+the host rule for releases 1.1 to 2.3.
 
 In release 1.1 the synchronizer and the level register were cleared with the
 edge detector by every reset of either domain, and the first edge after a reset
