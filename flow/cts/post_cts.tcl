@@ -226,7 +226,13 @@ proc tohp_gate_back {gate} {
     $gate setPlacementStatus PLACED
 }
 
+# A gate moved to its trunk's start takes its enable over a wire that
+# placement's repair never saw. Unbuffered, that wire read the receive gates'
+# checks at -3.9 and +0.41 ns on release 2.4's placement, against +9.0 and
+# +8.0 ns at their loads after routing, so the design is repaired first.
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
 estimate_parasitics -placement
 set back {}
 foreach gate [$block getInsts] {
