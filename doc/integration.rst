@@ -1442,3 +1442,60 @@ ns on sign-off's extraction, at the ``drop_spe`` output against
 antenna deck reads no marker. Repair and hold buffers (83,927 um2 against
 40,000) and register clock latency (3.402 ns at most, on ``add_clk``) stay
 open as in releases 2.0 to 2.2. Neither changes anything at the board.
+
+21. Release 2.4
+===============
+
+Release 2.4 is a respin of release 2.3 for the transmit copy at the end of
+a core reset. Its pinout, pad order, names and edges, die, core, macros,
+clocks, modes, register map and port timing budgets are release 2.3's. It
+is run ``route-23`` (``runs/route-23.rst``), with SIGNOFF PASS and every
+own script passing or listed open, and its hand-off views are written by
+``make handoff`` from the build. The figures below are ``route-23``'s.
+
+21.1 Changes for the host
+-------------------------
+
+A transmit flip is copied however the end of a core reset falls against
+it, also one that reaches the core in the first core cycles after the
+reset (specification, section 8.1). After any core reset, once the copy
+that the end of the reset starts has ended, the add frame after the next
+flip carries, in each word, the last store before the reset or the last
+value copied. A flip that comes before that copy has ended sends a frame
+that can carry its half's older contents in the words that no event
+stored since the flip before, and the frame after the following flip
+carries the current words. The host rule of section 6 is not needed in
+release 2.4.
+
+21.2 Power at full load
+-----------------------
+
+The figures are taken in the same full-load frame as in section 18.2 and
+are estimates for the same reasons.
+
+.. table::
+
+   =========================================== ================== ===========================
+   Figure                                      Full load          Source (``route-23``)
+   =========================================== ================== ===========================
+   standard cells, clock network               5.04 mW            sign-off power check
+   standard cells, registers                   9.76 mW            sign-off power check
+   standard cells, other logic                 3.01 mW            sign-off power check
+   macros                                      0.67 mW            sign-off power check
+   pads                                        42.43 mW           sign-off power check
+   total                                       60.92 mW           sign-off power check
+   static IR drop, VDD                         0.233% (2.79 mV)   sign-off IR check
+   static IR drop, VSS                         0.159% (1.91 mV)   sign-off IR check
+   standby against full load, standard cells   14.2%              ``tests/standby_power.sh``
+   =========================================== ================== ===========================
+
+21.3 Timing and what is open
+----------------------------
+
+Setup at the slow corner is +0.781 ns and hold at the fast corner +0.070
+ns on sign-off's extraction, and +0.066 ns with the drawn fill
+extracted. The strict antenna deck reads 30 markers on three nets, each
+within its tolerance (worst 206.5 against 200). Repair and hold buffers
+(82,507 um2 against 40,000) and register clock latency (3.229 ns at most,
+on ``add_clk``) stay open as in releases 2.0 to 2.3. Neither changes
+anything at the board.

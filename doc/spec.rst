@@ -153,7 +153,9 @@ gate below it, has at least 6 ns with ideal clocks on the placement sits at
 the trunk's start, by the core edge in front of its pad, so that the trunk
 stops with the gate in standby. The other gates sit at the centre of their
 loads, and a gate at a trunk's start goes back to its loads when its gating
-check at the slow corner falls below 0.5 ns once the tree is built. The finer
+check at the slow corner falls below 0.5 ns once the tree is built and the
+design repaired, since the enable reaches the trunk's start over a wire
+that placement's repair did not buffer. The finer
 gates (scheduler entries, register banks, pointer channel banks, byte slots,
 configuration copies) hang on the trees like registers.
 
@@ -178,17 +180,17 @@ group. The registers on the paths of the line ports are the exception,
 because sign-off holds them within 0.5 ns of their clock's mean arrival. A
 leaf that clocks such a register more than 0.3 ns before the mean gets a
 ``sg13g2_buf_4`` in front of it, one at a time, until it comes within 0.3 ns.
-Release 2.3 (runs ``route-20`` and ``route-21``, one tree) has 232 gates, 19 of them at their trunk's
-start once one has gone back to its loads, 8, 4 and 1 taps on ``core_clk``,
-``rx_clk`` and ``add_clk``, and 41 such levels in front of line port
+Release 2.4 (run ``route-23``) has 232 gates, 19 of them at their trunk's
+start and none gone back to its loads, 6, 4 and 1 taps on ``core_clk``,
+``rx_clk`` and ``add_clk``, and 48 such levels in front of line port
 leaves.
 
 The SRAM clock pins are sinks of their trees like registers, each taken at its
 place on the SRAM's pin edge. They get no lead over the registers that capture
 their read data, so the SRAM read paths have only the margin of section 16,
 which must also cover the clock skew between the pin and its capture register.
-In ``route-21`` the worst setup path at the slow corner is itself an SRAM
-read path, from ``imem0``'s read data to its BIST capture register (+0.590
+In ``route-23`` the worst setup path at the slow corner is itself an SRAM
+read path, from ``imem1``'s read data to its BIST capture register (+0.781
 ns on sign-off's extraction), so every SRAM read path has at least that
 slack.
 
@@ -217,7 +219,7 @@ delay, and the global router's session cannot remove a buffer.
 
 Also before global routing, each SRAM input whose net spans more than 150
 um (half-perimeter of its pins) gets an ``sg13g2_antennanp`` diode at its
-pin (``flow/route/macro_diodes.tcl``; 413 in ``route-21``). The router's
+pin (``flow/route/macro_diodes.tcl``; 404 in ``route-23``). The router's
 antenna check counts a driver that only a higher metal joins to the gate;
 the strict antenna deck counts only a diode or driver that the lower metals
 join, and with the diodes from 300 um it read up to 265.5 against 200 on

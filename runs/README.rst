@@ -68,6 +68,8 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    route-19   506582e  sign-off   +0.802 (35)   0           +0.070   0          0     38,217        815,963 um2
    route-20   0dc41b3  sign-off   +0.566 (36)   0           +0.043   0          0     38,466        818,639 um2
    route-21   9c97dce  sign-off   +0.590 (37)   0           +0.040   0          0     38,657        819,456 um2
+   route-22   51abbcc  sign-off   +0.756 (38)   0           +0.070   0          0     38,704        819,067 um2
+   route-23   9303cba  sign-off   +0.781 (39)   0           +0.070   0          0     38,693        819,142 um2
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 \(1) From a global route of the placed database run apart from the flow.
@@ -158,7 +160,15 @@ signed off: a diode at each SRAM input on a net over 150 um, one flow from
 an empty build folder at 9c97dce whose stages up to the tree equal
 ``route-20``'s byte for byte, ``make signoff`` at a445ab8; sign-off's
 figures, SIGNOFF PASS, strict antenna deck 0 markers; standard cells
-without the 980 spare cells (``route-21.rst``).
+without the 980 spare cells (``route-21.rst``). (38) Release 2.4's RTL
+(3888c8b): synthesis to the tree from an empty build folder, global route
+on at 51abbcc after the stage stopped with EST-0104; sign-off's figures,
+SIGNOFF PASS, standby ratio 15.5% (missed); standard cells without the 980
+spare cells (``route-22.rst``). (39) Release 2.4 as signed off: the tree
+stage repairs the design before its gating checks, one flow and ``make
+signoff`` from an empty build folder in a clean checkout of 9303cba;
+sign-off's figures, SIGNOFF PASS, standby ratio 14.2%; standard cells
+without the 980 spare cells (``route-23.rst``).
 
 2. Sizing
 =========

@@ -163,3 +163,6 @@ GDS record with those dates left out is the same for both files (a
 throwaway script, not part of the project). ``5_1_grt.odb`` differs in
 bytes while ``5_route.odb`` is equal; what differs in it was not read.
 Sign-off was not run again on the clone.
+
+Release 2.4 changes the RTL of the transmit copy, so ``route-22`` and
+``route-23`` lay the chip out anew (``route-23.rst``).

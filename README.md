@@ -17,10 +17,33 @@ are in `doc/interface.rst`, the data for chip integration in
 `doc/integration.rst`, and the review findings with their tests in
 `doc/design_review.rst`.
 
-The tree holds release 2.3: release 2.2 with the transmit copy kept across
-a core reset (release 1.3's function, folded into `rtl/`, `model/`, `tb/`
-and `tests/cases` with the locked bench, the five mends of release 2.1 and
-the mend of release 2.3 below) in release 1.3's outline.
+The tree holds release 2.4: release 2.3 with the transmit flip copied at
+any phase against the end of a core reset (release 1.3's function, folded
+into `rtl/`, `model/`, `tb/` and `tests/cases` with the locked bench, the
+five mends of release 2.1 and the mends of releases 2.3 and 2.4 below) in
+release 1.3's outline.
+
+**Release 2.4** is the respin of release 2.3 for the transmit copy at the
+end of a core reset, built by run `route-23` (record `runs/route-23.rst`;
+flow from an empty build folder and `make signoff` in a clean checkout of
+commit 9303cba, record and documents of the commit tagged `2.4`). In
+release 2.3 a transmit level change that reached the core in the first
+three core cycles after a core reset was neither copied as a flip inside
+the reset nor seen by the edge detector, whose pulse leaves its reset two
+cycles after the core, so nothing was copied and older overhead went out
+from the next flip on. `ohb_tx_copy` now takes every move of the write
+half as a flip until the pulse has left its reset, and starts its copy
+again at such a move (bench run `tx_flip_core_reset_end`, which fails on
+release 2.3's RTL). The first layout of this RTL, `route-22`, passed
+sign-off but read a standby ratio of 15.5%; the tree stage now repairs the
+design before it judges the gating checks of the gates at their trunk's
+start, so both receive gates stay there. `signoff run` gave SIGNOFF PASS
+on `tohp` (30 passed), with setup +0.781 ns and hold +0.070 ns,
+utilization 52.2%, standby ratio 14.2%, full-load power 60.92 mW and IR
+drop 0.233% on VDD, and `signoff run --release` passed (31 passed).
+Open: repair and hold area (82,507 um2 against 40,000) and register
+latency (3.079 / 2.984 / 3.229 ns) stay missed as in releases 2.0 to 2.3, each in
+`signoff/pending`.
 
 **Release 2.3** is the respin of release 2.2 for the transmit copy across a
 core reset, built by run `route-21` (record `runs/route-21.rst`; flow from
@@ -30,7 +53,9 @@ overwrote the words stored since its flip, and a cut copy followed by a
 flip inside the same reset was not made. `ohb_tx_copy` now keeps its
 destination half and one bit a word through a core reset and finishes the
 copy as the core leaves reset (bench runs `tx_copy_cut_store` and
-`tx_copy_cut_flip`, which fail on release 2.2's RTL). The locked case
+`tx_copy_cut_flip`, which fail on release 2.2's RTL). A flip that reached
+the core in the first three core cycles after a core reset was still not
+copied in release 2.3 (mended in release 2.4). The locked case
 `tx_flip_core_reset` has left the lock and the tree. A diode now sits at
 each SRAM input on a net over 150 um, so the strict antenna deck reads no
 marker. `signoff run` gave SIGNOFF PASS on `tohp` (30 passed), with setup
@@ -101,15 +126,36 @@ open below (cell area, repair and hold area, standby ratio), and so is
 register latency. Releases 1.1 to 1.3 are rebuilt from the tree of their
 record (see Releases).
 
-![Routed tohp chip of release 2.3, run route-21: pads (yellow), SRAM macros (red), standard cells (blue), top-metal grid](runs/route-21.png)
+![Routed tohp chip of release 2.4, run route-23: pads (yellow), SRAM macros (red), standard cells (blue), top-metal grid](runs/route-23.png)
 
-The picture is the routed database of run `route-21`, release 2.3.
-`runs/route-20.png` is the first layout of release 2.3's RTL (strict antenna deck failed), `runs/route-19.png` is release 2.2's, `runs/route-18.png` release 2.1's, `runs/route-14.png` release 2.0's, `runs/route-13.png` and `runs/route-12.png` are the two candidates before
+The picture is the routed database of run `route-23`, release 2.4.
+`runs/route-22.png` is the first layout of release 2.4's RTL (standby ratio missed), `runs/route-21.png` is release 2.3's,
+`runs/route-20.png` the first layout of release 2.3's RTL (strict antenna deck failed), `runs/route-19.png` is release 2.2's, `runs/route-18.png` release 2.1's, `runs/route-14.png` release 2.0's, `runs/route-13.png` and `runs/route-12.png` are the two candidates before
 it, `runs/route-10.png` the first full build of release 2.0, and
 `runs/tohp_final.png` is `route-09`'s (release 1.1, whose cells and layout
 releases 1.2 and 1.3 keep).
 
 ## Status
+
+### Release 2.4
+
+The figures below are `route-23`'s, from `make signoff RECORD=--record` on
+a flow from an empty build folder, both in a clean checkout of 9303cba,
+and the release run and `make handoff` on the same build. Release 2.4 is
+tagged `2.4`.
+
+| Item | State |
+|---|---|
+| Transmit flip at the end of a core reset (R24) | closed (`route-23`): a move of the write half is taken as a flip from the core reset until the detector's pulse has left its own reset, and starts the copy again; `tx_flip_core_reset_end` (a core reset that ends one core cycle before the level change, 123 expected in row 8, column 8) fails on release 2.3's RTL with 28 sent and passes. Moved in 25 one-cycle steps across the flip (scratch cases, not kept), the end of the reset fails release 2.3 at three adjacent steps and release 2.4 at none |
+| Frame after a flip before the copy that follows a core reset | documented (specification, section 8.1; integration notes, section 21.1): such a frame can carry its half's older contents in the words that no event stored since the flip before; the next frame carries the current words |
+| Layout and sign-off | closed (`route-23`): SIGNOFF PASS (30 passed), setup +0.781 ns, hold +0.070 ns; `make signoff` exit status 0 with every own script passing or open in `signoff/pending`; `signoff run --release` passed (31 passed, 31 min 48 s); `make handoff` wrote and read back its 14 views (HANDOFF PASS, 105 s) |
+| Full-load power and IR drop | `route-23`: chip 60.92 mW, standard cells 17.82 mW (clock 5.04, registers 9.76, other logic 3.01), IR drop 0.233% VDD and 0.159% VSS |
+| Utilization, standby ratio, hold with the drawn fill | `route-23`: 52.2% (51% to 53%); standby 14.2% against 15%; hold with the drawn fill +0.066 ns, 0 endpoints under +0.020 ns (`fill_timing`) |
+| Standby ratio of the first layout | closed (`route-23`): `route-22` read 15.5% because its tree stage moved both receive gates back to their loads on gating checks read over enable wires that no repair had seen (-3.867 and +0.410 ns there, +8.988 and +8.043 ns at the loads after routing), so their repeater chains ran in standby; the tree stage now runs `repair_design` before those checks (9303cba) and keeps every gate at its trunk's start |
+| Strict antenna deck | `route-23`: 30 markers on three nets over the kit's ratio, each within the tolerance of 1.1 (`antenna_strict`, worst 206.5 against 200), with a diode at each SRAM input on a net over 150 um (404 diodes); `route-21` read 0 markers |
+| Global route stage | `route-22`'s first attempt stopped in the repair after global routing with EST-0104 (inconsistent parasitics state) when the series check removed no buffer; a placement estimate after the SRAM input diodes mends it (51abbcc) |
+| Repair and hold area | open (`route-23`): repair 64,789 + hold 17,718 = 82,507 um2 against 40,000 (`signoff/pending`) |
+| Register latency | open (`route-23`): maxima 3.079 / 2.984 / 3.229 ns (core, rx, add) against 2.690 / 2.306 / 2.206 ns (`signoff/pending`) |
 
 ### Release 2.3
 
@@ -119,7 +165,7 @@ run and `make handoff` on the same build. Release 2.3 is tagged `2.3`.
 
 | Item | State |
 |---|---|
-| Transmit copy across a core reset (R24) | closed (`route-21`): the copy's destination half and one bit a word survive a core reset, every flip inverts the bits, and the copy goes on from word 0 as the core leaves reset; `tx_copy_cut_store` (a store since the flip, 39 expected in row 8, column 8) and `tx_copy_cut_flip` (a cut copy and a flip inside one reset, 94 expected) fail on release 2.2's RTL and pass, and are extra runs beside `tx_flip_core_reset_copied` |
+| Transmit copy across a core reset (R24) | closed (`route-21`) but for a flip in the first three core cycles after the reset, which is not copied (`tx_flip_core_reset_end` fails; mended in release 2.4): the copy's destination half and one bit a word survive a core reset, every flip inverts the bits, and the copy goes on from word 0 as the core leaves reset; `tx_copy_cut_store` (a store since the flip, 39 expected in row 8, column 8) and `tx_copy_cut_flip` (a cut copy and a flip inside one reset, 94 expected) fail on release 2.2's RTL and pass, and are extra runs beside `tx_flip_core_reset_copied` |
 | Locked case `tx_flip_core_reset` | closed: it has left the lock, and its case, pending row and listed miss left the tree; `make listed-misses` lists no run |
 | Layout and sign-off | closed (`route-21`): SIGNOFF PASS (30 passed), setup +0.590 ns, hold +0.040 ns (a `drop_spe` port path; +0.070 ns inside the core); `make signoff` exit status 0 with every own script passing or open in `signoff/pending`; `signoff run --release` passed (31 passed, 31 min 35 s); `make handoff` wrote and read back its 14 views (HANDOFF PASS, 112 s) |
 | Full-load power and IR drop | `route-21`: chip 60.82 mW, standard cells 17.72 mW (clock 4.93, registers 9.75, other logic 3.04), IR drop 0.218% VDD and 0.165% VSS |
@@ -406,7 +452,10 @@ the respin and is an extra run. Release 2.3 adds `tx_copy_cut_store` and
 `tx_copy_cut_flip` (a core reset that cuts a transmit copy, after a store
 into the new half, and across the next flip), which fail on release 2.2's
 RTL with 38 and 93 sent in row 8, column 8 where 39 and 94 are due, and
-pass on release 2.3's.
+pass on release 2.3's. Release 2.4 adds `tx_flip_core_reset_end` (a core
+reset that ends one core cycle before the transmit level changes), which
+fails on release 2.3's RTL with 28 sent where 123 is due and passes on
+release 2.4's.
 
 The bench is release 1.3's, locked. `reset_core` has four core resets: two
 at receive toggle 1 with the scheduler running, one checking the half that
@@ -432,8 +481,8 @@ releases' RTL are in `runs/eco-09.rst`:
 `tx_flip_core_reset_copied` fails on release 2.0 too and passes from
 release 2.1 on.
 
-On the RTL of releases 2.1 to 2.3 (the sign-off runs of `route-18`,
-`route-19`, `route-20` and `route-21`) the bench with the extra runs kills 30 of 30
+On the RTL of releases 2.1 to 2.4 (the sign-off runs of `route-18` to
+`route-23`) the bench with the extra runs kills 30 of 30
 mutants over all modules and 19 of 20 in control logic; mutant 90 (below)
 is again the one survivor. On release 2.0's RTL the draw has changed: `route-10`'s sign-off run kills
 29 of 30 over all modules and 18 of 20 in control logic by the bench alone,
@@ -515,12 +564,22 @@ Weaknesses known and left open:
   short by one, changes the write half with no copy, so words that no event
   stores again go out with older overhead (host rule in the integration
   notes, section 6). Release 2.1 copies a flip inside a core reset as the
-  core leaves reset, and release 2.3 also finishes a copy that a core reset
+  core leaves reset, release 2.3 also finishes a copy that a core reset
   cut short (releases 2.1 and 2.2 overwrote the words stored since the
-  flip, or made no copy when the reset also spanned the next flip). A core
-  reset that overlaps a transmit reset with the toggle at 1 copies into
-  half 1 as the core leaves reset, which the model does not hold and no run
-  plays.
+  flip, or made no copy when the reset also spanned the next flip), and
+  release 2.4 copies a flip in the first core cycles after a core reset
+  (release 2.3 copied none that reached the core in the first three). A
+  transmit reset that begins inside a core reset, or in those first cycles
+  after it, with the toggle at 1 copies into half 1, which the model does
+  not hold and no run plays.
+- `tx_flip_core_reset_end` hits its three-cycle window through the bench's
+  fixed clock phases and SPI timing: the model places the end of the reset
+  in its own time, and its check can only confirm that placement there.
+  A change to the bench's SPI host or to the model's flip delay could move
+  the run out of the window while it still passes; the sweep that found
+  the window was run on scratch copies of the case and is not kept. Only
+  its index byte (row 8, column 8) shows the fault, since the older word 25
+  holds the same frame count as the expected one.
 - The routed repair in the router's session cannot remove buffers:
   `remove_buffers` there crashes OpenROAD in `GlobalRouter::removeNet`
   (seen in `route-20`, and again in a session of its own after a global
@@ -531,8 +590,10 @@ Weaknesses known and left open:
   um), not by the Metal2 that the router then joins to the pin. A shorter
   net that the router detours could carry a Metal2 run over the strict
   deck's ratio (about 140 um at an SRAM pin, scaled from `route-20`); the
-  strict deck on the final GDS (`antenna_strict`) is the check, and read 0
-  markers in `route-21`.
+  strict deck on the final GDS (`antenna_strict`) is the check. It read 0
+  markers in `route-21`, and in `route-23` markers on three nets within
+  its tolerance, the worst (206.5 against 200) on the Metal2 at `rf1`
+  B_ADDR[5].
 - Releases 1.1 to 2.0: a configuration that re-enables a channel before
   its next H2, or changes its STM-1's AU-4 bit, leaves its old pointer
   state marking the drop bus; new pointer values did not count towards
@@ -593,6 +654,24 @@ Weaknesses known and left open:
   wires, so why the count read 0 is not known.
 
 ## Releases
+
+**Release 2.4** (run `route-23`, tagged `2.4`) is release 2.3 with the
+transmit flip copied at the end of a core reset (Status), laid out with
+the tree stage's repair before its gating checks and a placement estimate
+after the SRAM input diodes. The flow ran from an empty build folder in a
+clean checkout of 9303cba (`make flow-final`, 42 minutes at twelve
+threads), and `make signoff RECORD=--record` on the same build (exit
+status 0, 51 minutes, `runs/route-23.rst`). `signoff run` gave SIGNOFF
+PASS (30 passed), the record `runs/signoff.csv` was renewed by that
+run, `signoff run --release` passed (31 passed), and `make handoff`
+wrote and read back its 14 views (105 s). Own scripts: all pass but
+`area_limits` and `clock_latency`, which stand open in `signoff/pending`.
+Its final database has sha256 e4a5b980... (`runs/release-2.4-database.sha256`).
+The first layout of the same RTL, `route-22` (`runs/route-22.rst`), passed
+sign-off but missed the standby ratio (15.5%) and was not released.
+Release 2.3 loses transmit overhead after a flip in the first three core
+cycles after a core reset, and the host rule of the integration notes,
+section 6, applies to it.
 
 **Release 2.3** (run `route-21`, tagged `2.3`) is release 2.2 with the
 transmit copy kept across a core reset (Status) and a diode at each SRAM
@@ -741,7 +820,7 @@ stage to the final database, the sign-off run 51 minutes with the layout
 set of own scripts beside it, and the scripts after it 8 minutes. For
 release 2.3 (`route-21`) the flow took 42 minutes from an empty build
 folder to the final database and `make signoff` 52 minutes after it, at
-twelve threads. The whole `make signoff` of
+twelve threads, and for release 2.4 (`route-23`) 42 and 51 minutes. The whole `make signoff` of
 releases 1.1 to 1.3 took 157 minutes in `eco-09`. For release
 1.1 alone it took 1 hour 39 minutes in `route-09`: clean clone to global route in 15 minutes,
 detailed routing with the antenna rounds and the repair round 35, final
