@@ -29,9 +29,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core ring and grid
 # -----------------------------------------------------------------------------
 
-# ring fed by the core supply pads
+# Ring fed by the core supply pads. Its rails are 10 um wide and run side by
+# side for the length of the core, so their space is 5.0 um: the kit's rule
+# TM2.bR asks that much beside a TopMetal2 line wider than 5.0 um over a run
+# of more than 50 um, and TopMetal1 takes the same space.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring    -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring    -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
                 -core_offsets 5.0 -connect_to_pads
 
 add_pdn_stripe  -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
