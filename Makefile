@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 PYTHON  ?= python3
 CONFIG  := signoff/tohp.toml
 
-.PHONY: all vectors bench mutants mutant-proofs four-state long-runs clear-edge listed-misses ci signoff clean
+.PHONY: all vectors bench mutants mutant-proofs four-state long-runs clear-edge listed-misses top-metal-cases ci signoff clean
 
 all: bench
 
@@ -50,6 +50,11 @@ clear-edge:
 	grep '^reset_rx ' build/clear_edge_fault/summary.txt
 	echo "CLEAR-EDGE PASS: the monitor fails on the fault"
 
+# The top metal space check (kit rule TM2.bR, tests/top_metal_space.sh) on
+# drawn rail pairs and on broken inputs and tools
+top-metal-cases:
+	bash tests/top_metal_space_cases.sh build/top_metal_cases
+
 # Runs listed as misses in the README; the target fails while they do
 listed-misses:
 	bash tests/listed_misses.sh build/listed_misses
@@ -66,12 +71,14 @@ listed-misses:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# Function checks with the faults, the clearing-edge monitor, the flow
-# through placement with its floorplan and constraint checks, and the early
-# sign-off run on the placed database
+# Function checks with the faults, the clearing-edge monitor, the top metal
+# space check on its drawn cases, the flow through placement with its
+# floorplan and constraint checks, and the early sign-off run on the placed
+# database
 ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants,faults -j 8 --out build/signoff/ci
 	$(MAKE) --no-print-directory clear-edge
+	$(MAKE) --no-print-directory top-metal-cases
 	$(MAKE) flow-check
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/ci-early
 

@@ -34,6 +34,7 @@ case $set in
             standby_power   "tests/standby_power.sh $results/6_final.odb $work/standby_power $results/6_final.spef"
             long_runs       "tests/long_runs.sh $work/long_runs"
             antenna_strict  "tests/antenna_strict.sh $gds $results/6_final.odb $work/antenna_strict"
+            top_metal_space "tests/top_metal_space.sh $gds $work/top_metal_space"
         )
         ;;
     signoff)

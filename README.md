@@ -781,7 +781,8 @@ the lock item of its sign-off runs reads not applicable there.
 
 The test command is `.ci/run`, which calls `make ci`. It runs the sign-off
 checks lock, design, bench, coverage, mutants and faults, the
-clearing-edge monitor (`make clear-edge`), the flow through placement with
+clearing-edge monitor (`make clear-edge`), the top metal space check on its
+drawn cases (`make top-metal-cases`), the flow through placement with
 the floorplan, scan and constraint checks (`make flow-check`), and `signoff
 run --early` on the placed database.
 
@@ -794,6 +795,7 @@ run --early` on the placed database.
 | `make four-state` | the bench in Icarus from unknown states, control outputs judged for X |
 | `make clear-edge` | the twelve counted runs with the clearing-edge monitor bound into the core, then with the fault `rx_pulse_on_pad_reset`, on which it must fail |
 | `make listed-misses` | the runs listed as misses, each failing the target while it fails; none is listed now |
+| `make top-metal-cases` | the top metal space check (`tests/top_metal_space.sh`, the kit's rule TM2.bR) on six drawn rail pairs and nine broken inputs and tools |
 | `make flow-place` | synthesis, floorplan and placement under `build/flow` |
 | `make flow-check` | placement and the floorplan, scan and constraint checks |
 | `make flow-final` | the flow through clock tree, routing (with the repair against the extraction in the router's session when timing misses) and the final database, netlist and SPEF |
@@ -811,7 +813,9 @@ run --early` on the placed database.
 `tests/own_checks.sh` runs utilization (51 to 53%), spare coverage, signal
 layers (no signal wire above Metal5 outside a pad), scan shift on the final
 netlist, the four-state run, BIST on the final netlist, the standby power
-ratio, the long runs and the strict antenna deck beside sign-off, and after
+ratio, the long runs, the strict antenna deck and the top metal space
+check (the kit's rule TM2.bR, `tests/top_metal_space.sh`, on the GDS with
+fill) beside sign-off, and after
 it standard-cell power (at most 22.0 mW), register latency
 (`tests/clock_latency.sh`) and timing with the drawn fill. A failing script passes the run only with a row of
 its key (no colon) in `signoff/pending`. For release 2.0 (`route-14`) the
