@@ -215,10 +215,11 @@ levels are listed below, with the range that the library corners cover.
    ======= ===================== ===== ==================================================
 
 The pad ring carries all four supplies around the die by abutment. Inside the
-pad ring, a core ring of 10 um rails on TopMetal1 and TopMetal2 takes VDD and
-VSS from the five core supply pads, and stripes of 2.2 um at a 75.6 um pitch
-on both top metals feed the Metal1 rails of the rows. Metal5 straps over each
-macro reach its Metal4 supply strips (the specification, section 15).
+pad ring, a core ring of 10 um rails on TopMetal1 and TopMetal2, 5.0 um apart,
+takes VDD and VSS from the five core supply pads, and stripes of 2.2 um at a
+75.6 um pitch on both top metals feed the Metal1 rails of the rows. Metal5
+straps over each macro reach its Metal4 supply strips (the specification,
+section 15).
 
 4. Clocks
 =========

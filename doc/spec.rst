@@ -1399,11 +1399,14 @@ active fill.
 ==============
 
 The grid has a core ring of 10 um TopMetal1 and TopMetal2 rails in the supply
-ring channel, fed by the core supply pads on all four edges. Inside the core it
-has Metal1 rails along the rows and stripes of 2.2 um at a 75.6 um pitch on
-TopMetal1 and TopMetal2. Over each macro, Metal5 straps of 2.0 um at a 20 um
-pitch cross the macro's Metal4 supply strips at least twice and reach the
-TopMetal1 stripes. VDDARRAY joins VDD. Signals use Metal1 to Metal5.
+ring channel, fed by the core supply pads on all four edges. The rails are 5.0
+um apart, the space that the kit's rule TM2.bR asks beside a TopMetal2 line
+wider than 5.0 um over a run of more than 50 um; the inner rail lies 5.0 um
+outside the core. Inside the core it has Metal1 rails along the rows and
+stripes of 2.2 um at a 75.6 um pitch on TopMetal1 and TopMetal2. Over each
+macro, Metal5 straps of 2.0 um at a 20 um pitch cross the macro's Metal4
+supply strips at least twice and reach the TopMetal1 stripes. VDDARRAY joins
+VDD. Signals use Metal1 to Metal5.
 
 The static IR drop limit is 2% per rail at 1.25 times full-load power. Static
 drop is linear in current, so the limit at full-load power is
