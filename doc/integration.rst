@@ -1500,3 +1500,57 @@ within its tolerance (worst 206.5 against 200). Repair and hold buffers
 (82,507 um2 against 40,000) and register clock latency (3.229 ns at most,
 on ``add_clk``) stay open as in releases 2.0 to 2.3. Neither changes
 anything at the board.
+
+22. Release 2.5
+===============
+
+Release 2.5 is a respin of release 2.4 for the kit's rule TM2.bR. Its
+pinout, pad order, names and edges, die, core, macros, clocks, modes,
+register map and port timing budgets are release 2.4's. It is run
+``route-24`` (``runs/route-24.rst``), with SIGNOFF PASS and every own
+script passing or listed open, and its hand-off views are written by
+``make handoff`` from the build. The figures below are ``route-24``'s.
+
+22.1 Changes for the board and the package
+------------------------------------------
+
+The core ring's rails are 5.0 um apart, as the kit's rule TM2.bR asks
+beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um
+(section 3; specification, section 15). The inner rails lie where they
+lay, 5.0 um outside the core; the outer rails lie 2.0 um further out on
+all four sides. Nothing changes at the pads or the bond pads. In releases
+1.0 to 2.4 the rails lie 3.0 um apart, which breaks that rule on the
+ring's top and bottom sides.
+
+22.2 Power at full load
+-----------------------
+
+The figures are taken in the same full-load frame as in section 18.2 and
+are estimates for the same reasons.
+
+.. table::
+
+   =========================================== ================== ===========================
+   Figure                                      Full load          Source (``route-24``)
+   =========================================== ================== ===========================
+   standard cells, clock network               5.04 mW            sign-off power check
+   standard cells, registers                   9.76 mW            sign-off power check
+   standard cells, other logic                 3.01 mW            sign-off power check
+   macros                                      0.67 mW            sign-off power check
+   pads                                        42.43 mW           sign-off power check
+   total                                       60.91 mW           sign-off power check
+   static IR drop, VDD                         0.231% (2.78 mV)   sign-off IR check
+   static IR drop, VSS                         0.159% (1.91 mV)   sign-off IR check
+   standby against full load, standard cells   14.2%              ``tests/standby_power.sh``
+   =========================================== ================== ===========================
+
+22.3 Timing and what is open
+----------------------------
+
+Setup at the slow corner is +0.758 ns and hold at the fast corner +0.070
+ns on sign-off's extraction, and +0.068 ns with the drawn fill extracted.
+The strict antenna deck reads 8 markers on one net, within its tolerance
+(200.1 against 200). The project's top metal space check reads no marker
+of TM2.bR. Repair and hold buffers (82,368 um2 against 40,000) and
+register clock latency (3.239 ns at most, on ``add_clk``) stay open as in
+releases 2.0 to 2.4. Neither changes anything at the board.

@@ -70,6 +70,7 @@ its hold slack), so routing overflow and DRC are not judged yet. The record of e
    route-21   9c97dce  sign-off   +0.590 (37)   0           +0.040   0          0     38,657        819,456 um2
    route-22   51abbcc  sign-off   +0.756 (38)   0           +0.070   0          0     38,704        819,067 um2
    route-23   9303cba  sign-off   +0.781 (39)   0           +0.070   0          0     38,693        819,142 um2
+   route-24   d7cebb3  sign-off   +0.758 (40)   0           +0.070   0          0     38,726        819,236 um2
    ========== ======== ========== ============= =========== ======== ========== ===== ============= ===========
 
 \(1) From a global route of the placed database run apart from the flow.
@@ -168,7 +169,12 @@ spare cells (``route-22.rst``). (39) Release 2.4 as signed off: the tree
 stage repairs the design before its gating checks, one flow and ``make
 signoff`` from an empty build folder in a clean checkout of 9303cba;
 sign-off's figures, SIGNOFF PASS, standby ratio 14.2%; standard cells
-without the 980 spare cells (``route-23.rst``).
+without the 980 spare cells (``route-23.rst``). (40) Release 2.5: the core
+ring's rails 5.0 um apart for the kit's rule TM2.bR, one flow from an
+empty build folder in a clean checkout of d7cebb3 and ``make signoff`` on
+it at 50c3e32, which adds the top metal space check; sign-off's figures,
+SIGNOFF PASS, standby ratio 14.2%, no TM2.bR marker; standard cells
+without the 980 spare cells (``route-24.rst``).
 
 2. Sizing
 =========

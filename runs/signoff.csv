@@ -3,19 +3,19 @@ tohp,bench_events,387
 tohp,bench_line_bytes,142509
 tohp,bench_line_gaps,0
 tohp,bench_slot_overruns,0
-tohp,cell_area_um2,819142
+tohp,cell_area_um2,819236
 tohp,core_area_um2,2.91631e+06
 tohp,die_area_um2,6.72612e+06
-tohp,excepted_endpoints,16740
+tohp,excepted_endpoints,16742
 tohp,exceptions,17
-tohp,hold_slack_ns,0.070109
+tohp,hold_slack_ns,0.069885
 tohp,max_delays_ns,8
 tohp,period_ns,8.333
-tohp,power_mw,60.9156
-tohp,setup_slack_ns,0.780706
+tohp,power_mw,60.9125
+tohp,setup_slack_ns,0.758082
 tohp,synth_cells,29743
-tohp,timed_endpoints,75023
-tohp,wire_length_um,3.57483e+06
+tohp,timed_endpoints,75024
+tohp,wire_length_um,3.57176e+06
 tohp-eco,bench_events,387
 tohp-eco,bench_line_bytes,142509
 tohp-eco,bench_line_gaps,0

@@ -17,11 +17,32 @@ are in `doc/interface.rst`, the data for chip integration in
 `doc/integration.rst`, and the review findings with their tests in
 `doc/design_review.rst`.
 
-The tree holds release 2.4: release 2.3 with the transmit flip copied at
-any phase against the end of a core reset (release 1.3's function, folded
-into `rtl/`, `model/`, `tb/` and `tests/cases` with the locked bench, the
-five mends of release 2.1 and the mends of releases 2.3 and 2.4 below) in
-release 1.3's outline.
+The tree holds release 2.5: release 2.4 with the core ring's rails 5.0 um
+apart (release 1.3's function, folded into `rtl/`, `model/`, `tb/` and
+`tests/cases` with the locked bench, the five mends of release 2.1 and the
+mends of releases 2.3 and 2.4 below) in release 1.3's outline.
+
+**Release 2.5** is the respin of release 2.4 for the kit's rule TM2.bR,
+built by run `route-24` (record `runs/route-24.rst`; flow from an empty
+build folder in a clean checkout of commit d7cebb3, `make signoff` on it
+at 50c3e32, record and documents of the commit tagged `2.5`). Its RTL,
+pinout, pad order, die, core and macros are release 2.4's. In every
+release before it the core ring's two rails lay 3.0 um apart; on the
+ring's top and bottom sides both are 10 um TopMetal2 lines over the core's
+width, and the kit's rule TM2.bR asks 5.0 um beside a TopMetal2 line wider
+than 5.0 um over a run of more than 50 um (`tohp:drc:rule/TM2.bR`, two
+markers at (1218.24, 508.92) and (1218.24, 2250.48) in release 2.4).
+Sign-off's drc passed release 2.4's GDS, and the kit's deck as installed
+here, which measures the rule shielded by the wide line's own copy, gives
+no marker on release 2.4's power grid. The rails are now 5.0 um apart, and the project's own check
+`tests/top_metal_space.sh` measures the rule on the GDS in `make signoff`
+(no marker in `route-24`; two on release 2.4's power grid). `signoff run`
+gave SIGNOFF PASS on `tohp` (30 passed), with setup +0.758 ns and hold
++0.070 ns, utilization 52.2%, standby ratio 14.2%, full-load power 60.91
+mW and IR drop 0.231% on VDD, and `signoff run --release` passed (31 passed).
+Open: repair and hold area (82,368 um2 against 40,000) and register
+latency (2.953 / 2.975 / 3.239 ns) stay missed as in releases 2.0 to 2.4,
+each in `signoff/pending`.
 
 **Release 2.4** is the respin of release 2.3 for the transmit copy at the
 end of a core reset, built by run `route-23` (record `runs/route-23.rst`;
@@ -43,7 +64,8 @@ utilization 52.2%, standby ratio 14.2%, full-load power 60.92 mW and IR
 drop 0.233% on VDD, and `signoff run --release` passed (31 passed).
 Open: repair and hold area (82,507 um2 against 40,000) and register
 latency (3.079 / 2.984 / 3.229 ns) stay missed as in releases 2.0 to 2.3, each in
-`signoff/pending`.
+`signoff/pending`. Its core ring breaks the kit's rule TM2.bR (mended in
+release 2.5).
 
 **Release 2.3** is the respin of release 2.2 for the transmit copy across a
 core reset, built by run `route-21` (record `runs/route-21.rst`; flow from
@@ -126,16 +148,35 @@ open below (cell area, repair and hold area, standby ratio), and so is
 register latency. Releases 1.1 to 1.3 are rebuilt from the tree of their
 record (see Releases).
 
-![Routed tohp chip of release 2.4, run route-23: pads (yellow), SRAM macros (red), standard cells (blue), top-metal grid](runs/route-23.png)
+![Routed tohp chip of release 2.5, run route-24: pads (yellow), SRAM macros (red), standard cells (blue), top-metal grid](runs/route-24.png)
 
-The picture is the routed database of run `route-23`, release 2.4.
-`runs/route-22.png` is the first layout of release 2.4's RTL (standby ratio missed), `runs/route-21.png` is release 2.3's,
+The picture is the routed database of run `route-24`, release 2.5.
+`runs/route-23.png` is release 2.4's, `runs/route-22.png` the first layout of release 2.4's RTL (standby ratio missed), `runs/route-21.png` is release 2.3's,
 `runs/route-20.png` the first layout of release 2.3's RTL (strict antenna deck failed), `runs/route-19.png` is release 2.2's, `runs/route-18.png` release 2.1's, `runs/route-14.png` release 2.0's, `runs/route-13.png` and `runs/route-12.png` are the two candidates before
 it, `runs/route-10.png` the first full build of release 2.0, and
 `runs/tohp_final.png` is `route-09`'s (release 1.1, whose cells and layout
 releases 1.2 and 1.3 keep).
 
 ## Status
+
+### Release 2.5
+
+The figures below are `route-24`'s, from a flow from an empty build folder
+in a clean checkout of d7cebb3 and `make signoff RECORD=--record` on the
+same build at 50c3e32 (which changes no file that the flow reads), and the
+release run and `make handoff` on the same build. Release 2.5 is tagged
+`2.5`.
+
+| Item | State |
+|---|---|
+| `tohp:drc:rule/TM2.bR`, core ring rails 3.0 um apart | closed (`route-24`): the rails are 5.0 um apart (d7cebb3); `top_metal_space` reads no marker on the final GDS with seal ring and fill (322 TopMetal2 polygons, 12 s), and two on the TopMetal2 of release 2.4's power grid, at (1218.24, 508.92) and (1218.24, 2250.48) |
+| Top metal space check | `tests/top_metal_space.sh`, in the own scripts of `make signoff`; `make top-metal-cases` (in CI) gives its verdicts on six drawn rail pairs and fails it on nine broken inputs and tools. It stands in for sign-off's drc on this rule: the kit's deck, as installed here, measures TM2.bR shielded and gives no marker on two plain 10 um rails 3 um apart, nor on release 2.4's power grid |
+| Layout and sign-off | closed (`route-24`): SIGNOFF PASS (30 passed), setup +0.758 ns, hold +0.070 ns; `make signoff` exit status 0 with every own script passing or open in `signoff/pending`; `signoff run --release` passed (31 passed, 45 min 51 s); `make handoff` wrote and read back its 14 views (HANDOFF PASS, 160 s) |
+| Full-load power and IR drop | `route-24`: chip 60.91 mW, standard cells 17.81 mW (clock 5.04, registers 9.76, other logic 3.01), IR drop 0.231% VDD and 0.159% VSS |
+| Utilization, standby ratio, hold with the drawn fill | `route-24`: 52.2% (51% to 53%); standby 14.2% against 15%; hold with the drawn fill +0.068 ns, 0 endpoints under +0.020 ns (`fill_timing`) |
+| Strict antenna deck | `route-24`: 8 markers on one net over the kit's ratio, within the tolerance of 1.1 (`antenna_strict`, worst 200.1 against 200, `u_core.u_sched.read_select[115]` on Metal4), 404 diodes at SRAM inputs |
+| Repair and hold area | open (`route-24`): repair 64,830 + hold 17,538 = 82,368 um2 against 40,000 (`signoff/pending`) |
+| Register latency | open (`route-24`): maxima 2.953 / 2.975 / 3.239 ns (core, rx, add) against 2.690 / 2.306 / 2.206 ns (`signoff/pending`) |
 
 ### Release 2.4
 
@@ -156,6 +197,7 @@ tagged `2.4`.
 | Global route stage | `route-22`'s first attempt stopped in the repair after global routing with EST-0104 (inconsistent parasitics state) when the series check removed no buffer; a placement estimate after the SRAM input diodes mends it (51abbcc) |
 | Repair and hold area | open (`route-23`): repair 64,789 + hold 17,718 = 82,507 um2 against 40,000 (`signoff/pending`) |
 | Register latency | open (`route-23`): maxima 3.079 / 2.984 / 3.229 ns (core, rx, add) against 2.690 / 2.306 / 2.206 ns (`signoff/pending`) |
+| `tohp:drc:rule/TM2.bR` | missed: the core ring's rails are 3.0 um apart, two markers at (1218.24, 508.92) and (1218.24, 2250.48), counted by `top_metal_space` on the TopMetal2 of its floorplan's power grid; sign-off's drc passed its GDS (closed in release 2.5) |
 
 ### Release 2.3
 
@@ -509,6 +551,19 @@ toggle while the engine is idle:
 
 Weaknesses known and left open:
 
+- `tohp:drc:rule/TM2.bR` in releases 1.0 to 2.4: the core ring's rails lie
+  3.0 um apart, and on the ring's top and bottom sides both are 10 um
+  TopMetal2 lines over the core's width, where the kit's rule asks 5.0 um.
+  Counted on release 2.4 alone (two markers at (1218.24, 508.92) and
+  (1218.24, 2250.48), on the TopMetal2 of its floorplan's power grid); the
+  earlier releases drew the ring with the same script, some in other
+  cores, and were not checked. Closed in release 2.5.
+- Sign-off's drc did not show TM2.bR on release 2.4, and the kit's deck as
+  installed here measures that rule shielded, so that two plain wide
+  lines too close give no marker. `tests/top_metal_space.sh` stands in for
+  this one rule; the kit's other rules of its kind (the recommended ones,
+  whose names end in R) were not measured apart from sign-off.
+
 - Release 2.0 missed standard-cell area, repair and hold area and the
   standby ratio, each after three attempts; releases 2.1 and 2.2 meet the
   standby ratio, and release 2.2 meets utilization again (52.1%), which
@@ -654,6 +709,20 @@ Weaknesses known and left open:
   wires, so why the count read 0 is not known.
 
 ## Releases
+
+**Release 2.5** (run `route-24`, tagged `2.5`) is release 2.4 with the core
+ring's rails 5.0 um apart for the kit's rule TM2.bR (Status). The flow ran
+from an empty build folder in a clean checkout of d7cebb3 (`make
+flow-final`, 63 minutes at twelve threads), and `make signoff
+RECORD=--record` on the same build at 50c3e32, which adds the top metal
+space check and changes no file that the flow reads (exit status 0, 76
+minutes, `runs/route-24.rst`). `signoff run` gave SIGNOFF PASS (30
+passed), the record `runs/signoff.csv` was renewed by that run, `signoff
+run --release` passed (31 passed), and `make handoff` wrote and read back its 14 views (160 s). Own
+scripts: all pass but `area_limits` and `clock_latency`, which stand open
+in `signoff/pending`. Its final database has sha256 cc9d0a77...
+(`runs/release-2.5-database.sha256`). Releases 1.0 to 2.4 draw the core
+ring's rails 3.0 um apart and break TM2.bR.
 
 **Release 2.4** (run `route-23`, tagged `2.4`) is release 2.3 with the
 transmit flip copied at the end of a core reset (Status), laid out with
@@ -824,7 +893,10 @@ stage to the final database, the sign-off run 51 minutes with the layout
 set of own scripts beside it, and the scripts after it 8 minutes. For
 release 2.3 (`route-21`) the flow took 42 minutes from an empty build
 folder to the final database and `make signoff` 52 minutes after it, at
-twelve threads, and for release 2.4 (`route-23`) 42 and 51 minutes. The whole `make signoff` of
+twelve threads, for release 2.4 (`route-23`) 42 and 51 minutes, and for
+release 2.5 (`route-24`) 63 and 76 minutes, with detailed routing at 34
+minutes and the sign-off DRC at 3,402 s (2,316 s in `route-23`); why they
+took longer was not read. The whole `make signoff` of
 releases 1.1 to 1.3 took 157 minutes in `eco-09`. For release
 1.1 alone it took 1 hour 39 minutes in `route-09`: clean clone to global route in 15 minutes,
 detailed routing with the antenna rounds and the repair round 35, final
