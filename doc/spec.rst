@@ -590,8 +590,9 @@ starts in frame with the configuration present. A frame that loses frame
 midway is completed at the next frame start with the OOF bit of its status
 set.
 
-Note that the new frame's bytes go into the older half from the frame start
-on, about 60 ``rx_clk`` cycles before the toggle flips. An event that still
+Note that a captured new frame's bytes go into the older half from the
+frame start on, about 60 ``rx_clk`` cycles before the toggle flips (section
+10.2), and that a frame that is not captured writes none. An event that still
 reads that half then can see bytes of the new frame. In normal operation this
 falls into the idle cycles at the end of the scheduler frame.
 
@@ -1011,14 +1012,22 @@ fix review findings R4 and R14.
 #. Without a pulse, the flywheel starts the next frame 15,000 cycles after a
    frame that it began, or 15,016 cycles after a frame that a pulse began.
 
-The receive path flips its toggle at ``rx_clk`` edge ``n`` + 68, where ``n``
-is the edge that samples the first bit of row 0, ``b`` 0 of a frame on
-``rx_data``, and one edge later for each path overhead byte that row 0
-carries before the status words of the frame before are written (at most one
-for each channel, so at most ``n`` + 80). The pulse follows at the third core
-clock edge after the flip. A frame that it starts by rule 1 or 4 begins at
-the fifth core clock edge after the flip, with the release of entry 0, which
-is 0.91 to 1.07 us after row 0, ``b`` 0 reached ``rx_data``.
+At a frame start that completes a captured frame (section 8), the receive
+path flips its toggle at ``rx_clk`` edge ``n`` + 62, where ``n`` is the edge
+that samples the first bit of row 0, ``b`` 0 of the frame that starts on
+``rx_data``, and one edge later for each overhead byte that the frame that
+starts writes before the status words of the frame before are written.
+Those bytes are the six section overhead bytes of STM-1 #1 at row 0, ``b``
+12 to ``b`` 32, which it writes while it is in frame, and at most one path
+overhead byte for each channel. A frame that is captured and in frame up to
+``b`` 32 therefore has the flip at ``n`` + 68 to ``n`` + 80, a frame that is
+not captured at ``n`` + 62, and a captured frame that goes out of frame
+before ``b`` 32 between the two. At a frame start whose frame before was
+not captured nothing flips. The pulse follows at the third core clock edge
+after the flip. A frame that it starts by rule 1 or 4 begins at the fifth
+core clock edge after the flip, with the release of entry 0, which is 0.83
+to 1.07 us after row 0, ``b`` 0 reached ``rx_data`` (0.91 us or more where
+the frame that starts is captured and in frame up to ``b`` 32).
 
 The receive clock activity monitor forces the core's view of the receiver to
 out of frame when ``rx_clk`` stops (review finding R1). No pulse comes then,

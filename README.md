@@ -662,6 +662,18 @@ Weaknesses known and left open:
   no output that the bench compares. The monitor of `make clear-edge`
   (`tests/rx_clear_edge.sh`, in `make ci`) fails it in `reset_rx` and
   `bist`; sign-off's bench and `[[fault]]` list do not include the monitor.
+- No kept test checks the receive toggle's flip edge or entry 0's time
+  against the receive frame (specification, section 10.2), and the bench
+  compares no such time directly. The section's edges were measured at
+  f63a301 with a monitor bound into the bench for that measurement alone
+  (not kept): `n` + 68 to `n` + 70 at captured frames with none to two path
+  overhead bytes in front of the status words (`workload`), `n` + 62 at
+  frames that were not captured (`frame_loss` at the frame start after it
+  went out of frame, and twice in `reframe` after a loss of signal), and
+  `n` + 64 at the captured frame of `frame_loss` that went out of frame
+  between `b` 16 and `b` 20. At the frames that a pulse started, entry 0
+  came 0.834 to 0.939 us after the edge that sampled row 0, `b` 0. The
+  upper bound `n` + 80 was not reached.
 - Under Icarus, `reset_core` and `reset_core_running` of release 1.2's
   bench fail on releases 1.1 and 1.2 (not tried on release 1.3's bench):
   the kit's SRAM model leaves unwritten words unknown, and the first frame
